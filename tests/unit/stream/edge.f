@@ -1,0 +1,2 @@
+rtl/fre_edge.sv
+tests/unit/stream/tb_edge.sv

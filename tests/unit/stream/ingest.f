@@ -1,0 +1,5 @@
+rtl/fre_ingest.sv
+rtl/fre_clock_gate.sv
+tests/unit/stream/tb_ingest.sv
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v

@@ -1,0 +1,2 @@
+rtl/fre_results.sv
+tests/unit/stream/tb_results.sv
