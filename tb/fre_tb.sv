@@ -1,0 +1,1206 @@
+module fre_tb;
+
+  // RUN CODES AND CASE FILES
+  // These follow model/gen_cases.py, which writes tests/cases/.
+  localparam int RUN_WORKLOAD = 1;
+  localparam int RUN_BOARDS = 2;
+  localparam int RUN_STALLS = 3;
+  localparam int RUN_APB = 4;
+  localparam int RUN_RESETS = 5;
+  localparam int RUN_FRAMING = 6;
+  localparam int RUN_DEGENERATE = 7;
+  localparam int RUN_MBIST = 8;
+  localparam int RUN_LIMITS = 9;
+
+  localparam int BEATS = 2048;
+  localparam int JOB_WORDS = 12;
+  localparam int MAX_REGIONS = 24;
+  localparam int MAX_SEGMENTS = 256;
+  localparam int MAX_JOBS = 64;
+  localparam int TEMPLATE_WORDS = 320;     // 256 fine words, then 64 coarse coefficients
+  localparam int CODE_ZERO = 4;
+  localparam int CODE_UNUSED = 7;
+
+  // REGISTER MAP
+  localparam logic [13:0] ADDR_ID = 14'h000;
+  localparam logic [13:0] ADDR_CONTROL = 14'h004;
+  localparam logic [13:0] ADDR_STATUS = 14'h008;
+  localparam logic [13:0] ADDR_JOB = 14'h00C;
+  localparam logic [13:0] ADDR_EDGE_MIN = 14'h010;
+  localparam logic [13:0] ADDR_ORIGIN = 14'h020;
+  localparam logic [13:0] ADDR_NOMINAL_X = 14'h024;
+  localparam logic [13:0] ADDR_NOMINAL_Y = 14'h028;
+  localparam logic [13:0] ADDR_COARSE = 14'h1000;
+  localparam logic [13:0] ADDR_FINE = 14'h2000;
+
+  localparam logic [31:0] ID_VALUE = 32'h4652_4531;
+  localparam logic [31:0] EDGE_MIN_RESET = 32'h0000_0200;
+  localparam logic [31:0] START = 32'h1;
+  localparam logic [31:0] IRQ_ENABLE = 32'h2;
+  localparam logic [31:0] BUSY = 32'h1;
+  localparam logic [31:0] DONE = 32'h2;
+  localparam logic [31:0] FAILED = 32'h4;
+  localparam logic [31:0] MBIST_BUSY = 32'h8;
+
+  localparam real PCLK_PERIOD = 20.0;
+  localparam real RST_N_MIN_NS = 80.0;
+  localparam real PRESETN_MIN_NS = 100.0;
+  localparam int APB_TIMEOUT = 400;        // pclk cycles
+  localparam int MAX_ERRORS = 10;
+
+  // CLOCKS AND RESETS
+  real clk_period = 8.333;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DESIGN
+  logic [63:0] pix_data = '0;
+  logic pix_first = 1'b0;
+  logic pix_last = 1'b0;
+  logic pix_valid = 1'b0;
+  wire pix_ready;
+  wire [63:0] res_data;
+  wire res_first;
+  wire res_last;
+  wire res_error;
+  wire res_valid;
+  logic res_ready = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [13:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire apb_irq;
+  logic mbist_start = 1'b0;
+  wire mbist_done;
+  wire [6:0] mbist_fail;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  fre_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pix_data    (pix_data),
+    .pix_first   (pix_first),
+    .pix_last    (pix_last),
+    .pix_valid   (pix_valid),
+    .pix_ready   (pix_ready),
+    .res_data    (res_data),
+    .res_first   (res_first),
+    .res_last    (res_last),
+    .res_error   (res_error),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .apb_irq     (apb_irq),
+    .mbist_start (mbist_start),
+    .mbist_done  (mbist_done),
+    .mbist_fail  (mbist_fail),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // VERDICT
+  int errors = 0;
+  bit stopped = 1'b0;
+  string test_name = "";
+
+  function automatic void stop_bench();
+    if (stopped)
+      return;
+    stopped = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endfunction
+
+  function automatic void fail(string what);
+    if (stopped)
+      return;
+    errors++;
+    $display("ERROR at %0.3f ns (clk cycle %0d): %s", $realtime, cycle, what);
+    if (errors >= MAX_ERRORS)
+      stop_bench();
+  endfunction
+
+  function automatic void check(bit ok, string what);
+    if (!ok)
+      fail(what);
+  endfunction
+
+  function automatic void check_value(logic [63:0] seen, logic [63:0] expected, string what);
+    if (seen !== expected)
+      fail($sformatf("%s: seen %h, expected %h", what, seen, expected));
+  endfunction
+
+  // CASE DATA
+  logic [63:0] region_words [MAX_REGIONS * BEATS];
+  logic [31:0] template_words [4 * TEMPLATE_WORDS];
+  logic [63:0] segment_words [MAX_SEGMENTS];
+  logic [63:0] job_words [MAX_JOBS * JOB_WORDS];
+
+  initial begin
+    foreach (segment_words[index]) segment_words[index] = '0;
+    foreach (job_words[index]) job_words[index] = '0;
+    $readmemh("tests/cases/regions.hex", region_words);
+    $readmemh("tests/cases/templates.hex", template_words);
+    $readmemh("tests/cases/segments.hex", segment_words);
+    $readmemh("tests/cases/jobs.hex", job_words);
+  end
+
+  function automatic logic [63:0] job_word(int job, int index);
+    return job_words[job * JOB_WORDS + index];
+  endfunction
+
+  function automatic int job_slots(int job);
+    return int'(job_word(job, 0)[23:16]);
+  endfunction
+
+  function automatic int first_segment(int job);
+    return int'(job_word(job, 1)[15:0]);
+  endfunction
+
+  function automatic int segment_count(int job);
+    return int'(job_word(job, 1)[31:16]);
+  endfunction
+
+  function automatic int template_code(int job, int kind, bit coarse);
+    logic [63:0] word = job_word(job, 1);
+    return int'(word[32 + 6 * kind + 3 * coarse +: 3]);
+  endfunction
+
+  function automatic bit beat_error(int job, int beat);
+    return job_word(job, 1)[56 + beat];
+  endfunction
+
+  function automatic bit job_fails(int job);
+    return |job_word(job, 1)[63:56];
+  endfunction
+
+  function automatic int find_job(int run, int position);
+    for (int job = 0; job < MAX_JOBS; job++)
+      if (job_word(job, 0)[7:0] == 8'(run) && job_word(job, 0)[15:8] == 8'(position))
+        return job;
+    fail($sformatf("no job %0d of run %0d in tests/cases/jobs.hex", position, run));
+    return 0;
+  endfunction
+
+  function automatic int jobs_in_run(int run);
+    int count = 0;
+    for (int job = 0; job < MAX_JOBS; job++)
+      if (job_word(job, 0)[7:0] == 8'(run))
+        count++;
+    return count;
+  endfunction
+
+  // PIXEL SOURCE
+  // Queued segments are offered back to back. A beat stays on the port until it is taken.
+  int pending_segments[$];
+  int current_segment = -1;
+  int current_beat = 0;
+  int gap_percent = 0;
+  longint beats_taken = 0;
+  longint region_start_cycle [MAX_SEGMENTS];
+
+  function automatic int segment_beats(int segment);
+    return int'(segment_words[segment][27:16]);
+  endfunction
+
+  function automatic logic [65:0] segment_beat(int segment, int beat);
+    logic [63:0] word = segment_words[segment];
+    logic [63:0] data;
+    logic first;
+    logic last;
+    if (word[7:0] == 8'd1) begin
+      data = {$urandom, $urandom};
+      case (word[15:8])
+        8'd0: begin first = 1'b0; last = 1'($urandom); end
+        8'd1: begin first = 1'($urandom); last = first ? 1'b0 : 1'($urandom); end
+        default: begin first = 1'b1; last = 1'b0; end
+      endcase
+    end else begin
+      data = region_words[int'(word[15:8]) * BEATS + beat];
+      first = beat == 0;
+      last = (beat == 0 && word[28]) || (beat == BEATS - 1 && !word[29]) || (word[41:30] != 0 && beat == int'(word[41:30]));
+    end
+    return {first, last, data};
+  endfunction
+
+  function automatic bit is_region(int segment);
+    return segment_words[segment][7:0] == 8'd0;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [65:0] beat;
+    if (pix_valid && pix_ready) begin
+      beats_taken++;
+      if (current_beat == 0 && is_region(current_segment))
+        region_start_cycle[current_segment] = cycle;
+      current_beat++;
+      if (current_beat == segment_beats(current_segment))
+        current_segment = -1;
+    end
+    if (!pix_valid || pix_ready) begin
+      if (current_segment < 0 && pending_segments.size() > 0) begin
+        current_segment = pending_segments.pop_front();
+        current_beat = 0;
+      end
+      if (current_segment >= 0 && int'($urandom_range(99, 0)) >= gap_percent) begin
+        beat = segment_beat(current_segment, current_beat);
+        pix_valid <= 1'b1;
+        pix_data <= beat[63:0];
+        pix_last <= beat[64];
+        pix_first <= beat[65];
+      end else begin
+        pix_valid <= 1'b0;
+        pix_data <= {$urandom, $urandom};
+        pix_last <= 1'($urandom);
+        pix_first <= 1'($urandom);
+      end
+    end
+  end
+
+  function automatic void queue_segments(int job);
+    for (int segment = first_segment(job); segment < first_segment(job) + segment_count(job); segment++)
+      pending_segments.push_back(segment);
+  endfunction
+
+  function automatic void drop_segments();
+    pending_segments.delete();
+  endfunction
+
+  // RESULT SINK AND CHECKER
+  typedef struct packed {
+    logic [63:0] data;
+    logic error;
+    logic first;
+    logic last;
+  } result_beat_t;
+
+  result_beat_t expected_beats[$];
+  longint result_cycles[$];
+  int ready_percent = 100;
+  bit ready_hold = 1'b0;
+  bit job_active = 1'b0;
+  longint results_taken = 0;
+  bit result_stalled = 1'b0;
+  bit result_valid_before = 1'b0;
+  result_beat_t stalled_beat;
+  int core_resets = 0;
+  int stalled_resets = 0;
+
+  always @(negedge rst_n) core_resets++;
+
+  always @(posedge clk) begin
+    result_beat_t seen;
+    result_beat_t expected;
+    seen = '{data: res_data, error: res_error, first: res_first, last: res_last};
+
+    // transfers
+    if (res_valid && res_ready) begin
+      results_taken++;
+      result_cycles.push_back(cycle);
+      if (expected_beats.size() == 0) begin
+        fail($sformatf("result beat %h (error %b first %b last %b) with none expected", res_data, res_error, res_first, res_last));
+      end else begin
+        expected = expected_beats.pop_front();
+        check_value(seen.data, expected.data, "result data");
+        check_value(64'(seen.error), 64'(expected.error), "result error");
+        check_value(64'(seen.first), 64'(expected.first), "result first");
+        check_value(64'(seen.last), 64'(expected.last), "result last");
+      end
+    end
+
+    // a stalled beat holds until taken
+    if (result_stalled && stalled_resets == core_resets) begin
+      check(res_valid, "res_valid withdrawn before res_ready");
+      check(seen == stalled_beat, $sformatf("result beat changed while stalled: %h, was %h", seen, stalled_beat));
+    end
+    // an idle result port holds its last beat, so it does not toggle the wide north-edge bus
+    if (!res_valid && !result_valid_before && stalled_resets == core_resets)
+      check(seen == stalled_beat, $sformatf("result port changed while idle: %h, was %h", seen, stalled_beat));
+    result_stalled = res_valid && !res_ready;
+    result_valid_before = res_valid;
+    stalled_beat = seen;
+    stalled_resets = core_resets;
+
+    // reset and idle ports
+    if (!rst_n) begin
+      check(!res_valid, "res_valid high in core reset");
+      check(!pix_ready, "pix_ready high in core reset");
+    end else if (!job_active) begin
+      check(!pix_ready, "pix_ready high with no job started");
+    end
+
+    if (!ready_hold)
+      res_ready <= int'($urandom_range(99, 0)) < ready_percent;
+  end
+
+  // APB MASTER
+  // Bench processes drive 1 ns after a clock edge and sample at the falling edge, so that
+  // they never race the design's own flops at the rising edge.
+  localparam real DRIVE_DELAY = 1.0;
+  longint apb_transfers = 0;
+
+  task automatic apb_idle();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'($urandom);
+    apb_paddr = 14'($urandom);
+    apb_pwdata = $urandom;
+  endtask
+
+  // An access that presetn cuts is dropped by the master, as the bus itself resets.
+  task automatic apb_transfer(input bit write, input logic [13:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output bit done);
+    int waited = 0;
+    rdata = '0;
+    error = 1'b0;
+    done = 1'b0;
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    if (!presetn)
+      return;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : $urandom;
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    if (presetn) begin
+      apb_penable = 1'b1;
+      forever begin
+        @(negedge pclk);
+        if (!presetn)
+          break;
+        if (apb_pready) begin
+          done = 1'b1;
+          rdata = apb_prdata;
+          error = apb_pslverr;
+          apb_transfers++;
+          @(posedge pclk);
+          #(DRIVE_DELAY);
+          break;
+        end
+        if (++waited > APB_TIMEOUT) begin
+          fail($sformatf("APB access to %h timed out", address));
+          break;
+        end
+      end
+    end
+    apb_idle();
+  endtask
+
+  task automatic write_register(logic [13:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    apb_transfer(1'b1, address, data, rdata, error, done);
+    check(done && !error, $sformatf("write of %h to %h: done %b, pslverr %b", data, address, done, error));
+  endtask
+
+  task automatic read_register(logic [13:0] address, output logic [31:0] data);
+    bit error;
+    bit done;
+    apb_transfer(1'b0, address, '0, data, error, done);
+    check(done && !error, $sformatf("read of %h: done %b, pslverr %b", address, done, error));
+  endtask
+
+  task automatic expect_register(logic [13:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    check_value(64'(data), 64'(expected), $sformatf("%s (read of %h)", what, address));
+  endtask
+
+  task automatic expect_write_error(logic [13:0] address, logic [31:0] data, string what);
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    apb_transfer(1'b1, address, data, rdata, error, done);
+    check(done && error, $sformatf("%s: write of %h to %h gave done %b, pslverr %b", what, data, address, done, error));
+  endtask
+
+  task automatic expect_read_error(logic [13:0] address, string what);
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    apb_transfer(1'b0, address, '0, rdata, error, done);
+    check(done && error && rdata == 0,
+          $sformatf("%s: read of %h gave done %b, pslverr %b, data %h", what, address, done, error, rdata));
+  endtask
+
+  function automatic logic [13:0] slot_address(logic [13:0] base, int slot);
+    return base + 14'(16 * slot);
+  endfunction
+
+  function automatic logic [13:0] fine_address(int word);
+    return ADDR_FINE + 14'(4 * word);
+  endfunction
+
+  function automatic logic [13:0] coarse_address(int index);
+    return ADDR_COARSE + 14'(4 * index);
+  endfunction
+
+  // CORE RESET STATE
+  // After rst_n rises the bridge answers PSLVERR until the core's release has crossed into pclk.
+  task automatic wait_core_ready(string what);
+    logic [31:0] data;
+    bit error;
+    bit done;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      apb_transfer(1'b0, ADDR_ID, '0, data, error, done);
+      if (done && !error) begin
+        check_value(64'(data), 64'(ID_VALUE), $sformatf("ID after %s", what));
+        return;
+      end
+    end
+    fail($sformatf("APB still answers PSLVERR long after %s", what));
+  endtask
+
+  task automatic expect_reset_values(string what);
+    expect_register(ADDR_CONTROL, 32'h0, {"CONTROL after ", what});
+    expect_register(ADDR_JOB, 32'h0, {"JOB after ", what});
+    expect_register(ADDR_EDGE_MIN, EDGE_MIN_RESET, {"EDGE_MIN after ", what});
+    for (int slot = 0; slot < 4; slot++) begin
+      expect_register(slot_address(ADDR_ORIGIN, slot), 32'h0, $sformatf("ORIGIN(%0d) after %s", slot, what));
+      expect_register(slot_address(ADDR_NOMINAL_X, slot), 32'h0, $sformatf("NOMINAL_X(%0d) after %s", slot, what));
+      expect_register(slot_address(ADDR_NOMINAL_Y, slot), 32'h0, $sformatf("NOMINAL_Y(%0d) after %s", slot, what));
+    end
+  endtask
+
+  // Resets are asserted away from both clock edges, for exactly their minimum length.
+  task automatic pulse_core_reset();
+    rst_n = 1'b0;
+    job_active = 1'b0;
+    expected_beats.delete();
+    #(RST_N_MIN_NS);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset();
+    presetn = 1'b0;
+    #(PRESETN_MIN_NS);
+    presetn = 1'b1;
+  endtask
+
+  task automatic pulse_both_resets();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    job_active = 1'b0;
+    expected_beats.delete();
+    #(RST_N_MIN_NS);
+    rst_n = 1'b1;
+    #(PRESETN_MIN_NS - RST_N_MIN_NS);
+    presetn = 1'b1;
+  endtask
+
+  // TEMPLATES
+  int loaded_fine[4] = '{-1, -1, -1, -1};
+  int loaded_coarse[4] = '{-1, -1, -1, -1};
+
+  function automatic logic [31:0] fine_word(int code, int word);
+    return code == CODE_ZERO ? 32'h0 : template_words[code * TEMPLATE_WORDS + word];
+  endfunction
+
+  function automatic logic [31:0] coarse_word(int code, int index);
+    return code == CODE_ZERO ? 32'h0 : template_words[code * TEMPLATE_WORDS + 256 + index];
+  endfunction
+
+  function automatic logic [31:0] coarse_read(int code, int index);
+    logic [31:0] word = coarse_word(code, index);
+    return {{16{word[15]}}, word[15:0]};
+  endfunction
+
+  task automatic load_templates(int kind, int fine_code, int coarse_code);
+    if (coarse_code != CODE_UNUSED && loaded_coarse[kind] != coarse_code) begin
+      for (int index = 0; index < 64; index++)
+        write_register(coarse_address(kind * 64 + index), coarse_word(coarse_code, index));
+      loaded_coarse[kind] = coarse_code;
+    end
+    if (fine_code != CODE_UNUSED && loaded_fine[kind] != fine_code) begin
+      for (int word = 0; word < 256; word++)
+        write_register(fine_address(kind * 256 + word), fine_word(fine_code, word));
+      loaded_fine[kind] = fine_code;
+    end
+  endtask
+
+  task automatic forget_templates();
+    loaded_fine = '{-1, -1, -1, -1};
+    loaded_coarse = '{-1, -1, -1, -1};
+  endtask
+
+  task automatic prepare_templates(int job);
+    for (int kind = 0; kind < 4; kind++)
+      load_templates(kind, template_code(job, kind, 1'b0), template_code(job, kind, 1'b1));
+  endtask
+
+  // JOBS
+  task automatic configure_job(int job);
+    logic [63:0] header = job_word(job, 0);
+    write_register(ADDR_JOB, 32'(header[47:32]));
+    write_register(ADDR_EDGE_MIN, 32'(header[63:48]));
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [63:0] geometry = job_word(job, 2 + slot);
+      write_register(slot_address(ADDR_ORIGIN, slot), {4'h0, geometry[23:12], 4'h0, geometry[11:0]});
+      write_register(slot_address(ADDR_NOMINAL_X, slot), 32'(geometry[43:24]));
+      write_register(slot_address(ADDR_NOMINAL_Y, slot), 32'(geometry[63:44]));
+    end
+  endtask
+
+  function automatic void expect_results(int job);
+    int beats = job_slots(job) + 2;
+    for (int beat = 0; beat < beats; beat++)
+      expected_beats.push_back('{data: job_word(job, 6 + beat), error: beat_error(job, beat),
+                                 first: beat == 0, last: beat == beats - 1});
+  endfunction
+
+  task automatic start_job(int job, logic [31:0] control = START);
+    expect_results(job);
+    result_cycles.delete();
+    job_active = 1'b1;
+    write_register(ADDR_CONTROL, control);
+  endtask
+
+  task automatic wait_results(int job, string what, bit stalled = 1'b0);
+    longint limit = cycle + 60000 * job_slots(job) + 40000;
+    if (stalled)
+      limit += 120000 * job_slots(job);
+    while (expected_beats.size() > 0) begin
+      @(posedge clk);
+      if (cycle > limit) begin
+        fail($sformatf("%s: %0d result beats still missing", what, expected_beats.size()));
+        expected_beats.delete();
+      end
+    end
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic finish_job(int job, string what);
+    logic [31:0] status;
+    read_register(ADDR_STATUS, status);
+    check_value(64'(status & (BUSY | DONE | FAILED)), 64'(DONE | (job_fails(job) ? FAILED : 0)), {"STATUS after ", what});
+    job_active = 1'b0;
+    $display("%s: %0d result beats checked, STATUS %h", what, job_slots(job) + 2, status);
+    write_register(ADDR_STATUS, DONE | FAILED);
+    read_register(ADDR_STATUS, status);
+    check_value(64'(status & (BUSY | DONE | FAILED)), 64'h0, {"STATUS after clearing ", what});
+  endtask
+
+  task automatic run_job(int job, string what);
+    prepare_templates(job);
+    configure_job(job);
+    start_job(job);
+    wait_results(job, what);
+    finish_job(job, what);
+  endtask
+
+  task automatic run_jobs(int run);
+    int count = jobs_in_run(run);
+    check(count > 0, $sformatf("run %0d has no jobs in tests/cases/jobs.hex", run));
+    for (int position = 0; position < count; position++)
+      queue_segments(find_job(run, position));
+    for (int position = 0; position < count; position++)
+      run_job(find_job(run, position), $sformatf("%s job %0d", test_name, position));
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int job = find_job(RUN_WORKLOAD, 0);
+    longint worst = 0;
+    prepare_templates(job);
+    configure_job(job);
+    queue_segments(job);
+    $display("FIGURE job_start_ns %0.1f", $realtime);
+    start_job(job);
+    wait_results(job, "workload");
+    $display("FIGURE job_end_ns %0.1f", $realtime);
+    finish_job(job, "workload");
+    check(result_cycles.size() == job_slots(job) + 2, "workload result count");
+    for (int slot = 0; slot < job_slots(job) && slot < result_cycles.size(); slot++) begin
+      longint span = result_cycles[slot] - region_start_cycle[first_segment(job) + slot];
+      $display("region %0d: first beat taken in cycle %0d, result in cycle %0d, %0d cycles", slot,
+               region_start_cycle[first_segment(job) + slot], result_cycles[slot], span);
+      if (span > worst)
+        worst = span;
+    end
+    $display("FIGURE region_cycles %0d", worst);
+  endtask
+
+  // STALLS
+  task automatic test_stalls(int seed);
+    int job = find_job(RUN_STALLS, 0);
+    void'($urandom(seed));
+    prepare_templates(job);
+    configure_job(job);
+    queue_segments(job);
+    start_job(job);
+    fork
+      wait_results(job, "stalled job", 1'b1);
+      begin
+        while (expected_beats.size() > 0) begin
+          // Bursts of both extremes as well as mixed rates
+          gap_percent = $urandom_range(3, 0) == 0 ? 0 : int'($urandom_range(80, 5));
+          ready_percent = $urandom_range(3, 0) == 0 ? 100 : int'($urandom_range(90, 5));
+          repeat ($urandom_range(900, 100)) @(posedge clk);
+        end
+      end
+    join
+    gap_percent = 0;
+    ready_percent = 100;
+    finish_job(job, "stalled job");
+  endtask
+
+  // APB
+  typedef struct {
+    logic [13:0] address;
+    logic [31:0] reset;
+    logic [31:0] mask;
+  } register_t;
+
+  task automatic test_apb();
+    register_t registers[$];
+    logic [13:0] unmapped[$];
+    logic [31:0] data;
+    int job;
+    int flat_job;
+
+    // reset values
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after reset");
+    registers.push_back('{ADDR_CONTROL, 32'h0, 32'h2});
+    registers.push_back('{ADDR_JOB, 32'h0, 32'h0000_FF03});
+    registers.push_back('{ADDR_EDGE_MIN, EDGE_MIN_RESET, 32'h0000_FFFF});
+    for (int slot = 0; slot < 4; slot++) begin
+      registers.push_back('{slot_address(ADDR_ORIGIN, slot), 32'h0, 32'h0FFF_0FFF});
+      registers.push_back('{slot_address(ADDR_NOMINAL_X, slot), 32'h0, 32'h000F_FFFF});
+      registers.push_back('{slot_address(ADDR_NOMINAL_Y, slot), 32'h0, 32'h000F_FFFF});
+    end
+    foreach (registers[index])
+      expect_register(registers[index].address, registers[index].reset, "reset value");
+
+    // read-write fields; START is left out of CONTROL's patterns
+    foreach (registers[index]) begin
+      logic [13:0] address = registers[index].address;
+      logic [31:0] mask = registers[index].mask;
+      logic [31:0] keep = address == ADDR_CONTROL ? ~START : 32'hFFFF_FFFF;
+      write_register(address, 32'hFFFF_FFFF & keep);
+      expect_register(address, mask, "all ones written");
+      write_register(address, 32'hA5A5_A5A4);
+      expect_register(address, 32'hA5A5_A5A4 & mask, "A5 pattern written");
+      write_register(address, 32'h5A5A_5A5A & keep);
+      expect_register(address, 32'h5A5A_5A5A & mask & keep, "5A pattern written");
+      write_register(address, registers[index].reset);
+      expect_register(address, registers[index].reset, "reset value written back");
+    end
+
+    // read-only registers and bits
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after writing ones while idle");
+    begin
+      logic [31:0] rdata;
+      bit error;
+      bit done;
+      apb_transfer(1'b1, ADDR_ID, 32'h0, rdata, error, done);
+      check(done, "write to ID completes");
+    end
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+
+    // paddr[1:0] is ignored
+    write_register(ADDR_EDGE_MIN | 14'h3, 32'h0000_1234);
+    expect_register(ADDR_EDGE_MIN | 14'h2, 32'h0000_1234, "EDGE_MIN through paddr[1:0] = 2");
+    write_register(ADDR_EDGE_MIN, EDGE_MIN_RESET);
+
+    // coarse coefficients are signed 16 bits
+    write_register(coarse_address(5), 32'h0000_8001);
+    expect_register(coarse_address(5), 32'hFFFF_8001, "COARSE sign extension");
+    write_register(coarse_address(5), 32'hABCD_7FFE);
+    expect_register(coarse_address(5), 32'h0000_7FFE, "COARSE upper half ignored");
+    write_register(coarse_address(0), 32'h0000_1357);
+    write_register(fine_address(0), 32'h2468_ACE0);
+    write_register(fine_address(1023), 32'h1357_9BDF);
+
+    // unmapped addresses
+    unmapped = '{14'h014, 14'h018, 14'h01C, 14'h02C, 14'h05C, 14'h060, 14'h0FFC, 14'h1400, 14'h1FFC, 14'h3000, 14'h3FFC};
+    foreach (unmapped[index]) begin
+      expect_read_error(unmapped[index], "unmapped read");
+      expect_write_error(unmapped[index], 32'hFFFF_FFFF, "unmapped write");
+    end
+    foreach (registers[index])
+      expect_register(registers[index].address, registers[index].reset, "register after unmapped writes");
+    expect_register(coarse_address(0), 32'h0000_1357, "COARSE(0) after unmapped writes");
+    expect_register(fine_address(0), 32'h2468_ACE0, "FINE(0) after unmapped writes");
+    expect_register(fine_address(1023), 32'h1357_9BDF, "FINE(1023) after unmapped writes");
+
+    // template write and read-back
+    job = find_job(RUN_APB, 0);
+    flat_job = find_job(RUN_APB, 1);
+    forget_templates();
+    prepare_templates(job);
+    for (int kind = 0; kind < 4; kind++) begin
+      int fine_code = template_code(job, kind, 1'b0);
+      int coarse_code = template_code(job, kind, 1'b1);
+      if (coarse_code != CODE_UNUSED)
+        for (int index = 0; index < 64; index++)
+          expect_register(coarse_address(kind * 64 + index), coarse_read(coarse_code, index), "COARSE read-back");
+      if (fine_code != CODE_UNUSED)
+        for (int word = 0; word < 256; word++)
+          expect_register(fine_address(kind * 256 + word), fine_word(fine_code, word), "FINE read-back");
+    end
+
+    // collisions with a running job
+    configure_job(job);
+    queue_segments(job);
+    queue_segments(flat_job);
+    start_job(job);
+    expect_register(ADDR_STATUS, BUSY, "STATUS while a job runs");
+    begin
+      logic [31:0] job_value;
+      logic [31:0] origin;
+      logic [31:0] nominal;
+      int kind = 0;
+      while (kind < 3 && template_code(job, kind, 1'b0) == CODE_UNUSED)
+        kind++;
+      read_register(ADDR_JOB, job_value);
+      read_register(slot_address(ADDR_ORIGIN, 0), origin);
+      read_register(slot_address(ADDR_NOMINAL_X, 0), nominal);
+      expect_write_error(ADDR_CONTROL, START, "START while a job runs");
+      expect_write_error(ADDR_JOB, ~job_value, "JOB write while a job runs");
+      expect_write_error(ADDR_EDGE_MIN, 32'h0000_0001, "EDGE_MIN write while a job runs");
+      expect_write_error(slot_address(ADDR_ORIGIN, 0), ~origin, "ORIGIN write while a job runs");
+      expect_write_error(slot_address(ADDR_NOMINAL_X, 0), ~nominal, "NOMINAL_X write while a job runs");
+      expect_write_error(slot_address(ADDR_NOMINAL_Y, 3), 32'h0001_2345, "NOMINAL_Y write while a job runs");
+      expect_write_error(coarse_address(kind * 64 + 27), 32'h0000_7FFF, "COARSE write while a job runs");
+      expect_write_error(fine_address(kind * 256 + 100), 32'hFFFF_FFFF, "FINE write while a job runs");
+      expect_read_error(coarse_address(kind * 64 + 27), "COARSE read while a job runs");
+      expect_read_error(fine_address(kind * 256 + 100), "FINE read while a job runs");
+      expect_read_error(14'h0FFC, "unmapped read while a job runs");
+      expect_register(ADDR_ID, ID_VALUE, "ID while a job runs");
+      expect_register(ADDR_JOB, job_value, "JOB after a rejected write");
+      expect_register(ADDR_EDGE_MIN, 32'(job_word(job, 0)[63:48]), "EDGE_MIN after a rejected write");
+      expect_register(slot_address(ADDR_ORIGIN, 0), origin, "ORIGIN after a rejected write");
+      expect_register(slot_address(ADDR_NOMINAL_X, 0), nominal, "NOMINAL_X after a rejected write");
+      expect_register(slot_address(ADDR_NOMINAL_Y, 3), 32'(job_word(job, 5)[63:44]), "NOMINAL_Y after a rejected write");
+      write_register(ADDR_STATUS, DONE | FAILED);
+      write_register(ADDR_CONTROL, IRQ_ENABLE);
+      expect_register(ADDR_CONTROL, IRQ_ENABLE, "IRQ_ENABLE set while a job runs");
+      expect_register(ADDR_STATUS, BUSY, "STATUS after W1C while a job runs");
+      check(!apb_irq, "apb_irq high while a job runs");
+      wait_results(job, "job with APB collisions");
+      repeat (8) @(posedge pclk);
+      check(apb_irq, "apb_irq low after DONE with IRQ_ENABLE");
+      expect_register(ADDR_STATUS, DONE | FAILED, "STATUS after a one-slot job");
+      job_active = 1'b0;
+      expect_register(coarse_address(kind * 64 + 27), coarse_read(template_code(job, kind, 1'b1), 27), "COARSE after a rejected write");
+      expect_register(fine_address(kind * 256 + 100), fine_word(template_code(job, kind, 1'b0), 100), "FINE after a rejected write");
+    end
+
+    // W1C, START clearing DONE and FAILED, and the interrupt mask
+    write_register(ADDR_STATUS, DONE);
+    expect_register(ADDR_STATUS, FAILED, "STATUS after clearing DONE");
+    repeat (8) @(posedge pclk);
+    check(!apb_irq, "apb_irq high after DONE was cleared");
+    prepare_templates(flat_job);
+    configure_job(flat_job);
+    start_job(flat_job, START | IRQ_ENABLE);
+    expect_register(ADDR_STATUS, BUSY, "STATUS after START over FAILED");
+    wait_results(flat_job, "job after W1C");
+    repeat (8) @(posedge pclk);
+    check(apb_irq, "apb_irq low after the second job");
+    write_register(ADDR_CONTROL, 32'h0);
+    repeat (8) @(posedge pclk);
+    check(!apb_irq, "apb_irq high with IRQ_ENABLE cleared");
+    finish_job(flat_job, "job after W1C");
+    read_register(ADDR_STATUS, data);
+    check_value(64'(data), 64'h0, "STATUS at the end");
+  endtask
+
+  // RESETS
+  // Times one access to a fine template word, in clk cycles from PSEL to its end.
+  task automatic measure_access(output int length);
+    logic [31:0] data;
+    bit error;
+    bit done;
+    longint begun;
+    fork
+      apb_transfer(1'b0, fine_address(1000), '0, data, error, done);
+      begin
+        @(posedge apb_psel);
+        begun = cycle;
+        @(negedge apb_psel);
+        length = int'(cycle - begun);
+      end
+    join
+    check(done && !error, "access timed for the reset sweep");
+  endtask
+
+  task automatic sweep_reset(bit apb_side, bit write);
+    int length;
+    string what = apb_side ? "presetn cutting an APB " : "rst_n cutting an APB ";
+    logic [13:0] target = fine_address(1000);
+    int okay = 0;
+    int refused = 0;
+    int dropped = 0;
+    if (write)
+      what = {what, "write"};
+    else
+      what = {what, "read"};
+    measure_access(length);
+    for (int offset = 0; offset <= length + 3; offset++) begin
+      logic [31:0] old_value = 32'h0F1E_0000 | 32'(offset);
+      logic [31:0] new_value = 32'hA05B_0000 | 32'(offset);
+      logic [31:0] rdata;
+      logic [31:0] after;
+      bit error;
+      bit done;
+      write_register(target, old_value);
+      fork
+        apb_transfer(write, target, new_value, rdata, error, done);
+        begin
+          @(posedge apb_psel);
+          repeat (offset) @(posedge clk);
+          #(0.3 + 0.05 * (offset % 7));
+          if (apb_side)
+            pulse_apb_reset();
+          else
+            pulse_core_reset();
+        end
+      join
+      if (apb_side) begin
+        // first access after presetn: the core is out of reset, so it must succeed
+        bit first_error;
+        bit first_done;
+        wait (presetn);
+        apb_transfer(1'b0, target, '0, after, first_error, first_done);
+        check(first_done && !first_error, $sformatf("first access after presetn (%s, offset %0d)", what, offset));
+      end else begin
+        wait_core_ready(what);
+        read_register(target, after);
+      end
+      if (!done)
+        dropped++;
+      else if (error)
+        refused++;
+      else
+        okay++;
+      if (write) begin
+        check(after == old_value || after == new_value,
+              $sformatf("%s at offset %0d: word %h is neither old %h nor new %h", what, offset, after, old_value, new_value));
+        if (done && !error)
+          check_value(64'(after), 64'(new_value), $sformatf("%s at offset %0d: OKAY without effect", what, offset));
+      end else begin
+        check_value(64'(after), 64'(old_value), $sformatf("%s at offset %0d: word changed by a read", what, offset));
+        if (done && !error)
+          check_value(64'(rdata), 64'(old_value), $sformatf("%s at offset %0d: OKAY with wrong data", what, offset));
+      end
+    end
+    $display("%s: %0d offsets over a %0d-cycle access, %0d OKAY, %0d PSLVERR, %0d dropped by the master", what,
+             length + 4, length, okay, refused, dropped);
+  endtask
+
+  task automatic test_resets();
+    int cut = find_job(RUN_RESETS, 0);
+    int restart = find_job(RUN_RESETS, 1);
+    logic [31:0] status;
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    longint limit;
+
+    // rst_n alone in region 1 of a board; the restarted job must skip the old board's regions 2 and 3
+    prepare_templates(cut);
+    configure_job(cut);
+    queue_segments(cut);
+    queue_segments(restart);
+    result_cycles.delete();
+    job_active = 1'b1;
+    write_register(ADDR_CONTROL, START);
+    limit = cycle + 40000;
+    while (beats_taken < 1000 && cycle < limit)
+      @(posedge clk);
+    check(beats_taken >= 1000, "first region of the cut job not taken");
+    #1.9;
+    fork
+      pulse_core_reset();
+      begin
+        #(2.0 * PCLK_PERIOD);
+        apb_transfer(1'b0, ADDR_ID, '0, rdata, error, done);
+        check(done && error, $sformatf("APB read in core reset: done %b, pslverr %b", done, error));
+      end
+    join
+    // first access after rst_n: a write takes effect with OKAY or has none with PSLVERR
+    apb_transfer(1'b1, fine_address(1023), 32'hC0DE_0001, rdata, error, done);
+    check(done, "first access after rst_n completes");
+    loaded_fine[3] = -1;
+    wait_core_ready("rst_n in mid-traffic");
+    read_register(fine_address(1023), rdata);
+    if (!error)
+      check_value(64'(rdata), 64'hC0DE_0001, "first write after rst_n answered OKAY");
+    else
+      check(rdata != 32'hC0DE_0001, "first write after rst_n answered PSLVERR but took effect");
+    expect_reset_values("rst_n");
+    read_register(ADDR_STATUS, status);
+    check_value(64'(status), 64'h0, "STATUS after rst_n");
+
+    // restart, with presetn alone in mid-job and IRQ_ENABLE set
+    configure_job(restart);
+    start_job(restart, START | IRQ_ENABLE);
+    limit = cycle + 20000;
+    while (beats_taken < 9000 && cycle < limit)
+      @(posedge clk);
+    #2.3;
+    pulse_apb_reset();
+    wait_results(restart, "job restarted after rst_n");
+    repeat (8) @(posedge pclk);
+    check(apb_irq, "apb_irq low after the restarted job");
+    #4.4;
+    presetn = 1'b0;
+    #(PCLK_PERIOD);
+    check(!apb_irq, "apb_irq high while presetn is low");
+    #(PRESETN_MIN_NS - PCLK_PERIOD);
+    presetn = 1'b1;
+    apb_transfer(1'b0, ADDR_STATUS, '0, status, error, done);
+    check(done && !error, "first access after presetn");
+    check_value(64'(status & (BUSY | DONE | FAILED)), 64'(DONE | (job_fails(restart) ? FAILED : 0)), "STATUS after presetn");
+    repeat (8) @(posedge pclk);
+    check(apb_irq, "apb_irq low again after presetn");
+    write_register(ADDR_CONTROL, 32'h0);
+    finish_job(restart, "job restarted after rst_n");
+
+    // rst_n in the middle of a board's result beats
+    // Beats that the input buffer holds are lost in a core reset, so each board that follows
+    // a reset is queued only after it.
+    begin
+      int first = find_job(RUN_RESETS, 2);
+      int second = find_job(RUN_RESETS, 3);
+      prepare_templates(first);
+      configure_job(first);
+      queue_segments(first);
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      ready_hold = 1'b1;
+      res_ready = 1'b0;
+      start_job(first);
+      limit = cycle + 40000;
+      while (!res_valid && cycle < limit)
+        @(posedge clk);
+      check(res_valid, "result of the job cut in its results");
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      res_ready = 1'b1;
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      res_ready = 1'b0;
+      repeat (20) @(posedge clk);
+      check(res_valid, "second result beat offered");
+      #3.3;
+      pulse_core_reset();
+      ready_hold = 1'b0;
+      queue_segments(second);
+      wait_core_ready("rst_n in the result beats");
+      run_job(second, "job after rst_n in the result beats");
+    end
+
+    // both resets together in mid-traffic
+    begin
+      int first = find_job(RUN_RESETS, 4);
+      int second = find_job(RUN_RESETS, 5);
+      longint taken;
+      prepare_templates(first);
+      configure_job(first);
+      queue_segments(first);
+      write_register(ADDR_CONTROL, IRQ_ENABLE);
+      start_job(first, START | IRQ_ENABLE);
+      taken = beats_taken;
+      limit = cycle + 20000;
+      while (beats_taken < taken + 500 && cycle < limit)
+        @(posedge clk);
+      #5.1;
+      pulse_both_resets();
+      queue_segments(second);
+      wait_core_ready("both resets");
+      expect_reset_values("both resets");
+      check(!apb_irq, "apb_irq high after both resets");
+      run_job(second, "job after both resets");
+    end
+
+    // each reset in each cycle of an APB write and of an APB read
+    sweep_reset(1'b0, 1'b1);
+    sweep_reset(1'b0, 1'b0);
+    sweep_reset(1'b1, 1'b1);
+    sweep_reset(1'b1, 1'b0);
+  endtask
+
+  // MBIST
+  task automatic wait_mbist(string what);
+    logic [31:0] status;
+    longint begun = cycle;
+    longint limit = cycle + 400000;
+    while (!mbist_done && cycle < limit) begin
+      repeat (200) @(posedge clk);
+      read_register(ADDR_STATUS, status);
+      if ((status & MBIST_BUSY) == 0) begin
+        repeat (10) @(posedge clk);
+        check(mbist_done, $sformatf("MBIST_BUSY low before mbist_done (%s)", what));
+      end
+    end
+    check(mbist_done, $sformatf("mbist_done never rose (%s)", what));
+    $display("MBIST %s: done about %0d cycles after it was seen busy", what, cycle - begun);
+    check_value(64'(mbist_fail), 64'h0, $sformatf("mbist_fail with good memories (%s)", what));
+    expect_register(ADDR_STATUS, 32'h0, $sformatf("STATUS after MBIST (%s)", what));
+  endtask
+
+  task automatic test_mbist_access(string what);
+    logic [31:0] status;
+    read_register(ADDR_STATUS, status);
+    check((status & MBIST_BUSY) != 0, $sformatf("MBIST_BUSY (%s)", what));
+    check(!mbist_done, $sformatf("mbist_done high while MBIST runs (%s)", what));
+    expect_write_error(ADDR_CONTROL, START, "START while MBIST runs");
+    expect_write_error(coarse_address(9), 32'h0000_0101, "COARSE write while MBIST runs");
+    expect_write_error(fine_address(9), 32'h0101_0101, "FINE write while MBIST runs");
+    expect_read_error(coarse_address(9), "COARSE read while MBIST runs");
+    expect_read_error(fine_address(9), "FINE read while MBIST runs");
+    expect_write_error(ADDR_EDGE_MIN, 32'h0000_0300, "EDGE_MIN write while MBIST runs");
+    expect_register(ADDR_EDGE_MIN, 32'(job_word(find_job(RUN_MBIST, 0), 0)[63:48]), "EDGE_MIN after a write while MBIST runs");
+  endtask
+
+  task automatic pulse_mbist_start();
+    #1.7;
+    mbist_start = 1'b1;
+    #40.0;
+    mbist_start = 1'b0;
+  endtask
+
+  task automatic test_mbist();
+    int during = find_job(RUN_MBIST, 0);
+    int after = find_job(RUN_MBIST, 1);
+    logic [31:0] status;
+    longint limit;
+
+    check(!mbist_done, "mbist_done high after reset");
+
+    // request during a job: it waits until the job is over
+    prepare_templates(during);
+    configure_job(during);
+    queue_segments(during);
+    start_job(during);
+    pulse_mbist_start();
+    while (expected_beats.size() > 0) begin
+      read_register(ADDR_STATUS, status);
+      if (expected_beats.size() > 0)
+        check((status & MBIST_BUSY) == 0, "MBIST started during a job");
+      check(!mbist_done, "mbist_done during a job");
+      repeat (100) @(posedge clk);
+    end
+    wait_results(during, "job with a waiting MBIST request");
+    job_active = 1'b0;
+    limit = cycle + 2000;
+    do begin
+      repeat (20) @(posedge clk);
+      read_register(ADDR_STATUS, status);
+    end while ((status & MBIST_BUSY) == 0 && !mbist_done && cycle < limit);
+    check((status & MBIST_BUSY) != 0, "MBIST did not start after the job");
+    check_value(64'(status & (BUSY | DONE | FAILED)), 64'(DONE | FAILED), "STATUS when MBIST starts");
+    write_register(ADDR_STATUS, DONE | FAILED);
+    test_mbist_access("after a job");
+    queue_segments(after);
+    wait_mbist("after a job");
+    forget_templates();
+
+    // request while idle
+    pulse_mbist_start();
+    repeat (20) @(posedge clk);
+    test_mbist_access("idle");
+    wait_mbist("idle");
+    repeat (50) @(posedge clk);
+    check(mbist_done, "mbist_done fell without a new start");
+
+    // templates reloaded, then a job measured
+    run_job(after, "job after MBIST");
+  endtask
+
+  // WATCHDOG
+  longint progress_cycle = 0;
+  longint progress_count = 0;
+
+  always @(posedge clk) begin
+    if (beats_taken + results_taken + apb_transfers != progress_count) begin
+      progress_count = beats_taken + results_taken + apb_transfers;
+      progress_cycle = cycle;
+    end
+    if (cycle - progress_cycle > 150000) begin
+      fail("watchdog: no pixel, result or APB transfer in 150000 cycles");
+      stop_bench();
+    end
+    if ($realtime > 20.0e6) begin
+      fail("watchdog: 20 ms of simulated time");
+      stop_bench();
+    end
+  end
+
+  // MAIN
+  initial begin
+    int seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    apb_idle();
+
+    // both resets from the random start state, asserted after time 0 so that their edges act
+    #0.5;
+    pulse_both_resets();
+    check(job_words[0] != 0, "tests/cases/jobs.hex not read");
+    wait_core_ready("power-on reset");
+
+    case (test_name)
+      "workload": test_workload();
+      "boards": run_jobs(RUN_BOARDS);
+      "stalls": test_stalls(seed);
+      "apb": test_apb();
+      "resets": test_resets();
+      "framing": run_jobs(RUN_FRAMING);
+      "degenerate": run_jobs(RUN_DEGENERATE);
+      "limits": run_jobs(RUN_LIMITS);
+      "mbist": test_mbist();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    repeat (100) @(posedge clk);
+    check(expected_beats.size() == 0, "result beats outstanding at the end");
+    stop_bench();
+  end
+
+endmodule
