@@ -1,0 +1,105 @@
+FLOW_DIR ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv rtl/*.v))
+NETLIST := $(FLOW_DIR)/synth/fre_top.v
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
+export FLOW_DIR NETLIST
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl
+FLOW_SDC := constraints/fre_flow.sdc constraints/fre_func.sdc
+
+.PHONY: synth floorplan place congestion place_check floorplan_check_selftest FORCE
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/4_scan_swap.odb
+place: $(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/placed.png
+
+# CONTENT STAMPS
+# A stage waits on a stamp that holds the hash of its inputs and its command. The stamp is
+# rewritten only when that hash changes, so a file saved again with the same content, or a
+# fresh checkout, redoes nothing that is already built.
+define content_stamp
+	@mkdir -p $(dir $@) $(LOGS)
+	@{ echo '$(2)'; sha256sum $(1) < /dev/null; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1) stage name, $(2) inputs, $(3) command
+define stage
+$(STAMPS)/$(1).sum: $(2) FORCE
+	$$(call content_stamp,$(2),$(3))
+endef
+
+# SYNTHESIS
+$(eval $(call stage,synth,$(RTL_FILES) tools/synth.tcl constraints/fre_func.sdc,$(SYNTHESIS_COMMAND)))
+$(NETLIST): $(STAMPS)/synth.sum
+	$(if $(RTL_FILES),,$(error no RTL found; set RTL_FILES))
+	$(call run_synthesis,$(dir $@),constraints/fre_func.sdc,$(RTL_FILES),$(LOGS)/synth.log)
+	@cat $(dir $@)cells_by_unit.rpt
+
+# FLOORPLAN
+$(eval $(call stage,measure,$(NETLIST) flow/measure.tcl flow/regfile_slices.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/measure.json: $(STAMPS)/measure.sum
+	$(call run_layout,flow/measure.tcl,$(LOGS)/measure.log)
+
+$(eval $(call stage,plan,$(FLOW_DIR)/measure.json flow/floorplan.py flow/settings.tcl,python3))
+$(FLOW_DIR)/floorplan_plan.tcl: $(STAMPS)/plan.sum
+	python3 flow/floorplan.py $(FLOW_DIR)/measure.json flow/settings.tcl $(FLOW_DIR)/floorplan.json $@
+
+$(eval $(call stage,floorplan,$(NETLIST) $(FLOW_DIR)/floorplan_plan.tcl flow/floorplan.tcl flow/regfile_slices.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call run_layout,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
+
+$(eval $(call stage,pin_plan,$(FLOW_DIR)/1_floorplan.odb flow/pins.py flow/settings.tcl,python3))
+$(FLOW_DIR)/pins.tcl: $(STAMPS)/pin_plan.sum
+	python3 flow/pins.py $(FLOW_DIR)/1_floorplan.def flow/settings.tcl $@
+
+$(eval $(call stage,pins,$(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/pins.tcl flow/place_pins.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/2_pins.odb: $(STAMPS)/pins.sum
+	$(call run_layout,flow/place_pins.tcl,$(LOGS)/2_pins.log)
+
+$(eval $(call stage,grid,$(FLOW_DIR)/2_pins.odb flow/grid.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/3_grid.odb: $(STAMPS)/grid.sum
+	$(call run_layout,flow/grid.tcl,$(LOGS)/3_grid.log)
+
+$(eval $(call stage,scan_swap,$(FLOW_DIR)/3_grid.odb flow/scan_swap.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/4_scan_swap.odb: $(STAMPS)/scan_swap.sum
+	$(call run_layout,flow/scan_swap.tcl,$(LOGS)/4_scan_swap.log)
+
+# PLACEMENT
+$(eval $(call stage,global_place,$(FLOW_DIR)/4_scan_swap.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/5_global_place.odb: $(STAMPS)/global_place.sum
+	$(call run_layout,flow/global_place.tcl,$(LOGS)/5_global_place.log)
+
+$(eval $(call stage,scan_stitch,$(FLOW_DIR)/5_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
+	$(call run_layout,flow/scan_stitch.tcl,$(LOGS)/6_scan_stitch.log)
+
+$(eval $(call stage,detail_place,$(FLOW_DIR)/6_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/7_placed.odb: $(STAMPS)/detail_place.sum
+	$(call run_layout,flow/detail_place.tcl,$(LOGS)/7_placed.log)
+	@grep -E "^(worst slack|wns|tns|Design area)" $(LOGS)/7_placed.log
+
+$(eval $(call stage,picture,$(FLOW_DIR)/7_placed.odb flow/picture.tcl,openroad))
+$(FLOW_DIR)/placed.png: $(STAMPS)/picture.sum
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/7_placed.def PICTURE_PNG=$@ \
+	    openroad -threads $(TOOL_THREADS) -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# The global route estimate is not kept. It reports where the placement is short of tracks.
+congestion: place
+	$(call run_layout,flow/congestion.tcl,$(LOGS)/congestion.log)
+	@$(call congestion_summary,$(LOGS)/congestion.log)
+
+# CHECKS
+place_check: place
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/7_placed.def $(FLOW_DIR)/floorplan.json flow/settings.tcl
+	python3 scripts/check_regfile_distance.py $(FLOW_DIR)/7_placed.def
+
+# The check must fail on the placed layout with pix_data[0] moved to the east end of the north edge.
+floorplan_check_selftest: place
+	sed '/^    - pix_data\[0\] + NET/,/FIXED/ s/FIXED ( [0-9]* /FIXED ( 2100000 /' \
+	    $(FLOW_DIR)/7_placed.def > $(FLOW_DIR)/moved_pin.def
+	! cmp -s $(FLOW_DIR)/7_placed.def $(FLOW_DIR)/moved_pin.def
+	! python3 scripts/check_floorplan.py $(FLOW_DIR)/moved_pin.def $(FLOW_DIR)/floorplan.json flow/settings.tcl
+
+FORCE:

@@ -1,0 +1,20 @@
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
+    set lef $platform/lef/$master.lef
+    if {![file exists $lef]} {
+        set lef $pdk/sg13g2_sram/lef/$master.lef
+    }
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells, macros and fences, with the grid's TopMetal1 straps and the pins. Tracks and the
+# lower supply layers would hide the cells.
+set hidden {Layers/Metal1 Layers/Metal2 Layers/Metal3 Layers/Via1 Layers/Via2 Layers/Via3 Layers/Via4
+    Layers/TopVia1 Layers/Metal4 Tracks/Pref Tracks/Non\ Pref}
+save_image -width 2400 \
+    {*}[concat {*}[lmap control $hidden { list -display_option [list $control false] }]] \
+    -display_option {Misc/Regions true} $::env(PICTURE_PNG)
