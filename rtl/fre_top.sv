@@ -1,6 +1,6 @@
 // Fiducial registration engine with its memories, APB registers and memory test.
 module fre_top #(
-    parameter int LANES = 8
+    parameter int LANES = 7
 ) (
     // PIXEL STREAM
     input  logic [63:0] pix_data,

@@ -1,0 +1,343 @@
+Boxthorn-FRE interface
+======================
+
+Boxthorn-FRE takes regions of interest from the frame-buffer block on a 64-bit pixel stream, measures the fiducial in each region and returns centres, radii, scores and the board transform on a 64-bit result stream. Software configures a job and loads templates over APB. This document gives what is seen at the ports and in the registers, to the level needed to verify the block. The reference model in ``model/`` computes every result bit for bit, and the formulas below are the ones it implements.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 8.333 ns
+   * - rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - pix_data
+     - in
+     - 64
+     - clk
+     - eight pixels, pixel k in bits 8k+7:8k
+   * - pix_first, pix_last
+     - in
+     - 1
+     - clk
+     - region framing (see Pixel stream)
+   * - pix_valid / pix_ready
+     - in / out
+     - 1
+     - clk
+     - handshake, pix_ready is a flop output
+   * - res_data
+     - out
+     - 64
+     - clk
+     - result beat
+   * - res_first, res_last
+     - out
+     - 1
+     - clk
+     - first and last beat of a job
+   * - res_error
+     - out
+     - 1
+     - clk
+     - the beat's value is not valid, data is 0
+   * - res_valid / res_ready
+     - out / in
+     - 1
+     - clk
+     - handshake, res_* are flop outputs
+   * - pclk
+     - in
+     - 1
+     -
+     - APB clock, 20 ns, asynchronous to clk
+   * - presetn
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1
+     - pclk
+     - APB3 control
+   * - apb_paddr
+     - in
+     - 14
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - apb_pwdata / apb_prdata
+     - in / out
+     - 32
+     - pclk
+     - write and read data
+   * - apb_pready, apb_pslverr
+     - out
+     - 1
+     - pclk
+     - completion and error
+   * - apb_irq
+     - out
+     - 1
+     - pclk
+     - interrupt level
+   * - mbist_start
+     - in
+     - 1
+     - async
+     - rising edge requests a memory test
+   * - mbist_done
+     - out
+     - 1
+     - clk
+     - memory test finished
+   * - mbist_fail
+     - out
+     - 7
+     - clk
+     - one bit per macro
+   * - scan_mode, scan_en
+     - in
+     - 1
+     - static / clk
+     - test mode and shift enable, low in functional use
+   * - scan_in / scan_out
+     - in / out
+     - 8
+     - clk, pclk
+     - scan chains 0 to 7
+
+Pixel stream
+------------
+
+A region is 128 x 128 pixels sent as 2,048 beats in raster order, 16 beats a row. Beat i carries row i div 16 and pixels 8·(i mod 16) to 8·(i mod 16)+7. Beat 0 has pix_first high, and beat 2,047 has pix_last high. The first region of a board also has pix_last high on its beat 0. We call that beat the board mark.
+
+The engine takes regions for the job that software started, one per slot in slot order:
+
+- While no job receives a region, pix_ready is low.
+- For slot 0 the engine takes and discards beats until a board mark, which is beat 0 of slot 0.
+- For slot s > 0 it takes and discards beats without pix_first. A beat with pix_first high and pix_last low is beat 0 of slot s.
+- A board mark where slot s > 0 should begin is a framing error. Slots s to the last of the job fail. The engine keeps that beat, which begins the hunt of the next job.
+- Within a region, beat i > 0 must have pix_first low and pix_last high exactly when i = 2,047. A beat with pix_first high fails the slot, and the engine keeps it as beat 0 of the next slot. A pix_last before beat 2,047 or a missing pix_last on beat 2,047 fails the slot, and the rest of the region is discarded by the next slot's hunt.
+
+Because the board mark is required, a job restarted after a core reset never takes a region of a board in the wrong slot.
+
+Result stream
+-------------
+
+A job produces one beat per slot, in slot order, and then two transform beats. res_first is high on the first beat of the job and res_last on the last. A beat with res_error high carries data 0. While res_valid is low, res_data, res_first, res_last and res_error keep the values of the last beat.
+
+.. list-table:: Fiducial beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 15:0
+     - centre x
+     - Q8.8 region pixels, unsigned
+   * - 31:16
+     - centre y
+     - Q8.8 region pixels, unsigned
+   * - 47:32
+     - radius
+     - Q8.8 pixels, unsigned
+   * - 63:48
+     - score r·\|r\|
+     - Q1.15 signed, +1.0 saturated to 0x7FFF
+
+.. list-table:: Transform beats
+   :header-rows: 1
+
+   * - beat
+     - bits 21:0
+     - bits 43:22
+     - bits 63:44
+   * - 0
+     - a, Q2.20
+     - b, Q2.20
+     - tx, Q12.8
+   * - 1
+     - c, Q2.20
+     - d, Q2.20
+     - ty, Q12.8
+
+All transform fields are two's complement. The transform maps a nominal position (x, y) to the measured one as x' = a·x + b·y + tx and y' = c·x + d·y + ty, in camera pixels. The measured position of slot s is ORIGIN(s)·256 + centre, in Q12.8 with 21 bits.
+
+A fiducial fails, and its beat carries res_error, for a framing error, a flat coarse or fine template, fewer than three edge points, a non-positive determinant in the circle fit, a centre outside the region or a radius of 64 pixels or more. Both transform beats carry res_error when any slot of the job failed, when the job has one slot, when the fit is singular, or when a coefficient does not fit its field after rounding (a, b, c or d outside -2 to 2 - 2^-20, tx or ty outside -2,048 to 2,048 - 2^-8).
+
+Registers
+---------
+
+The APB space is word addressed by apb_paddr[13:2]. Accesses take a few pclk cycles because they cross into clk (see Clock crossing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x46524531
+     -
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 START (write 1 starts a job, reads 0), bit 1 IRQ_ENABLE
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0
+     - bit 0 BUSY (RO), bit 1 DONE (W1C), bit 2 FAILED (W1C), bit 3 MBIST_BUSY (RO)
+   * - 0x00C
+     - JOB
+     - RW
+     - 0
+     - bits 1:0 number of slots minus 1, bits 2s+9:2s+8 template type of slot s
+   * - 0x010
+     - EDGE_MIN
+     - RW
+     - 0x0200
+     - bits 15:0 edge threshold, Q8.8 grey levels per half-pixel step
+   * - 0x020 + 16s
+     - ORIGIN(s)
+     - RW
+     - 0
+     - bits 11:0 x, bits 27:16 y, integer camera pixels of the region's corner
+   * - 0x024 + 16s
+     - NOMINAL_X(s)
+     - RW
+     - 0
+     - bits 19:0, Q12.8 camera pixels, unsigned
+   * - 0x028 + 16s
+     - NOMINAL_Y(s)
+     - RW
+     - 0
+     - bits 19:0, Q12.8 camera pixels, unsigned
+   * - 0x1000 + 4i
+     - COARSE(i)
+     - RW
+     - memory
+     - bits 15:0 coefficient i = t·64 + y·8 + x, signed, reads sign-extended
+   * - 0x2000 + 4w
+     - FINE(w)
+     - RW
+     - memory
+     - pixels 4·(w mod 2) to 4·(w mod 2)+3 of entry w div 2, byte k is pixel 4·(w mod 2)+k
+
+A fine template entry t·128 + y·4 + x div 8 holds pixels x to x+7 of row y of template t. DONE is set when the last beat of a job is accepted by the sink, and FAILED is set with it if any beat of the job had res_error. apb_irq is IRQ_ENABLE and DONE, synchronised into pclk.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - START while a job or MBIST runs
+     - PSLVERR, no effect
+   * - write to JOB, EDGE_MIN, ORIGIN, NOMINAL, COARSE or FINE while a job or MBIST runs
+     - PSLVERR, no effect
+   * - read of COARSE or FINE while a job or MBIST runs
+     - PSLVERR, data 0
+   * - read of any other register during a job
+     - OKAY, current value
+   * - write 1 to DONE in the cycle the job sets DONE
+     - the set wins and DONE stays 1
+   * - START with DONE set
+     - DONE and FAILED clear, the job starts
+   * - unmapped address
+     - PSLVERR, data 0, no effect
+   * - any access while the core is in reset
+     - PSLVERR, no effect
+   * - mbist_start during a job, ingest or APB access
+     - the test waits until the engine is idle
+   * - pixel beats during MBIST
+     - pix_ready stays low
+
+Number formats and arithmetic
+-----------------------------
+
+Divides and square roots truncate. Every output field rounds to nearest with ties away from zero, from one extra fraction bit.
+
+Quarter-scale image
+  Q[qy][qx] = (sum of the 16 pixels P[4qy+dy][4qx+dx] + 8) >> 4.
+
+Correlation sums
+  For a template T of n pixels (coarse: 8 x 8 signed 16-bit coefficients over Q, n = 64; fine: 32 x 32 unsigned pixels over P, n = 1,024) at position (x0, y0): STI = ΣT·I, SI = ΣI, SII = ΣI², ST = ΣT and STT = ΣT². Then N = n·STI - ST·SI, DT = n·STT - ST² and DI = n·SII - SI².
+
+Score
+  The score is r·\|r\| = sign(N)·N²/(DT·DI) with +1.0 = 32,768, held at 17 bits. It is 0 when N, DT or DI is 0. Otherwise each of \|N\|, DT and DI is normalised to a 16-bit mantissa m in [2^15, 2^16) with exponent e (value ≈ m·2^e, truncating). With s = 15 + 2e_N - e_T - e_I the magnitude is floor(m_N²·2^s / (m_T·m_I)), taken exactly for either sign of s, and limited to 32,768.
+
+Search
+  A template with DT = 0 fails the fiducial. The coarse search scores positions 0 to 24 in x and y. The peak is the highest score, the first in raster order on ties. The fine search scores the 5 x 5 positions from corner c = clamp(4·p - 2, 0, 92) in each axis, with the same peak rule.
+
+Subpixel offset
+  With a, b, c the fine scores left of, at and right of the peak, the offset is trunc(128·(a - c) / (a - 2b + c)) in 1/256 pixel. It is 0 when the denominator is 0 or the peak lies on the edge of the 5 x 5 window. The same holds for y.
+
+Ray centre
+  C = (c + p + 15)·256 + 128 + offset in Q8.8, for each axis, with p the fine peak index.
+
+Edge sampler
+  Ray k (0 to 63) steps by d = (round(128·cos 2πk/64), round(128·sin 2πk/64)) in Q8.8, a half pixel. Sample j (0 to 31) lies at C + j·d. A sample with integer part outside 0 to 126 in either axis ends the ray. Its value is the bilinear tap h0·(256 - fy) + h1·fy shifted right by 8, with h0 = P[y][x]·(256 - fx) + P[y][x+1]·fx and h1 the same on row y + 1, for a Q8.8 value. The gradient of sample j > 0 is \|v_j - v_j-1\|. A ray with at least two samples and a largest gradient of at least EDGE_MIN gives one point at the first largest gradient j*, at offset u = ((j*·d - (d >>> 1)) + 8) >>> 4 from C in 1/16 pixel, and likewise v.
+
+Circle fit
+  The fit cluster runs a fixed microprogram (``model/fit_program.py``) on the points: sums of u, v, u², v², uv, w = (u² + v²) >> 7, uw and vw, the centred normal equations of the algebraic (Kåsa) circle fit, operands shifted to 24 bits before products, a 32-bit determinant, and the centre offset in Q8.9. The centre is (2C + offset) rounded to Q8.8. The radius is the truncated square root of the mean squared distance in Q8.9 units, rounded to Q8.8.
+
+Board transform
+  Positions are taken about their centroids and scaled by the number of slots n. Two slots give the scaled rigid transform a = d = Σ(q·p)/Σ\|p\|² and c = -b = Σ(q × p)/Σ\|p\|². Three or four give the least-squares affine transform through the 2 x 2 normal matrix. Second moments are shifted to 24 bits before products, the linear terms come out in Q2.21 and the translations as (ΣM - A·ΣN)/n in Q12.9, and each is rounded to its field.
+
+Machine operations
+  The fit cluster's operations are defined by the interpreter in ``model/fit_program.py``. MAC operands are the low 24 bits of a register, sign-extended, and the accumulator has 64 bits. A read of the accumulator shifts right arithmetically and saturates to 32 bits. A divide computes trunc(ACC·2^s / divisor) for s from -64 to 63, saturates to 32 bits, and returns 0 for a zero divisor. A square root of a negative value is 0.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-flop synchroniser on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - rst_n alone
+     - 80 ns (10 clk and 4 pclk cycles)
+     - The core returns to idle: a job is abandoned, pix_ready and res_valid go low, an offered result beat is withdrawn, configuration registers return to their reset values and MBIST stops. Memory contents are kept, except during MBIST. APB accesses complete with PSLVERR until the core has left reset and that state has reached pclk.
+   * - presetn alone
+     - 100 ns (12 clk and 5 pclk cycles)
+     - The APB side of the bridge returns to idle and apb_irq is low. The core keeps running. An access cut by the reset either takes effect once, or not at all.
+   * - both
+     - both lengths
+     - As both of the above.
+
+The length of presetn covers the longest core-side access (8 clk cycles) plus three clk cycles, so that a core access started before the reset has ended before the bridge can start another. A pixel beat or an APB access may be offered in the first cycle after a reset ends. The pixel beat is taken once pix_ready rises, and the access completes normally or with PSLVERR.
+
+Clock crossing
+--------------
+
+An APB access raises a request level in pclk. The request and its acknowledge each cross through a two-flop synchroniser in a four-phase handshake. The address, write data and direction are held in pclk registers while the request is up, and the read data and error are held in clk registers while the acknowledge is up. These payload registers have no reset, so a reset on one side never changes a value that the other side is about to sample. A request that has reached the core-side synchroniser is performed there once. An access cut by either reset either takes effect once and returns OKAY with correct data, or returns PSLVERR.
+
+Memory test
+-----------
+
+A rising edge on mbist_start requests a March C- test of all seven macros through their test ports. The test starts when no job, ingest or APB access is in progress, and pix_ready stays low while it runs. A_BIST_EN changes only with both memory enables low in the cycle before and the cycle after. mbist_done rises at the end and stays high until the next request. mbist_fail bit order is u_bank0 to u_bank3, u_quarter, u_fine_tmpl and u_coarse_tmpl. Memory contents are undefined afterwards, so software reloads the templates. In scan mode every macro's enables are held low.
