@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each finding below was shown with a failing case. The second table holds three cases that were found later by reading the plan. Bench runs are named by their plusargs in ``design.json`` (``test=NAME``). The status column says whether the covering test has run on the current design.
+
+.. list-table:: Review of the plan
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At four lanes the coarse search needs seven passes a row and a fine row two passes, so a region takes about 28,200 cycles. At five or six lanes the margin is under 3%.
+     - serious
+     - LANES is chosen between 7 and 12, nearest 33,000 cells. The cycle table counts the score drains and the turn to the fine window.
+     - test=workload (FIGURE region_cycles against 20,000)
+   * - R2
+     - A window that is an affine copy of the template scores exactly +1.0, which has no Q1.15 code and would wrap to -1.0, so the true peak ranks last.
+     - serious
+     - Scores are compared at 17 bits with +1.0 = 32,768, and only the result beat saturates to 0x7FFF.
+     - test=degenerate (exact copy inside the window and on its edge)
+   * - R3
+     - A flat window or template gives 0/0, and a truncating divider returns all ones, so a flat area wins.
+     - serious
+     - A position with DT = 0 or DI = 0 scores 0. A flat template fails the fiducial.
+     - test=degenerate (flat region, clipped region, zero templates)
+   * - R4
+     - A reset on one side of the APB bridge clears the payload that the other side is about to sample, so an access runs from a torn address or returns cleared data with OKAY.
+     - serious
+     - Only the request, the acknowledge and the state machines reset. A cut access takes effect once with OKAY, or returns PSLVERR. presetn is at least the core-side bound plus three cycles.
+     - test=resets (each reset in each cycle of a write and a read)
+   * - R5
+     - Scan shift and MBIST entry can access a macro in the cycle next to an A_BIST_EN change, and mbist_start during a job overwrites all seven macros.
+     - serious
+     - Enables are held low in scan mode and around each A_BIST_EN change. MBIST waits for an idle engine and blocks pixels and template accesses.
+     - test=mbist; scan shift simulation
+   * - R6
+     - The fit cluster's 400 x 400 um region cannot hold its 9,600 cells, and a square with every corner within 450 um of its centre holds at most 202,500 um².
+     - serious
+     - The file is bit-sliced with the operand flops mid-slice. The region is sized from synthesis at 55% density or less, in the north-east corner.
+     - placement run with ``scripts/check_regfile_distance.py``
+   * - R7
+     - The score unit cannot return eight scores in a 72-cycle pass at 2,500 cells.
+     - minor
+     - Operands are normalised to 16-bit mantissas before squaring, multiplying and dividing. The lanes stall rather than lose sums.
+     - first synthesis cell count by unit; test=workload
+   * - R8
+     - One shared 16-bit path for templates and quarter image makes a coarse pass 128 cycles.
+     - minor
+     - The coarse coefficient and the quarter image have paths of their own.
+     - test=workload
+   * - R9
+     - The outline was sized before the scan swap, which adds about 87,000 um².
+     - minor
+     - The outline is computed from the area with scan flops and clock gates.
+     - floorplan record in ``runs/``
+   * - R10
+     - SRAM inputs need hold delay at both corners on about 800 inputs.
+     - minor
+     - Delay cells are budgeted, shared ahead of fan-out.
+     - hold slack at the fast and slow corners of the first routed run
+   * - R11
+     - Rows M and T overlapped by 0.34 um while a 20 um halo was planned.
+     - minor
+     - Rows M and T are 20 um apart with no cells between them.
+     - ``scripts/check_floorplan.py`` in CI
+   * - R12
+     - A core reset in the middle of a board withdraws a result beat, and the receiver cannot find the next board.
+     - minor
+     - res_first marks the first beat of each job.
+     - test=resets (rst_n during a board's results)
+
+.. list-table:: Later cases
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - One fiducial of a board fails, yet the transform beats are marked invalid only for a singular transform. A fit over all slots gives a wrong transform without res_error.
+     - serious
+     - If any slot of the job fails, both transform beats carry res_error. The fit program checks the failure mask first.
+     - test=framing (a failure in each slot of two-, three- and four-slot boards)
+   * - S2
+     - A board turned by 180 degrees gives tx = 3,000 pixels, which wraps in the 20-bit Q12.8 field, with res_error low.
+     - serious
+     - Every coefficient is range-checked after rounding, and one outside its field puts res_error on both transform beats.
+     - test=degenerate (the 180-degree board, translations inside and outside the range)
+   * - S3
+     - After a core reset in region 1, a restarted job takes region 2 of the old board as slot 0.
+     - serious
+     - The first region of a board carries a board mark (pix_first and pix_last on beat 0), and slot 0 discards beats until it.
+     - test=resets (rst_n in region 1, source continuing)

@@ -1,0 +1,198 @@
+Boxthorn-FRE plan
+=================
+
+Boxthorn-FRE is the fiducial registration engine of the placement machine's board camera. For each region of interest that the frame-buffer block streams to it, the engine finds the fiducial by normalised correlation against one of four stored templates, refines the peak to 1/256 pixel, samples 64 radial rays for the fiducial's edge and fits a circle to the edge points. After the last region of a board it computes the board transform from two to four fiducials. It is one flat block in IHP SG13G2, clocked at 120 MHz at the slow corner (1.08 V, 125 C) with on-chip variation.
+
+The ports, registers, result formats and arithmetic are specified in ``interface.rst``. This document covers the structure, the budgets and the physical plan.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   pix_* --> fre_ingest --> u_bank0..3 (rows interleaved by 4) --+--> fre_corr + LANES x fre_lane --> fre_score
+                      \--> u_quarter (4 x 4 average) ------------/          ^                          |
+   APB --> fre_apb_bridge --> fre_regs --> u_fine_tmpl, u_coarse_tmpl -------/               ray centre, score
+                                                                                                       v
+   res_* <-- fre_results <-- fre_ctrl <-- fre_fit (register file, MAC, ALU, divider, sequencer) <-- fre_edge
+
+A job runs its slots one after another. For each slot the ingest writes the region into the four banks and the quarter-scale image, the correlator runs the coarse and fine searches, the score unit finds the peak and the subpixel offset, the edge sampler walks the rays from the ray centre, and the fit cluster accumulates the edge points and solves the circle. The fiducial beat then goes out. After the last slot the fit cluster runs the transform program and the two transform beats follow.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - function
+   * - ingest
+     - fre_ingest
+     - input buffer, framing, bank writes, quarter-scale accumulation
+   * - correlator
+     - fre_corr, fre_lane x LANES
+     - passes, image window, template broadcast, per-lane sums
+   * - score and peak
+     - fre_score
+     - normalised r·\|r\|, peak search, parabolic subpixel offset
+   * - edge sampler
+     - fre_edge
+     - 64 rays, bilinear taps, gradient peak per ray
+   * - fit cluster
+     - fre_fit, fre_regfile, fre_mac, fre_alu, fre_divsqrt, fre_sequencer
+     - circle fit and board transform by a fixed microprogram
+   * - results
+     - fre_results
+     - output register slice
+   * - control
+     - fre_ctrl
+     - job and slot sequencing, status
+   * - APB
+     - fre_apb_bridge, fre_regs
+     - APB3 slave in pclk, four-phase crossing, registers, template access
+   * - memory test
+     - fre_mbist
+     - March C- on the seven macros
+   * - wrappers
+     - fre_sram_512x64, fre_sram_256x32, fre_sram_256x16, fre_clock_gate, fre_sync, fre_reset_sync
+     - kit macros and cells behind project interfaces
+
+Cycle budget
+------------
+
+The correlator broadcasts one template value per cycle to every lane. Lane l takes candidate offset x0 + l of the current row of offsets and reads its image pixel from stage l of a shifting window that is loaded in parallel from memory words, so a template row costs exactly its width in cycles.
+
+.. list-table:: Cycles per region at LANES = 8
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - ingest at full rate
+     - 2,048
+   * - coarse: 25 rows x ceil(25 / 8) passes x (64 + 8)
+     - 7,200
+   * - last coarse scores, peak, turn to the fine window
+     - 100
+   * - fine: 5 passes x (1,024 + 16)
+     - 5,200
+   * - last fine scores and subpixel offset
+     - 140
+   * - edge sampling: 64 rays x up to 32 samples x 1.15
+     - 2,400
+   * - circle fit after the last ray
+     - 700
+   * - total, first beat to fiducial beat
+     - 17,800
+
+The target is 20,000 cycles, which leaves 11% at seven or eight lanes. Below seven lanes the coarse search needs five passes a row and the margin falls to about 2%. The score unit must return LANES scores within each 72-cycle pass.
+
+Size
+----
+
+The planned 33,000 cells were an estimate. Synthesis with every register kept, scan flops counted and clock gates mapped gives 61,047 cells at eight lanes and 58,860 at seven (``runs/2026-12-23-size.rst``). LANES is therefore 7, the lowest legal value, which needs four coarse passes a row like eight lanes. The planned size is about 59,000 cells, inside the ceiling of 66,000. The fit cluster (21,100 cells, of which 8,100 are the register file), the score unit (9,900) and the edge sampler (4,900) account for most of the difference from the first estimates.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - u_bank0 to u_bank3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - region rows r with r mod 4 equal to the bank, at (r div 4)·16 + x div 8
+   * - u_quarter
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - quarter-scale image, 4 pixels a word, at qy·8 + qx div 4
+   * - u_fine_tmpl
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - four 32 x 32 fine templates, 8 pixels a word
+   * - u_coarse_tmpl
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - four 8 x 8 coarse templates, one signed coefficient a word
+
+Each macro sits behind a wrapper that ties A_DLY high and registers A_DOUT, so read data arrives two cycles after the address. The macros' clock-to-output is 6.4 to 6.7 ns at the slow corner (SRAM datasheet, timing characteristics), which leaves only wire between A_DOUT and the capture flop. Rows are interleaved over four banks so that the next row of any window and both rows of a bilinear tap always come from another bank. The MBIST controller drives the A_BIST_* port, so the functional port carries no test multiplexer. A_BIST_EN and A_MEN are held low while scan_mode is high.
+
+Fit cluster
+-----------
+
+The register file holds 32 entries of 32 bits in standard cells, with four read ports and two write ports. Read ports 0 and 1 feed the 24 x 24 multiply-accumulate, and ports 2 and 3 feed the ALU and the divide and square-root unit. Write port 0 takes MAC results, and port 1 takes ALU, divider and external values (edge points, slot data). A read takes one cycle from the read-address register through the 32-way multiplexer and the bypass select into the operand register. Each entry has its own clock gate, enabled by either write port.
+
+The file is built as 32 bit slices. Each slice holds the 32 entry flops of one bit, its four read multiplexers and bypass, and the four operand flops of that bit in its middle. The 450 um rule (every file flop within 450 um, Manhattan between cell centres, of the operand flops it feeds) is measured on the placed design by ``scripts/check_regfile_distance.py``.
+
+The sequencer is hardwired. Its ROM is generated from the microprogram in ``model/fit_program.py``, which the reference model interprets, so the model and the RTL share every intermediate format.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - domain
+   * - clk
+     - 8.333 ns
+     - 40 ns
+     - everything but the APB side of the bridge
+   * - pclk
+     - 20 ns
+     - 40 ns
+     - APB side of fre_apb_bridge, APB reset synchroniser
+
+Each reset asserts asynchronously and deasserts through a two-flop synchroniser on its own clock. While scan_mode is high each synchroniser passes its reset pin through. Crossings are the four-phase request and acknowledge of the bridge, the interrupt level and the core's reset state into pclk, and mbist_start into clk. Each goes through a two-flop synchroniser.
+
+Test
+----
+
+Every flop is a scan flop (sg13g2_sdfrbpq_1). There are eight chains: chains 0 to 6 on clk, balanced within 10%, and chain 7 on pclk, so no chain mixes clocks. Flops are swapped after the floorplan and chains are stitched by location after global placement. Clock gates are sg13g2_slgcp_1 behind fre_clock_gate with scan_en on the test enable. We gate the lanes (idle lanes in fine passes and outside the search), the register-file entries, the ingest's quarter accumulators and the fit units.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as it is tall. Its core holds the synthesised cells (scan flops and clock gates mapped) plus the seven macros at 52% utilisation. The macros sit in three horizontal rows because their supply pins run upright on Metal4 at the pin edge and must be crossed by Metal5 straps. Over a macro only Metal5 is free for signals, so each row is a wall for north-south wires.
+
+.. code-block:: text
+
+        +-----------------------------------------------------------------+
+        | pix_data[0] ... pix_ready           | res_data[0] ... res_ready |
+        | ingest, quarter builder             | results                   |
+        | APB bridge, registers               | fit cluster region        |
+        | T-row ports (capture, write)        |                           |
+        |   row T (MX, pins up): u_fine_tmpl | u_quarter | u_coarse_tmpl  |
+        |   row M (R0, pins down): u_bank2 | u_bank3          east strip  |
+        | W +-----------------------------------------------              |
+        | e | court: bank ports, window, lanes, score, edge sampler       |
+        | s +-----------------------------------------------              |
+        | t |  row S (MX, pins up): u_bank0 | u_bank1                     |
+        +-----------------------------------------------------------------+
+          clk, rst_n, APB, MBIST and scan pins on the west edge
+
+- The north band holds no macros, so the 137-pin stream bus, the ingest and the result path have Metal1 to Metal4 to themselves.
+- All four banks face the court between rows S and M, which holds the bank capture and write registers, the image window, the lanes, the score unit and the edge sampler.
+- Row T faces the north band, where the ingest writes u_quarter and the registers write the templates.
+- The fit cluster sits in the north-east under the result pins and runs down the east strip.
+- Macros get a 20 um halo. Rows M and T are 20 um apart with no cells between them, and soft blockages keep the placer out of narrow pockets.
+
+- The register file's 32 bit slices each get a column fence inside the fit-cluster region, so that no entry flop can drift more than a column's height from its operand flops.
+
+The outline and the macro coordinates are computed by ``flow/floorplan.py`` from the synthesised area. With 950,067 um² of cells (scan flops counted) and 828,128 um² of macros at 52%, the core is 2,344.8 x 1,455.3 um and the die 2,364.96 x 1,477.98 um. Row S starts at the core's south edge, and the banks in rows S and M stand 100 um apart, because a 60 um gap left the route estimate short of tracks at its mouths (``runs/2026-12-23-placement.rst``).
+
+Power grid
+----------
+
+Standard-cell rails are on Metal1. Metal5 straps run east to west over each macro row and cross the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). TopMetal1 straps at a 120 um pitch run north to south over the whole block, feed the rails and carry the block's supply pins. TopMetal2 belongs to the chip. The static drop must stay within 3% per rail.
+
+Constraints
+-----------
+
+One SDC per mode lives in ``constraints/``. Uncertainty is 0.25 ns for setup and 0.05 ns for hold, and derates are 5% early and late on cells and nets. Pixel and result ports carry 3.3 ns input and output delays against clk, and APB ports 10 ns against pclk, each counted from the mean clock arrival at the registers. Crossings carry a set_max_delay with -ignore_clock_latency and set_false_path -hold. There are no other exceptions.
+
+Verification
+------------
+
+The reference model (``model/``) is bit-exact for every output. ``model/gen_cases.py`` writes test images, templates and the expected result streams into ``tests/cases/``. The self-checking testbench ``tb/fre_tb.sv`` is written from this specification and checks every result beat. Its runs are listed in ``doc/design_review.rst`` against the review's findings.
