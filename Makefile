@@ -1,2 +1,38 @@
+# Boxthorn-FRE: RTL to GDS, the hand-off views and the sign-off run.
+# `make ci` is the test command that continuous integration runs.
+
+SIGNOFF_CONFIG := signoff/fre.toml
+SIGNOFF_CORES ?= 6
+
+.PHONY: all ci ci-function ci-layout bench signoff pictures
+
+all: place
+
 include tools/tools.mk
 include flow/flow.mk
+-include flow/checks.mk
+-include flow/backend.mk
+-include tools/verify.mk
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# LAYOUT THROUGH PLACEMENT
+ci-layout: place_check floorplan_check_selftest
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_placed.def --out build/signoff/ci-early
+
+# The two halves share no files, so they run side by side.
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+# SIGN-OFF
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/fre
+
+# The README's picture, made smaller from the placed layout's picture.
+pictures: $(FLOW_DIR)/placed.png
+	convert $< -resize 1000x -colors 64 runs/placed.png
