@@ -91,7 +91,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - A board turned by 180 degrees gives tx = 3,000 pixels, which wraps in the 20-bit Q12.8 field, with res_error low.
      - serious
      - Every coefficient is range-checked after rounding, and one outside its field puts res_error on both transform beats.
-     - test=degenerate (the 180-degree board, translations inside and outside the range)
+     - test=limits (the 180-degree board, translations one step inside and outside the range)
    * - S3
      - After a core reset in region 1, a restarted job takes region 2 of the old board as slot 0.
      - serious
