@@ -1,0 +1,123 @@
+# CHECK COMMANDS
+CHECK_DIR := build/checks
+CHECK_THREADS := 4
+
+CHECK_LAYOUT_COMMAND = laypnr -threads $(CHECK_THREADS) -no_splash -exit
+SIMULATION_COMMAND = poppy sim --threads $(CHECK_THREADS)
+EQUIVALENCE_COMMAND = eqcheck --config
+
+PLACED_DB := $(FLOW_DIR)/7_placed.odb
+PLACED_NETLIST := $(CHECK_DIR)/placed.v
+
+.PHONY: equiv equiv_selftest scan_sim scan_sim_selftest xcheck xcheck_selftest
+
+# $(1) log, $(2) line that a passing run prints
+expect_pass = grep -q "$(2)" $(1) || { tail -30 $(1); echo "no '$(2)' in $(1)"; exit 1; }
+
+# PLACED NETLIST
+$(PLACED_NETLIST): $(PLACED_DB) flow/placed_netlist.tcl
+	@mkdir -p $(dir $@)
+	PLACED_DB=$< NETLIST_OUT=$@ $(CHECK_LAYOUT_COMMAND) flow/placed_netlist.tcl > $(CHECK_DIR)/placed_netlist.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/placed_netlist.log; exit 1; }
+
+# EQUIVALENCE
+# The checker refuses paths through a symbolic link and inputs in its working folder, so it
+# runs in the resolved folder with every input one level below.
+EQUIV_DIR := $(CHECK_DIR)/equiv
+EQUIV_INPUTS := $(EQUIV_DIR)/in
+SCAN_OUTPUTS := scan_out
+
+$(EQUIV_INPUTS)/ref.v: $(RTL_FILES) design.json scripts/equiv_job.py
+	@mkdir -p $(dir $@)
+	gatesyn ref --top $(shell python3 scripts/equiv_job.py top design.json) --threads $(CHECK_THREADS) \
+	    $(addprefix --lib ,$(shell python3 scripts/equiv_job.py liberty design.json)) \
+	    $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(EQUIV_DIR)/ref.findings \
+	    -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+
+# The flow's synthesis script runs again with its stages written. Its netlist should match the
+# flow's byte for byte, or the stages guide the proof less well.
+$(EQUIV_INPUTS)/stages/ladder.txt: $(RTL_FILES) tools/synth.tcl tools/equiv_stages.tcl constraints/fre_func.sdc
+	rm -rf $(EQUIV_INPUTS)/stages
+	@mkdir -p $(EQUIV_INPUTS)
+	gatesyn tools/equiv_stages.tcl $(EQUIV_INPUTS)/stages $(CHECK_THREADS) $(EQUIV_DIR)/synth \
+	    constraints/fre_func.sdc $(RTL_FILES) > $(EQUIV_DIR)/stages.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/stages.log; exit 1; }
+	@cmp -s $(EQUIV_DIR)/synth/fre_top.v $(NETLIST) \
+	    || echo "note: the staged netlist differs from $(NETLIST)"
+
+$(EQUIV_INPUTS)/placed.v: $(PLACED_NETLIST) scripts/equiv_job.py
+	@mkdir -p $(dir $@)
+	python3 scripts/equiv_job.py strip $< $@ $(SCAN_OUTPUTS)
+
+$(EQUIV_DIR)/job.yaml: tools/equiv_job.yaml design.json scripts/equiv_job.py $(FLOW_SDC)
+	@mkdir -p $(dir $@)
+	python3 scripts/equiv_job.py job --design design.json --template $< --golden in/ref.v \
+	    --candidate in/placed.v --hints in/stages --threads $(CHECK_THREADS) --out $@
+
+EQUIV_READY := $(EQUIV_DIR)/job.yaml $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/placed.v $(EQUIV_INPUTS)/stages/ladder.txt
+
+# Only exit 0 passes. A real fault may also end as "no answer".
+equiv: $(EQUIV_READY)
+	dir=$$(realpath -e $(EQUIV_DIR)) && cd "$$dir" && { $(EQUIVALENCE_COMMAND) job.yaml > eqcheck.out 2>&1 \
+	    || { tail -20 eqcheck.out; exit 1; }; }
+	@grep -h "Verdict" $(EQUIV_DIR)/eqcheck.out
+
+# One AND gate of the placed netlist becomes an OR gate, and the check must find the difference.
+EQUIV_FAULT_DIR := $(CHECK_DIR)/equiv_selftest
+
+equiv_selftest: $(EQUIV_READY)
+	rm -rf $(EQUIV_FAULT_DIR)
+	@mkdir -p $(EQUIV_FAULT_DIR)/in
+	cp -r $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/ref.v.boxes $(EQUIV_INPUTS)/stages $(EQUIV_FAULT_DIR)/in/
+	cp $(EQUIV_DIR)/job.yaml $(EQUIV_FAULT_DIR)/
+	sed '0,/^ sg13g2_and2_1 /s// sg13g2_or2_1 /' $(EQUIV_INPUTS)/placed.v > $(EQUIV_FAULT_DIR)/in/placed.v
+	! cmp -s $(EQUIV_INPUTS)/placed.v $(EQUIV_FAULT_DIR)/in/placed.v
+	dir=$$(realpath -e $(EQUIV_FAULT_DIR)) && cd "$$dir" && { $(EQUIVALENCE_COMMAND) job.yaml > eqcheck.out 2>&1; \
+	    test $$? -eq 1 || { tail -20 eqcheck.out; echo "the changed gate was not found"; exit 1; }; }
+	@grep -h "Verdict" $(EQUIV_FAULT_DIR)/eqcheck.out
+
+# SCAN SHIFT
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_SIM = $(SIMULATION_COMMAND) -f tests/scan/netlist.f --top fre_scan_tb -nospecify --seed 1
+
+$(SCAN_DIR)/chains.args: $(PLACED_NETLIST) scripts/scan_chains.py
+	@mkdir -p $(dir $@)
+	python3 scripts/scan_chains.py $< --args $@ --order $(SCAN_DIR)/chains.order
+
+scan_sim: $(SCAN_DIR)/chains.args tests/scan/fre_scan_tb.sv tests/scan/netlist.f
+	$(SCAN_SIM) $(PLACED_NETLIST) -f $< > $(SCAN_DIR)/scan_sim.log 2>&1 \
+	    || { tail -30 $(SCAN_DIR)/scan_sim.log; exit 1; }
+	@$(call expect_pass,$(SCAN_DIR)/scan_sim.log,SCAN PASS)
+	@grep -h "SCAN PASS" $(SCAN_DIR)/scan_sim.log
+
+# The first two flops of chain 7 trade scan inputs. The tracer must reject the netlist, and the
+# simulation with the intact chain lengths must fail on it.
+scan_sim_selftest: $(SCAN_DIR)/chains.args
+	python3 tests/scan/swap_flops.py $(PLACED_NETLIST) $(SCAN_DIR)/chains.order 7 $(SCAN_DIR)/swapped.v
+	! python3 scripts/scan_chains.py $(SCAN_DIR)/swapped.v > $(SCAN_DIR)/swapped_trace.log 2>&1
+	@grep -h "on no chain" $(SCAN_DIR)/swapped_trace.log
+	! $(SCAN_SIM) $(SCAN_DIR)/swapped.v -f $< > $(SCAN_DIR)/swapped_sim.log 2>&1
+	@grep -h -m 1 "chain 7:" $(SCAN_DIR)/swapped_sim.log
+
+# FOUR-STATE RESET CHECK
+XCHECK_DIR := $(CHECK_DIR)/xcheck
+XCHECK_SIM = $(SIMULATION_COMMAND) -f tests/xcheck/kit.f $(RTL_FILES) tests/xcheck/fre_xcheck_tb.sv --top fre_xcheck_tb
+
+# $(1) run name, $(2) options
+define xcheck_run
+	$(XCHECK_SIM) $(2) > $(XCHECK_DIR)/$(1).log 2>&1 || { tail -30 $(XCHECK_DIR)/$(1).log; exit 1; }
+	@$(call expect_pass,$(XCHECK_DIR)/$(1).log,XCHECK PASS)
+	@echo "$(1): XCHECK PASS"
+endef
+
+xcheck: $(RTL_FILES) tests/xcheck/fre_xcheck_tb.sv tests/xcheck/kit.f
+	@mkdir -p $(XCHECK_DIR)
+	$(call xcheck_run,unknown,--seed 1 +start=unknown)
+	$(call xcheck_run,random_1,--seed 1 +start=random --two-state=random:1 --two-state-module fre_top)
+	$(call xcheck_run,random_2,--seed 2 +start=random --two-state=random:2 --two-state-module fre_top)
+
+# apb_irq is forced unknown in the middle of the first checked window.
+xcheck_selftest: $(RTL_FILES) tests/xcheck/fre_xcheck_tb.sv tests/xcheck/fre_xcheck_fault.sv
+	@mkdir -p $(XCHECK_DIR)
+	! $(XCHECK_SIM) tests/xcheck/fre_xcheck_fault.sv --top fre_xcheck_fault --seed 1 > $(XCHECK_DIR)/fault.log 2>&1
+	@grep -h -m 1 "unknown after the reset" $(XCHECK_DIR)/fault.log
