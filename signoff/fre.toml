@@ -37,3 +37,35 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 workload = "test=workload"
 from_ns = "job_start_ns"
 to_ns = "job_end_ns"
+
+# PORT BUDGETS
+# The locked budgets cover the streams and APB in func. These add the test ports, and every
+# interface in shift, at the delays that the SDC of each mode sets.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]             # the tester drives and strobes at a quarter of the 40 ns period
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["pix_*", "res_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

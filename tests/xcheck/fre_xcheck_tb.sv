@@ -1,0 +1,218 @@
+// Four-state reset check of the RTL: no control output may be unknown once a reset has acted.
+module fre_xcheck_tb;
+
+  localparam real CLK_PERIOD = 8.333;
+  localparam real PCLK_PERIOD = 20.0;
+  localparam real RST_N_MIN_NS = 80.0;
+  localparam real PRESETN_MIN_NS = 100.0;
+  localparam int SETTLE_CYCLES = 8;        // clk cycles from a release until the checks start
+  localparam int CHECK_CYCLES = 200;       // clk cycles checked after each reset
+
+  // CLOCKS
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  always #(CLK_PERIOD / 2.0) clk = ~clk;
+
+  initial begin
+    #3.1;
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  // DESIGN
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic [63:0] pix_data = '0;
+  logic pix_first = 1'b0;
+  logic pix_last = 1'b0;
+  logic pix_valid = 1'b0;
+  wire pix_ready;
+  wire [63:0] res_data;
+  wire res_first;
+  wire res_last;
+  wire res_error;
+  wire res_valid;
+  logic res_ready = 1'b1;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [13:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire apb_irq;
+  logic mbist_start = 1'b0;
+  wire mbist_done;
+  wire [6:0] mbist_fail;
+  wire [7:0] scan_out;
+
+  fre_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pix_data    (pix_data),
+    .pix_first   (pix_first),
+    .pix_last    (pix_last),
+    .pix_valid   (pix_valid),
+    .pix_ready   (pix_ready),
+    .res_data    (res_data),
+    .res_first   (res_first),
+    .res_last    (res_last),
+    .res_error   (res_error),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .apb_irq     (apb_irq),
+    .mbist_start (mbist_start),
+    .mbist_done  (mbist_done),
+    .mbist_fail  (mbist_fail),
+    .scan_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (8'd0),
+    .scan_out    (scan_out)
+  );
+
+  // CONTROL OUTPUTS
+  wire [23:0] controls = {pix_ready, res_valid, res_first, res_last, res_error, apb_pready,
+                          apb_pslverr, apb_irq, mbist_done, mbist_fail, scan_out};
+
+  function automatic string names(logic [23:0] value);
+    string list = "";
+    string labels [24] = '{"pix_ready", "res_valid", "res_first", "res_last", "res_error",
+                           "apb_pready", "apb_pslverr", "apb_irq", "mbist_done",
+                           "mbist_fail[6]", "mbist_fail[5]", "mbist_fail[4]", "mbist_fail[3]",
+                           "mbist_fail[2]", "mbist_fail[1]", "mbist_fail[0]",
+                           "scan_out[7]", "scan_out[6]", "scan_out[5]", "scan_out[4]",
+                           "scan_out[3]", "scan_out[2]", "scan_out[1]", "scan_out[0]"};
+    for (int bit_index = 23; bit_index >= 0; bit_index--)
+      if ($isunknown(value[bit_index]))
+        list = {list, " ", labels[23 - bit_index]};
+    return list;
+  endfunction
+
+  // CHECKS
+  int errors = 0;
+  bit checking = 1'b0;
+  string phase = "";
+
+  function automatic void report(string text);
+    errors++;
+    if (errors <= 20)
+      $error("%s: %s", phase, text);
+  endfunction
+
+  always @(posedge clk)
+    if (checking && $isunknown(controls))
+      report($sformatf("unknown after the reset:%s", names(controls)));
+
+  always @(negedge clk) begin
+    if (!rst_n && (pix_ready !== 1'b0 || res_valid !== 1'b0))
+      report($sformatf("pix_ready %b and res_valid %b while rst_n is low", pix_ready, res_valid));
+    if (!presetn && apb_irq !== 1'b0)
+      report($sformatf("apb_irq %b while presetn is low", apb_irq));
+  end
+
+  // STIMULUS
+  task automatic pulse_resets(bit core, bit apb, string name);
+    real length;
+    phase = name;
+    checking = 1'b0;
+    #($urandom_range(0, 9) * 1.0);
+    length = apb ? PRESETN_MIN_NS : RST_N_MIN_NS;
+    if (core)
+      rst_n = 1'b0;
+    if (apb)
+      presetn = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (SETTLE_CYCLES) @(posedge clk);
+    checking = 1'b1;
+  endtask
+
+  // Traffic between the resets, so that each one cuts a transfer in flight
+  task automatic apb_read(logic [13:0] address);
+    int waited = 0;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_paddr <= address;
+    apb_pwrite <= 1'b0;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (apb_pready !== 1'b1 && presetn && waited < 100);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic offer_beats(int count);
+    for (int beat = 0; beat < count; beat++) begin
+      @(posedge clk);
+      pix_valid <= 1'b1;
+      pix_first <= beat == 0;
+      pix_data <= {$urandom, $urandom};
+    end
+    @(posedge clk);
+    pix_valid <= 1'b0;
+    pix_first <= 1'b0;
+  endtask
+
+  task automatic run_checked(string name);
+    fork
+      apb_read(14'h008);
+      offer_beats(4);
+    join_none
+    repeat (CHECK_CYCLES) @(posedge clk);
+    $display("%s: %0d cycles checked", name, CHECK_CYCLES);
+  endtask
+
+  // The run must start where it claims to, or the check proves nothing.
+  initial begin
+    string start;
+    start = "unknown";
+    void'($value$plusargs("start=%s", start));
+    repeat (3) @(posedge clk);
+    phase = {start, " start"};
+    if (start == "unknown" && !$isunknown(controls))
+      report("every control output is known before any reset");
+    if (start == "random" && $isunknown(controls))
+      report($sformatf("unknown before any reset in a two-state run:%s", names(controls)));
+    pulse_resets(1'b1, 1'b1, "both resets after the start");
+    run_checked(phase);
+    pulse_resets(1'b1, 1'b0, "rst_n alone");
+    run_checked(phase);
+    fork
+      apb_read(14'h000);
+    join_none
+    pulse_resets(1'b0, 1'b1, "presetn alone");
+    run_checked(phase);
+    fork
+      offer_beats(4);
+    join_none
+    pulse_resets(1'b1, 1'b1, "both resets");
+    run_checked(phase);
+    if (errors == 0)
+      $display("XCHECK PASS");
+    else
+      $error("XCHECK FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #200us;
+    $fatal(1, "XCHECK FAIL: the run did not end");
+  end
+
+endmodule
