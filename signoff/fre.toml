@@ -69,3 +69,56 @@ name = ["apb_*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers and template words are 32-bit aligned, so the byte offset is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge latches an access in its setup phase and ends it by its own handshake state, so the access-phase flag adds nothing"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+to = ["u_mbist.u_start_sync.meta"]
+reason = "an outside test pin, taken through a two-flop synchroniser on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req_raised", "u_regs.ack", "u_regs.irq"]
+reason = "four-phase request and acknowledge of the APB bridge, and the interrupt level, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.released"]
+reason = "core reset, asserted asynchronously and released through a two-flop synchroniser on clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset.meta", "u_apb_reset.released"]
+reason = "APB reset, asserted asynchronously and released through a two-flop synchroniser on pclk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_apb_bridge.core_running"]
+reason = "the core's reset state, a flop cleared by the synchronised core reset, enters pclk through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_addr", "u_apb_bridge.req_wdata", "u_apb_bridge.req_write"]
+reason = "held in pclk while the request is up; the core samples them only after the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "held in clk while the acknowledge is up; the bridge samples them only after the synchronised acknowledge rises"
