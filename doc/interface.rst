@@ -270,7 +270,9 @@ Where requests meet
    * - any access while the core is in reset
      - PSLVERR, no effect
    * - mbist_start during a job, ingest or APB access
-     - the test waits until the engine is idle
+     - the test waits until the engine is idle, where an APB access counts from the cycle its request has passed the core's synchroniser
+   * - APB access whose request reaches the core after the test started
+     - PSLVERR, as any template access during MBIST
    * - pixel beats during MBIST
      - pix_ready stays low
 

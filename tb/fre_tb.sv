@@ -46,6 +46,7 @@ module fre_tb;
   localparam real RST_N_MIN_NS = 80.0;
   localparam real PRESETN_MIN_NS = 100.0;
   localparam int APB_TIMEOUT = 400;        // pclk cycles
+  localparam int REGION_BUDGET = 17800;    // plan's cycles from first beat to fiducial beat, target 20,000
   localparam int MAX_ERRORS = 10;
 
   // CLOCKS AND RESETS
@@ -132,8 +133,12 @@ module fre_tb;
   );
 
   // VERDICT
+  // Ports are judged once the power-on reset is over. A flop whose random start already matches
+  // its reset sees no reset edge and clears only on its first clock, so a random start can leave
+  // an output high for that first cycle of the reset.
   int errors = 0;
   bit stopped = 1'b0;
+  bit judging = 1'b0;
   string test_name = "";
 
   function automatic void stop_bench();
@@ -234,6 +239,8 @@ module fre_tb;
   int gap_percent = 0;
   longint beats_taken = 0;
   longint region_start_cycle [MAX_SEGMENTS];
+  longint region_begun = 0;
+  bit region_slowed = 1'b1;                // a source gap or a held result since beat 0
 
   function automatic int segment_beats(int segment);
     return int'(segment_words[segment][27:16]);
@@ -267,8 +274,11 @@ module fre_tb;
     logic [65:0] beat;
     if (pix_valid && pix_ready) begin
       beats_taken++;
-      if (current_beat == 0 && is_region(current_segment))
+      if (current_beat == 0 && is_region(current_segment)) begin
         region_start_cycle[current_segment] = cycle;
+        region_begun = cycle;
+        region_slowed = 1'b0;
+      end
       current_beat++;
       if (current_beat == segment_beats(current_segment))
         current_segment = -1;
@@ -285,6 +295,8 @@ module fre_tb;
         pix_last <= beat[64];
         pix_first <= beat[65];
       end else begin
+        if (current_segment >= 0)
+          region_slowed = 1'b1;
         pix_valid <= 1'b0;
         pix_data <= {$urandom, $urandom};
         pix_last <= 1'($urandom);
@@ -308,6 +320,7 @@ module fre_tb;
     logic error;
     logic first;
     logic last;
+    logic fiducial;                        // set in expected beats only
   } result_beat_t;
 
   result_beat_t expected_beats[$];
@@ -321,13 +334,17 @@ module fre_tb;
   result_beat_t stalled_beat;
   int core_resets = 0;
   int stalled_resets = 0;
+  longint slowest_region = 0;
 
   always @(negedge rst_n) core_resets++;
 
   always @(posedge clk) begin
     result_beat_t seen;
     result_beat_t expected;
-    seen = '{data: res_data, error: res_error, first: res_first, last: res_last};
+    longint span;
+    seen = '{data: res_data, error: res_error, first: res_first, last: res_last, fiducial: 1'b0};
+    if (res_valid && !res_ready)
+      region_slowed = 1'b1;
 
     // transfers
     if (res_valid && res_ready) begin
@@ -341,16 +358,24 @@ module fre_tb;
         check_value(64'(seen.error), 64'(expected.error), "result error");
         check_value(64'(seen.first), 64'(expected.first), "result first");
         check_value(64'(seen.last), 64'(expected.last), "result last");
+
+        // region latency at full rate
+        if (expected.fiducial && !expected.error && !region_slowed) begin
+          span = cycle - region_begun;
+          check(span <= REGION_BUDGET, $sformatf("region took %0d cycles, budget %0d", span, REGION_BUDGET));
+          if (span > slowest_region)
+            slowest_region = span;
+        end
       end
     end
 
     // a stalled beat holds until taken
-    if (result_stalled && stalled_resets == core_resets) begin
+    if (judging && result_stalled && stalled_resets == core_resets) begin
       check(res_valid, "res_valid withdrawn before res_ready");
       check(seen == stalled_beat, $sformatf("result beat changed while stalled: %h, was %h", seen, stalled_beat));
     end
     // an idle result port holds its last beat, so it does not toggle the wide north-edge bus
-    if (!res_valid && !result_valid_before && stalled_resets == core_resets)
+    if (judging && !res_valid && !result_valid_before && stalled_resets == core_resets)
       check(seen == stalled_beat, $sformatf("result port changed while idle: %h, was %h", seen, stalled_beat));
     result_stalled = res_valid && !res_ready;
     result_valid_before = res_valid;
@@ -358,10 +383,10 @@ module fre_tb;
     stalled_resets = core_resets;
 
     // reset and idle ports
-    if (!rst_n) begin
+    if (judging && !rst_n) begin
       check(!res_valid, "res_valid high in core reset");
       check(!pix_ready, "pix_ready high in core reset");
-    end else if (!job_active) begin
+    end else if (judging && !job_active) begin
       check(!pix_ready, "pix_ready high with no job started");
     end
 
@@ -374,6 +399,38 @@ module fre_tb;
   // they never race the design's own flops at the rising edge.
   localparam real DRIVE_DELAY = 1.0;
   longint apb_transfers = 0;
+
+  // APB READ DATA
+  // apb_prdata changes to a value only on the edge that raises apb_pready, and is zero with
+  // PSLVERR. The bridge holds it at least one pclk cycle after apb_pready and then clears it.
+  // Held presetn clears it too, so a read cut by the reset never shows its data afterwards.
+  bit apb_cut = 1'b0;                      // presetn fell since the last sample
+  bit apb_completed = 1'b0;                // apb_pready at the last sample
+  int apb_reset_edges = 0;
+  logic [31:0] apb_last_data = '0;
+
+  always @(negedge presetn) apb_cut = 1'b1;
+
+  always @(posedge pclk) apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
+
+  always @(negedge pclk) begin
+    if (judging) begin
+      if (apb_pready) begin
+        if (apb_pslverr)
+          check_value(64'(apb_prdata), 64'h0, "apb_prdata with PSLVERR");
+        apb_last_data = apb_prdata;
+      end else if (!presetn && apb_reset_edges > 0) begin
+        check_value(64'(apb_prdata), 64'h0, "apb_prdata while presetn is low");
+      end else if (!apb_cut && apb_completed) begin
+        check_value(64'(apb_prdata), 64'(apb_last_data), "apb_prdata in the cycle after apb_pready");
+      end else if (!apb_cut) begin
+        check(apb_prdata == '0 || apb_prdata == apb_last_data,
+              $sformatf("apb_prdata %h between accesses, last completion %h", apb_prdata, apb_last_data));
+      end
+    end
+    apb_cut = 1'b0;
+    apb_completed = apb_pready;
+  end
 
   task automatic apb_idle();
     apb_psel = 1'b0;
@@ -585,7 +642,7 @@ module fre_tb;
     int beats = job_slots(job) + 2;
     for (int beat = 0; beat < beats; beat++)
       expected_beats.push_back('{data: job_word(job, 6 + beat), error: beat_error(job, beat),
-                                 first: beat == 0, last: beat == beats - 1});
+                                 first: beat == 0, last: beat == beats - 1, fiducial: beat < beats - 2});
   endfunction
 
   task automatic start_job(int job, logic [31:0] control = START);
@@ -844,8 +901,95 @@ module fre_tb;
     repeat (8) @(posedge pclk);
     check(!apb_irq, "apb_irq high with IRQ_ENABLE cleared");
     finish_job(flat_job, "job after W1C");
+
+    sweep_done_clear(flat_job);
     read_register(ADDR_STATUS, data);
     check_value(64'(data), 64'h0, "STATUS at the end");
+  endtask
+
+  // W1C AGAINST THE SET OF DONE
+  // The job's last beat is released on a clk edge counted from the pclk edge on which the bridge
+  // takes a W1C of DONE, which keeps the write's landing cycle fixed while clk and pclk drift.
+  // The write lands on the third clk edge after that pclk edge, and DONE sets on the second edge
+  // after the last transfer, so the two meet for a release on the first clk edge after it. DONE
+  // must end clear for earlier releases and set from there on. A clear that won would move the
+  // step one offset later.
+  localparam int RELEASE_OFFSETS = 12;
+  localparam int RELEASE_LEAD = 4;         // offsets ahead of the first clk edge after that pclk edge
+
+  task automatic take_beats_but_last(string what);
+    longint limit = cycle + 40000;
+    forever begin
+      @(negedge clk);
+      if (res_valid && res_last)
+        break;
+      if (res_valid) begin
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        res_ready = 1'b1;
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        res_ready = 1'b0;
+      end
+      if (cycle > limit) begin
+        fail($sformatf("%s: last result beat never offered", what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic sweep_done_clear(int job);
+    bit stays[RELEASE_OFFSETS];
+    int first_stay = -1;
+    logic [31:0] rdata;
+    logic [31:0] status;
+    bit error;
+    bit done;
+    prepare_templates(job);
+    configure_job(job);
+    for (int offset = 0; offset < RELEASE_OFFSETS; offset++) begin
+      string what = $sformatf("W1C of DONE against its set, offset %0d", offset);
+      queue_segments(job);
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      ready_hold = 1'b1;
+      res_ready = 1'b0;
+      start_job(job);
+      take_beats_but_last(what);
+      // Both branches wake on the same pclk edge. The write raises PSEL on the next one and the
+      // bridge takes it on the one after, two periods on.
+      fork
+        begin
+          @(posedge pclk);
+          apb_transfer(1'b1, ADDR_STATUS, DONE, rdata, error, done);
+        end
+        begin
+          @(posedge pclk);
+          #((2.0 * PCLK_PERIOD) + (offset - RELEASE_LEAD) * clk_period);
+          @(posedge clk);
+          #(DRIVE_DELAY);
+          res_ready = 1'b1;
+          @(posedge clk);
+          #(DRIVE_DELAY);
+          res_ready = 1'b0;
+        end
+      join
+      check(done && !error, $sformatf("%s: done %b, pslverr %b", what, done, error));
+      wait_results(job, what);
+      ready_hold = 1'b0;
+      job_active = 1'b0;
+      read_register(ADDR_STATUS, status);
+      check_value(64'(status & (BUSY | FAILED)), 64'(FAILED), what);
+      stays[offset] = (status & DONE) != 0;
+      if (stays[offset] && first_stay < 0)
+        first_stay = offset;
+      if (offset > 0)
+        check(stays[offset] || !stays[offset - 1], $sformatf("%s: DONE cleared after a later offset kept it", what));
+      write_register(ADDR_STATUS, DONE | FAILED);
+    end
+    check(first_stay == RELEASE_LEAD,
+          $sformatf("W1C of DONE: DONE stays from offset %0d, expected %0d where the set meets the write", first_stay, RELEASE_LEAD));
+    $display("W1C of DONE against its set: DONE stays from offset %0d of %0d", first_stay, RELEASE_OFFSETS);
   endtask
 
   // RESETS
@@ -1065,6 +1209,14 @@ module fre_tb;
   endtask
 
   // MBIST
+  localparam int MARCH_CYCLES = 5200;      // one March C- over 512 words, with margin
+  localparam int DONE_FALL_CYCLES = 4;     // two synchroniser flops and the edge detector
+  localparam int PATTERN_WORDS[4] = '{3, 200, 517, 1022};
+
+  function automatic logic [31:0] pattern(int index);
+    return 32'h5AC3_3CA5 ^ (32'h0101_0101 * 32'(index + 1));
+  endfunction
+
   task automatic wait_mbist(string what);
     logic [31:0] status;
     longint begun = cycle;
@@ -1104,6 +1256,66 @@ module fre_tb;
     mbist_start = 1'b0;
   endtask
 
+  // MBIST AGAINST AN APB ACCESS
+  // mbist_start rises on a clk edge counted from the pclk edge on which the bridge takes a
+  // template read, from three edges ahead of it to past the read's end in the core. The test
+  // either waits for the read, which returns OKAY with its data, or comes first and refuses it
+  // with PSLVERR. A later request must never refuse a read that an earlier one let through.
+  localparam int REQUEST_LEAD = 3;
+  localparam int REQUEST_OFFSETS = 16;
+
+  task automatic wait_mbist_busy(string what);
+    logic [31:0] status;
+    longint limit = cycle + 2000;
+    do begin
+      repeat (10) @(posedge clk);
+      read_register(ADDR_STATUS, status);
+    end while ((status & MBIST_BUSY) == 0 && cycle < limit);
+    check((status & MBIST_BUSY) != 0, $sformatf("MBIST did not start (%s)", what));
+  endtask
+
+  task automatic sweep_mbist_access();
+    int okay = 0;
+    int refused = 0;
+    for (int offset = 0; offset < REQUEST_OFFSETS; offset++) begin
+      string what = $sformatf("mbist_start at offset %0d of a FINE read", offset);
+      logic [13:0] target = fine_address(600 + offset);
+      logic [31:0] value = 32'hB157_0000 | 32'(offset);
+      logic [31:0] rdata;
+      bit error;
+      bit done;
+      write_register(target, value);
+      fork
+        begin
+          @(posedge pclk);
+          apb_transfer(1'b0, target, '0, rdata, error, done);
+        end
+        begin
+          @(posedge pclk);
+          #((2.0 * PCLK_PERIOD) + (offset - REQUEST_LEAD) * clk_period);
+          @(posedge clk);
+          #0.4;
+          mbist_start = 1'b1;
+          #40.0;
+          mbist_start = 1'b0;
+        end
+      join
+      check(done, $sformatf("%s: access not completed", what));
+      if (error) begin
+        refused++;
+        check(okay == 0, {what, ": PSLVERR after an earlier request let the read through"});
+        check_value(64'(rdata), 64'h0, {what, ": data with PSLVERR"});
+      end else begin
+        okay++;
+        check_value(64'(rdata), 64'(value), {what, ": data with OKAY"});
+      end
+      wait_mbist(what);
+    end
+    forget_templates();
+    check(okay > 0, "no read in flight was waited for by MBIST");
+    $display("mbist_start against a FINE read: %0d offsets PSLVERR, then %0d OKAY", refused, okay);
+  endtask
+
   task automatic test_mbist();
     int during = find_job(RUN_MBIST, 0);
     int after = find_job(RUN_MBIST, 1);
@@ -1140,16 +1352,62 @@ module fre_tb;
     wait_mbist("after a job");
     forget_templates();
 
-    // request while idle
-    pulse_mbist_start();
+    // request while idle, over templates that hold mixed patterns
+    foreach (PATTERN_WORDS[index]) begin
+      write_register(fine_address(PATTERN_WORDS[index]), pattern(index));
+      write_register(coarse_address(PATTERN_WORDS[index] % 256), pattern(index) & 32'h0000_7FFF);
+    end
+    fork
+      pulse_mbist_start();
+      begin
+        int waited = 0;
+        @(posedge mbist_start);
+        while (mbist_done && waited <= DONE_FALL_CYCLES) begin
+          @(negedge clk);
+          waited++;
+        end
+        check(!mbist_done, $sformatf("mbist_done still high %0d cycles after a new request", waited));
+        $display("mbist_done fell %0d clk cycles after mbist_start", waited);
+      end
+    join
     repeat (20) @(posedge clk);
     test_mbist_access("idle");
     wait_mbist("idle");
-    repeat (50) @(posedge clk);
-    check(mbist_done, "mbist_done fell without a new start");
+    foreach (PATTERN_WORDS[index]) begin
+      logic [31:0] data;
+      read_register(fine_address(PATTERN_WORDS[index]), data);
+      check(data != pattern(index), $sformatf("FINE(%0d) kept its pattern through March C-", PATTERN_WORDS[index]));
+      read_register(coarse_address(PATTERN_WORDS[index] % 256), data);
+      check(data != (pattern(index) & 32'h0000_7FFF), $sformatf("COARSE(%0d) kept its pattern through March C-", PATTERN_WORDS[index] % 256));
+    end
 
-    // templates reloaded, then a job measured
+    // templates reloaded, then a job measured; mbist_done holds until the next request
     run_job(after, "job after MBIST");
+    check(mbist_done, "mbist_done fell without a new request");
+
+    sweep_mbist_access();
+
+    // rst_n in the middle of a memory test
+    pulse_mbist_start();
+    wait_mbist_busy("before rst_n");
+    repeat (1500) @(posedge clk);
+    check(!mbist_done, "mbist_done high in the middle of a memory test");
+    #2.9;
+    pulse_core_reset();
+    check(!mbist_done, "mbist_done high after rst_n cut a memory test");
+    check_value(64'(mbist_fail), 64'h0, "mbist_fail after rst_n cut a memory test");
+    wait_core_ready("rst_n in a memory test");
+    read_register(ADDR_STATUS, status);
+    check_value(64'(status), 64'h0, "STATUS after rst_n cut a memory test");
+    repeat (MARCH_CYCLES) @(posedge clk);
+    check(!mbist_done, "memory test went on after rst_n");
+    read_register(ADDR_STATUS, status);
+    check_value(64'(status), 64'h0, "STATUS long after rst_n cut a memory test");
+    pulse_mbist_start();
+    wait_mbist("after rst_n");
+    forget_templates();
+    queue_segments(after);
+    run_job(after, "job after a memory test cut by rst_n");
   endtask
 
   // WATCHDOG
@@ -1182,6 +1440,7 @@ module fre_tb;
     // both resets from the random start state, asserted after time 0 so that their edges act
     #0.5;
     pulse_both_resets();
+    judging = 1'b1;
     check(job_words[0] != 0, "tests/cases/jobs.hex not read");
     wait_core_ready("power-on reset");
 
@@ -1200,6 +1459,8 @@ module fre_tb;
 
     repeat (100) @(posedge clk);
     check(expected_beats.size() == 0, "result beats outstanding at the end");
+    if (slowest_region > 0)
+      $display("slowest region at full rate: %0d cycles", slowest_region);
     stop_bench();
   end
 
