@@ -196,3 +196,12 @@ Verification
 ------------
 
 The reference model (``model/``) is bit-exact for every output. ``model/gen_cases.py`` writes test images, templates and the expected result streams into ``tests/cases/``. The self-checking testbench ``tb/fre_tb.sv`` is written from this specification and checks every result beat. Its runs are listed in ``doc/design_review.rst`` against the review's findings.
+
+Four mutants of the RTL survive the bench, because none of them changes what the ports show in a run the bench can make:
+
+- extra quarter-image reads at the ends of a coarse pass (``fre_corr``), whose data the window never uses
+- u_quarter's A_MEN held high in scan mode (``fre_sram_256x32``), which only the scan shift simulation sees, since the bench never enters scan mode
+- MBIST without its compare reads (``fre_mbist``), which only a defective macro would show, and the bench cannot inject one
+- the fine-pass lane clock gates opened 16 cycles early (``fre_corr``), which changes only power
+
+Every full-rate region in the bench is held to the 17,800-cycle budget of the cycle table, so a change that slows a unit fails the bench before it reaches the 20,000-cycle limit.
