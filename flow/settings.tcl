@@ -7,7 +7,7 @@ set macro_halo 20.0
 set bank_gap 100.0
 set row_gap 20.0
 set court_density 0.60
-set fit_density 0.55
+set fit_density 0.45
 set slice_height 400.0
 set scan_flop sg13g2_sdfrbpq_1
 
@@ -36,3 +36,22 @@ set place_density 0.62
 set scan_chains 8
 set core_chains 7
 set chain_band 40.0
+
+# CLOCK TREE
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set hold_margin 0.1
+
+# REPAIR
+set setup_margin 0.3
+set slew_margin 20
+set cap_margin 20
+set routed_setup_margin 0.15
+set routed_hold_margin 0.08
+
+# GLOBAL ROUTE
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# FINISH
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

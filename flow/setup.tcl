@@ -7,9 +7,25 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 
 # LIBERTY
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $macro_masters {
-    read_liberty $pdk/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+# A stage may name its corners before it sources this file. Without them it times at the slow
+# corner alone.
+set corner_views {
+    slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
+}
+if {![info exists corners]} {
+    set corners slow
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    lassign [dict get $corner_views $corner] cells macro_suffix
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$scope $pdk/sg13g2_stdcell/lib/$cells.lib
+    foreach master $macro_masters {
+        read_liberty {*}$scope $pdk/sg13g2_sram/lib/$master$macro_suffix.lib
+    }
 }
 
 # The sign-off reads the flow platform's technology and cell views, so the layout uses them too.

@@ -155,7 +155,9 @@ def read_def(path):
     for entry in section(text, "NETS").split(";"):
         match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
         if match:
-            pairs = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+            # Connections come before the first property; routed wires after it hold coordinates.
+            connections = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0]
+            pairs = re.findall(r"\( (\S+) (\S+) \)", connections)
             nets[match.group(1).replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in pairs]
     layout["nets"] = nets
     layout["grid_layers"] = set(re.findall(r"\b((?:Top)?Metal\d)\b", section(text, "SPECIALNETS")))

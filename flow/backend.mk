@@ -1,0 +1,75 @@
+VIEWS_DIR ?= build/views
+export VIEWS_DIR
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    $(KIT_CELLS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+    $(KIT_CELLS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+GDS_CELLS = $(KIT_CELLS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(KIT_CELLS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+    $(KIT_CELLS)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+    $(KIT_CELLS)/sg13g2_sram/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds
+FINAL_GDS := $(FLOW_DIR)/final/fre_top.gds
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,fre_top.lef fre_top.v fre_top_slow.lib fre_top_fast.lib \
+    fre_top_slow.spef fre_top_fast.spef fre_top_func.sdc fre_top_shift.sdc fre_top_pins.csv)
+
+.PHONY: cts route gds views
+
+cts: $(FLOW_DIR)/8_cts.odb
+route: $(FLOW_DIR)/route/final.def $(FLOW_DIR)/routed.png $(FLOW_DIR)/congestion.png
+gds: $(FINAL_GDS)
+views: $(VIEW_FILES)
+
+# CLOCK TREE
+$(eval $(call stage,cts,$(FLOW_DIR)/7_placed.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/8_cts.odb: $(STAMPS)/cts.sum
+	$(call run_layout,flow/cts.tcl,$(LOGS)/8_cts.log)
+	@grep -E "CTS-0901|^worst slack|^tns" $(LOGS)/8_cts.log
+
+# ROUTING
+$(eval $(call stage,global_route,$(FLOW_DIR)/8_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/9_global_route.odb: $(STAMPS)/global_route.sum
+	$(call run_layout,flow/global_route.tcl,$(LOGS)/9_global_route.log)
+	@grep -E "GRT-9010|^worst slack|^tns" $(LOGS)/9_global_route.log
+
+$(eval $(call stage,detail_route,$(FLOW_DIR)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/10_routed.odb: $(STAMPS)/detail_route.sum
+	$(call run_layout,flow/detail_route.tcl,$(LOGS)/10_routed.log)
+	@grep -E "DRT-0199|^worst slack|^tns" $(LOGS)/10_routed.log | tail -4
+
+$(eval $(call stage,finish,$(FLOW_DIR)/10_routed.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/route/final.def: $(STAMPS)/finish.sum
+	$(call run_layout,flow/finish.tcl,$(LOGS)/11_finish.log)
+	@grep -E "^worst slack|^tns|^Design area" $(LOGS)/11_finish.log
+
+# PICTURES
+$(eval $(call stage,routed_picture,$(FLOW_DIR)/route/final.def flow/picture.tcl,openroad))
+$(FLOW_DIR)/routed.png: $(STAMPS)/routed_picture.sum
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/route/final.def PICTURE_PNG=$@ \
+	    openroad -threads $(TOOL_THREADS) -no_splash -exit flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1
+
+$(eval $(call stage,congestion_picture,$(FLOW_DIR)/9_global_route.odb flow/congestion_picture.tcl,openroad))
+$(FLOW_DIR)/congestion.png: $(STAMPS)/congestion_picture.sum
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/9_global_route.def PICTURE_PNG=$@ \
+	    openroad -threads $(TOOL_THREADS) -no_splash -exit flow/congestion_picture.tcl > $(LOGS)/congestion_picture.log 2>&1
+
+# GDS
+$(eval $(call stage,gds,$(FLOW_DIR)/route/final.def flow/gds_merge.py,$(PYTHON_EXE) $(GDS_LEFS) $(GDS_CELLS)))
+$(FINAL_GDS): $(STAMPS)/gds.sum
+	$(PYTHON_EXE) flow/gds_merge.py $(FLOW_DIR)/route/final.def $@ --top fre_top \
+	    --map $(PLATFORM_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS))
+
+# HAND-OFF VIEWS
+# The timing models are written from constraints without the driving cells, which would
+# otherwise be counted into every arc of the model.
+$(VIEWS_DIR)/sdc/fre_%_model.sdc: constraints/fre_%.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(eval $(call stage,views,$(FLOW_DIR)/route/final.def flow/views.tcl $(FLOW_COMMON) constraints/fre_shift.sdc $(FLOW_SDC),$(LAYOUT_COMMAND)))
+$(VIEW_FILES) &: $(STAMPS)/views.sum $(VIEWS_DIR)/sdc/fre_func_model.sdc $(VIEWS_DIR)/sdc/fre_shift_model.sdc
+	VIEW_CORNER=slow VIEW_MODE=func $(call run_layout,flow/views.tcl,$(LOGS)/views_slow.log)
+	VIEW_CORNER=fast VIEW_MODE=func $(call run_layout,flow/views.tcl,$(LOGS)/views_fast.log)
+	VIEW_CORNER=slow VIEW_MODE=shift $(call run_layout,flow/views.tcl,$(LOGS)/views_shift.log)

@@ -1,0 +1,64 @@
+set corners {slow fast}
+source flow/setup.tcl
+read_db $flow_dir/7_placed.odb
+read_sdc constraints/fre_flow.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_bottom-$signal_top
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# RELEASE THE FENCES
+# Clock and repair buffers join no group, so with the fit-cluster fences in place the tree
+# drove the register-file slices from outside the cluster, over leaf wires of up to 1.2 mm.
+# The fences have placed their members by now, and every later cell may stand inside them.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# PORT BUFFERS
+buffer_ports
+
+# CLOCK TREES
+# The kit's fanout limit of 8 holds on clock nets too. The skew bound keeps the tree from
+# trading skew for slack, which would move port registers off the mean arrival.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+
+# PORT BUDGETS ON THE TREE
+# The SDC is read again with the tree in place, so that every port delay counts from the
+# register nearest the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/fre_flow.sdc
+set_propagated_clock [all_clocks]
+
+# REPAIR
+# The SRAM inputs need hold margin at both corners, and the same margin elsewhere costs little.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair moves buffers along late paths, and some SRAM outputs ended up driving 0.1 pF
+# against their 0.06 pF limit. A second pass buffers them again at the pin.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# LEGALIZE
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew -setup
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/cts_drv.rpt
+report_checks -path_delay min -group_path_count 5 > $flow_dir/cts_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $flow_dir/cts_timing.rpt
+
+save_stage 8_cts

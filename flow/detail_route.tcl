@@ -1,0 +1,28 @@
+set corners {slow fast}
+source flow/setup.tcl
+read_db $flow_dir/9_global_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/fre_flow.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_bottom-$signal_top
+
+# DETAILED ROUTE
+detailed_route -output_drc $flow_dir/route_drc.rpt -top_routing_layer $signal_top -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# The sign-off reads the slow corner with 12% more capacitance and the fast one with 12% less
+# than these rules give, so both repairs keep a margin on the nominal extraction.
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+    -extract_args [list -ext_model_file $platform/IHP_rcx_patterns.rules] \
+    -route_args [list -top_routing_layer $signal_top]
+save_stage 10_routed
+
+# EXTRACTED TIMING
+extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_wire_length -net * -summary
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $flow_dir/routed_timing.rpt
+report_checks -path_delay min -group_path_count 5 > $flow_dir/routed_hold.rpt
