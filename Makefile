@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG := signoff/fre.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: all ci ci-function ci-layout bench signoff pictures
+.PHONY: all ci ci-function ci-layout bench signoff signoff_checks route_check pictures
 
 all: place
 
@@ -33,8 +33,16 @@ ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 # SIGN-OFF
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/fre
+# The project's own checks run on the same layout first: the floorplan and scan targets, the
+# register-file distance on the routed design, the scan shift and the four-state reset check.
+route_check: $(FLOW_DIR)/route/final.def
+	python3 scripts/check_regfile_distance.py $<
+
+signoff_checks: place_check route_check scan_sim xcheck
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff: gds views signoff_checks
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/fre
 
 # The README's picture, made smaller from the placed layout's picture.
 pictures: $(FLOW_DIR)/placed.png

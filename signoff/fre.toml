@@ -122,3 +122,8 @@ reason = "held in pclk while the request is up; the core samples them only after
 scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_error"]
 reason = "held in clk while the acknowledge is up; the bridge samples them only after the synchronised acknowledge rises"
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/fre_top_pins.csv"
+built = "build/views/fre_top_pins.csv"
