@@ -44,6 +44,8 @@ signoff_checks: place_check route_check scan_sim xcheck
 signoff: gds views signoff_checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/fre
 
-# The README's picture, made smaller from the placed layout's picture.
-pictures: $(FLOW_DIR)/placed.png
-	convert $< -resize 1000x -colors 64 runs/placed.png
+# The pictures under runs/, made smaller from the flow's own.
+pictures: $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png $(FLOW_DIR)/congestion.png
+	for picture in placed routed congestion; do \
+	    convert $(FLOW_DIR)/$$picture.png -resize 1000x -colors 64 runs/$$picture.png || exit 1; \
+	done

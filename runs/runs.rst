@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. Slack is at the slow corner with 5% derates and 0.25 ns setup uncertainty. Hold is at the slow corner before any clock tree, so it is not a sign-off figure. Area is the standard-cell area reported by the placer, macros included.
+One row per run that reached a stage. Setup slack is at the slow corner with 5% derates and 0.25 ns setup uncertainty. Before the clock tree, hold is at the slow corner with ideal clocks and is not a sign-off figure. After it, setup and hold are the worst over modes and corners as the sign-off command reads them on extracted parasitics. Area is the standard-cell and macro area reported by the layout tool.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +46,43 @@ One row per run that reached a stage. Slack is at the slow corner with 5% derate
      - not routed
      - 1,827,276
      - ``2026-12-23-placement.rst``
+   * - clock tree with fences kept
+     - 2842975
+     - clock tree
+     - not judged
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-24-clock-tree-and-routing.rst``
+   * - first routed
+     - 2842975
+     - detailed route
+     - -0.103
+     -
+     - +0.034
+     - 1,362 edges over adjusted capacity, none over tracks
+     - 0
+     -
+     - ``2026-12-24-clock-tree-and-routing.rst``
+   * - second routed
+     - 2842975
+     - detailed route
+     - +0.144
+     - 0.00
+     - +0.116
+     - 1,362 edges over adjusted capacity, none over tracks
+     - 0
+     -
+     - ``2026-12-24-clock-tree-and-routing.rst``
+   * - final routed, fit density 0.45
+     - 639e65f
+     - GDS, whole sign-off
+     - +0.276
+     - 0.00
+     - +0.117
+     - 428 edges over adjusted capacity, none over tracks
+     - 0
+     - 1,866,235
+     - ``2026-12-24-signoff.rst``
