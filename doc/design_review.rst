@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone. Each finding below was shown with a failing case. The second table holds three cases that were found later by reading the plan. Bench runs are named by their plusargs in ``design.json`` (``test=NAME``). The status column says whether the covering test has run on the current design.
+The plan was reviewed before design work against the requirements alone. Each finding below was shown with a failing case. The second table holds three cases that were found later by reading the plan. Bench runs are named by their plusargs in ``design.json`` (``test=NAME``). Every covering test or run named below has run, and passed, on the design signed off at d910a93.
 
 .. list-table:: Review of the plan
    :header-rows: 1
@@ -61,7 +61,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - SRAM inputs need hold delay at both corners on about 800 inputs.
      - minor
      - Delay cells are budgeted, shared ahead of fan-out.
-     - hold slack at the fast and slow corners of the first routed run
+     - hold slack at every corner of the routed sign-off run (+0.117 ns at worst, ``runs/2026-12-24-signoff.rst``)
    * - R11
      - Rows M and T overlapped by 0.34 um while a 20 um halo was planned.
      - minor
