@@ -6,7 +6,7 @@ Boxthorn-FRE is delivered as a hard block for the chip's top level. These notes 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into ``build/views/``:
+``make views`` builds the hand-off views from the routed database:
 
 .. list-table::
    :header-rows: 1
@@ -14,19 +14,21 @@ Views
    * - view
      - file
    * - layout
-     - fre_top.gds
+     - build/flow/final/fre_top.gds
    * - abstract
-     - fre_top.lef
+     - build/views/fre_top.lef
    * - timing, slow and fast
-     - fre_top_slow.lib, fre_top_fast.lib (one session per corner)
+     - build/views/fre_top_slow.lib, fre_top_fast.lib (one session per corner)
    * - netlist
-     - fre_top.v
+     - build/views/fre_top.v
    * - parasitics
-     - fre_top_slow.spef, fre_top_fast.spef
+     - build/views/fre_top_slow.spef, fre_top_fast.spef
    * - constraints
-     - fre_func.sdc, fre_shift.sdc
+     - build/views/fre_top_func.sdc, fre_top_shift.sdc (as timed, against the built tree)
    * - pins
-     - fre_top.pins.csv
+     - build/views/fre_top_pins.csv, also committed as views/fre_top_pins.csv
+
+The Liberty views leave out the exceptions that run through the block (the writer drops -through and -to exceptions), so they may be tighter than the block. The slow view read +0.02 ns of setup in its own session against +0.276 ns at sign-off. We have not traced the difference.
 
 Placement at the top
 --------------------

@@ -55,10 +55,10 @@ The figures come from the whole sign-off run at d910a93 (`runs/2026-12-24-signof
 
 The project needs the installed tools listed in `tools/README.rst`, OpenROAD, Verilator, Python 3 and the sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 PDK is read from `$PDK_ROOT`.
 
-- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) beside the flow through placement with its floorplan checks and the early sign-off of the placed DEF.
+- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) beside the flow through placement, which is held to the floorplan and scan targets, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an open supply pin, and is followed by the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail.
 - `make bench` runs the testbench alone.
 - `make place` runs synthesis to detailed placement. Each stage saves a database under `build/flow/` and is redone only when the content of its inputs changes.
 - `make signoff` rebuilds the layout to GDS and the hand-off views, runs the project's own checks (floorplan and scan targets, register-file distance, scan shift simulation, four-state reset check) and then the whole sign-off command. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 - `make views` writes the hand-off views (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC and the pin file) into `build/views/`. See `doc/integration.rst`.
 
-Only a SIGNOFF PASS of `make signoff` signs the block off. Items that are not met yet are listed in `signoff/pending` and `tb/pending`.
+Only a SIGNOFF PASS of `make signoff` signs the block off. No item is open, so `tb/pending` is empty and there is no `signoff/pending`.
