@@ -40,6 +40,13 @@ Whole sign-off
 
 The project's own checks ran first and passed: the floorplan and scan targets on the placed layout, the register-file distance on the placed and the routed layout (319.1 um at worst), the scan shift simulation through all eight chains and the four-state reset check.
 
+A second ``make signoff`` at ff2966d, with ``runs/signoff.csv`` committed, rebuilt nothing and passed again, with the recorded figures compared:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fre: 31 passed; not applicable: frozen, levels, faults
+
 What this run leaves out
 ------------------------
 

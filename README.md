@@ -8,7 +8,7 @@ The picture shows the routed block: macro rows S, M and T, the court between row
 
 ## Status
 
-`make signoff` gave **SIGNOFF PASS** at d910a93, with the project's own checks passing on the same layout (`runs/2026-12-24-signoff.rst`). The block is signed off at the specification's targets, and the hand-off views are built by `make views`.
+`make signoff` gave **SIGNOFF PASS** at d910a93, with the project's own checks passing on the same layout, and again at ff2966d, where the recorded figures were held to `runs/signoff.csv` as well (`runs/2026-12-24-signoff.rst`). The block is signed off at the specification's targets, and the hand-off views are built by `make views`.
 
 The RTL is frozen at 2842975. A later RTL change needs a reason from a report, a review or a failing test.
 
