@@ -65,3 +65,8 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.59
 max = 1.61
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: synthesized cells and macros at 52% utilization
+min = 3494000                      # 2,364.96 x 1,477.98 um = 3,495,361 um2
+max = 3497000
