@@ -13,8 +13,6 @@ set_timing_derate -late 1.05 -net_delay
 # MODE
 # Scan mode bypasses the reset synchronizers and holds every macro enable low.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift selects the scan input of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set stream_inputs [get_ports {pix_data[*] pix_first pix_last pix_valid res_ready}]
@@ -41,6 +39,10 @@ set_input_delay {*}$core_clock -max 10.0 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 10.0 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+# The tester changes scan_en between shift and capture with the same quarter-period budget as the
+# scan data, so the shift paths and the functional capture paths both time at 40 ns.
+set_input_delay {*}$core_clock -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -max 3.3 $stream_inputs
 set_input_delay {*}$core_clock -min 0.0 $stream_inputs
 set_output_delay {*}$core_clock -max 3.3 $stream_outputs
@@ -61,6 +63,8 @@ set_false_path -hold -from [get_ports mbist_start]
 set apb_clock [at_mean_arrival pclk]
 set_input_delay {*}$apb_clock -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_clock -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports scan_en]
 set_output_delay {*}$apb_clock -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 set_input_delay {*}$apb_clock -max 10.0 $apb_inputs

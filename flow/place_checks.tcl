@@ -26,7 +26,7 @@ foreach line [split $messages "\n"] {
 
 # UNCONSTRAINED ENDPOINTS
 # The timer also lists endpoints whose only check is a set_max_delay with its hold path cut
-# (synchronizer inputs, scan_en). Those keep a setup bound, so only endpoints without any
+# (synchronizer inputs, resets). Those keep a setup bound, so only endpoints without any
 # finite setup slack fail.
 with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock}
 set section ""

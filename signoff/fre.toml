@@ -59,6 +59,11 @@ input_ns = [0.0, 10.0]             # the tester drives and strobes at a quarter 
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]             # changed by the tester between shift and capture, like the scan data
+
+[[timing.port]]
 name = ["pix_*", "res_*"]
 modes = ["shift"]
 input_ns = [0.0, 3.3]
