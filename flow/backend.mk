@@ -12,15 +12,12 @@ GDS_CELLS = $(KIT_CELLS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     $(KIT_CELLS)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
     $(KIT_CELLS)/sg13g2_sram/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds
 FINAL_GDS := $(FLOW_DIR)/final/fre_top.gds
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,fre_top.lef fre_top.v fre_top_slow.lib fre_top_fast.lib \
-    fre_top_slow.spef fre_top_fast.spef fre_top_func.sdc fre_top_shift.sdc fre_top_pins.csv)
 
 .PHONY: cts route gds views
 
 cts: $(FLOW_DIR)/8_cts.odb
 route: $(FLOW_DIR)/route/final.def $(FLOW_DIR)/routed.png $(FLOW_DIR)/congestion.png
 gds: $(FINAL_GDS)
-views: $(VIEW_FILES)
 
 # CLOCK TREE
 $(eval $(call stage,cts,$(FLOW_DIR)/7_placed.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
@@ -62,14 +59,36 @@ $(FINAL_GDS): $(STAMPS)/gds.sum
 	    --map $(PLATFORM_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS))
 
 # HAND-OFF VIEWS
+# The views run on four threads, which their sessions of a few seconds don't outgrow.
+VIEW_THREADS := 4
+VIEW_SPEF := $(VIEWS_DIR)/fre_top_slow_1p08V_125C.spef $(VIEWS_DIR)/fre_top_fast_1p32V_m40C.spef
+VIEW_LIBERTY := $(VIEWS_DIR)/fre_top_slow_1p08V_125C.lib $(VIEWS_DIR)/fre_top_fast_1p32V_m40C.lib
+VIEW_WRITTEN := $(VIEW_LIBERTY) $(addprefix $(VIEWS_DIR)/,fre_top.lef fre_top.v fre_top_lvs.v \
+    fre_top_func.sdc fre_top_shift.sdc fre_top_pins.csv)
+VIEW_FILES := $(VIEW_WRITTEN) $(VIEW_SPEF)
+VIEW_SETUP := flow/view_setup.tcl
+
+views: $(VIEW_FILES)
+
+$(VIEW_WRITTEN): private TOOL_THREADS := $(VIEW_THREADS)
+
 # The timing models are written from constraints without the driving cells, which would
 # otherwise be counted into every arc of the model.
 $(VIEWS_DIR)/sdc/fre_%_model.sdc: constraints/fre_%.sdc
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(eval $(call stage,views,$(FLOW_DIR)/route/final.def flow/views.tcl $(FLOW_COMMON) constraints/fre_shift.sdc $(FLOW_SDC),$(LAYOUT_COMMAND)))
-$(VIEW_FILES) &: $(STAMPS)/views.sum $(VIEWS_DIR)/sdc/fre_func_model.sdc $(VIEWS_DIR)/sdc/fre_shift_model.sdc
+# One extraction as the sign-off makes it, scaled for each corner. The layout tool's own
+# extraction read 30 ps less setup slack than the sign-off's on the worst path.
+$(eval $(call stage,view_parasitics,$(FLOW_DIR)/route/final.def flow/view_parasitics.tcl $(VIEW_SETUP) $(FLOW_COMMON),openroad))
+$(VIEW_SPEF) &: $(STAMPS)/view_parasitics.sum
+	@mkdir -p $(VIEWS_DIR)
+	openroad -threads $(VIEW_THREADS) -no_splash -exit flow/view_parasitics.tcl > $(LOGS)/view_parasitics.log 2>&1 \
+	    || { tail -20 $(LOGS)/view_parasitics.log; exit 1; }
+
+$(eval $(call stage,views,$(FLOW_DIR)/route/final.def flow/views.tcl $(VIEW_SETUP) constraints/fre_func.sdc constraints/fre_shift.sdc,$(LAYOUT_COMMAND)))
+$(VIEW_WRITTEN) &: $(STAMPS)/views.sum $(VIEW_SPEF) $(VIEWS_DIR)/sdc/fre_func_model.sdc $(VIEWS_DIR)/sdc/fre_shift_model.sdc
 	VIEW_CORNER=slow VIEW_MODE=func $(call run_layout,flow/views.tcl,$(LOGS)/views_slow.log)
 	VIEW_CORNER=fast VIEW_MODE=func $(call run_layout,flow/views.tcl,$(LOGS)/views_fast.log)
 	VIEW_CORNER=slow VIEW_MODE=shift $(call run_layout,flow/views.tcl,$(LOGS)/views_shift.log)
+	@grep -h "^worst slack" $(LOGS)/views_slow.log $(LOGS)/views_fast.log
