@@ -13,7 +13,7 @@ GDS_CELLS = $(KIT_CELLS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     $(KIT_CELLS)/sg13g2_sram/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds
 FINAL_GDS := $(FLOW_DIR)/final/fre_top.gds
 
-.PHONY: cts route gds views
+.PHONY: cts route gds views views_selftest
 
 cts: $(FLOW_DIR)/8_cts.odb
 route: $(FLOW_DIR)/route/final.def $(FLOW_DIR)/routed.png $(FLOW_DIR)/congestion.png
@@ -59,18 +59,20 @@ $(FINAL_GDS): $(STAMPS)/gds.sum
 	    --map $(PLATFORM_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS))
 
 # HAND-OFF VIEWS
-# The views run on four threads, which their sessions of a few seconds don't outgrow.
+# The views and their checks run on four threads, which their sessions of a few seconds don't outgrow.
 VIEW_THREADS := 4
 VIEW_SPEF := $(VIEWS_DIR)/fre_top_slow_1p08V_125C.spef $(VIEWS_DIR)/fre_top_fast_1p32V_m40C.spef
 VIEW_LIBERTY := $(VIEWS_DIR)/fre_top_slow_1p08V_125C.lib $(VIEWS_DIR)/fre_top_fast_1p32V_m40C.lib
 VIEW_WRITTEN := $(VIEW_LIBERTY) $(addprefix $(VIEWS_DIR)/,fre_top.lef fre_top.v fre_top_lvs.v \
     fre_top_func.sdc fre_top_shift.sdc fre_top_pins.csv)
 VIEW_FILES := $(VIEW_WRITTEN) $(VIEW_SPEF)
+VIEW_CHECK_DIR := build/checks/views
 VIEW_SETUP := flow/view_setup.tcl
+export VIEW_CHECK_DIR
 
-views: $(VIEW_FILES)
+views: $(VIEW_CHECK_DIR)/passed
 
-$(VIEW_WRITTEN): private TOOL_THREADS := $(VIEW_THREADS)
+$(VIEW_WRITTEN) $(VIEW_CHECK_DIR)/passed views_selftest: private TOOL_THREADS := $(VIEW_THREADS)
 
 # The timing models are written from constraints without the driving cells, which would
 # otherwise be counted into every arc of the model.
@@ -92,3 +94,56 @@ $(VIEW_WRITTEN) &: $(STAMPS)/views.sum $(VIEW_SPEF) $(VIEWS_DIR)/sdc/fre_func_mo
 	VIEW_CORNER=fast VIEW_MODE=func $(call run_layout,flow/views.tcl,$(LOGS)/views_fast.log)
 	VIEW_CORNER=slow VIEW_MODE=shift $(call run_layout,flow/views.tcl,$(LOGS)/views_shift.log)
 	@grep -h "^worst slack" $(LOGS)/views_slow.log $(LOGS)/views_fast.log
+
+# VIEW CHECKS
+# Port figures of each Liberty view against the routed netlist with its SPEF, each timed in a
+# session of its own. The tolerance is stated in doc/integration.rst.
+VIEW_TOLERANCE_NS := 0.010
+VIEW_CHECK_SCRIPTS := flow/view_timing.tcl flow/view_sdc.tcl scripts/check_view_timing.py \
+    scripts/check_view_lef.py scripts/check_view_spef.py
+
+# $(1) side, $(2) corner
+view_timing = VIEW_SIDE=$(1) VIEW_CORNER=$(2) $(call run_layout,flow/view_timing.tcl,$(VIEW_CHECK_DIR)/$(1)_$(2).log)
+
+# $(1) SDC, $(2) log
+view_sdc = VIEW_SDC=$(1) $(call run_layout,flow/view_sdc.tcl,$(2))
+
+$(VIEW_CHECK_DIR)/passed: $(VIEW_FILES) $(VIEW_CHECK_SCRIPTS) $(VIEW_SETUP) views/fre_top_pins.csv
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@rm -f $@
+	$(call view_timing,design,slow)
+	$(call view_timing,model,slow)
+	$(call view_timing,design,fast)
+	$(call view_timing,model,fast)
+	python3 scripts/check_view_timing.py --tolerance $(VIEW_TOLERANCE_NS) \
+	    --corner slow_1p08V_125C $(VIEW_CHECK_DIR)/design_slow.csv $(VIEW_CHECK_DIR)/model_slow.csv \
+	    --corner fast_1p32V_m40C $(VIEW_CHECK_DIR)/design_fast.csv $(VIEW_CHECK_DIR)/model_fast.csv
+	$(call view_sdc,$(VIEWS_DIR)/fre_top_func.sdc,$(VIEW_CHECK_DIR)/sdc_func.log)
+	$(call view_sdc,$(VIEWS_DIR)/fre_top_shift.sdc,$(VIEW_CHECK_DIR)/sdc_shift.log)
+	python3 scripts/check_view_lef.py $(VIEWS_DIR)/fre_top.lef views/fre_top_pins.csv
+	python3 scripts/check_view_spef.py $(VIEWS_DIR)/fre_top.v $(VIEW_SPEF)
+	@touch $@
+
+# Each check must fail once: on a slow view whose setup arcs are moved, on an SDC that names a
+# port that is not there, on a pin moved to another layer and on a SPEF with a renamed net.
+VIEW_BROKEN := $(VIEW_CHECK_DIR)/broken
+
+views_selftest: $(VIEW_CHECK_DIR)/passed
+	@mkdir -p $(VIEW_BROKEN)
+	sed 's/^ values("-0\.\([0-9]\)/ values("-0.0\1/' $(VIEWS_DIR)/fre_top_slow_1p08V_125C.lib > $(VIEW_BROKEN)/fre_top_slow_1p08V_125C.lib
+	VIEW_LIBERTY=$(VIEW_BROKEN)/fre_top_slow_1p08V_125C.lib VIEW_CHECK_DIR=$(VIEW_BROKEN) \
+	    VIEW_SIDE=model VIEW_CORNER=slow $(call run_layout,flow/view_timing.tcl,$(VIEW_BROKEN)/model_slow.log)
+	! python3 scripts/check_view_timing.py --tolerance $(VIEW_TOLERANCE_NS) \
+	    --corner slow_1p08V_125C $(VIEW_CHECK_DIR)/design_slow.csv $(VIEW_BROKEN)/model_slow.csv > $(VIEW_BROKEN)/timing.txt
+	@grep -m 1 "^FAIL.*setup" $(VIEW_BROKEN)/timing.txt
+	{ cat $(VIEWS_DIR)/fre_top_func.sdc; echo 'set_load 0.010 [get_ports {res_dat[*]}]'; } > $(VIEW_BROKEN)/unfound.sdc
+	! VIEW_SDC=$(VIEW_BROKEN)/unfound.sdc $(LAYOUT_COMMAND) -log $(VIEW_BROKEN)/sdc.log flow/view_sdc.tcl > /dev/null
+	@grep -m 1 "^FAIL.*res_dat" $(VIEW_BROKEN)/sdc.log
+	sed '0,/^      LAYER Metal4 ;/s//      LAYER Metal3 ;/' $(VIEWS_DIR)/fre_top.lef > $(VIEW_BROKEN)/fre_top.lef
+	! python3 scripts/check_view_lef.py $(VIEW_BROKEN)/fre_top.lef views/fre_top_pins.csv > $(VIEW_BROKEN)/lef.txt
+	@grep -m 1 "^FAIL.*Metal3" $(VIEW_BROKEN)/lef.txt
+	awk 'renamed == 1 && /^\*[0-9]/ { $$2 = "renamed_" $$2; renamed = 2 } /^\*NAME_MAP/ { renamed = 1 } { print }' \
+	    $(VIEWS_DIR)/fre_top_slow_1p08V_125C.spef > $(VIEW_BROKEN)/fre_top.spef
+	! python3 scripts/check_view_spef.py $(VIEWS_DIR)/fre_top.v $(VIEW_BROKEN)/fre_top.spef > $(VIEW_BROKEN)/spef.txt
+	@grep -m 1 "^FAIL.*not in the netlist" $(VIEW_BROKEN)/spef.txt
+	@echo "every view check failed on its broken input"
