@@ -92,10 +92,138 @@ The block holds no decap cells. Fill is plain filler cells, because the kit's de
 Clocks and timing
 -----------------
 
-- clk (8.333 ns) and pclk (20 ns) are asynchronous. The top must not time paths between them.
-- Pixel and result ports have 3.3 ns budgets on each side of the north edge, counted from the mean clock arrival at our port registers. The frame-buffer block must meet the same split.
-- APB ports have 10 ns budgets against pclk.
-- In scan shift both clocks run at 40 ns and scan_mode and scan_en are high.
+The block is timed in two modes, func (scan_mode and scan_en held low) and shift (scan_mode held high), with one SDC each in ``constraints/``. Both modes use 5% early and late derates on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - uncertainty, setup and hold
+     - driver
+   * - clk
+     - 8.333 ns
+     - 40 ns
+     - 0.25 ns, 0.05 ns
+     - sg13g2_buf_8
+   * - pclk
+     - 20 ns
+     - 40 ns
+     - 0.25 ns, 0.05 ns
+     - sg13g2_buf_8
+
+clk and pclk are asynchronous in both modes, and the top must not time paths between them. Inside the block every crossing passes a two-flop synchroniser or is held stable while one does. The SDCs bound the crossings with set_max_delay -ignore_clock_latency (8.333 ns in func, 40 ns in shift) and drop hold between the two clocks.
+
+Port delays are external delays, counted from the mean arrival of the port's clock at the block's port registers. The frame-buffer block must meet the same 3.3 ns split on its side of the north edge, and the APB fabric the 10 ns split of pclk. Every input not named as a clock is driven by sg13g2_buf_4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, min and max (ns)
+     - shift, min and max (ns)
+     - load
+   * - pix_data, pix_first, pix_last, pix_valid, res_ready
+     - clk
+     - input 0.0, 3.3
+     - input 0.0, 3.3
+     -
+   * - pix_ready, res_data, res_first, res_last, res_error, res_valid
+     - clk
+     - output 0.0, 3.3
+     - output 0.0, 3.3
+     - 10 fF
+   * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata
+     - pclk
+     - input 0.0, 10.0
+     - input 0.0, 10.0
+     -
+   * - apb_prdata, apb_pready, apb_pslverr, apb_irq
+     - pclk
+     - output 0.0, 10.0
+     - output 0.0, 10.0
+     - 20 fF
+   * - mbist_done, mbist_fail
+     - clk
+     - output 0.0, 3.3
+     - output 0.0, 3.3
+     - 20 fF
+   * - scan_in[6:0]
+     - clk
+     - input 0.0, 3.3
+     - input 0.0, 10.0
+     -
+   * - scan_out[6:0]
+     - clk
+     - output 0.0, 3.3
+     - output 0.0, 10.0
+     - 20 fF
+   * - scan_in[7]
+     - pclk
+     - input 0.0, 3.3
+     - input 0.0, 10.0
+     -
+   * - scan_out[7]
+     - pclk
+     - output 0.0, 3.3
+     - output 0.0, 10.0
+     - 20 fF
+   * - scan_en
+     - clk and pclk
+     - held at 0, not timed
+     - input 0.0, 10.0 against each clock
+     -
+   * - scan_mode
+     -
+     - held at 0
+     - held at 1
+     -
+   * - rst_n
+     - asynchronous
+     - max delay 8.333, no hold
+     - max delay 40.0, no hold
+     -
+   * - presetn
+     - asynchronous
+     - max delay 20.0, no hold
+     - max delay 40.0, no hold
+     -
+   * - mbist_start
+     - asynchronous
+     - max delay 8.333, no hold
+     - max delay 40.0, no hold
+     -
+
+rst_n, presetn and mbist_start have no port budget. Each enters a two-flop synchroniser, and its pin-to-flop delay is bounded by one period of its clock with no hold or removal check.
+
+The budgets rest on the block's clock insertion delay and on how close its port registers sit to the mean arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - clk tree latency, as built
+     - 1.59 to 1.75 ns
+     - clock tree (``runs/2026-12-24-clock-tree-and-routing.rst``)
+   * - pclk tree latency, as built
+     - 0.51 ns
+     - clock tree
+   * - port register skew from the mean arrival, clk
+     - 83 ps (at most 500)
+     - whole sign-off at d910a93
+   * - port register skew from the mean arrival, pclk
+     - 4 ps (at most 600)
+     - whole sign-off at d910a93
+   * - worst setup slack, func, slow corner
+     - +0.276 ns
+     - whole sign-off at d910a93
+   * - worst hold slack, all modes and corners
+     - +0.117 ns
+     - whole sign-off at d910a93
 
 Software
 --------
