@@ -225,6 +225,32 @@ The budgets rest on the block's clock insertion delay and on how close its port 
      - +0.117 ns
      - whole sign-off at d910a93
 
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-flop synchroniser on its own clock (``fre_reset_sync``, instances u_core_reset on clk and u_apb_reset on pclk). The minimum lengths are counted in cycles of both clocks at their functional periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low
+     - alone
+   * - rst_n
+     - 10 clk and 4 pclk cycles (83.3 ns)
+     - The core returns to idle. A job is abandoned, pix_ready and res_valid go low and an offered result beat is withdrawn. The configuration registers, STATUS, mbist_done and mbist_fail return to 0 and a running memory test stops. Memory contents are kept, except during a memory test. APB accesses end with PSLVERR until the core has left reset and its state has reached pclk.
+   * - presetn
+     - 12 clk and 5 pclk cycles (100 ns)
+     - The APB side of the bridge returns to idle and apb_irq goes low. The core keeps running. An access cut by the reset takes effect once or not at all.
+
+The presetn length covers the longest core-side access (8 clk cycles) plus three clk cycles, so that an access started in the core before the reset ends before the bridge can start another. The following rules come from the RTL:
+
+- Both clocks must run while either reset is low. The request, acknowledge and core-state synchronisers of ``fre_apb_bridge`` have no reset and clear only by clocking.
+- At power-up both resets are asserted together. They may be released in either order, each after its own length. While rst_n is still low, APB accesses end with PSLVERR (``fre_apb_bridge``).
+- After rst_n rises, APB accesses end with PSLVERR for up to 3 clk and 3 pclk cycles: two clk cycles in u_core_reset, one for the bridge's core-state flop and up to three pclk edges through its synchroniser (``fre_reset_sync``, ``fre_apb_bridge``).
+- mbist_start must be low when rst_n is released. The reset clears the start synchroniser of ``fre_mbist``, so a pin already high is taken as a rising edge and starts a memory test.
+- scan_mode must be low in functional use. While it is high each synchroniser passes its pin straight to the flops.
+
 Software
 --------
 
