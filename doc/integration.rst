@@ -256,5 +256,39 @@ Software
 
 - Load templates and configuration while no job runs, then write START.
 - The frame-buffer block must mark the first region of each board by raising pix_last together with pix_first on its beat 0. A job discards beats until that mark, so a job started in the middle of a board waits for the next board.
-- After MBIST the memory contents are undefined, so templates must be reloaded.
 - A beat with res_error carries data 0. If any fiducial of a job fails, both transform beats carry res_error.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop is a scan flop (sg13g2_sdfrbpq_1). The chains are stitched by location after global placement, and each chain stays on one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - pins
+     - clock
+     - flops
+   * - 0 to 6
+     - scan_in[0] to scan_in[6], scan_out[0] to scan_out[6]
+     - clk
+     - 1,053 each
+   * - 7
+     - scan_in[7], scan_out[7]
+     - pclk
+     - 90
+
+The lengths are those of the first placement (``runs/2026-12-23-placement.rst``) and of the scan shift simulation of the signed-off layout (README), 7,461 flops in all.
+
+A scan test runs as follows:
+
+1. Hold rst_n and presetn high and mbist_start low, and raise scan_mode for the whole test. In scan mode each reset synchroniser passes its pin straight to the flops, and the shift SDC checks no removal from the reset pins, so they must not change while the clocks run. Every macro's A_MEN and A_BIST_EN are held low, so scan neither tests nor writes the SRAMs.
+2. Run clk and pclk at 40 ns. Raise scan_en to shift, drive scan_in and strobe scan_out within the shift budgets of the port table.
+3. Lower scan_en for capture and raise it for the next shift. scan_en is timed as a tester input, with the scan data's budget against each clock. Capture one clock at a time, or mask the flops that take data from the other clock, because the paths between clk and pclk have no hold check in shift either.
+4. To leave scan mode, lower scan_en, pull both rst_n and presetn low while scan_mode is still high, then lower scan_mode and release each reset after its minimum length. Until then every flop, the two reset synchronisers included, holds scan data. With both resets low before scan_mode falls, no unit can run from that data. Chains 0 to 6 need rst_n and chain 7 needs presetn.
+
+No check covers the memory contents across a scan test, so software loads the templates again afterwards.
