@@ -292,3 +292,28 @@ A scan test runs as follows:
 4. To leave scan mode, lower scan_en, pull both rst_n and presetn low while scan_mode is still high, then lower scan_mode and release each reset after its minimum length. Until then every flop, the two reset synchronisers included, holds scan data. With both resets low before scan_mode falls, no unit can run from that data. Chains 0 to 6 need rst_n and chain 7 needs presetn.
 
 No check covers the memory contents across a scan test, so software loads the templates again afterwards.
+
+Memory test
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - clock
+     - use
+   * - mbist_start
+     - in
+     - asynchronous
+     - A rising edge requests a test. The pin passes a two-flop synchroniser and an edge detector on clk (``fre_mbist``), so it must stay high for at least two clk cycles and then low for at least two before the next request. A rising edge during a test is ignored.
+   * - mbist_done
+     - out
+     - clk
+     - Falls within 4 clk cycles of a rising edge that requests a test, rises at the end of the test and stays high until the next request or rst_n.
+   * - mbist_fail[6:0]
+     - out
+     - clk
+     - One sticky bit per macro, valid while mbist_done is high and cleared by the next request or rst_n. Bits 0 to 3 are u_bank0 to u_bank3, bit 4 u_quarter, bit 5 u_fine_tmpl and bit 6 u_coarse_tmpl.
+
+The test waits until no job, ingest or APB access is in progress, and then runs March C- on all seven macros at once through their BIST ports. It takes about 5,130 clk cycles (43 us at 8.333 ns), 5,120 of them for the March elements over 512 words. While it runs, STATUS.MBIST_BUSY is high, pix_ready stays low, and template accesses and configuration writes end with PSLVERR. rst_n stops a test. The memory contents are undefined after a test, whole or cut, so software must reload the templates.
