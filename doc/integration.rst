@@ -317,3 +317,10 @@ Memory test
      - One sticky bit per macro, valid while mbist_done is high and cleared by the next request or rst_n. Bits 0 to 3 are u_bank0 to u_bank3, bit 4 u_quarter, bit 5 u_fine_tmpl and bit 6 u_coarse_tmpl.
 
 The test waits until no job, ingest or APB access is in progress, and then runs March C- on all seven macros at once through their BIST ports. It takes about 5,130 clk cycles (43 us at 8.333 ns), 5,120 of them for the March elements over 512 words. While it runs, STATUS.MBIST_BUSY is high, pix_ready stays low, and template accesses and configuration writes end with PSLVERR. rst_n stops a test. The memory contents are undefined after a test, whole or cut, so software must reload the templates.
+
+Fill, DRC and LVS
+-----------------
+
+The block ships without metal fill. Its layout holds filler cells only, and the kit's density rules were not run on it, because the locked limits of the sign-off hold no density deck. The chip's metal fill and its density check must cover the block's area on every layer.
+
+DRC ran the kit's main and extra rules on the merged GDS. In DRC and LVS the three SRAM masters (RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist and RM_IHPSG13_1P_256x16_c2_bm_bist) are the kit's black boxes, checked at their edges but not inside.
