@@ -87,8 +87,6 @@ Of the 3% static drop allowed per rail, the block uses the share below. It was c
      - 40.4 mW
      - whole sign-off
 
-The block holds no decap cells. Fill is plain filler cells, because the kit's decap cells break rule M1.b.
-
 Clocks and timing
 -----------------
 
@@ -324,3 +322,73 @@ Fill, DRC and LVS
 The block ships without metal fill. Its layout holds filler cells only, and the kit's density rules were not run on it, because the locked limits of the sign-off hold no density deck. The chip's metal fill and its density check must cover the block's area on every layer.
 
 DRC ran the kit's main and extra rules on the merged GDS. In DRC and LVS the three SRAM masters (RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist and RM_IHPSG13_1P_256x16_c2_bm_bist) are the kit's black boxes, checked at their edges but not inside.
+
+Limits and open items
+---------------------
+
+The figures are those of the runs named, and a final run will renew them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 17 35
+
+   * - item
+     - figure
+     - run or record
+     - reason
+   * - static drop
+     - VDD 0.098%, VSS 0.070% of the 3%
+     - whole sign-off at d910a93
+     - Every TopMetal1 pin shape is taken as an ideal source. The chip's bump plan and TopMetal2 grid are not modelled.
+   * - RTL to netlist, sign-off command
+     - 6,569 of 7,461 registers proved. 892 of 24,159 compare points (lane accumulator bits, u_lane.acc_ii) rest on 64 random runs of 20,000 cycles, with no difference.
+     - whole sign-off at d910a93
+     - The sign-off's checker does not prove the accumulator bits. The project's own equivalence check proves the placed netlist equal to the RTL in full, and the sign-off proves the routed netlist equal to the synthesised one for all 7,461 registers.
+   * - equivalence in functional mode only
+     - scan_mode = scan_en = 0, scan_out not compared
+     - whole sign-off, own equivalence check
+     - Scan is covered by the scan shift simulation through all eight chains, on the placed netlist without delays.
+   * - scan_en buffer tree
+     - 1,357 buffers in 3 to 40 levels, 16.3 ns insertion delay at the slow corner, worst shift setup slack +11.55 ns
+     - ``runs/2026-12-24-scan-enable-and-fit-region.rst``
+     - The flow bounds scan_en by the 30 ns that the tester leaves of the 40 ns shift period, so repair buffers it for slew, capacitance and fanout rather than speed. The shift period must stay at 40 ns.
+   * - layout after the scan_en change
+     - setup +0.526 ns, hold +0.117 ns
+     - ``runs/2026-12-24-scan-enable-and-fit-region.rst``
+     - The block re-laid at d8a6ce3 passed only the sign-off's slack, electrical, clock, SDC, constraint and exception checks. The other figures here are those of the 639e65f layout until a whole sign-off of the new one.
+   * - score unit
+     - 9,891 cells, sized to drain twelve lanes in a 72-cycle pass
+     - ``runs/2026-12-23-size.rst``
+     - At seven lanes it could run at half the rate. This was not done, because placement met timing and the cell count is inside the 66,000 ceiling.
+   * - density and metal fill
+     - not run, no metal fill
+     - whole sign-off at d910a93
+     - The locked limits hold no density deck. The chip's fill and density check cover the block.
+   * - SRAMs in DRC and LVS
+     - 3 masters as black boxes
+     - whole sign-off at d910a93
+     - They are the kit's macros, checked at their edges only.
+   * - decap
+     - none
+     - ``flow/finish.tcl``
+     - Fill is plain filler cells, because the kit's decap cells break rule M1.b.
+   * - power
+     - 40.4 mW, workload window, typical corner
+     - whole sign-off at d910a93
+     - Activity comes from a simulation without cell delays, so glitch power is left out.
+   * - Liberty views
+     - setup +0.02 ns in the slow view's own session, +0.276 ns at sign-off
+     - ``make views``
+     - The Liberty writer drops -through and -to exceptions. The difference has not been traced.
+   * - parasitic views
+     - one nominal extraction, capacitance times 1.12 (slow) and 0.88 (fast)
+     - ``runs/2026-12-24-clock-tree-and-routing.rst``
+     - The kit's extraction rules hold one model. Sign-off uses the same spread.
+   * - scan patterns
+     - no patterns, no fault coverage
+     -
+     - Neither was produced for the block. Both are left to the chip's ATPG on the netlist view.
+   * - surviving mutants
+     - 3 of 30, and 1 of 20 in control
+     - whole sign-off at d910a93
+     - None changes what the ports show in a bench run. ``doc/plan.rst`` lists each with its reason.
