@@ -226,7 +226,7 @@ The budgets rest on the block's clock insertion delay and on how close its port 
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a two-flop synchroniser on its own clock (``fre_reset_sync``, instances u_core_reset on clk and u_apb_reset on pclk). The minimum lengths are counted in cycles of both clocks at their functional periods.
+Each reset asserts asynchronously and is released through a two-flop synchroniser on its own clock (``fre_reset_sync``, instances u_core_reset on clk and u_apb_reset on pclk). A reset must stay low for both counts of cycles in the table. The time in parentheses holds at the functional periods.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +236,7 @@ Each reset asserts asynchronously and is released through a two-flop synchronise
      - alone
    * - rst_n
      - 10 clk and 4 pclk cycles (83.3 ns)
-     - The core returns to idle. A job is abandoned, pix_ready and res_valid go low and an offered result beat is withdrawn. The configuration registers, STATUS, mbist_done and mbist_fail return to 0 and a running memory test stops. Memory contents are kept, except during a memory test. APB accesses end with PSLVERR until the core has left reset and its state has reached pclk.
+     - The core returns to idle. A job is abandoned, pix_ready and res_valid go low and an offered result beat is withdrawn. The configuration registers return to their reset values, STATUS, mbist_done and mbist_fail return to 0, and a running memory test stops. Memory contents are kept, except during a memory test. APB accesses end with PSLVERR until the core has left reset and its state has reached pclk.
    * - presetn
      - 12 clk and 5 pclk cycles (100 ns)
      - The APB side of the bridge returns to idle and apb_irq goes low. The core keeps running. An access cut by the reset takes effect once or not at all.
