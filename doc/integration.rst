@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Boxthorn-FRE is delivered as a hard block for the chip's top level. These notes list what the top must provide and what it receives.
+Boxthorn-FRE, the fiducial registration engine of the board-camera ASIC, is delivered to the chip's top level as one flat hard block in IHP SG13G2 with seven SRAM macros. Its core clock clk runs at 8.333 ns at the slow corner and its APB clock pclk at 20 ns. The outline is fixed at 2,364.96 x 1,477.98 um.
 
 Views
 -----
@@ -76,22 +76,361 @@ Placement at the top
 --------------------
 
 - The frame-buffer block abuts the whole north edge. Our north pins follow its port order: pix_data[0] to pix_ready in the west half and res_data[0] to res_ready in the east half, bit 0 westmost.
-- APB, clock, reset, MBIST and scan pins are on the west edge.
-- Signals use Metal1 to Metal5. The block's supply pins are TopMetal1 straps running north to south. TopMetal2 is free for the chip's grid, which connects to our TopMetal1 straps.
-- The static IR drop of 3% per rail is the block's own share, measured with sources on its TopMetal1 straps. The chip's grid drop adds to it.
+- APB, clock, reset, MBIST and scan pins are on the west edge on Metal3. The north pins are on Metal4.
+- Signals are routed on Metal2 to Metal5 over Metal1 rails. TopMetal1 carries only the supply straps, and TopMetal2 is left to the chip.
+
+Power
+-----
+
+The standard-cell rails on Metal1 and the Metal5 straps over the macro rows are fed from TopMetal1 straps, which run north to south over the whole core and are the block's supply pins. VDD and VSS straps alternate every 60 um. The positions below are strap centres from ``views/fre_top_pins.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - VDD
+     - VSS
+   * - layer, direction
+     - TopMetal1, north to south
+     - TopMetal1, north to south
+   * - width, pitch
+     - 6.0 um, 120 um
+     - 6.0 um, 120 um
+   * - full-length straps
+     - 19, at x = 130.08 + 120·k um (130.08 to 2,290.08)
+     - 20, at x = 70.08 + 120·k um (70.08 to 2,350.08)
+   * - extent in y
+     - 11.12 to 1,467.27 um
+     - 11.12 (seven from 10.71) to 1,466.86 um
+   * - short straps
+     - 2, at x = 1,000.28 um, y = 11.12 to 227.43 um and 702.45 to 1,081.71 um
+     - none
+   * - pin shapes
+     - 21
+     - 20
+
+The chip's TopMetal2 grid runs east to west across the block and must connect through TopVia2 to every VDD and VSS pin shape, the two short VDD straps included. Nothing of the block lies on TopMetal2.
+
+Of the 3% static drop allowed per rail, the block uses the share below. It was computed with every TopMetal1 pin shape held as an ideal supply, so the drop in the chip's bumps and TopMetal2 grid comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static drop, VDD
+     - 0.098% of the 3%
+     - whole sign-off at d910a93 (``runs/2026-12-24-signoff.rst``)
+   * - static drop, VSS
+     - 0.070% of the 3%
+     - whole sign-off
+   * - power, workload window, typical corner
+     - 40.4 mW
+     - whole sign-off
 
 Clocks and timing
 -----------------
 
-- clk (8.333 ns) and pclk (20 ns) are asynchronous. The top must not time paths between them.
-- Pixel and result ports have 3.3 ns budgets on each side of the north edge, counted from the mean clock arrival at our port registers. The frame-buffer block must meet the same split.
-- APB ports have 10 ns budgets against pclk.
-- In scan shift both clocks run at 40 ns and scan_mode and scan_en are high.
+The block is timed in two modes, func (scan_mode and scan_en held low) and shift (scan_mode held high), with one SDC each in ``constraints/``. Both modes use 5% early and late derates on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - uncertainty, setup and hold
+     - driver
+   * - clk
+     - 8.333 ns
+     - 40 ns
+     - 0.25 ns, 0.05 ns
+     - sg13g2_buf_8
+   * - pclk
+     - 20 ns
+     - 40 ns
+     - 0.25 ns, 0.05 ns
+     - sg13g2_buf_8
+
+clk and pclk are asynchronous in both modes, and the top must not time paths between them. Inside the block every crossing passes a two-flop synchroniser or is held stable while one does. The SDCs bound the crossings with set_max_delay -ignore_clock_latency (8.333 ns in func, 40 ns in shift) and drop hold between the two clocks.
+
+Port delays are external delays, counted from the mean arrival of the port's clock at the block's port registers. The frame-buffer block must meet the same 3.3 ns split on its side of the north edge, and the APB fabric the 10 ns split of pclk. Every input not named as a clock is driven by sg13g2_buf_4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, min and max (ns)
+     - shift, min and max (ns)
+     - load
+   * - pix_data, pix_first, pix_last, pix_valid, res_ready
+     - clk
+     - input 0.0, 3.3
+     - input 0.0, 3.3
+     -
+   * - pix_ready, res_data, res_first, res_last, res_error, res_valid
+     - clk
+     - output 0.0, 3.3
+     - output 0.0, 3.3
+     - 10 fF
+   * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata
+     - pclk
+     - input 0.0, 10.0
+     - input 0.0, 10.0
+     -
+   * - apb_prdata, apb_pready, apb_pslverr, apb_irq
+     - pclk
+     - output 0.0, 10.0
+     - output 0.0, 10.0
+     - 20 fF
+   * - mbist_done, mbist_fail
+     - clk
+     - output 0.0, 3.3
+     - output 0.0, 3.3
+     - 20 fF
+   * - scan_in[6:0]
+     - clk
+     - input 0.0, 3.3
+     - input 0.0, 10.0
+     -
+   * - scan_out[6:0]
+     - clk
+     - output 0.0, 3.3
+     - output 0.0, 10.0
+     - 20 fF
+   * - scan_in[7]
+     - pclk
+     - input 0.0, 3.3
+     - input 0.0, 10.0
+     -
+   * - scan_out[7]
+     - pclk
+     - output 0.0, 3.3
+     - output 0.0, 10.0
+     - 20 fF
+   * - scan_en
+     - clk and pclk
+     - held at 0, not timed
+     - input 0.0, 10.0 against each clock
+     -
+   * - scan_mode
+     -
+     - held at 0
+     - held at 1
+     -
+   * - rst_n
+     - asynchronous
+     - max delay 8.333, no hold
+     - max delay 40.0, no hold
+     -
+   * - presetn
+     - asynchronous
+     - max delay 20.0, no hold
+     - max delay 40.0, no hold
+     -
+   * - mbist_start
+     - asynchronous
+     - max delay 8.333, no hold
+     - max delay 40.0, no hold
+     -
+
+rst_n, presetn and mbist_start have no port budget. Each enters a two-flop synchroniser, and its pin-to-flop delay is bounded by one period of its clock with no hold or removal check.
+
+The budgets rest on the block's clock insertion delay and on how close its port registers sit to the mean arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - clk tree latency, as built
+     - 1.59 to 1.75 ns
+     - clock tree (``runs/2026-12-24-clock-tree-and-routing.rst``)
+   * - pclk tree latency, as built
+     - 0.51 ns
+     - clock tree
+   * - port register skew from the mean arrival, clk
+     - 83 ps (at most 500)
+     - whole sign-off at d910a93
+   * - port register skew from the mean arrival, pclk
+     - 4 ps (at most 600)
+     - whole sign-off at d910a93
+   * - worst setup slack, func, slow corner
+     - +0.276 ns
+     - whole sign-off at d910a93
+   * - worst hold slack, all modes and corners
+     - +0.117 ns
+     - whole sign-off at d910a93
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-flop synchroniser on its own clock (``fre_reset_sync``, instances u_core_reset on clk and u_apb_reset on pclk). A reset must stay low for both counts of cycles in the table. The time in parentheses holds at the functional periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low
+     - alone
+   * - rst_n
+     - 10 clk and 4 pclk cycles (83.3 ns)
+     - The core returns to idle. A job is abandoned, pix_ready and res_valid go low and an offered result beat is withdrawn. The configuration registers return to their reset values, STATUS, mbist_done and mbist_fail return to 0, and a running memory test stops. Memory contents are kept, except during a memory test. APB accesses end with PSLVERR until the core has left reset and its state has reached pclk.
+   * - presetn
+     - 12 clk and 5 pclk cycles (100 ns)
+     - The APB side of the bridge returns to idle and apb_irq goes low. The core keeps running. An access cut by the reset takes effect once or not at all.
+
+The presetn length covers the longest core-side access (8 clk cycles) plus three clk cycles, so that an access started in the core before the reset ends before the bridge can start another. The following rules come from the RTL:
+
+- Both clocks must run while either reset is low. The request, acknowledge and core-state synchronisers of ``fre_apb_bridge`` have no reset and clear only by clocking.
+- At power-up both resets are asserted together. They may be released in either order, each after its own length. While rst_n is still low, APB accesses end with PSLVERR (``fre_apb_bridge``).
+- After rst_n rises, APB accesses end with PSLVERR for up to 3 clk and 3 pclk cycles: two clk cycles in u_core_reset, one for the bridge's core-state flop and up to three pclk edges through its synchroniser (``fre_reset_sync``, ``fre_apb_bridge``).
+- mbist_start must be low when rst_n is released. The reset clears the start synchroniser of ``fre_mbist``, so a pin already high is taken as a rising edge and starts a memory test.
+- scan_mode must be low in functional use. While it is high each synchroniser passes its pin straight to the flops.
 
 Software
 --------
 
 - Load templates and configuration while no job runs, then write START.
 - The frame-buffer block must mark the first region of each board by raising pix_last together with pix_first on its beat 0. A job discards beats until that mark, so a job started in the middle of a board waits for the next board.
-- After MBIST the memory contents are undefined, so templates must be reloaded.
 - A beat with res_error carries data 0. If any fiducial of a job fails, both transform beats carry res_error.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop is a scan flop (sg13g2_sdfrbpq_1). The chains are stitched by location after global placement, and each chain stays on one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - pins
+     - clock
+     - flops
+   * - 0 to 6
+     - scan_in[0] to scan_in[6], scan_out[0] to scan_out[6]
+     - clk
+     - 1,053 each
+   * - 7
+     - scan_in[7], scan_out[7]
+     - pclk
+     - 90
+
+The lengths are those of the first placement (``runs/2026-12-23-placement.rst``) and of the scan shift simulation of the signed-off layout (README), 7,461 flops in all.
+
+A scan test runs as follows:
+
+1. Hold rst_n and presetn high and mbist_start low, and raise scan_mode for the whole test. In scan mode each reset synchroniser passes its pin straight to the flops, and the shift SDC checks no removal from the reset pins, so they must not change while the clocks run. Every macro's A_MEN and A_BIST_EN are held low, so scan neither tests nor writes the SRAMs.
+2. Run clk and pclk at 40 ns. Raise scan_en to shift, drive scan_in and strobe scan_out within the shift budgets of the port table.
+3. Lower scan_en for capture and raise it for the next shift. scan_en is timed as a tester input, with the scan data's budget against each clock. Capture one clock at a time, or mask the flops that take data from the other clock, because the paths between clk and pclk have no hold check in shift either.
+4. To leave scan mode, lower scan_en, pull both rst_n and presetn low while scan_mode is still high, then lower scan_mode and release each reset after its minimum length. Until then every flop, the two reset synchronisers included, holds scan data. With both resets low before scan_mode falls, no unit can run from that data. Chains 0 to 6 need rst_n and chain 7 needs presetn.
+
+No check covers the memory contents across a scan test, so software loads the templates again afterwards.
+
+Memory test
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - clock
+     - use
+   * - mbist_start
+     - in
+     - asynchronous
+     - A rising edge requests a test. The pin passes a two-flop synchroniser and an edge detector on clk (``fre_mbist``), so it must stay high for at least two clk cycles and then low for at least two before the next request. A rising edge during a test is ignored.
+   * - mbist_done
+     - out
+     - clk
+     - Falls within 4 clk cycles of a rising edge that requests a test, rises at the end of the test and stays high until the next request or rst_n.
+   * - mbist_fail[6:0]
+     - out
+     - clk
+     - One sticky bit per macro, valid while mbist_done is high and cleared by the next request or rst_n. Bits 0 to 3 are u_bank0 to u_bank3, bit 4 u_quarter, bit 5 u_fine_tmpl and bit 6 u_coarse_tmpl.
+
+The test waits until no job, ingest or APB access is in progress, and then runs March C- on all seven macros at once through their BIST ports. It takes about 5,130 clk cycles (43 us at 8.333 ns), 5,120 of them for the March elements over 512 words. While it runs, STATUS.MBIST_BUSY is high, pix_ready stays low, and template accesses and configuration writes end with PSLVERR. rst_n stops a test. The memory contents are undefined after a test, whole or cut, so software must reload the templates.
+
+Fill, DRC and LVS
+-----------------
+
+The block ships without metal fill. Its layout holds filler cells only, and the kit's density rules were not run on it, because the locked limits of the sign-off hold no density deck. The chip's metal fill and its density check must cover the block's area on every layer.
+
+DRC ran the kit's main and extra rules on the merged GDS. In DRC and LVS the three SRAM masters (RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist and RM_IHPSG13_1P_256x16_c2_bm_bist) are the kit's black boxes, checked at their edges but not inside.
+
+Limits and open items
+---------------------
+
+The figures are those of the runs named, and a final run will renew them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 17 35
+
+   * - item
+     - figure
+     - run or record
+     - reason
+   * - static drop
+     - VDD 0.098%, VSS 0.070% of the 3%
+     - whole sign-off at d910a93
+     - Every TopMetal1 pin shape is taken as an ideal source. The chip's bump plan and TopMetal2 grid are not modelled.
+   * - RTL to netlist, sign-off command
+     - 6,569 of 7,461 registers proved. 892 of 24,159 compare points (lane accumulator bits, u_lane.acc_ii) rest on 64 random runs of 20,000 cycles, with no difference.
+     - whole sign-off at d910a93
+     - The sign-off's checker does not prove the accumulator bits. The project's own equivalence check proves the placed netlist equal to the RTL in full, and the sign-off proves the routed netlist equal to the synthesised one for all 7,461 registers.
+   * - equivalence in functional mode only
+     - scan_mode = scan_en = 0, scan_out not compared
+     - whole sign-off, own equivalence check
+     - Scan is covered by the scan shift simulation through all eight chains, on the placed netlist without delays.
+   * - scan_en buffer tree
+     - 1,357 buffers in 3 to 40 levels, 16.3 ns insertion delay at the slow corner, worst shift setup slack +11.55 ns
+     - ``runs/2026-12-24-scan-enable-and-fit-region.rst``
+     - The flow bounds scan_en by the 30 ns that the tester leaves of the 40 ns shift period, so repair buffers it for slew, capacitance and fanout rather than speed. The shift period must stay at 40 ns.
+   * - layout after the scan_en change
+     - setup +0.526 ns, hold +0.117 ns
+     - ``runs/2026-12-24-scan-enable-and-fit-region.rst``
+     - The block re-laid at d8a6ce3 passed only the sign-off's slack, electrical, clock, SDC, constraint and exception checks. The other figures here are those of the 639e65f layout until a whole sign-off of the new one.
+   * - score unit
+     - 9,891 cells, sized to drain twelve lanes in a 72-cycle pass
+     - ``runs/2026-12-23-size.rst``
+     - At seven lanes it could run at half the rate. This was not done, because placement met timing and the cell count is inside the 66,000 ceiling.
+   * - density and metal fill
+     - not run, no metal fill
+     - whole sign-off at d910a93
+     - The locked limits hold no density deck. The chip's fill and density check cover the block.
+   * - SRAMs in DRC and LVS
+     - 3 masters as black boxes
+     - whole sign-off at d910a93
+     - They are the kit's macros, checked at their edges only.
+   * - decap
+     - none
+     - ``flow/finish.tcl``
+     - Fill is plain filler cells, because the kit's decap cells break rule M1.b.
+   * - power
+     - 40.4 mW, workload window, typical corner
+     - whole sign-off at d910a93
+     - Activity comes from a simulation without cell delays, so glitch power is left out.
+   * - Liberty views
+     - setup +0.02 ns in the slow view's own session, +0.276 ns at sign-off
+     - ``make views``
+     - The Liberty writer drops -through and -to exceptions. The difference has not been traced.
+   * - parasitic views
+     - one nominal extraction, capacitance times 1.12 (slow) and 0.88 (fast)
+     - ``runs/2026-12-24-clock-tree-and-routing.rst``
+     - The kit's extraction rules hold one model. Sign-off uses the same spread.
+   * - scan patterns
+     - no patterns, no fault coverage
+     -
+     - Neither was produced for the block. Both are left to the chip's ATPG on the netlist view.
+   * - surviving mutants
+     - 3 of 30, and 1 of 20 in control
+     - whole sign-off at d910a93
+     - None changes what the ports show in a bench run. ``doc/plan.rst`` lists each with its reason.
