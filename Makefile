@@ -34,11 +34,12 @@ ci:
 
 # SIGN-OFF
 # The project's own checks run on the same layout first: the floorplan and scan targets, the
-# register-file distance on the routed design, the scan shift and the four-state reset check.
+# register-file distance on the routed design, the proof of the routed netlist against the RTL,
+# the scan shift and the four-state reset check.
 route_check: $(FLOW_DIR)/route/final.def
 	python3 scripts/check_regfile_distance.py $<
 
-signoff_checks: place_check route_check scan_sim xcheck
+signoff_checks: place_check route_check equiv_routed scan_sim xcheck
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: gds views signoff_checks

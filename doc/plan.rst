@@ -185,7 +185,7 @@ The outline and the macro coordinates are computed by ``flow/floorplan.py`` from
 Power grid
 ----------
 
-Standard-cell rails are on Metal1. Metal5 straps run east to west over each macro row and cross the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). TopMetal1 straps at a 120 um pitch run north to south over the whole block, feed the rails and carry the block's supply pins. TopMetal2 belongs to the chip. The static drop must stay within 3% per rail.
+Standard-cell rails are on Metal1. Metal5 straps run east to west over each macro row and cross the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). TopMetal1 straps run north to south, VDD and VSS alternating every 60 um (120 um for each net), over the whole block, feed the rails and carry the block's supply pins. TopMetal2 belongs to the chip. The static drop must stay within 3% per rail.
 
 Constraints
 -----------

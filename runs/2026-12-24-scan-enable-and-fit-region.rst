@@ -69,4 +69,9 @@ The congestion map at 4cd79fa was red over the bit-slice columns, where the four
      - +0.26
      - no
 
+Standard-cell Liberty in the layout stages
+------------------------------------------
+
+The layout stages read the kit's standard-cell Liberty (revision 0.1.4), while the sign-off times with the flow platform's copy (revision 0.1.3). With the platform's copy in the layout stages as well, the flow read +0.59 ns of setup when routed, but the sign-off's slack check read +0.124 ns, against +0.526 ns for the same flow on the kit's Liberty. Global route had 342 edges over capacity. The layout stages keep the kit's Liberty, whose slower tables leave the repair with margin at sign-off.
+
 Every routed run ended with 0 detailed-route violations. Overflow at global route is not a violation, and none of these runs carried it into detailed routing.

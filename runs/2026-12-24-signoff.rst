@@ -53,6 +53,6 @@ What this run leaves out
 - The drop is static, with every TopMetal1 pin shape taken as an ideal supply, so the chip's grid and bumps are not in it.
 - The SRAMs are the kit's black boxes in DRC and LVS.
 - The equivalence check compares functional mode (scan_en = 0). Scan is covered by the scan shift simulation, on the placed netlist without delays.
-- 892 of 24,159 compare points of the RTL check (lane accumulator bits) rest on 20,000 random cycles rather than a proof.
+- 892 of 24,159 compare points of the RTL check (lane accumulator bits) rest on 64 random runs of 20,000 cycles rather than a proof.
 - The density rules were not run.
 - Four mutants survive, each listed with its reason in ``doc/plan.rst``.
