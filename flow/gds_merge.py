@@ -49,7 +49,10 @@ def main():
             cell.delete()
 
     os.makedirs(os.path.dirname(os.path.abspath(args.gds_file)), exist_ok=True)
-    layout.write(args.gds_file)
+    # Without dates the file depends on its content alone, so two builds give the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.gds_file, options)
     counts = {}
     for instance in top.each_inst():
         name = instance.cell.name
