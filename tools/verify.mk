@@ -9,7 +9,7 @@ EQUIVALENCE_COMMAND = eqcheck --config
 PLACED_DB := $(FLOW_DIR)/7_placed.odb
 PLACED_NETLIST := $(CHECK_DIR)/placed.v
 
-.PHONY: equiv equiv_selftest scan_sim scan_sim_selftest xcheck xcheck_selftest
+.PHONY: equiv equiv_routed equiv_routed_selftest equiv_selftest scan_sim scan_sim_selftest xcheck xcheck_selftest
 
 # $(1) log, $(2) line that a passing run prints
 expect_pass = grep -q "$(2)" $(1) || { tail -30 $(1); echo "no '$(2)' in $(1)"; exit 1; }
@@ -45,14 +45,25 @@ $(EQUIV_INPUTS)/stages/ladder.txt: $(RTL_FILES) tools/synth.tcl tools/equiv_stag
 	@cmp -s $(EQUIV_DIR)/synth/fre_top.v $(NETLIST) \
 	    || echo "note: the staged netlist differs from $(NETLIST)"
 
+# $< netlist, $@ the copy without the scan outputs
+strip_scan_outputs = @mkdir -p $(dir $@) && python3 scripts/equiv_job.py strip $< $@ $(SCAN_OUTPUTS)
+
+# $(1) candidate netlist under in/
+equiv_job = @mkdir -p $(dir $@) && python3 scripts/equiv_job.py job --design design.json --template $< \
+    --golden in/ref.v --candidate in/$(1) --hints in/stages --threads $(CHECK_THREADS) --out $@
+
+# $(1) folder that holds job.yaml and in/, which gets the shared reference and stages
+define equiv_inputs
+	rm -rf $(1)/in/stages
+	@mkdir -p $(1)/in
+	cp -r $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/ref.v.boxes $(EQUIV_INPUTS)/stages $(1)/in/
+endef
+
 $(EQUIV_INPUTS)/placed.v: $(PLACED_NETLIST) scripts/equiv_job.py
-	@mkdir -p $(dir $@)
-	python3 scripts/equiv_job.py strip $< $@ $(SCAN_OUTPUTS)
+	$(strip_scan_outputs)
 
 $(EQUIV_DIR)/job.yaml: tools/equiv_job.yaml design.json scripts/equiv_job.py $(FLOW_SDC)
-	@mkdir -p $(dir $@)
-	python3 scripts/equiv_job.py job --design design.json --template $< --golden in/ref.v \
-	    --candidate in/placed.v --hints in/stages --threads $(CHECK_THREADS) --out $@
+	$(call equiv_job,placed.v)
 
 EQUIV_READY := $(EQUIV_DIR)/job.yaml $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/placed.v $(EQUIV_INPUTS)/stages/ladder.txt
 
@@ -67,14 +78,45 @@ EQUIV_FAULT_DIR := $(CHECK_DIR)/equiv_selftest
 
 equiv_selftest: $(EQUIV_READY)
 	rm -rf $(EQUIV_FAULT_DIR)
-	@mkdir -p $(EQUIV_FAULT_DIR)/in
-	cp -r $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/ref.v.boxes $(EQUIV_INPUTS)/stages $(EQUIV_FAULT_DIR)/in/
+	$(call equiv_inputs,$(EQUIV_FAULT_DIR))
 	cp $(EQUIV_DIR)/job.yaml $(EQUIV_FAULT_DIR)/
 	sed '0,/^ sg13g2_and2_1 /s// sg13g2_or2_1 /' $(EQUIV_INPUTS)/placed.v > $(EQUIV_FAULT_DIR)/in/placed.v
 	! cmp -s $(EQUIV_INPUTS)/placed.v $(EQUIV_FAULT_DIR)/in/placed.v
 	dir=$$(realpath -e $(EQUIV_FAULT_DIR)) && cd "$$dir" && { $(EQUIVALENCE_COMMAND) job.yaml > eqcheck.out 2>&1; \
 	    test $$? -eq 1 || { tail -20 eqcheck.out; echo "the changed gate was not found"; exit 1; }; }
 	@grep -h "Verdict" $(EQUIV_FAULT_DIR)/eqcheck.out
+
+# ROUTED NETLIST
+# The same proof on the routed netlist, which is the one that ships. Fill and antenna cells
+# have no function and drop out of the comparison.
+EQUIV_ROUTED_DIR := $(CHECK_DIR)/equiv_routed
+ROUTED_NETLIST := $(FLOW_DIR)/route/final.v
+
+$(EQUIV_ROUTED_DIR)/in/routed.v: $(ROUTED_NETLIST) scripts/equiv_job.py
+	$(strip_scan_outputs)
+
+$(EQUIV_ROUTED_DIR)/job.yaml: tools/equiv_job.yaml design.json scripts/equiv_job.py $(FLOW_SDC)
+	$(call equiv_job,routed.v)
+
+equiv_routed: $(EQUIV_READY) $(EQUIV_ROUTED_DIR)/job.yaml $(EQUIV_ROUTED_DIR)/in/routed.v
+	$(call equiv_inputs,$(EQUIV_ROUTED_DIR))
+	dir=$$(realpath -e $(EQUIV_ROUTED_DIR)) && cd "$$dir" && { $(EQUIVALENCE_COMMAND) job.yaml > eqcheck.out 2>&1 \
+	    || { tail -20 eqcheck.out; exit 1; }; }
+	@grep -h "Verdict" $(EQUIV_ROUTED_DIR)/eqcheck.out
+
+# One AND gate of the routed netlist becomes an OR gate, and the check must not pass. Here the
+# checker ends without an answer (exit 2) rather than with a difference, which fails as well.
+EQUIV_ROUTED_FAULT_DIR := $(CHECK_DIR)/equiv_routed_selftest
+
+equiv_routed_selftest: $(EQUIV_READY) $(EQUIV_ROUTED_DIR)/job.yaml $(EQUIV_ROUTED_DIR)/in/routed.v
+	rm -rf $(EQUIV_ROUTED_FAULT_DIR)
+	$(call equiv_inputs,$(EQUIV_ROUTED_FAULT_DIR))
+	cp $(EQUIV_ROUTED_DIR)/job.yaml $(EQUIV_ROUTED_FAULT_DIR)/
+	sed '0,/^ sg13g2_and2_1 /s// sg13g2_or2_1 /' $(EQUIV_ROUTED_DIR)/in/routed.v > $(EQUIV_ROUTED_FAULT_DIR)/in/routed.v
+	! cmp -s $(EQUIV_ROUTED_DIR)/in/routed.v $(EQUIV_ROUTED_FAULT_DIR)/in/routed.v
+	dir=$$(realpath -e $(EQUIV_ROUTED_FAULT_DIR)) && cd "$$dir" && { $(EQUIVALENCE_COMMAND) job.yaml > eqcheck.out 2>&1; \
+	    test $$? -ne 0 || { tail -20 eqcheck.out; echo "the netlist with the changed gate passed"; exit 1; }; }
+	@grep -h "Verdict" $(EQUIV_ROUTED_FAULT_DIR)/eqcheck.out
 
 # SCAN SHIFT
 SCAN_DIR := $(CHECK_DIR)/scan
