@@ -87,6 +87,17 @@ The correlator broadcasts one template value per cycle to every lane. Lane l tak
 
 The target is 20,000 cycles, which leaves 11% at seven or eight lanes. Below seven lanes the coarse search needs five passes a row and the margin falls to about 2%. The score unit must return LANES scores within each 72-cycle pass.
 
+Correlator passes
+-----------------
+
+A coarse pass runs cycles 0 to 71 of its own counter, and the score unit can hold it in cycle 71 until it has taken the previous pass's sums. Each row r of positions (0 to 24) takes four passes at seven lanes, and each of them reads the quarter-scale words 8r to 8r + 63, which are quarter rows r to r + 7:
+
+- quarter words are requested in cycles 1 to 64, one a cycle in rising address order, and in no other cycle of a coarse search
+- the coefficients t·64 to t·64 + 63 of template type t are requested in cycles 8 to 71, so coefficient t·64 goes out together with the eighth quarter word
+- a search stopped for a flat template ends its requests in the pass where it stops
+
+The memory requests are registered, so u_quarter sees each run of 64 reads one cycle after the pass issued it, with at least eight idle cycles between runs.
+
 Size
 ----
 
