@@ -22,6 +22,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, so scan_in and scan_out are connected only in the routed netlist"
 
+# PIN-LEVEL BENCH
+# The same bench with probes bound into the SRAM models reaches inside the design, so it runs
+# here, on the RTL alone, and not from design.json.
+[[extra_bench]]
+top = "fre_tb"
+files = ["tb/fre_tb.sv", "tb/fre_probes.sv"]
+plusargs = ["+test=workload +pins", "+test=degenerate +pins"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1410,6 +1410,132 @@ module fre_tb;
     run_job(after, "job after a memory test cut by rst_n");
   endtask
 
+  // MACRO PINS
+  // With +pins the bench is built with tb/fre_probes.sv, which binds a probe into each SRAM
+  // model. That reaches inside the design, so it runs as the sign-off's extra bench, on the RTL
+  // alone. A probe finds its macro by its path and reports the pins as they stand at each rising
+  // clk edge, and the rules below judge them at the falling edge that follows.
+  localparam int MACROS = 7;
+  localparam int QUARTER = 4;              // index in mbist_fail order
+  localparam int COARSE_TMPL = 6;
+  localparam int ROW_PASSES = 4;           // 25 positions at seven lanes
+  localparam int COARSE_PASSES = 25 * ROW_PASSES;
+  localparam int QUARTER_RUN = 64;
+  localparam int COEFFICIENT_WITH = 8;     // quarter word that goes out with coefficient t*64
+
+  typedef struct packed {
+    logic men;
+    logic wen;
+    logic ren;
+    logic bist_en;
+    logic [8:0] address;
+  } pins_t;
+
+  string macro_names[MACROS] = '{"u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_quarter", "u_fine_tmpl", "u_coarse_tmpl"};
+  int macro_probes[MACROS] = '{default: 0};
+  pins_t macro_pins[MACROS] = '{default: '0};
+  bit pins_probed = 1'b0;
+  logic scan_sampled = 1'b0;
+  int pin_resets = 0;
+
+  function automatic int find_text(string text, string part);
+    for (int at = 0; at + part.len() <= text.len(); at++)
+      if (text.substr(at, at + part.len() - 1) == part)
+        return at;
+    return -1;
+  endfunction
+
+  function automatic int register_macro(string path);
+    for (int index = 0; index < MACROS; index++)
+      if (find_text(path, macro_names[index]) >= 0) begin
+        macro_probes[index]++;
+        return index;
+      end
+    fail({"SRAM model outside the seven macros: ", path});
+    return -1;
+  endfunction
+
+  function automatic void sample_macro(int index, logic men, logic wen, logic ren, logic [8:0] address, logic bist_en);
+    if (index >= 0)
+      macro_pins[index] = '{men: men, wen: wen, ren: ren, bist_en: bist_en, address: address};
+  endfunction
+
+  function automatic bit functional_read(pins_t pins);
+    return pins.men && pins.ren && !pins.wen && !pins.bist_en;
+  endfunction
+
+  function automatic void check_probes();
+    foreach (macro_probes[index])
+      check(macro_probes[index] == int'(pins_probed), $sformatf("%0d probes found at %s", macro_probes[index], macro_names[index]));
+  endfunction
+
+  // QUARTER-IMAGE READS
+  int quarter_run = 0;                     // reads so far in this pass
+  int quarter_next = 0;
+  int quarter_passes = 0;                  // full passes of this search
+  bit quarter_search = 1'b0;
+  int coefficient_at = 0;
+  longint coarse_passes_checked = 0;
+  int coarse_searches_checked = 0;
+
+  function automatic void clear_pin_rules();
+    quarter_run = 0;
+    quarter_search = 1'b0;
+  endfunction
+
+  function automatic void check_quarter_reads();
+    pins_t quarter = macro_pins[QUARTER];
+    pins_t coarse = macro_pins[COARSE_TMPL];
+    if (functional_read(quarter)) begin
+      if (quarter_run == 0) begin
+        if (!quarter_search) begin
+          quarter_search = 1'b1;
+          quarter_passes = 0;
+        end
+        quarter_next = 8 * (quarter_passes / ROW_PASSES);
+        coefficient_at = 0;
+      end
+      check_value(64'(quarter.address), 64'(quarter_next), $sformatf("u_quarter address, read %0d of coarse pass %0d", quarter_run, quarter_passes));
+      quarter_next = int'(quarter.address) + 1;
+      quarter_run++;
+      if (quarter_run == QUARTER_RUN + 1)
+        fail($sformatf("u_quarter read more than %0d times in coarse pass %0d", QUARTER_RUN, quarter_passes));
+    end else if (quarter_run > 0) begin
+      if (quarter_run == QUARTER_RUN) begin
+        check(coefficient_at == COEFFICIENT_WITH,
+              $sformatf("first coefficient of coarse pass %0d read with quarter word %0d, expected %0d", quarter_passes, coefficient_at, COEFFICIENT_WITH));
+        quarter_passes++;
+        coarse_passes_checked++;
+        if (quarter_passes == COARSE_PASSES) begin
+          quarter_search = 1'b0;
+          coarse_searches_checked++;
+        end
+      end else if (quarter_run < QUARTER_RUN) begin
+        // a search stopped for a flat template
+        quarter_search = 1'b0;
+      end
+      quarter_run = 0;
+    end
+    if (functional_read(coarse) && coarse.address[5:0] == 6'd0 && quarter_run > 0)
+      coefficient_at = quarter_run;
+  endfunction
+
+  always @(posedge clk)
+    scan_sampled <= scan_mode;
+
+  function automatic void judge_pins();
+    if (!rst_n || scan_sampled || pin_resets != core_resets) begin
+      pin_resets = core_resets;
+      clear_pin_rules();
+    end else begin
+      check_quarter_reads();
+    end
+  endfunction
+
+  always @(negedge clk)
+    if (pins_probed)
+      judge_pins();
+
   // WATCHDOG
   longint progress_cycle = 0;
   longint progress_count = 0;
@@ -1434,6 +1560,7 @@ module fre_tb;
     int seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    pins_probed = $test$plusargs("pins");
     void'($urandom(seed));
     apb_idle();
 
@@ -1442,6 +1569,7 @@ module fre_tb;
     pulse_both_resets();
     judging = 1'b1;
     check(job_words[0] != 0, "tests/cases/jobs.hex not read");
+    check_probes();
     wait_core_ready("power-on reset");
 
     case (test_name)
@@ -1461,6 +1589,8 @@ module fre_tb;
     check(expected_beats.size() == 0, "result beats outstanding at the end");
     if (slowest_region > 0)
       $display("slowest region at full rate: %0d cycles", slowest_region);
+    if (pins_probed)
+      $display("u_quarter reads checked in %0d coarse passes, %0d whole searches", coarse_passes_checked, coarse_searches_checked);
     stop_bench();
   end
 

@@ -1,0 +1,35 @@
+// SRAM PINS
+// Bound by module name, because synthesis and the mutant flow flatten the wrappers and an
+// instance path would not resolve there. The model's ports are the macro's own pins.
+module fre_macro_probe #(
+  parameter int WIDTH = 0,
+  parameter int ADDRESS_BITS = 0
+) (
+  input wire clk,
+  input wire men,
+  input wire wen,
+  input wire ren,
+  input wire [ADDRESS_BITS-1:0] address,
+  input wire bist_en
+);
+
+  int index;
+
+  initial index = fre_tb.register_macro($sformatf("%m"));
+
+  always @(posedge clk)
+    fre_tb.sample_macro(index, men, wen, ren, 9'(address), bist_en);
+
+endmodule
+
+bind SRAM_1P_behavioral_bm_bist fre_macro_probe #(
+  .WIDTH        (P_DATA_WIDTH),
+  .ADDRESS_BITS (P_ADDR_WIDTH)
+) u_bench_probe (
+  .clk     (A_CLK),
+  .men     (A_MEN),
+  .wen     (A_WEN),
+  .ren     (A_REN),
+  .address (A_ADDR),
+  .bist_en (A_BIST_EN)
+);
