@@ -98,6 +98,8 @@ A coarse pass runs cycles 0 to 71 of its own counter, and the score unit can hol
 
 The memory requests are registered, so u_quarter sees each run of 64 reads one cycle after the pass issued it, with at least eight idle cycles between runs.
 
+A fine pass runs cycles 0 to 1,039. It requests its first image word from a bank in cycle 1 and its first fine template word in cycle 16. Every lane's clock gate is disabled when the fine search begins. Lanes 0 to 4 are enabled from cycle 17 of the first fine pass, which is the cycle in which u_fine_tmpl sees that first template request, and stay enabled to the end of the search. Lanes 5 and 6 stay disabled until the next coarse search.
+
 Size
 ----
 
