@@ -33,3 +33,24 @@ bind SRAM_1P_behavioral_bm_bist fre_macro_probe #(
   .address (A_ADDR),
   .bist_en (A_BIST_EN)
 );
+
+// CLOCK-GATE ENABLES
+module fre_gate_probe (
+  input wire clk,
+  input wire enable
+);
+
+  int lane;
+
+  initial lane = fre_tb.register_gate($sformatf("%m"));
+
+  always @(posedge clk)
+    if (lane >= 0)
+      fre_tb.sample_lane(lane, enable);
+
+endmodule
+
+bind sg13g2_slgcp_1 fre_gate_probe u_bench_probe (
+  .clk    (CLK),
+  .enable (GATE)
+);

@@ -1464,9 +1464,62 @@ module fre_tb;
     return pins.men && pins.ren && !pins.wen && !pins.bist_en;
   endfunction
 
-  function automatic void check_probes();
-    foreach (macro_probes[index])
-      check(macro_probes[index] == int'(pins_probed), $sformatf("%0d probes found at %s", macro_probes[index], macro_names[index]));
+  // LANE CLOCK GATES
+  localparam int LANES = 7;
+  localparam int FINE_LANES = 5;
+  localparam int FINE_TMPL = 5;
+  localparam int TEMPLATE_LEAD = 15;       // cycles from a fine pass's first bank read to its first template read
+
+  typedef enum {LANES_FREE, LANES_ARMED, LANES_LEAD, LANES_FINE} lane_window_t;
+
+  int lane_probes[LANES] = '{default: 0};
+  logic [LANES-1:0] lane_gates = '0;
+  lane_window_t lane_window = LANES_FREE;
+  int lead_cycles = 0;
+  int fine_searches_checked = 0;
+
+  function automatic int register_gate(string path);
+    int at = find_text(path, "g_lane[");
+    int lane;
+    if (at < 0)
+      return -1;
+    lane = path.substr(at + 7, path.len() - 1).atoi();
+    if (lane >= LANES) begin
+      fail({"clock gate of a lane past the last: ", path});
+      return -1;
+    end
+    lane_probes[lane]++;
+    return lane;
+  endfunction
+
+  function automatic void sample_lane(int lane, logic enable);
+    lane_gates[lane] = enable;
+  endfunction
+
+  // The window opens when a coarse search ends, and the first bank read after that is cycle 1
+  // of the first fine pass.
+  function automatic void check_lane_gates();
+    bit bank_read = 1'b0;
+    pins_t fine = macro_pins[FINE_TMPL];
+    for (int bank = 0; bank < 4; bank++)
+      bank_read |= functional_read(macro_pins[bank]);
+    if (lane_window == LANES_ARMED && bank_read) begin
+      lane_window = LANES_LEAD;
+      lead_cycles = 0;
+    end else if (lane_window == LANES_LEAD) begin
+      lead_cycles++;
+      if (functional_read(fine) && fine.address[6:0] == 7'd0) begin
+        check(lead_cycles == TEMPLATE_LEAD,
+              $sformatf("first fine template read %0d cycles after the first bank read, expected %0d", lead_cycles, TEMPLATE_LEAD));
+        lane_window = LANES_FINE;
+        fine_searches_checked++;
+      end
+    end
+
+    if (lane_window == LANES_LEAD)
+      check(lane_gates == '0, $sformatf("lane clock gates %b enabled before the first fine template read", lane_gates));
+    else if (lane_window == LANES_FINE)
+      check((lane_gates >> FINE_LANES) == 0, $sformatf("lane clock gates %b enabled in a fine search", lane_gates));
   endfunction
 
   // QUARTER-IMAGE READS
@@ -1478,10 +1531,6 @@ module fre_tb;
   longint coarse_passes_checked = 0;
   int coarse_searches_checked = 0;
 
-  function automatic void clear_pin_rules();
-    quarter_run = 0;
-    quarter_search = 1'b0;
-  endfunction
 
   function automatic void check_quarter_reads();
     pins_t quarter = macro_pins[QUARTER];
@@ -1491,6 +1540,7 @@ module fre_tb;
         if (!quarter_search) begin
           quarter_search = 1'b1;
           quarter_passes = 0;
+          lane_window = LANES_FREE;
         end
         quarter_next = 8 * (quarter_passes / ROW_PASSES);
         coefficient_at = 0;
@@ -1509,6 +1559,7 @@ module fre_tb;
         if (quarter_passes == COARSE_PASSES) begin
           quarter_search = 1'b0;
           coarse_searches_checked++;
+          lane_window = LANES_ARMED;
         end
       end else if (quarter_run < QUARTER_RUN) begin
         // a search stopped for a flat template
@@ -1520,8 +1571,21 @@ module fre_tb;
       coefficient_at = quarter_run;
   endfunction
 
+  function automatic void check_probes();
+    foreach (macro_probes[index])
+      check(macro_probes[index] == int'(pins_probed), $sformatf("%0d probes found at %s", macro_probes[index], macro_names[index]));
+    foreach (lane_probes[lane])
+      check(lane_probes[lane] == int'(pins_probed), $sformatf("%0d probes found at the clock gate of lane %0d", lane_probes[lane], lane));
+  endfunction
+
   always @(posedge clk)
     scan_sampled <= scan_mode;
+
+  function automatic void clear_pin_rules();
+    quarter_run = 0;
+    quarter_search = 1'b0;
+    lane_window = LANES_FREE;
+  endfunction
 
   function automatic void judge_pins();
     if (!rst_n || scan_sampled || pin_resets != core_resets) begin
@@ -1529,6 +1593,7 @@ module fre_tb;
       clear_pin_rules();
     end else begin
       check_quarter_reads();
+      check_lane_gates();
     end
   endfunction
 
@@ -1590,7 +1655,8 @@ module fre_tb;
     if (slowest_region > 0)
       $display("slowest region at full rate: %0d cycles", slowest_region);
     if (pins_probed)
-      $display("u_quarter reads checked in %0d coarse passes, %0d whole searches", coarse_passes_checked, coarse_searches_checked);
+      $display("u_quarter reads checked in %0d coarse passes, %0d whole searches; lane gates in %0d fine searches",
+               coarse_passes_checked, coarse_searches_checked, fine_searches_checked);
     stop_bench();
   end
 
