@@ -342,4 +342,17 @@ An APB access raises a request level in pclk. The request and its acknowledge ea
 Memory test
 -----------
 
-A rising edge on mbist_start requests a March C- test of all seven macros through their test ports. The test starts when no job, ingest or APB access is in progress, and pix_ready stays low while it runs. A_BIST_EN changes only with both memory enables low in the cycle before and the cycle after. mbist_done rises at the end and stays high until the next request. mbist_fail bit order is u_bank0 to u_bank3, u_quarter, u_fine_tmpl and u_coarse_tmpl. Memory contents are undefined afterwards, so software reloads the templates. In scan mode every macro's enables are held low.
+A rising edge on mbist_start requests a March C- test of all seven macros through their test ports. The test starts when no job, ingest or APB access is in progress, and pix_ready stays low while it runs. A_BIST_EN changes only with both memory enables low in the cycle before and the cycle after. mbist_done rises at the end and stays high until the next request. mbist_fail bit order is u_bank0 to u_bank3, u_quarter, u_fine_tmpl and u_coarse_tmpl. Memory contents are undefined afterwards, so software reloads the templates.
+
+Scan mode
+---------
+
+scan_mode is high only under scan test, and scan_en is low whenever scan_mode is low. While scan_mode is high, every macro's A_MEN and A_BIST_EN are held low, so shift and capture leave the memory contents as they were, and each reset synchroniser passes its reset pin straight to its flops. Entering scan mode abandons a job or a memory test.
+
+The block leaves scan mode in this order:
+
+1. scan_en low, then rst_n and presetn asserted, with scan_mode still high.
+2. scan_mode low.
+3. rst_n and presetn released, each no earlier than its minimum length after step 2.
+
+The resets must be asserted before scan_mode falls, because the synchroniser flops hold shifted data and would otherwise release the core or the APB side at once. The block then starts as after power-on, and the templates loaded before scan mode are kept. A memory test cut by scan mode leaves them undefined, as any memory test does.
