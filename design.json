@@ -24,7 +24,8 @@
       "+test=framing",
       "+test=degenerate",
       "+test=limits",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

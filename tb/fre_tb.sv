@@ -1410,6 +1410,82 @@ module fre_tb;
     run_job(after, "job after a memory test cut by rst_n");
   endtask
 
+  // SCAN MODE
+  // Ports are not judged in scan mode, where shift scrambles the flops of a netlist.
+  localparam int SCAN_PATTERNS = 3;
+  localparam int SCAN_SHIFT = 48;          // clk cycles of shift per pattern
+  localparam int SEARCH_CYCLES = 2000;     // into the first region's coarse search
+
+  task automatic scan_session(string what);
+    judging = 1'b0;
+    job_active = 1'b0;
+    expected_beats.delete();
+    drop_segments();
+    ready_hold = 1'b1;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    res_ready = 1'b0;
+    scan_mode = 1'b1;
+    for (int pattern = 0; pattern < SCAN_PATTERNS; pattern++) begin
+      scan_en = 1'b1;
+      repeat (SCAN_SHIFT) begin
+        scan_in = 8'($urandom);
+        @(posedge clk);
+        #(DRIVE_DELAY);
+      end
+      scan_en = 1'b0;
+      @(posedge clk);
+      #(DRIVE_DELAY);
+    end
+
+    // leave through both resets, asserted while scan_mode is still high
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(clk_period);
+    scan_mode = 1'b0;
+    #(RST_N_MIN_NS);
+    rst_n = 1'b1;
+    #(PRESETN_MIN_NS - RST_N_MIN_NS);
+    presetn = 1'b1;
+    ready_hold = 1'b0;
+    judging = 1'b1;
+    wait_core_ready(what);
+  endtask
+
+  task automatic test_scan();
+    int job = find_job(RUN_BOARDS, 0);
+    logic [31:0] status;
+    longint limit;
+
+    // in a memory test, which it abandons
+    pulse_mbist_start();
+    wait_mbist_busy("before scan mode");
+    scan_session("scan mode in a memory test");
+    check(!mbist_done, "mbist_done high after scan mode cut a memory test");
+    check_value(64'(mbist_fail), 64'h0, "mbist_fail after scan mode cut a memory test");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after scan mode cut a memory test");
+    forget_templates();
+
+    // in the first coarse search of a job
+    prepare_templates(job);
+    configure_job(job);
+    queue_segments(job);
+    start_job(job);
+    limit = cycle + 40000;
+    while (beats_taken < BEATS && cycle < limit)
+      @(posedge clk);
+    check(beats_taken >= BEATS, "first region of the job cut by scan mode not taken");
+    repeat (SEARCH_CYCLES) @(posedge clk);
+    scan_session("scan mode in a job");
+    expect_reset_values("scan mode");
+    read_register(ADDR_STATUS, status);
+    check_value(64'(status), 64'h0, "STATUS after scan mode");
+
+    // the same job again, over the templates loaded before scan mode
+    queue_segments(job);
+    run_job(job, "job after scan mode");
+  endtask
+
   // MACRO PINS
   // With +pins the bench is built with tb/fre_probes.sv, which binds a probe into each SRAM
   // model. That reaches inside the design, so it runs as the sign-off's extra bench, on the RTL
@@ -1571,6 +1647,16 @@ module fre_tb;
       coefficient_at = quarter_run;
   endfunction
 
+  // SCAN MODE PINS
+  longint scan_cycles_checked = 0;
+
+  function automatic void check_scan_pins();
+    foreach (macro_pins[index])
+      check(!macro_pins[index].men && !macro_pins[index].bist_en,
+            $sformatf("%s: A_MEN %b, A_BIST_EN %b in scan mode", macro_names[index], macro_pins[index].men, macro_pins[index].bist_en));
+    scan_cycles_checked++;
+  endfunction
+
   function automatic void check_probes();
     foreach (macro_probes[index])
       check(macro_probes[index] == int'(pins_probed), $sformatf("%0d probes found at %s", macro_probes[index], macro_names[index]));
@@ -1588,6 +1674,8 @@ module fre_tb;
   endfunction
 
   function automatic void judge_pins();
+    if (scan_sampled)
+      check_scan_pins();
     if (!rst_n || scan_sampled || pin_resets != core_resets) begin
       pin_resets = core_resets;
       clear_pin_rules();
@@ -1647,6 +1735,7 @@ module fre_tb;
       "degenerate": run_jobs(RUN_DEGENERATE);
       "limits": run_jobs(RUN_LIMITS);
       "mbist": test_mbist();
+      "scan": test_scan();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
@@ -1655,8 +1744,8 @@ module fre_tb;
     if (slowest_region > 0)
       $display("slowest region at full rate: %0d cycles", slowest_region);
     if (pins_probed)
-      $display("u_quarter reads checked in %0d coarse passes, %0d whole searches; lane gates in %0d fine searches",
-               coarse_passes_checked, coarse_searches_checked, fine_searches_checked);
+      $display("u_quarter reads checked in %0d coarse passes, %0d whole searches; lane gates in %0d fine searches; macro enables in %0d scan cycles",
+               coarse_passes_checked, coarse_searches_checked, fine_searches_checked, scan_cycles_checked);
     stop_bench();
   end
 
