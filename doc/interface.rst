@@ -342,7 +342,7 @@ An APB access raises a request level in pclk. The request and its acknowledge ea
 Memory test
 -----------
 
-A rising edge on mbist_start requests a March C- test of all seven macros through their test ports. The test starts when no job, ingest or APB access is in progress, and pix_ready stays low while it runs. A_BIST_EN changes only with both memory enables low in the cycle before and the cycle after. mbist_done rises at the end and stays high until the next request. mbist_fail bit order is u_bank0 to u_bank3, u_quarter, u_fine_tmpl and u_coarse_tmpl. Memory contents are undefined afterwards, so software reloads the templates.
+A rising edge on mbist_start requests a March C- test of all seven macros through their test ports. The test starts when no job, ingest or APB access is in progress, and pix_ready stays low while it runs. A_BIST_EN changes only with both memory enables low in the cycle before and the cycle after. mbist_done rises at the end and stays high until the next request. mbist_fail bit order is u_bank0 to u_bank3, u_quarter, u_fine_tmpl and u_coarse_tmpl. A read that returns any bit other than the value last written to that word sets the macro's own bit, so a data output bit stuck at 0 or 1 on one macro sets exactly that bit of mbist_fail. Memory contents are undefined afterwards, so software reloads the templates.
 
 Scan mode
 ---------
