@@ -28,7 +28,7 @@ reason = "the chains are stitched after global placement, so scan_in and scan_ou
 [[extra_bench]]
 top = "fre_tb"
 files = ["tb/fre_tb.sv", "tb/fre_probes.sv"]
-plusargs = ["+test=workload +pins", "+test=degenerate +pins", "+test=scan +pins"]
+plusargs = ["+test=workload +pins", "+test=degenerate +pins", "+test=scan +pins", "+test=mbist +pins"]
 
 # MACROS
 [[macro]]

@@ -15,10 +15,23 @@ module fre_macro_probe #(
 
   int index;
 
-  initial index = fre_tb.register_macro($sformatf("%m"));
+  initial index = fre_tb.register_macro($sformatf("%m"), WIDTH);
 
   always @(posedge clk)
     fre_tb.sample_macro(index, men, wen, ren, 9'(address), bist_en);
+
+  // STUCK DATA OUTPUT BIT
+  for (genvar b = 0; b < WIDTH; b++) begin : g_stuck
+    always @(fre_tb.stuck_macro)
+      if (index >= 0 && fre_tb.stuck_macro == index && fre_tb.stuck_bit(index) == b) begin
+        if (fre_tb.stuck_value(index))
+          force SRAM_1P_behavioral_bm_bist.A_DOUT[b] = 1'b1;
+        else
+          force SRAM_1P_behavioral_bm_bist.A_DOUT[b] = 1'b0;
+      end else begin
+        release SRAM_1P_behavioral_bm_bist.A_DOUT[b];
+      end
+  end
 
 endmodule
 

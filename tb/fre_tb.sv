@@ -1217,7 +1217,7 @@ module fre_tb;
     return 32'h5AC3_3CA5 ^ (32'h0101_0101 * 32'(index + 1));
   endfunction
 
-  task automatic wait_mbist(string what);
+  task automatic wait_mbist(string what, logic [6:0] failing = '0);
     logic [31:0] status;
     longint begun = cycle;
     longint limit = cycle + 400000;
@@ -1231,7 +1231,7 @@ module fre_tb;
     end
     check(mbist_done, $sformatf("mbist_done never rose (%s)", what));
     $display("MBIST %s: done about %0d cycles after it was seen busy", what, cycle - begun);
-    check_value(64'(mbist_fail), 64'h0, $sformatf("mbist_fail with good memories (%s)", what));
+    check_value(64'(mbist_fail), 64'(failing), $sformatf("mbist_fail (%s)", what));
     expect_register(ADDR_STATUS, 32'h0, $sformatf("STATUS after MBIST (%s)", what));
   endtask
 
@@ -1408,6 +1408,9 @@ module fre_tb;
     forget_templates();
     queue_segments(after);
     run_job(after, "job after a memory test cut by rst_n");
+
+    if (pins_probed)
+      test_stuck_bits();
   endtask
 
   // SCAN MODE
@@ -1509,6 +1512,8 @@ module fre_tb;
 
   string macro_names[MACROS] = '{"u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_quarter", "u_fine_tmpl", "u_coarse_tmpl"};
   int macro_probes[MACROS] = '{default: 0};
+  int macro_widths[MACROS] = '{default: 0};
+  int stuck_macro = -1;                    // macro whose data output bit is forced
   pins_t macro_pins[MACROS] = '{default: '0};
   bit pins_probed = 1'b0;
   logic scan_sampled = 1'b0;
@@ -1521,10 +1526,11 @@ module fre_tb;
     return -1;
   endfunction
 
-  function automatic int register_macro(string path);
+  function automatic int register_macro(string path, int width);
     for (int index = 0; index < MACROS; index++)
       if (find_text(path, macro_names[index]) >= 0) begin
         macro_probes[index]++;
+        macro_widths[index] = width;
         return index;
       end
     fail({"SRAM model outside the seven macros: ", path});
@@ -1534,6 +1540,15 @@ module fre_tb;
   function automatic void sample_macro(int index, logic men, logic wen, logic ren, logic [8:0] address, logic bist_en);
     if (index >= 0)
       macro_pins[index] = '{men: men, wen: wen, ren: ren, bist_en: bist_en, address: address};
+  endfunction
+
+  // Bits spread over the word, stuck at 0 on even macros and at 1 on odd ones
+  function automatic int stuck_bit(int index);
+    return (9 * index + 5) % macro_widths[index];
+  endfunction
+
+  function automatic bit stuck_value(int index);
+    return index % 2 == 1;
   endfunction
 
   function automatic bit functional_read(pins_t pins);
@@ -1688,6 +1703,20 @@ module fre_tb;
   always @(negedge clk)
     if (pins_probed)
       judge_pins();
+
+  // STUCK BITS
+  task automatic test_stuck_bits();
+    for (int index = 0; index < MACROS; index++) begin
+      string what = $sformatf("%s bit %0d stuck at %0d", macro_names[index], stuck_bit(index), stuck_value(index));
+      stuck_macro = index;
+      pulse_mbist_start();
+      wait_mbist(what, 7'(1 << index));
+    end
+    stuck_macro = -1;
+    pulse_mbist_start();
+    wait_mbist("no bit stuck");
+    forget_templates();
+  endtask
 
   // WATCHDOG
   longint progress_cycle = 0;
