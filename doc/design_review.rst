@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone. Each finding below was shown with a failing case. The second table holds three cases that were found later by reading the plan. Bench runs are named by their plusargs in ``design.json`` (``test=NAME``). Every covering test or run named below has run, and passed, on the design signed off at d910a93.
+The plan was reviewed before design work against the requirements alone. Each finding below was shown with a failing case. The second table holds cases that were found later, S1 to S3 by reading the plan and S4 to S7 from the mutants that survived the bench. Bench runs are named by their plusargs in ``design.json`` (``test=NAME``), and ``+pins`` marks a run of the pin-level bench that ``signoff/fre.toml`` adds. Every covering test or run named below has run, and passed, on the design signed off at d910a93, whose RTL is unchanged since.
 
 .. list-table:: Review of the plan
    :header-rows: 1
@@ -97,3 +97,23 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - serious
      - The first region of a board carries a board mark (pix_first and pix_last on beat 0), and slot 0 discards beats until it.
      - test=resets (rst_n in region 1, source continuing)
+   * - S4
+     - A correlator that reads u_quarter in every cycle of a coarse pass gives the same results, because the window never uses the extra words. Nothing held a pass to the reads it needs.
+     - minor
+     - The plan states which quarter words each coarse pass reads and in which cycles, and the pin-level bench checks every read run at u_quarter's macro against it.
+     - test=workload +pins, test=degenerate +pins (a search stopped by a flat template)
+   * - S5
+     - u_quarter's A_MEN held high in scan mode changes no port, and no run entered scan mode or knew how to leave it.
+     - serious
+     - The interface states scan mode and the reset sequence that leaves it. The pin-level bench requires A_MEN and A_BIST_EN low at all seven macros in every scan cycle.
+     - test=scan (in a memory test and in a job, then a checked job over the kept templates); test=scan +pins
+   * - S6
+     - An MBIST that never compares reports every macro as good, and a bench with good memories cannot tell.
+     - serious
+     - The interface states which mbist_fail bit a faulty macro sets. One data output bit of each macro in turn is forced, and exactly its bit must rise, then none.
+     - test=mbist +pins
+   * - S7
+     - The lane clock gates opened 16 cycles early in the first fine pass change only power, so no run saw them.
+     - minor
+     - The plan states when each lane's gate may be enabled in a fine search, and the pin-level bench checks every lane's GATE pin in each cycle of the search.
+     - test=workload +pins, test=degenerate +pins

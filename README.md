@@ -40,7 +40,7 @@ The figures come from the whole sign-off run at d910a93 (`runs/2026-12-24-signof
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `fre_top` |
 | `model/` | bit-exact reference model, fit microprogram, generators of the sequencer ROM and the test cases |
-| `tb/` | self-checking testbench `fre_tb` |
+| `tb/` | self-checking testbench `fre_tb`, and the pin probes of its extra sign-off runs |
 | `tests/` | generated test cases, unit benches |
 | `constraints/` | SDC for the functional and scan-shift modes, and the flow's own file |
 | `flow/` | floorplan, pins, power grid, scan, placement stages and their settings |
