@@ -1,6 +1,7 @@
 // SRAM PINS
 // Bound by module name, because synthesis and the mutant flow flatten the wrappers and an
-// instance path would not resolve there. The model's ports are the macro's own pins.
+// instance path would not resolve there. The probe goes into the core model that all three
+// macros share, whose ports are the macro's own pins, so that one forced name serves them all.
 module fre_macro_probe #(
   parameter int WIDTH = 0,
   parameter int ADDRESS_BITS = 0
