@@ -87,6 +87,19 @@ The correlator broadcasts one template value per cycle to every lane. Lane l tak
 
 The target is 20,000 cycles, which leaves 11% at seven or eight lanes. Below seven lanes the coarse search needs five passes a row and the margin falls to about 2%. The score unit must return LANES scores within each 72-cycle pass.
 
+Correlator passes
+-----------------
+
+A coarse pass runs cycles 0 to 71 of its own counter, and the score unit can hold it in cycle 71 until it has taken the previous pass's sums. Each row r of positions (0 to 24) takes four passes at seven lanes, and each of them reads the quarter-scale words 8r to 8r + 63, which are quarter rows r to r + 7:
+
+- quarter words are requested in cycles 1 to 64, one a cycle in rising address order, and in no other cycle of a coarse search
+- the coefficients t·64 to t·64 + 63 of template type t are requested in cycles 8 to 71, so coefficient t·64 goes out together with the eighth quarter word
+- a search stopped for a flat template ends its requests in the pass where it stops
+
+The memory requests are registered, so u_quarter sees each run of 64 reads one cycle after the pass issued it, with at least eight idle cycles between runs.
+
+A fine pass runs cycles 0 to 1,039. It requests its first image word from a bank in cycle 1 and its first fine template word in cycle 16. Every lane's clock gate is disabled when the fine search begins. Lanes 0 to 4 are enabled from cycle 17 of the first fine pass, which is the cycle in which u_fine_tmpl sees that first template request, and stay enabled to the end of the search. Lanes 5 and 6 stay disabled until the next coarse search.
+
 Size
 ----
 
@@ -195,13 +208,17 @@ One SDC per mode lives in ``constraints/``. Uncertainty is 0.25 ns for setup and
 Verification
 ------------
 
-The reference model (``model/``) is bit-exact for every output. ``model/gen_cases.py`` writes test images, templates and the expected result streams into ``tests/cases/``. The self-checking testbench ``tb/fre_tb.sv`` is written from this specification and checks every result beat. Its runs are listed in ``doc/design_review.rst`` against the review's findings.
+The reference model (``model/``) is bit-exact for every output. ``model/gen_cases.py`` writes test images, templates and the expected result streams into ``tests/cases/``. The self-checking testbench ``tb/fre_tb.sv`` is written from this specification and checks every result beat at the ports, so that it runs on the netlists as on the RTL. Its runs are listed in ``doc/design_review.rst`` against the review's findings.
 
-Four mutants of the RTL survive the bench, because none of them changes what the ports show in a run the bench can make:
+The same bench runs a second time with ``+pins`` and ``tb/fre_probes.sv``, which binds probes into the SRAM models and the clock-gate cells. This pin-level bench holds u_quarter's reads and the lane gate enables to the rules under Correlator passes, requires every macro enable low in scan mode, and forces one stuck data output bit on each macro in turn for MBIST. It reaches inside the design, so it is an extra bench of the sign-off, run on the RTL alone, and it does not count at a release.
 
-- extra quarter-image reads at the ends of a coarse pass (``fre_corr``), whose data the window never uses
-- u_quarter's A_MEN held high in scan mode (``fre_sram_256x32``), which only the scan shift simulation sees, since the bench never enters scan mode
-- MBIST without its compare reads (``fre_mbist``), which only a defective macro would show, and the bench cannot inject one
-- the fine-pass lane clock gates opened 16 cycles early (``fre_corr``), which changes only power
+Four mutants of the RTL change nothing that the ports show in any run the bench can make. The pin-level bench catches each of them:
+
+- extra quarter-image reads at the ends of a coarse pass (``fre_corr``), which break the runs of 64 reads at u_quarter
+- u_quarter's A_MEN held high in scan mode (``fre_sram_256x32``), seen at the macro in test=scan
+- MBIST without its compare reads (``fre_mbist``), which leaves mbist_fail clear over a stuck data bit
+- the fine-pass lane clock gates opened 16 cycles early (``fre_corr``), seen at the gates' enable pins before the first fine template read
+
+With both benches the mutant check catches 30 of 30 mutants, and 20 of 20 in control logic. The port-level bench alone, which is what binds at a release, catches 27 of 30 and 19 of 20, because these four survive it. That is still within the bars of 26 and 14.
 
 Every full-rate region in the bench is held to the 17,800-cycle budget of the cycle table, so a change that slows a unit fails the bench before it reaches the 20,000-cycle limit.

@@ -1217,7 +1217,7 @@ module fre_tb;
     return 32'h5AC3_3CA5 ^ (32'h0101_0101 * 32'(index + 1));
   endfunction
 
-  task automatic wait_mbist(string what);
+  task automatic wait_mbist(string what, logic [6:0] failing = '0);
     logic [31:0] status;
     longint begun = cycle;
     longint limit = cycle + 400000;
@@ -1231,7 +1231,7 @@ module fre_tb;
     end
     check(mbist_done, $sformatf("mbist_done never rose (%s)", what));
     $display("MBIST %s: done about %0d cycles after it was seen busy", what, cycle - begun);
-    check_value(64'(mbist_fail), 64'h0, $sformatf("mbist_fail with good memories (%s)", what));
+    check_value(64'(mbist_fail), 64'(failing), $sformatf("mbist_fail (%s)", what));
     expect_register(ADDR_STATUS, 32'h0, $sformatf("STATUS after MBIST (%s)", what));
   endtask
 
@@ -1408,6 +1408,314 @@ module fre_tb;
     forget_templates();
     queue_segments(after);
     run_job(after, "job after a memory test cut by rst_n");
+
+    if (pins_probed)
+      test_stuck_bits();
+  endtask
+
+  // SCAN MODE
+  // Ports are not judged in scan mode, where shift scrambles the flops of a netlist.
+  localparam int SCAN_PATTERNS = 3;
+  localparam int SCAN_SHIFT = 48;          // clk cycles of shift per pattern
+  localparam int SEARCH_CYCLES = 2000;     // into the first region's coarse search
+
+  task automatic scan_session(string what);
+    judging = 1'b0;
+    job_active = 1'b0;
+    expected_beats.delete();
+    drop_segments();
+    ready_hold = 1'b1;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    res_ready = 1'b0;
+    scan_mode = 1'b1;
+    for (int pattern = 0; pattern < SCAN_PATTERNS; pattern++) begin
+      scan_en = 1'b1;
+      repeat (SCAN_SHIFT) begin
+        scan_in = 8'($urandom);
+        @(posedge clk);
+        #(DRIVE_DELAY);
+      end
+      scan_en = 1'b0;
+      @(posedge clk);
+      #(DRIVE_DELAY);
+    end
+
+    // leave through both resets, asserted while scan_mode is still high
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(clk_period);
+    scan_mode = 1'b0;
+    #(RST_N_MIN_NS);
+    rst_n = 1'b1;
+    #(PRESETN_MIN_NS - RST_N_MIN_NS);
+    presetn = 1'b1;
+    ready_hold = 1'b0;
+    judging = 1'b1;
+    wait_core_ready(what);
+  endtask
+
+  task automatic test_scan();
+    int job = find_job(RUN_BOARDS, 0);
+    logic [31:0] status;
+    longint limit;
+
+    // in a memory test, which it abandons
+    pulse_mbist_start();
+    wait_mbist_busy("before scan mode");
+    scan_session("scan mode in a memory test");
+    check(!mbist_done, "mbist_done high after scan mode cut a memory test");
+    check_value(64'(mbist_fail), 64'h0, "mbist_fail after scan mode cut a memory test");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after scan mode cut a memory test");
+    forget_templates();
+
+    // in the first coarse search of a job
+    prepare_templates(job);
+    configure_job(job);
+    queue_segments(job);
+    start_job(job);
+    limit = cycle + 40000;
+    while (beats_taken < BEATS && cycle < limit)
+      @(posedge clk);
+    check(beats_taken >= BEATS, "first region of the job cut by scan mode not taken");
+    repeat (SEARCH_CYCLES) @(posedge clk);
+    scan_session("scan mode in a job");
+    expect_reset_values("scan mode");
+    read_register(ADDR_STATUS, status);
+    check_value(64'(status), 64'h0, "STATUS after scan mode");
+
+    // the same job again, over the templates loaded before scan mode
+    queue_segments(job);
+    run_job(job, "job after scan mode");
+  endtask
+
+  // MACRO PINS
+  // With +pins the bench is built with tb/fre_probes.sv, which binds a probe into each SRAM
+  // model. That reaches inside the design, so it runs as the sign-off's extra bench, on the RTL
+  // alone. A probe finds its macro by its path and reports the pins as they stand at each rising
+  // clk edge, and the rules below judge them at the falling edge that follows.
+  localparam int MACROS = 7;
+  localparam int QUARTER = 4;              // index in mbist_fail order
+  localparam int COARSE_TMPL = 6;
+  localparam int ROW_PASSES = 4;           // 25 positions at seven lanes
+  localparam int COARSE_PASSES = 25 * ROW_PASSES;
+  localparam int QUARTER_RUN = 64;
+  localparam int COEFFICIENT_WITH = 8;     // quarter word that goes out with coefficient t*64
+
+  typedef struct packed {
+    logic men;
+    logic wen;
+    logic ren;
+    logic bist_en;
+    logic [8:0] address;
+  } pins_t;
+
+  string macro_names[MACROS] = '{"u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_quarter", "u_fine_tmpl", "u_coarse_tmpl"};
+  int macro_probes[MACROS] = '{default: 0};
+  int macro_widths[MACROS] = '{default: 0};
+  int stuck_macro = -1;                    // macro whose data output bit is forced
+  pins_t macro_pins[MACROS] = '{default: '0};
+  bit pins_probed = 1'b0;
+  logic scan_sampled = 1'b0;
+  int pin_resets = 0;
+
+  function automatic int find_text(string text, string part);
+    for (int at = 0; at + part.len() <= text.len(); at++)
+      if (text.substr(at, at + part.len() - 1) == part)
+        return at;
+    return -1;
+  endfunction
+
+  function automatic int register_macro(string path, int width);
+    for (int index = 0; index < MACROS; index++)
+      if (find_text(path, macro_names[index]) >= 0) begin
+        macro_probes[index]++;
+        macro_widths[index] = width;
+        return index;
+      end
+    fail({"SRAM model outside the seven macros: ", path});
+    return -1;
+  endfunction
+
+  function automatic void sample_macro(int index, logic men, logic wen, logic ren, logic [8:0] address, logic bist_en);
+    if (index >= 0)
+      macro_pins[index] = '{men: men, wen: wen, ren: ren, bist_en: bist_en, address: address};
+  endfunction
+
+  // Bits spread over the word, stuck at 0 on even macros and at 1 on odd ones
+  function automatic int stuck_bit(int index);
+    return (9 * index + 5) % macro_widths[index];
+  endfunction
+
+  function automatic bit stuck_value(int index);
+    return index % 2 == 1;
+  endfunction
+
+  function automatic bit functional_read(pins_t pins);
+    return pins.men && pins.ren && !pins.wen && !pins.bist_en;
+  endfunction
+
+  // LANE CLOCK GATES
+  localparam int LANES = 7;
+  localparam int FINE_LANES = 5;
+  localparam int FINE_TMPL = 5;
+  localparam int TEMPLATE_LEAD = 15;       // cycles from a fine pass's first bank read to its first template read
+
+  typedef enum {LANES_FREE, LANES_ARMED, LANES_LEAD, LANES_FINE} lane_window_t;
+
+  int lane_probes[LANES] = '{default: 0};
+  logic [LANES-1:0] lane_gates = '0;
+  lane_window_t lane_window = LANES_FREE;
+  int lead_cycles = 0;
+  int fine_searches_checked = 0;
+
+  function automatic int register_gate(string path);
+    int at = find_text(path, "g_lane[");
+    int lane;
+    if (at < 0)
+      return -1;
+    lane = path.substr(at + 7, path.len() - 1).atoi();
+    if (lane >= LANES) begin
+      fail({"clock gate of a lane past the last: ", path});
+      return -1;
+    end
+    lane_probes[lane]++;
+    return lane;
+  endfunction
+
+  function automatic void sample_lane(int lane, logic enable);
+    lane_gates[lane] = enable;
+  endfunction
+
+  // The window opens when a coarse search ends, and the first bank read after that is cycle 1
+  // of the first fine pass.
+  function automatic void check_lane_gates();
+    bit bank_read = 1'b0;
+    pins_t fine = macro_pins[FINE_TMPL];
+    for (int bank = 0; bank < 4; bank++)
+      bank_read |= functional_read(macro_pins[bank]);
+    if (lane_window == LANES_ARMED && bank_read) begin
+      lane_window = LANES_LEAD;
+      lead_cycles = 0;
+    end else if (lane_window == LANES_LEAD) begin
+      lead_cycles++;
+      if (functional_read(fine) && fine.address[6:0] == 7'd0) begin
+        check(lead_cycles == TEMPLATE_LEAD,
+              $sformatf("first fine template read %0d cycles after the first bank read, expected %0d", lead_cycles, TEMPLATE_LEAD));
+        lane_window = LANES_FINE;
+        fine_searches_checked++;
+      end
+    end
+
+    if (lane_window == LANES_LEAD)
+      check(lane_gates == '0, $sformatf("lane clock gates %b enabled before the first fine template read", lane_gates));
+    else if (lane_window == LANES_FINE)
+      check((lane_gates >> FINE_LANES) == 0, $sformatf("lane clock gates %b enabled in a fine search", lane_gates));
+  endfunction
+
+  // QUARTER-IMAGE READS
+  int quarter_run = 0;                     // reads so far in this pass
+  int quarter_next = 0;
+  int quarter_passes = 0;                  // full passes of this search
+  bit quarter_search = 1'b0;
+  int coefficient_at = 0;
+  longint coarse_passes_checked = 0;
+  int coarse_searches_checked = 0;
+
+
+  function automatic void check_quarter_reads();
+    pins_t quarter = macro_pins[QUARTER];
+    pins_t coarse = macro_pins[COARSE_TMPL];
+    if (functional_read(quarter)) begin
+      if (quarter_run == 0) begin
+        if (!quarter_search) begin
+          quarter_search = 1'b1;
+          quarter_passes = 0;
+          lane_window = LANES_FREE;
+        end
+        quarter_next = 8 * (quarter_passes / ROW_PASSES);
+        coefficient_at = 0;
+      end
+      check_value(64'(quarter.address), 64'(quarter_next), $sformatf("u_quarter address, read %0d of coarse pass %0d", quarter_run, quarter_passes));
+      quarter_next = int'(quarter.address) + 1;
+      quarter_run++;
+      if (quarter_run == QUARTER_RUN + 1)
+        fail($sformatf("u_quarter read more than %0d times in coarse pass %0d", QUARTER_RUN, quarter_passes));
+    end else if (quarter_run > 0) begin
+      if (quarter_run == QUARTER_RUN) begin
+        check(coefficient_at == COEFFICIENT_WITH,
+              $sformatf("first coefficient of coarse pass %0d read with quarter word %0d, expected %0d", quarter_passes, coefficient_at, COEFFICIENT_WITH));
+        quarter_passes++;
+        coarse_passes_checked++;
+        if (quarter_passes == COARSE_PASSES) begin
+          quarter_search = 1'b0;
+          coarse_searches_checked++;
+          lane_window = LANES_ARMED;
+        end
+      end else if (quarter_run < QUARTER_RUN) begin
+        // a search stopped for a flat template
+        quarter_search = 1'b0;
+      end
+      quarter_run = 0;
+    end
+    if (functional_read(coarse) && coarse.address[5:0] == 6'd0 && quarter_run > 0)
+      coefficient_at = quarter_run;
+  endfunction
+
+  // SCAN MODE PINS
+  longint scan_cycles_checked = 0;
+
+  function automatic void check_scan_pins();
+    foreach (macro_pins[index])
+      check(!macro_pins[index].men && !macro_pins[index].bist_en,
+            $sformatf("%s: A_MEN %b, A_BIST_EN %b in scan mode", macro_names[index], macro_pins[index].men, macro_pins[index].bist_en));
+    scan_cycles_checked++;
+  endfunction
+
+  function automatic void check_probes();
+    foreach (macro_probes[index])
+      check(macro_probes[index] == int'(pins_probed), $sformatf("%0d probes found at %s", macro_probes[index], macro_names[index]));
+    foreach (lane_probes[lane])
+      check(lane_probes[lane] == int'(pins_probed), $sformatf("%0d probes found at the clock gate of lane %0d", lane_probes[lane], lane));
+  endfunction
+
+  always @(posedge clk)
+    scan_sampled <= scan_mode;
+
+  function automatic void clear_pin_rules();
+    quarter_run = 0;
+    quarter_search = 1'b0;
+    lane_window = LANES_FREE;
+  endfunction
+
+  function automatic void judge_pins();
+    if (scan_sampled)
+      check_scan_pins();
+    if (!rst_n || scan_sampled || pin_resets != core_resets) begin
+      pin_resets = core_resets;
+      clear_pin_rules();
+    end else begin
+      check_quarter_reads();
+      check_lane_gates();
+    end
+  endfunction
+
+  always @(negedge clk)
+    if (pins_probed)
+      judge_pins();
+
+  // STUCK BITS
+  task automatic test_stuck_bits();
+    for (int index = 0; index < MACROS; index++) begin
+      string what = $sformatf("%s bit %0d stuck at %0d", macro_names[index], stuck_bit(index), stuck_value(index));
+      stuck_macro = index;
+      pulse_mbist_start();
+      wait_mbist(what, 7'(1 << index));
+    end
+    stuck_macro = -1;
+    pulse_mbist_start();
+    wait_mbist("no bit stuck");
+    forget_templates();
   endtask
 
   // WATCHDOG
@@ -1434,6 +1742,7 @@ module fre_tb;
     int seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    pins_probed = $test$plusargs("pins");
     void'($urandom(seed));
     apb_idle();
 
@@ -1442,6 +1751,7 @@ module fre_tb;
     pulse_both_resets();
     judging = 1'b1;
     check(job_words[0] != 0, "tests/cases/jobs.hex not read");
+    check_probes();
     wait_core_ready("power-on reset");
 
     case (test_name)
@@ -1454,6 +1764,7 @@ module fre_tb;
       "degenerate": run_jobs(RUN_DEGENERATE);
       "limits": run_jobs(RUN_LIMITS);
       "mbist": test_mbist();
+      "scan": test_scan();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
@@ -1461,6 +1772,9 @@ module fre_tb;
     check(expected_beats.size() == 0, "result beats outstanding at the end");
     if (slowest_region > 0)
       $display("slowest region at full rate: %0d cycles", slowest_region);
+    if (pins_probed)
+      $display("u_quarter reads checked in %0d coarse passes, %0d whole searches; lane gates in %0d fine searches; macro enables in %0d scan cycles",
+               coarse_passes_checked, coarse_searches_checked, fine_searches_checked, scan_cycles_checked);
     stop_bench();
   end
 
