@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone. Each finding below was shown with a failing case. The second table holds cases that were found later, S1 to S3 by reading the plan and S4 to S7 from the mutants that survived the bench. Bench runs are named by their plusargs in ``design.json`` (``test=NAME``), and ``+pins`` marks a run of the pin-level bench that ``signoff/fre.toml`` adds. Every covering test or run named below has run, and passed, on the design signed off at d910a93, whose RTL is unchanged since.
+The plan was reviewed before design work against the requirements alone. Each finding below was shown with a failing case. The second table holds cases that were found later, S1 to S3 by reading the plan and S4 to S7 from the mutants that survived the bench, and S8 and S9 from the sign-off record. Bench runs are named by their plusargs in ``design.json`` (``test=NAME``), and ``+pins`` marks a run of the pin-level bench that ``signoff/fre.toml`` adds. Every covering test or run named below has run, and passed, in the from-empty release run (``runs/2026-12-24-release.rst``).
 
 .. list-table:: Review of the plan
    :header-rows: 1
@@ -117,3 +117,13 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - minor
      - The plan states when each lane's gate may be enabled in a fine search, and the pin-level bench checks every lane's GATE pin in each cycle of the search.
      - test=workload +pins, test=degenerate +pins
+   * - S8
+     - Both sign-off SDCs held scan_en by case analysis, so its tree to 7,461 SCE pins and 72 clock-gate test enables was timed in no mode, and the flow cut its hold check. A slow tree or a hold miss at an SCE pin would have passed sign-off.
+     - serious
+     - The shift SDC times scan_en as a tester input (0 to 10 ns against clk and pclk), so shift and capture paths both time at 40 ns. The flow times its hold and bounds it by the 30 ns shift budget.
+     - sign-off slack in shift mode (scan_en setup +11.55 ns at the slow corner, hold +0.24 ns at the fast corner, ``runs/2026-12-24-scan-enable-and-fit-region.rst``)
+   * - S9
+     - The sign-off's RTL check leaves 892 of 24,159 compare points (lane accumulator bits) to 64 random runs of 20,000 cycles, so a netlist fault in those bits that random stimulus misses would pass.
+     - minor
+     - The project's own equivalence proof now runs on the routed netlist as well as the placed one, and proves every register and output equal to the RTL in functional mode.
+     - ``make equiv_routed`` (with ``equiv_routed_selftest``), run by ``make signoff``

@@ -112,8 +112,8 @@ Ports
    * - scan_mode, scan_en
      - in
      - 1
-     - static / clk
-     - test mode and shift enable, low in functional use
+     - static / clk and pclk
+     - test mode and shift enable, low in functional use, scan_en timed against both clocks in shift
    * - scan_in / scan_out
      - in / out
      - 8
@@ -323,7 +323,7 @@ Each reset asserts asynchronously and is released through a two-flop synchronise
      - minimum length
      - effect
    * - rst_n alone
-     - 80 ns (10 clk and 4 pclk cycles)
+     - 80 ns (4 pclk cycles, 9.6 clk cycles)
      - The core returns to idle: a job is abandoned, pix_ready and res_valid go low, an offered result beat is withdrawn, configuration registers return to their reset values and MBIST stops. Memory contents are kept, except during MBIST. APB accesses complete with PSLVERR until the core has left reset and that state has reached pclk.
    * - presetn alone
      - 100 ns (12 clk and 5 pclk cycles)
