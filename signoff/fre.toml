@@ -96,6 +96,12 @@ reason = "the bridge latches an access in its setup phase and ends it by its own
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "scan mode hands each reset pin straight to its flops, past the synchronisers, and the tester holds both resets steady while the clocks run in shift and capture"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["mbist_start"]
 to = ["u_mbist.u_start_sync.meta"]
@@ -122,7 +128,7 @@ reason = "APB reset, asserted asynchronously and released through a two-flop syn
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
+modes = ["func", "shift"]
 from = ["u_apb_bridge.core_running"]
 reason = "the core's reset state, a flop cleared by the synchronised core reset, enters pclk through a two-flop synchroniser"
 
