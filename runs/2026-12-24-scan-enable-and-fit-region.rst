@@ -10,6 +10,8 @@ Both sign-off SDCs held scan_en by case analysis, so the net from the port to th
 
 The shift SDC now times scan_en as a tester input, with the budget of the scan data (0 to 10 ns from the mean clock arrival, against clk and against pclk for chain 7). The functional capture paths and the shift paths then both time at 40 ns, and the clock gates' test enables get gating checks. The flow SDC takes the same view. It times hold from scan_en, and bounds setup by the 30 ns left of the shift period, so repair buffers the net for the slew, capacitance and fanout limits and not for speed.
 
+With scan_en free in shift mode, the sign-off's crossings check searched that mode's functional paths for the first time. In scan mode each reset synchroniser passes its pin straight to the flops, so it found 1,299 crossings from rst_n and presetn with no entry. They are listed for shift mode as held steady by the tester, which the check takes on its reason without verifying it, and the core-state synchroniser's entry now covers shift mode too.
+
 We tried two other ways to build the tree, and kept neither:
 
 - Holding the tree that repair_design builds, so that setup repair would not rebuild it, gave 1,682 buffers in 3 to 24 levels and 680 edges over capacity at global route.

@@ -86,3 +86,63 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      - 0
      - 1,866,235
      - ``2026-12-24-signoff.rst``
+   * - from-empty rebuild
+     - 4cd79fa
+     - GDS, whole sign-off
+     - +0.276
+     - 0.00
+     - +0.117
+     - 428 edges over adjusted capacity, none over tracks
+     - 0
+     - 1,866,235
+     - ``2026-12-24-from-empty.rst``
+   * - scan_en timed in shift, 30 ns flow bound
+     - d8a6ce3
+     - detailed route, sign-off timing checks
+     - +0.526
+     - 0.00
+     - +0.117
+     - 208 edges over adjusted capacity, none over tracks
+     - 0
+     - 1,867,470
+     - ``2026-12-24-scan-enable-and-fit-region.rst``
+   * - try: scan_en tree held after repair_design
+     - d8a6ce3 with the try
+     - detailed route
+     - +0.42 (flow)
+     - 0.00
+     - +0.12 (flow)
+     - 680 edges over adjusted capacity
+     - 0
+     - 1,871,760
+     - ``2026-12-24-scan-enable-and-fit-region.rst``
+   * - try: scan_en flow bound 10 ns
+     - d8a6ce3 with the try
+     - detailed route
+     - +0.40 (flow)
+     - 0.00
+     - +0.12 (flow)
+     - 409 edges over adjusted capacity
+     - 0
+     - 1,867,407
+     - ``2026-12-24-scan-enable-and-fit-region.rst``
+   * - try: fit region down the east strip
+     - d8a6ce3 with the try
+     - detailed route
+     - +0.26 (flow)
+     - 0.00
+     - +0.12 (flow)
+     - 1,043 edges over adjusted capacity
+     - 0
+     - 1,887,743
+     - ``2026-12-24-scan-enable-and-fit-region.rst``
+   * - try: platform Liberty in the layout stages
+     - 5eff054 with the try
+     - detailed route, sign-off slack check
+     - +0.124
+     - 0.00
+     - +0.111
+     - 342 edges over adjusted capacity
+     - 0
+     - 1,868,708
+     - ``2026-12-24-scan-enable-and-fit-region.rst``
