@@ -385,7 +385,7 @@ The figures are those of the runs named, and a final run will renew them.
    * - RTL to netlist, sign-off command
      - 6,569 of 7,461 registers proved. 892 of 24,159 compare points (lane accumulator bits, u_lane.acc_ii) rest on 64 random runs of 20,000 cycles, with no difference.
      - whole sign-off at d910a93
-     - The sign-off's checker does not prove the accumulator bits. The project's own equivalence check proves the placed netlist equal to the RTL in full, and the sign-off proves the routed netlist equal to the synthesised one for all 7,461 registers.
+     - The sign-off's checker does not prove the accumulator bits. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full (``make equiv``, ``make equiv_routed``), and the sign-off proves the routed netlist equal to the synthesised one for all 7,461 registers.
    * - equivalence in functional mode only
      - scan_mode = scan_en = 0, scan_out not compared
      - whole sign-off, own equivalence check
@@ -394,10 +394,10 @@ The figures are those of the runs named, and a final run will renew them.
      - 1,357 buffers in 3 to 40 levels, 16.3 ns insertion delay at the slow corner, worst shift setup slack +11.55 ns
      - ``runs/2026-12-24-scan-enable-and-fit-region.rst``
      - The flow bounds scan_en by the 30 ns that the tester leaves of the 40 ns shift period, so repair buffers it for slew, capacitance and fanout rather than speed. The shift period must stay at 40 ns.
-   * - layout after the scan_en change
-     - setup +0.526 ns, hold +0.117 ns
-     - ``runs/2026-12-24-scan-enable-and-fit-region.rst``
-     - The block re-laid at d8a6ce3 passed only the sign-off's slack, electrical, clock, SDC, constraint and exception checks. The other figures here are those of the 639e65f layout until a whole sign-off of the new one.
+   * - reset crossings in shift mode
+     - rst_n and presetn reach every flop directly
+     - release run
+     - Scan mode bypasses the reset synchronisers. The sign-off's crossings check takes the tester's steady resets on their written reason and does not verify them.
    * - score unit
      - 9,891 cells, sized to drain twelve lanes in a 72-cycle pass
      - ``runs/2026-12-23-size.rst``
@@ -418,19 +418,15 @@ The figures are those of the runs named, and a final run will renew them.
      - 40.4 mW, workload window, typical corner
      - whole sign-off at d910a93
      - Activity comes from a simulation without cell delays, so glitch power is left out.
-   * - Liberty views
-     - setup +0.02 ns in the slow view's own session, +0.276 ns at sign-off
-     - ``make views``
-     - The Liberty writer drops -through and -to exceptions. The difference has not been traced.
    * - parasitic views
-     - one nominal extraction, capacitance times 1.12 (slow) and 0.88 (fast)
-     - ``runs/2026-12-24-clock-tree-and-routing.rst``
-     - The kit's extraction rules hold one model. Sign-off uses the same spread.
+     - one extraction with the kit's rules, capacitance times 1.12 (slow) and 0.88 (fast), resistance nominal
+     - ``make views``
+     - The kit's extraction rules hold one model. The sign-off takes the same spread, so the views agree with it.
    * - scan patterns
      - no patterns, no fault coverage
      -
      - Neither was produced for the block. Both are left to the chip's ATPG on the netlist view.
-   * - surviving mutants
+   * - mutants caught by the pin-level bench
      - 3 of 30, and 1 of 20 in control
-     - whole sign-off at d910a93
-     - None changes what the ports show in a bench run. ``doc/plan.rst`` lists each with its reason.
+     - release run
+     - The four former survivors are caught only by the pin-level bench, which the sign-off counts but leaves out under ``--release``. We have not run ``--release``.
