@@ -123,7 +123,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - The shift SDC times scan_en as a tester input (0 to 10 ns against clk and pclk), so shift and capture paths both time at 40 ns. The flow times its hold and bounds it by the 30 ns shift budget.
      - sign-off slack in shift mode (scan_en setup +11.55 ns at the slow corner, hold +0.24 ns at the fast corner, ``runs/2026-12-24-scan-enable-and-fit-region.rst``)
    * - S9
-     - The sign-off's RTL check leaves 892 of 24,159 compare points (lane accumulator bits) to 64 random runs of 20,000 cycles, so a netlist fault in those bits that random stimulus misses would pass.
+     - The sign-off's RTL check leaves 900 of 24,159 compare points (lane accumulator bits, 892 at d910a93) to 64 random runs of 20,000 cycles, so a netlist fault in those bits that random stimulus misses would pass.
      - minor
      - The project's own equivalence proof now runs on the routed netlist as well as the placed one, and proves every register and output equal to the RTL in functional mode.
      - ``make equiv_routed`` (with ``equiv_routed_selftest``), run by ``make signoff``

@@ -28,6 +28,14 @@ Views
    * - pins
      - fre_top_pins.csv, also committed as views/fre_top_pins.csv
 
+The views of release 1.0 were built by the from-empty release run at f6c3e99 (``runs/2026-12-24-release.rst``), from the database that the sign-off passed.
+
+Some figures rest on models rather than on the layout, and are estimates:
+
+- The power (40.7 mW) is taken at the typical corner over the workload run, with activity from a simulation without cell delays, so glitch power is left out. The SRAMs' share comes from their Liberty at that corner. The static drop is computed from this power.
+- DRC and LVS treat the three SRAM masters as the kit's black boxes and check them at their edges only. The routing around them follows their abstract (LEF) views.
+- The timing of every corner uses the SRAMs' own slow, typical and fast Liberty, so no timing figure rests on a typical-only model.
+
 The views are made as the sign-off times the block. The Liberty views read the flow platform's standard-cell Liberty, which the sign-off reads too. The parasitics are one extraction with the kit's rules and the technology's cut resistances, and each corner's SPEF scales capacitance by 1.12 (slow) or 0.88 (fast), with resistance nominal as at sign-off. Each corner's model is written in a session of its own, from the functional SDC without its driving cells.
 
 The hand-off SDC of each mode is the sign-off SDC with the mean clock arrival written out as a reference register (``-reference_pin``), chosen at the slow corner, so it reads with the netlist and the standard-cell and SRAM Liberty alone. Every exception keeps its reason from the sign-off SDC.
@@ -37,12 +45,12 @@ The abstract blocks Metal1 to Metal5 over the whole die, and TopMetal1 everywher
 Timing of the views
 ~~~~~~~~~~~~~~~~~~~
 
-The slow Liberty view used to read +0.02 ns of worst setup slack against +0.276 ns at sign-off. Both figures belong to the same internal path (u_fit.u_alu.result_valid to u_fit.u_sequencer.rd_q[2]), and the Liberty view holds only port arcs, so the +0.02 ns was the routed block timed in the session that wrote the views. Two differences from the sign-off made it:
+On the layout signed off at d910a93, the slow Liberty view read +0.02 ns of worst setup slack against +0.276 ns at sign-off. Both figures belong to the same internal path (u_fit.u_alu.result_valid to u_fit.u_sequencer.rd_q[2]), and the Liberty view holds only port arcs, so the +0.02 ns was the routed block timed in the session that wrote the views. Two differences from the sign-off made it:
 
 - The views read the kit's standard-cell Liberty (revision 0.1.4), as the layout stages do. The sign-off reads the flow platform's (revision 0.1.3). With the kit's Liberty the path reads 0.226 ns less.
 - The views took the layout tool's own extraction, which reads 0.030 ns less on the path than the sign-off's extraction.
 
-With both changed, the session that writes the views reads +0.275 ns of setup and +0.348 ns of hold at the slow corner, and +0.117 ns of hold at the fast corner, as the sign-off does. The derates, clock propagation and corner were already the sign-off's.
+With both changed, the session that wrote the views of that layout read +0.275 ns of setup and +0.348 ns of hold at the slow corner, and +0.117 ns of hold at the fast corner, as the sign-off did. In the release run it reads +0.526 ns of setup at the slow corner and +0.118 ns of hold at the fast corner, against +0.526 ns and +0.117 ns at sign-off. The derates, clock propagation and corner were already the sign-off's.
 
 The bounds on rst_n, mbist_start and presetn ignore clock latency (``set_max_delay -ignore_clock_latency``). A Liberty setup arc always contains the clock latency to its register, so the model would give these pins the block's insertion delay as extra slack. At the top, bound these three pins to their sign-off value less the model's min_clock_tree_path of clk or pclk (1.42 ns and 0.41 ns at the slow corner).
 
@@ -70,7 +78,7 @@ Checks
      - every SPEF net is a netlist net, and every net with two or more connections has parasitics
      - SPEF with a renamed net
 
-Both sides of the port timing check take the functional SDC with port delays counted from the clock pins and without driving cells. The three latency-free bounds are timed against the clock there, so their arcs are compared too. At the last build the worst difference was 3.7 ps at the slow corner (scan_out[3], late) and 0.9 ps at the fast corner (res_data[10], late), over 487 figures each.
+Both sides of the port timing check take the functional SDC with port delays counted from the clock pins and without driving cells. The three latency-free bounds are timed against the clock there, so their arcs are compared too. In the release run the worst difference was 3.5 ps at the slow corner (scan_out[3], late) and 0.8 ps at the fast corner (res_data[12], late), over 487 figures each.
 
 Placement at the top
 --------------------
@@ -120,14 +128,14 @@ Of the 3% static drop allowed per rail, the block uses the share below. It was c
      - value
      - run
    * - static drop, VDD
-     - 0.098% of the 3%
-     - whole sign-off at d910a93 (``runs/2026-12-24-signoff.rst``)
+     - 0.089% of the 3%
+     - release run (``runs/2026-12-24-release.rst``)
    * - static drop, VSS
-     - 0.070% of the 3%
-     - whole sign-off
+     - 0.054% of the 3%
+     - release run
    * - power, workload window, typical corner
-     - 40.4 mW
-     - whole sign-off
+     - 40.7 mW (estimate)
+     - release run
 
 Clocks and timing
 -----------------
@@ -247,23 +255,23 @@ The budgets rest on the block's clock insertion delay and on how close its port 
      - value
      - run
    * - clk tree latency, as built
-     - 1.59 to 1.75 ns
-     - clock tree (``runs/2026-12-24-clock-tree-and-routing.rst``)
+     - 1.59 to 1.72 ns
+     - clock-tree stage of the release run
    * - pclk tree latency, as built
-     - 0.51 ns
-     - clock tree
+     - 0.52 to 0.53 ns
+     - clock-tree stage of the release run
    * - port register skew from the mean arrival, clk
-     - 83 ps (at most 500)
-     - whole sign-off at d910a93
+     - 88 ps (at most 500)
+     - release run (``runs/2026-12-24-release.rst``)
    * - port register skew from the mean arrival, pclk
      - 4 ps (at most 600)
-     - whole sign-off at d910a93
+     - release run
    * - worst setup slack, func, slow corner
-     - +0.276 ns
-     - whole sign-off at d910a93
+     - +0.526 ns
+     - release run
    * - worst hold slack, all modes and corners
      - +0.117 ns
-     - whole sign-off at d910a93
+     - release run
 
 Resets
 ------
@@ -379,16 +387,16 @@ The figures are those of the runs named, and a final run will renew them.
      - run or record
      - reason
    * - static drop
-     - VDD 0.098%, VSS 0.070% of the 3%
-     - whole sign-off at d910a93
+     - VDD 0.089%, VSS 0.054% of the 3%
+     - release run
      - Every TopMetal1 pin shape is taken as an ideal source. The chip's bump plan and TopMetal2 grid are not modelled.
    * - RTL to netlist, sign-off command
-     - 6,569 of 7,461 registers proved. 892 of 24,159 compare points (lane accumulator bits, u_lane.acc_ii) rest on 64 random runs of 20,000 cycles, with no difference.
-     - whole sign-off at d910a93
+     - 6,561 of 7,461 registers proved. 900 of 24,159 compare points (lane accumulator bits, u_lane.acc_ii) rest on 64 random runs of 20,000 cycles, with no difference.
+     - release run
      - The sign-off's checker does not prove the accumulator bits. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full (``make equiv``, ``make equiv_routed``), and the sign-off proves the routed netlist equal to the synthesised one for all 7,461 registers.
    * - equivalence in functional mode only
      - scan_mode = scan_en = 0, scan_out not compared
-     - whole sign-off, own equivalence check
+     - release run, own equivalence checks
      - Scan is covered by the scan shift simulation through all eight chains, on the placed netlist without delays.
    * - scan_en buffer tree
      - 1,357 buffers in 3 to 40 levels, 16.3 ns insertion delay at the slow corner, worst shift setup slack +11.55 ns
@@ -404,19 +412,19 @@ The figures are those of the runs named, and a final run will renew them.
      - At seven lanes it could run at half the rate. This was not done, because placement met timing and the cell count is inside the 66,000 ceiling.
    * - density and metal fill
      - not run, no metal fill
-     - whole sign-off at d910a93
+     - release run
      - The locked limits hold no density deck. The chip's fill and density check cover the block.
    * - SRAMs in DRC and LVS
      - 3 masters as black boxes
-     - whole sign-off at d910a93
+     - release run
      - They are the kit's macros, checked at their edges only.
    * - decap
      - none
      - ``flow/finish.tcl``
      - Fill is plain filler cells, because the kit's decap cells break rule M1.b.
    * - power
-     - 40.4 mW, workload window, typical corner
-     - whole sign-off at d910a93
+     - 40.7 mW, workload window, typical corner
+     - release run
      - Activity comes from a simulation without cell delays, so glitch power is left out.
    * - parasitic views
      - one extraction with the kit's rules, capacitance times 1.12 (slow) and 0.88 (fast), resistance nominal

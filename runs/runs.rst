@@ -146,3 +146,33 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      - 0
      - 1,868,708
      - ``2026-12-24-scan-enable-and-fit-region.rst``
+   * - release run A, from empty
+     - 0740e99
+     - GDS, whole sign-off (crossings failed)
+     - +0.526
+     - 0.00
+     - +0.117
+     - 208 edges over adjusted capacity, none over tracks
+     - 0
+     - 1,867,470
+     - ``2026-12-24-release.rst``
+   * - release run A2, from empty
+     - 6a2169d
+     - GDS, whole sign-off
+     - +0.526
+     - 0.00
+     - +0.117
+     - 208 edges over adjusted capacity, none over tracks
+     - 0
+     - 1,867,470
+     - ``2026-12-24-release.rst``
+   * - release 1.0, from empty
+     - f6c3e99
+     - GDS, whole sign-off, views
+     - +0.526
+     - 0.00
+     - +0.117
+     - 208 edges over adjusted capacity, none over tracks
+     - 0
+     - 1,867,470
+     - ``2026-12-24-release.rst``

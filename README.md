@@ -8,31 +8,51 @@ The picture shows the routed block: macro rows S, M and T, the court between row
 
 ## Status
 
-`make signoff` gave **SIGNOFF PASS** at d910a93, with the project's own checks passing on the same layout, and again at ff2966d, where the recorded figures were held to `runs/signoff.csv` as well (`runs/2026-12-24-signoff.rst`). The block is signed off at the specification's targets, and the hand-off views are built by `make views`.
+**Release 1.0** is commit f6c3e99 (tag `v1.0`). At that commit a from-empty `make signoff`, in a new clone with an empty build folder, rebuilt synthesis to GDS and the hand-off views, passed the project's own checks and gave **SIGNOFF PASS** with every figure held to `runs/signoff.csv`. `make views` then passed its own checks on the same build. The run is recorded in `runs/2026-12-24-release.rst`, and every figure below comes from it unless the last column names another source.
 
 The RTL is frozen at 2842975. A later RTL change needs a reason from a report, a review or a failing test.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
 | cycles from a region's first beat to its fiducial beat | at most 20,000 | 17,093 | bench workload |
-| core clock at the slow corner, OCV 5% | 8.333 ns | setup slack +0.276 ns | sign-off |
+| core clock at the slow corner, OCV 5% | 8.333 ns | setup slack +0.526 ns | sign-off |
 | hold at the slow, typical and fast corners | met | hold slack +0.117 ns | sign-off |
-| APB clock, scan shift | 20 ns, 40 ns | met in both modes | sign-off |
-| die aspect (width / height) | 1.59 to 1.61 | 1.6001 (2,364.96 x 1,477.98 um) | sign-off |
-| utilisation at the outline | 52% | 52.1% (55% after the clock tree and repair) | floorplan |
+| APB clock, scan shift | 20 ns, 40 ns | met in both modes, scan_en timed as a tester input in shift | sign-off |
+| die outline, fixed at RTL freeze | 3,494,000 to 3,497,000 um² | 3,495,361 um² (2,364.96 x 1,477.98 um) | sign-off goal |
+| die aspect (width / height) | 1.59 to 1.61 | 1.6001 | sign-off goal |
+| utilisation at the outline | 52% | 52.1% (55% after the clock tree and repair) | floorplan check |
 | size | planned 33,000 cells, at most 66,000 | 58,860 cells at LANES = 7 (planned size corrected to about 59,000) | synthesis |
-| static IR drop per rail | at most 3% | 0.098% | sign-off |
+| static IR drop per rail | at most 3% | VDD 0.089%, VSS 0.054% | sign-off |
 | register-file read and bypass | one cycle, address register to operand register | one cycle, every endpoint meets setup | sign-off |
-| register file within 450 um of its operand flops | every entry flop | 319.1 um at worst, routed | `scripts/check_regfile_distance.py` |
+| register file within 450 um of its operand flops | every entry flop | 318.2 um at worst, routed | `scripts/check_regfile_distance.py` |
 | scan chains, clk chains balanced within 10% | 8 chains | 7 x 1,053 on clk, 90 on pclk, all shift | `make scan_sim` |
-| results bit-exact to the model | every beat | every beat of 10 bench runs, RTL and netlists | sign-off bench and gate simulation |
-| coverage of lines and branches | at least 90% | 99.3% lines, 98.7% branches | sign-off |
-| mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | sign-off |
+| results bit-exact to the model | every beat | every beat of 11 bench runs, on the RTL and the synthesized and routed netlists | sign-off bench and gate simulation |
+| routed netlist equal to the RTL | proved | proved in functional mode, every register and output | `make equiv_routed` |
+| coverage of lines and branches | at least 90% | 99.3% lines, 98.8% branches | sign-off |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (27 and 19 by the design's own bench alone) | sign-off |
 | DRC and LVS | clean | clean (main and extra rules; SRAMs are the kit's black boxes) | sign-off |
+| hand-off views | agree with sign-off | every port within 3.5 ps of the routed design at both corners (tolerance 10 ps) | `make views` |
 
-The block is flat, so there is no flat timing across a hierarchy to check. The SDC sets no clock-path slew limit, so no own clock-slew measurement is needed; the sign-off's clocks check reads 65 ps at the clock pins against its 150 ps.
+The block is flat, so there is no flat timing across a hierarchy to check. The SDC sets no clock-path slew limit, so no own clock-slew measurement is needed. The sign-off's clocks check reads 59 ps at the clock pins against its 150 ps.
 
-The figures come from the whole sign-off run at d910a93 (`runs/2026-12-24-signoff.rst`), except the size, which synthesis reports, and the two own checks named in the table. The IR drop treats every TopMetal1 pin shape as an ideal supply, so it leaves out the chip's own grid.
+### Closed in release 1.0
+
+- A from-empty build gives the same netlist, DEF and GDS, byte for byte, at a pinned thread count (`runs/2026-12-24-from-empty.rst`).
+- scan_en is timed in shift mode as a tester input with the scan data's 0 to 10 ns budget, and its tree is buffered for the slew, capacitance and fanout limits (`runs/2026-12-24-scan-enable-and-fit-region.rst`).
+- The four mutants that used to survive are caught by a pin-level bench, with each rule stated in `doc/plan.rst` or `doc/interface.rst` first.
+- The hand-off views take the sign-off's Liberty and extraction, one corner per session, and `make views` checks their timing, SDC, abstract and parasitics.
+
+### Open
+
+- The sign-off's `rtl` check compares the synthesized netlist with the RTL. It proves 6,561 of 7,461 registers and rests 900 of 24,159 compare points (lane accumulator bits) on 64 random runs of 20,000 cycles, which it passes with a note. That is the sign-off's own verdict and is left as it is. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full in functional mode, and the sign-off's `equiv` check proves the routed netlist equal to the synthesized one for all 7,461 registers.
+- The density rules were not run, and the block ships without metal fill. The locked limits hold no density deck, because the chip's fill and its density check cover the block (`doc/integration.rst`).
+- The IR drop treats every TopMetal1 pin shape as an ideal supply, so it leaves out the chip's bumps and TopMetal2 grid.
+- The four former mutant survivors are caught only by the pin-level bench, which the sign-off counts but leaves out under `signoff run --release`. We have not run `--release`.
+- Scan mode passes rst_n and presetn straight to the flops. The sign-off's crossings check takes the tester's steady resets in shift mode on their written reason and does not verify them.
+- scan_en's tree has 16.3 ns of insertion delay at the slow corner, inside the 30 ns that the 40 ns shift period leaves it.
+- The score unit was sized for twelve lanes and could run at half the rate at seven. This was not done.
+
+No check fails, so `tb/pending` is empty and there is no `signoff/pending`. `doc/integration.rst` lists every open item with its figure and reason.
 
 ## Layout of the repository
 
@@ -53,12 +73,12 @@ The figures come from the whole sign-off run at d910a93 (`runs/2026-12-24-signof
 
 ## Building and testing
 
-The project needs the installed tools listed in `tools/README.rst`, OpenROAD, Verilator, Python 3 and the sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 PDK is read from `$PDK_ROOT`.
+The project needs the installed tools listed in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 and the sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 PDK is read from `$PDK_ROOT`.
 
-- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) beside the flow through placement, which is held to the floorplan and scan targets, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an open supply pin, and is followed by the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail.
+- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) beside the flow through placement, which is held to the floorplan and scan targets, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an open supply pin, and is followed by the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail. It takes about 5 minutes.
 - `make bench` runs the testbench alone.
 - `make place` runs synthesis to detailed placement. Each stage saves a database under `build/flow/` and is redone only when the content of its inputs changes.
-- `make signoff` rebuilds the layout to GDS and the hand-off views, runs the project's own checks (floorplan and scan targets, register-file distance, scan shift simulation, four-state reset check) and then the whole sign-off command. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
-- `make views` writes the hand-off views (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC and the pin file) into `build/views/`. See `doc/integration.rst`.
+- `make signoff` rebuilds the layout to GDS and the hand-off views, runs the project's own checks (floorplan and scan targets, register-file distance, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check) and then the whole sign-off command. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it takes about 40 minutes, most of it in the sign-off's DRC.
+- `make views` writes the hand-off views (GDS, LEF, slow and fast Liberty and SPEF, netlists with and without supply pins, SDC of each mode and the pin file) into `build/views/` and checks them against the routed design. `make views_selftest` and `make equiv_routed_selftest` show those checks failing on broken inputs. See `doc/integration.rst`.
 
-Only a SIGNOFF PASS of `make signoff` signs the block off. No item is open, so `tb/pending` is empty and there is no `signoff/pending`.
+Only a SIGNOFF PASS of `make signoff` signs the block off.
