@@ -31,8 +31,8 @@ proc read_view_liberty {corner} {
 
 # PORT CONSTRAINTS
 # The hand-off SDC is the sign-off SDC of its mode with each mean-arrival clock written out as
-# its reference register, so it reads without the sign-off's helper. Left without references and
-# drivers, the same text times the block and its model alike from the clock pins.
+# its reference register, so it reads without the sign-off's SDC procedures. Left without
+# references and drivers, the same text times the block and its model alike from the clock pins.
 proc port_constraints {mode references drivers} {
     set input [open constraints/fre_$mode.sdc]
     set lines [split [string trimright [read $input]] \n]
