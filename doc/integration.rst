@@ -276,7 +276,7 @@ The budgets rest on the block's clock insertion delay and on how close its port 
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a two-flop synchroniser on its own clock (``fre_reset_sync``, instances u_core_reset on clk and u_apb_reset on pclk). A reset must stay low for both counts of cycles in the table. The time in parentheses holds at the functional periods.
+Each reset asserts asynchronously and is released through a two-flop synchroniser on its own clock (``fre_reset_sync``, instances u_core_reset on clk and u_apb_reset on pclk). A reset must stay low for at least the time in the table, given with its cycles at the functional periods (``doc/interface.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -285,10 +285,10 @@ Each reset asserts asynchronously and is released through a two-flop synchronise
      - minimum low
      - alone
    * - rst_n
-     - 10 clk and 4 pclk cycles (83.3 ns)
+     - 80 ns (4 pclk cycles, 9.6 clk cycles)
      - The core returns to idle. A job is abandoned, pix_ready and res_valid go low and an offered result beat is withdrawn. The configuration registers return to their reset values, STATUS, mbist_done and mbist_fail return to 0, and a running memory test stops. Memory contents are kept, except during a memory test. APB accesses end with PSLVERR until the core has left reset and its state has reached pclk.
    * - presetn
-     - 12 clk and 5 pclk cycles (100 ns)
+     - 100 ns (12 clk and 5 pclk cycles)
      - The APB side of the bridge returns to idle and apb_irq goes low. The core keeps running. An access cut by the reset takes effect once or not at all.
 
 The presetn length covers the longest core-side access (8 clk cycles) plus three clk cycles, so that an access started in the core before the reset ends before the bridge can start another. The following rules come from the RTL:
