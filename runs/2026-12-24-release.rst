@@ -91,6 +91,19 @@ The release run took 49.7 minutes, and its largest process used 6.4 GB:
 
 Run A2 ran beside it for its first part, so both took longer than the 37.7 minutes of the from-empty rebuild alone (``2026-12-24-from-empty.rst``).
 
+Release bars
+------------
+
+``signoff run --release`` on the release run's build, with its own output folder, also passed in 22 minutes. It leaves the pin-level bench out of coverage and mutants, and the kit's extra DRC rules out of a block of over 10,000 cells, which the ``make signoff`` run above had passed.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 948 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 1313 s
+           note: survivor 11 (all): rtl/fre_corr.sv:155: ... in the logic of u_corr.quarter_read
+   SIGNOFF PASS fre: 31 passed; not applicable: frozen, levels, faults
+
 What these runs leave out
 -------------------------
 
@@ -99,4 +112,4 @@ What these runs leave out
 - The drop is static, with every TopMetal1 pin shape taken as an ideal supply.
 - The sign-off's RTL check rests 900 of 24,159 compare points (lane accumulator bits) on 64 random runs of 20,000 cycles. The project's own proof of the routed netlist covers them in functional mode.
 - The crossings check takes the shift-mode reset entries on their reason, without verifying them.
-- ``signoff run --release`` was not run. Under it the pin-level bench does not count, and the design's own bench catches 27 of 30 mutants and 19 of 20 in control.
+- Under ``--release`` the pin-level bench does not count, so mutants 11, 22, 28 and 108 survive there (see below).

@@ -176,3 +176,13 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      - 0
      - 1,867,470
      - ``2026-12-24-release.rst``
+   * - release bars, signoff --release
+     - f6c3e99
+     - whole sign-off with --release, on the release build
+     - +0.526
+     - 0.00
+     - +0.117
+     - 208 edges over adjusted capacity, none over tracks
+     - 0
+     - 1,867,470
+     - ``2026-12-24-release.rst``

@@ -44,10 +44,10 @@ The block is flat, so there is no flat timing across a hierarchy to check. The S
 
 ### Open
 
-- The sign-off's `rtl` check compares the synthesized netlist with the RTL. It proves 6,561 of 7,461 registers and rests 900 of 24,159 compare points (lane accumulator bits) on 64 random runs of 20,000 cycles, which it passes with a note. That is the sign-off's own verdict and is left as it is. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full in functional mode, and the sign-off's `equiv` check proves the routed netlist equal to the synthesized one for all 7,461 registers.
+- The sign-off's `rtl` check compares the routed netlist with the RTL, register by register. It proves 6,561 of 7,461 registers and rests 900 of 24,159 compare points (lane accumulator bits) on 64 random runs of 20,000 cycles, which it passes with a note. That is the sign-off's own verdict and is left as it is. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full in functional mode, and the sign-off's `equiv` check proves the routed netlist equal to the synthesized one for all 7,461 registers.
 - The density rules were not run, and the block ships without metal fill. The locked limits hold no density deck, because the chip's fill and its density check cover the block (`doc/integration.rst`).
 - The IR drop treats every TopMetal1 pin shape as an ideal supply, so it leaves out the chip's bumps and TopMetal2 grid.
-- The four former mutant survivors are caught only by the pin-level bench, which the sign-off counts but leaves out under `signoff run --release`. We have not run `--release`.
+- The four former mutant survivors are caught only by the pin-level bench, which the sign-off counts but leaves out under `signoff run --release`. A `--release` run on the release build also gave SIGNOFF PASS (31 passed), with the design's own bench catching 27 of 30 and 19 of 20 and the kit's extra DRC rules left out, as that mode does above 10,000 cells (`runs/2026-12-24-release.rst`).
 - Scan mode passes rst_n and presetn straight to the flops. The sign-off's crossings check takes the tester's steady resets in shift mode on their written reason and does not verify them.
 - scan_en's tree has 16.3 ns of insertion delay at the slow corner, inside the 30 ns that the 40 ns shift period leaves it.
 - The score unit was sized for twelve lanes and could run at half the rate at seven. This was not done.
