@@ -68,20 +68,18 @@ def main():
 
     # OUTLINE
     macro_area = sum(macro["width"] * macro["height"] for macro in measure["macros"])
-    core_target = (measure["cell_area"] + macro_area) / settings["utilization"]
-    aspect = settings["aspect"]
     margin_x = snap_up(settings["core_margin"], SITE_WIDTH)
     margin_y = snap_up(settings["core_margin"], ROW_HEIGHT)
-    # Solve (aspect * H - 2 mx) * (H - 2 my) = core area for the die height H.
-    a = aspect
-    b = -(2 * margin_x + 2 * aspect * margin_y)
-    c = 4 * margin_x * margin_y - core_target
-    die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    core_height = snap(die_height - 2 * margin_y, ROW_HEIGHT)
-    core_width = snap(aspect * (core_height + 2 * margin_y) - 2 * margin_x, SITE_WIDTH)
-    die = box(0, 0, core_width + 2 * margin_x, core_height + 2 * margin_y)
+    die = box(0, 0, settings["die_width"], settings["die_height"])
+    core_width = snap(die[2] - 2 * margin_x, SITE_WIDTH)
+    core_height = snap(die[3] - 2 * margin_y, ROW_HEIGHT)
+    if abs(core_width + 2 * margin_x - die[2]) > 1e-6 or abs(core_height + 2 * margin_y - die[3]) > 1e-6:
+        sys.exit(f"floorplan: the die {die[2]} x {die[3]} um is off the site and row grid")
     core = box(margin_x, margin_y, margin_x + core_width, margin_y + core_height)
     utilization = (measure["cell_area"] + macro_area) / (core_width * core_height)
+    if utilization > settings["freeze_utilization"] + 0.005:
+        sys.exit(f"floorplan: utilization {utilization:.4f} exceeds the {settings['freeze_utilization']} "
+                 "that fixed the outline")
 
     # MACRO ROWS
     by_unit = {}
@@ -91,8 +89,9 @@ def main():
     bank = by_unit["u_bank0"]
     row_x = core[0] + snap(settings["west_channel"], SITE_WIDTH)
     court_width = 2 * bank["width"] + settings["bank_gap"]
+    court_height = settings["court_height"]
     court_area = sum(measure["units"].get(unit, 0.0) for unit in COURT_UNITS)
-    court_height = snap_up(court_area / settings["court_density"] / court_width + 2 * halo, ROW_HEIGHT)
+    court_density = court_area / (court_width * (court_height - 2 * halo))
 
     row_y = {"S": core[1]}
     row_y["M"] = snap_up(row_y["S"] + bank["height"] + court_height, ROW_HEIGHT)
@@ -178,7 +177,7 @@ def main():
     plan = {
         "die": die, "core": core, "utilization": round(utilization, 5),
         "cell_area": measure["cell_area"], "macro_area": round(macro_area, 1),
-        "court_height": court_height, "north_band": [round(north_bottom, 3), core[3]],
+        "court_height": court_height, "court_density": round(court_density, 4), "north_band": [round(north_bottom, 3), core[3]],
         "east_strip": [round(strip_left, 3), core[2]],
         "macros": places, "halos": halos, "soft_blockages": soft,
         "fit_region": fit, "fit_area": measure["units"][FIT_UNIT],
@@ -205,7 +204,7 @@ def main():
             handle.write("}\n")
 
     print(f"die {die[2]:.2f} x {die[3]:.2f} um, aspect {die[2] / die[3]:.4f}, "
-          f"utilization {utilization:.4f}, court {court_height:.2f} um, "
+          f"utilization {utilization:.4f}, court {court_height:.2f} um at {court_density:.3f}, "
           f"fit region {fit_area:.0f} um2 at {plan['fit_density']:.3f}, "
           f"{len(columns)} slices of {slice_width:.2f} x {slice_height:.2f} um at {plan['slice_density']:.3f}")
 

@@ -1,12 +1,16 @@
 # FLOORPLAN
-set utilization 0.52
-set aspect 1.6
+# Release 1.0 sized the outline from its synthesized cells at 52% utilization (0.5211 of the
+# core) and the court from its correlator, score and edge units at 0.60. The neighbour and the
+# chip floorplan were built against that outline and those macro rows, so both stay fixed.
+set die_width 2364.96
+set die_height 1477.98
+set freeze_utilization 0.5211
+set court_height 525.42
 set core_margin 10.0
 set west_channel 160.0
 set macro_halo 20.0
 set bank_gap 100.0
 set row_gap 20.0
-set court_density 0.60
 set fit_density 0.45
 set slice_height 400.0
 set scan_flop sg13g2_sdfrbpq_1

@@ -352,17 +352,20 @@ def main():
                max(row[2] for row in layout["rows"]), max(row[1] for row in layout["rows"]) + 3.78]
     check.item("core", inside(row_box, core) and die == plan["die"],
                f"rows within the planned core {core}, die as planned")
+    outline = [0.0, 0.0, settings["die_width"], settings["die_height"]]
+    check.item("outline", all(abs(value - fixed) < 0.001 for value, fixed in zip(die, outline)),
+               f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, fixed at {outline[2]:.2f} x {outline[3]:.2f} um")
     core_area = area(core)
     macro_area = sum(area(bbox(name)) for name in macros)
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values())
-    # The outline is sized from the synthesized cells with scan flops, before placement
+    # The outline was sized from the synthesized cells with scan flops, before placement
     # buffers and resizes them, so that figure comes from the floorplan's own record.
     outline_utilization = (plan["cell_area"] + macro_area) / core_area
-    target = settings["utilization"]
-    check.item("utilization", abs(outline_utilization - target) <= 0.005
+    freeze = settings["freeze_utilization"]
+    check.item("utilization", outline_utilization <= freeze + 0.005
                and abs(macro_area - plan["macro_area"]) < 1.0,
                f"{outline_utilization:.4f} of the core for the synthesized cells with scan flops and the macros "
-               f"(target {target}), {(placed_area + macro_area) / core_area:.4f} as placed")
+               f"({freeze} when the outline was fixed), {(placed_area + macro_area) / core_area:.4f} as placed")
 
     # MACROS
     rows = {}
