@@ -95,6 +95,11 @@ $(VIEW_WRITTEN) &: $(STAMPS)/views.sum $(VIEW_SPEF) $(VIEWS_DIR)/sdc/fre_func_mo
 	VIEW_CORNER=slow VIEW_MODE=shift $(call run_layout,flow/views.tcl,$(LOGS)/views_shift.log)
 	@grep -h "^worst slack" $(LOGS)/views_slow.log $(LOGS)/views_fast.log
 
+# The abstract's outline, pins and obstructions, which the sign-off's rebuilt check holds equal
+# to the committed copy of release 1.0's.
+$(VIEWS_DIR)/fre_top_lef_geometry.txt: $(VIEWS_DIR)/fre_top.lef scripts/lef_geometry.py
+	python3 scripts/lef_geometry.py $< $@
+
 # VIEW CHECKS
 # Port figures of each Liberty view against the routed netlist with its SPEF, each timed in a
 # session of its own. The tolerance is stated in doc/integration.rst.
@@ -108,7 +113,8 @@ view_timing = VIEW_SIDE=$(1) VIEW_CORNER=$(2) $(call run_layout,flow/view_timing
 # $(1) SDC, $(2) log
 view_sdc = VIEW_SDC=$(1) $(call run_layout,flow/view_sdc.tcl,$(2))
 
-$(VIEW_CHECK_DIR)/passed: $(VIEW_FILES) $(VIEW_CHECK_SCRIPTS) $(VIEW_SETUP) views/fre_top_pins.csv
+$(VIEW_CHECK_DIR)/passed: $(VIEW_FILES) $(VIEWS_DIR)/fre_top_lef_geometry.txt $(VIEW_CHECK_SCRIPTS) $(VIEW_SETUP) \
+    views/fre_top_pins.csv
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@rm -f $@
 	$(call view_timing,design,slow)

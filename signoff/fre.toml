@@ -146,3 +146,7 @@ reason = "held in clk while the acknowledge is up; the bridge samples them only 
 [[rebuilt]]
 committed = "views/fre_top_pins.csv"
 built = "build/views/fre_top_pins.csv"
+
+[[rebuilt]]
+committed = "views/fre_top_lef_geometry.txt"
+built = "build/views/fre_top_lef_geometry.txt"
