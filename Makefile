@@ -13,6 +13,7 @@ include flow/flow.mk
 -include flow/checks.mk
 -include flow/backend.mk
 -include tools/verify.mk
+include tests/pace/pace.mk
 
 # FUNCTION
 bench:

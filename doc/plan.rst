@@ -95,6 +95,7 @@ A coarse pass runs cycles 0 to 71 of its own counter, and the score unit can hol
 - quarter words are requested in cycles 1 to 64, one a cycle in rising address order, and in no other cycle of a coarse search
 - the coefficients t·64 to t·64 + 63 of template type t are requested in cycles 8 to 71, so coefficient t·64 goes out together with the eighth quarter word
 - a search stopped for a flat template ends its requests in the pass where it stops
+- at seven lanes, consecutive passes of a search start exactly 72 cycles apart, so the score unit must take every sum of a pass before the next pass reaches its cycle 71
 
 The memory requests are registered, so u_quarter sees each run of 64 reads one cycle after the pass issued it, with at least eight idle cycles between runs.
 
@@ -211,6 +212,8 @@ Verification
 The reference model (``model/``) is bit-exact for every output. ``model/gen_cases.py`` writes test images, templates and the expected result streams into ``tests/cases/``. The self-checking testbench ``tb/fre_tb.sv`` is written from this specification and checks every result beat at the ports, so that it runs on the netlists as on the RTL. Its runs are listed in ``doc/design_review.rst`` against the review's findings.
 
 The same bench runs a second time with ``+pins`` and ``tb/fre_probes.sv``, which binds probes into the SRAM models and the clock-gate cells. This pin-level bench holds u_quarter's reads and the lane gate enables to the rules under Correlator passes, requires every macro enable low in scan mode, and forces one stuck data output bit on each macro in turn for MBIST. It reaches inside the design, so it is an extra bench of the sign-off, run on the RTL alone, and it does not count at a release.
+
+A stall in cycle 71 changes no result, so ``tb/fre_pace.sv`` times the start of every run of u_quarter reads in the pin-level runs. ``make pace_selftest`` runs the pin-level workload on a copy of the RTL whose score unit takes a lane every 11 cycles, and passes only when that run fails on the pass spacing.
 
 Four mutants of the RTL change nothing that the ports show in any run the bench can make. The pin-level bench catches each of them:
 
