@@ -1,5 +1,7 @@
 // Score unit: normalized correlation scores, peak search and subpixel ray centre.
-module fre_score (
+module fre_score #(
+    parameter int LANES = 7
+) (
     input  logic               clk,
     input  logic               rst_sync_n,
 
@@ -33,13 +35,21 @@ module fre_score (
     localparam int FINE_ROW     = 5;
     localparam logic [16:0] FULL_SCALE = 17'd32768;
 
+    // RATE
+    localparam int INTERVAL = 72 / LANES;
+    localparam bit TWO_PASS      = (INTERVAL >= 8);                  // wide products in two passes
+    localparam int DIVIDE_BITS   = (20 + INTERVAL - 1) / INTERVAL;   // quotient bits a cycle
+    localparam int DIVIDE_CYCLES = (20 + DIVIDE_BITS - 1) / DIVIDE_BITS;
+    localparam int QUOTIENT      = DIVIDE_BITS * DIVIDE_CYCLES;      // 20 or 21 bits
+    localparam int FRACTION      = QUOTIENT - 2;                     // fraction bits of a score
+    localparam int STAGES        = TWO_PASS ? 2 : 3;
+    localparam int SETUP         = TWO_PASS ? 5 : 4;                 // template steps in RUN
+    localparam int FRAME_BITS    = $clog2(INTERVAL);
+    localparam int PRODUCT_WIDTH = TWO_PASS ? 34 : 40;
+
     typedef enum logic [3:0] {
         IDLE,
         TEMPLATE,
-        SQUARE,
-        SQUARE_HIGH,
-        VARIANCE,
-        NORMALIZE,
         RUN,
         CORNER,
         OFFSET_X,
@@ -61,25 +71,25 @@ module fre_score (
         return {length, 16'({value, 16'd0} >> length)};
     endfunction
 
-    // Four steps of restoring division of the remainder by four times the divisor.
-    function automatic logic [53:0] divide_steps(input logic [33:0] remainder,
-                                                 input logic [19:0] quotient,
-                                                 input logic [31:0] divisor);
-        logic [34:0] doubled;
-        logic [34:0] difference;
-        logic [33:0] partial;
-        logic [19:0] bits;
+    // Steps of restoring division of the remainder by four times the divisor.
+    function automatic logic [QUOTIENT+33:0] divide_steps(input logic [33:0]         remainder,
+                                                          input logic [QUOTIENT-1:0] quotient,
+                                                          input logic [31:0]         divisor);
+        logic [34:0]         doubled;
+        logic [34:0]         difference;
+        logic [33:0]         partial;
+        logic [QUOTIENT-1:0] bits;
         partial = remainder;
         bits    = quotient;
-        for (int step = 0; step < 4; step++) begin
+        for (int step = 0; step < DIVIDE_BITS; step++) begin
             doubled    = {partial, 1'b0};
             difference = doubled - {1'b0, divisor, 2'b00};
             if (!difference[34]) begin
                 partial = difference[33:0];
-                bits    = {bits[18:0], 1'b1};
+                bits    = {bits[QUOTIENT-2:0], 1'b1};
             end else begin
                 partial = doubled[33:0];
-                bits    = {bits[18:0], 1'b0};
+                bits    = {bits[QUOTIENT-2:0], 1'b0};
             end
         end
         return {partial, bits};
@@ -106,23 +116,40 @@ module fre_score (
     assign template_magnitude = template_value[15] ? 16'(-template_value) : 16'(template_value);
     assign sum_t_magnitude    = sum_t[21] ? 22'(-sum_t) : 22'(sum_t);
 
-    // FRAME OF FIVE CYCLES
-    // One position enters every five cycles, so twelve lanes are drained well inside a coarse
-    // pass. In each frame the shared multiplier forms ST*SI and SI*SI of the newest position and
-    // the two mantissa products of the one before it, and the divider works on the one before that.
-    logic [2:0]         frame;
-    logic [9:0]         taken;
-    logic [9:0]         total;
-    logic               take;
+    // TEMPLATE SETUP
+    // DT is formed in the first cycles of RUN, beside the first position, so that the first sums
+    // are taken as soon as they are offered. Sums are taken from setup step 3 on, when the
+    // multiplier starts the last partial product of ST^2, and the position's own steps then come
+    // after every setup step that shares their hardware.
+    logic [2:0] setup;              // steps still to run
+    logic       variance_start;
+    logic       variance_cross;
+    logic       variance_high;
+    logic       template_normal;
 
-    logic               valid_a;
+    assign variance_start  = (setup == 3'(SETUP - 1));
+    assign variance_cross  = TWO_PASS && (setup == 3'd3);
+    assign variance_high   = (setup == 3'd2);
+    assign template_normal = (setup == 3'd1);
+
+    // FRAME
+    // The frame counter waits in cycle 0 for the next sums, and runs on to empty the stages once
+    // every position has been taken. A pass's sums are then taken from the cycle they are
+    // offered, one every INTERVAL cycles.
+    logic [FRAME_BITS-1:0] frame;
+    logic [9:0]            taken;
+    logic [9:0]            total;
+    logic                  take;
+    logic                  advance;
+    logic [STAGES-1:0]     stage_valid;     // terms first, divider last
+    logic                  score_valid;
+
     logic signed [29:0] ti_a;
     logic [17:0]        i_a;
     logic [25:0]        ii_a;
     logic signed [41:0] numerator;       // N
     logic [42:0]        variance;        // DI, or DT while the template is set up
 
-    logic               valid_b;
     logic [15:0]        mantissa_n;
     logic [5:0]         length_n;
     logic               zero_n;
@@ -130,99 +157,223 @@ module fre_score (
     logic [15:0]        mantissa_i;
     logic [5:0]         length_i;
     logic               zero_i;
-
-    logic signed [8:0]  shift_next;      // B stage terms kept for the divider
-    logic               zero_next;
-    logic               negative_next;
     logic [31:0]        square_q;
     logic [31:0]        divisor_q;
 
-    logic               valid_c;
-    logic [33:0]        remainder_c;
-    logic [19:0]        quotient_c;
-    logic signed [8:0]  shift_c;
-    logic               zero_c;
-    logic               negative_c;
+    logic signed [8:0]  shift_term;      // for the divider, from the terms stage
+    logic               zero_term;
+    logic               negative_term;
 
-    logic               valid_d;
+    logic [33:0]         remainder_c;
+    logic [QUOTIENT-1:0] quotient_c;
+    logic signed [8:0]   shift_c;
+    logic                zero_c;
+    logic                negative_c;
+
     logic signed [16:0] score_d;
 
-    // MULTIPLIER
-    logic [21:0] multiplicand;
-    logic [17:0] multiplier;
-    logic [39:0] product_q;
+    // position steps
+    logic numerator_start;
+    logic numerator_high;
+    logic image_start;
+    logic image_high;
+    logic numerator_normal;
+    logic image_normal;
 
-    always_comb begin
-        multiplicand = '0;
-        multiplier   = '0;
-        case (state)
-            TEMPLATE: begin
+    // MULTIPLIER AND SCHEDULE
+    logic [PRODUCT_WIDTH-1:0] product_q;
+
+    if (TWO_PASS) begin : g_two_pass
+        // The wide products take their first operand in 11-bit slices on two passes. Template
+        // squares arrive one a cycle, so the multiplier is no narrower than 16 bits.
+        //   setup 5, 4, 3   L*L, H*2L, H*H, with L and H the halves of ST
+        //   cycle 1, 2      ST*SI, low slice then high
+        //   cycle 3, 4      SI*SI, low slice then high
+        //   cycle 5         mN*mN
+        //   cycle 7         mT*mI, held to cycle 0 for the divider
+        logic [15:0] multiplicand;
+        logic [17:0] multiplier;
+
+        always_comb begin
+            multiplicand = mantissa_t;
+            multiplier   = 18'(mantissa_i);
+            if (state == TEMPLATE) begin
+                multiplicand = template_magnitude;
+                multiplier   = 18'(template_magnitude);
+            end else if (setup == 3'd5) begin
+                multiplicand = 16'(sum_t_magnitude[10:0]);
+                multiplier   = 18'(sum_t_magnitude[10:0]);
+            end else if (setup == 3'd4) begin
+                multiplicand = 16'(sum_t_magnitude[21:11]);
+                multiplier   = 18'({sum_t_magnitude[10:0], 1'b0});
+            end else if (setup == 3'd3) begin
+                multiplicand = 16'(sum_t_magnitude[21:11]);
+                multiplier   = 18'(sum_t_magnitude[21:11]);
+            end else if (run) begin
+                case (frame)
+                    FRAME_BITS'(1): begin
+                        multiplicand = 16'(sum_t_magnitude[10:0]);
+                        multiplier   = i_a;
+                    end
+                    FRAME_BITS'(2): begin
+                        multiplicand = 16'(sum_t_magnitude[21:11]);
+                        multiplier   = i_a;
+                    end
+                    FRAME_BITS'(3): begin
+                        multiplicand = 16'(i_a[10:0]);
+                        multiplier   = i_a;
+                    end
+                    FRAME_BITS'(4): begin
+                        multiplicand = 16'(i_a[17:11]);
+                        multiplier   = i_a;
+                    end
+                    FRAME_BITS'(5): begin
+                        multiplicand = mantissa_n;
+                        multiplier   = 18'(mantissa_n);
+                    end
+                    default: ;
+                endcase
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            product_q <= multiplicand * multiplier;
+        end
+
+        assign numerator_start  = run && (frame == FRAME_BITS'(2));
+        assign numerator_high   = run && (frame == FRAME_BITS'(3));
+        assign image_start      = run && (frame == FRAME_BITS'(4));
+        assign image_high       = run && (frame == FRAME_BITS'(5));
+        assign numerator_normal = run && (frame == FRAME_BITS'(4));
+        assign image_normal     = run && (frame == FRAME_BITS'(6));
+
+        // a position's terms are all formed within its own frame
+        assign shift_term    = 9'sd15 + 9'($signed({1'b0, length_n, 1'b0})) - 9'($signed({1'b0, length_t}))
+                             - 9'($signed({1'b0, length_i}));
+        assign zero_term     = zero_n || zero_i;
+        assign negative_term = negative_n;
+    end else begin : g_one_pass
+        // Every product in one pass. The mantissa products belong to the position before.
+        //   setup 4, 3   ST*ST, low 18 bits then high 4
+        //   cycle 1      ST*SI
+        //   cycle 2      SI*SI
+        //   cycle 3      mN*mN
+        //   cycle 4      mT*mI, held to cycle 0 for the divider
+        logic [21:0] multiplicand;
+        logic [17:0] multiplier;
+        logic        product_hold;
+
+        always_comb begin
+            multiplicand = '0;
+            multiplier   = '0;
+            if (state == TEMPLATE) begin
                 multiplicand = 22'(template_magnitude);
                 multiplier   = 18'(template_magnitude);
-            end
-            SQUARE: begin
+            end else if (setup == 3'd4) begin
                 multiplicand = sum_t_magnitude;
                 multiplier   = sum_t_magnitude[17:0];
-            end
-            SQUARE_HIGH: begin
+            end else if (setup == 3'd3) begin
                 multiplicand = sum_t_magnitude;
                 multiplier   = 18'(sum_t_magnitude[21:18]);
-            end
-            RUN: begin
+            end else if (run) begin
                 case (frame)
-                    3'd1: begin
+                    FRAME_BITS'(1): begin
                         multiplicand = sum_t_magnitude;
                         multiplier   = i_a;
                     end
-                    3'd2: begin
+                    FRAME_BITS'(2): begin
                         multiplicand = 22'(i_a);
                         multiplier   = i_a;
                     end
-                    3'd3: begin
+                    FRAME_BITS'(3): begin
                         multiplicand = 22'(mantissa_n);
                         multiplier   = 18'(mantissa_n);
                     end
-                    3'd4: begin
+                    FRAME_BITS'(4): begin
                         multiplicand = 22'(mantissa_t);
                         multiplier   = 18'(mantissa_i);
                     end
                     default: ;
                 endcase
             end
-            default: ;
-        endcase
-    end
+        end
 
-    always_ff @(posedge clk) begin
-        product_q <= multiplicand * multiplier;
+        assign product_hold = run && setup == '0 && (frame == '0 || frame > FRAME_BITS'(4));
+
+        always_ff @(posedge clk) begin
+            if (!product_hold) begin
+                product_q <= multiplicand * multiplier;
+            end
+        end
+
+        assign numerator_start  = run && (frame == FRAME_BITS'(2));
+        assign numerator_high   = 1'b0;
+        assign image_start      = run && (frame == FRAME_BITS'(3));
+        assign image_high       = 1'b0;
+        assign numerator_normal = run && (frame == FRAME_BITS'(3));
+        assign image_normal     = run && (frame == FRAME_BITS'(4));
+
+        // The mantissa registers take the next position's values in the cycles that read them,
+        // so the divider's terms are kept from cycle 3.
+        logic signed [8:0] shift_next;
+        logic              zero_next;
+        logic              negative_next;
+
+        always_ff @(posedge clk) begin
+            if (numerator_normal) begin
+                shift_next    <= 9'sd15 + 9'($signed({1'b0, length_n, 1'b0})) - 9'($signed({1'b0, length_t}))
+                               - 9'($signed({1'b0, length_i}));
+                zero_next     <= zero_n || zero_i;
+                negative_next <= negative_n;
+            end
+        end
+
+        assign shift_term    = shift_next;
+        assign zero_term     = zero_next;
+        assign negative_term = negative_next;
     end
 
     // ADDER AND SUBTRACTOR
-    // N and the running sum of T^2 share one adder, DI and DT one subtractor.
+    // N and the running sum of T^2 share one adder, DI and DT one subtractor. A second pass
+    // adds its partial product 11 bits up.
     logic [5:0]         scale;            // log2 of the pixel count
     logic signed [41:0] addend;
+    logic signed [41:0] increment;
     logic signed [41:0] sum;
+    logic               variance_load;
     logic [42:0]        minuend;
     logic [42:0]        subtrahend;
     logic [42:0]        difference;
 
-    assign scale = fine_q ? 6'd10 : 6'd6;
+    assign scale         = fine_q ? 6'd10 : 6'd6;
+    assign variance_load = variance_start || variance_cross || variance_high || image_start || image_high;
 
     always_comb begin
-        if (run) begin
-            addend = 42'(ti_a) <<< scale;
-            sum    = sum_t[21] ? addend + 42'(product_q) : addend - 42'(product_q);
+        if (square_pending) begin
+            addend    = 42'(sum_tt);
+            increment = 42'(product_q);
+            sum       = addend + increment;
         end else begin
-            addend = 42'(sum_tt);
-            sum    = addend + 42'(product_q);
+            addend    = numerator_high ? numerator : 42'(ti_a) <<< scale;
+            increment = numerator_high ? 42'(product_q) << 11 : 42'(product_q);
+            sum       = sum_t[21] ? addend + increment : addend - increment;
         end
 
-        case (state)
-            RUN:         minuend = 43'(ii_a) << scale;
-            SQUARE_HIGH: minuend = 43'(sum_tt) << scale;
-            default:     minuend = variance;
-        endcase
-        subtrahend = (state == VARIANCE) ? {product_q[24:0], 18'd0} : 43'(product_q);
+        if (variance_start) begin
+            minuend = 43'(sum_tt) << scale;
+        end else if (image_start) begin
+            minuend = 43'(ii_a) << scale;
+        end else begin
+            minuend = variance;
+        end
+
+        if (variance_high) begin
+            subtrahend = 43'(product_q) << (TWO_PASS ? 22 : 18);
+        end else if (variance_cross || image_high) begin
+            subtrahend = 43'(product_q) << 11;
+        end else begin
+            subtrahend = 43'(product_q);
+        end
         difference = minuend - subtrahend;
     end
 
@@ -231,7 +382,7 @@ module fre_score (
     logic [21:0] normal;
 
     always_comb begin
-        if (run && frame == 3'd3) begin
+        if (numerator_normal) begin
             normal_input = numerator[41] ? 43'(-numerator) : 43'(numerator);
         end else begin
             normal_input = variance;
@@ -241,20 +392,20 @@ module fre_score (
     assign normal = normalize(normal_input);
 
     // DIVIDER
-    // The mantissa quotient is formed with 18 fraction bits and then shifted by the exponent
-    // difference, so one fixed-length division serves every exponent.
-    logic [53:0]        divided;
-    logic [19:0]        quotient_shifted;
-    logic [16:0]        score_magnitude;
-    logic signed [16:0] score_final;
+    // The mantissa quotient is formed with FRACTION fraction bits and then shifted by the
+    // exponent difference, so one fixed-length division serves every exponent.
+    logic [QUOTIENT+33:0] divided;
+    logic [QUOTIENT-1:0]  quotient_shifted;
+    logic [16:0]          score_magnitude;
+    logic signed [16:0]   score_final;
 
     assign divided = divide_steps(remainder_c, quotient_c, divisor_q);
 
     always_comb begin
-        quotient_shifted = divided[19:0] >> (5'd18 - 5'(shift_c));
+        quotient_shifted = divided[QUOTIENT-1:0] >> (5'(FRACTION) - 5'(shift_c));
         if (zero_c || shift_c < -9'sd1) begin
             score_magnitude = '0;
-        end else if (shift_c > 9'sd16 || quotient_shifted > 20'(FULL_SCALE)) begin
+        end else if (shift_c > 9'sd16 || quotient_shifted > QUOTIENT'(FULL_SCALE)) begin
             score_magnitude = FULL_SCALE;
         end else begin
             score_magnitude = quotient_shifted[16:0];
@@ -278,15 +429,16 @@ module fre_score (
 
     assign row_last = fine_q ? 5'(FINE_ROW - 1) : 5'(COARSE_ROW - 1);
     assign total    = fine_q ? 10'(FINE_TOTAL) : 10'(COARSE_TOTAL);
-    assign take     = run && (frame == 3'd0) && sums_valid && (taken != total);
+    assign take     = run && (setup < 3'd4) && (frame == '0) && sums_valid && (taken != total);
+    assign advance  = run && (frame == '0) && (take || taken == total);
 
     assign sums_take = take;
 
     // SUBPIXEL
     // The parabola vertex (left - right) * 128 / (left - 2 * peak + right) runs on the score
-    // divider with the divisor scaled by 2^14, which leaves four extra fraction bits. The peak
-    // lies above its left neighbour and not below its right one, so the quotient never exceeds
-    // 128 in magnitude.
+    // divider with the divisor scaled by 2^14, which leaves QUOTIENT - 16 extra fraction bits.
+    // The peak lies above its left neighbour and not below its right one, so the quotient never
+    // exceeds 128 in magnitude.
     logic               axis_y;
     logic signed [16:0] side_left;
     logic signed [16:0] side_right;
@@ -312,7 +464,8 @@ module fre_score (
     assign vertex_denominator = curvature[18] ? 18'(-curvature) : 18'(curvature);
     assign interior           = axis_y ? (best_y != 5'd0 && best_y != 5'(FINE_ROW - 1))
                                        : (best_x != 5'd0 && best_x != 5'(FINE_ROW - 1));
-    assign vertex             = vertex_negative ? -$signed({1'b0, divided[11:4]}) : $signed({1'b0, divided[11:4]});
+    assign vertex             = vertex_negative ? -$signed({1'b0, divided[QUOTIENT-16 +: 8]})
+                                                : $signed({1'b0, divided[QUOTIENT-16 +: 8]});
 
     function automatic logic [6:0] fine_corner(input logic [4:0] peak);
         if (peak == 5'd0) begin
@@ -332,10 +485,9 @@ module fre_score (
             taken          <= '0;
             scored         <= '0;
             square_pending <= 1'b0;
-            valid_a        <= 1'b0;
-            valid_b        <= 1'b0;
-            valid_c        <= 1'b0;
-            valid_d        <= 1'b0;
+            setup          <= '0;
+            stage_valid    <= '0;
+            score_valid    <= 1'b0;
             abort_q        <= 1'b0;
             done_q         <= 1'b0;
             failed_q       <= 1'b0;
@@ -349,41 +501,33 @@ module fre_score (
             abort_q        <= 1'b0;
             done_q         <= 1'b0;
             corner_valid   <= 1'b0;
+            score_valid    <= 1'b0;
             square_pending <= (state == TEMPLATE) && template_valid;
 
             if (search_begin) begin
-                state   <= TEMPLATE;
-                fine_q  <= search_fine;
-                frame   <= '0;
-                taken   <= '0;
-                scored  <= '0;
-                valid_a <= 1'b0;
-                valid_b <= 1'b0;
-                valid_c <= 1'b0;
-                valid_d <= 1'b0;
+                state       <= TEMPLATE;
+                fine_q      <= search_fine;
+                setup       <= '0;
+                frame       <= '0;
+                taken       <= '0;
+                scored      <= '0;
+                stage_valid <= '0;
             end else begin
                 case (state)
                     TEMPLATE: begin
                         if (template_valid && template_last) begin
-                            state <= SQUARE;
+                            state <= RUN;
+                            setup <= 3'(SETUP);
                         end
                     end
 
-                    SQUARE: begin
-                        state <= SQUARE_HIGH;
-                    end
-
-                    SQUARE_HIGH: begin
-                        state <= VARIANCE;
-                    end
-
-                    VARIANCE: begin
-                        state <= NORMALIZE;
-                    end
-
-                    NORMALIZE: begin
-                        // A flat template has no score anywhere, so the search stops here.
-                        if (variance == 43'd0) begin
+                    RUN: begin
+                        if (setup != '0) begin
+                            setup <= setup - 3'd1;
+                        end
+                        // A flat template has no score anywhere, so the search stops here. The
+                        // correlator's abort drops any sums taken meanwhile.
+                        if (template_normal && variance == 43'd0) begin
                             state        <= IDLE;
                             abort_q      <= 1'b1;
                             done_q       <= 1'b1;
@@ -391,26 +535,18 @@ module fre_score (
                             peak_score   <= '0;
                             ray_center_x <= '0;
                             ray_center_y <= '0;
-                        end else begin
-                            state <= RUN;
-                            frame <= '0;
                         end
-                    end
-
-                    RUN: begin
-                        frame <= (frame == 3'd4) ? 3'd0 : frame + 3'd1;
+                        if (frame != '0 || advance) begin
+                            frame <= (frame == FRAME_BITS'(INTERVAL - 1)) ? '0 : frame + 1'b1;
+                        end
                         if (take) begin
                             taken <= taken + 10'd1;
                         end
-                        if (frame == 3'd0) begin
-                            valid_a <= take;
-                            valid_b <= valid_a;
-                            valid_c <= valid_b;
-                            valid_d <= valid_c;
-                        end else begin
-                            valid_d <= 1'b0;
+                        if (advance) begin
+                            stage_valid <= STAGES'({stage_valid, take});
+                            score_valid <= stage_valid[STAGES-1];
                         end
-                        if (valid_d) begin
+                        if (score_valid) begin
                             scored <= scored + 10'd1;
                         end
                         if (scored == total) begin
@@ -431,8 +567,8 @@ module fre_score (
                     end
 
                     DIVIDE_X: begin
-                        frame <= frame + 3'd1;
-                        if (frame == 3'd4) begin
+                        frame <= frame + 1'b1;
+                        if (frame == FRAME_BITS'(DIVIDE_CYCLES - 1)) begin
                             state <= OFFSET_Y;
                         end
                     end
@@ -443,8 +579,8 @@ module fre_score (
                     end
 
                     DIVIDE_Y: begin
-                        frame <= frame + 3'd1;
-                        if (frame == 3'd4) begin
+                        frame <= frame + 1'b1;
+                        if (frame == FRAME_BITS'(DIVIDE_CYCLES - 1)) begin
                             state <= FINISH;
                         end
                     end
@@ -482,7 +618,7 @@ module fre_score (
             end
         end
 
-        if (state == NORMALIZE) begin
+        if (template_normal) begin
             length_t   <= normal[21:16];
             mantissa_t <= normal[15:0];
         end
@@ -490,49 +626,43 @@ module fre_score (
 
     // POSITION DATAPATH
     always_ff @(posedge clk) begin
-        if ((run && frame == 3'd3) || state == SQUARE_HIGH || state == VARIANCE) begin
+        if (variance_load) begin
             variance <= difference;
         end
 
-        if (run) begin
-            if (frame == 3'd0) begin
-                if (take) begin
-                    ti_a <= sum_ti;
-                    i_a  <= sum_i;
-                    ii_a <= sum_ii;
-                end
-                divisor_q   <= product_q[31:0];
-                remainder_c <= {2'b00, square_q};
-                quotient_c  <= '0;
-                shift_c     <= shift_next;
-                zero_c      <= zero_next;
-                negative_c  <= negative_next;
-                score_d     <= score_final;
-            end else begin
-                {remainder_c, quotient_c} <= divided;
-            end
+        if (numerator_start || numerator_high) begin
+            numerator <= sum;
+        end
 
-            if (frame == 3'd2) begin
-                numerator <= sum;
-            end
+        if (numerator_normal) begin
+            length_n   <= normal[21:16];
+            mantissa_n <= normal[15:0];
+            zero_n     <= (numerator == 42'sd0);
+            negative_n <= numerator[41];
+        end
 
-            if (frame == 3'd3) begin
-                shift_next    <= 9'sd15 + 9'($signed({1'b0, length_n, 1'b0})) - 9'($signed({1'b0, length_t}))
-                               - 9'($signed({1'b0, length_i}));
-                zero_next     <= zero_n || zero_i;
-                negative_next <= negative_n;
-                length_n      <= normal[21:16];
-                mantissa_n    <= normal[15:0];
-                zero_n        <= (numerator == 42'sd0);
-                negative_n    <= numerator[41];
-            end
+        if (image_normal) begin
+            square_q   <= product_q[31:0];
+            length_i   <= normal[21:16];
+            mantissa_i <= normal[15:0];
+            zero_i     <= (variance == 43'd0);
+        end
 
-            if (frame == 3'd4) begin
-                square_q   <= product_q[31:0];
-                length_i   <= normal[21:16];
-                mantissa_i <= normal[15:0];
-                zero_i     <= (variance == 43'd0);
+        if (advance) begin
+            if (take) begin
+                ti_a <= sum_ti;
+                i_a  <= sum_i;
+                ii_a <= sum_ii;
             end
+            divisor_q   <= product_q[31:0];
+            remainder_c <= {2'b00, square_q};
+            quotient_c  <= '0;
+            shift_c     <= shift_term;
+            zero_c      <= zero_term;
+            negative_c  <= negative_term;
+            score_d     <= score_final;
+        end else if (run && frame != '0 && frame < FRAME_BITS'(DIVIDE_CYCLES)) begin
+            {remainder_c, quotient_c} <= divided;
         end
 
         // subpixel division on the same divider
@@ -551,10 +681,10 @@ module fre_score (
         if (state == OFFSET_Y) begin
             offset_y <= '0;
         end
-        if (state == DIVIDE_X && frame == 3'd4) begin
+        if (state == DIVIDE_X && frame == FRAME_BITS'(DIVIDE_CYCLES - 1)) begin
             offset_x <= vertex;
         end
-        if (state == DIVIDE_Y && frame == 3'd4) begin
+        if (state == DIVIDE_Y && frame == FRAME_BITS'(DIVIDE_CYCLES - 1)) begin
             offset_y <= vertex;
         end
     end
@@ -570,7 +700,7 @@ module fre_score (
         if (search_begin) begin
             position_x <= '0;
             position_y <= '0;
-        end else if (run && valid_d) begin
+        end else if (run && score_valid) begin
             if (better) begin
                 best      <= score_d;
                 best_x    <= position_x;

@@ -363,7 +363,9 @@ module fre_top #(
         .corner_y         (corner_y)
     );
 
-    fre_score u_score (
+    fre_score #(
+        .LANES (LANES)
+    ) u_score (
         .clk            (clk),
         .rst_sync_n     (rst_sync_n),
         .search_begin   (search_begin),

@@ -99,7 +99,7 @@ module search_tb;
         .corner_y         (corner_y)
     );
 
-    fre_score u_score (
+    fre_score #(.LANES(LANES)) u_score (
         .clk            (clk),
         .rst_sync_n     (rst_sync_n),
         .search_begin   (search_begin),
@@ -194,7 +194,7 @@ module search_tb;
     int stall_cycles;
 
     always @(posedge clk) begin
-        if (u_score.valid_d) begin
+        if (u_score.score_valid) begin
             if (u_score.fine_q) begin
                 if (fine_count < 25) fine_seen[fine_count] = u_score.score_d;
                 fine_count++;
