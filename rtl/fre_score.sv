@@ -36,7 +36,7 @@ module fre_score #(
     localparam logic [16:0] FULL_SCALE = 17'd32768;
 
     // RATE
-    localparam int INTERVAL = 72 / LANES;
+    localparam int INTERVAL = 63 / (LANES - 1);
     localparam bit TWO_PASS      = (INTERVAL >= 8);                  // wide products in two passes
     localparam int DIVIDE_BITS   = (20 + INTERVAL - 1) / INTERVAL;   // quotient bits a cycle
     localparam int DIVIDE_CYCLES = (20 + DIVIDE_BITS - 1) / DIVIDE_BITS;
