@@ -9,7 +9,8 @@ EQUIVALENCE_COMMAND = eqcheck --config
 PLACED_DB := $(FLOW_DIR)/7_placed.odb
 PLACED_NETLIST := $(CHECK_DIR)/placed.v
 
-.PHONY: equiv equiv_routed equiv_routed_selftest equiv_selftest scan_sim scan_sim_selftest xcheck xcheck_selftest
+.PHONY: equiv equiv_routed equiv_routed_selftest equiv_selftest scan_sim scan_sim_selftest xcheck xcheck_selftest \
+    search_lanes search_lanes_selftest
 
 # $(1) log, $(2) line that a passing run prints
 expect_pass = grep -q "$(2)" $(1) || { tail -30 $(1); echo "no '$(2)' in $(1)"; exit 1; }
@@ -163,3 +164,31 @@ xcheck_selftest: $(RTL_FILES) tests/xcheck/fre_xcheck_tb.sv tests/xcheck/fre_xch
 	@mkdir -p $(XCHECK_DIR)
 	! $(XCHECK_SIM) tests/xcheck/fre_xcheck_fault.sv --top fre_xcheck_fault --seed 1 > $(XCHECK_DIR)/fault.log 2>&1
 	@grep -h -m 1 "unknown after the reset" $(XCHECK_DIR)/fault.log
+
+# SEARCH CLUSTER AT EVERY LANE COUNT
+# The unit bench compares every coarse and fine score with the model and fails on any cycle that
+# a coarse pass waits for the score unit.
+SEARCH_DIR := $(CHECK_DIR)/search
+SEARCH_LANES := 7 8 9 10 11 12
+SEARCH_SIM = $(SIMULATION_COMMAND) -f tests/unit/search/files.f --top search_tb +vectors=$(SEARCH_DIR)/vectors
+
+$(SEARCH_DIR)/vectors: tests/unit/search/gen_search.py model/fre_model.py model/fre_arith.py
+	python3 tests/unit/search/gen_search.py --out $@ > /dev/null
+	@touch $@
+
+search_lanes: $(SEARCH_DIR)/vectors rtl/fre_corr.sv rtl/fre_lane.sv rtl/fre_score.sv tests/unit/search/search_tb.sv
+	@for lanes in $(SEARCH_LANES); do \
+	    $(SEARCH_SIM) -G LANES=$$lanes > $(SEARCH_DIR)/lanes_$$lanes.log 2>&1; \
+	    grep "SEARCH PASS" $(SEARCH_DIR)/lanes_$$lanes.log || { tail -5 $(SEARCH_DIR)/lanes_$$lanes.log; exit 1; }; \
+	done
+
+# A score unit that takes a position every 11 cycles holds every coarse pass at seven lanes.
+search_lanes_selftest: $(SEARCH_DIR)/vectors
+	@mkdir -p $(SEARCH_DIR)/slow
+	grep -c -F 'localparam int INTERVAL = 63 / (LANES - 1);' rtl/fre_score.sv
+	sed 's|localparam int INTERVAL = 63 / (LANES - 1);|localparam int INTERVAL = 11;|' rtl/fre_score.sv > $(SEARCH_DIR)/slow/fre_score.sv
+	sed 's|^rtl/fre_score.sv$$|$(SEARCH_DIR)/slow/fre_score.sv|' tests/unit/search/files.f > $(SEARCH_DIR)/slow/files.f
+	! $(SIMULATION_COMMAND) -f $(SEARCH_DIR)/slow/files.f --top search_tb +vectors=$(SEARCH_DIR)/vectors -G LANES=7 \
+	    > $(SEARCH_DIR)/slow/lanes_7.log 2>&1
+	@grep -m 1 "lane stall cycles in the coarse search" $(SEARCH_DIR)/slow/lanes_7.log
+
