@@ -63,29 +63,29 @@ Cycle budget
 
 The correlator broadcasts one template value per cycle to every lane. Lane l takes candidate offset x0 + l of the current row of offsets and reads its image pixel from stage l of a shifting window that is loaded in parallel from memory words, so a template row costs exactly its width in cycles.
 
-.. list-table:: Cycles per region at LANES = 8
+.. list-table:: Cycles per region at LANES = 7
    :header-rows: 1
 
    * - phase
      - cycles
    * - ingest at full rate
      - 2,048
-   * - coarse: 25 rows x ceil(25 / 8) passes x (64 + 8)
+   * - coarse: 25 rows x ceil(25 / 7) passes x (64 + 8)
      - 7,200
    * - last coarse scores, peak, turn to the fine window
-     - 100
+     - 120
    * - fine: 5 passes x (1,024 + 16)
      - 5,200
    * - last fine scores and subpixel offset
-     - 140
+     - 175
    * - edge sampling: 64 rays x up to 32 samples x 1.15
      - 2,400
    * - circle fit after the last ray
      - 700
    * - total, first beat to fiducial beat
-     - 17,800
+     - 17,843
 
-The target is 20,000 cycles, which leaves 11% at seven or eight lanes. Below seven lanes the coarse search needs five passes a row and the margin falls to about 2%. The score unit must return LANES scores within each 72-cycle pass.
+The target is 20,000 cycles, which leaves 10.8% at seven lanes. Below seven lanes the coarse search needs five passes a row and the margin falls to about 2%. The two drain rows follow from the score unit's interval of ten cycles (see Score unit). Its corner now comes 55 cycles after a coarse search's last hand-off instead of 39, and its fine result 67 to 87 cycles after the last fine hand-off instead of 44 to 54, so the rows grow from 100 and 140 cycles to 120 and 175, and the budget from 17,800 to 17,843. The project's sign-off goal holds the bench's worst full-rate region to this budget.
 
 Correlator passes
 -----------------
@@ -101,10 +101,67 @@ The memory requests are registered, so u_quarter sees each run of 64 reads one c
 
 A fine pass runs cycles 0 to 1,039. It requests its first image word from a bank in cycle 1 and its first fine template word in cycle 16. Every lane's clock gate is disabled when the fine search begins. Lanes 0 to 4 are enabled from cycle 17 of the first fine pass, which is the cycle in which u_fine_tmpl sees that first template request, and stay enabled to the end of the search. Lanes 5 and 6 stay disabled until the next coarse search.
 
+Score unit
+----------
+
+The score unit takes one position's sums every INTERVAL cycles and forms its score in a pipeline of frames of that length. The correlator offers a coarse pass's first sums 8 cycles after the pass's cycle 71 and stalls the next pass in its cycle 71 until every sum is taken, so the unit has 63 cycles for the other LANES − 1 lanes:
+
+INTERVAL = floor(63 / (LANES − 1)), which is 10 at seven lanes, 9 at eight and 5 at twelve.
+
+At seven and eight lanes this equals floor(72 / LANES). At nine and twelve lanes floor(72 / LANES) would hold every coarse pass for 1 and 3 cycles (``runs/2026-12-24-score-unit.rst``). The frame counter waits in cycle 0 until sums are offered, so every pass is taken at the same latency: lane l of a pass is taken 8 + 10·l cycles after the pass's cycle 71 at seven lanes, lane 6 at 68, three cycles before the next pass's cycle 71. Consecutive coarse passes of a search therefore start exactly 72 cycles apart. A fine pass offers five sums in 1,040 cycles and sets no bound.
+
+The multiplier and the divider are sized to the interval and no faster. At INTERVAL 8 or more the multiplier is 16 x 18 and forms each product wider than 16 bits in two passes of 11 bits, and below 8 it is the 22 x 18 multiplier with one pass a product. The divider retires ceil(20 / INTERVAL) quotient bits a cycle, two at seven lanes. The normalised 16-bit mantissas, the rounding and the tie rule are those of ``interface.rst`` at every INTERVAL.
+
+.. list-table:: Frame of ten cycles at seven lanes
+   :header-rows: 1
+
+   * - cycle
+     - multiplier
+     - adder and subtractor
+     - normaliser
+   * - 0
+     - mT·mI of the position before, held for the divider
+     - sums taken
+     -
+   * - 1
+     - ST[10:0]·SI
+     -
+     -
+   * - 2
+     - ST[21:11]·SI
+     - N = n·STI ∓ P
+     -
+   * - 3
+     - SI[10:0]·SI
+     - N ∓= P·2^11
+     -
+   * - 4
+     - SI[17:11]·SI
+     - DI = n·SII − P
+     - N to mN, eN
+   * - 5
+     - mN·mN
+     - DI −= P·2^11
+     -
+   * - 6
+     -
+     - mN² to the square register
+     - DI to mI, eI
+   * - 7
+     - mT·mI
+     -
+     -
+   * - 8, 9
+     -
+     -
+     -
+
+The terms of a position are formed in one frame and divided in the next, two quotient bits a cycle in cycles 1 to 9 and the last step in cycle 0, when the score is registered. A score is ready 20 cycles after its sums are taken, and the peak is updated in the cycle after. The template's DT is formed in the first frame of a search, beside the first position. The subpixel divisions use the same divider and take ten cycles each. The drains that follow a search's last hand-off are 55 cycles to the coarse corner and 67 to 87 cycles to the fine result, depending on how many subpixel divisions run.
+
 Size
 ----
 
-The planned 33,000 cells were an estimate. Synthesis with every register kept, scan flops counted and clock gates mapped gives 61,047 cells at eight lanes and 58,860 at seven (``runs/2026-12-23-size.rst``). LANES is therefore 7, the lowest legal value, which needs four coarse passes a row like eight lanes. The planned size is about 59,000 cells, inside the ceiling of 66,000. The fit cluster (21,100 cells, of which 8,100 are the register file), the score unit (9,900) and the edge sampler (4,900) account for most of the difference from the first estimates.
+The planned 33,000 cells were an estimate. Synthesis with every register kept, scan flops counted and clock gates mapped gives 61,047 cells at eight lanes and 58,860 at seven (``runs/2026-12-23-size.rst``). LANES is therefore 7, the lowest legal value, which needs four coarse passes a row like eight lanes. The planned size is about 59,000 cells, inside the ceiling of 66,000. The fit cluster (21,100 cells, of which 8,100 are the register file), the score unit (9,900) and the edge sampler (4,900) account for most of the difference from the first estimates. Release 1.1 sizes the score unit to seven lanes (7,900 cells) and the synthesised total falls to about 57,000 (``runs/2026-12-24-score-unit.rst``).
 
 Memories
 --------
@@ -194,7 +251,9 @@ The outline is a rectangle 1.6 times as wide as it is tall. Its core holds the s
 
 - The register file's 32 bit slices each get a column fence inside the fit-cluster region, so that no entry flop can drift more than a column's height from its operand flops. The region is filled to 45%, below the 55% of the first estimate, because the read multiplexers crowd the routing across the columns. The fences are lifted after placement, because clock buffers join no fence and the tree could not reach the slices through them (``runs/2026-12-24-clock-tree-and-routing.rst``).
 
-The outline and the macro coordinates are computed by ``flow/floorplan.py`` from the synthesised area. With 950,067 um² of cells (scan flops counted) and 828,128 um² of macros at 52%, the core is 2,344.8 x 1,455.3 um and the die 2,364.96 x 1,477.98 um. Row S starts at the core's south edge, and the banks in rows S and M stand 100 um apart, because a 60 um gap left the route estimate short of tracks at its mouths (``runs/2026-12-23-placement.rst``).
+The outline was sized at release 1.0 from its synthesised area. With 950,067 um² of cells (scan flops counted) and 828,128 um² of macros at 52%, the core is 2,344.8 x 1,455.3 um and the die 2,364.96 x 1,477.98 um. Row S starts at the core's south edge, and the banks in rows S and M stand 100 um apart, because a 60 um gap left the route estimate short of tracks at its mouths (``runs/2026-12-23-placement.rst``). The court between rows S and M is 525.42 um tall, sized for the correlator, score and edge units at 60% density.
+
+The frame-buffer block abuts the whole north edge and was built against release 1.0's pin file, and the chip floorplan holds release 1.0's abstract. The outline, the court, the macro places, the pin file (``views/fre_top_pins.csv``) and the TopMetal1 supply pins therefore stay fixed, and ``flow/settings.tcl`` gives the die and the court directly. ``flow/floorplan.py`` reports the utilisation that a netlist reaches in that outline, and ``scripts/check_floorplan.py`` requires the die to be exactly release 1.0's and that utilisation to stay at or below the 0.5211 that fixed it. Area that a later netlist frees lowers the placed density. It goes first to the court, where the score unit sits, and the fit cluster's region is judged at global route for a lower density, which is kept only where it lowers the overflow.
 
 Power grid
 ----------
@@ -205,6 +264,11 @@ Constraints
 -----------
 
 One SDC per mode lives in ``constraints/``. Uncertainty is 0.25 ns for setup and 0.05 ns for hold, and derates are 5% early and late on cells and nets. Pixel and result ports carry 3.3 ns input and output delays against clk, and APB ports 10 ns against pclk, each counted from the mean clock arrival at the registers. Crossings carry a set_max_delay with -ignore_clock_latency and set_false_path -hold. There are no other exceptions.
+
+Timing margins
+--------------
+
+The layout stages time with the kit's standard-cell Liberty (revision 0.1.4), and the sign-off with the flow platform's copy (revision 0.1.3). Revision 0.1.4 has the slower tables on the paths that bind here, so repair in the layout stages works against a harder target than the sign-off's and leaves margin. On the layout of release 1.0 the worst path read 0.226 ns less with revision 0.1.4 than with revision 0.1.3. A layout built with revision 0.1.3 in every stage read +0.59 ns in the flow but +0.124 ns at sign-off, against +0.526 ns for the layout built on revision 0.1.4 (``runs/2026-12-24-scan-enable-and-fit-region.rst``). We keep revision 0.1.4 in the layout stages as a margin policy. On top of it the flow repairs to 0.3 ns of setup and 0.1 ns of hold margin after the clock tree and after global route, and to 0.15 ns and 0.08 ns after detailed routing (``flow/settings.tcl``). The hand-off views read revision 0.1.3, as the sign-off does.
 
 Verification
 ------------
@@ -224,4 +288,4 @@ Four mutants of the RTL change nothing that the ports show in any run the bench 
 
 With both benches the mutant check catches 30 of 30 mutants, and 20 of 20 in control logic. The port-level bench alone, which is what binds at a release, catches 27 of 30 and 19 of 20, because these four survive it. That is still within the bars of 26 and 14.
 
-Every full-rate region in the bench is held to the 17,800-cycle budget of the cycle table, so a change that slows a unit fails the bench before it reaches the 20,000-cycle limit.
+The bench holds every full-rate region to 17,800 cycles, release 1.0's budget, which it keeps because the bench is frozen at that release. The sign-off goal holds the worst region to the recomputed 17,843. Either bound catches a unit that adds some 650 cycles or more to a region, well before the 20,000-cycle limit. A score unit that falls behind by one cycle a position adds only about 500, so the pass spacing check of the pin-level bench is what catches it.

@@ -30,6 +30,13 @@ top = "fre_tb"
 files = ["tb/fre_tb.sv", "tb/fre_probes.sv", "tb/fre_pace.sv"]
 plusargs = ["+test=workload +pins", "+test=degenerate +pins", "+test=scan +pins", "+test=mbist +pins"]
 
+# CYCLE BUDGET
+# The cycle table of doc/plan.rst at seven lanes, with the score unit taking a position every
+# ten cycles. It sits below the 20,000-cycle limit of the specification.
+[[goal]]
+figure = "bench_region_cycles"
+max = 17843
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -3,7 +3,7 @@
 # in its cycle 71. The pin-level workload run must fail, and its first error must be the pass
 # spacing. This runs outside CI.
 PACE_DIR := build/pace_selftest
-PACE_INTERVAL := localparam int INTERVAL = 72 / LANES;
+PACE_INTERVAL := localparam int INTERVAL = 63 / (LANES - 1);
 PACE_LOG := $(PACE_DIR)/signoff/bench/run.test=workload,pins.log
 
 .PHONY: pace_selftest pace_selftest_rtl
@@ -14,7 +14,7 @@ pace_selftest_rtl:
 	cp -r rtl $(PACE_DIR)/rtl
 	test "$$(grep -c -F '$(PACE_INTERVAL)' $(PACE_DIR)/rtl/fre_score.sv)" = 1 \
 	    || { echo "rtl/fre_score.sv does not hold the line '$(PACE_INTERVAL)' once"; exit 1; }
-	sed -i 's|localparam int INTERVAL = 72 / LANES;|localparam int INTERVAL = 11;|' $(PACE_DIR)/rtl/fre_score.sv
+	sed -i 's|localparam int INTERVAL = 63 / (LANES - 1);|localparam int INTERVAL = 11;|' $(PACE_DIR)/rtl/fre_score.sv
 
 pace_selftest: pace_selftest_rtl tests/pace/selftest_config.py
 	python3 tests/pace/selftest_config.py $(PACE_DIR)
