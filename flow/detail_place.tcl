@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $flow_dir/6_scan_stitch.odb
+read_db $flow_dir/6_scan_enable.odb
 read_sdc constraints/fre_flow.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_bottom-$signal_top
@@ -12,11 +12,12 @@ repair_timing -setup
 
 # FENCE MEMBERS
 # Repair buffers join no group, and the regions are fences. A new cell whose neighbours all
-# lie in one group joins it, so that its buffers stay inside that fence.
+# lie in one group joins it, so that its buffers stay inside that fence. The scan_en tree has
+# fixed its buffers and chosen their fences already, so it is left as it is.
 proc adopt {block} {
     set added 0
     foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[$inst getGroup] ne "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
         set groups {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

@@ -75,7 +75,12 @@ $(eval $(call stage,scan_stitch,$(FLOW_DIR)/5_global_place.odb flow/scan_stitch.
 $(FLOW_DIR)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call run_layout,flow/scan_stitch.tcl,$(LOGS)/6_scan_stitch.log)
 
-$(eval $(call stage,detail_place,$(FLOW_DIR)/6_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
+$(eval $(call stage,scan_enable,$(FLOW_DIR)/6_scan_stitch.odb flow/scan_enable_tree.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/6_scan_enable.odb: $(STAMPS)/scan_enable.sum
+	$(call run_layout,flow/scan_enable_tree.tcl,$(LOGS)/6_scan_enable.log)
+	@grep "^scan_en" $(LOGS)/6_scan_enable.log
+
+$(eval $(call stage,detail_place,$(FLOW_DIR)/6_scan_enable.odb flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/7_placed.odb: $(STAMPS)/detail_place.sum
 	$(call run_layout,flow/detail_place.tcl,$(LOGS)/7_placed.log)
 	@grep -E "^(worst slack|wns|tns|Design area)" $(LOGS)/7_placed.log

@@ -37,6 +37,9 @@ set scan_chains 8
 set core_chains 7
 set chain_band 40.0
 
+# SCAN ENABLE TREE
+set scan_enable_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # CLOCK TREE
 set cts_cluster_size 8
 set cts_max_skew 0.15

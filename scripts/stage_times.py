@@ -15,6 +15,7 @@ STAGES = [
     ("scan swap", "flow/logs/4_scan_swap.log"),
     ("global placement", "flow/logs/5_global_place.log"),
     ("scan stitch", "flow/logs/6_scan_stitch.log"),
+    ("scan_en tree", "flow/logs/6_scan_enable.log"),
     ("detailed placement", "flow/logs/7_placed.log"),
     ("clock tree", "flow/logs/8_cts.log"),
     ("global route", "flow/logs/9_global_route.log"),
