@@ -14,6 +14,7 @@ include flow/flow.mk
 -include flow/backend.mk
 -include tools/verify.mk
 include tests/pace/pace.mk
+include tests/fetch/fetch.mk
 
 # FUNCTION
 bench:

@@ -101,6 +101,14 @@ The memory requests are registered, so u_quarter sees each run of 64 reads one c
 
 A fine pass runs cycles 0 to 1,039. It requests its first image word from a bank in cycle 1 and its first fine template word in cycle 16. Every lane's clock gate is disabled when the fine search begins. Lanes 0 to 4 are enabled from cycle 17 of the first fine pass, which is the cycle in which u_fine_tmpl sees that first template request, and stay enabled to the end of the search. Lanes 5 and 6 stay disabled until the next coarse search.
 
+For each template row j (0 to 31), fine pass p (0 to 4) from the fine corner (x0, y0) fetches region row r = y0 + p + j from u_bank(r mod 4), at the addresses (r div 4)·16 + w. With g = x0 div 4, the group of four pixels that holds x0, the words are w = g div 2 to (g + 9) div 2, which hold the ten groups from g on, except any past word 15, the last of the row:
+
+- word w is requested in cycle 32j + 1 + max(0, 2w - g), the cycle in which the first of its groups is fetched, so the words of a row go out once each and in rising address order
+- no bank is read in any other cycle of a fine pass, because a group in the word already held, or past the region's edge at x0 = 92, is shifted in without a read
+- consecutive passes of a search start at least 1,040 cycles apart, and a search stopped for a flat template ends its reads in the pass where it stops
+
+The banks see each read one cycle after its request, as u_quarter does.
+
 Size
 ----
 
@@ -215,13 +223,16 @@ The same bench runs a second time with ``+pins`` and ``tb/fre_probes.sv``, which
 
 A stall in cycle 71 changes no result, so ``tb/fre_pace.sv`` times the start of every run of u_quarter reads in the pin-level runs. ``make pace_selftest`` runs the pin-level workload on a copy of the RTL whose score unit takes a lane every 11 cycles, and passes only when that run fails on the pass spacing.
 
-Four mutants of the RTL change nothing that the ports show in any run the bench can make. The pin-level bench catches each of them:
+Extra bank reads in a fine pass change no result either, so ``tb/fre_fetch.sv`` holds every fine pass's reads at the four banks to the rule under Correlator passes in the pin-level runs. It counts the reads it checked and fails a workload run in which it checked none. ``make fetch_selftest`` runs the pin-level workload on a copy of the RTL whose fine passes read a bank at every fetch step, and passes only when that run fails on a bank read.
+
+Five mutants of the RTL change nothing that the ports show in any run the bench can make. The pin-level bench catches each of them:
 
 - extra quarter-image reads at the ends of a coarse pass (``fre_corr``), which break the runs of 64 reads at u_quarter
 - u_quarter's A_MEN held high in scan mode (``fre_sram_256x32``), seen at the macro in test=scan
 - MBIST without its compare reads (``fre_mbist``), which leaves mbist_fail clear over a stuck data bit
 - the fine-pass lane clock gates opened 16 cycles early (``fre_corr``), seen at the gates' enable pins before the first fine template read
+- fine-pass bank reads of the word already held or past the region's edge (``fre_corr``), seen at the banks' pins
 
-With both benches the mutant check catches 30 of 30 mutants, and 20 of 20 in control logic. The port-level bench alone, which is what binds at a release, catches 27 of 30 and 19 of 20, because these four survive it. That is still within the bars of 26 and 14.
+With both benches the mutant check catches 30 of 30 mutants, and 20 of 20 in control logic. The port-level bench alone, which is what binds at a release, catches 27 of 30 and 18 of 20, because these five survive it. That is still within the bars of 26 and 14.
 
 Every full-rate region in the bench is held to the 17,800-cycle budget of the cycle table, so a change that slows a unit fails the bench before it reaches the 20,000-cycle limit.

@@ -27,7 +27,7 @@ reason = "the chains are stitched after global placement, so scan_in and scan_ou
 # here, on the RTL alone, and not from design.json.
 [[extra_bench]]
 top = "fre_tb"
-files = ["tb/fre_tb.sv", "tb/fre_probes.sv", "tb/fre_pace.sv"]
+files = ["tb/fre_tb.sv", "tb/fre_probes.sv", "tb/fre_pace.sv", "tb/fre_fetch.sv"]
 plusargs = ["+test=workload +pins", "+test=degenerate +pins", "+test=scan +pins", "+test=mbist +pins"]
 
 # MACROS

@@ -81,5 +81,6 @@ The project needs the installed tools listed in `tools/README.rst`, OpenROAD, KL
 - `make signoff` rebuilds the layout to GDS and the hand-off views, runs the project's own checks (floorplan and scan targets, register-file distance, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check) and then the whole sign-off command. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it takes about 40 minutes, most of it in the sign-off's DRC.
 - `make views` writes the hand-off views (GDS, LEF, slow and fast Liberty and SPEF, netlists with and without supply pins, SDC of each mode and the pin file) into `build/views/` and checks them against the routed design. `make views_selftest` and `make equiv_routed_selftest` show those checks failing on broken inputs. See `doc/integration.rst`.
 - `make pace_selftest` runs the pin-level workload on a copy of the RTL whose score unit falls behind the correlator, and passes only when the bench fails on the spacing of the coarse passes. It runs outside CI.
+- `make fetch_selftest` runs the pin-level workload on a copy of the RTL whose fine passes read the region banks at every fetch step, and passes only when the bench fails on a fine-pass bank read. It runs outside CI.
 
 Only a SIGNOFF PASS of `make signoff` signs the block off.
