@@ -257,7 +257,7 @@ The outline is a rectangle 1.6 times as wide as it is tall. Its core holds the s
 - The fit cluster sits in the north-east under the result pins and runs down the east strip.
 - Macros get a 20 um halo. Rows M and T are 20 um apart with no cells between them, and soft blockages keep the placer out of narrow pockets.
 
-- The register file's 32 bit slices each get a column fence inside the fit-cluster region, so that no entry flop can drift more than a column's height from its operand flops. The region is filled to 45%, below the 55% of the first estimate, because the read multiplexers crowd the routing across the columns. The fences are lifted after placement, because clock buffers join no fence and the tree could not reach the slices through them (``runs/2026-12-24-clock-tree-and-routing.rst``).
+- The register file's 32 bit slices each get a column fence inside the fit-cluster region, so that no entry flop can drift more than a column's height from its operand flops. The region is filled to 40%, below the 55% of the first estimate, because the read multiplexers crowd the routing across the columns. Release 1.0 filled it to 45%, and release 1.1 spends the area that the score unit freed on a larger region (``runs/2026-12-24-release-1.1-layout.rst``). The fences are lifted after placement, because clock buffers join no fence and the tree could not reach the slices through them (``runs/2026-12-24-clock-tree-and-routing.rst``).
 
 The outline was sized at release 1.0 from its synthesised area. With 950,067 um² of cells (scan flops counted) and 828,128 um² of macros at 52%, the core is 2,344.8 x 1,455.3 um and the die 2,364.96 x 1,477.98 um. Row S starts at the core's south edge, and the banks in rows S and M stand 100 um apart, because a 60 um gap left the route estimate short of tracks at its mouths (``runs/2026-12-23-placement.rst``). The court between rows S and M is 525.42 um tall, sized for the correlator, score and edge units at 60% density.
 
