@@ -44,7 +44,7 @@ route_check: $(FLOW_DIR)/route/final.def
 signoff_checks: place_check route_check equiv_routed scan_sim xcheck
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: gds views signoff_checks
+signoff: gds views scan_enable_report signoff_checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/fre
 
 # The pictures under runs/, made smaller from the flow's own.

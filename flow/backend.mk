@@ -13,7 +13,7 @@ GDS_CELLS = $(KIT_CELLS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     $(KIT_CELLS)/sg13g2_sram/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds
 FINAL_GDS := $(FLOW_DIR)/final/fre_top.gds
 
-.PHONY: cts route gds views views_selftest
+.PHONY: cts route gds views views_selftest scan_enable_report
 
 cts: $(FLOW_DIR)/8_cts.odb
 route: $(FLOW_DIR)/route/final.def $(FLOW_DIR)/routed.png $(FLOW_DIR)/congestion.png
@@ -153,3 +153,17 @@ views_selftest: $(VIEW_CHECK_DIR)/passed
 	! python3 scripts/check_view_spef.py $(VIEWS_DIR)/fre_top.v $(VIEW_BROKEN)/fre_top.spef > $(VIEW_BROKEN)/spef.txt
 	@grep -m 1 "^FAIL.*not in the netlist" $(VIEW_BROKEN)/spef.txt
 	@echo "every view check failed on its broken input"
+
+# SCAN_EN TREE
+# Buffers, levels, insertion delay, slew and shift-mode slack of the scan_en tree at each corner,
+# timed on the views' parasitics with the hand-off shift SDC, for the run records.
+SCAN_ENABLE_DIR := build/checks/scan_enable
+
+scan_enable_report: $(VIEW_CHECK_DIR)/passed flow/scan_enable_report.tcl
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner openroad -threads $(VIEW_THREADS) -no_splash -exit flow/scan_enable_report.tcl \
+	        > $(SCAN_ENABLE_DIR)/$$corner.log 2>&1 || { tail -20 $(SCAN_ENABLE_DIR)/$$corner.log; exit 1; }; \
+	    grep "^scan_en" $(SCAN_ENABLE_DIR)/$$corner.log; \
+	done
+
