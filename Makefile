@@ -27,7 +27,7 @@ ci-function:
 # Each own check runs with its self-test, which must see it fail on a broken input. The
 # equivalence self-test takes a minute more and runs outside CI.
 ci-layout: place_check floorplan_check_selftest place_check_tool place_check_tool_selftest
-	$(MAKE) equiv scan_sim scan_sim_selftest xcheck xcheck_selftest
+	$(MAKE) equiv scan_sim scan_sim_selftest xcheck xcheck_selftest search_lanes search_lanes_selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_placed.def --out build/signoff/ci-early
 
 # The two halves share no files, so they run side by side.
