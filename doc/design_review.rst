@@ -127,3 +127,44 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - minor
      - The project's own equivalence proof now runs on the routed netlist as well as the placed one, and proves every register and output equal to the RTL in functional mode.
      - ``make equiv_routed`` (with ``equiv_routed_selftest``), run by ``make signoff``
+
+Release 1.1
+-----------
+
+The change of release 1.1 (the score unit at the rate of LANES and a designed scan_en tree, and at first a smaller outline, see "Score unit" and "Scan enable tree" in ``plan.rst``) was reviewed before any RTL change, against the requirements and the plan alone. Every covering test or run named below has run, and passed, in the from-empty run of release 1.1 (``runs/2026-12-24-release-1.1.rst``).
+
+.. list-table:: Review of the release 1.1 change
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A score unit that takes a lane every 11 cycles instead of 10 needs 77 cycles for seven lanes, holds every coarse pass in cycle 71 for five cycles and adds about 500 cycles a region. Every result stays bit-exact and the 20,000-cycle limit still passes, so no run fails and such a mutant survives. At eight and twelve lanes any bubble becomes a stall.
+     - serious
+     - The plan states that consecutive coarse passes of a search start exactly 72 cycles apart at seven lanes. A pin-level check at u_quarter (``tb/fre_pace.sv``) holds every run to it, and the project's goal bounds bench_region_cycles at the recomputed budget.
+     - test=workload +pins, test=degenerate +pins; ``make pace_selftest`` (a score unit patched to 11 cycles fails it); ``make search_lanes`` (no stall at 7 to 12 lanes); bench_region_cycles goal
+   * - A2
+     - A smaller outline moves every north pin. With the score unit at 4,000 cells the outline at 52% would be about 2,301.6 x 1,438.5 um, the north edge 63 um shorter, res_ready about 63 um and pix_ready about 32 um away, and the TopMetal1 supply pins would move. The frame-buffer block abuts the whole edge and was built against release 1.0's pin file.
+     - serious
+     - The outline, the court, the pin file and the supply pins of release 1.0 stay. The recovered area lowers the placed density instead.
+     - locked die-area goal; ``scripts/check_floorplan.py`` (die fixed, utilization at or below 0.5211); the rebuilt pin file and LEF geometry (``views/``)
+   * - A3
+     - Turning the locked die-area goal into a ceiling would let a later change grow or shrink the outline with no locked check failing (release 1.1 at release 1.0's die is 49.3%, and would pass).
+     - serious
+     - Withdrawn with A2. The locked goal stays at release 1.0's outline.
+     - locked die-area goal
+   * - A4
+     - The cycle budget's drain rows date from a 5-cycle interval and grow to about 70 and 50 cycles at 10.
+     - minor
+     - The budget is recomputed for the new interval from the measured drains, 17,843 cycles a region.
+     - bench_region_cycles goal in ``signoff/fre.toml``
+   * - A5
+     - A leaf level under one or two upper levels makes three levels, not five, and a tree kept out of repair meets hold at the fast corner only through its own delay against the 0 ns minimum input delay.
+     - minor
+     - The Liberty's fanout limit of 8, which the sign-off holds, binds before capacitance and slew, so leaves take at most eight sinks and the tree has five levels (six through a repeater), not three. The record gives the tree's hold slack at the fast corner, met by its own delay.
+     - sign-off hold slack in shift mode; ``make scan_enable_report`` (``runs/2026-12-24-scan-enable-tree.rst``)
+

@@ -28,11 +28,11 @@ Views
    * - pins
      - fre_top_pins.csv, also committed as views/fre_top_pins.csv
 
-The views of release 1.0 were built by the from-empty release run at f6c3e99 (``runs/2026-12-24-release.rst``), from the database that the sign-off passed.
+The views of release 1.1 were built by the from-empty release run at 4d20c07 (``runs/2026-12-24-release-1.1.rst``), from the database that the sign-off passed. Release 1.1 keeps release 1.0's outline, pin file, supply pins and macro places. The sign-off's rebuilt check holds the pin file and the abstract's outline, pin shapes and obstructions equal to the committed copies of release 1.0's (``views/fre_top_pins.csv``, ``views/fre_top_lef_geometry.txt``), so a chip floorplan built on release 1.0's abstract takes release 1.1 unchanged. Only the antenna figures of the abstract's pins, the timing views, the netlists and the parasitics change.
 
 Some figures rest on models rather than on the layout, and are estimates:
 
-- The power (40.7 mW) is taken at the typical corner over the workload run, with activity from a simulation without cell delays, so glitch power is left out. The SRAMs' share comes from their Liberty at that corner. The static drop is computed from this power.
+- The power (38.8 mW, against 40.7 mW at release 1.0) is taken at the typical corner over the workload run, with activity from a simulation without cell delays, so glitch power is left out. The SRAMs' share comes from their Liberty at that corner. The static drop is computed from this power.
 - DRC and LVS treat the three SRAM masters as the kit's black boxes and check them at their edges only. The routing around them follows their abstract (LEF) views.
 - The timing of every corner uses the SRAMs' own slow, typical and fast Liberty, so no timing figure rests on a typical-only model.
 
@@ -50,9 +50,9 @@ On the layout signed off at d910a93, the slow Liberty view read +0.02 ns of wors
 - The views read the kit's standard-cell Liberty (revision 0.1.4), as the layout stages do. The sign-off reads the flow platform's (revision 0.1.3). With the kit's Liberty the path reads 0.226 ns less.
 - The views took the layout tool's own extraction, which reads 0.030 ns less on the path than the sign-off's extraction.
 
-With both changed, the session that wrote the views of that layout read +0.275 ns of setup and +0.348 ns of hold at the slow corner, and +0.117 ns of hold at the fast corner, as the sign-off did. In the release run it reads +0.526 ns of setup at the slow corner and +0.118 ns of hold at the fast corner, against +0.526 ns and +0.117 ns at sign-off. The derates, clock propagation and corner were already the sign-off's.
+With both changed, the session that wrote the views of that layout read +0.275 ns of setup and +0.348 ns of hold at the slow corner, and +0.117 ns of hold at the fast corner, as the sign-off did. In the release 1.1 run it reads +0.454 ns of setup at the slow corner and +0.110 ns of hold at the fast corner, against +0.453 ns and +0.110 ns at sign-off. The derates, clock propagation and corner were already the sign-off's.
 
-The bounds on rst_n, mbist_start and presetn ignore clock latency (``set_max_delay -ignore_clock_latency``). A Liberty setup arc always contains the clock latency to its register, so the model would give these pins the block's insertion delay as extra slack. At the top, bound these three pins to their sign-off value less the model's min_clock_tree_path of clk or pclk (1.42 ns and 0.41 ns at the slow corner).
+The bounds on rst_n, mbist_start and presetn ignore clock latency (``set_max_delay -ignore_clock_latency``). A Liberty setup arc always contains the clock latency to its register, so the model would give these pins the block's insertion delay as extra slack. At the top, bound these three pins to their sign-off value less the model's min_clock_tree_path of clk or pclk (1.50 ns and 0.25 ns at the slow corner in release 1.1, 1.42 ns and 0.41 ns in release 1.0).
 
 Checks
 ~~~~~~
@@ -78,7 +78,7 @@ Checks
      - every SPEF net is a netlist net, and every net with two or more connections has parasitics
      - SPEF with a renamed net
 
-Both sides of the port timing check take the functional SDC with port delays counted from the clock pins and without driving cells. The three latency-free bounds are timed against the clock there, so their arcs are compared too. In the release run the worst difference was 3.5 ps at the slow corner (scan_out[3], late) and 0.8 ps at the fast corner (res_data[12], late), over 487 figures each.
+Both sides of the port timing check take the functional SDC with port delays counted from the clock pins and without driving cells. The three latency-free bounds are timed against the clock there, so their arcs are compared too. In the release 1.1 run the worst difference was 2.0 ps at the slow corner (apb_psel, setup) and 1.4 ps at the fast corner (mbist_fail[6], late), over 487 figures each.
 
 Placement at the top
 --------------------
@@ -128,13 +128,13 @@ Of the 3% static drop allowed per rail, the block uses the share below. It was c
      - value
      - run
    * - static drop, VDD
-     - 0.089% of the 3%
-     - release run (``runs/2026-12-24-release.rst``)
+     - 0.076% of the 3%
+     - release run (``runs/2026-12-24-release-1.1.rst``)
    * - static drop, VSS
-     - 0.054% of the 3%
+     - 0.060% of the 3%
      - release run
    * - power, workload window, typical corner
-     - 40.7 mW (estimate)
+     - 38.8 mW (estimate)
      - release run
 
 Clocks and timing
@@ -255,22 +255,22 @@ The budgets rest on the block's clock insertion delay and on how close its port 
      - value
      - run
    * - clk tree latency, as built
-     - 1.59 to 1.72 ns
+     - 1.56 to 1.72 ns (1.59 to 1.72 ns in release 1.0)
      - clock-tree stage of the release run
    * - pclk tree latency, as built
-     - 0.52 to 0.53 ns
+     - 0.37 ns (0.52 to 0.53 ns in release 1.0)
      - clock-tree stage of the release run
    * - port register skew from the mean arrival, clk
-     - 88 ps (at most 500)
-     - release run (``runs/2026-12-24-release.rst``)
+     - 87 ps (at most 500)
+     - release run (``runs/2026-12-24-release-1.1.rst``)
    * - port register skew from the mean arrival, pclk
-     - 4 ps (at most 600)
+     - 3 ps (at most 600)
      - release run
    * - worst setup slack, func, slow corner
-     - +0.526 ns
+     - +0.453 ns
      - release run
    * - worst hold slack, all modes and corners
-     - +0.117 ns
+     - +0.110 ns
      - release run
 
 Resets
@@ -324,13 +324,13 @@ Every flop is a scan flop (sg13g2_sdfrbpq_1). The chains are stitched by locatio
    * - 0 to 6
      - scan_in[0] to scan_in[6], scan_out[0] to scan_out[6]
      - clk
-     - 1,053 each
+     - 1,051 or 1,052 (chains 3 and 6 take 1,052)
    * - 7
      - scan_in[7], scan_out[7]
      - pclk
      - 90
 
-The lengths are those of the first placement (``runs/2026-12-23-placement.rst``) and of the scan shift simulation of the signed-off layout (README), 7,461 flops in all.
+The lengths are those of release 1.1's layout, checked by the floorplan check and shifted through in the scan shift simulation of the release run, 7,449 flops in all (7,461 in release 1.0, whose clk chains held 1,053 each).
 
 A scan test runs as follows:
 
@@ -387,29 +387,29 @@ The figures are those of the runs named, and a final run will renew them.
      - run or record
      - reason
    * - static drop
-     - VDD 0.089%, VSS 0.054% of the 3%
+     - VDD 0.076%, VSS 0.060% of the 3%
      - release run
      - Every TopMetal1 pin shape is taken as an ideal source. The chip's bump plan and TopMetal2 grid are not modelled.
    * - RTL to netlist, sign-off command
-     - 6,561 of 7,461 registers proved. 900 of 24,159 compare points (lane accumulator bits, u_lane.acc_ii) rest on 64 random runs of 20,000 cycles, with no difference.
+     - 6,602 of 7,449 registers proved. 847 of 24,123 compare points (lane accumulator bits, u_lane.acc_ii) rest on 64 random runs of 20,000 cycles, with no difference (900 of 24,159 in release 1.0).
      - release run
-     - The sign-off's checker does not prove the accumulator bits. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full (``make equiv``, ``make equiv_routed``), and the sign-off proves the routed netlist equal to the synthesised one for all 7,461 registers.
+     - The sign-off's checker does not prove the accumulator bits. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full (``make equiv``, ``make equiv_routed``), and the sign-off proves the routed netlist equal to the synthesised one for all 7,449 registers.
    * - equivalence in functional mode only
      - scan_mode = scan_en = 0, scan_out not compared
      - release run, own equivalence checks
      - Scan is covered by the scan shift simulation through all eight chains, on the placed netlist without delays.
    * - scan_en buffer tree
-     - 1,357 buffers in 3 to 40 levels, 16.3 ns insertion delay at the slow corner, worst shift setup slack +11.55 ns
-     - ``runs/2026-12-24-scan-enable-and-fit-region.rst``
-     - The flow bounds scan_en by the 30 ns that the tester leaves of the 40 ns shift period, so repair buffers it for slew, capacitance and fanout rather than speed. The shift period must stay at 40 ns.
+     - 1,091 buffers in 5 to 6 levels, 1.84 to 6.01 ns insertion delay at the slow corner, shift setup slack +22.54 ns at slow and hold slack +0.66 ns at fast
+     - release run, ``make scan_enable_report``
+     - The flow builds the tree by location and keeps it out of repair (``runs/2026-12-24-scan-enable-tree.rst``). Its leaves take eight sinks, the Liberty's fanout limit, so it has five levels rather than the three first planned. It is timed in shift mode as a tester input, and the shift period must stay at 40 ns.
    * - reset crossings in shift mode
      - rst_n and presetn reach every flop directly
      - release run
      - Scan mode bypasses the reset synchronisers. The sign-off's crossings check takes the tester's steady resets on their written reason and does not verify them.
    * - score unit
-     - 9,891 cells, sized to drain twelve lanes in a 72-cycle pass
-     - ``runs/2026-12-23-size.rst``
-     - At seven lanes it could run at half the rate. This was not done, because placement met timing and the cell count is inside the 66,000 ceiling.
+     - 7,900 cells, one position every 10 cycles at seven lanes (9,891 in release 1.0)
+     - ``runs/2026-12-24-score-unit.rst``
+     - Its flops, peak search, normaliser and operand multiplexers serve every interval, so it did not halve.
    * - density and metal fill
      - not run, no metal fill
      - release run
@@ -423,7 +423,7 @@ The figures are those of the runs named, and a final run will renew them.
      - ``flow/finish.tcl``
      - Fill is plain filler cells, because the kit's decap cells break rule M1.b.
    * - power
-     - 40.7 mW, workload window, typical corner
+     - 38.8 mW, workload window, typical corner
      - release run
      - Activity comes from a simulation without cell delays, so glitch power is left out.
    * - parasitic views
@@ -435,6 +435,6 @@ The figures are those of the runs named, and a final run will renew them.
      -
      - Neither was produced for the block. Both are left to the chip's ATPG on the netlist view.
    * - mutants caught by the pin-level bench
-     - 3 of 30, and 1 of 20 in control
+     - 3 of 30, and 2 of 20 in control
      - release run
-     - The four former survivors are caught only by the pin-level bench, which the sign-off counts but leaves out under ``--release``. A ``--release`` run of the release build passed with 27 of 30 and 19 of 20.
+     - These are caught only by the pin-level bench (SRAM pins, lane gates, pass spacing and fine-pass bank reads), which the sign-off counts but leaves out under ``--release``. The design's own bench catches 27 of 30 and 18 of 20, above the bars of 26 and 14.

@@ -230,6 +230,19 @@ Test
 
 Every flop is a scan flop (sg13g2_sdfrbpq_1). There are eight chains: chains 0 to 6 on clk, balanced within 10%, and chain 7 on pclk, so no chain mixes clocks. Flops are swapped after the floorplan and chains are stitched by location after global placement. Clock gates are sg13g2_slgcp_1 behind fre_clock_gate with scan_en on the test enable. We gate the lanes (idle lanes in fine passes and outside the search), the register-file entries, the ingest's quarter accumulators and the fit units.
 
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+scan_en is the block's largest non-clock net, with 7,449 scan-flop SCE pins and 72 clock-gate test enables. The flow builds its tree in a stage of its own (``flow/scan_enable_tree.tcl``, stage ``scan_enable``), after the chains are stitched on the global placement and before repair:
+
+- The sinks are found by tracing the net from the port, and the stage stops if a load is not a scan enable or if the count differs from the design's scan flops and clock gates.
+- The sinks are clustered by location into leaves. The Liberty's default fanout limit of 8, which the sign-off enforces, binds before capacitance (49 sinks on sg13g2_buf_1 less the 20% repair margin) or slew (66), so a leaf drives at most eight sinks.
+- Leaves are grouped by eight again, level by level, up to a root beside the west-edge port. A group that lies on both sides of a macro is cut along it first, and a wire longer than a buffer can drive within the slew limit gets repeaters.
+- Each buffer is placed on the free site nearest its cluster's centre, joins the fence it lands in, and gets the smallest sg13g2_buf cell that meets the capacitance and slew limits less the repair margins.
+- The tree's buffers and nets are dont_touch, so no later repair rebuilds them.
+
+With about 7,500 sinks that makes about 945 leaves, 120, 19 and 3 upper buffers and a root, five levels and six where a repeater is needed. Three levels of about 20 sinks a leaf, as first planned, would break the fanout limit. The tree is timed in shift mode with the tester's 0 to 10 ns input delay in the 40 ns period. Because repair does not touch it, hold at the fast corner against the 0 ns minimum input delay is met by the tree's own delay. ``make scan_enable_report`` gives the tree's figures at each corner from the routed views.
+
 Floorplan
 ---------
 
@@ -289,7 +302,7 @@ A stall in cycle 71 changes no result, so ``tb/fre_pace.sv`` times the start of 
 
 Extra bank reads in a fine pass change no result either, so ``tb/fre_fetch.sv`` holds every fine pass's reads at the four banks to the rule under Correlator passes in the pin-level runs. It counts the reads it checked and fails a workload run in which it checked none. ``make fetch_selftest`` runs the pin-level workload on a copy of the RTL whose fine passes read a bank at every fetch step, and passes only when that run fails on a bank read.
 
-Five mutants of the RTL change nothing that the ports show in any run the bench can make. The pin-level bench catches each of them:
+Five mutants that the sign-off has drawn so far change nothing that the ports show in any run the bench can make. The pin-level bench catches each of them:
 
 - extra quarter-image reads at the ends of a coarse pass (``fre_corr``), which break the runs of 64 reads at u_quarter
 - u_quarter's A_MEN held high in scan mode (``fre_sram_256x32``), seen at the macro in test=scan
@@ -297,6 +310,6 @@ Five mutants of the RTL change nothing that the ports show in any run the bench 
 - the fine-pass lane clock gates opened 16 cycles early (``fre_corr``), seen at the gates' enable pins before the first fine template read
 - fine-pass bank reads of the word already held or past the region's edge (``fre_corr``), seen at the banks' pins
 
-With both benches the mutant check catches 30 of 30 mutants, and 20 of 20 in control logic. The port-level bench alone, which is what binds at a release, catches 27 of 30 and 18 of 20, because these five survive it. That is still within the bars of 26 and 14.
+In the release 1.1 run both benches together catch 30 of 30 mutants, and 20 of 20 in control logic. The port-level bench alone, which is what binds at a release, catches 27 of 30 and 18 of 20, and the pin-level bench the other three. That is still within the bars of 26 and 14.
 
 The bench holds every full-rate region to 17,800 cycles, release 1.0's budget, which it keeps because the bench is frozen at that release. The sign-off goal holds the worst region to the recomputed 17,843. Either bound catches a unit that adds some 650 cycles or more to a region, well before the 20,000-cycle limit. A score unit that falls behind by one cycle a position adds only about 500, so the pass spacing check of the pin-level bench is what catches it.

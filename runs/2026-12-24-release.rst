@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit f6c3e99, tagged ``v1.0``. It carries the block re-laid with scan_en timed in shift mode (``2026-12-24-scan-enable-and-fit-region.rst``), the bench checks that catch the four former mutant survivors, the proof of the routed netlist against the RTL, and hand-off views that agree with the sign-off.
+Release 1.0 is commit f6c3e99. It carries the block re-laid with scan_en timed in shift mode (``2026-12-24-scan-enable-and-fit-region.rst``), the bench checks that catch the four former mutant survivors, the proof of the routed netlist against the RTL, and hand-off views that agree with the sign-off.
 
 Runs
 ----

@@ -186,3 +186,73 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      - 0
      - 1,867,470
      - ``2026-12-24-release.rst``
+   * - synthesis, score unit at the rate of LANES
+     - ba71d44
+     - synthesis
+     - -1.611 (before repair)
+     - 
+     - 
+     - 
+     - 
+     - 1,653,197
+     - ``2026-12-24-score-unit.rst``
+   * - scan_en tree on release 1.0's netlist (6 threads)
+     - 92b6a38
+     - detailed route, sign-off timing groups
+     - +0.467
+     - 0.00
+     - +0.117
+     - 241 edges over adjusted capacity
+     - 0
+     - not counted
+     - ``2026-12-24-scan-enable-tree.rst``
+   * - new score unit, release 1.0's flow
+     - 243b70d
+     - detailed route
+     - +0.47 (flow)
+     - 0.00
+     - +0.10 (flow)
+     - 413 edges over adjusted capacity
+     - 0
+     - 1,852,211
+     - ``2026-12-24-release-1.1-layout.rst``
+   * - new score unit with the tree, fit region at 45%
+     - 874b43b
+     - detailed route
+     - +0.52 (flow)
+     - 0.00
+     - +0.12 (flow)
+     - 583 edges over adjusted capacity
+     - 0
+     - 1,840,147
+     - ``2026-12-24-release-1.1-layout.rst``
+   * - tries at global route: fit region, placement density, no tree
+     - 874b43b with the tries
+     - global route
+     - +0.43 to +0.65 (flow)
+     - 0.00
+     - +0.10 (flow)
+     - 45 to 1,393 edges over adjusted capacity
+     - 
+     - not counted
+     - ``2026-12-24-release-1.1-layout.rst``
+   * - fit region at 40%, recorded sign-off
+     - 0c8a78e
+     - GDS, whole sign-off, views
+     - +0.453
+     - 0.00
+     - +0.110
+     - 58 edges over adjusted capacity, none over tracks
+     - 0
+     - 1,846,289
+     - ``2026-12-24-release-1.1-layout.rst``
+   * - release 1.1, from empty
+     - 4d20c07
+     - GDS, whole sign-off, views
+     - +0.453
+     - 0.00
+     - +0.110
+     - 58 edges over adjusted capacity, none over tracks
+     - 0
+     - 1,846,289
+     - ``2026-12-24-release-1.1.rst``
