@@ -85,6 +85,20 @@ Figures
 
 Every check of the sign-off passed. The ``rtl`` check proved 6,602 of 7,449 registers and rested 847 of 24,123 compare points (lane accumulator bits) on 64 random runs, with a note, as in release 1.0. The project's own proof covers every register in functional mode.
 
+Release bars
+------------
+
+``signoff run signoff/fre.toml --release`` on the same build (its own ``--out``) also gave SIGNOFF PASS, 31 passed. Under ``--release`` the mutant and coverage checks use the design's own bench alone, and the kit's extra DRC rules are left out above 10,000 cells. The ``make signoff`` run above did run the extra rules.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 271 s
+   PASS  drc          3 of 3 items passed, 712 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 1066 s     (90% of all, 90% in control: 27 of 30, 18 of 20)
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fre: 31 passed; not applicable: frozen, levels, faults
+
 Not run
 -------
 

@@ -256,3 +256,13 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      - 0
      - 1,846,289
      - ``2026-12-24-release-1.1.rst``
+   * - release bars, signoff --release
+     - 4d20c07
+     - whole sign-off with --release, on the release build
+     - +0.453
+     - 0.00
+     - +0.110
+     - 58 edges over adjusted capacity, none over tracks
+     - 0
+     - 1,846,289
+     - ``2026-12-24-release-1.1.rst``

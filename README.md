@@ -13,7 +13,7 @@ The picture shows the routed block: macro rows S, M and T, the court between row
 | 1.1 | 4d20c07 | score unit at the rate of LANES, designed scan_en tree, fit region at 40%, same outline, pins and abstract | 57,050 | 38.81 mW | +0.453 ns, +0.110 ns | `runs/2026-12-24-release-1.1.rst` |
 | 1.0 | f6c3e99 | first signed-off block | 58,853 | 40.74 mW | +0.526 ns, +0.117 ns | `runs/2026-12-24-release.rst` |
 
-**Release 1.1** is commit 4d20c07. At that commit a from-empty `make signoff`, in a new clone with an empty build folder, rebuilt synthesis to GDS and the hand-off views, passed the project's own checks and gave **SIGNOFF PASS** with every figure held to `runs/signoff.csv`, and the view checks of `make views` passed on the same build. Every figure below comes from that run unless the last column names another source. Release 1.0 stays buildable from f6c3e99, and its records stay in `runs/`.
+**Release 1.1** is commit 4d20c07. At that commit a from-empty `make signoff`, in a new clone with an empty build folder, rebuilt synthesis to GDS and the hand-off views, passed the project's own checks and gave **SIGNOFF PASS** with every figure held to `runs/signoff.csv`, and the view checks of `make views` passed on the same build. `signoff run --release` on that build also gave SIGNOFF PASS. Every figure below comes from that run unless the last column names another source. Release 1.0 stays buildable from f6c3e99, and its records stay in `runs/`.
 
 Release 1.1 keeps release 1.0's outline, pin file, supply pins and macro places, because the frame-buffer block and the chip floorplan were built against them. The sign-off holds the pin file and the abstract's outline, pins and obstructions equal to the committed copies of release 1.0's (`views/`). The score unit now takes a position every 10 cycles at seven lanes instead of 5 (`runs/2026-12-24-score-unit.rst`), the flow builds the scan_en tree by location and keeps it out of repair (`runs/2026-12-24-scan-enable-tree.rst`), and the freed area lowers the fit cluster's density (`runs/2026-12-24-release-1.1-layout.rst`). The score unit is the only RTL changed since release 1.0's freeze, for the reasons in those records and in rows A1 to A5 of `doc/design_review.rst`.
 
