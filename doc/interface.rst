@@ -177,7 +177,9 @@ A job produces one beat per slot, in slot order, and then two transform beats. r
 
 All transform fields are two's complement. The transform maps a nominal position (x, y) to the measured one as x' = a·x + b·y + tx and y' = c·x + d·y + ty, in camera pixels. The measured position of slot s is ORIGIN(s)·256 + centre, in Q12.8 with 21 bits.
 
-A fiducial fails, and its beat carries res_error, for a framing error, a flat coarse or fine template, fewer than three edge points, a non-positive determinant in the circle fit, a centre outside the region or a radius of 64 pixels or more. Both transform beats carry res_error when any slot of the job failed, when the job has one slot, when the fit is singular, or when a coefficient does not fit its field after rounding (a, b, c or d outside -2 to 2 - 2^-20, tx or ty outside -2,048 to 2,048 - 2^-8).
+A fiducial fails, and its beat carries res_error, for a framing error, a flat coarse or fine template, a score below SCORE_MIN (release 1.2 on), fewer than three edge points, a non-positive determinant in the circle fit, a centre outside the region or a radius of 64 pixels or more. Both transform beats carry res_error when any slot of the job failed, when the job has one slot, when the fit is singular, or when a coefficient does not fit its field after rounding (a, b, c or d outside -2 to 2 - 2^-20, tx or ty outside -2,048 to 2,048 - 2^-8).
+
+The score test takes the fine peak score saturated to 16 bits exactly as a passing beat carries it, so +1.0 (32,768) is compared as 0x7FFF. It is taken before a failure sets the beat's data to 0. Both the score and SCORE_MIN are read as signed 16-bit values, and the fiducial fails when the score is below SCORE_MIN, so an equal score passes and a perfect match passes at SCORE_MIN = 0x7FFF. For example, a peak of -0.625 (0xB000) fails at SCORE_MIN = -0.5 (0xC000). The edge sampler and the circle fit do not run for a fiducial that fails on its score, its beat carries res_error and data 0, and both transform beats of the job carry res_error, as for any failed slot.
 
 Registers
 ---------
@@ -217,6 +219,11 @@ The APB space is word addressed by apb_paddr[13:2]. Accesses take a few pclk cyc
      - RW
      - 0x0200
      - bits 15:0 edge threshold, Q8.8 grey levels per half-pixel step
+   * - 0x014
+     - SCORE_MIN
+     - RW
+     - 0x8000
+     - bits 15:0 lowest passing score, Q1.15 signed as the fiducial beat's score field, bits 31:16 read 0 (release 1.2 on)
    * - 0x020 + 16s
      - ORIGIN(s)
      - RW
@@ -243,6 +250,8 @@ The APB space is word addressed by apb_paddr[13:2]. Accesses take a few pclk cyc
      - memory
      - pixels 4·(w mod 2) to 4·(w mod 2)+3 of entry w div 2, byte k is pixel 4·(w mod 2)+k
 
+SCORE_MIN is present from release 1.2. In release 1.1, address 0x014 is unmapped. Like EDGE_MIN it is a core-side register: rst_n sets it to 0x8000, and presetn alone leaves it as it was. Its reset value is the lowest score, so after a reset no fiducial fails on its score.
+
 A fine template entry t·128 + y·4 + x div 8 holds pixels x to x+7 of row y of template t. DONE is set when the last beat of a job is accepted by the sink, and FAILED is set with it if any beat of the job had res_error. apb_irq is IRQ_ENABLE and DONE, synchronised into pclk.
 
 Where requests meet
@@ -255,8 +264,10 @@ Where requests meet
      - outcome
    * - START while a job or MBIST runs
      - PSLVERR, no effect
-   * - write to JOB, EDGE_MIN, ORIGIN, NOMINAL, COARSE or FINE while a job or MBIST runs
+   * - write to JOB, EDGE_MIN, SCORE_MIN, ORIGIN, NOMINAL, COARSE or FINE while a job or MBIST runs
      - PSLVERR, no effect
+   * - write to SCORE_MIN in the cycle that a job starts
+     - cannot occur: the core performs one access at a time, and it takes the next one only after the four-phase handshake of the START write has ended, by which time the job is running, so that write is refused as above. Every slot of a job is tested against the value that SCORE_MIN held when START was written.
    * - read of COARSE or FINE while a job or MBIST runs
      - PSLVERR, data 0
    * - read of any other register during a job
@@ -324,10 +335,10 @@ Each reset asserts asynchronously and is released through a two-flop synchronise
      - effect
    * - rst_n alone
      - 80 ns (4 pclk cycles, 9.6 clk cycles)
-     - The core returns to idle: a job is abandoned, pix_ready and res_valid go low, an offered result beat is withdrawn, configuration registers return to their reset values and MBIST stops. Memory contents are kept, except during MBIST. APB accesses complete with PSLVERR until the core has left reset and that state has reached pclk.
+     - The core returns to idle: a job is abandoned, pix_ready and res_valid go low, an offered result beat is withdrawn, configuration registers (EDGE_MIN and SCORE_MIN among them) return to their reset values and MBIST stops. Memory contents are kept, except during MBIST. APB accesses complete with PSLVERR until the core has left reset and that state has reached pclk.
    * - presetn alone
      - 100 ns (12 clk and 5 pclk cycles)
-     - The APB side of the bridge returns to idle and apb_irq is low. The core keeps running. An access cut by the reset either takes effect once, or not at all.
+     - The APB side of the bridge returns to idle and apb_irq is low. The core keeps running, and its registers keep their values. An access cut by the reset either takes effect once, or not at all.
    * - both
      - both lengths
      - As both of the above.
