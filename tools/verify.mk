@@ -1,6 +1,7 @@
 # CHECK COMMANDS
 CHECK_DIR := build/checks
 CHECK_THREADS := 4
+DESIGN_JSON ?= design.json
 
 CHECK_LAYOUT_COMMAND = laypnr -threads $(CHECK_THREADS) -no_splash -exit
 SIMULATION_COMMAND = poppy sim --threads $(CHECK_THREADS)
@@ -28,10 +29,10 @@ EQUIV_DIR := $(CHECK_DIR)/equiv
 EQUIV_INPUTS := $(EQUIV_DIR)/in
 SCAN_OUTPUTS := scan_out
 
-$(EQUIV_INPUTS)/ref.v: $(RTL_FILES) design.json scripts/equiv_job.py
+$(EQUIV_INPUTS)/ref.v: $(RTL_FILES) $(DESIGN_JSON) scripts/equiv_job.py
 	@mkdir -p $(dir $@)
-	gatesyn ref --top $(shell python3 scripts/equiv_job.py top design.json) --threads $(CHECK_THREADS) \
-	    $(addprefix --lib ,$(shell python3 scripts/equiv_job.py liberty design.json)) \
+	gatesyn ref --top $(shell python3 scripts/equiv_job.py top $(DESIGN_JSON)) --threads $(CHECK_THREADS) \
+	    $(addprefix --lib ,$(shell python3 scripts/equiv_job.py liberty $(DESIGN_JSON))) \
 	    $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(EQUIV_DIR)/ref.findings \
 	    -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 
@@ -50,7 +51,7 @@ $(EQUIV_INPUTS)/stages/ladder.txt: $(RTL_FILES) tools/synth.tcl tools/equiv_stag
 strip_scan_outputs = @mkdir -p $(dir $@) && python3 scripts/equiv_job.py strip $< $@ $(SCAN_OUTPUTS)
 
 # $(1) candidate netlist under in/
-equiv_job = @mkdir -p $(dir $@) && python3 scripts/equiv_job.py job --design design.json --template $< \
+equiv_job = @mkdir -p $(dir $@) && python3 scripts/equiv_job.py job --design $(DESIGN_JSON) --template $< \
     --golden in/ref.v --candidate in/$(1) --hints in/stages --threads $(CHECK_THREADS) --out $@
 
 # $(1) folder that holds job.yaml and in/, which gets the shared reference and stages
@@ -63,7 +64,7 @@ endef
 $(EQUIV_INPUTS)/placed.v: $(PLACED_NETLIST) scripts/equiv_job.py
 	$(strip_scan_outputs)
 
-$(EQUIV_DIR)/job.yaml: tools/equiv_job.yaml design.json scripts/equiv_job.py $(FLOW_SDC)
+$(EQUIV_DIR)/job.yaml: tools/equiv_job.yaml $(DESIGN_JSON) scripts/equiv_job.py $(FLOW_SDC)
 	$(call equiv_job,placed.v)
 
 EQUIV_READY := $(EQUIV_DIR)/job.yaml $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/placed.v $(EQUIV_INPUTS)/stages/ladder.txt
@@ -96,7 +97,7 @@ ROUTED_NETLIST := $(FLOW_DIR)/route/final.v
 $(EQUIV_ROUTED_DIR)/in/routed.v: $(ROUTED_NETLIST) scripts/equiv_job.py
 	$(strip_scan_outputs)
 
-$(EQUIV_ROUTED_DIR)/job.yaml: tools/equiv_job.yaml design.json scripts/equiv_job.py $(FLOW_SDC)
+$(EQUIV_ROUTED_DIR)/job.yaml: tools/equiv_job.yaml $(DESIGN_JSON) scripts/equiv_job.py $(FLOW_SDC)
 	$(call equiv_job,routed.v)
 
 equiv_routed: $(EQUIV_READY) $(EQUIV_ROUTED_DIR)/job.yaml $(EQUIV_ROUTED_DIR)/in/routed.v
@@ -122,25 +123,29 @@ equiv_routed_selftest: $(EQUIV_READY) $(EQUIV_ROUTED_DIR)/job.yaml $(EQUIV_ROUTE
 # SCAN SHIFT
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_SIM = $(SIMULATION_COMMAND) -f tests/scan/netlist.f --top fre_scan_tb -nospecify --seed 1
+SCAN_NETLIST = $(PLACED_NETLIST)
 
-$(SCAN_DIR)/chains.args: $(PLACED_NETLIST) scripts/scan_chains.py
+$(SCAN_DIR)/chains.args: $(SCAN_NETLIST) scripts/scan_chains.py
 	@mkdir -p $(dir $@)
 	python3 scripts/scan_chains.py $< --args $@ --order $(SCAN_DIR)/chains.order
 
 scan_sim: $(SCAN_DIR)/chains.args tests/scan/fre_scan_tb.sv tests/scan/netlist.f
-	$(SCAN_SIM) $(PLACED_NETLIST) -f $< > $(SCAN_DIR)/scan_sim.log 2>&1 \
+	$(SCAN_SIM) $(SCAN_NETLIST) -f $< > $(SCAN_DIR)/scan_sim.log 2>&1 \
 	    || { tail -30 $(SCAN_DIR)/scan_sim.log; exit 1; }
 	@$(call expect_pass,$(SCAN_DIR)/scan_sim.log,SCAN PASS)
 	@grep -h "SCAN PASS" $(SCAN_DIR)/scan_sim.log
 
 # The first two flops of chain 7 trade scan inputs. The tracer must reject the netlist, and the
 # simulation with the intact chain lengths must fail on it.
+SCAN_FAULT_CHAIN = 7
+SCAN_FAULT_ORDER = $(SCAN_DIR)/chains.order
+
 scan_sim_selftest: $(SCAN_DIR)/chains.args
-	python3 tests/scan/swap_flops.py $(PLACED_NETLIST) $(SCAN_DIR)/chains.order 7 $(SCAN_DIR)/swapped.v
+	python3 tests/scan/swap_flops.py $(SCAN_NETLIST) $(SCAN_FAULT_ORDER) $(SCAN_FAULT_CHAIN) $(SCAN_DIR)/swapped.v
 	! python3 scripts/scan_chains.py $(SCAN_DIR)/swapped.v > $(SCAN_DIR)/swapped_trace.log 2>&1
 	@grep -h "on no chain" $(SCAN_DIR)/swapped_trace.log
 	! $(SCAN_SIM) $(SCAN_DIR)/swapped.v -f $< > $(SCAN_DIR)/swapped_sim.log 2>&1
-	@grep -h -m 1 "chain 7:" $(SCAN_DIR)/swapped_sim.log
+	@grep -h -m 1 "chain $(SCAN_FAULT_CHAIN):" $(SCAN_DIR)/swapped_sim.log
 
 # FOUR-STATE RESET CHECK
 XCHECK_DIR := $(CHECK_DIR)/xcheck
@@ -192,3 +197,15 @@ search_lanes_selftest: $(SEARCH_DIR)/vectors
 	    > $(SEARCH_DIR)/slow/lanes_7.log 2>&1
 	@grep -m 1 "lane stall cycles in the coarse search" $(SEARCH_DIR)/slow/lanes_7.log
 
+
+# ECO SET
+ECO_SET_SCRIPT := tools/eco_set.py
+
+# $(1) release netlist, $(2) patched netlist, $(3) new registers, $(4) folder, $(5) more options
+eco_set_command = python3 tools/eco_set.py --frozen $(1) --patched $(2) --new '$(3)' --top fre_top \
+    $(addprefix --lib ,$(shell python3 scripts/equiv_job.py liberty design.json)) --clock clk --clock pclk \
+    --hold scan_en=0 --hold scan_mode=0 --threads $(CHECK_THREADS) --out $(4) $(5) > $(4).log 2>&1
+find_eco_set = $(call eco_set_command,$(1),$(2),$(3),$(4)) || { cat $(4).log; exit 1; }; cat $(4).log
+
+# Held to fewer rounds than the proof needs, the search must end without a set.
+find_eco_set_selftest = ! $(call eco_set_command,$(1),$(2),$(3),$(4),--rounds 2) && grep -h "no proof" $(4).log
