@@ -96,9 +96,13 @@ congestion: place
 	@$(call congestion_summary,$(LOGS)/congestion.log)
 
 # CHECKS
+PLACE_CHECK_DEF = $(FLOW_DIR)/7_placed.def
+FLOORPLAN_JSON = $(FLOW_DIR)/floorplan.json
+FLOORPLAN_CHECK_OPTIONS =
+
 place_check: place
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/7_placed.def $(FLOW_DIR)/floorplan.json flow/settings.tcl
-	python3 scripts/check_regfile_distance.py $(FLOW_DIR)/7_placed.def
+	python3 scripts/check_floorplan.py $(PLACE_CHECK_DEF) $(FLOORPLAN_JSON) flow/settings.tcl $(FLOORPLAN_CHECK_OPTIONS)
+	python3 scripts/check_regfile_distance.py $(PLACE_CHECK_DEF)
 
 # The check must fail on the placed layout with pix_data[0] moved to the east end of the north
 # edge, and against an outline and a utilization other than the fixed ones.

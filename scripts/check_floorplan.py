@@ -302,6 +302,7 @@ def main():
     parser.add_argument("placed_def")
     parser.add_argument("plan_json")
     parser.add_argument("settings")
+    parser.add_argument("--routed", action="store_true", help="the layout is routed and may hold no fences")
     args = parser.parse_args()
 
     try:
@@ -403,7 +404,10 @@ def main():
     fences = {name: group for name, group in layout["groups"].items()
               if group["region"] in layout["regions"]
               and any(re.match(r"u_fit[./]", member) for member in group["members"])}
-    if "fit_cluster" not in fences:
+    if "fit_cluster" not in fences and args.routed:
+        # The fences are released before the clock tree is built, and later cells may stand in them.
+        print("SKIP fit region: no fences in a routed layout, checked on the placed one")
+    elif "fit_cluster" not in fences:
         check.item("fit region", False, "no fit_cluster group with a region")
     else:
         total_cells, total_area, worst, outside, units = 0.0, 0.0, (0.0, None), 0, 0

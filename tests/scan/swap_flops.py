@@ -31,7 +31,9 @@ def main():
     spans = sorted([statement(text, first), statement(text, second)], reverse=True)
     nets = [SCAN_INPUT.search(text, start, end).group(1) for start, end in spans]
     for (start, end), net in zip(spans, reversed(nets)):
-        body = SCAN_INPUT.sub(f".SCD({net})", text[start:end], count=1)
+        # An escaped name ends at white space, so a space is kept before the parenthesis.
+        replacement = f".SCD({net} )" if net.startswith("\\") else f".SCD({net})"
+        body = SCAN_INPUT.sub(lambda match: replacement, text[start:end], count=1)
         text = text[:start] + body + text[end:]
     with open(options.out, "w") as handle:
         handle.write(text)

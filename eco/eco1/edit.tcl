@@ -1,0 +1,625 @@
+set corners {slow fast}
+source flow/setup.tcl
+read_db $::env(ECO_START_DB)
+set ::clock_tree_built 1
+read_sdc constraints/fre_flow.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_bottom-$signal_top
+source $::env(ECO_CONES)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set eco_dir $::env(ECO_DIR)
+set max_fanout 8
+set touched_nets {}
+set new_insts {}
+
+# TRACING
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antennanp [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc fanout {net} {
+    expr {[llength [input_loads $net]] + [llength [$net getBTerms]]}
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc driven_by_new {net} {
+    set driver [driver_iterm $net]
+    expr {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "NONE"}
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc driver_center {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [center [$iterm getInst]] }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    error "[$net getName] has no driver"
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# The nets that carry the same value as NET: itself and those behind its plain buffers.
+proc equivalent_nets {net} {
+    set found [list $net]
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current]
+        foreach iterm [input_loads $current] {
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+            set out [output_net $inst]
+            if {$out ne "NULL" && [lsearch -exact $found $out] < 0} {
+                lappend found $out
+                lappend pending $out
+            }
+        }
+    }
+    return $found
+}
+
+proc touch {net} {
+    global touched_nets
+    dict set touched_nets [$net getName] $net
+}
+
+# The scan_en tree's nets are dont_touch, so that repair leaves them alone. The ECO lifts that
+# for the one connection and sets it again.
+proc connect {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        set held [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $held
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+    touch $net
+}
+
+proc new_inst {master name} {
+    global db block new_insts
+    set cell [$db findMaster $master]
+    if {$cell eq "NULL"} { error "no cell $master" }
+    set inst [odb::dbInst_create $block $cell $name]
+    if {$inst eq "NULL"} { error "cannot create $name" }
+    lappend new_insts $inst
+    return $inst
+}
+
+proc new_net {name} {
+    global block
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+# LEAVES
+# A cone's leaf names a register or macro pin, a port, or the same pin of a register of the
+# release. The pin's net in the database is where the copied gates connect.
+proc leaf_net {ref} {
+    global block
+    lassign [split $ref :] kind name pin
+    switch $kind {
+        new { return [new_net $name] }
+        port {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} { error "no port $name" }
+            return [$bterm getNet]
+        }
+        pin - like {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "no instance $name in the database" }
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL"} { error "$name/$pin is not connected" }
+            return $net
+        }
+    }
+    error "leaf $ref not understood"
+}
+
+# FROZEN STATE
+# Every cell of the release stays locked until the end, so that legalization and repair move
+# only the new ones.
+remove_fillers
+set release_status {}
+set release_places {}
+foreach inst [$block getInsts] {
+    dict set release_status [$inst getName] [$inst getPlacementStatus]
+    dict set release_places [$inst getName] [$inst getLocation]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+# The global router follows every edit from here, and reroutes what they touched at the end.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# NEW FLOPS
+# Created first, so that the copied gates can read them.
+set new_flops {}
+foreach register $eco_registers {
+    lassign $register kind name master pins
+    if {$kind eq "new"} {
+        set inst [new_inst $scan_flop $name]
+        $inst setPlacementStatus NONE
+        connect [$inst findITerm Q] [new_net [regsub {\$.*} $name {}]]
+        lappend new_flops $inst
+    }
+}
+
+# COPIED GATES
+# Leaf connections wait until the new cells have a place, so that each can take the nearest
+# of the equivalent nets that has fanout to spare.
+set pending_leaves {}
+proc connect_pins {inst pins} {
+    global pending_leaves
+    foreach {pin ref} $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
+        set net [leaf_net $ref]
+        if {[string match new:* $ref] || [driven_by_new $net]} {
+            connect $iterm $net
+        } else {
+            lappend pending_leaves [list $iterm $net]
+        }
+    }
+}
+
+foreach gate $eco_gates {
+    lassign $gate name master original pins
+    connect_pins [new_inst $master $name] $pins
+}
+
+# REGISTERS
+# A changed register keeps its cell, clock, reset and scan pins, and its data input moves to
+# the copied cone. A new register is a scan flop.
+set replaced_d {}
+foreach register $eco_registers {
+    lassign $register kind name master pins
+    if {$kind eq "changed"} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "register $name is not in the database" }
+        set d [$inst findITerm D]
+        lappend replaced_d [[$d getNet] getName]
+        touch [$d getNet]
+        $d disconnect
+    } else {
+        set inst [$block findInst $name]
+    }
+    connect_pins $inst $pins
+}
+
+# DEAD GATES
+# The cones that the copies replace are swept from the old data inputs back, a gate at a time,
+# while a gate drives nothing but antenna diodes.
+set removed {}
+set pending $replaced_d
+while {[llength $pending] > 0} {
+    set pending [lassign $pending name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[fanout $net] > 0} continue
+    set from NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set from [$iterm getInst] }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_antennanp [[$inst getMaster] getName]]} {
+            lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+            odb::dbInst_destroy $inst
+        }
+    }
+    if {$from eq "NULL"} continue
+    set master [[$from getMaster] getName]
+    if {[$from isBlock] || [regexp {^sg13g2_(s?dfrbp|dllrq|s?lgcp|tie)} $master]} continue
+    set inputs {}
+    foreach iterm [$from getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    lappend removed [list [$from getName] $master]
+    odb::dbInst_destroy $from
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        touch $input
+        lappend pending [$input getName]
+    }
+}
+set touched_nets [dict filter $touched_nets script {name net} { expr {[$block findNet $name] ne "NULL"} }]
+
+# FIRST PLACES
+# Each new cell goes to the mean place of the cells that it connects to, repeated until the
+# copied cones settle. Cells of the release stay where they are.
+set place {}
+set links {}
+foreach inst $new_insts {
+    set others {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other getInst] ne $inst} { lappend others [$other getInst] }
+        }
+    }
+    dict set links [$inst getName] $others
+}
+foreach item $pending_leaves {
+    lassign $item iterm net
+    dict lappend links [[$iterm getInst] getName] [list fixed [driver_center $net]]
+}
+set new_names [lmap inst $new_insts { $inst getName }]
+set release_centers {}
+foreach name $new_names {
+    set points {}
+    foreach other [dict get $links $name] {
+        if {[lindex $other 0] eq "fixed"} {
+            lappend points [lindex $other 1]
+        } elseif {[lsearch -exact $new_names [$other getName]] < 0} {
+            lappend points [center $other]
+        }
+    }
+    dict set release_centers $name $points
+}
+set all_points [concat {*}[dict values $release_centers]]
+set middle [list [expr {[tcl::mathop::+ {*}[lmap p $all_points { lindex $p 0 }]] / [llength $all_points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap p $all_points { lindex $p 1 }]] / [llength $all_points]}]]
+foreach name $new_names { dict set place $name $middle }
+for {set round 0} {$round < 40} {incr round} {
+    foreach name $new_names {
+        set points [dict get $release_centers $name]
+        foreach other [dict get $links $name] {
+            if {[lindex $other 0] ne "fixed" && [dict exists $place [$other getName]]} {
+                lappend points [dict get $place [$other getName]]
+            }
+        }
+        if {[llength $points] == 0} continue
+        dict set place $name [list [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 0 }]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / [llength $points]}]]
+    }
+}
+
+# LEAF CONNECTIONS
+# Each leaf takes the nearest equivalent net with fanout to spare. Sign-off holds every net to
+# the library's fanout limit of 8, so a full net is never loaded further.
+# Where every such net is full, a new buffer takes over the load of the nearest net that lies
+# closest to the new cell, and the new cell joins the buffer's output.
+set split_count 0
+proc split_net {net here} {
+    global place split_count
+    set best NULL
+    foreach candidate [equivalent_nets $net] {
+        if {[driven_by_new $candidate]} continue
+        foreach load [input_loads $candidate] {
+            if {[[$load getInst] getPlacementStatus] eq "NONE"} continue
+            set far [distance $here [center [$load getInst]]]
+            if {$best eq "NULL" || $far < $best_far} {
+                set best $load
+                set best_net $candidate
+                set best_far $far
+            }
+        }
+    }
+    if {$best eq "NULL"} { error "[$net getName] has no load to move" }
+    set name eco1_fanout_$split_count
+    incr split_count
+    set buffer [new_inst sg13g2_buf_2 $name]
+    set moved_to [new_net ${name}_net]
+    connect $best $moved_to
+    connect [$buffer findITerm A] $best_net
+    connect [$buffer findITerm X] $moved_to
+    set load_at [center [$best getInst]]
+    dict set place $name [list [expr {([lindex $here 0] + [lindex $load_at 0]) / 2.0}] \
+        [expr {([lindex $here 1] + [lindex $load_at 1]) / 2.0}]]
+    puts "$name takes [[$best getInst] getName]/[[$best getMTerm] getName] off [$best_net getName]"
+    return $moved_to
+}
+
+foreach item $pending_leaves {
+    lassign $item iterm net
+    set here [dict get $place [[$iterm getInst] getName]]
+    set best NULL
+    foreach candidate [equivalent_nets $net] {
+        if {[fanout $candidate] >= $max_fanout} continue
+        set far [distance $here [driver_center $candidate]]
+        if {$best eq "NULL" || $far < $best_far} {
+            set best $candidate
+            set best_far $far
+        }
+    }
+    if {$best eq "NULL"} {
+        set best [split_net $net $here]
+    }
+    connect $iterm $best
+}
+
+# NEW FLOPS: CLOCK, SCAN ENABLE AND RESET
+# The flops go in groups of at most 8, each with a new clock leaf and a new scan_en leaf. A new
+# leaf copies the nearest existing leaf and hangs from that leaf's own parent, where the parent
+# has fanout to spare, so it sits at the same depth of its tree.
+proc tree_nets {port} {
+    global block
+    set nets {}
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        lappend nets $net
+        foreach iterm [input_loads $net] {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)_} [[$inst getMaster] getName]]} {
+                lappend pending [output_net $inst]
+            }
+        }
+    }
+    return $nets
+}
+
+proc leaf_buffers {port pin} {
+    set leaves {}
+    foreach net [tree_nets $port] {
+        foreach iterm [input_loads $net] {
+            if {[[$iterm getMTerm] getName] eq $pin} {
+                set from NULL
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal]} { set from [$driver getInst] }
+                }
+                if {$from ne "NULL"} { lappend leaves $from }
+                break
+            }
+        }
+    }
+    return $leaves
+}
+
+proc add_leaf {port pin flops name} {
+    global new_insts max_fanout place
+    set points [lmap flop $flops { dict get $place [$flop getName] }]
+    set here [list [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 0 }]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / [llength $points]}]]
+    set best NULL
+    foreach leaf [leaf_buffers $port $pin] {
+        set parent [input_net $leaf]
+        if {[fanout $parent] >= $max_fanout} continue
+        set far [distance $here [center $leaf]]
+        if {$best eq "NULL" || $far < $best_far} {
+            set best $leaf
+            set best_parent $parent
+            set best_far $far
+        }
+    }
+    if {$best eq "NULL"} { error "no $port leaf has a parent with fanout to spare" }
+    set master [[$best getMaster] getName]
+    set buffer [new_inst $master $name]
+    dict set place $name $here
+    connect [$buffer findITerm A] $best_parent
+    set net [new_net ${name}_net]
+    if {[$best_parent getSigType] eq "CLOCK"} { $net setSigType CLOCK }
+    connect [$buffer findITerm X] $net
+    foreach flop $flops {
+        connect [$flop findITerm $pin] $net
+    }
+    puts "$name ($master) beside [$best getName], under [$best_parent getName], [format %.0f [expr {$best_far / 1000.0}]] um away, [llength $flops] flops"
+}
+
+set ordered [lsort -real -index 1 [lmap flop $new_flops { list $flop [lindex [dict get $place [$flop getName]] 0] }]]
+set ordered [lmap item $ordered { lindex $item 0 }]
+set groups {}
+for {set first 0} {$first < [llength $ordered]} {incr first $max_fanout} {
+    lappend groups [lrange $ordered $first [expr {$first + $max_fanout - 1}]]
+}
+set index 0
+foreach group $groups {
+    add_leaf clk CLK $group eco1_clock_leaf_$index
+    add_leaf scan_en SCE $group eco1_scan_enable_leaf_$index
+    incr index
+}
+
+# SCAN CHAIN
+# The new flops go on the end of the clk chain whose last flop lies nearest to them, in order
+# along x, ahead of that chain's output buffer.
+proc chain_length {bterm} {
+    set from [[driver_iterm [$bterm getNet]] getInst]
+    set tail [input_net $from]
+    set net $tail
+    set count 0
+    set last NULL
+    while 1 {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[$inst findITerm SCD] ne "NULL"} {
+            if {$last eq "NULL"} { set last $inst }
+            incr count
+            set net [[$inst findITerm SCD] getNet]
+        } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+            set net [input_net $inst]
+        } else {
+            break
+        }
+    }
+    list $count $tail $from $last
+}
+
+set clock_nets [tree_nets clk]
+set chains {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    lassign [chain_length $bterm] length tail buffer last
+    set clock_net [[$last findITerm CLK] getNet]
+    lappend chains [list [$bterm getName] $length $tail $buffer $last [expr {[lsearch -exact $clock_nets $clock_net] >= 0}]]
+}
+set lengths [lmap chain $chains { lindex $chain 1 }]
+puts "chains before: $lengths"
+set first_flop [lindex $ordered 0]
+set best NULL
+foreach chain $chains {
+    lassign $chain port length tail buffer last on_clk
+    if {!$on_clk} continue
+    set far [expr {[distance [center $last] [dict get $place [$first_flop getName]]] \
+        + [distance [dict get $place [[lindex $ordered end] getName]] [center $buffer]] \
+        - [distance [center $last] [center $buffer]]}]
+    if {$best eq "NULL" || $far < $best_far} {
+        set best $chain
+        set best_far $far
+    }
+}
+lassign $best port length tail buffer last on_clk
+set previous $tail
+foreach flop $ordered {
+    connect [$flop findITerm SCD] $previous
+    set previous [[$flop findITerm Q] getNet]
+}
+connect [$buffer findITerm A] $previous
+puts "chains after: [lmap chain $chains { expr {[lindex $chain 0] eq $port ? [lindex $chain 1] + [llength $ordered] : [lindex $chain 1]} }]"
+puts "chain $port: $length flops, [llength $ordered] added after [$last getName], [format %.0f [expr {$best_far / 1000.0}]] um more wire"
+
+# LEGALIZATION
+foreach inst $new_insts {
+    set point [dict get $place [$inst getName]]
+    $inst setLocation [expr {int([lindex $point 0])}] [expr {int([lindex $point 1])}]
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+check_placement -verbose
+
+# TIMING OF THE NEW LOGIC
+# The copied cones were timed by synthesis as placed together, and here they span the units that
+# they join. Repair may size and buffer only the new cells and the nets that the edit touched, so
+# every other cell and net of the release is dont_touch meanwhile.
+set held_insts {}
+foreach inst [$block getInsts] {
+    if {[dict exists $release_status [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+# Placement estimates read about 0.3 ns better than the routed, extracted paths of these long
+# nets, so the aim is twice the flow's margin.
+set eco_setup_margin 0.6
+set_dont_use $dont_use
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+foreach inst $held_insts { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
+foreach inst [$block getInsts] {
+    if {![dict exists $release_status [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { touch [$iterm getNet] }
+        }
+    }
+}
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+set touched_nets [dict filter $touched_nets script {name net} { expr {[$block findNet $name] ne "NULL"} }]
+set new_insts {}
+foreach inst [$block getInsts] {
+    if {![dict exists $release_status [$inst getName]]} { lappend new_insts $inst }
+}
+
+# RELEASE PLACES
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $release_status $name]} continue
+    $inst setPlacementStatus [dict get $release_status $name]
+    if {[$inst getLocation] ne [dict get $release_places $name]} {
+        puts "FAIL moved $name from [dict get $release_places $name] to [$inst getLocation]"
+        incr moved
+    }
+}
+if {$moved > 0} { error "$moved cells of the release moved" }
+
+# FANOUT
+set over 0
+foreach net [dict values $touched_nets] {
+    if {[fanout $net] > $max_fanout} {
+        puts "FAIL fanout [fanout $net] on [$net getName]"
+        incr over
+    }
+}
+if {$over > 0} { error "$over nets over the fanout limit" }
+
+# GLOBAL ROUTE OF THE TOUCHED NETS
+foreach net [dict values $touched_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
+
+# RECORD
+set listing [open $eco_dir/release_cells.txt w]
+foreach name [dict keys $release_status] {
+    if {[$block findInst $name] ne "NULL"} { puts $listing $name }
+}
+close $listing
+set record [open $eco_dir/edit.rpt w]
+puts $record "added [llength $new_insts]"
+puts $record "removed [llength $removed]"
+puts $record "touched_nets [dict size $touched_nets]"
+foreach item $removed { puts $record "removed_cell [lindex $item 0] [lindex $item 1]" }
+foreach inst $new_insts { puts $record "added_cell [$inst getName] [[$inst getMaster] getName]" }
+foreach name [dict keys $touched_nets] { puts $record "touched_net $name" }
+close $record
+puts "added [llength $new_insts] cells, removed [llength $removed], [dict size $touched_nets] nets touched"
+
+write_db $eco_dir/1_edit.odb
