@@ -50,15 +50,15 @@ route_check: $(FLOW_DIR)/route/final.def
 
 signoff_checks: place_check route_check equiv_routed scan_sim xcheck
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv. Release 1.1 is signed off first, then the ECO
-# of release 1.2 on its database.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. Release 1.1 and the ECO of release 1.2 on its
+# database are two levels, which -j 2 signs off side by side.
 signoff: signoff_fre signoff_eco1
 
 .PHONY: signoff_fre signoff_eco1
 signoff_fre: gds views scan_enable_report signoff_checks
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/fre
 
-signoff_eco1: signoff_fre eco1_gds eco1_views eco1_checks eco1_except_check eco1_except_check_selftest \
+signoff_eco1: eco1_gds eco1_views eco1_checks eco1_except_check eco1_except_check_selftest \
     eco1_set_selftest eco1_equiv_selftest eco1_scan_selftest
 	signoff run $(ECO1_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/fre_eco1
 

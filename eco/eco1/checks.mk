@@ -21,6 +21,9 @@ eco1_checks: $(ECO1_DEF) $(ECO1_FLOORPLAN)
 	$(ECO1_CHECKS) signoff_checks
 
 # SELF-TESTS
+# They share the proof's reference and the scan trace with the checks, so they follow them.
+eco1_equiv_selftest eco1_scan_selftest: eco1_checks
+
 # One AND gate of the routed ECO netlist becomes an OR gate, as in the release's self-test.
 eco1_equiv_selftest: $(ECO1_DEF)
 	$(if $(ECO1_RTL),,$(error no patched RTL in $(ECO1_SOURCE)/rtl))
