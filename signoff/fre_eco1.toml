@@ -527,22 +527,22 @@ except = [
     "u_regs._2972_",
     "u_regs._2973_",
     # New flops, which are new clock sinks, and their new clock leaves
-    "u_regs.score_min[0]$_DFFE_PN0P_",
-    "u_regs.score_min[10]$_DFFE_PN0P_",
-    "u_regs.score_min[11]$_DFFE_PN0P_",
-    "u_regs.score_min[12]$_DFFE_PN0P_",
-    "u_regs.score_min[13]$_DFFE_PN0P_",
-    "u_regs.score_min[14]$_DFFE_PN0P_",
-    "u_regs.score_min[15]$_DFFE_PN1P_",
-    "u_regs.score_min[1]$_DFFE_PN0P_",
-    "u_regs.score_min[2]$_DFFE_PN0P_",
-    "u_regs.score_min[3]$_DFFE_PN0P_",
-    "u_regs.score_min[4]$_DFFE_PN0P_",
-    "u_regs.score_min[5]$_DFFE_PN0P_",
-    "u_regs.score_min[6]$_DFFE_PN0P_",
-    "u_regs.score_min[7]$_DFFE_PN0P_",
-    "u_regs.score_min[8]$_DFFE_PN0P_",
-    "u_regs.score_min[9]$_DFFE_PN0P_",
+    "u_regs.score_min\\[0\\]$_DFFE_PN0P_",
+    "u_regs.score_min\\[10\\]$_DFFE_PN0P_",
+    "u_regs.score_min\\[11\\]$_DFFE_PN0P_",
+    "u_regs.score_min\\[12\\]$_DFFE_PN0P_",
+    "u_regs.score_min\\[13\\]$_DFFE_PN0P_",
+    "u_regs.score_min\\[14\\]$_DFFE_PN0P_",
+    "u_regs.score_min\\[15\\]$_DFFE_PN1P_",
+    "u_regs.score_min\\[1\\]$_DFFE_PN0P_",
+    "u_regs.score_min\\[2\\]$_DFFE_PN0P_",
+    "u_regs.score_min\\[3\\]$_DFFE_PN0P_",
+    "u_regs.score_min\\[4\\]$_DFFE_PN0P_",
+    "u_regs.score_min\\[5\\]$_DFFE_PN0P_",
+    "u_regs.score_min\\[6\\]$_DFFE_PN0P_",
+    "u_regs.score_min\\[7\\]$_DFFE_PN0P_",
+    "u_regs.score_min\\[8\\]$_DFFE_PN0P_",
+    "u_regs.score_min\\[9\\]$_DFFE_PN0P_",
     "eco1_clock_leaf_0",
     "eco1_clock_leaf_1",
     # END generated

@@ -118,8 +118,15 @@ proc connect {iterm net} {
     touch $net
 }
 
+# The database keeps a bracket that is part of a name escaped, as in u_regs.edge_min\[9\], and
+# the netlist's names are written so too.
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc new_inst {master name} {
     global db block new_insts
+    set name [db_name $name]
     set cell [$db findMaster $master]
     if {$cell eq "NULL"} { error "no cell $master" }
     set inst [odb::dbInst_create $block $cell $name]
@@ -130,6 +137,7 @@ proc new_inst {master name} {
 
 proc new_net {name} {
     global block
+    set name [db_name $name]
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $name]
@@ -151,7 +159,7 @@ proc leaf_net {ref} {
             return [$bterm getNet]
         }
         pin - like {
-            set inst [$block findInst $name]
+            set inst [$block findInst [db_name $name]]
             if {$inst eq "NULL"} { error "no instance $name in the database" }
             set net [[$inst findITerm $pin] getNet]
             if {$net eq "NULL"} { error "$name/$pin is not connected" }
@@ -224,14 +232,14 @@ set replaced_d {}
 foreach register $eco_registers {
     lassign $register kind name master pins
     if {$kind eq "changed"} {
-        set inst [$block findInst $name]
+        set inst [$block findInst [db_name $name]]
         if {$inst eq "NULL"} { error "register $name is not in the database" }
         set d [$inst findITerm D]
         lappend replaced_d [[$d getNet] getName]
         touch [$d getNet]
         $d disconnect
     } else {
-        set inst [$block findInst $name]
+        set inst [$block findInst [db_name $name]]
     }
     connect_pins $inst $pins
 }
