@@ -51,15 +51,28 @@ route_check: $(FLOW_DIR)/route/final.def
 signoff_checks: place_check route_check equiv_routed scan_sim xcheck
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv. Release 1.1 and the ECO of release 1.2 on its
-# database are two levels, which -j 2 signs off side by side.
-signoff: signoff_fre signoff_eco1
+# database are two levels. Their layouts and own checks are built one after the other, and the
+# two sign-off runs then go side by side.
+SIGNOFF_FRE_INPUTS := gds views scan_enable_report signoff_checks
+SIGNOFF_ECO1_INPUTS := eco1_gds eco1_views eco1_checks eco1_except_check eco1_except_check_selftest \
+    eco1_set_selftest eco1_equiv_selftest eco1_scan_selftest
 
-.PHONY: signoff_fre signoff_eco1
-signoff_fre: gds views scan_enable_report signoff_checks
+.PHONY: signoff_fre signoff_eco1 signoff_fre_run signoff_eco1_run
+signoff:
+	$(MAKE) $(SIGNOFF_FRE_INPUTS)
+	$(MAKE) $(SIGNOFF_ECO1_INPUTS)
+	$(MAKE) -j 2 signoff_fre_run signoff_eco1_run
+
+signoff_fre: $(SIGNOFF_FRE_INPUTS)
+	$(MAKE) signoff_fre_run
+
+signoff_eco1: $(SIGNOFF_ECO1_INPUTS)
+	$(MAKE) signoff_eco1_run
+
+signoff_fre_run:
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/fre
 
-signoff_eco1: eco1_gds eco1_views eco1_checks eco1_except_check eco1_except_check_selftest \
-    eco1_set_selftest eco1_equiv_selftest eco1_scan_selftest
+signoff_eco1_run:
 	signoff run $(ECO1_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/fre_eco1
 
 # The pictures under runs/, made smaller from the flow's own.
