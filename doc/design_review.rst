@@ -168,3 +168,43 @@ The change of release 1.1 (the score unit at the rate of LANES and a designed sc
      - The Liberty's fanout limit of 8, which the sign-off holds, binds before capacitance and slew, so leaves take at most eight sinks and the tree has five levels (six through a repeater), not three. The record gives the tree's hold slack at the fast corner, met by its own delay.
      - sign-off hold slack in shift mode; ``make scan_enable_report`` (``runs/2026-12-24-scan-enable-tree.rst``)
 
+
+Release 1.2
+-----------
+
+The change of release 1.2 (ECO 1, the SCORE_MIN register and its failure rule, applied to release 1.1's routed database, see "ECO 1: SCORE_MIN" in ``plan.rst``) was reviewed before any RTL change, against the requirements and the plan alone. The covering runs are those of the release 1.2 sign-off run (``runs/2026-12-24-release-1.2.rst``). Bench runs of the patched bench are named as in ``eco/eco1/design.json``.
+
+.. list-table:: Review of the release 1.2 change
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A comparator on the low 16 bits of the held 17-bit peak reads a perfect match (+32,768) as -32,768, so with SCORE_MIN = 0x4000 the best fiducial fails while the model passes it. At the reset value both agree, so no release 1.1 run shows it.
+     - serious
+     - The compare takes the fine peak score saturated to 16 bits as a passing beat carries it.
+     - test=score_min (a perfect match at SCORE_MIN = 0x7FFF and at 0x4000 passes)
+   * - E2
+     - Copying only the new flops' cones leaves the function out, because the comparator and the read-data term feed existing registers. A read of 0x014 then returns 0, and a score of 0x2000 under SCORE_MIN = 0x4000 still passes.
+     - serious
+     - The ECO set is every register whose cone differs between the resynthesized and release 1.1 netlists, found by the equivalence checker, and each replaced cell is listed by name under the frozen table's except.
+     - ``build/eco1/eco_set/registers.txt`` (28 changed and 16 new registers, the rest proved equal); sign-off equiv and rtl of fre_eco1; ``make eco1_checks`` (routed ECO netlist against the patched RTL); frozen check
+   * - E3
+     - No scan_en leaf can take another sink, since each carries eight scan enables, the fanout limit that sign-off holds, and added buffers were not listed as expected changes.
+     - serious
+     - New scan_en and clock leaves under parents with fanout to spare, at most eight flops each, hold in shift at the fast corner rechecked, and the added sinks and leaves listed under except.
+     - sign-off electrical and slack (shift, fast corner); ``make eco1_checks`` scan shift simulation through every chain; frozen check
+   * - E4
+     - SCORE_MIN sits on clk like EDGE_MIN, which presetn does not reset, so a test of the reset value after each reset cannot pass after presetn alone.
+     - minor
+     - rst_n sets SCORE_MIN to 0x8000, and presetn alone keeps it.
+     - test=resets and test=score_min (reset value after rst_n, kept through presetn alone)
+   * - E5
+     - Defined on the beat's score field, which a failure sets to 0, a peak of -0.625 under SCORE_MIN = -0.5 would pass by the words, since 0 is not below -0.5.
+     - minor
+     - The rule is defined on the saturated score taken before a failure clears the beat.
+     - test=score_min (a negative threshold with a score below it fails)

@@ -30,6 +30,18 @@ Views
 
 The views of release 1.1 were built by the from-empty release run at 4d20c07 (``runs/2026-12-24-release-1.1.rst``), from the database that the sign-off passed. Release 1.1 keeps release 1.0's outline, pin file, supply pins and macro places. The sign-off's rebuilt check holds the pin file and the abstract's outline, pin shapes and obstructions equal to the committed copies of release 1.0's (``views/fre_top_pins.csv``, ``views/fre_top_lef_geometry.txt``), so a chip floorplan built on release 1.0's abstract takes release 1.1 unchanged. Only the antenna figures of the abstract's pins, the timing views, the netlists and the parasitics change.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds the SCORE_MIN register at 0x014 and its failure rule (``interface.rst``) to release 1.1 as a functional ECO on release 1.1's routed database (``plan.rst``, "ECO 1: SCORE_MIN"). ``make eco1_views`` builds its views into build/eco1/views/ with the same names, from the ECO's database, by the same view stages and checks, and its layout is build/eco1/final/fre_top.gds. For the chip, release 1.2 changes:
+
+- the register map: SCORE_MIN at 0x014 (reset 0x8000), where release 1.1 answered PSLVERR. Software that leaves it at its reset value gets release 1.1's results.
+- the netlist, the parasitics and the timing views, with 714 cells added and 337 removed around u_regs and u_ctrl, and no cell of release 1.1 moved
+- the power, 38.94 mW against 38.81 mW in the same workload
+- the internal timing of the new comparator paths, which the Liberty views do not show. At sign-off the block's worst setup slack is +0.185 ns (release 1.1: +0.453 ns) and its worst hold slack +0.109 ns (+0.110 ns).
+
+Ports, outline, pin file, supply pins, macro places and the abstract's geometry are unchanged. The sign-off of release 1.2 holds the pin file and the LEF geometry equal to the committed copies, and its frozen check holds ports, pins, pin order and outline equal to release 1.1's. In the release 1.2 run the view timing check read a worst difference of 1.9 ps (apb_psel, setup) at the slow corner and 1.4 ps (mbist_fail[6], late) at the fast corner.
+
 Some figures rest on models rather than on the layout, and are estimates:
 
 - The power (38.8 mW, against 40.7 mW at release 1.0) is taken at the typical corner over the workload run, with activity from a simulation without cell delays, so glitch power is left out. The SRAMs' share comes from their Liberty at that corner. The static drop is computed from this power.
@@ -305,6 +317,7 @@ Software
 - Load templates and configuration while no job runs, then write START.
 - The frame-buffer block must mark the first region of each board by raising pix_last together with pix_first on its beat 0. A job discards beats until that mark, so a job started in the middle of a board waits for the next board.
 - A beat with res_error carries data 0. If any fiducial of a job fails, both transform beats carry res_error.
+- From release 1.2, SCORE_MIN sets the lowest passing score. Write it with the configuration before START. The reset value 0x8000 passes every score, and presetn alone keeps the value written.
 
 Test
 ----
@@ -434,6 +447,18 @@ The figures are those of the runs named, and a final run will renew them.
      - no patterns, no fault coverage
      -
      - Neither was produced for the block. Both are left to the chip's ATPG on the netlist view.
+   * - ECO size (release 1.2)
+     - 714 cells added, 337 removed, 1,780 nets rerouted
+     - release 1.2 run
+     - The ECO copies the whole fan-in cones of its 44 registers from the patched netlist, so the read-data multiplexer of bits 15:0 is rebuilt, not only the new term. The plan's 80 to 120 cells counted the new logic alone.
+   * - score failure in the bench (release 1.2)
+     - results only
+     - release 1.2 run
+     - The patched bench checks the beats, status and transform after a score failure. It does not see that the edge sampler and the fit stay idle for the failed fiducial, which only the RTL's sequence shows.
+   * - four-state reset check of the new flops (release 1.2)
+     - control outputs only
+     - ``make eco1_checks``
+     - The check holds every control output known after reset with the new flops in the design, but its traffic never takes a job to the end of a search, where SCORE_MIN is read.
    * - mutants caught by the pin-level bench
      - 3 of 30, and 2 of 20 in control
      - release run

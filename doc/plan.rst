@@ -313,3 +313,67 @@ Five mutants that the sign-off has drawn so far change nothing that the ports sh
 In the release 1.1 run both benches together catch 30 of 30 mutants, and 20 of 20 in control logic. The port-level bench alone, which is what binds at a release, catches 27 of 30 and 18 of 20, and the pin-level bench the other three. That is still within the bars of 26 and 14.
 
 The bench holds every full-rate region to 17,800 cycles, release 1.0's budget, which it keeps because the bench is frozen at that release. The sign-off goal holds the worst region to the recomputed 17,843. Either bound catches a unit that adds some 650 cycles or more to a region, well before the 20,000-cycle limit. A score unit that falls behind by one cycle a position adds only about 500, so the pass spacing check of the pin-level bench is what catches it.
+
+ECO 1: SCORE_MIN (release 1.2)
+------------------------------
+
+Release 1.2 adds the SCORE_MIN register and its failure rule (``interface.rst``) to release 1.1 as a functional ECO on release 1.1's routed database. The RTL, testbench and flow of release 1.1 stay as they are, so ``make`` still rebuilds that database byte for byte. The change is a set of patches in ``eco/eco1/`` (RTL, model and case generator, testbench), which ``make`` applies to a copy in ``build/eco1/src``, and an ECO script of three layout stages on the database. It is signed off as the level ``fre_eco1`` (``signoff/fre_eco1.toml``) with the limits of ``fre``.
+
+RTL change
+~~~~~~~~~~
+
+SCORE_MIN is a 16-bit configuration register in u_regs beside EDGE_MIN, on clk with the core reset, written and locked like EDGE_MIN, with one more decode and read-data term. u_ctrl compares the saturated score field (``score_field``, the value that a passing beat carries) with SCORE_MIN as signed numbers in the cycle in which the search ends, and a lower score takes the same path as a failed search, so the edge sampler and the fit are never started for it. No port changes.
+
+ECO set
+~~~~~~~
+
+The patched RTL is synthesized with the unchanged synthesis script. The ECO set is every register whose next state differs between that netlist and release 1.1's. It is found by the equivalence checker (``make`` target ``build/eco1/eco_set/registers.txt``): the 16 new registers are cut into free inputs of both netlists, and each round also cuts the registers that the checker found to differ, until the rest is proved equal register by register. Three rounds give 28 changed registers:
+
+- u_regs: ack_rdata[15:0] and ack_error, the read data and error of the register access
+- u_ctrl: state[2:0], slot_failed[3:0], beat_valid, beat_error, beat_first and circle_start
+
+state[3], job_failed and every register outside u_regs and u_ctrl are proved unchanged. The 44 registers (28 changed, 16 new) keep their names, so the fan-in cone of each is copied from the patched netlist (``eco/eco1/cones.py``) back to register, macro and port pins, which the database holds under the same names. A changed register keeps its cell, clock, reset and scan connection, and only its data input moves to the copied cone. The cells that the copies replace are swept from the old data inputs back, a gate at a time while it drives nothing.
+
+.. list-table:: Cells of the edit
+   :header-rows: 1
+
+   * - unit
+     - copied gates
+     - new flops
+     - removed cells
+   * - u_regs
+     - 467
+     - 16
+     - 268
+   * - u_ctrl
+     - 147
+     - 0
+     - 47
+   * - other (top-level gates, u_mbist, u_results, release repair buffers)
+     - 17
+     - 0
+     - 22
+
+The read-data multiplexer of bits 15:0 is most of the copy, because each of those bits now also selects SCORE_MIN. The figures after repair and routing are in the record of the release 1.2 run.
+
+Placement
+~~~~~~~~~
+
+The ECO stages lock every cell of release 1.1 and take out the fill. Each new cell first goes to the mean place of the cells that it connects to, repeated until the copied cones settle, and the legalizer then puts it on the nearest free site, moving only new cells. In release 1.1 u_regs lies in the north-west quarter (x 296 to 1,109 um, y 1,081 to 1,444 um) beside the APB bridge, and u_ctrl spreads east of it (x 806 to 1,902 um) between the score unit and the result slice, so the read-data cone lands in u_regs' area and the comparator between the score unit's peak registers and u_ctrl. The new flops sit at x 690 to 821 um, y 1,168 to 1,259 um, inside u_regs' area. Where a leaf net already carries eight loads, the fanout limit that sign-off holds, a new buffer takes one load of the nearest net of that signal and the new cells join its output. Fill goes back after routing.
+
+The copied gates were sized by synthesis for a compact placement, and the comparator now spans from the score unit to u_ctrl, so the edit repairs setup on the new cells with a margin of 0.6 ns on placement estimates, and the route stage repairs them again on extracted wires with a margin of 0.3 ns. Every cell and untouched net of release 1.1 is dont_touch meanwhile.
+
+Clock, scan enable and chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 16 new flops are sg13g2_sdfrbpq_1, like every flop. No leaf of the clk tree or the scan_en tree can take another sink, so the flops go in two groups of eight by x, and each group gets a new clock leaf and a new scan_en leaf. A new leaf copies the cell of the nearest existing leaf and hangs from that leaf's parent where the parent has fanout to spare, so it sits at the same depth of its tree: the clock leaves under clknet_6_23__f_clk and clknet_6_20__f_clk (sg13g2_buf_4, 41 um from their sibling leaves), the scan_en leaves under scan_enable_2_50 and scan_enable_2_44 (sg13g2_buf_1). Their resets come from the net of u_regs.ack's reset pin and the nets behind its buffers. The flops are appended, in order of x, to the end of the clk chain whose last flop lies nearest to them, chain 4 (scan_out[4]), ahead of its output buffer. That chain grows from 1,051 to 1,067 flops, 1.5% above the next longest clk chain of 1,052, inside the 10% balance.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+The [frozen] table of ``signoff/fre_eco1.toml`` starts from release 1.1's final DEF as ``make`` rebuilds it and keeps ports, pins, pin order, outline, placement and the clock tree. Its except list is written from the edit stage's report by ``eco/eco1/frozen_except.py``, and ``make`` fails when the committed list differs from what the edit did:
+
+- the removed cells of the replaced cones, by name, which placement counts as changes
+- the 16 new flops, which are new sinks of the clock tree, and the two new clock leaves
+
+Fill is not compared by the placement item, and the fill cells that change around the new cells need no entry. Nothing else of release 1.1 may move, and the edit stage itself fails when a release cell has moved. The goals of the level bound cells added, cells moved (0) and nets rerouted from the figures of this ECO with a margin.

@@ -266,3 +266,43 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      - 0
      - 1,846,289
      - ``2026-12-24-release-1.1.rst``
+   * - ECO 1, first route (layout tool's timing)
+     - not committed
+     - ECO routed
+     - -1.65
+     - -12.34
+     - +0.11
+     - incremental, none
+     - 0
+     -
+     - ``2026-12-24-release-1.2.rst``
+   * - ECO 1, new cells repaired at 0.6 ns, sign-off slack and frozen checks
+     - not committed
+     - ECO routed, part of the sign-off
+     - +0.019
+     - 0.00
+     - +0.109
+     - incremental, none
+     - 0
+     -
+     - ``2026-12-24-release-1.2.rst``
+   * - ECO 1, repaired again on extracted wires, whole sign-off without DRC, power and IR
+     - 22b8f83
+     - ECO routed, sign-off stopped after 42 minutes
+     - slack check passed
+     -
+     -
+     - incremental, none
+     - 0
+     -
+     - ``2026-12-24-release-1.2.rst`` (parasitics failed on 43 nets named with bare brackets)
+   * - release 1.2, from empty
+     - 94b1381
+     - GDS, whole sign-off of fre and fre_eco1, views
+     - +0.185
+     - 0.00
+     - +0.109
+     - incremental, none
+     - 0
+     - 1,850,272
+     - ``2026-12-24-release-1.2.rst``

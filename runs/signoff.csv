@@ -16,3 +16,20 @@ fre,setup_slack_ns,0.452794
 fre,synth_cells,57050
 fre,timed_endpoints,41713
 fre,wire_length_um,4.72349e+06
+fre_eco1,bench_job_end_ns,705227
+fre_eco1,bench_job_start_ns,130694
+fre_eco1,bench_region_cycles,17142
+fre_eco1,cell_area_um2,1.02214e+06
+fre_eco1,core_area_um2,3.41239e+06
+fre_eco1,die_area_um2,3.49536e+06
+fre_eco1,die_aspect,1.60013
+fre_eco1,excepted_endpoints,19524
+fre_eco1,exceptions,23
+fre_eco1,hold_slack_ns,0.109345
+fre_eco1,max_delays_ns,68.333
+fre_eco1,period_ns,8.333
+fre_eco1,power_mw,38.9419
+fre_eco1,setup_slack_ns,0.185175
+fre_eco1,synth_cells,57235
+fre_eco1,timed_endpoints,41825
+fre_eco1,wire_length_um,4.8017e+06

@@ -114,3 +114,14 @@ eco1_except_check_selftest: $(ECO1_DEF)
 .PHONY: eco1_set_selftest
 eco1_set_selftest: $(ECO1_NETLIST) $(NETLIST)
 	$(call find_eco_set_selftest,$(NETLIST),$(ECO1_NETLIST),$(ECO1_NEW_REGISTERS),$(ECO1_DIR)/eco_set_selftest)
+
+# PICTURE
+# runs/eco1_cells.png, the new cells over u_regs, u_ctrl and the macros
+ECO1_MACRO_SIZES := RM_IHPSG13_1P_512x64_c2_bm_bist=784.48x191.34 RM_IHPSG13_1P_256x32_c2_bm_bist=416.64x118.78 \
+    RM_IHPSG13_1P_256x16_c2_bm_bist=236.8x118.78
+
+.PHONY: eco1_picture
+eco1_picture: $(ECO1_DEF) eco/eco1/picture.py
+	python3 eco/eco1/picture.py $(ECO1_DEF) $(ECO1_DIR)/release_cells.txt $(ECO1_DIR)/cells.svg \
+	    $(addprefix --macro-size ,$(ECO1_MACRO_SIZES))
+	convert $(ECO1_DIR)/cells.svg -colors 16 runs/eco1_cells.png

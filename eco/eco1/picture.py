@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Draw where the ECO's new cells lie, as SVG.
+
+New cells are red, the release's cells of u_regs blue and of u_ctrl green, and the SRAM macros grey.
+"""
+import argparse
+import re
+
+COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \) (\w+)", re.M)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("release_cells")
+    parser.add_argument("svg")
+    parser.add_argument("--macro-size", action="append", default=[], help="MASTER=WIDTHxHEIGHT in um")
+    options = parser.parse_args()
+
+    text = open(options.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    sizes = {}
+    for item in options.macro_size:
+        master, size = item.split("=")
+        sizes[master] = [float(value) for value in size.split("x")]
+    release = set(open(options.release_cells).read().split())
+
+    width = 1200.0
+    scale = width / (die[2] - die[0])
+    height = (die[3] - die[1]) * scale
+
+    def point(x, y):
+        return x * scale, height - y * scale
+
+    shapes = [f'<rect x="0" y="0" width="{width:.0f}" height="{height:.0f}" fill="white" stroke="black"/>']
+    section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    counts = {"new": 0}
+    for name, master, x, y, orient in COMPONENT.findall(section):
+        x, y = int(x) / units, int(y) / units
+        if master in sizes:
+            macro_width, macro_height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                macro_width, macro_height = macro_height, macro_width
+            left, top = point(x, y + macro_height)
+            shapes.append(f'<rect x="{left:.1f}" y="{top:.1f}" width="{macro_width * scale:.1f}" '
+                          f'height="{macro_height * scale:.1f}" fill="#d0d0d0" stroke="#808080"/>')
+            continue
+        if name.startswith("FILLER_"):
+            continue
+        left, top = point(x, y)
+        if name not in release:
+            counts["new"] += 1
+            shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="2.2" fill="#d00000"/>')
+        elif name.startswith("u_regs."):
+            shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="0.8" fill="#6080ff"/>')
+        elif name.startswith("u_ctrl."):
+            shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="0.8" fill="#20a040"/>')
+    with open(options.svg, "w") as svg:
+        svg.write(f'<svg xmlns="http://www.w3.org/2000/svg" width="{width:.0f}" height="{height:.0f}">\n')
+        svg.write("\n".join(shapes) + "\n</svg>\n")
+    print(f"{options.svg}: {counts['new']} new cells drawn")
+
+
+if __name__ == "__main__":
+    main()
