@@ -134,6 +134,8 @@ Not checked
 
 - The patched bench checks the beats, the status and the transform beats after a score failure, not that the edge sampler and the fit stay idle for the failed fiducial.
 - The four-state reset check holds every control output known after reset with the new flops in the design, but its traffic never takes a job to the end of a search, where SCORE_MIN is read.
+- The bench's presetn test of SCORE_MIN runs with the core idle, and its reset sweep cuts template accesses only, never a SCORE_MIN write.
+- The ECO has no placed database of its own, so the floorplan check reads its routed DEF against release 1.1's floorplan record. It skips the fit cluster's fences there, which are released before the clock tree, and ``place_check_tool`` (constraints, macros and supplies on the placed database) was not run on it. The sign-off's placement, macro, grid and constraint checks did run on the ECO's layout.
 - The ``rtl`` check of ``fre_eco1``, like that of ``fre``, rests the lane accumulator bits on random runs, with a note. The project's own proof covers every register of the ECO's routed netlist against the patched RTL in functional mode.
 
 Picture

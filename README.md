@@ -50,7 +50,7 @@ The block is flat, so there is no flat timing across a hierarchy to check. The S
 ### Open
 
 - Release 1.2's ECO added 714 cells and removed 337, against the plan's 80 to 120 for the new logic, because it copies the whole fan-in cones of the 44 registers that the change reaches, the read-data multiplexer of bits 15:0 among them. Its goals in `signoff/fre_eco1.toml` bound that size, and no cell of release 1.1 moved.
-- Release 1.2's bench checks the result beats, status and transform after a score failure, but not that the edge sampler and the fit stay idle for the failed fiducial. Its four-state reset check holds every control output known with the new flops in the design, but does not drive a job to the end of a search, where SCORE_MIN is read.
+- Release 1.2's bench checks the result beats, status and transform after a score failure, but not that the edge sampler and the fit stay idle for the failed fiducial. Its presetn test of SCORE_MIN runs with the core idle, and no reset in its sweep cuts a SCORE_MIN write. Its four-state reset check holds every control output known with the new flops in the design, but does not drive a job to the end of a search, where SCORE_MIN is read. The floorplan check reads the ECO's routed DEF, without the fit cluster's fences, which exist only before the clock tree (`runs/2026-12-24-release-1.2.rst`).
 - The sign-off's `rtl` check compares the routed netlist with the RTL, register by register. It proves 6,602 of 7,449 registers and rests 847 of 24,123 compare points (lane accumulator bits) on 64 random runs of 20,000 cycles, which it passes with a note. That is the sign-off's own verdict and is left as it is. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full in functional mode, and the sign-off's `equiv` check proves the routed netlist equal to the synthesized one.
 - The density rules were not run, and the block ships without metal fill. The locked limits hold no density deck, because the chip's fill and its density check cover the block (`doc/integration.rst`).
 - The IR drop treats every TopMetal1 pin shape as an ideal supply, so it leaves out the chip's bumps and TopMetal2 grid.
