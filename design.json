@@ -25,7 +25,8 @@
       "+test=degenerate",
       "+test=limits",
       "+test=mbist",
-      "+test=scan"
+      "+test=scan",
+      "+test=score_min"
     ]
   },
   "spec": "doc/interface.rst",

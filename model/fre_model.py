@@ -2,7 +2,7 @@
 
 import math
 
-from fre_arith import normalize16, trunc_div
+from fre_arith import normalize16, trunc_div, wrap
 from fit_program import fit_circle, fit_transform
 
 REGION = 128
@@ -13,6 +13,7 @@ COARSE_POSITIONS = 25
 FINE_POSITIONS = 5
 RAYS = 64
 SAMPLES = 32
+SCORE_MIN_RESET = 0x8000
 
 
 def round_away(value):
@@ -225,14 +226,17 @@ class FiducialResult:
         self.score = 0
         self.detail = {}
 
+    def beat_score(self):
+        return min(self.score, 32767)
+
     def beat(self):
         if not self.ok:
             return 0
         return (self.center_x & 0xFFFF) | (self.radius & 0xFFFF) << 32 | (self.center_y & 0xFFFF) << 16 \
-            | (min(self.score, 32767) & 0xFFFF) << 48
+            | (self.beat_score() & 0xFFFF) << 48
 
 
-def measure(image, coarse_template, fine_template, edge_min):
+def measure(image, coarse_template, fine_template, edge_min, score_min=SCORE_MIN_RESET):
     result = FiducialResult()
     quarter = quarter_image(image)
     coarse_scores = coarse_search(quarter, coarse_template)
@@ -250,12 +254,19 @@ def measure(image, coarse_template, fine_template, edge_min):
     offset_x, offset_y = subpixel(fine_scores, fine_x, fine_y)
     center_x = (corner_x + fine_x + 15) * 256 + 128 + offset_x
     center_y = (corner_y + fine_y + 15) * 256 + 128 + offset_y
-    points, rays = edge_points(image, center_x, center_y, edge_min)
-    ok, fit_x, fit_y, radius = fit_circle(points, center_x, center_y)
     result.detail.update(coarse=(coarse_value, coarse_x, coarse_y), fine=(fine_value, fine_x, fine_y),
                          corner=(corner_x, corner_y), offset=(offset_x, offset_y),
-                         ray_center=(center_x, center_y), points=len(points))
+                         ray_center=(center_x, center_y))
     result.score = fine_value
+
+    # score test on the saturated beat field, before the edge sampler
+    if result.beat_score() < wrap(score_min, 16):
+        result.detail["fail"] = "score"
+        return result
+
+    points, rays = edge_points(image, center_x, center_y, edge_min)
+    ok, fit_x, fit_y, radius = fit_circle(points, center_x, center_y)
+    result.detail["points"] = len(points)
     if not ok:
         result.detail["fail"] = "circle fit"
         return result
@@ -288,7 +299,7 @@ def transform_beats(slots, results, origins, nominals):
 
 
 def board(job, regions):
-    """job: slots, slot types, origins, nominal positions, edge threshold and templates.
+    """job: slots, slot types, origins, nominal positions, edge and score thresholds and templates.
     regions: one image per slot, or None for a slot whose region had a framing error.
     Returns the result stream as (data, error) pairs, first and last beats implied by position."""
     results = []
@@ -300,7 +311,8 @@ def board(job, regions):
             result = FiducialResult()
             result.detail["fail"] = "framing"
         else:
-            result = measure(image, job["coarse"][kind], job["fine"][kind], job["edge_min"])
+            result = measure(image, job["coarse"][kind], job["fine"][kind], job["edge_min"],
+                             job.get("score_min", SCORE_MIN_RESET))
         results.append(result)
         stream.append((result.beat(), not result.ok))
     stream.extend(transform_beats(job["slots"], results, job["origins"], job["nominals"]))

@@ -6,7 +6,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from fre_model import REGION, FINE, COARSE, board, measure  # noqa: E402
+from fre_model import REGION, FINE, COARSE, SCORE_MIN_RESET, board, measure  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -21,7 +21,7 @@ EDGE_MIN = 0x200
 
 # Run codes, shared with tb/fre_tb.sv
 RUNS = {"workload": 1, "boards": 2, "stalls": 3, "apb": 4, "resets": 5, "framing": 6, "degenerate": 7, "mbist": 8,
-        "limits": 9}
+        "limits": 9, "score_min": 10}
 
 # Template codes: a fiducial type's data, zeros, or not used by the job
 ZERO = 4
@@ -155,10 +155,10 @@ def build_images():
 RESULTS = {}
 
 
-def result_of(name, fine_code, coarse_code, edge_min=EDGE_MIN):
-    key = (name, fine_code, coarse_code, edge_min)
+def result_of(name, fine_code, coarse_code, edge_min=EDGE_MIN, score_min=SCORE_MIN_RESET):
+    key = (name, fine_code, coarse_code, edge_min, score_min)
     if key not in RESULTS:
-        RESULTS[key] = measure(IMAGES[name], coarse_for(coarse_code), fine_for(fine_code), edge_min)
+        RESULTS[key] = measure(IMAGES[name], coarse_for(coarse_code), fine_for(fine_code), edge_min, score_min)
     return RESULTS[key]
 
 
@@ -171,6 +171,7 @@ class Job:
         self.types = types if types is not None else [IMAGE_KIND[name] for name in names]
         self.codes = codes if codes is not None else {kind: (kind, kind) for kind in set(self.types)}
         self.edge_min = EDGE_MIN
+        self.score_min = SCORE_MIN_RESET
         self.origins = [(0, 0)] * 4
         self.nominals = [(0, 0)] * 4
         self.failed = set()
@@ -179,7 +180,7 @@ class Job:
 
     def result(self, slot):
         fine_code, coarse_code = self.codes[self.types[slot]]
-        return result_of(self.names[slot], fine_code, coarse_code, self.edge_min)
+        return result_of(self.names[slot], fine_code, coarse_code, self.edge_min, self.score_min)
 
     def centre(self, slot):
         result = self.result(slot)
@@ -217,7 +218,7 @@ class Job:
 
     def expect(self):
         kinds = set(self.types[:self.slots])
-        spec = {"slots": self.slots, "types": self.types, "edge_min": self.edge_min,
+        spec = {"slots": self.slots, "types": self.types, "edge_min": self.edge_min, "score_min": self.score_min,
                 "origins": self.origins, "nominals": self.nominals,
                 "coarse": {kind: coarse_for(self.codes[kind][1]) for kind in kinds},
                 "fine": {kind: fine_for(self.codes[kind][0]) for kind in kinds}}
@@ -421,7 +422,42 @@ def build_jobs():
     job.place(0, (700.0, 900.0))
     job.default_segments()
     jobs.append(job)
+
+    # SCORE_MIN
+    # Each job is placed at the reset threshold and then given its own. A fine template of the
+    # opposite contrast gives negative scores, while the coarse search still finds the fiducial.
+    inverse = {1: (0, 1), 0: (0, 0)}
+    names = ["disc_a", "bull_a", "ring_a"]
+    lowest = min(beat_score(placed_board("score_min", names, AFFINE)))
+    jobs.append(scored_board(names, AFFINE, lowest, passing=[0, 1, 2]))
+    jobs.append(scored_board(names, AFFINE, lowest + 1, passing=[0, 2]))
+    jobs.append(scored_board(["copy_inside", "copy_edge"], SCALED, 0x7FFF, passing=[0, 1]))
+    jobs.append(scored_board(["copy_edge", "dark_a"], SCALED, 0x4000, passing=[0], types=[1, 0],
+                             codes={1: (1, 1), 0: (0, 1)}))
+    names = ["dark_a", "copy_inside", "disc_b"]
+    jobs.append(scored_board(names, AFFINE, 0xC000, passing=[0, 2], types=[1, 1, 0], codes=inverse))
+    lowest = min(beat_score(placed_board("score_min", names, AFFINE, types=[1, 1, 0], codes=inverse)))
+    jobs.append(scored_board(names, AFFINE, lowest, passing=[0, 1, 2], types=[1, 1, 0], codes=inverse))
     return jobs
+
+
+def beat_score(job):
+    return [job.result(slot).beat_score() for slot in range(job.slots)]
+
+
+def scored_board(names, transform, threshold, passing, types=None, codes=None):
+    """A placed board at SCORE_MIN = threshold, where exactly the slots in passing pass."""
+    job = placed_board("score_min", names, transform, types=types, codes=codes)
+    scores = beat_score(job)
+    assert all(job.result(slot).ok for slot in range(job.slots)), names
+    job.score_min = threshold & 0xFFFF
+    for slot in range(job.slots):
+        result = job.result(slot)
+        if slot in passing:
+            assert result.ok and scores[slot] >= signed(threshold, 16), (names[slot], scores[slot], threshold)
+        else:
+            assert result.detail.get("fail") == "score", (names[slot], scores[slot], threshold)
+    return job
 
 
 # OUTPUT
@@ -480,7 +516,8 @@ def job_words(job, sequence, first_segment):
 
 def describe(job, sequence):
     beats = " ".join(("E" if error else "") + f"{value:016x}" for value, error in job.stream)
-    return f"{job.run}[{sequence}] slots {job.slots} failed {sorted(job.failed)}: {beats}"
+    threshold = "" if job.score_min == SCORE_MIN_RESET else f" score_min {job.score_min:04x}"
+    return f"{job.run}[{sequence}] slots {job.slots} failed {sorted(job.failed)}{threshold}: {beats}"
 
 
 def main():
@@ -515,6 +552,7 @@ def main():
     write_words(CASES / "templates.hex", template_words(), 8)
     write_words(CASES / "segments.hex", segments, 16)
     write_words(CASES / "jobs.hex", records, 16)
+    write_words(CASES / "score_min.hex", [job.score_min for job in jobs], 4)
     print(f"{len(names)} regions, {len(segments)} segments, {len(jobs)} jobs")
 
 

@@ -7,6 +7,7 @@ module fre_ctrl (
     input  logic            start,
     input  logic [1:0]      slots_minus_one,
     input  logic [3:0][1:0] template_type,
+    input  logic [15:0]     score_min,
     output logic            busy,
     output logic            job_done,          // pulse with job_failed
     output logic            job_failed,
@@ -73,6 +74,7 @@ module fre_ctrl (
     logic        beat_taken;
     logic        transform_open;
     logic [15:0] score_field;
+    logic        score_low;
 
     assign last_slot      = (slot == slots_minus_one);
     assign beat_taken     = beat_valid && beat_ready;
@@ -84,6 +86,9 @@ module fre_ctrl (
 
     // +1.0 (32768) has no Q1.15 code and is sent as 0x7FFF
     assign score_field = (!peak_score[16] && peak_score[15]) ? 16'h7FFF : peak_score[15:0];
+
+    // The test takes the score as the beat carries it, before a failure clears the beat
+    assign score_low = $signed(score_field) < $signed(score_min);
 
     // SEQUENCE
     always_ff @(posedge clk or negedge rst_sync_n) begin
@@ -138,7 +143,7 @@ module fre_ctrl (
                 end
 
                 SEARCH: begin
-                    if (search_done && search_failed) begin
+                    if (search_done && (search_failed || score_low)) begin
                         slot_failed[slot] <= 1'b1;
                         beat_valid        <= 1'b1;
                         beat_error        <= 1'b1;

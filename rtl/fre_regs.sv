@@ -25,6 +25,7 @@ module fre_regs (
     output logic [1:0]       slots_minus_one,
     output logic [3:0][1:0]  template_type,
     output logic [15:0]      edge_min,
+    output logic [15:0]      score_min,
     output logic [3:0][11:0] origin_x,
     output logic [3:0][11:0] origin_y,
     output logic [3:0][19:0] nominal_x,
@@ -119,6 +120,10 @@ module fre_regs (
                     read_value = {16'd0, edge_min};
                     locked     = req_write;
                 end
+                5'd5: begin
+                    read_value = {16'd0, score_min};
+                    locked     = req_write;
+                end
                 default: mapped = 1'b0;
             endcase
         end else if (is_memory) begin
@@ -205,6 +210,7 @@ module fre_regs (
             slots_minus_one <= '0;
             template_type   <= '0;
             edge_min        <= 16'h0200;
+            score_min       <= 16'h8000;
             origin_x        <= '0;
             origin_y        <= '0;
             nominal_x       <= '0;
@@ -227,6 +233,7 @@ module fre_regs (
                         template_type   <= req_wdata[15:8];
                     end
                     5'd4: edge_min <= req_wdata[15:0];
+                    5'd5: score_min <= req_wdata[15:0];
                     default: ;
                 endcase
             end

@@ -87,6 +87,7 @@ module fre_top #(
     logic [1:0]       slots_minus_one;
     logic [3:0][1:0]  template_type;
     logic [15:0]      edge_min;
+    logic [15:0]      score_min;
     logic [3:0][11:0] origin_x;
     logic [3:0][11:0] origin_y;
     logic [3:0][19:0] nominal_x;
@@ -151,6 +152,7 @@ module fre_top #(
         .slots_minus_one (slots_minus_one),
         .template_type   (template_type),
         .edge_min        (edge_min),
+        .score_min       (score_min),
         .origin_x        (origin_x),
         .origin_y        (origin_y),
         .nominal_x       (nominal_x),
@@ -213,6 +215,7 @@ module fre_top #(
         .start             (job_start),
         .slots_minus_one   (slots_minus_one),
         .template_type     (template_type),
+        .score_min         (score_min),
         .busy              (job_busy),
         .job_done          (job_done),
         .job_failed        (job_failed),

@@ -1,39 +1,0 @@
-{
-  "top": "fre_top",
-  "files": ["build/eco1/src/rtl/*.sv"],
-  "inc": [],
-  "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
-  ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {
-    "top": "fre_tb",
-    "files": ["build/eco1/src/tb/fre_tb.sv"],
-    "inc": [],
-    "data": ["build/eco1/src/tests/cases"],
-    "seconds": 12,
-    "plusargs": [
-      "+test=workload",
-      "+test=boards",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=apb",
-      "+test=resets",
-      "+test=framing",
-      "+test=degenerate",
-      "+test=limits",
-      "+test=mbist",
-      "+test=scan",
-      "+test=score_min"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco1/src/model/fre_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
-  "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/fre_func.sdc"]},
-  "goal": {"figure": "bench_region_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}
