@@ -1,0 +1,24 @@
+# FINGERPRINT SELF-TESTS
+# The base-layer compare must fail on a copy with one standard cell moved by a site, and pass on
+# a copy with a Metal3 shape added and on a flattened one. The cases are two rows of the kit's
+# cells, or a copy of FINGERPRINT_GDS (a block's GDS, say) where that is given.
+FINGERPRINT_DIR ?= build/fingerprint
+FINGERPRINT_GDS ?=
+FINGERPRINT_CASES := $(FINGERPRINT_DIR)/cases
+
+.PHONY: fingerprint_selftest fingerprint_metal_selftest
+
+$(FINGERPRINT_CASES)/base.gds: eco/fingerprint_cases.py $(FINGERPRINT_GDS)
+	$(PYTHON_EXE) eco/fingerprint_cases.py $(FINGERPRINT_CASES) $(if $(FINGERPRINT_GDS),--from $(FINGERPRINT_GDS))
+
+fingerprint_selftest: $(FINGERPRINT_CASES)/base.gds scripts/gds_fingerprint.py
+	! $(PYTHON_EXE) scripts/gds_fingerprint.py compare $< $(FINGERPRINT_CASES)/moved.gds \
+	    > $(FINGERPRINT_DIR)/moved.txt 2>&1
+	@grep -h "^FAIL base layers differ" $(FINGERPRINT_DIR)/moved.txt
+
+fingerprint_metal_selftest: $(FINGERPRINT_CASES)/base.gds scripts/gds_fingerprint.py
+	$(PYTHON_EXE) scripts/gds_fingerprint.py compare $< $(FINGERPRINT_CASES)/metal3.gds
+	$(PYTHON_EXE) scripts/gds_fingerprint.py print $< > $(FINGERPRINT_DIR)/base.txt
+	$(PYTHON_EXE) scripts/gds_fingerprint.py compare $(FINGERPRINT_DIR)/base.txt $(FINGERPRINT_CASES)/metal3.gds
+	! cmp -s $< $(FINGERPRINT_CASES)/metal3.gds
+	$(if $(FINGERPRINT_GDS),,$(PYTHON_EXE) scripts/gds_fingerprint.py compare $< $(FINGERPRINT_CASES)/flat.gds)
