@@ -8,9 +8,12 @@ source $platform/setRC.tcl
 set eco_dir $::env(ECO_DIR)
 
 # FILL
-# The sites that the release's fill gave up to new cells are filled again around them.
-filler_placement $fill_cells
-global_connect
+# The sites that the release's fill gave up to new cells are filled again around them. A
+# metal-only ECO never took the fill out.
+if {!([info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) eq "1")} {
+    filler_placement $fill_cells
+    global_connect
+}
 check_placement -verbose
 
 # FINAL LAYOUT

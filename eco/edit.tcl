@@ -11,6 +11,8 @@ source $::env(ECO_CONES)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set eco_dir $::env(ECO_DIR)
+set eco_name $::env(ECO_NAME)
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) eq "1"}]
 set max_fanout 8
 set touched_nets {}
 set new_insts {}
@@ -102,15 +104,18 @@ proc touch {net} {
 
 # The scan_en tree's nets are dont_touch, so that repair leaves them alone. The ECO lifts that
 # for the one connection and sets it again.
-proc connect {iterm net} {
+proc disconnect {iterm} {
     set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        touch $old
-        set held [$old isDoNotTouch]
-        $old setDoNotTouch 0
-        $iterm disconnect
-        $old setDoNotTouch $held
-    }
+    if {$old eq "NULL"} return
+    touch $old
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $held
+}
+
+proc connect {iterm net} {
+    disconnect $iterm
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
     $iterm connect $net
@@ -171,15 +176,59 @@ proc leaf_net {ref} {
 
 # FROZEN STATE
 # Every cell of the release stays locked until the end, so that legalization and repair move
-# only the new ones.
-remove_fillers
+# only the new ones. A metal-only edit keeps the fill, since new cells take spare cells' sites.
+if {!$metal_only} {
+    remove_fillers
+}
 set release_status {}
 set release_places {}
+set release_masters {}
 foreach inst [$block getInsts] {
     dict set release_status [$inst getName] [$inst getPlacementStatus]
     dict set release_places [$inst getName] [$inst getLocation]
+    dict set release_masters [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+    }
+}
+
+# SPARE CELLS
+# A metal-only edit maps every new cell onto a free spare of the same master. A spare gate is
+# free while all its inputs are on its group's tie-low nets, a spare flop while its D is.
+proc spare_free {inst} {
+    global scan_flop
+    set tied 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$inst getMaster] getName] eq $scan_flop && [[$iterm getMTerm] getName] ne "D"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match spare_g*_tie* [$net getName]]} { return 0 }
+        set tied 1
+    }
+    return $tied
+}
+
+set free_spares {}
+set spare_needs {}
+if {$metal_only} {
+    foreach inst [$block getInsts] {
+        if {[string match spare_g* [$inst getName]] && [spare_free $inst]} {
+            dict lappend free_spares [[$inst getMaster] getName] $inst
+        }
+    }
+    set needed {}
+    foreach gate $eco_gates { dict incr needed [lindex $gate 1] }
+    foreach register $eco_registers {
+        if {[lindex $register 0] eq "new"} { dict incr needed $scan_flop }
+    }
+    set short {}
+    dict for {master count} $needed {
+        set have [expr {[dict exists $free_spares $master] ? [llength [dict get $free_spares $master]] : 0}]
+        puts "spares $master: $count needed, $have free"
+        if {$count > $have} { lappend short "$master ($count needed, $have free)" }
+    }
+    if {[llength $short] > 0} {
+        error "metal-only edit: too few free spare cells of [join $short {, }]"
     }
 }
 
@@ -240,6 +289,14 @@ foreach register $eco_registers {
         $d disconnect
     } else {
         set inst [$block findInst [db_name $name]]
+        # A spare flop keeps its clock, scan and reset nets, so the reset becomes a condition
+        # on which spare it can take.
+        if {$metal_only} {
+            foreach {pin ref} $pins {
+                if {$pin ne "D"} { dict set spare_needs [$inst getName] $pin [leaf_net $ref] }
+            }
+            set pins [dict filter $pins key D]
+        }
     }
     connect_pins $inst $pins
 }
@@ -249,6 +306,10 @@ foreach register $eco_registers {
 # while a gate drives nothing but antenna diodes.
 set removed {}
 set pending $replaced_d
+if {$metal_only} {
+    puts "metal-only edit: the replaced cones stay in place, cut from [llength $replaced_d] register inputs"
+    set pending {}
+}
 while {[llength $pending] > 0} {
     set pending [lassign $pending name]
     set net [$block findNet $name]
@@ -341,8 +402,9 @@ for {set round 0} {$round < 40} {incr round} {
 # Where every such net is full, a new buffer takes over the load of the nearest net that lies
 # closest to the new cell, and the new cell joins the buffer's output.
 set split_count 0
+set fanout_buffer [expr {$metal_only ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
 proc split_net {net here} {
-    global place split_count
+    global place split_count eco_name fanout_buffer
     set best NULL
     foreach candidate [equivalent_nets $net] {
         if {[driven_by_new $candidate]} continue
@@ -357,9 +419,9 @@ proc split_net {net here} {
         }
     }
     if {$best eq "NULL"} { error "[$net getName] has no load to move" }
-    set name eco1_fanout_$split_count
+    set name ${eco_name}_fanout_$split_count
     incr split_count
-    set buffer [new_inst sg13g2_buf_2 $name]
+    set buffer [new_inst $fanout_buffer $name]
     set moved_to [new_net ${name}_net]
     connect $best $moved_to
     connect [$buffer findITerm A] $best_net
@@ -463,10 +525,11 @@ set groups {}
 for {set first 0} {$first < [llength $ordered]} {incr first $max_fanout} {
     lappend groups [lrange $ordered $first [expr {$first + $max_fanout - 1}]]
 }
+# Spare flops already hang from both trees.
 set index 0
-foreach group $groups {
-    add_leaf clk CLK $group eco1_clock_leaf_$index
-    add_leaf scan_en SCE $group eco1_scan_enable_leaf_$index
+foreach group [expr {$metal_only ? {} : $groups}] {
+    add_leaf clk CLK $group ${eco_name}_clock_leaf_$index
+    add_leaf scan_en SCE $group ${eco_name}_scan_enable_leaf_$index
     incr index
 }
 
@@ -497,84 +560,201 @@ proc chain_length {bterm} {
 }
 
 set clock_nets [tree_nets clk]
-set chains {}
-foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} continue
-    lassign [chain_length $bterm] length tail buffer last
-    set clock_net [[$last findITerm CLK] getNet]
-    lappend chains [list [$bterm getName] $length $tail $buffer $last [expr {[lsearch -exact $clock_nets $clock_net] >= 0}]]
-}
-set lengths [lmap chain $chains { lindex $chain 1 }]
-puts "chains before: $lengths"
-set first_flop [lindex $ordered 0]
-set best NULL
-foreach chain $chains {
-    lassign $chain port length tail buffer last on_clk
-    if {!$on_clk} continue
-    set far [expr {[distance [center $last] [dict get $place [$first_flop getName]]] \
-        + [distance [dict get $place [[lindex $ordered end] getName]] [center $buffer]] \
-        - [distance [center $last] [center $buffer]]}]
-    if {$best eq "NULL" || $far < $best_far} {
-        set best $chain
-        set best_far $far
+set chain_port {}
+# Spare flops already sit in chains of their own.
+if {!$metal_only && [llength $ordered] > 0} {
+    set chains {}
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} continue
+        lassign [chain_length $bterm] length tail buffer last
+        set clock_net [[$last findITerm CLK] getNet]
+        lappend chains [list [$bterm getName] $length $tail $buffer $last [expr {[lsearch -exact $clock_nets $clock_net] >= 0}]]
     }
+    set lengths [lmap chain $chains { lindex $chain 1 }]
+    puts "chains before: $lengths"
+    set first_flop [lindex $ordered 0]
+    set best NULL
+    foreach chain $chains {
+        lassign $chain port length tail buffer last on_clk
+        if {!$on_clk} continue
+        set far [expr {[distance [center $last] [dict get $place [$first_flop getName]]] \
+            + [distance [dict get $place [[lindex $ordered end] getName]] [center $buffer]] \
+            - [distance [center $last] [center $buffer]]}]
+        if {$best eq "NULL" || $far < $best_far} {
+            set best $chain
+            set best_far $far
+        }
+    }
+    lassign $best port length tail buffer last on_clk
+    set previous $tail
+    foreach flop $ordered {
+        connect [$flop findITerm SCD] $previous
+        set previous [[$flop findITerm Q] getNet]
+    }
+    connect [$buffer findITerm A] $previous
+    puts "chains after: [lmap chain $chains { expr {[lindex $chain 0] eq $port ? [lindex $chain 1] + [llength $ordered] : [lindex $chain 1]} }]"
+    puts "chain $port: $length flops, [llength $ordered] added after [$last getName], [format %.0f [expr {$best_far / 1000.0}]] um more wire"
+    set chain_port $port
 }
-lassign $best port length tail buffer last on_clk
-set previous $tail
-foreach flop $ordered {
-    connect [$flop findITerm SCD] $previous
-    set previous [[$flop findITerm Q] getNet]
-}
-connect [$buffer findITerm A] $previous
-puts "chains after: [lmap chain $chains { expr {[lindex $chain 0] eq $port ? [lindex $chain 1] + [llength $ordered] : [lindex $chain 1]} }]"
-puts "chain $port: $length flops, [llength $ordered] added after [$last getName], [format %.0f [expr {$best_far / 1000.0}]] um more wire"
 
 # LEGALIZATION
-foreach inst $new_insts {
-    set point [dict get $place [$inst getName]]
-    $inst setLocation [expr {int([lindex $point 0])}] [expr {int([lindex $point 1])}]
-    $inst setPlacementStatus PLACED
+proc mean_point {points} {
+    list [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 0 }]] / double([llength $points])}] \
+        [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / double([llength $points])}]
 }
-detailed_placement
+
+# The mean place of what a new cell connects to, with the planned place of a cell not yet placed.
+proc connection_center {inst} {
+    global place
+    set points {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer eq $inst} continue
+            if {[$peer getPlacementStatus] ne "NONE"} {
+                lappend points [center $peer]
+            } elseif {[dict exists $place [$peer getName]]} {
+                lappend points [dict get $place [$peer getName]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        }
+    }
+    if {[llength $points] == 0} { return [dict get $place [$inst getName]] }
+    mean_point $points
+}
+
+# The first buffer or delay cell's input, back to the net that drives the tree.
+proc tree_root {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|dlygate)_} [[$inst getMaster] getName]]} break
+        set net [input_net $inst]
+    }
+    return $net
+}
+
+proc spare_fits {spare name} {
+    global scan_flop clock_nets spare_needs
+    if {[[$spare getMaster] getName] ne $scan_flop} { return 1 }
+    if {[lsearch -exact $clock_nets [[$spare findITerm CLK] getNet]] < 0} { return 0 }
+    if {![dict exists $spare_needs $name]} { return 1 }
+    dict for {pin net} [dict get $spare_needs $name] {
+        if {[tree_root [[$spare findITerm $pin] getNet]] ne [tree_root $net]} { return 0 }
+    }
+    return 1
+}
+
+# A spare flop's Q can carry its scan chain on, and those loads move with it to the new net.
+proc take_spare {inst spare} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        lappend pins [[$iterm getMTerm] getName] $net [$iterm isOutputSignal]
+        disconnect $iterm
+    }
+    odb::dbInst_destroy $inst
+    foreach {pin net output} $pins {
+        set iterm [$spare findITerm $pin]
+        set old [$iterm getNet]
+        if {$output && $old ne "NULL" && $old ne $net} {
+            if {[llength [$old getBTerms]] > 0} { error "[$spare getName]/$pin drives a port" }
+            foreach other [$old getITerms] {
+                if {$other ne $iterm} { connect $other $net }
+            }
+        }
+        connect $iterm $net
+        if {$old ne "NULL" && $old ne $net && [llength [$old getITerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+}
+
+# A metal-only edit places nothing. Each new cell takes the free spare of its master nearest to
+# the mean of its connections, in the order in which the cells were made.
+set mapped {}
+if {$metal_only} {
+    set taken {}
+    foreach inst $new_insts {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set here [connection_center $inst]
+        set best NULL
+        foreach spare [expr {[dict exists $free_spares $master] ? [dict get $free_spares $master] : {}}] {
+            if {[dict exists $taken [$spare getName]] || ![spare_fits $spare $name]} continue
+            set far [distance $here [center $spare]]
+            if {$best eq "NULL" || $far < $best_far} {
+                set best $spare
+                set best_far $far
+            }
+        }
+        if {$best eq "NULL"} { error "metal-only edit: no free spare $master fits $name" }
+        dict set taken [$best getName] 1
+        take_spare $inst $best
+        lappend mapped [list $name [$best getName] $master]
+        puts "$name ($master) on [$best getName], [format %.0f [expr {$best_far / 1000.0}]] um from its connections"
+    }
+    set new_insts {}
+    set touched_nets [dict filter $touched_nets script {name net} { expr {[$block findNet $name] ne "NULL"} }]
+} else {
+    foreach inst $new_insts {
+        set point [dict get $place [$inst getName]]
+        $inst setLocation [expr {int([lindex $point 0])}] [expr {int([lindex $point 1])}]
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+}
 check_placement -verbose
 
 # TIMING OF THE NEW LOGIC
 # The copied cones were timed by synthesis as placed together, and here they span the units that
 # they join. Repair may size and buffer only the new cells and the nets that the edit touched, so
 # every other cell and net of the release is dont_touch meanwhile.
-set held_insts {}
-foreach inst [$block getInsts] {
-    if {[dict exists $release_status [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_insts $inst
-    }
-}
-set held_nets {}
-foreach net [$block getNets] {
-    if {![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-    }
-}
-# Placement estimates read about 0.3 ns better than the routed, extracted paths of these long
-# nets, so the aim is twice the flow's margin.
-set eco_setup_margin 0.6
-set_dont_use $dont_use
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-foreach inst $held_insts { $inst setDoNotTouch 0 }
-foreach net $held_nets { $net setDoNotTouch 0 }
-foreach inst [$block getInsts] {
-    if {![dict exists $release_status [$inst getName]]} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { touch [$iterm getNet] }
+# A metal-only edit can change no cell, so it only reports the timing.
+if {!$metal_only} {
+    set held_insts {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $release_status [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_insts $inst
         }
     }
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    # Placement estimates read about 0.3 ns better than the routed, extracted paths of these long
+    # nets, so the aim is twice the flow's margin.
+    set eco_setup_margin 0.6
+    set_dont_use $dont_use
+    estimate_parasitics -placement
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    foreach inst $held_insts { $inst setDoNotTouch 0 }
+    foreach net $held_nets { $net setDoNotTouch 0 }
+    foreach inst [$block getInsts] {
+        if {![dict exists $release_status [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { touch [$iterm getNet] }
+            }
+        }
+    }
+    detailed_placement
+    check_placement -verbose
+} else {
+    estimate_parasitics -placement
 }
-detailed_placement
-check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
 set touched_nets [dict filter $touched_nets script {name net} { expr {[$block findNet $name] ne "NULL"} }]
@@ -593,8 +773,15 @@ foreach inst [$block getInsts] {
         puts "FAIL moved $name from [dict get $release_places $name] to [$inst getLocation]"
         incr moved
     }
+    if {[[$inst getMaster] getName] ne [dict get $release_masters $name]} {
+        puts "FAIL resized $name from [dict get $release_masters $name] to [[$inst getMaster] getName]"
+        incr moved
+    }
 }
-if {$moved > 0} { error "$moved cells of the release moved" }
+if {$moved > 0} { error "$moved cells of the release moved or resized" }
+if {$metal_only && [llength [$block getInsts]] != [dict size $release_status]} {
+    error "metal-only edit: [llength [$block getInsts]] cells against the release's [dict size $release_status]"
+}
 
 # FANOUT
 set over 0
@@ -623,11 +810,14 @@ close $listing
 set record [open $eco_dir/edit.rpt w]
 puts $record "added [llength $new_insts]"
 puts $record "removed [llength $removed]"
+puts $record "mapped [llength $mapped]"
+if {$chain_port ne ""} { puts $record "chain_port $chain_port" }
 puts $record "touched_nets [dict size $touched_nets]"
 foreach item $removed { puts $record "removed_cell [lindex $item 0] [lindex $item 1]" }
 foreach inst $new_insts { puts $record "added_cell [$inst getName] [[$inst getMaster] getName]" }
+foreach item $mapped { puts $record "mapped_cell [join $item]" }
 foreach name [dict keys $touched_nets] { puts $record "touched_net $name" }
 close $record
-puts "added [llength $new_insts] cells, removed [llength $removed], [dict size $touched_nets] nets touched"
+puts "added [llength $new_insts] cells, mapped [llength $mapped] onto spares, removed [llength $removed], [dict size $touched_nets] nets touched"
 
 write_db $eco_dir/1_edit.odb
