@@ -12,7 +12,7 @@ import sys
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-CUT = HERE.parent / "eco" / "eco1" / "cut_registers.py"
+CUT = HERE.parent / "eco" / "cut_registers.py"
 
 JOB = """input_paths: [in/frozen.v, in/patched.v]
 verilog_design1_top: {top}
@@ -39,7 +39,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--frozen", required=True)
     parser.add_argument("--patched", required=True)
-    parser.add_argument("--new", required=True, help="regular expression for the registers that only the patch has")
+    parser.add_argument("--new", default="", help="regular expression for the registers that only the patch has, if any")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--clock", action="append", required=True)
@@ -61,7 +61,8 @@ def main():
     for round_number in range(1, options.rounds + 1):
         names = folder / "changed.txt"
         names.write_text("".join(name + "\n" for name in changed))
-        if run([sys.executable, str(CUT), options.patched, str(inputs / "patched.v"), "--cut", options.new,
+        new_cut = ["--cut", options.new] if options.new else []
+        if run([sys.executable, str(CUT), options.patched, str(inputs / "patched.v"), *new_cut,
                 "--names", str(names)], folder / "cut.log"):
             sys.exit((folder / "cut.log").read_text())
         if run([sys.executable, str(CUT), options.frozen, str(inputs / "frozen.v"), "--names", str(names),
@@ -91,9 +92,8 @@ def main():
     else:
         sys.exit(f"no proof after {options.rounds} rounds")
 
-    pattern = re.compile(options.new)
     registers = re.findall(r"^  sg13g2_\S+ \\?(\S+)\s*\(", Path(options.patched).read_text(), re.M)
-    new = [name for name in registers if pattern.search(name)]
+    new = [name for name in registers if options.new and re.search(options.new, name)]
     with open(folder / "registers.txt", "w") as listing:
         listing.writelines(f"changed {register}\n" for register in sorted(changed))
         listing.writelines(f"new {register}\n" for register in new)
