@@ -314,66 +314,100 @@ In the release 1.1 run both benches together catch 30 of 30 mutants, and 20 of 2
 
 The bench holds every full-rate region to 17,800 cycles, release 1.0's budget, which it keeps because the bench is frozen at that release. The sign-off goal holds the worst region to the recomputed 17,843. Either bound catches a unit that adds some 650 cycles or more to a region, well before the 20,000-cycle limit. A score unit that falls behind by one cycle a position adds only about 500, so the pass spacing check of the pin-level bench is what catches it.
 
-ECO 1: SCORE_MIN (release 1.2)
-------------------------------
+ECO procedure
+-------------
 
-Release 1.2 adds the SCORE_MIN register and its failure rule (``interface.rst``) to release 1.1 as a functional ECO on release 1.1's routed database. The RTL, testbench and flow of release 1.1 stay as they are, so ``make`` still rebuilds that database byte for byte. The change is a set of patches in ``eco/eco1/`` (RTL, model and case generator, testbench), which ``make`` applies to a copy in ``build/eco1/src``, and an ECO script of three layout stages on the database. It is signed off as the level ``fre_eco1`` (``signoff/fre_eco1.toml``) with the limits of ``fre``.
+A functional change after a release is made as an ECO on that release's routed database, so that everything the change does not need stays exactly as signed off. The base of the next ECO is release 1.3's routed database (``build/flow/route/final.odb``) and its GDS (``build/flow/final/fre_top.gds``). Release 1.3 carries groups of FIXED spare cells (instance names ``spare_gNNN_*``) with their own tie-low cells, so that the next fix can be made in metal alone.
 
-RTL change
-~~~~~~~~~~
+Files and targets
+~~~~~~~~~~~~~~~~~
 
-SCORE_MIN is a 16-bit configuration register in u_regs beside EDGE_MIN, on clk with the core reset, written and locked like EDGE_MIN, with one more decode and read-data term. u_ctrl compares the saturated score field (``score_field``, the value that a passing beat carries) with SCORE_MIN as signed numbers in the cycle in which the search ends, and a lower score takes the same path as a failed search, so the edge sampler and the fit are never started for it. No port changes.
+An ECO named NAME lives in ``eco/NAME/`` and builds in ``build/NAME/``. The scripts in ``eco/`` are shared by every ECO, and ``eco/eco.mk`` gives the targets with ``make ECO=NAME``. Without ECO every one of them stops at once with a message.
 
-ECO set
-~~~~~~~
-
-The patched RTL is synthesized with the unchanged synthesis script. The ECO set is every register whose next state differs between that netlist and release 1.1's. It is found by the equivalence checker (``make`` target ``build/eco1/eco_set/registers.txt``): the 16 new registers are cut into free inputs of both netlists, and each round also cuts the registers that the checker found to differ, until the rest is proved equal register by register. Three rounds give 28 changed registers:
-
-- u_regs: ack_rdata[15:0] and ack_error, the read data and error of the register access
-- u_ctrl: state[2:0], slot_failed[3:0], beat_valid, beat_error, beat_first and circle_start
-
-state[3], job_failed and every register outside u_regs and u_ctrl are proved unchanged. The 44 registers (28 changed, 16 new) keep their names, so the fan-in cone of each is copied from the patched netlist (``eco/eco1/cones.py``) back to register, macro and port pins, which the database holds under the same names. A changed register keeps its cell, clock, reset and scan connection, and only its data input moves to the copied cone. The cells that the copies replace are swept from the old data inputs back, a gate at a time while it drives nothing.
-
-.. list-table:: Cells of the edit
+.. list-table:: The ECO's folder
    :header-rows: 1
 
-   * - unit
-     - copied gates
-     - new flops
-     - removed cells
-   * - u_regs
-     - 467
-     - 16
-     - 268
-   * - u_ctrl
-     - 147
-     - 0
-     - 47
-   * - other (top-level gates, u_mbist, u_results, release repair buffers)
-     - 17
-     - 0
-     - 22
+   * - file
+     - contents
+   * - ``*.patch``
+     - the change to ``rtl``, ``model``, ``tb`` and ``tests/cases``, applied in name order
+   * - ``design.json``
+     - the design description with the paths of the patched copy in ``build/NAME/src``
+   * - ``frozen.toml``
+     - the [frozen] table, whose except list is written from the edit report, included by the ECO's sign-off level
+   * - ``settings.mk``
+     - ``ECO_NEW_REGISTERS``, a pattern of the registers that only the patched RTL has (empty if none), and ``ECO_METAL_ONLY``
 
-The read-data multiplexer of bits 15:0 is most of the copy, because each of those bits now also selects SCORE_MIN. The figures after repair and routing are in the record of the release 1.2 run.
+.. list-table:: Targets
+   :header-rows: 1
 
-Placement
-~~~~~~~~~
+   * - target
+     - result
+   * - ``eco_source``
+     - the sources copied and patched, every patch with no offset and no fuzz
+   * - ``eco_synth``
+     - the patched RTL synthesized with the unchanged script and constraints
+   * - ``eco_set``
+     - the registers whose next state differs, by rounds of the equivalence checker
+   * - ``eco_cones``
+     - the fan-in cones of those registers, copied from the patched netlist (``eco/cones.py``)
+   * - ``eco_edit``, ``eco_route``, ``eco_finish``
+     - the three layout stages on the release's database, then the final DEF
+   * - ``eco_gds``, ``eco_views``
+     - the GDS and the hand-off views, by the release's own merge and view stages
+   * - ``eco_fingerprint``
+     - the GDS fingerprint, and for a metal-only ECO the base-layer compare with the release
+   * - ``eco_checks``
+     - the release's own checks on the ECO's routed layout and patched RTL
+   * - ``eco_except_check``
+     - the committed except list against the edit report (``eco_except_write`` rewrites it)
+   * - ``eco_selftests``
+     - the self-tests of the except check, the register set, the routed proof and the scan shift
+   * - ``eco_inputs``
+     - all of the above, for the ECO's sign-off level
 
-The ECO stages lock every cell of release 1.1 and take out the fill. Each new cell first goes to the mean place of the cells that it connects to, repeated until the copied cones settle, and the legalizer then puts it on the nearest free site, moving only new cells. In release 1.1 u_regs lies in the north-west quarter (x 296 to 1,109 um, y 1,081 to 1,444 um) beside the APB bridge, and u_ctrl spreads east of it (x 806 to 1,902 um) between the score unit and the result slice, so the read-data cone lands in u_regs' area and the comparator between the score unit's peak registers and u_ctrl. The new flops sit at x 690 to 821 um, y 1,168 to 1,259 um, inside u_regs' area. Where a leaf net already carries eight loads, the fanout limit that sign-off holds, a new buffer takes one load of the nearest net of that signal and the new cells join its output. Fill goes back after routing.
+The release's checks run in a make of their own with ``FLOW_DIR`` pointed at the ECO. The ECO has no placed layout, so the placement checks read its routed DEF against the release's floorplan record.
 
-The copied gates were sized by synthesis for a compact placement, and the comparator now spans from the score unit to u_ctrl, so the edit repairs setup on the new cells with a margin of 0.6 ns on placement estimates, and the route stage repairs them again on extracted wires with a margin of 0.3 ns. Every cell and untouched net of release 1.1 is dont_touch meanwhile.
+Edit
+~~~~
 
-Clock, scan enable and chain
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Each register of the set keeps its name, so its cone is copied back to register, macro and port pins, which the database holds under the same names. A changed register keeps its cell, clock, reset and scan connection, and only its data input moves to the copied cone. Every cell of the release is locked, and the edit stage fails when one has moved or changed master. A leaf connection takes the nearest net of the same signal that has fewer than eight loads, the fanout limit that sign-off holds. Where every such net is full, a new buffer takes one load of the nearest one.
 
-The 16 new flops are sg13g2_sdfrbpq_1, like every flop. No leaf of the clk tree or the scan_en tree can take another sink, so the flops go in two groups of eight by x, and each group gets a new clock leaf and a new scan_en leaf. A new leaf copies the cell of the nearest existing leaf and hangs from that leaf's parent where the parent has fanout to spare, so it sits at the same depth of its tree: the clock leaves under clknet_6_23__f_clk and clknet_6_20__f_clk (sg13g2_buf_4, 41 um from their sibling leaves), the scan_en leaves under scan_enable_2_50 and scan_enable_2_44 (sg13g2_buf_1). Their resets come from the net of u_regs.ack's reset pin and the nets behind its buffers. The flops are appended, in order of x, to the end of the clk chain whose last flop lies nearest to them, chain 4 (scan_out[4]), ahead of its output buffer. That chain grows from 1,051 to 1,067 flops, 1.5% above the next longest clk chain of 1,052, inside the 10% balance.
+In the ordinary mode the edit takes the fill out and creates the new cells. Each goes first to the mean place of the cells that it connects to, and the legalizer then moves only new cells. The cells of the replaced cones are swept from the old data inputs back while they drive nothing. New flops go in groups of eight, each with a new clock leaf and a new scan_en leaf beside the nearest existing leaf, and they are appended to the nearest clk chain. Repair may size and buffer only new cells, with 0.6 ns of setup margin on placement estimates and 0.3 ns after routing. The route stage repairs antennas with diodes, and the fill goes back at the end.
 
-Frozen layout
-~~~~~~~~~~~~~
+Metal-only mode
+~~~~~~~~~~~~~~~
 
-The [frozen] table of ``signoff/fre_eco1.toml`` starts from release 1.1's final DEF as ``make`` rebuilds it and keeps ports, pins, pin order, outline, placement and the clock tree. Its except list is written from the edit stage's report by ``eco/eco1/frozen_except.py``, and ``make`` fails when the committed list differs from what the edit did:
+With ``ECO_METAL_ONLY=1`` (in ``settings.mk`` or on the command line) the layout stages change no base layer:
 
-- the removed cells of the replaced cones, by name, which placement counts as changes
-- the 16 new flops, which are new sinks of the clock tree, and the two new clock leaves
+- the fill stays, and no cell is created, moved, resized or removed
+- every new cell, fanout buffers included, takes a free spare cell of the same master, the one nearest by Manhattan distance to the mean place of its connections
+- the spare's used inputs leave its tie-low net ``spare_gNNN_tieN``, and its output joins the new net
+- a spare flop keeps its clock, scan_en, scan chain and reset, so it is taken only where its clock is on the clk tree and its reset comes from the same tree as the reset of the register it stands for
+- the replaced cones stay in place, cut from the register inputs
+- timing is reported but not repaired
+- no antenna diode is inserted, and the route stage fails on any antenna violation that is left
 
-Fill is not compared by the placement item, and the fill cells that change around the new cells need no entry. Nothing else of release 1.1 may move, and the edit stage itself fails when a release cell has moved. The goals of the level bound cells added, cells moved (0) and nets rerouted from the figures of this ECO with a margin.
+A spare is free while all its inputs (a flop's D alone) are on a tie net. The spares are nand2_1, nor2_1, inv_1, mux2_1, xor2_1, a21oi_1, o21ai_1, buf_4 and sdfrbpq_1. The edit stage lists the spares needed and free by master, and it stops before any change when a master is short or has no spare at all. A patched netlist with other masters must then be resynthesized onto these, or the ECO made in the ordinary mode.
+
+Base-layer fingerprint
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/gds_fingerprint.py`` prints the SHA-256 of a GDS file and a fingerprint of its base layers. The base layers are every layer of the kit's layer table (``sg13g2.lyp``, read from the PDK) that is not a metal, via, top metal or top via, nor a pin, text or label purpose. On the block these are Activ, GatPoly, Cont, NWell, pSD, SRAM, DigiBnd, the diode recognition layer and the die boundary. Each layer of the flattened top cell is merged in tiles of 200 um from the origin and hashed over its sorted polygons, so the fingerprint does not depend on cell hierarchy or shape order. ``compare`` takes a GDS or a recorded fingerprint as reference and fails when any base layer differs, with the area and place of the first difference. It reads the block in about two minutes.
+
+A metal-only ECO's ``eco_fingerprint`` must match release 1.3's GDS exactly. ``make fingerprint_selftest`` builds two rows of the kit's cells and must see the compare fail on a copy with one cell moved by one site, and ``make fingerprint_metal_selftest`` must see it pass on a copy with a Metal3 box added and on a flattened copy. ``FINGERPRINT_GDS`` runs both on a block's GDS instead.
+
+Checks and self-tests
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off level takes the [frozen] table from ``eco/NAME/frozen.toml``. A metal-only ECO keeps ``base_layers`` there. The except list names the removed cells and the new flops and clock leaves, and ``eco_except_check`` fails when it differs from the edit report. Each self-test must see its check fail:
+
+- the except check on a list with a name added, and with the first name taken out where there is one
+- the register set search held to two rounds, which needs an ECO whose proof took more than two
+- the routed proof on the netlist with one AND gate turned into an OR gate
+- the scan shift with two neighbouring flops of a chain swapped, two new flops where they follow each other and otherwise a new flop (a spare taken) and the one before it
+
+ECO 1
+~~~~~
+
+Release 1.2 added the SCORE_MIN register and its failure rule to release 1.1 as an ordinary ECO on release 1.1's routed database, signed off as its own level. It added 714 cells, and 16 of them were new flops appended to chain 4. Release 1.3 merged the change into the sources and rebuilt the block from them, so its patches and level are no longer in the head.
