@@ -661,6 +661,9 @@ proc take_spare {inst spare} {
         disconnect $iterm
     }
     odb::dbInst_destroy $inst
+    # Spare gates are dont_touch, which also bars changes to their connections.
+    set held [$spare isDoNotTouch]
+    $spare setDoNotTouch 0
     foreach {pin net output} $pins {
         set iterm [$spare findITerm $pin]
         set old [$iterm getNet]
@@ -675,6 +678,7 @@ proc take_spare {inst spare} {
             odb::dbNet_destroy $old
         }
     }
+    $spare setDoNotTouch $held
 }
 
 # A metal-only edit places nothing. Each new cell takes the free spare of its master nearest to
