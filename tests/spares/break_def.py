@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import re
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import check_spares  # noqa: E402
+
+
+class Layout:
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        head, rest = re.split(r"^(?=NETS \d+ ;$)", text, maxsplit=1, flags=re.M)
+        body, self.tail = re.split(r"^(?=END NETS$)", rest, maxsplit=1, flags=re.M)
+        self.head = head.splitlines(keepends=True)
+        declared, body = body.split("\n", 1)
+        self.nets = []
+        for statement in re.findall(r"^\s*-.*?;\s*$", body, re.S | re.M):
+            connections, *properties = re.split(r"\s\+\s", statement.strip(), maxsplit=1)
+            words = connections.rstrip(" ;").split()
+            if words[2::4] != ["("] * len(words[2::4]) or len(words) % 4 != 2:
+                sys.exit(f"break_def: cannot read net {words[1]}")
+            pairs = [(words[index + 1], words[index + 2]) for index in range(2, len(words), 4)]
+            self.nets.append([words[1], pairs, properties[0] if properties else ""])
+        if len(self.nets) != int(declared.split()[1]):
+            sys.exit(f"break_def: {declared.strip()} but {len(self.nets)} nets read")
+
+    def find(self, inst, pin):
+        for entry in self.nets:
+            for pair in entry[1]:
+                if check_spares.unescape(pair[0]) == inst and pair[1] == pin:
+                    return entry
+        sys.exit(f"break_def: no net on {inst} {pin}")
+
+    def move_pin(self, inst, pin, target):
+        source = self.find(inst, pin)
+        pair = next(pair for pair in source[1] if check_spares.unescape(pair[0]) == inst and pair[1] == pin)
+        source[1].remove(pair)
+        if target is not None:
+            target[1].append(pair)
+
+    def bypass(self, flop):
+        """Join the scan net into a flop to the loads of its Q, so the chain runs past it."""
+        scan_in = self.find(flop, "SCD")
+        scan_out = self.find(flop, "Q")
+        self.move_pin(flop, "SCD", None)
+        scan_in[1] += [pair for pair in scan_out[1] if check_spares.unescape(pair[0]) != flop]
+        scan_out[1][:] = [pair for pair in scan_out[1] if check_spares.unescape(pair[0]) == flop]
+
+    def remove(self, names):
+        kept = [line for line in self.head
+                if not (line.lstrip().startswith("- ") and check_spares.unescape(line.split()[1]) in names)]
+        removed = len(self.head) - len(kept)
+        self.head = [re.sub(r"^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) - removed} ;", line)
+                     for line in kept]
+        for entry in self.nets:
+            entry[1] = [pair for pair in entry[1] if check_spares.unescape(pair[0]) not in names]
+        self.nets = [entry for entry in self.nets if entry[1]]
+        return removed
+
+    def write(self, path):
+        with open(path, "w") as handle:
+            handle.writelines(self.head)
+            handle.write(f"NETS {len(self.nets)} ;\n")
+            for name, pairs, properties in self.nets:
+                connections = " ".join(f"( {inst} {pin} )" for inst, pin in pairs)
+                handle.write(f"    - {name} {connections}{' + ' + properties if properties else ' ;'}\n")
+            handle.write(self.tail)
+
+
+def spares(layout, pattern):
+    names = []
+    for line in layout.head:
+        words = line.split()
+        if len(words) > 2 and words[0] == "-" and re.match(pattern, words[1]):
+            names.append(words[1])
+    if not names:
+        sys.exit(f"break_def: no instance matches {pattern}")
+    return names
+
+
+def weakest_group(path, plan_path, settings_path, lefs):
+    """The group whose loss leaves a logic cell farthest beyond the plan's reach."""
+    library = check_spares.read_lef(lefs)
+    parsed = check_spares.read_def(path)
+    plan = check_spares.read_plan(plan_path)
+    units = set(check_spares.read_settings(settings_path)["spare_dense_units"])
+    members = {}
+    for name in parsed["components"]:
+        match = check_spares.SPARE.match(name)
+        if match:
+            members.setdefault(match.group(1), []).append(name)
+    names, targets = check_spares.group_centres(parsed, library, members)
+    cells = check_spares.logic_cells(parsed, library)
+    points = check_spares.centres(check_spares.boxes(parsed, library, cells))
+    bound = np.array([plan["dense_reach"] if name.split(".")[0] in units else plan["reach"] for name in cells])
+    distance = (np.abs(points[:, None, 0] - targets[None, :, 0])
+                + np.abs(points[:, None, 1] - targets[None, :, 1])) / bound[:, None]
+    order = np.argsort(distance, axis=1)
+    rows = np.arange(len(cells))
+    nearest, second = distance[rows, order[:, 0]], distance[rows, order[:, 1]]
+    worst = [max(second[order[:, 0] == index].max(initial=0.0), nearest[order[:, 0] != index].max(initial=0.0))
+             for index in range(len(names))]
+    chosen = int(np.argmax(worst))
+    return names[chosen], worst[chosen]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fault", choices=["move", "input", "chain", "group"])
+    parser.add_argument("placed_def")
+    parser.add_argument("broken_def")
+    parser.add_argument("--plan")
+    parser.add_argument("--settings")
+    parser.add_argument("--lef", nargs="+", default=[])
+    args = parser.parse_args()
+    layout = Layout(args.placed_def)
+
+    if args.fault == "move":
+        name = spares(layout, r"spare_g\d+_nand2_0$")[0]
+        step = int(re.search(r"^ROW .* STEP (\d+) ", "".join(layout.head), re.M).group(1))
+        for index, line in enumerate(layout.head):
+            words = line.split()
+            if len(words) > 2 and words[0] == "-" and words[1] == name:
+                layout.head[index] = re.sub(r"\( (-?\d+) ", lambda match: f"( {int(match.group(1)) + step} ",
+                                            line, count=1)
+        print(f"{name} moved by {step} database units")
+
+    elif args.fault == "input":
+        name = spares(layout, r"spare_g\d+_nand2_0$")[0]
+        logic = next(entry for entry in layout.nets
+                     if not entry[0].startswith("spare_") and len(entry[1]) > 1
+                     and all(inst != "PIN" and not inst.startswith("spare_") for inst, _ in entry[1]))
+        layout.move_pin(name, "A", logic)
+        print(f"{name} A moved onto {logic[0]}")
+
+    elif args.fault == "chain":
+        name = spares(layout, r"spare_g\d+_sdfrbpq_0$")[0]
+        layout.bypass(name)
+        print(f"{name} taken off its chain, its SCD left open")
+
+    else:
+        group, worst = weakest_group(args.placed_def, args.plan, args.settings, args.lef)
+        if worst <= 1.0:
+            sys.exit(f"break_def: no single group leaves a cell beyond the plan's reach (at most {worst:.3f} times)")
+        names = set(spares(layout, rf"spare_{group}_"))
+        for flop in sorted(name for name in names if "_sdfrbpq_" in name):
+            layout.bypass(flop)
+        removed = layout.remove(names)
+        print(f"group {group} removed ({removed} cells), leaving a cell at {worst:.3f} times the plan's reach")
+
+    layout.write(args.broken_def)
+
+
+if __name__ == "__main__":
+    main()
