@@ -27,6 +27,15 @@ buffer_ports
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 
+# SPARE FLOPS
+# The database refuses tree and scan edits on a dont_touch instance, so the spare flops are
+# marked only now, with the clock tree, the scan_en tree and the chains built through them.
+foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # PORT BUDGETS ON THE TREE
 # The SDC is read again with the tree in place, so that every port delay counts from the
 # register nearest the mean clock arrival.

@@ -11,7 +11,7 @@ FLOW_SDC := constraints/fre_flow.sdc constraints/fre_func.sdc
 .PHONY: synth floorplan place congestion place_check floorplan_check_selftest FORCE
 
 synth: $(NETLIST)
-floorplan: $(FLOW_DIR)/4_scan_swap.odb
+floorplan: $(FLOW_DIR)/4_spares.odb
 place: $(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/placed.png
 
 # CONTENT STAMPS
@@ -66,8 +66,19 @@ $(eval $(call stage,scan_swap,$(FLOW_DIR)/3_grid.odb flow/scan_swap.tcl $(FLOW_C
 $(FLOW_DIR)/4_scan_swap.odb: $(STAMPS)/scan_swap.sum
 	$(call run_layout,flow/scan_swap.tcl,$(LOGS)/4_scan_swap.log)
 
+# SPARE CELLS
+$(eval $(call stage,spares_plan,$(FLOW_DIR)/floorplan.json flow/spares.py flow/spare_reference.json flow/settings.tcl,python3))
+$(FLOW_DIR)/spares_plan.tcl: $(STAMPS)/spares_plan.sum
+	python3 flow/spares.py $(FLOW_DIR)/floorplan.json flow/settings.tcl flow/spare_reference.json \
+	    $(FLOW_DIR)/spares_plan.json $@
+
+$(eval $(call stage,spares,$(FLOW_DIR)/4_scan_swap.odb $(FLOW_DIR)/spares_plan.tcl flow/spares.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/4_spares.odb: $(STAMPS)/spares.sum
+	$(call run_layout,flow/spares.tcl,$(LOGS)/4_spares.log)
+	@grep "^spares:" $(LOGS)/4_spares.log
+
 # PLACEMENT
-$(eval $(call stage,global_place,$(FLOW_DIR)/4_scan_swap.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
+$(eval $(call stage,global_place,$(FLOW_DIR)/4_spares.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/5_global_place.odb: $(STAMPS)/global_place.sum
 	$(call run_layout,flow/global_place.tcl,$(LOGS)/5_global_place.log)
 

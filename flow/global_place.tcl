@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $flow_dir/4_scan_swap.odb
+read_db $flow_dir/4_spares.odb
 read_sdc constraints/fre_flow.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_bottom-$signal_top

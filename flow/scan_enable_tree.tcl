@@ -420,6 +420,14 @@ set repeaters 0
 set db [ord::get_db]
 set taken {}
 set sites {}
+
+# The spare cells are fixed already, so their sites are taken.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 set built {}
 set shifts {}
 set tree_buffers {}

@@ -7,18 +7,7 @@ set block [ord::get_db_block]
 set scan_family [regsub {_[0-9]+$} $scan_flop {}]
 
 # TRACING
-# The driver of a net, as an output ITerm or an input BTerm, looking through buffers and,
-# for clocks, through clock gates.
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
-    }
-    return NULL
-}
-
+# The source of a net, looking through buffers and, for clocks, through clock gates.
 proc source_of {net through_gates} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set from [driver $net]

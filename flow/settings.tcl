@@ -33,6 +33,18 @@ set top_pitch 120.0
 set signal_bottom Metal2
 set signal_top Metal5
 
+# SPARE CELLS
+# The groups fill the room that the merged netlist leaves below freeze_utilization: 11,977 um²
+# over 254 um² a group. Each group ties its 24 inputs to three tie cells, eight to a tie net.
+set spare_groups 47
+set spare_group {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 2}
+set spare_tie sg13g2_tielo
+set spare_ties 3
+set spare_tie_fanout 8
+set spare_reach 200.0
+set spare_dense_reach 120.0
+set spare_dense_units {u_fit u_regs u_ctrl}
+
 # PLACEMENT
 set place_density 0.62
 

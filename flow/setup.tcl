@@ -43,6 +43,17 @@ proc read_views {} {
     }
 }
 
+# The driver of a net, as an output ITerm or an input BTerm
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+    }
+    return NULL
+}
+
 proc save_stage {name} {
     global flow_dir
     write_db $flow_dir/$name.odb

@@ -360,13 +360,18 @@ def main():
     macro_area = sum(area(bbox(name)) for name in macros)
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values())
     # The outline was sized from the synthesized cells with scan flops, before placement
-    # buffers and resizes them, so that figure comes from the floorplan's own record.
-    outline_utilization = (plan["cell_area"] + macro_area) / core_area
+    # buffers and resizes them, so that figure comes from the floorplan's own record. The spare
+    # cells never pass through synthesis and are added from the layout.
+    spare_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
+                     for name, c in cells.items() if name.startswith("spare_g"))
+    outline_utilization = (plan["cell_area"] + spare_area + macro_area) / core_area
     freeze = settings["freeze_utilization"]
-    check.item("utilization", outline_utilization <= freeze + 0.005
+    check.item("utilization", outline_utilization <= freeze
                and abs(macro_area - plan["macro_area"]) < 1.0,
-               f"{outline_utilization:.4f} of the core for the synthesized cells with scan flops and the macros "
-               f"({freeze} when the outline was fixed), {(placed_area + macro_area) / core_area:.4f} as placed")
+               f"{outline_utilization:.5f} of the core for the synthesized cells with scan flops, "
+               f"{spare_area:.0f} um2 of spare cells and the macros, at most {freeze} as when the outline was "
+               f"fixed ({(plan['cell_area'] + macro_area) / core_area:.5f} without the spares), "
+               f"{(placed_area + macro_area) / core_area:.4f} as placed")
 
     # MACROS
     rows = {}
