@@ -13,6 +13,8 @@ include flow/flow.mk
 -include flow/checks.mk
 -include flow/backend.mk
 -include tools/verify.mk
+include flow/spare_checks.mk
+include eco/eco.mk
 include tests/pace/pace.mk
 include tests/fetch/fetch.mk
 
@@ -26,7 +28,7 @@ ci-function:
 # LAYOUT THROUGH PLACEMENT
 # Each own check runs with its self-test, which must see it fail on a broken input. The
 # equivalence self-test takes a minute more and runs outside CI.
-ci-layout: place_check floorplan_check_selftest place_check_tool place_check_tool_selftest
+ci-layout: place_check floorplan_check_selftest place_check_tool place_check_tool_selftest spare_check spare_check_selftest
 	$(MAKE) equiv scan_sim scan_sim_selftest xcheck xcheck_selftest search_lanes search_lanes_selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_placed.def --out build/signoff/ci-early
 
@@ -41,7 +43,7 @@ ci:
 route_check: $(FLOW_DIR)/route/final.def
 	python3 scripts/check_regfile_distance.py $<
 
-signoff_checks: place_check route_check equiv_routed scan_sim xcheck
+signoff_checks: place_check route_check spare_check_routed equiv_routed scan_sim xcheck
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_INPUTS := gds views scan_enable_report signoff_checks
