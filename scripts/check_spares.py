@@ -276,26 +276,26 @@ class Check:
         self.seen = set()
         self.failed = 0
 
-    def item(self, name, passed, detail, crashed=False):
+    def item(self, name, passed, detail, forced=False):
+        """A known miss fails without counting, and counts once it passes, so the list stays true."""
         self.seen.add(name)
-        if name in self.known and not passed and not crashed:
-            print(f"FAIL {name}: known miss, {detail}")
-            return
-        if name in self.known:
-            detail = f"listed as a known miss but passes, {detail}"
-        print(f"{'PASS' if passed and name not in self.known else 'FAIL'} {name}: {detail}")
-        if not passed or name in self.known:
-            self.failed += 1
+        if name in self.known and not forced:
+            if not passed:
+                print(f"FAIL {name}: known miss, {detail}")
+                return
+            passed, detail = False, f"listed as a known miss but passes, {detail}"
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        self.failed += not passed
 
     def run(self, name, test, *inputs):
         try:
             self.item(name, *test(*inputs))
         except (KeyError, ValueError, IndexError, TypeError, Unreadable) as error:
-            self.item(name, False, f"could not be checked ({type(error).__name__}: {error})", crashed=True)
+            self.item(name, False, f"could not be checked ({type(error).__name__}: {error})", forced=True)
 
     def finish(self):
         for name in sorted(self.known - self.seen if "read" not in self.seen else ()):
-            self.item(name, False, "listed as a known miss, but no item has this name")
+            self.item(name, False, "listed as a known miss, but no item has this name", forced=True)
         print(f"{'FAILED' if self.failed else 'PASSED'}: {self.failed} of the items above failed")
         return 1 if self.failed else 0
 
