@@ -1,12 +1,15 @@
 // Four-state reset check of the RTL: no control output may be unknown once a reset has acted.
 module fre_xcheck_tb;
 
+  import fre_cases_pkg::*;
+
   localparam real CLK_PERIOD = 8.333;
   localparam real PCLK_PERIOD = 20.0;
   localparam real RST_N_MIN_NS = 80.0;
   localparam real PRESETN_MIN_NS = 100.0;
   localparam int SETTLE_CYCLES = 8;        // clk cycles from a release until the checks start
   localparam int CHECK_CYCLES = 200;       // clk cycles checked after each reset
+  localparam real DRIVE_DELAY = 1.0;
 
   // CLOCKS
   logic clk = 1'b0;
@@ -140,20 +143,38 @@ module fre_xcheck_tb;
   endtask
 
   // Traffic between the resets, so that each one cuts a transfer in flight
-  task automatic apb_read(logic [13:0] address);
+  task automatic apb_access(bit write, logic [13:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit error);
     int waited = 0;
+    rdata = 'x;
+    error = 1'b1;
     @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_paddr <= address;
-    apb_pwrite <= 1'b0;
+    #(DRIVE_DELAY);
+    apb_psel = 1'b1;
+    apb_paddr = address;
+    apb_pwrite = write;
+    apb_pwdata = wdata;
     @(posedge pclk);
-    apb_penable <= 1'b1;
+    #(DRIVE_DELAY);
+    apb_penable = 1'b1;
     do begin
-      @(posedge pclk);
+      @(negedge pclk);
       waited++;
     end while (apb_pready !== 1'b1 && presetn && waited < 100);
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    if (apb_pready === 1'b1) begin
+      rdata = apb_prdata;
+      error = apb_pslverr;
+    end
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_read(logic [13:0] address);
+    logic [31:0] rdata;
+    bit error;
+    apb_access(1'b0, address, '0, rdata, error);
   endtask
 
   task automatic offer_beats(int count);
@@ -175,6 +196,107 @@ module fre_xcheck_tb;
     join_none
     repeat (CHECK_CYCLES) @(posedge clk);
     $display("%s: %0d cycles checked", name, CHECK_CYCLES);
+  endtask
+
+  // WHOLE JOBS
+  // Jobs of the SCORE_MIN run in tests/cases/, so that each search ends in the score test. The
+  // first passes every slot, at a score equal to its SCORE_MIN, and the second fails a slot on its
+  // score, which skips the edge sampler and the fit. Every control output is judged through both,
+  // from the last reset to the last result beat.
+  localparam int JOB_POSITIONS[2] = '{2, 3};
+
+  initial read_cases();
+
+  task automatic write_checked(logic [13:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    apb_access(1'b1, address, data, rdata, error);
+    if (error)
+      report($sformatf("write of %h to %h refused", data, address));
+  endtask
+
+  task automatic read_checked(logic [13:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] rdata;
+    bit error;
+    apb_access(1'b0, address, '0, rdata, error);
+    if (error || (rdata & mask) !== (expected & mask))
+      report($sformatf("read of %h: pslverr %b, data %h, expected %h", address, error, rdata, expected));
+  endtask
+
+  task automatic load_templates(logic [23:0] codes);
+    for (int kind = 0; kind < 4; kind++) begin
+      int fine_code = int'(codes[6 * kind +: 3]);
+      int coarse_code = int'(codes[6 * kind + 3 +: 3]);
+      if (fine_code != CODE_UNUSED)
+        for (int word = 0; word < 256; word++)
+          write_checked(ADDR_FINE + 14'(4 * (kind * 256 + word)), template_word(fine_code, word));
+      if (coarse_code != CODE_UNUSED)
+        for (int index = 0; index < 64; index++)
+          write_checked(ADDR_COARSE + 14'(4 * (kind * 64 + index)), template_word(coarse_code, 256 + index));
+    end
+  endtask
+
+  // The bench drives 1 ns after a rising edge and samples at the falling edge, so that it never
+  // races the design's flops. A beat offered with pix_ready high is taken on the next rising edge.
+  task automatic stream_regions(job_t job);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    for (int segment = job.first_segment; segment < job.first_segment + job.segments; segment++) begin
+      if (!whole_region(segment))
+        report($sformatf("segment %0d is not a whole region, which this check does not send", segment));
+      for (int beat = 0; beat < BEATS; beat++) begin
+        pix_valid = 1'b1;
+        {pix_first, pix_last, pix_data} = region_beat(segment, beat);
+        do @(negedge clk); while (pix_ready !== 1'b1);
+        @(posedge clk);
+        #(DRIVE_DELAY);
+      end
+    end
+    pix_valid = 1'b0;
+    pix_first = 1'b0;
+    pix_last = 1'b0;
+  endtask
+
+  task automatic expect_beats(job_t job);
+    for (int beat = 0; beat < job.slots + 2; beat++) begin
+      int waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+      end while (res_valid !== 1'b1 && waited < 100000);
+      if (res_valid !== 1'b1) begin
+        report($sformatf("result beat %0d of %0d never came", beat, job.slots + 2));
+        return;
+      end
+      if (res_data !== result_data(job, beat) || res_error !== job.beat_errors[beat])
+        report($sformatf("result beat %0d: data %h error %b, expected %h error %b", beat, res_data, res_error,
+                         result_data(job, beat), job.beat_errors[beat]));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic run_job(int position);
+    job_t job = find_job(RUN_SCORE_MIN, position);
+    write_t writes[$];
+    phase = $sformatf("job %0d of the SCORE_MIN run", position);
+    if (job.index < 0) begin
+      report($sformatf("no such job in %sjobs.hex", CASES));
+      return;
+    end
+    load_templates(job.codes);
+    job_setup(job, writes);
+    foreach (writes[index])
+      write_checked(writes[index].address, writes[index].data);
+    read_checked(ADDR_SCORE_MIN, 32'(job.score_min));
+    write_checked(ADDR_CONTROL, 32'h1);
+    fork
+      stream_regions(job);
+      expect_beats(job);
+    join
+    repeat (4) @(posedge clk);
+    read_checked(ADDR_STATUS, DONE | (job.beat_errors != 0 ? FAILED : 0), BUSY | DONE | FAILED);
+    write_checked(ADDR_STATUS, DONE | FAILED);
+    $display("%s: %0d result beats, every control output known", phase, job.slots + 2);
   endtask
 
   // The run must start where it claims to, or the check proves nothing.
@@ -202,6 +324,9 @@ module fre_xcheck_tb;
     join_none
     pulse_resets(1'b1, 1'b1, "both resets");
     run_checked(phase);
+    read_checked(ADDR_SCORE_MIN, SCORE_MIN_RESET);
+    foreach (JOB_POSITIONS[index])
+      run_job(JOB_POSITIONS[index]);
     if (errors == 0)
       $display("XCHECK PASS");
     else
@@ -211,7 +336,7 @@ module fre_xcheck_tb;
 
   // WATCHDOG
   initial begin
-    #200us;
+    #2ms;
     $fatal(1, "XCHECK FAIL: the run did not end");
   end
 
