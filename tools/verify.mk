@@ -11,7 +11,7 @@ PLACED_DB := $(FLOW_DIR)/7_placed.odb
 PLACED_NETLIST := $(CHECK_DIR)/placed.v
 
 .PHONY: equiv equiv_routed equiv_routed_selftest equiv_selftest scan_sim scan_sim_selftest xcheck xcheck_selftest \
-    search_lanes search_lanes_selftest
+    xcheck_job_selftest search_lanes search_lanes_selftest
 
 # $(1) log, $(2) line that a passing run prints
 expect_pass = grep -q "$(2)" $(1) || { tail -30 $(1); echo "no '$(2)' in $(1)"; exit 1; }
@@ -149,7 +149,9 @@ scan_sim_selftest: $(SCAN_DIR)/chains.args
 
 # FOUR-STATE RESET CHECK
 XCHECK_DIR := $(CHECK_DIR)/xcheck
-XCHECK_SIM = $(SIMULATION_COMMAND) -f tests/xcheck/kit.f $(RTL_FILES) tests/xcheck/fre_xcheck_tb.sv --top fre_xcheck_tb
+XCHECK_BENCH := tb/fre_cases_pkg.sv tests/xcheck/fre_xcheck_tb.sv
+XCHECK_SIM = $(SIMULATION_COMMAND) -f tests/xcheck/kit.f $(RTL_FILES) $(XCHECK_BENCH) --top fre_xcheck_tb
+XCHECK_CASES := $(wildcard tests/cases/*.hex)
 
 # $(1) run name, $(2) options
 define xcheck_run
@@ -158,17 +160,34 @@ define xcheck_run
 	@echo "$(1): XCHECK PASS"
 endef
 
-xcheck: $(RTL_FILES) tests/xcheck/fre_xcheck_tb.sv tests/xcheck/kit.f
+xcheck: $(RTL_FILES) $(XCHECK_BENCH) tests/xcheck/kit.f $(XCHECK_CASES)
 	@mkdir -p $(XCHECK_DIR)
 	$(call xcheck_run,unknown,--seed 1 +start=unknown)
 	$(call xcheck_run,random_1,--seed 1 +start=random --two-state=random:1 --two-state-module fre_top)
 	$(call xcheck_run,random_2,--seed 2 +start=random --two-state=random:2 --two-state-module fre_top)
 
 # apb_irq is forced unknown in the middle of the first checked window.
-xcheck_selftest: $(RTL_FILES) tests/xcheck/fre_xcheck_tb.sv tests/xcheck/fre_xcheck_fault.sv
+xcheck_selftest: $(RTL_FILES) $(XCHECK_BENCH) tests/xcheck/fre_xcheck_fault.sv xcheck_job_selftest
 	@mkdir -p $(XCHECK_DIR)
 	! $(XCHECK_SIM) tests/xcheck/fre_xcheck_fault.sv --top fre_xcheck_fault --seed 1 > $(XCHECK_DIR)/fault.log 2>&1
 	@grep -h -m 1 "unknown after the reset" $(XCHECK_DIR)/fault.log
+
+# In a copy of the RTL, slot_failed loses its reset and its clear at START. The first job
+# passes every slot, so its transform beats carry an unknown res_error.
+XCHECK_JOB_DIR := $(XCHECK_DIR)/slot_failed
+
+xcheck_job_selftest: $(RTL_FILES) $(XCHECK_BENCH) tests/score/mutate.py $(XCHECK_CASES)
+	rm -rf $(XCHECK_JOB_DIR)
+	@mkdir -p $(XCHECK_JOB_DIR)
+	cp -r rtl $(XCHECK_JOB_DIR)/rtl
+	python3 tests/score/mutate.py $(XCHECK_JOB_DIR)/rtl/fre_ctrl.sv "slot_failed     <= '0;" "" "slot_failed  <= '0;" ""
+	! $(SIMULATION_COMMAND) -f tests/xcheck/kit.f $(XCHECK_JOB_DIR)/rtl/*.sv $(XCHECK_BENCH) \
+	    --top fre_xcheck_tb --seed 1 +start=unknown > $(XCHECK_JOB_DIR)/unknown.log 2>&1
+	@grep -h -m 1 "job [0-9] of the SCORE_MIN run: unknown after the reset: res_error" $(XCHECK_JOB_DIR)/unknown.log
+
+# BENCHES ON THE RTL
+# $(1) top, $(2) sources, $(3) plusargs, $(4) log
+simulate_rtl = $(SIMULATION_COMMAND) -f tests/xcheck/kit.f $(2) --top $(1) --seed 1 $(3) > $(4) 2>&1
 
 # SEARCH CLUSTER AT EVERY LANE COUNT
 # The unit bench compares every coarse and fine score with the model and fails on any cycle that
