@@ -198,7 +198,7 @@ class Netlist:
         return self.components[inst][0]
 
     def upstream(self, net, gates=False):
-        """The first driver behind buffers and inverters (and clock gates if asked), and the nets passed with their parity."""
+        """The driver behind buffers, inverters and, if asked, clock gates, and the nets passed with their parity."""
         passed, parity = [], 0
         for _ in range(64):
             if net is None:
@@ -248,11 +248,13 @@ def centres(box):
     return np.column_stack(((box[:, 0] + box[:, 2]) / 2, (box[:, 1] + box[:, 3]) / 2))
 
 
-def nearest(points, targets):
-    """Manhattan distance from each point to its nearest target, and that target's index."""
-    distance = (np.abs(points[:, None, 0] - targets[None, :, 0])
-                + np.abs(points[:, None, 1] - targets[None, :, 1]))
-    return distance.min(axis=1), distance.argmin(axis=1)
+def distances(points, targets):
+    return (np.abs(points[:, None, 0] - targets[None, :, 0])
+            + np.abs(points[:, None, 1] - targets[None, :, 1]))
+
+
+def in_units(cells, units):
+    return np.array([name.split(".")[0] in units for name in cells])
 
 
 def logic_cells(layout, library):
@@ -361,8 +363,8 @@ def check_inserted(record, plan, layout):
 def reach_detail(layout, library, members, dense_units, bound, dense_bound):
     cells = logic_cells(layout, library)
     names, targets = group_centres(layout, library, members)
-    distance, _ = nearest(centres(boxes(layout, library, cells)), targets)
-    dense = np.array([name.split(".")[0] in dense_units for name in cells])
+    distance = distances(centres(boxes(layout, library, cells)), targets).min(axis=1)
+    dense = in_units(cells, dense_units)
     passed = True
     parts = []
     for label, mask, limit in (("logic", np.ones(len(cells), bool), bound),

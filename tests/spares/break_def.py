@@ -98,9 +98,8 @@ def weakest_group(path, plan_path, settings_path, lefs):
     names, targets = check_spares.group_centres(parsed, library, members)
     cells = check_spares.logic_cells(parsed, library)
     points = check_spares.centres(check_spares.boxes(parsed, library, cells))
-    bound = np.array([plan["dense_reach"] if name.split(".")[0] in units else plan["reach"] for name in cells])
-    distance = (np.abs(points[:, None, 0] - targets[None, :, 0])
-                + np.abs(points[:, None, 1] - targets[None, :, 1])) / bound[:, None]
+    bound = np.where(check_spares.in_units(cells, units), plan["dense_reach"], plan["reach"])
+    distance = check_spares.distances(points, targets) / bound[:, None]
     order = np.argsort(distance, axis=1)
     rows = np.arange(len(cells))
     nearest, second = distance[rows, order[:, 0]], distance[rows, order[:, 1]]
