@@ -1,0 +1,77 @@
+# SCORE_MIN BENCH
+# Each test runs in Verilator, as the sign-off runs its benches, and in the simulator. The
+# probes of tb/fre_score_probes.sv are bound into the RTL by module name, so the bench runs on
+# the RTL alone.
+SCORE_DIR ?= build/score
+SCORE_TESTS := idle_units presetn_job cut_write
+SCORE_BENCH := tb/fre_cases_pkg.sv tb/fre_score_tb.sv tb/fre_score_probes.sv
+SCORE_KIT := tests/xcheck/kit.f
+VERILATOR_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -f $(SCORE_KIT)
+
+.PHONY: score_bench score_bench_selftest xcheck_verilator
+
+# $(1) log of a run
+bench_passed = grep -q "^BENCH PASS" $(1) && ! grep -q "^BENCH FAIL" $(1) \
+    || { tail -20 $(1); echo "no BENCH PASS in $(1)"; exit 1; }
+
+score_bench: $(RTL_FILES) $(SCORE_BENCH) $(SCORE_KIT) $(wildcard tests/cases/*.hex)
+	@mkdir -p $(SCORE_DIR)/verilator $(SCORE_DIR)/sim
+	$(VERILATOR_BUILD) --top fre_score_tb --Mdir $(SCORE_DIR)/verilator $(RTL_FILES) $(SCORE_BENCH) \
+	    > $(SCORE_DIR)/verilator/build.log 2>&1 || { tail -20 $(SCORE_DIR)/verilator/build.log; exit 1; }
+	@for test in $(SCORE_TESTS); do \
+	    $(SCORE_DIR)/verilator/Vfre_score_tb +test=$$test > $(SCORE_DIR)/verilator/$$test.log 2>&1; \
+	    $(call bench_passed,$(SCORE_DIR)/verilator/$$test.log); \
+	    echo "$$test in Verilator: BENCH PASS"; \
+	done
+	@for test in $(SCORE_TESTS); do \
+	    $(call simulate_rtl,fre_score_tb,$(RTL_FILES) $(SCORE_BENCH),+test=$$test,$(SCORE_DIR)/sim/$$test.log); \
+	    $(call bench_passed,$(SCORE_DIR)/sim/$$test.log); \
+	    echo "$$test in the simulator: BENCH PASS"; \
+	done
+
+# SELF-TEST
+# Each test runs on a copy of the RTL with one change, and must fail with the error given.
+SCORE_FILE_idle_units := rtl/fre_ctrl.sv
+SCORE_LINE_idle_units := assign edge_start     = circle_start;
+SCORE_CHANGE_idle_units := assign edge_start     = circle_start || (search_done && score_low);
+SCORE_ERROR_idle_units := edge sampler started for slot [0-9]+, which fails on its score
+
+SCORE_FILE_presetn_job := rtl/fre_top.sv
+SCORE_LINE_presetn_job := .rst_sync_n      (rst_sync_n),
+SCORE_CHANGE_presetn_job := .rst_sync_n      (rst_sync_n & apb_rst_n),
+SCORE_ERROR_presetn_job := SCORE_MIN after presetn pulse [0-9]+ in the job
+
+SCORE_FILE_cut_write := rtl/fre_regs.sv
+SCORE_LINE_cut_write := score_min       <= 16'h8000;
+SCORE_CHANGE_cut_write := score_min       <= score_min;
+SCORE_ERROR_cut_write := ns into a SCORE_MIN write: first read of 0014 that the core answered
+
+SCORE_SELFTESTS := $(addprefix score_selftest_,$(SCORE_TESTS))
+
+.PHONY: $(SCORE_SELFTESTS)
+
+score_bench_selftest: $(SCORE_SELFTESTS)
+
+$(SCORE_SELFTESTS): score_selftest_%: $(SCORE_BENCH) tests/score/mutate.py
+	rm -rf $(SCORE_DIR)/$*
+	mkdir -p $(SCORE_DIR)/$*
+	cp -r rtl $(SCORE_DIR)/$*/rtl
+	python3 tests/score/mutate.py $(SCORE_DIR)/$*/$(SCORE_FILE_$*) "$(SCORE_LINE_$*)" "$(SCORE_CHANGE_$*)"
+	-$(call simulate_rtl,fre_score_tb,$(SCORE_DIR)/$*/rtl/*.sv $(SCORE_BENCH),+test=$*,$(SCORE_DIR)/$*/run.log)
+	@grep -q "^BENCH FAIL" $(SCORE_DIR)/$*/run.log || { tail -20 $(SCORE_DIR)/$*/run.log; echo "no BENCH FAIL on the changed RTL"; exit 1; }
+	@grep -m 1 "^ERROR" $(SCORE_DIR)/$*/run.log
+	@grep -m 1 -E "^ERROR.*$(SCORE_ERROR_$*)" $(SCORE_DIR)/$*/run.log \
+	    || { echo "no error '$(SCORE_ERROR_$*)'"; exit 1; }
+
+# FOUR-STATE RESET CHECK IN VERILATOR
+# Two states leave nothing unknown to find, so this run shows only that the check's whole jobs
+# give the model's beats in Verilator too.
+xcheck_verilator: $(RTL_FILES) $(XCHECK_BENCH) $(SCORE_KIT) $(wildcard tests/cases/*.hex)
+	@mkdir -p $(SCORE_DIR)/xcheck
+	$(VERILATOR_BUILD) --top fre_xcheck_tb --Mdir $(SCORE_DIR)/xcheck $(RTL_FILES) $(XCHECK_BENCH) \
+	    > $(SCORE_DIR)/xcheck/build.log 2>&1 || { tail -20 $(SCORE_DIR)/xcheck/build.log; exit 1; }
+	$(SCORE_DIR)/xcheck/Vfre_xcheck_tb +start=random > $(SCORE_DIR)/xcheck/run.log 2>&1 \
+	    || { tail -20 $(SCORE_DIR)/xcheck/run.log; exit 1; }
+	@grep -q "^XCHECK PASS" $(SCORE_DIR)/xcheck/run.log || { tail -20 $(SCORE_DIR)/xcheck/run.log; echo "no XCHECK PASS"; exit 1; }
+	@echo "four-state reset check in Verilator: XCHECK PASS"
