@@ -90,16 +90,20 @@ def main():
     fit = floorplan["fit_region"]
 
     # DEMAND
-    # Free standard-cell area on a lattice. The fit cluster's fences and the bins where
-    # u_regs and u_ctrl sat in the reference placement take the tighter bound.
-    demand = lattice(core, DEMAND_STEP)
-    demand = demand[~inside(demand, blocked)]
-    dense = inside(demand, fit)
+    # Standard-cell area outside the halos, soft blockages included, on a lattice and within a
+    # bin of where the reference placement had cells. The fit cluster's fences, its register-file
+    # slices and the bins where u_regs and u_ctrl sat take the tighter bound.
     bin_size = reference["bin_um"]
+    demand = lattice(core, DEMAND_STEP)
+    demand = demand[~inside(demand, floorplan["halos"])]
+    occupied = [[x, y, x + bin_size, y + bin_size] for x, y in reference["block"]["bins"]]
+    demand = demand[inside(demand, occupied, bin_size, bin_size)]
+    zones = fit + floorplan["slice_columns"]
     for unit in settings["spare_dense_units"]:
         if unit in reference["units"]:
-            bins = [[x, y, x + bin_size, y + bin_size] for x, y in reference["units"][unit]["bins"]]
-            dense |= inside(demand, bins, bin_size, bin_size)
+            zones += [[x - bin_size, y - bin_size, x + 2 * bin_size, y + 2 * bin_size]
+                      for x, y in reference["units"][unit]["bins"]]
+    dense = inside(demand, zones)
     demand_reach = np.where(dense, dense_reach, reach)
 
     # SITES
@@ -186,6 +190,7 @@ def main():
         "scale": round(scale, 4),
         "plan_reach_um": round(scale * reach + slack, 1),
         "plan_dense_reach_um": round(scale * dense_reach + slack, 1),
+        "dense_zones": [[round(value, 3) for value in zone] for zone in zones],
         "demand_points": int(len(demand)),
         "dense_points": int(dense.sum()),
         "sites": int(len(centres)),

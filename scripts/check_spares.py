@@ -161,7 +161,8 @@ def read_plan(path):
         if group["domain"] not in RELEASED:
             raise Unreadable(f"{path}: group {group['name']} has domain {group['domain']}")
     return {"groups": {group["name"]: group for group in plan["groups"]},
-            "reach": float(plan["plan_reach_um"]), "dense_reach": float(plan["plan_dense_reach_um"])}
+            "reach": float(plan["plan_reach_um"]), "dense_reach": float(plan["plan_dense_reach_um"]),
+            "dense_zones": np.array(plan["dense_zones"], float).reshape(-1, 4)}
 
 
 # NETLIST
@@ -360,11 +361,17 @@ def check_inserted(record, plan, layout):
             f"groups whose domain is not the planned one {shown(unplanned)}")
 
 
-def reach_detail(layout, library, members, dense_units, bound, dense_bound):
+# The plan holds the tighter bound only inside the zones that it was given, so a unit's cell
+# placed outside them counts against the general bound there.
+def reach_detail(layout, library, members, dense_units, bound, dense_bound, zones=None):
     cells = logic_cells(layout, library)
     names, targets = group_centres(layout, library, members)
-    distance = distances(centres(boxes(layout, library, cells)), targets).min(axis=1)
+    points = centres(boxes(layout, library, cells))
+    distance = distances(points, targets).min(axis=1)
     dense = in_units(cells, dense_units)
+    if zones is not None:
+        dense &= ((points[:, None, 0] >= zones[None, :, 0]) & (points[:, None, 0] <= zones[None, :, 2])
+                  & (points[:, None, 1] >= zones[None, :, 1]) & (points[:, None, 1] <= zones[None, :, 3])).any(axis=1)
     passed = True
     parts = []
     for label, mask, limit in (("logic", np.ones(len(cells), bool), bound),
@@ -516,7 +523,7 @@ def main():
     check.run("reach", reach_detail, layout, library, members, spec["dense_units"],
               spec["reach"], spec["dense_reach"])
     check.run("plan reach", reach_detail, layout, library, members, spec["dense_units"],
-              plan["reach"], plan["dense_reach"])
+              plan["reach"], plan["dense_reach"], plan["dense_zones"])
     check.run("ties", check_ties, spec, layout, netlist, library, members)
     check.run("flops", check_flops, spec, record, netlist, members, chains)
     return check.finish()

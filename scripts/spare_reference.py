@@ -50,16 +50,22 @@ def main():
         "units": {},
     }
 
-    # UNIT BINS
+    # BINS
+    # The bins that hold cells, of the whole block and of each unit that takes the tighter reach
+    def bins_of(points):
+        keys, counts = np.unique(np.floor(points / args.bin).astype(int), axis=0, return_counts=True)
+        return [[round(float(key[0] * args.bin), 2), round(float(key[1] * args.bin), 2)]
+                for key, count in zip(keys, counts) if count >= args.min_cells]
+
+    points = np.array([(x, y) for name, x, y in cells])
+    reference["block"] = {"cells": len(points), "bins": bins_of(points)}
+    print(f"block: {len(points)} cells in {len(reference['block']['bins'])} bins of {args.bin:g} um")
     for unit in args.unit:
         points = np.array([(x, y) for name, x, y in cells if name.startswith(unit + ".")])
         if len(points) == 0:
             sys.exit(f"spare_reference: no cell of {unit}")
-        keys, counts = np.unique(np.floor(points / args.bin).astype(int), axis=0, return_counts=True)
-        bins = [[round(float(key[0] * args.bin), 2), round(float(key[1] * args.bin), 2)]
-                for key, count in zip(keys, counts) if count >= args.min_cells]
-        reference["units"][unit] = {"cells": len(points), "bins": bins}
-        print(f"{unit}: {len(points)} cells in {len(bins)} bins of {args.bin:g} um")
+        reference["units"][unit] = {"cells": len(points), "bins": bins_of(points)}
+        print(f"{unit}: {len(points)} cells in {len(reference['units'][unit]['bins'])} bins of {args.bin:g} um")
 
     # APB BRIDGE
     points = np.array([(x, y) for name, x, y in cells if name.startswith(args.bridge + ".")])
