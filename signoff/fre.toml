@@ -30,6 +30,14 @@ top = "fre_tb"
 files = ["tb/fre_tb.sv", "tb/fre_probes.sv", "tb/fre_pace.sv", "tb/fre_fetch.sv"]
 plusargs = ["+test=workload +pins", "+test=degenerate +pins", "+test=scan +pins", "+test=mbist +pins"]
 
+# SCORE_MIN against presetn pulses in a running job and against core resets that cut its write.
+# The run that probes the edge sampler and the fit binds into their modules, which the mutants
+# check flattens away, so it runs from make alone (tests/score/score.mk).
+[[extra_bench]]
+top = "fre_score_tb"
+files = ["tb/fre_cases_pkg.sv", "tb/fre_score_tb.sv", "tb/fre_score_probes.sv"]
+plusargs = ["+test=presetn_job", "+test=cut_write"]
+
 # CYCLE BUDGET
 # The cycle table of doc/plan.rst at seven lanes, with the score unit taking a position every
 # ten cycles. It sits below the 20,000-cycle limit of the specification.
