@@ -177,7 +177,7 @@ A job produces one beat per slot, in slot order, and then two transform beats. r
 
 All transform fields are two's complement. The transform maps a nominal position (x, y) to the measured one as x' = a·x + b·y + tx and y' = c·x + d·y + ty, in camera pixels. The measured position of slot s is ORIGIN(s)·256 + centre, in Q12.8 with 21 bits.
 
-A fiducial fails, and its beat carries res_error, for a framing error, a flat coarse or fine template, a score below SCORE_MIN (release 1.2 on), fewer than three edge points, a non-positive determinant in the circle fit, a centre outside the region or a radius of 64 pixels or more. Both transform beats carry res_error when any slot of the job failed, when the job has one slot, when the fit is singular, or when a coefficient does not fit its field after rounding (a, b, c or d outside -2 to 2 - 2^-20, tx or ty outside -2,048 to 2,048 - 2^-8).
+A fiducial fails, and its beat carries res_error, for a framing error, a flat coarse or fine template, a score below SCORE_MIN, fewer than three edge points, a non-positive determinant in the circle fit, a centre outside the region or a radius of 64 pixels or more. Both transform beats carry res_error when any slot of the job failed, when the job has one slot, when the fit is singular, or when a coefficient does not fit its field after rounding (a, b, c or d outside -2 to 2 - 2^-20, tx or ty outside -2,048 to 2,048 - 2^-8).
 
 The score test takes the fine peak score saturated to 16 bits exactly as a passing beat carries it, so +1.0 (32,768) is compared as 0x7FFF. It is taken before a failure sets the beat's data to 0. Both the score and SCORE_MIN are read as signed 16-bit values, and the fiducial fails when the score is below SCORE_MIN, so an equal score passes and a perfect match passes at SCORE_MIN = 0x7FFF. For example, a peak of -0.625 (0xB000) fails at SCORE_MIN = -0.5 (0xC000). The edge sampler and the circle fit do not run for a fiducial that fails on its score, its beat carries res_error and data 0, and both transform beats of the job carry res_error, as for any failed slot.
 
@@ -223,7 +223,7 @@ The APB space is word addressed by apb_paddr[13:2]. Accesses take a few pclk cyc
      - SCORE_MIN
      - RW
      - 0x8000
-     - bits 15:0 lowest passing score, Q1.15 signed as the fiducial beat's score field, bits 31:16 read 0 (release 1.2 on)
+     - bits 15:0 lowest passing score, Q1.15 signed as the fiducial beat's score field, bits 31:16 read 0
    * - 0x020 + 16s
      - ORIGIN(s)
      - RW
@@ -250,7 +250,7 @@ The APB space is word addressed by apb_paddr[13:2]. Accesses take a few pclk cyc
      - memory
      - pixels 4·(w mod 2) to 4·(w mod 2)+3 of entry w div 2, byte k is pixel 4·(w mod 2)+k
 
-SCORE_MIN is present from release 1.2. In release 1.1, address 0x014 is unmapped. Like EDGE_MIN it is a core-side register: rst_n sets it to 0x8000, and presetn alone leaves it as it was. Its reset value is the lowest score, so after a reset no fiducial fails on its score.
+Like EDGE_MIN it is a core-side register: rst_n sets it to 0x8000, and presetn alone leaves it as it was. Its reset value is the lowest score, so after a reset no fiducial fails on its score.
 
 A fine template entry t·128 + y·4 + x div 8 holds pixels x to x+7 of row y of template t. DONE is set when the last beat of a job is accepted by the sink, and FAILED is set with it if any beat of the job had res_error. apb_irq is IRQ_ENABLE and DONE, synchronised into pclk.
 
