@@ -165,6 +165,7 @@ module fre_score_tb;
   int slots_closed = 0;
   int passing_slots_started = 0;
   int failed_slots_idle = 0;
+  bit watch_units = 0;  // the other tests must also run where the probes are not bound
 
   function automatic void register_unit(int unit);
     unit_probes[unit]++;
@@ -187,6 +188,10 @@ module fre_score_tb;
 
   function automatic void close_slot(bit failed);
     string what = $sformatf("slot %0d, %s", slots_closed, failed ? "failed on its score" : "passing");
+    if (!watch_units) begin
+      slots_closed++;
+      return;
+    end
     if (failed) begin
       check(unit_starts[EDGE] == 0 && unit_starts[FIT] == 0 && slot_points == 0,
             $sformatf("%s: %0d edge sampler starts, %0d fit starts, %0d points", what, unit_starts[EDGE], unit_starts[FIT], slot_points));
@@ -338,6 +343,7 @@ module fre_score_tb;
 
   // UNITS IDLE AFTER A SCORE FAILURE
   task automatic test_idle_units();
+    watch_units = 1;
     foreach (unit_probes[unit])
       check(unit_probes[unit] == 1, $sformatf("%0d probes found at the %s", unit_probes[unit], unit_names[unit]));
     run_job(PASS_THEN_FAIL, "job with its last slot failed on its score");
