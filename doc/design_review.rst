@@ -172,7 +172,7 @@ The change of release 1.1 (the score unit at the rate of LANES and a designed sc
 Release 1.2
 -----------
 
-The change of release 1.2 (ECO 1, the SCORE_MIN register and its failure rule, applied to release 1.1's routed database, see "ECO 1: SCORE_MIN" in ``plan.rst``) was reviewed before any RTL change, against the requirements and the plan alone. The covering runs are those of the release 1.2 sign-off run (``runs/2026-12-24-release-1.2.rst``). Bench runs of the patched bench are named as in ``eco/eco1/design.json``.
+The change of release 1.2 (ECO 1, the SCORE_MIN register and its failure rule, applied to release 1.1's routed database, see "ECO 1" under "ECO procedure" in ``plan.rst``) was reviewed before any RTL change, against the requirements and the plan alone. The covering runs are those of the release 1.2 sign-off run (``runs/2026-12-24-release-1.2.rst``). Bench runs of the patched bench are named as in ``eco/eco1/design.json`` at release 1.2's commit (94b1381), and have been the merged bench's since release 1.3.
 
 .. list-table:: Review of the release 1.2 change
    :header-rows: 1
@@ -208,3 +208,53 @@ The change of release 1.2 (ECO 1, the SCORE_MIN register and its failure rule, a
      - minor
      - The rule is defined on the saturated score taken before a failure clears the beat.
      - test=score_min (a negative threshold with a score below it fails)
+
+Release 1.3
+-----------
+
+The change of release 1.3 (ECO 1 merged into the sources, the block re-implemented from synthesis, and spare cells designed in, see "Spare cells" in ``plan.rst``) was reviewed before any change, against the requirements and the plan alone. Its ids are the review's own and are unrelated to the S rows of the first table. The covering runs are those of the release 1.3 sign-off run (``runs/2026-12-24-release-1.3.rst``).
+
+.. list-table:: Review of the release 1.3 change
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spare flops with SE and SI tied low, RESET_B tied high and no chain cannot become legal flops in metal alone. A fix that takes one for a status bit needs scan_en, whose leaves are full at fanout 8, so it needs a new buffer. Left off scan it breaks full scan, and left without reset it is unknown after rst_n.
+     - serious
+     - Spare flops are complete flops of the block: clock, scan_en, the domain's synchronised reset and a chain of their clock, with only D tied low. The trees and chains are built with them among their sinks.
+     - spare check (flops item: clock, scan enable, reset and chain of each spare flop); scan shift simulation through every chain; four-state reset check; sign-off electrical
+   * - S2
+     - dont_touch on the spares from insertion stops the clock tree, because the database refuses to reconnect a pin of a dont_touch instance. The scan_en tree and stitching fail the same way.
+     - serious
+     - The flops are marked dont_touch only after the clock tree, the scan_en tree and stitching. The spare check compares every spare's cell and place with what insertion wrote.
+     - the from-empty flow run to GDS; spare check (inserted item)
+   * - S3
+     - About 120 groups add about 32,000 um² and take the block from 51.63% to about 52.6%, above the 52.1% that fixed the outline. A check that counts only the synthesised netlist would pass it unseen.
+     - serious
+     - The spares count in the utilisation figure, which stays at or below 0.5211: 47 groups from the merged netlist's measured room. The reach bounds of 200 and 120 um cannot be met by 47 groups and stay a listed miss of the spare check, which holds the plan's reach instead.
+     - floorplan check (utilisation with the spares, 0.52109); spare check (reach as a known miss, plan reach)
+   * - S4
+     - Dropping ``signoff/fre_eco1.limits.toml`` from the head while the lock held it fails the lock check on every landing, and re-locking the merged testbench makes a repeat of release 1.1's or 1.2's sign-off from its commit fail the lock check.
+     - serious
+     - The first landing of release 1.3 retires the fre_eco1 level. An earlier release's sign-off is its recorded run at its commit, beside the limits of its time, and the README says so.
+     - lock check in CI
+   * - S5
+     - The dense grid over u_regs and u_ctrl was placed before global placement, where neither unit has a region.
+     - minor
+     - Their places come from release 1.2's placement (``flow/spare_reference.json``), u_fit's from its fences.
+     - spare check (plan reach in those zones)
+   * - S6
+     - The ECO tooling places new cells on filler sites and repairs antennas with diodes, both base-layer changes, so it cannot serve a metal-only ECO as it stands.
+     - minor
+     - Release 1.3 records its GDS and base-layer fingerprints, and the ECO tooling's metal-only mode maps new cells onto free spares, places nothing and inserts no diode.
+     - release 1.3 run record (fingerprints); ``make fingerprint_selftest`` and ``fingerprint_metal_selftest``
+   * - S7
+     - The merge list left out ECO 1's design description, so SCORE_MIN's run would stop running at ``fre``.
+     - minor
+     - The design description is merged too.
+     - sign-off bench check lists test=score_min

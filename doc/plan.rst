@@ -47,7 +47,7 @@ Units
      - output register slice
    * - control
      - fre_ctrl
-     - job and slot sequencing, status
+     - job and slot sequencing, the score test against SCORE_MIN, status
    * - APB
      - fre_apb_bridge, fre_regs
      - APB3 slave in pclk, four-phase crossing, registers, template access
@@ -276,6 +276,19 @@ The outline was sized at release 1.0 from its synthesised area. With 950,067 um�
 
 The frame-buffer block abuts the whole north edge and was built against release 1.0's pin file, and the chip floorplan holds release 1.0's abstract. The outline, the court, the macro places, the pin file (``views/fre_top_pins.csv``) and the TopMetal1 supply pins therefore stay fixed, and ``flow/settings.tcl`` gives the die and the court directly. ``flow/floorplan.py`` reports the utilisation that a netlist reaches in that outline, and ``scripts/check_floorplan.py`` requires the die to be exactly release 1.0's and that utilisation to stay at or below the 0.5211 that fixed it. Area that a later netlist frees lowers the placed density. It goes first to the court, where the score unit sits, and the fit cluster's region is judged at global route for a lower density, which is kept only where it lowers the overflow.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries spare cells, so that a later fix can be made in metal alone. A group holds 2 nand2_1, 2 nor2_1, 2 inv_1, a mux2_1, an xor2_1, an a21oi_1, an o21ai_1, a buf_4 (a data buffer for a long ECO net) and 2 sdfrbpq_1, with 3 tielo cells for its 24 tied inputs, eight to a tie net. The cells sit in three rows of 22.56 um, 254 um² in all.
+
+- The spares count in the utilisation figure, which must stay at or below the 0.5211 that fixed the outline. The merged netlist measures 0.51759, which leaves 11,977 um², so there are 47 groups (11,939 um², 0.52109). ``spare_groups`` in ``flow/settings.tcl`` holds the count, and ``scripts/check_floorplan.py`` adds the spares' area to the synthesised cells.
+- ``flow/spares.py`` plans the grid. Demand points lie every 20 um over the standard-cell area outside the halos and within a bin of where release 1.2's placement had cells. The fit cluster's fences, its register-file slices and the bins of u_regs and u_ctrl in release 1.2's placement (``flow/spare_reference.json``, written by ``scripts/spare_reference.py``) take the 120 um bound, the rest 200 um. The planner finds the smallest common scale of both bounds that 47 groups can meet, by greedy cover and minimax rounds, on sites clear of macros, halos and blockages and wholly inside or outside each fence.
+- 47 groups cannot meet 200 um and 120 um. The plan reaches every demand point within 1.68 times the bounds, 335 um and 201 um. The same cover needs 103 groups (26,200 um²) to meet the bounds themselves, which would take the utilisation to 0.525, above the outline's 0.5211. We hold the outline, and the spare check lists the 200 and 120 um bounds as a known miss while it holds the plan's own bounds.
+- ``flow/spares.tcl`` (stage ``4_spares``, after the scan swap and before global placement) creates the groups FIXED on their planned sites, named ``spare_gNNN_<kind>_<n>`` with tie nets ``spare_gNNN_tie<n>``. A group inside a fence joins the fence's group. Gate inputs go to the tie nets and gate outputs stay open.
+- The flops are complete flops of the block: D tied low, CLK on the clock port's net, so that the tree builder gives them ungated leaves, SCE on scan_en and RESET_B on the synchronised reset of their domain. The stage takes the reset net that most flops of the clock use among those that trace back, with the reset's own polarity, to the synchroniser's scan-bypass multiplexer. Groups in the APB bridge's area in release 1.2's placement take pclk and presetn's reset. There is one such group, whose flops stitch into the pclk chain.
+- The gates, tie cells and tie nets are dont_touch from insertion. The flops stay free until the clock tree, the scan_en tree and the chains are built, because the database refuses those edits on a dont_touch instance, and are marked in ``flow/cts.tcl`` right after the tree. The scan_en tree counts them among its sinks and keeps its buffers off the spares' sites.
+- ``flow/spares.tcl`` writes ``spares.tsv``, the record of every spare's master, place and domain. ``scripts/check_spares.py`` checks the placed and the routed layout against it: the count of groups and of each cell, the reach bounds over every logic cell, every gate input tied within its group and every gate output unloaded, and each spare flop's D, clock, scan enable, reset and chain. Its self-test must see it fail on a spare moved by a site, a gate input moved onto a logic net, a flop taken off its chain and a group removed so that the plan's reach breaks.
+
 Power grid
 ----------
 
@@ -297,6 +310,8 @@ Verification
 The reference model (``model/``) is bit-exact for every output. ``model/gen_cases.py`` writes test images, templates and the expected result streams into ``tests/cases/``. The self-checking testbench ``tb/fre_tb.sv`` is written from this specification and checks every result beat at the ports, so that it runs on the netlists as on the RTL. Its runs are listed in ``doc/design_review.rst`` against the review's findings.
 
 The same bench runs a second time with ``+pins`` and ``tb/fre_probes.sv``, which binds probes into the SRAM models and the clock-gate cells. This pin-level bench holds u_quarter's reads and the lane gate enables to the rules under Correlator passes, requires every macro enable low in scan mode, and forces one stuck data output bit on each macro in turn for MBIST. It reaches inside the design, so it is an extra bench of the sign-off, run on the RTL alone, and it does not count at a release.
+
+``tb/fre_score_tb.sv`` tests SCORE_MIN where the main bench does not reach. Its ``idle_units`` run probes the edge sampler's and the fit's start handshakes (``tb/fre_score_probes.sv``) and requires both to stay idle for a fiducial that failed on its score, while each passing fiducial of the same job starts them once. ``presetn_job`` pulses presetn about every 2,500 cycles through a job whose middle slot fails only at its SCORE_MIN of 0xC000, and requires SCORE_MIN and the results to come through unchanged. ``cut_write`` asserts rst_n at 185 points across a SCORE_MIN write and requires the reset value on the first read. The last two are an extra bench of the sign-off. ``idle_units`` binds into the units' modules, which the sign-off's mutant runs flatten away, so it runs from ``make score_bench`` alone. The four-state reset check (``tests/xcheck``) runs two whole jobs of SCORE_MIN's cases after its reset phases, up to the fiducial beats where SCORE_MIN is read. Each of these is seen failing on a copy of the RTL with one line changed (``make score_bench_selftest``, ``make xcheck_selftest``).
 
 A stall in cycle 71 changes no result, so ``tb/fre_pace.sv`` times the start of every run of u_quarter reads in the pin-level runs. ``make pace_selftest`` runs the pin-level workload on a copy of the RTL whose score unit takes a lane every 11 cycles, and passes only when that run fails on the pass spacing.
 
