@@ -29,7 +29,7 @@ ci-function:
 # LAYOUT THROUGH PLACEMENT
 # Each own check runs with its self-test, which must see it fail on a broken input. The
 # equivalence self-test takes a minute more and runs outside CI.
-ci-layout: place_check floorplan_check_selftest place_check_tool place_check_tool_selftest spare_check spare_check_selftest
+ci-layout: place_check floorplan_check_selftest place_check_tool place_check_tool_selftest spare_check spare_check_selftest fingerprint_selftest fingerprint_metal_selftest
 	$(MAKE) equiv scan_sim scan_sim_selftest xcheck xcheck_selftest search_lanes search_lanes_selftest \
 	    score_bench score_bench_selftest xcheck_verilator
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_placed.def --out build/signoff/ci-early
@@ -48,7 +48,7 @@ route_check: $(FLOW_DIR)/route/final.def
 signoff_checks: place_check route_check spare_check_routed equiv_routed scan_sim xcheck score_bench
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_INPUTS := gds views scan_enable_report signoff_checks
+SIGNOFF_INPUTS := gds views scan_enable_report signoff_checks fingerprint
 
 .PHONY: signoff_run
 signoff: $(SIGNOFF_INPUTS)

@@ -22,3 +22,10 @@ fingerprint_metal_selftest: $(FINGERPRINT_CASES)/base.gds scripts/gds_fingerprin
 	$(PYTHON_EXE) scripts/gds_fingerprint.py compare $(FINGERPRINT_DIR)/base.txt $(FINGERPRINT_CASES)/metal3.gds
 	! cmp -s $< $(FINGERPRINT_CASES)/metal3.gds
 	$(if $(FINGERPRINT_GDS),,$(PYTHON_EXE) scripts/gds_fingerprint.py compare $< $(FINGERPRINT_CASES)/flat.gds)
+
+# RELEASE FINGERPRINT
+# The next metal-only ECO compares its GDS with this one.
+.PHONY: fingerprint
+fingerprint: $(FINAL_GDS) scripts/gds_fingerprint.py
+	$(PYTHON_EXE) scripts/gds_fingerprint.py print $< > $(FLOW_DIR)/final/fre_top_fingerprint.txt
+	cat $(FLOW_DIR)/final/fre_top_fingerprint.txt

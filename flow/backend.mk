@@ -1,3 +1,6 @@
+# KLayout's Python module, which python3 also has where PYTHON_EXE is not set
+PYTHON_EXE ?= python3
+
 VIEWS_DIR ?= build/views
 export VIEWS_DIR
 
