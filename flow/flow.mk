@@ -46,6 +46,8 @@ $(eval $(call stage,plan,$(FLOW_DIR)/measure.json flow/floorplan.py flow/setting
 $(FLOW_DIR)/floorplan_plan.tcl: $(STAMPS)/plan.sum
 	python3 flow/floorplan.py $(FLOW_DIR)/measure.json flow/settings.tcl $(FLOW_DIR)/floorplan.json $@
 
+$(FLOW_DIR)/floorplan.json: $(FLOW_DIR)/floorplan_plan.tcl ;
+
 $(eval $(call stage,floorplan,$(NETLIST) $(FLOW_DIR)/floorplan_plan.tcl flow/floorplan.tcl flow/regfile_slices.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call run_layout,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
