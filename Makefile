@@ -57,8 +57,12 @@ signoff: $(SIGNOFF_INPUTS)
 signoff_run:
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/fre
 
-# The pictures under runs/, made smaller from the flow's own.
+# The pictures under runs/, made smaller from the flow's own, and the spare groups over the
+# routed cells (red on clk, purple on pclk).
 pictures: $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png $(FLOW_DIR)/congestion.png
 	for picture in placed routed congestion; do \
 	    convert $(FLOW_DIR)/$$picture.png -resize 1000x -colors 64 runs/$$picture.png || exit 1; \
 	done
+	python3 scripts/spare_picture.py $(FLOW_DIR)/route/final.def $(FLOW_DIR)/floorplan.json \
+	    $(FLOW_DIR)/spares_plan.json $(FLOW_DIR)/spares.svg
+	convert $(FLOW_DIR)/spares.svg -colors 32 runs/spares.png
