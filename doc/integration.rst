@@ -33,7 +33,7 @@ The views of release 1.1 were built by the from-empty release run at 4d20c07 (``
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 adds the SCORE_MIN register at 0x014 and its failure rule (``interface.rst``) to release 1.1 as a functional ECO on release 1.1's routed database (``plan.rst``, "ECO 1: SCORE_MIN"). ``make eco1_views`` builds its views into build/eco1/views/ with the same names, from the ECO's database, by the same view stages and checks, and its layout is build/eco1/final/fre_top.gds. For the chip, release 1.2 changes:
+Release 1.2 adds the SCORE_MIN register at 0x014 and its failure rule (``interface.rst``) to release 1.1 as a functional ECO on release 1.1's routed database (``plan.rst``, "ECO 1" under "ECO procedure"). At its commit (94b1381) ``make eco1_views`` built its views into build/eco1/views/ with the same names, from the ECO's database, by the same view stages and checks. For the chip, release 1.2 changed:
 
 - the register map: SCORE_MIN at 0x014 (reset 0x8000), where release 1.1 answered PSLVERR. Software that leaves it at its reset value gets release 1.1's results.
 - the netlist, the parasitics and the timing views, with 714 cells added and 337 removed around u_regs and u_ctrl, and no cell of release 1.1 moved
@@ -41,6 +41,17 @@ Release 1.2 adds the SCORE_MIN register at 0x014 and its failure rule (``interfa
 - the internal timing of the new comparator paths, which the Liberty views do not show. At sign-off the block's worst setup slack is +0.185 ns (release 1.1: +0.453 ns) and its worst hold slack +0.109 ns (+0.110 ns).
 
 Ports, outline, pin file, supply pins, macro places and the abstract's geometry are unchanged. The sign-off of release 1.2 holds the pin file and the LEF geometry equal to the committed copies, and its frozen check holds ports, pins, pin order and outline equal to release 1.1's. In the release 1.2 run the view timing check read a worst difference of 1.9 ps (apb_psel, setup) at the slow corner and 1.4 ps (mbist_fail[6], late) at the fast corner.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 merges release 1.2's change into the sources and re-implements the block from synthesis, with spare cells for metal-only fixes (``plan.rst``, "Spare cells"). ``make views`` builds its views as before, into build/views/. Its function and register map are release 1.2's. For the chip, release 1.3 changes:
+
+- the netlist, the parasitics and the timing views of a new placement and routing, with 47 groups of spare cells (752 cells, 11,939 um², instance names ``spare_g*``). The spare gates have tied inputs and open outputs, and the 94 spare flops are on the clock trees, the scan_en tree, their domain's reset and the scan chains (92 flops on clk, 2 on pclk), so the chain lengths change.
+- the power, 40.26 mW against 38.94 mW for release 1.2 in the same workload, with the spare flops' clock load among it
+- the block's internal timing. At sign-off the worst setup slack is +0.362 ns (release 1.2: +0.185 ns, release 1.1: +0.453 ns) and the worst hold slack +0.113 ns.
+
+Ports, outline, pin file, supply pins, macro places and the abstract's geometry are unchanged, and the sign-off's rebuilt check holds the pin file and the LEF geometry equal to the committed copies. In the release 1.3 run the view timing check read a worst difference of 3.8 ps (mbist_fail[6], late) at the slow corner and 2.1 ps (scan_out[5], late) at the fast corner. A later fix in metal alone keeps the base layers of release 1.3's GDS, whose fingerprints are in ``runs/2026-12-24-release-1.3.rst``.
 
 Some figures rest on models rather than on the layout, and are estimates:
 
@@ -337,13 +348,13 @@ Every flop is a scan flop (sg13g2_sdfrbpq_1). The chains are stitched by locatio
    * - 0 to 6
      - scan_in[0] to scan_in[6], scan_out[0] to scan_out[6]
      - clk
-     - 1,051 or 1,052 (chains 3 and 6 take 1,052)
+     - 1,066 or 1,067 (chains 0 and 3 take 1,066)
    * - 7
      - scan_in[7], scan_out[7]
      - pclk
-     - 90
+     - 92
 
-The lengths are those of release 1.1's layout, checked by the floorplan check and shifted through in the scan shift simulation of the release run, 7,449 flops in all (7,461 in release 1.0, whose clk chains held 1,053 each).
+The lengths are those of release 1.3's layout, checked by the floorplan check and shifted through in the scan shift simulation of the release run, 7,559 flops in all with the 94 spare flops (7,465 in release 1.2 and 7,449 in release 1.1). A metal-only fix that takes a spare flop keeps the chains as they are.
 
 A scan test runs as follows:
 
@@ -447,18 +458,26 @@ The figures are those of the runs named, and a final run will renew them.
      - no patterns, no fault coverage
      -
      - Neither was produced for the block. Both are left to the chip's ATPG on the netlist view.
-   * - ECO size (release 1.2)
-     - 714 cells added, 337 removed, 1,780 nets rerouted
-     - release 1.2 run
-     - The ECO copies the whole fan-in cones of its 44 registers from the patched netlist, so the read-data multiplexer of bits 15:0 is rebuilt, not only the new term. The plan's 80 to 120 cells counted the new logic alone.
-   * - score failure in the bench (release 1.2)
-     - results only
-     - release 1.2 run
-     - The patched bench checks the beats, status and transform after a score failure. It does not see that the edge sampler and the fit stay idle for the failed fiducial, which only the RTL's sequence shows.
-   * - four-state reset check of the new flops (release 1.2)
-     - control outputs only
-     - ``make eco1_checks``
-     - The check holds every control output known after reset with the new flops in the design, but its traffic never takes a job to the end of a search, where SCORE_MIN is read.
+   * - spare-cell reach
+     - every cell within 335 um of a group, and within 218 um in the dense zones of u_fit, u_regs and u_ctrl, against 200 um and 120 um
+     - spare check, release 1.3 run
+     - The 47 groups that fit below the outline's utilisation cannot meet the bounds, which would take 103 groups. The spare check lists them as a known miss and holds the plan's reach. A metal-only wire longer than 200 um may need a jumper to a higher layer for its antenna ratio, because the metal-only mode inserts no diodes.
+   * - spare cells for a fix
+     - 47 groups of 2 nand2_1, 2 nor2_1, 2 inv_1, mux2_1, xor2_1, a21oi_1, o21ai_1, buf_4 and 2 sdfrbpq_1
+     - spare check
+     - A metal-only fix can use these masters alone, so a patched netlist must be mapped onto them. The ECO tooling maps cells onto the nearest free spare of the same master and stops when a master is short.
+   * - setup slack against release 1.1
+     - +0.362 ns against +0.453 ns
+     - release 1.3 run
+     - The worst path is the fit cluster's register-file bypass, from the MAC's result address at the east end of the 32 slice columns to bit 0 at the west end, as release 1.1's worst was a read-address path of the same file. It is not the score compare, which keeps +1.40 ns.
+   * - probes of the edge sampler and the fit after a score failure
+     - run by ``make score_bench`` and before sign-off, not by the sign-off command
+     - release 1.3 run
+     - The run binds probes into fre_edge and fre_fit, which the sign-off's mutant runs flatten away. Its presetn and cut-write runs are an extra bench of the sign-off.
+   * - request guard of fre_regs
+     - not exercised
+     - SCORE_MIN bench
+     - The guard refuses an APB request raised before a core reset. At the shortest rst_n that the interface allows, the bridge has always withdrawn the request before the core leaves reset, so no bench reaches it, and two mutants that remove it survive the cut-write run.
    * - mutants caught by the pin-level bench
      - 3 of 30, and 2 of 20 in control
      - release run

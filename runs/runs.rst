@@ -306,3 +306,43 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      - 0
      - 1,850,272
      - ``2026-12-24-release-1.2.rst``
+   * - release 1.3, spares planned over the free core area
+     - df057a9
+     - detailed route (router's own timing)
+     - +0.57
+     - 0.00
+     - +0.12
+     - none
+     - 0
+     - 1,860,882
+     - ``2026-12-24-release-1.3.rst``
+   * - release 1.3, spares planned over release 1.2's cells, first whole sign-off
+     - 992356f
+     - GDS, whole sign-off (mutants failed on the SCORE_MIN bench before its fix, record on the new figures)
+     - +0.362
+     - 0.00
+     - +0.113
+     - none
+     - 0
+     - 1,860,383
+     - ``2026-12-24-release-1.3.rst``
+   * - release 1.3, spares kept out of the register-file slices
+     - 992356f, plan changed
+     - spare plan (reach 2.85 times the bounds), stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-24-release-1.3.rst``
+   * - release 1.3, from-empty release run
+     - 0dbe45b
+     - GDS, whole sign-off, views
+     - +0.362
+     - 0.00
+     - +0.113
+     - none
+     - 0
+     - 1,860,383
+     - ``2026-12-24-release-1.3.rst``

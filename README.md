@@ -4,62 +4,67 @@ Boxthorn-FRE is the fiducial registration engine of the placement machine's boar
 
 ![routed block](runs/routed.png)
 
-The picture shows the routed block: macro rows S, M and T, the court between rows S and M, and the fit cluster in the north-east. `runs/placed.png` and `runs/congestion.png` show the placement and the routing density, and `runs/eco1_cells.png` where release 1.2's ECO put its new cells (red) beside u_regs (blue) and u_ctrl (green).
+The picture shows release 1.3's routed block: macro rows S, M and T, the court between rows S and M, and the fit cluster in the north-east. `runs/spares.png` marks its 47 spare-cell groups (red on clk, purple on pclk) over the cells of u_fit (orange), u_regs (blue) and u_ctrl (green). `runs/placed.png` and `runs/congestion.png` show the placement and the routing density, and `runs/eco1_cells.png` where release 1.2's ECO put its new cells.
 
 ## Status
 
 | release | commit | what changed | cells | power | setup, hold | run |
 |---|---|---|---|---|---|---|
+| 1.3 | 0dbe45b | release 1.2 merged into the sources, re-implemented from synthesis with 47 spare-cell groups, same outline, pins and abstract | 57,235 synthesized, 752 spares | 40.26 mW | +0.362 ns, +0.113 ns | `runs/2026-12-24-release-1.3.rst` |
 | 1.2 | 94b1381 | SCORE_MIN register and score failure, a functional ECO on release 1.1's routed database | 57,235 (714 added, 337 removed) | 38.94 mW | +0.185 ns, +0.109 ns | `runs/2026-12-24-release-1.2.rst` |
 | 1.1 | 4d20c07 | score unit at the rate of LANES, designed scan_en tree, fit region at 40%, same outline, pins and abstract | 57,050 | 38.81 mW | +0.453 ns, +0.110 ns | `runs/2026-12-24-release-1.1.rst` |
 | 1.0 | f6c3e99 | first signed-off block | 58,853 | 40.74 mW | +0.526 ns, +0.117 ns | `runs/2026-12-24-release.rst` |
 
-**Release 1.2** is commit 94b1381, the shipped design. It adds the SCORE_MIN register and its failure rule (`doc/interface.rst`) to release 1.1 as a functional ECO: release 1.1's RTL, testbench and flow stay as they are and still rebuild its database byte for byte, and the change is a set of patches in `eco/eco1/`, which `make` applies to a copy, and an ECO script on that database (`doc/plan.rst`, "ECO 1: SCORE_MIN"). At that commit a from-empty `make signoff SIGNOFF_ARGS=--record`, in a new clone with an empty build folder, rebuilt release 1.1 and then the ECO, passed the project's own checks on both layouts and gave **SIGNOFF PASS** for `fre` (release 1.1) and for `fre_eco1` (release 1.2) in 63 minutes. Under `--record` the sign-off's record check does not apply: the run wrote release 1.2's figures into `runs/signoff.csv`, and release 1.1's came out equal to those recorded before. The targets below are release 1.2's figures from that run unless the last column names another source. Ports, outline, pin file and abstract are release 1.0's, and the frozen check held every cell of release 1.1 in place.
+**Release 1.3** is commit 0dbe45b, the next base. It merges release 1.2's change (SCORE_MIN and its failure rule) into the RTL, model, cases, design description and testbench, re-implements the block from synthesis at release 1.0's outline, pin file, supply pins and macro places, and designs in 47 groups of spare cells so that a later fix can be made in metal alone (`doc/plan.rst`, "Spare cells"). The merged RTL is release 1.2's patched RTL exactly, and the testbench differs from its patched copy in the case path alone (`runs/2026-12-24-release-1.3.rst`). At that commit a from-empty `make signoff SIGNOFF_ARGS=--record`, in a new clone beside the locked limits with an empty build folder, rebuilt synthesis to GDS and the hand-off views, passed every own check and gave **SIGNOFF PASS** for `fre` in 104 minutes. The targets below are release 1.3's figures from that run unless the last column names another source.
 
-**Release 1.1** is commit 4d20c07. At that commit a from-empty `make signoff`, in a new clone with an empty build folder, rebuilt synthesis to GDS and the hand-off views, passed the project's own checks and gave **SIGNOFF PASS** with every figure held to `runs/signoff.csv`, and the view checks of `make views` passed on the same build. `signoff run --release` on that build also gave SIGNOFF PASS. Release 1.1's figures are in `runs/2026-12-24-release-1.1.rst`. Release 1.0 stays buildable from f6c3e99, and its records stay in `runs/`.
+**Release 1.2** is commit 94b1381, the design that shipped before release 1.3. It added SCORE_MIN to release 1.1 as a functional ECO on release 1.1's routed database, signed off as the level `fre_eco1` by a from-empty run at that commit (`runs/2026-12-24-release-1.2.rst`). Release 1.3 retired that level from the head, with its patches and make targets, and release 1.2 stays buildable from its own commit.
 
-Release 1.1 keeps release 1.0's outline, pin file, supply pins and macro places, because the frame-buffer block and the chip floorplan were built against them. The sign-off holds the pin file and the abstract's outline, pins and obstructions equal to the committed copies of release 1.0's (`views/`). The score unit now takes a position every 10 cycles at seven lanes instead of 5 (`runs/2026-12-24-score-unit.rst`), the flow builds the scan_en tree by location and keeps it out of repair (`runs/2026-12-24-scan-enable-tree.rst`), and the freed area lowers the fit cluster's density (`runs/2026-12-24-release-1.1-layout.rst`). The score unit is the only RTL changed since release 1.0's freeze, for the reasons in those records and in rows A1 to A5 of `doc/design_review.rst`.
+**Release 1.1** is commit 4d20c07, signed off by a from-empty run at that commit (`runs/2026-12-24-release-1.1.rst`). Release 1.0 stays buildable from f6c3e99, and its records stay in `runs/`.
+
+An earlier release's sign-off is its recorded run at its commit, beside the limits of its time. A repeat of it beside a later lock fails the lock check alone, because the lock has changed since (the testbench left it for release 1.3, and `signoff/fre_eco1.limits.toml` with the level).
+
+Every release keeps release 1.0's outline, pin file, supply pins and macro places, because the frame-buffer block and the chip floorplan were built against them. The sign-off holds the pin file and the abstract's outline, pins and obstructions equal to the committed copies of release 1.0's (`views/`).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | cycles from a region's first beat to its fiducial beat | at most 20,000 (budget 17,843) | 17,142 | bench workload, sign-off goal |
 | coarse passes of a search | exactly 72 cycles apart at seven lanes | every pair in the +pins runs (396 in test=workload) | `tb/fre_pace.sv` |
-| core clock at the slow corner, OCV 5% | 8.333 ns | setup slack +0.185 ns (release 1.1: +0.453 ns) | sign-off |
-| hold at the slow, typical and fast corners | met | hold slack +0.109 ns, also in shift at the fast corner | sign-off |
+| core clock at the slow corner, OCV 5% | 8.333 ns | setup slack +0.362 ns (release 1.1: +0.453 ns, release 1.2: +0.185 ns) | sign-off |
+| hold at the slow, typical and fast corners | met | hold slack +0.113 ns, also in shift at the fast corner | sign-off |
 | APB clock, scan shift | 20 ns, 40 ns | met in both modes, scan_en timed as a tester input in shift | sign-off |
 | die outline, fixed at release 1.0 | 3,494,000 to 3,497,000 um² | 3,495,361 um² (2,364.96 x 1,477.98 um) | sign-off goal, floorplan check |
 | die aspect (width / height) | 1.59 to 1.61 | 1.6001 | sign-off goal |
-| utilisation at the outline | at most the 52.1% that fixed it | 51.6% synthesized with release 1.1 (54.2% routed) | floorplan check, sign-off |
-| size | planned 33,000 cells, at most 66,000 | 57,235 cells at LANES = 7 (the patched RTL resynthesized) | sign-off |
-| power, typical corner, workload | estimate | 38.94 mW | sign-off |
-| static IR drop per rail | at most 3% | VDD 0.076%, VSS 0.060% | sign-off |
+| utilisation at the outline, spares counted | at most the 52.1% that fixed it | 52.109% (51.759% without the spares; 54.5% routed) | floorplan check, sign-off |
+| size | planned 33,000 cells, at most 66,000 | 57,235 synthesized cells at LANES = 7 | sign-off |
+| power, typical corner, workload | estimate | 40.26 mW | sign-off |
+| static IR drop per rail | at most 3% | VDD 0.060%, VSS 0.043% | sign-off |
 | register-file read and bypass | one cycle, address register to operand register | one cycle, every endpoint meets setup | sign-off |
-| register file within 450 um of its operand flops | every entry flop | 322.5 um at worst, routed | `scripts/check_regfile_distance.py` |
-| scan chains, clk chains balanced within 10% | 8 chains | 6 x 1,051 to 1,052 and 1 x 1,067 on clk, 90 on pclk, all shift | `make eco1_checks` |
-| scan_en tree | kept out of repair, hold met by its own delay | 1,091 buffers, 5 to 6 levels, 6.0 ns at slow, hold +0.66 ns at fast | `make scan_enable_report` |
+| register file within 450 um of its operand flops | every entry flop | 325.6 um at worst, routed | `scripts/check_regfile_distance.py` |
+| scan chains, clk chains balanced within 10% | 8 chains | 5 x 1,067 and 2 x 1,066 on clk, 92 on pclk, spare flops included, all shift | floorplan check, scan shift simulation |
+| scan_en tree | kept out of repair, hold met by its own delay | 1,103 buffers, 5 to 6 levels, 7.1 ns at slow, hold +1.01 ns at fast | `make scan_enable_report` |
+| spare cells | groups of 12 cells and 3 tie cells, every logic cell within 200 um of a group (120 um in u_fit, u_regs, u_ctrl) | 47 groups, 752 cells, 11,939 um²; reach 335 um and 218 um (listed miss) | `scripts/check_spares.py` |
 | results bit-exact to the model | every beat | every beat of 12 bench runs, on the RTL and the synthesized and routed netlists | sign-off bench and gate simulation |
-| routed netlist equal to the RTL | proved | proved in functional mode, every register and output, the ECO's routed netlist against the patched RTL | `make eco1_checks` |
+| routed netlist equal to the RTL | proved | proved in functional mode, every register and output, spare flops unread | `make equiv_routed` |
 | coverage of lines and branches | at least 90% | 99.3% lines, 98.8% branches | sign-off |
-| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (27 and 18 by the design's own bench alone) | sign-off |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | sign-off |
 | DRC and LVS | clean | clean (main and extra rules; SRAMs are the kit's black boxes) | sign-off |
-| hand-off views | agree with sign-off | every port within 1.9 ps of the routed design at both corners (tolerance 10 ps) | `make eco1_views` |
-| ECO frozen to release 1.1 | ports, pins, outline, placement and clock tree kept | 0 cells of release 1.1 moved; 714 added, 337 removed by name, 1,780 nets rerouted | sign-off frozen check and goals |
+| hand-off views | agree with sign-off | every port within 3.8 ps of the routed design at both corners (tolerance 10 ps) | `make views` |
 
-The block is flat, so there is no flat timing across a hierarchy to check. The SDC sets no clock-path slew limit, so no own clock-slew measurement is needed. The sign-off's clocks check reads 66 ps at the clock pins against its 150 ps.
+The block is flat, so there is no flat timing across a hierarchy to check. The SDC sets no clock-path slew limit, so no own clock-slew measurement is needed. The sign-off's clocks check reads 59 ps at the clock pins against its 150 ps.
 
 ### Open
 
-- Release 1.2's ECO added 714 cells and removed 337, against the plan's 80 to 120 for the new logic, because it copies the whole fan-in cones of the 44 registers that the change reaches, the read-data multiplexer of bits 15:0 among them. Its goals in `signoff/fre_eco1.toml` bound that size, and no cell of release 1.1 moved.
-- Release 1.2's bench checks the result beats, status and transform after a score failure, but not that the edge sampler and the fit stay idle for the failed fiducial. Its presetn test of SCORE_MIN runs with the core idle, and no reset in its sweep cuts a SCORE_MIN write. Its four-state reset check holds every control output known with the new flops in the design, but does not drive a job to the end of a search, where SCORE_MIN is read. The floorplan check reads the ECO's routed DEF, without the fit cluster's fences, which exist only before the clock tree (`runs/2026-12-24-release-1.2.rst`).
-- The sign-off's `rtl` check compares the routed netlist with the RTL, register by register. It proves 6,602 of 7,449 registers and rests 847 of 24,123 compare points (lane accumulator bits) on 64 random runs of 20,000 cycles, which it passes with a note. That is the sign-off's own verdict and is left as it is. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full in functional mode, and the sign-off's `equiv` check proves the routed netlist equal to the synthesized one.
+- The spare groups miss their reach bounds. 47 groups fill the room below the 52.1% utilisation that fixed the outline, and they reach every logic cell within 335 um and every cell of u_fit, u_regs and u_ctrl in their planned zones within 218 um, against 200 um and 120 um. The planner's cover needs 103 groups for the bounds, which would take the utilisation to 52.5%. The spare check prints the bounds as a known miss and holds the plan's reach (`doc/plan.rst`, "Spare cells").
+- Setup at the slow corner reads +0.362 ns against release 1.1's +0.453 ns. The worst paths run from the fit's MAC result address at the east end of the register file's 32 slice columns to the operand flops of bits 0 to 5 at the west end, a register-file path as release 1.1's worst was. The score compare keeps +1.40 ns (`runs/2026-12-24-release-1.3.rst`).
+- The SCORE_MIN bench's `idle_units` run, which probes the edge sampler's and the fit's start handshakes, runs from make (`make score_bench`, in CI and before sign-off) and not in the sign-off command, because the sign-off's mutant runs flatten the modules that its probes bind into. Its presetn and cut-write runs are an extra bench of the sign-off.
+- The request guard of `fre_regs`, which refuses an APB request raised before a core reset, is reached by no bench at the shortest rst_n that the interface allows, and two mutants that remove it survive the cut-write run. The four-state reset check sees a lost SCORE_MIN reset only through the X check of SCORE_MIN's read data, because an unknown score compare takes the passing branch in the RTL.
+- The sign-off's `rtl` check compares the routed netlist with the RTL register by register. It rests 829 of 24,171 compare points (lane accumulator bits) on random runs, which it passes with a note. That is the sign-off's own verdict and is left as it is. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full in functional mode, and the sign-off's `equiv` check proves the routed netlist equal to the synthesized one.
 - The density rules were not run, and the block ships without metal fill. The locked limits hold no density deck, because the chip's fill and its density check cover the block (`doc/integration.rst`).
 - The IR drop treats every TopMetal1 pin shape as an ideal supply, so it leaves out the chip's bumps and TopMetal2 grid.
-- Three of the release run's 30 mutants (two of the 20 in control) are caught only by the pin-level bench, which the sign-off counts but leaves out under `signoff run --release`. The design's own bench catches 27 of 30 and 18 of 20, above the bars.
+- Three of the 30 mutants (two of the 20 in control) are caught only by the pin-level bench, which the sign-off counts but leaves out under `signoff run --release`.
 - Scan mode passes rst_n and presetn straight to the flops. The sign-off's crossings check takes the tester's steady resets in shift mode on their written reason and does not verify them.
-- The score unit fell from 9,891 to 7,900 cells, not by half, because its flops, peak search, normaliser and operand multiplexers serve every interval.
-- The scan_en tree has five levels, not the three first planned, because the Liberty's fanout limit of 8 binds its leaves. Its routed wire is longer than the network that repair built, and the block's wire grew by 2.3%.
 
-No check fails, so `tb/pending` is empty and there is no `signoff/pending`. `doc/integration.rst` lists every open item with its figure and reason.
+No check of the sign-off fails, so `tb/pending` is empty and there is no `signoff/pending`. `doc/integration.rst` lists every open item with its figure and reason.
 
 ## Layout of the repository
 
@@ -67,30 +72,33 @@ No check fails, so `tb/pending` is empty and there is no `signoff/pending`. `doc
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `fre_top` |
 | `model/` | bit-exact reference model, fit microprogram, generators of the sequencer ROM and the test cases |
-| `tb/` | self-checking testbench `fre_tb` (frozen at release 1.0), and the pin probes and checks of its extra sign-off runs |
-| `tests/` | generated test cases, unit benches |
+| `tb/` | self-checking testbench `fre_tb`, the pin probes and checks of its extra sign-off runs, and the SCORE_MIN bench `fre_score_tb` |
+| `tests/` | generated test cases, unit benches, the scan, four-state, spare-check and SCORE_MIN self-tests |
 | `constraints/` | SDC for the functional and scan-shift modes, and the flow's own file |
-| `flow/` | floorplan, pins, power grid, scan, placement stages and their settings |
-| `scripts/` | floorplan, register-file, equivalence-job and scan-chain scripts |
-| `signoff/` | sign-off configurations of release 1.1 (`fre`) and release 1.2 (`fre_eco1`) and the locked limits |
+| `flow/` | floorplan, pins, power grid, scan, spare-cell and placement stages and their settings |
+| `scripts/` | floorplan, spare-cell, register-file, equivalence-job, scan-chain and GDS fingerprint scripts |
+| `signoff/` | sign-off configuration of the block (`fre`) and the locked limits |
 | `doc/` | plan, interface, integration notes, design review |
 | `runs/` | table of runs, a record of each run that decided something, the sign-off figures and pictures |
 | `views/` | the committed pin file and abstract geometry of release 1.0 |
-| `eco/eco1/` | release 1.2: patches of the RTL, model, cases and testbench, the patched design description, and the ECO's scripts |
+| `eco/` | the ECO tooling for the next change on release 1.3's database, ordinary or metal-only (`doc/plan.rst`, "ECO procedure") |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool, with their versions |
 
 ## Building and testing
 
 The project needs the installed tools listed in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 and the sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 PDK is read from `$PDK_ROOT`.
 
-- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) of release 1.1 and of the patched release 1.2 (`fre_eco1`), beside the flow through placement, which is held to the floorplan and scan targets, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an open supply pin, and is followed by the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the search unit bench at 7 to 12 lanes, the early sign-off of the placed DEF and that of release 1.2's synthesized netlist. Each own check also runs on a broken input, where it must fail. It took 11 minutes in a clean clone with an empty HOME.
+- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) beside the flow through placement, which is held to the floorplan and scan targets, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an open supply pin, and is followed by the spare check, the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the SCORE_MIN bench, the search unit bench at 7 to 12 lanes and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail, and so do the GDS fingerprint's compare. It took 11 minutes in a clean clone with an empty HOME.
 - `make bench` runs the testbench alone.
-- `make place` runs synthesis to detailed placement. Each stage saves a database under `build/flow/` and is redone only when the content of its inputs changes.
-- `make signoff` rebuilds release 1.1's layout to GDS and its hand-off views, then release 1.2's ECO on that database and its views, runs the project's own checks on both layouts (floorplan and scan targets, register-file distance, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check) and the ECO's (its register set, the frozen except list and their self-tests), and then the whole sign-off command for `fre` and `fre_eco1` side by side. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it took 63 minutes, most of it in the sign-off's DRC.
-- `make eco1_gds` builds release 1.2: it applies the patches of `eco/eco1/` to a copy in `build/eco1/src` (and stops if one does not apply exactly), synthesizes it with the unchanged script, finds the ECO's registers by equivalence runs, copies their cones into release 1.1's routed database and routes the change (stages `1_edit`, `2_routed` and `route/final` under `build/eco1/`). `make eco1_views` writes release 1.2's hand-off views into `build/eco1/views/`, and `make eco1_checks` runs the project's own checks on its layout.
+- `make place` runs synthesis to detailed placement, the spare cells' stage included. Each stage saves a database under `build/flow/` and is redone only when the content of its inputs changes.
+- `make signoff` rebuilds the layout to GDS and the hand-off views, writes the GDS fingerprint, runs the project's own checks (floorplan and scan targets, register-file distance, the spare check on the routed layout, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check, SCORE_MIN bench) and then the whole sign-off command. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it took 104 minutes, most of it in the sign-off's DRC, part of which ran beside another run.
+- `make spare_check` and `make spare_check_routed` check the spare groups of the placed and the routed layout, and `make spare_check_selftest` sees the check fail on four broken layouts.
+- `make score_bench` runs the SCORE_MIN bench in Verilator and in the simulator, and `make score_bench_selftest` sees each of its runs fail on a copy of the RTL with one line changed.
+- `make ECO=NAME eco_gds` and its companions build the next ECO from `eco/NAME/` on release 1.3's database, and `make fingerprint` prints the GDS fingerprint that a metal-only ECO must keep (`doc/plan.rst`, "ECO procedure").
 - `make views` writes the hand-off views (GDS, LEF, slow and fast Liberty and SPEF, netlists with and without supply pins, SDC of each mode and the pin file) into `build/views/` and checks them against the routed design. `make views_selftest` and `make equiv_routed_selftest` show those checks failing on broken inputs. See `doc/integration.rst`.
 - `make pace_selftest` runs the pin-level workload on a copy of the RTL whose score unit falls behind the correlator, and passes only when the bench fails on the spacing of the coarse passes. It runs outside CI.
 - `make search_lanes` runs the search cluster's unit bench at every lane count from 7 to 12, where every score must match the model with no coarse-pass stall, and `make search_lanes_selftest` sees it fail on a slowed score unit.
 - `make fetch_selftest` runs the pin-level workload on a copy of the RTL whose fine passes read the region banks at every fetch step, and passes only when the bench fails on a fine-pass bank read. It runs outside CI.
+- `make pictures` renews the pictures under `runs/`.
 
 Only a SIGNOFF PASS of `make signoff` signs the block off.
