@@ -287,6 +287,7 @@ From release 1.3 the block carries spare cells, so that a later fix can be made 
 - ``flow/spares.tcl`` (stage ``4_spares``, after the scan swap and before global placement) creates the groups FIXED on their planned sites, named ``spare_gNNN_<kind>_<n>`` with tie nets ``spare_gNNN_tie<n>``. A group inside a fence joins the fence's group. Gate inputs go to the tie nets and gate outputs stay open.
 - The flops are complete flops of the block: D tied low, CLK on the clock port's net, so that the tree builder gives them ungated leaves, SCE on scan_en and RESET_B on the synchronised reset of their domain. The stage takes the reset net that most flops of the clock use among those that trace back, with the reset's own polarity, to the synchroniser's scan-bypass multiplexer. Groups in the APB bridge's area in release 1.2's placement take pclk and presetn's reset. There is one such group, whose flops stitch into the pclk chain.
 - The gates, tie cells and tie nets are dont_touch from insertion. The flops stay free until the clock tree, the scan_en tree and the chains are built, because the database refuses those edits on a dont_touch instance, and are marked in ``flow/cts.tcl`` right after the tree. The scan_en tree counts them among its sinks and keeps its buffers off the spares' sites.
+- The sign-off needs no entry for the spares. Its structure check accepts the tie cells and the open gate outputs, and its rtl and equiv checks accept the spare flops, whose outputs reach no port in functional mode. In the release 1.3 run all three passed with the spares in the netlist, and ``signoff/fre.toml`` holds no [[inserted]] or [[allow]] row for them.
 - ``flow/spares.tcl`` writes ``spares.tsv``, the record of every spare's master, place and domain. ``scripts/check_spares.py`` checks the placed and the routed layout against it: the count of groups and of each cell, the reach bounds over every logic cell, every gate input tied within its group and every gate output unloaded, and each spare flop's D, clock, scan enable, reset and chain. Its self-test must see it fail on a spare moved by a site, a gate input moved onto a logic net, a flop taken off its chain and a group removed so that the plan's reach breaks.
 
 Power grid
