@@ -18,6 +18,7 @@ include eco/eco.mk
 include tests/pace/pace.mk
 include tests/fetch/fetch.mk
 include tests/score/score.mk
+include tests/guard/guard.mk
 
 # FUNCTION
 bench:
@@ -31,7 +32,7 @@ ci-function:
 # equivalence self-test takes a minute more and runs outside CI.
 ci-layout: place_check floorplan_check_selftest place_check_tool place_check_tool_selftest spare_check spare_check_selftest fingerprint_selftest fingerprint_metal_selftest
 	$(MAKE) equiv scan_sim scan_sim_selftest xcheck xcheck_selftest search_lanes search_lanes_selftest \
-	    score_bench score_bench_selftest xcheck_verilator
+	    score_bench score_bench_selftest guard_bench guard_bench_selftest xcheck_verilator
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_placed.def --out build/signoff/ci-early
 
 # The two halves share no files, so they run side by side.
