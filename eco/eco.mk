@@ -3,7 +3,7 @@
 # except list are in eco/NAME/. With no ECO every target stops with a message.
 ECO ?=
 ECO_FOLDER ?= eco/$(ECO)
-ECO_TARGETS := eco_source eco_synth eco_set eco_cones eco_edit eco_route eco_finish eco_gds eco_views \
+ECO_TARGETS := eco_source eco_synth eco_set eco_cones eco_taps eco_taps_selftest eco_edit eco_route eco_finish eco_gds eco_views \
     eco_checks eco_except_check eco_except_write eco_fingerprint eco_picture eco_inputs eco_selftests \
     eco_except_check_selftest eco_set_selftest eco_equiv_selftest eco_scan_selftest
 
@@ -21,15 +21,16 @@ else
 
 # SETTINGS
 # eco/NAME/settings.mk sets ECO_NEW_REGISTERS, a pattern of the registers that only the patched
-# RTL has, and ECO_METAL_ONLY=1 for a change in metal alone.
+# RTL has, and ECO_METAL_ONLY=1 for a change in metal alone. An ECO whose folder holds its own
+# edit.tcl and taps.toml is edited by hand on proved taps, and the copied cones are not used.
 -include $(ECO_FOLDER)/settings.mk
 ECO_METAL_ONLY ?= 0
 ECO_DIR ?= build/$(ECO)
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_PATCHES := $(sort $(wildcard $(ECO_FOLDER)/*.patch))
-ECO_PRISTINE := rtl model tb tests/cases
-ECO_DESIGN := $(ECO_FOLDER)/design.json
+ECO_PRISTINE := rtl model tb tests/cases design.json
+ECO_DESIGN := $(ECO_SOURCE)/design.json
 ECO_EXCEPT := $(ECO_FOLDER)/frozen.toml
 ECO_LAYOUT_ENV := ECO_NAME=$(ECO) ECO_DIR=$(ECO_DIR) ECO_METAL_ONLY=$(ECO_METAL_ONLY)
 
@@ -57,7 +58,7 @@ eco_source: $(ECO_SOURCE)/applied
 $(ECO_SOURCE)/applied: $(ECO_PATCHES) $(shell find $(ECO_PRISTINE) -type f)
 	rm -rf $(ECO_SOURCE)
 	@mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl model tb $(ECO_SOURCE)/
+	cp -r rtl model tb design.json $(ECO_SOURCE)/
 	cp -r tests/cases $(ECO_SOURCE)/tests/
 	for patch in $(ECO_PATCHES); do \
 	    patch -d $(ECO_SOURCE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch \
@@ -103,15 +104,46 @@ $(ECO_DIR)/cones.tcl: $(ECO_STAMPS)/eco_cones.sum
 	python3 eco/cones.py $(ECO_NETLIST) $(ECO_DIR)/eco_set/registers.txt $@ --prefix $(ECO) \
 	    $(addprefix --lib ,$(ECO_LIBERTY))
 
+# TAPS
+# The nets that a hand-written edit taps, each proved to carry its signal of the release's RTL.
+ECO_TAPS_DIR := $(ECO_DIR)/taps
+ECO_TAPS := $(ECO_TAPS_DIR)/taps.tcl
+
+eco_taps: $(ECO_TAPS)
+
+$(eval $(call eco_stage,taps,$(ECO_FOLDER)/taps.toml eco/probes.py $(ECO_TAPS_SCRIPT) $(RTL_FILES) $(ROUTED_NETLIST),$(EQUIVALENCE_COMMAND)))
+$(ECO_TAPS): $(ECO_STAMPS)/eco_taps.sum $(EQUIV_ROUTED_DIR)/in/routed.v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/ladder.txt
+	$(call find_eco_taps,$(ECO_FOLDER)/taps.toml,$(ECO_TAPS_DIR))
+
+# A tap whose only candidate is a wrong net must fail: here the set term's query is pointed at
+# the score unit's search-failed flop.
+ECO_TAPS_BROKEN := $(ECO_DIR)/taps_selftest.toml
+
+eco_taps_selftest: $(ECO_TAPS)
+	awk '/^name = "score_fail"/ { broken = 1 } broken && /^query/ { print "query = { kind = \"net\", at = \"u_score.failed_q$$*:Q\" }"; broken = 0; next } { print }' \
+	    $(ECO_FOLDER)/taps.toml > $(ECO_TAPS_BROKEN)
+	! cmp -s $(ECO_FOLDER)/taps.toml $(ECO_TAPS_BROKEN)
+	! $(call eco_taps_command,$(ECO_TAPS_BROKEN),$(ECO_DIR)/taps_selftest)
+	@grep -h "no candidate carries the signal of tap score_fail" $(ECO_DIR)/taps_selftest.log
+
 # EDIT
+# An ECO with its own edit.tcl is wired by hand on the proved taps; any other copies its cones.
+ifneq ($(wildcard $(ECO_FOLDER)/edit.tcl),)
+ECO_EDIT_SCRIPT := $(ECO_FOLDER)/edit.tcl
+ECO_EDIT_INPUT := $(ECO_TAPS)
+else
+ECO_EDIT_SCRIPT := eco/edit.tcl
+ECO_EDIT_INPUT := $(ECO_DIR)/cones.tcl
+endif
+
 eco_edit: $(ECO_DIR)/1_edit.odb
 
-$(eval $(call eco_stage,edit,$(ECO_START) $(ECO_DIR)/cones.tcl eco/edit.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND) $(ECO_LAYOUT_ENV)))
+$(eval $(call eco_stage,edit,$(ECO_START) $(ECO_EDIT_INPUT) $(ECO_EDIT_SCRIPT) eco/session.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND) $(ECO_LAYOUT_ENV)))
 $(ECO_DIR)/1_edit.odb: $(ECO_STAMPS)/eco_edit.sum
 	@mkdir -p $(ECO_DIR)/logs
-	ECO_START_DB=$(ECO_START) ECO_CONES=$(ECO_DIR)/cones.tcl $(ECO_LAYOUT_ENV) \
-	    $(call run_layout,eco/edit.tcl,$(ECO_DIR)/logs/1_edit.log)
-	@grep -E "^added|^chain|^spares|beside| on spare_g" $(ECO_DIR)/logs/1_edit.log
+	ECO_START_DB=$(ECO_START) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_TAPS=$(ECO_TAPS) $(ECO_LAYOUT_ENV) \
+	    $(call run_layout,$(ECO_EDIT_SCRIPT),$(ECO_DIR)/logs/1_edit.log)
+	@grep -E "^added|^chain|^spares|^tap |beside| on spare_g" $(ECO_DIR)/logs/1_edit.log
 
 # ROUTE
 eco_route: $(ECO_DIR)/2_routed.odb

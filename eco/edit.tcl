@@ -1,11 +1,5 @@
-set corners {slow fast}
-source flow/setup.tcl
-read_db $::env(ECO_START_DB)
-set ::clock_tree_built 1
-read_sdc constraints/fre_flow.sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_routing_layers -signal $signal_bottom-$signal_top
+set eco_db $::env(ECO_START_DB)
+source eco/session.tcl
 source $::env(ECO_CONES)
 
 set db [ord::get_db]
@@ -58,11 +52,6 @@ proc driven_by_new {net} {
     expr {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "NONE"}
 }
 
-proc center {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-}
-
 proc driver_center {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [center [$iterm getInst]] }
@@ -72,10 +61,6 @@ proc driver_center {net} {
         return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
     error "[$net getName] has no driver"
-}
-
-proc distance {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
 # The nets that carry the same value as NET: itself and those behind its plain buffers.
@@ -97,11 +82,6 @@ proc equivalent_nets {net} {
     return $found
 }
 
-proc touch {net} {
-    global touched_nets
-    dict set touched_nets [$net getName] $net
-}
-
 # The scan_en tree's nets are dont_touch, so that repair leaves them alone. The ECO lifts that
 # for the one connection and sets it again.
 proc disconnect {iterm} {
@@ -121,12 +101,6 @@ proc connect {iterm net} {
     $iterm connect $net
     $net setDoNotTouch $held
     touch $net
-}
-
-# The database keeps a bracket that is part of a name escaped, as in u_regs.edge_min\[9\], and
-# the netlist's names are written so too.
-proc db_name {name} {
-    string map {[ \\[ ] \\]} $name
 }
 
 proc new_inst {master name} {
@@ -788,22 +762,10 @@ if {$metal_only && [llength [$block getInsts]] != [dict size $release_status]} {
 }
 
 # FANOUT
-set over 0
-foreach net [dict values $touched_nets] {
-    if {[fanout $net] > $max_fanout} {
-        puts "FAIL fanout [fanout $net] on [$net getName]"
-        incr over
-    }
-}
-if {$over > 0} { error "$over nets over the fanout limit" }
+check_touched_fanout fanout $max_fanout
 
 # GLOBAL ROUTE OF THE TOUCHED NETS
-foreach net [dict values $touched_nets] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
+route_touched $eco_dir/congestion.rpt
 
 # RECORD
 set listing [open $eco_dir/release_cells.txt w]

@@ -47,6 +47,13 @@ top = "fre_guard_tb"
 files = ["tb/fre_cases_pkg.sv", "tests/guard/fre_guard_tb.sv"]
 plusargs = ["+test=refuse"]
 
+# Refusal of an APB write raised before a core reset shorter than the interface allows. The
+# threshold run needs a probe in fre_regs, which the mutants check flattens, so make runs it.
+[[extra_bench]]
+top = "fre_guard_tb"
+files = ["build/eco2/src/tb/fre_cases_pkg.sv", "tests/guard/fre_guard_tb.sv"]
+plusargs = ["+test=refuse"]
+
 # CYCLE BUDGET
 # The cycle table of doc/plan.rst at seven lanes, with the score unit taking a position every
 # ten cycles. It sits below the 20,000-cycle limit of the specification.
