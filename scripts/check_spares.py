@@ -16,6 +16,7 @@ CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
 SCAN_FLOP = check_floorplan.SCAN_FLOP
 MUX = re.compile(r"sg13g2_mux2_\d+$")
 SPARE = re.compile(r"spare_(g\d{3})_([a-z0-9]+)_(\d+)$")
+TIE_NET = re.compile(r"spare_g\d{3}_tie\d+$")
 RELEASED = {"clk": "u_core_reset.released", "pclk": "u_apb_reset.released"}
 RECORD_HEADER = ["name", "master", "x", "y", "orient", "group", "domain"]
 SHOWN = 3
@@ -165,6 +166,26 @@ def read_plan(path):
             "dense_zones": np.array(plan["dense_zones"], float).reshape(-1, 4)}
 
 
+def read_used(path):
+    declared, cells, pins = None, [], []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["mapped"] and len(words) == 2:
+                declared = int(words[1])
+            elif words[:1] == ["mapped_cell"]:
+                if len(words) != 4:
+                    raise Unreadable(f"{path}: {line.strip()}")
+                cells.append((words[1], unescape(words[2]), words[3]))
+            elif words[:1] == ["spare_pin"]:
+                if len(words) != 4:
+                    raise Unreadable(f"{path}: {line.strip()}")
+                pins.append((unescape(words[1]), words[2], unescape(words[3])))
+    if declared is None or declared != len(cells):
+        raise Unreadable(f"{path}: {len(cells)} mapped_cell lines, but the report declares mapped {declared}")
+    return {"cells": cells, "pins": pins}
+
+
 # NETLIST
 class Netlist:
     def __init__(self, layout, library):
@@ -296,6 +317,12 @@ class Check:
         except (KeyError, ValueError, IndexError, TypeError, Unreadable) as error:
             self.item(name, False, f"could not be checked ({type(error).__name__}: {error})", forced=True)
 
+    def note(self, name, test, *inputs):
+        try:
+            print(f"INFO {name}: {test(*inputs)[1]}")
+        except (KeyError, ValueError, IndexError, TypeError, Unreadable) as error:
+            self.item(name, False, f"could not be reported ({type(error).__name__}: {error})", forced=True)
+
     def finish(self):
         for name in sorted(self.known - self.seen if "read" not in self.seen else ()):
             self.item(name, False, "listed as a known miss, but no item has this name", forced=True)
@@ -386,7 +413,7 @@ def reach_detail(layout, library, members, dense_units, bound, dense_bound, zone
     return passed, f"{len(names)} groups, " + ", ".join(parts)
 
 
-def check_ties(spec, layout, netlist, library, members):
+def check_ties(spec, layout, netlist, library, members, used):
     problems = {"inputs off the tie nets": [], "outputs driving a net": [], "tie nets wrong": []}
     tied = 0
     for group, names in sorted(members.items()):
@@ -401,7 +428,7 @@ def check_ties(spec, layout, netlist, library, members):
                                             f"{len(foreign)} outside the group)")
         for name in names:
             master = netlist.master(name)
-            if SCAN_FLOP.match(master) or master == spec["tie"]:
+            if SCAN_FLOP.match(master) or master == spec["tie"] or name in used:
                 continue
             for pin, direction in library[master]["pins"].items():
                 net = netlist.net_of.get((name, pin))
@@ -414,10 +441,13 @@ def check_ties(spec, layout, netlist, library, members):
                     problems["outputs driving a net"].append(f"{name} {pin} on {net}")
     return (bool(members) and not any(problems.values()),
             f"{tied} gate inputs on their group's tie nets (at most {spec['fanout']} loads a net); "
-            + "; ".join(f"{len(items)} {label} ({shown(items)})" for label, items in problems.items()))
+            + "; ".join(f"{len(items)} {label} ({shown(items)})" for label, items in problems.items())
+            + (f"; {len(used)} used gates and flops left to the used item" if used else ""))
 
 
-def check_flops(spec, record, netlist, members, chains):
+# A used flop keeps the clock, reset, scan enable and chain place of a spare, and only its D
+# is taken from the edit's report.
+def check_flops(spec, record, netlist, members, chains, used):
     problems = {pin: [] for pin in ("D", "CLK", "SCE", "RESET_B", "chain")}
     flops = [name for names in members.values() for name in names if SCAN_FLOP.match(netlist.master(name))]
     on_chain = {}
@@ -444,7 +474,7 @@ def check_flops(spec, record, netlist, members, chains):
         if domain is None:
             problems["CLK"].append(f"{flop} has no record line")
             continue
-        if netlist.net_of.get((flop, "D")) not in [f"spare_{group}_tie{index}" for index in range(spec["ties"])]:
+        if flop not in used and netlist.net_of.get((flop, "D")) not in [f"spare_{group}_tie{index}" for index in range(spec["ties"])]:
             problems["D"].append(f"{flop} on {netlist.net_of.get((flop, 'D'))}")
 
         (found, where), _ = netlist.upstream(netlist.net_of.get((flop, "CLK")))
@@ -476,9 +506,100 @@ def check_flops(spec, record, netlist, members, chains):
             problems["chain"].append(f"{flop} ({domain}) on chain {indices[0]} of "
                                      f"{sorted(item or 'no clock' for item in domains_of[indices[0]])}")
     return (len(flops) > 0 and not any(problems.values()),
-            f"{len(flops)} spare flops; "
+            f"{len(flops)} spare flops" + (f" ({len(used & set(flops))} used)" if used else "") + "; "
             + "; ".join(f"{len(items)} with {pin} wrong ({shown(items)})" for pin, items in problems.items())
             + (f"; broken chains: {shown(broken)}" if broken else ""))
+
+
+# USED SPARES
+def check_used(report, record, layout, netlist, library):
+    labels = ("not in the layout", "not recorded spares", "named twice", "changed since the release",
+              "without spare_pin lines", "with pins unlike the report", "with pins on a tie net",
+              "spare_pin lines of unlisted cells")
+    problems = {label: [] for label in labels}
+    components = layout["components"]
+    reported = {}
+    for spare, pin, net in report["pins"]:
+        reported.setdefault(spare, []).append((pin, net))
+    names = [spare for _, spare, _ in report["cells"]]
+    problems["named twice"] = sorted({name for name in names if names.count(name) > 1})
+    problems["spare_pin lines of unlisted cells"] = sorted(set(reported) - set(names))
+    checked = 0
+    for _, name, master in report["cells"]:
+        if name not in components:
+            problems["not in the layout"].append(name)
+            continue
+        if name not in record or not SPARE.match(name):
+            problems["not recorded spares"].append(name)
+            continue
+        checked += 1
+        found, _, x, y, orient = components[name]
+        entry = record[name]
+        if (found, x, y, orient) != (entry["master"], entry["x"], entry["y"], entry["orient"]) or master != found:
+            problems["changed since the release"].append(f"{name} {found} ({x} {y}) {orient}, report {master}")
+        if name not in reported:
+            problems["without spare_pin lines"].append(name)
+            continue
+        pins = dict(reported[name])
+        if len(pins) != len(reported[name]):
+            problems["with pins unlike the report"].append(f"{name} with a pin named twice")
+        for pin in sorted(set(pins) - set(library[found]["pins"])):
+            problems["with pins unlike the report"].append(f"{name} has no pin {pin}")
+        for pin in library[found]["pins"]:
+            net = netlist.net_of.get((name, pin))
+            if net != pins.get(pin):
+                problems["with pins unlike the report"].append(
+                    f"{name} {pin} on {net or 'nothing'}, report {pins.get(pin) or 'nothing'}")
+            if net is not None and TIE_NET.match(net):
+                problems["with pins on a tie net"].append(f"{name} {pin} on {net}")
+    return (not any(problems.values()),
+            f"{checked} of {len(names)} used spares checked against the edit's report and the release's record; "
+            + "; ".join(f"{len(items)} {label} ({shown(items)})" for label, items in problems.items()))
+
+
+def spares_left(spec, netlist, members, used):
+    masters = [master for master, _ in spec["composition"]]
+    total, free = dict.fromkeys(masters, 0), dict.fromkeys(masters, 0)
+    for names in members.values():
+        for name in names:
+            master = netlist.master(name)
+            if master in total:
+                total[master] += 1
+                free[master] += name not in used
+    return (True, f"{sum(free.values())} of {sum(total.values())} spare cells unused (ties not counted): "
+            + ", ".join(f"{master} {free[master]} of {total[master]}" for master in masters))
+
+
+def groups_left(spec, netlist, members, used):
+    partly, spent = [], []
+    for group, names in sorted(members.items()):
+        cells = [name for name in names if netlist.master(name) != spec["tie"]]
+        taken = sum(name in used for name in cells)
+        if taken == len(cells):
+            spent.append(group)
+        elif taken:
+            partly.append(f"{group} {taken} of {len(cells)} used")
+    whole = len(members) - len(partly) - len(spent)
+    return (True, f"{whole} groups with every cell unused, {len(partly)} partly used ({shown(partly)}), "
+            f"{len(spent)} with every cell used ({shown(spent)})")
+
+
+# A group counts for a master while it holds an unused cell of it, and it is then placed at the
+# centre of its unused cells, so the whole groups keep the centre that the plan measured.
+def reach_left(layout, library, members, used, master, spec, plan):
+    unused = {group: [name for name in names if name not in used] for group, names in members.items()}
+    if master is None:
+        counted = {group: names for group, names in unused.items() if len(names) == len(members[group])}
+        label = "groups with every cell unused"
+    else:
+        counted = {group: names for group, names in unused.items()
+                   if any(layout["components"][name][0] == master for name in names)}
+        label = f"groups with an unused {master}"
+    if not counted:
+        return True, f"no {label}"
+    passed, detail = reach_detail(layout, library, counted, spec["dense_units"],
+                                  plan["reach"], plan["dense_reach"], plan["dense_zones"])
+    return (True, f"{label}, {detail}, so {'within' if passed else 'beyond'} the plan's reach")
 
 
 # CHECKS
@@ -490,6 +611,7 @@ def main():
     parser.add_argument("settings")
     parser.add_argument("lef", nargs="+")
     parser.add_argument("--known-miss", action="append", default=[], metavar="ITEM")
+    parser.add_argument("--used", metavar="REPORT", help="the edit report of an ECO that used spares")
     args = parser.parse_args()
     check = Check(args.known_miss)
 
@@ -507,6 +629,7 @@ def main():
         record = read_record(args.record)
         plan = read_plan(args.plan)
         netlist = Netlist(layout, library)
+        report = read_used(args.used) if args.used else None
     except (OSError, KeyError, ValueError, IndexError, TypeError, Unreadable) as error:
         check.item("read", False, f"{type(error).__name__}: {error}")
         return check.finish()
@@ -518,14 +641,29 @@ def main():
             members.setdefault(match.group(1), []).append(name)
     chains = {index: check_floorplan.trace_chain(netlist, index) for index in range(spec["chains"])}
 
+    # Only a spare that the report names is held to the report, and any other still has to be
+    # tied, so that a spare taken without a report line fails the ties or flops item.
+    used = set()
+    if report is not None:
+        used = {name for _, name, _ in report["cells"] if name in layout["components"] and name in record}
+
     check.run("groups", check_groups, spec, layout)
     check.run("inserted", check_inserted, record, plan, layout)
     check.run("reach", reach_detail, layout, library, members, spec["dense_units"],
               spec["reach"], spec["dense_reach"])
     check.run("plan reach", reach_detail, layout, library, members, spec["dense_units"],
               plan["reach"], plan["dense_reach"], plan["dense_zones"])
-    check.run("ties", check_ties, spec, layout, netlist, library, members)
-    check.run("flops", check_flops, spec, record, netlist, members, chains)
+    check.run("ties", check_ties, spec, layout, netlist, library, members, used)
+    check.run("flops", check_flops, spec, record, netlist, members, chains, used)
+
+    # SPARES LEFT AFTER AN ECO
+    if report is not None:
+        check.run("used", check_used, report, record, layout, netlist, library)
+        check.note("spares left", spares_left, spec, netlist, members, used)
+        check.note("groups left", groups_left, spec, netlist, members, used)
+        check.note("plan reach left", reach_left, layout, library, members, used, None, spec, plan)
+        for master, _ in spec["composition"]:
+            check.note(f"plan reach left {master}", reach_left, layout, library, members, used, master, spec, plan)
     return check.finish()
 
 

@@ -84,6 +84,36 @@ def spares(layout, pattern):
     return names
 
 
+def logic_net(layout, avoid=None):
+    return next(entry for entry in layout.nets
+                if check_spares.unescape(entry[0]) != avoid and not entry[0].startswith("spare_") and len(entry[1]) > 1
+                and all(inst != "PIN" and not inst.startswith("spare_") for inst, _ in entry[1]))
+
+
+def break_report(fault, path, broken):
+    """A copy of the edit's report that names a spare the layout lacks, or leaves out a used gate."""
+    with open(path) as handle:
+        lines = [line.split() for line in handle]
+    cells = [words for words in lines if words[:1] == ["mapped_cell"]]
+    gates = [words[2] for words in cells if "_sdfrbpq_" not in words[2]]
+    if not gates:
+        sys.exit(f"break_def: {path} names no used gate")
+    if fault == "used_name":
+        rtl, name, master = cells[0][1:]
+        missing = re.sub(r"^spare_g\d+_", "spare_g999_", name)
+        lines.insert(lines.index(cells[-1]) + 1, ["mapped_cell", f"{rtl}_selftest", missing, master])
+        print(f"{missing} named in the report as {rtl}_selftest\nexpect {missing}")
+    else:
+        name = gates[0]
+        lines = [words for words in lines if not (words[:1] == ["mapped_cell"] and words[2] == name)
+                 and not (words[:1] == ["spare_pin"] and words[1] == name)]
+        print(f"{name} left out of the report\nexpect {name}")
+    count = sum(words[:1] == ["mapped_cell"] for words in lines)
+    with open(broken, "w") as handle:
+        for words in lines:
+            handle.write(f"mapped {count}\n" if words[:1] == ["mapped"] else " ".join(words) + "\n")
+
+
 def weakest_group(path, plan_path, settings_path, lefs):
     """The group whose loss leaves a logic cell farthest beyond the plan's reach."""
     library = check_spares.read_lef(lefs)
@@ -111,14 +141,18 @@ def weakest_group(path, plan_path, settings_path, lefs):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["move", "input", "chain", "group"])
-    parser.add_argument("placed_def")
-    parser.add_argument("broken_def")
+    parser.add_argument("fault", choices=["move", "input", "chain", "group", "used_pin", "used_name", "used_drop"])
+    parser.add_argument("original", help="the DEF, or for used_name and used_drop the edit's report")
+    parser.add_argument("broken")
     parser.add_argument("--plan")
     parser.add_argument("--settings")
     parser.add_argument("--lef", nargs="+", default=[])
+    parser.add_argument("--used", help="the edit's report")
     args = parser.parse_args()
-    layout = Layout(args.placed_def)
+    if args.fault in ("used_name", "used_drop"):
+        break_report(args.fault, args.original, args.broken)
+        return
+    layout = Layout(args.original)
 
     if args.fault == "move":
         name = spares(layout, r"spare_g\d+_nand2_0$")[0]
@@ -132,11 +166,22 @@ def main():
 
     elif args.fault == "input":
         name = spares(layout, r"spare_g\d+_nand2_0$")[0]
-        logic = next(entry for entry in layout.nets
-                     if not entry[0].startswith("spare_") and len(entry[1]) > 1
-                     and all(inst != "PIN" and not inst.startswith("spare_") for inst, _ in entry[1]))
+        logic = logic_net(layout)
         layout.move_pin(name, "A", logic)
         print(f"{name} A moved onto {logic[0]}")
+
+    elif args.fault == "used_pin":
+        library = check_spares.read_lef(args.lef)
+        report = check_spares.read_used(args.used)
+        masters = {name: master for _, name, master in report["cells"]}
+        inputs = [(name, pin, net) for name, pin, net in report["pins"]
+                  if name in masters and library[masters[name]]["pins"].get(pin) == "INPUT"]
+        if not inputs:
+            sys.exit(f"break_def: {args.used} has no spare_pin line of a used spare's input")
+        name, pin, net = inputs[0]
+        logic = logic_net(layout, avoid=net)
+        layout.move_pin(name, pin, logic)
+        print(f"{name} {pin} moved from {net} onto {logic[0]}\nexpect {name} {pin} on {check_spares.unescape(logic[0])}")
 
     elif args.fault == "chain":
         name = spares(layout, r"spare_g\d+_sdfrbpq_0$")[0]
@@ -144,7 +189,7 @@ def main():
         print(f"{name} taken off its chain, its SCD left open")
 
     else:
-        group, worst = weakest_group(args.placed_def, args.plan, args.settings, args.lef)
+        group, worst = weakest_group(args.original, args.plan, args.settings, args.lef)
         if worst <= 1.0:
             sys.exit(f"break_def: no single group leaves a cell beyond the plan's reach (at most {worst:.3f} times)")
         names = set(spares(layout, rf"spare_{group}_"))
@@ -153,7 +198,7 @@ def main():
         removed = layout.remove(names)
         print(f"group {group} removed ({removed} cells), leaving a cell at {worst:.3f} times the plan's reach")
 
-    layout.write(args.broken_def)
+    layout.write(args.broken)
 
 
 if __name__ == "__main__":
