@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fingerprint a GDS file, or compare the base layers of two.
+"""Fingerprint a GDS file, or compare the base layers of two, or list the masks that differ.
 
 The base layers are every layer of the kit's layer table that is not a metal, a via, a top
 metal or top via, nor a pin, text or label purpose. Each is hashed as the merged polygons of the
@@ -9,6 +9,11 @@ not name is taken as a base layer.
 The merge runs in tiles of 200 um from the origin, so a polygon across a tile edge is cut there
 in every file alike. Each polygon counts by its box, point count and KLayout's polygon hash, so a
 recorded fingerprint holds only for the same KLayout version.
+
+The masks command compares every layer of two files of the same design by their wiring: the
+top cell's own shapes and the via cells placed in it, which is where a change of routing shows.
+A layer whose wiring differs is a mask to be made again. The library cells and macros must be
+placed alike in both; their inside is not read, and the base-layer compare covers it.
 """
 import argparse
 import hashlib
@@ -154,6 +159,46 @@ def describe_difference(paths, top_name, names, labels):
               f"({box.right * layout_a.dbu:.3f}, {box.top * layout_a.dbu:.3f}) um")
 
 
+# The wiring on each layer, and the placed library cells and macros, each as a digest
+PLACED_CELLS = ("sg13g2_*", "RM_*")
+
+
+def top_level(path, top_name, names):
+    layout, top = load(path, top_name)
+    layers = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        label = f"{names.get((info.layer, info.datatype), f'unmapped.{info.layer}')} {info.layer}/{info.datatype}"
+        shapes = top.begin_shapes_rec(index)
+        for pattern in PLACED_CELLS:
+            shapes.unselect_cells(pattern)
+        region = db.Region(shapes)
+        if not region.is_empty():
+            layers[label] = digest(region)
+    instances = sorted(f"{layout.cell(item.cell_index).name} {item.cplx_trans}" for item in top.each_inst()
+                       if layout.cell(item.cell_index).name.startswith(("sg13g2_", "RM_")))
+    return layers, hashlib.sha256("\n".join(instances).encode()).hexdigest(), len(instances)
+
+
+def masks(options, names):
+    reference, reference_cells, reference_count = top_level(options.reference, options.top, names)
+    result, result_cells, result_count = top_level(options.gds, options.top, names)
+    if reference_cells != result_cells:
+        sys.exit(f"FAIL the cell instances differ: {reference_count} against {result_count}")
+    print(f"same    placed cells: {result_count}")
+    changed = []
+    for label in sorted(set(reference) | set(result)):
+        left, right = reference.get(label), result.get(label)
+        state = "same" if left == right else "DIFFERS"
+        print(f"{state:8s}{label}: {left[1] if left else 0} -> {right[1] if right else 0} wiring shapes")
+        if left != right:
+            changed.append(label.split()[0])
+    bases = [name for name in changed if is_base(name)]
+    if bases:
+        sys.exit(f"FAIL base layers differ in the wiring: {' '.join(bases)}")
+    print(f"masks to make again: {' '.join(changed) if changed else 'none'}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -162,11 +207,17 @@ def main():
     compare = commands.add_parser("compare", help="fail where the base layers differ")
     compare.add_argument("reference", help="GDS file, or a fingerprint that print wrote")
     compare.add_argument("gds")
-    for command in (show, compare):
+    mask = commands.add_parser("masks", help="list the layers whose wiring differs")
+    mask.add_argument("reference", help="GDS file of the start")
+    mask.add_argument("gds")
+    for command in (show, compare, mask):
         command.add_argument("--top", help="top cell, where the file has more than one")
     options = parser.parse_args()
     names = read_layer_table()
 
+    if options.command == "masks":
+        masks(options, names)
+        return
     if options.command == "print":
         write(fingerprint(options.gds, options.top, names), options.gds, sys.stdout)
         return
