@@ -179,7 +179,10 @@ eco_fingerprint: $(ECO_GDS) scripts/gds_fingerprint.py
 	@cat $(ECO_DIR)/fingerprint.txt
 ifeq ($(ECO_METAL_ONLY),1)
 	@test -f $(ECO_BASE_GDS) || { echo "no release GDS $(ECO_BASE_GDS) to compare the base layers with"; exit 1; }
-	$(PYTHON_EXE) scripts/gds_fingerprint.py compare $(ECO_BASE_GDS) $(ECO_GDS)
+	$(PYTHON_EXE) scripts/gds_fingerprint.py compare $(ECO_BASE_GDS) $(ECO_GDS) | tee $(ECO_DIR)/fingerprint_compare.txt
+	grep -q "^base $(ECO_RELEASE_BASE) " $(ECO_DIR)/fingerprint.txt \
+	    || { echo "the base fingerprint differs from the release's recorded $(ECO_RELEASE_BASE)"; exit 1; }
+	$(PYTHON_EXE) scripts/gds_fingerprint.py masks $(ECO_BASE_GDS) $(ECO_GDS) | tee $(ECO_DIR)/masks.txt
 endif
 
 # HAND-OFF VIEWS
@@ -252,12 +255,20 @@ eco_scan_selftest: $(ECO_DEF) eco/scan_pair.py
 	python3 eco/scan_pair.py $(ECO_CHECK_DIR)/scan/chains.order $(ECO_DIR)/edit.rpt $(ECO_SCAN_PAIR)
 	$(ECO_CHECKS) SCAN_FAULT_CHAIN=$$(cut -d ' ' -f 1 $(ECO_SCAN_PAIR)) SCAN_FAULT_ORDER=$(ECO_SCAN_PAIR) scan_sim_selftest
 
+# A hand-written metal-only edit removes nothing and adds nothing, so it has no except list and
+# no register set to find: its taps' proof stands in their place.
+ifneq ($(wildcard $(ECO_FOLDER)/edit.tcl),)
+eco_selftests: eco_taps_selftest eco_equiv_selftest eco_scan_selftest $(ECO_EXTRA_SELFTESTS)
+ECO_INPUT_CHECKS := eco_checks eco_selftests
+else
 eco_selftests: eco_except_check_selftest eco_set_selftest eco_equiv_selftest eco_scan_selftest
+ECO_INPUT_CHECKS := eco_checks eco_except_check eco_selftests
+endif
 
 # Everything that the ECO's sign-off level reads, built one after the other.
 eco_inputs:
 	$(MAKE) eco_gds eco_fingerprint eco_views
-	$(MAKE) eco_checks eco_except_check eco_selftests
+	$(MAKE) $(ECO_INPUT_CHECKS)
 
 # PICTURE
 # runs/NAME_cells.png, the new cells (or the spares taken) over u_regs, u_ctrl and the macros

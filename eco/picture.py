@@ -1,12 +1,39 @@
 #!/usr/bin/env python3
 """Draw where the ECO's new cells lie, as SVG.
 
-New cells are red, the release's cells of u_regs blue and of u_ctrl green, and the SRAM macros grey.
+New cells (or the spares that a metal-only edit used) are red, the release's cells of u_regs
+blue and of u_ctrl green, and the SRAM macros grey. With --start-def, each net whose wiring
+differs from the start layout is drawn in orange, and the list of them is written beside the
+picture.
 """
 import argparse
 import re
 
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \) (\w+)", re.M)
+NET = re.compile(r"^\s*- (\S+)(.*?);\s*$", re.M | re.S)
+POINT = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
+
+
+# Each regular net's routing, as written in the NETS section
+def net_wiring(text):
+    section = text[text.index("\nNETS"):text.index("\nEND NETS")]
+    wiring = {}
+    for name, body in NET.findall(section):
+        at = body.find("+ ROUTED")
+        wiring[name] = body[at:] if at >= 0 else ""
+    return wiring
+
+
+# The wire segments of a net's routing, in microns
+def segments(routing, units):
+    found = []
+    for statement in re.split(r"\+ ROUTED|\bNEW\b", routing):
+        points = []
+        for x, y in POINT.findall(statement):
+            last = points[-1] if points else (0, 0)
+            points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
+        found += list(zip(points, points[1:]))
+    return found
 
 
 def main():
@@ -15,6 +42,7 @@ def main():
     parser.add_argument("release_cells")
     parser.add_argument("svg")
     parser.add_argument("--macro-size", action="append", default=[], help="MASTER=WIDTHxHEIGHT in um")
+    parser.add_argument("--start-def", help="the layout that the ECO started from")
     options = parser.parse_args()
 
     text = open(options.def_file).read()
@@ -56,6 +84,18 @@ def main():
             shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="0.8" fill="#6080ff"/>')
         elif name.startswith("u_ctrl."):
             shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="0.8" fill="#20a040"/>')
+    if options.start_def:
+        before = net_wiring(open(options.start_def).read())
+        after = net_wiring(text)
+        changed = sorted(name for name in after if after[name] != before.get(name))
+        for name in changed:
+            for (x0, y0), (x1, y1) in segments(after[name], units):
+                (left0, top0), (left1, top1) = point(x0, y0), point(x1, y1)
+                shapes.append(f'<line x1="{left0:.1f}" y1="{top0:.1f}" x2="{left1:.1f}" y2="{top1:.1f}" '
+                              f'stroke="#ff8000" stroke-width="1.2"/>')
+        with open(re.sub(r"\.svg$", "", options.svg) + "_rerouted.txt", "w") as listing:
+            listing.writelines(f"{name}\n" for name in changed)
+        print(f"{options.svg}: {len(changed)} nets rerouted against {options.start_def}")
     with open(options.svg, "w") as svg:
         svg.write(f'<svg xmlns="http://www.w3.org/2000/svg" width="{width:.0f}" height="{height:.0f}">\n')
         svg.write("\n".join(shapes) + "\n</svg>\n")

@@ -207,9 +207,11 @@ figure = "nets_rerouted"
 max = 200
 
 # FROZEN LAYOUT
-# Release 1.3's routed layout as make rebuilds it from the head sources. Only the signal metals
-# and their vias may change.
+# Release 1.3's routed layout as make rebuilds it from the head sources. The change may rewire
+# the signal metals, Metal1 to Metal5 and their vias, and nothing else. The check holds each
+# layer named under layers unchanged, so that list names the supply layers above them, and
+# base_layers holds everything below Metal1.
 [frozen]
 start = "build/flow/route/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1"]

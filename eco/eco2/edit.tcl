@@ -245,6 +245,15 @@ puts $record "removed 0"
 puts $record "mapped [llength $mapped]"
 puts $record "touched_nets [dict size $touched_nets]"
 foreach item $mapped { puts $record "mapped_cell [join $item]" }
+# Each used spare's connections, which the spare check holds the routed layout to
+foreach item $mapped {
+    set inst [find_inst [lindex $item 1]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        puts $record "spare_pin [$inst getName] [[$iterm getMTerm] getName] [$net getName]"
+    }
+}
 foreach name [dict keys $touched_nets] { puts $record "touched_net $name" }
 close $record
 puts "spares used [llength $mapped], [dict size $touched_nets] nets touched"
