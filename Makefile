@@ -2,9 +2,10 @@
 # `make ci` is the test command that continuous integration runs.
 
 SIGNOFF_CONFIG := signoff/fre.toml
-SIGNOFF_CORES ?= 6
+SIGNOFF_ECO2_CONFIG := signoff/fre_eco2.toml
+SIGNOFF_CORES ?= 5
 
-.PHONY: all ci ci-function ci-layout bench signoff signoff_checks route_check pictures
+.PHONY: all ci ci-function ci-function-eco2 ci-layout bench signoff signoff_checks route_check pictures
 
 all: place
 
@@ -27,6 +28,12 @@ bench:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
+# Release 1.4's level runs on the patched copy of the sources.
+ci-function-eco2:
+	$(MAKE) ECO=eco2 eco_source
+	signoff run $(SIGNOFF_ECO2_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci-function-eco2
+
 # LAYOUT THROUGH PLACEMENT
 # Each own check runs with its self-test, which must see it fail on a broken input. The
 # equivalence self-test takes a minute more and runs outside CI.
@@ -35,9 +42,9 @@ ci-layout: place_check floorplan_check_selftest place_check_tool place_check_too
 	    score_bench score_bench_selftest guard_bench guard_bench_selftest xcheck_verilator
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_placed.def --out build/signoff/ci-early
 
-# The two halves share no files, so they run side by side.
+# The three parts share no files, so they run side by side.
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-function-eco2 ci-layout
 
 # SIGN-OFF
 # The project's own checks run on the same layout first: the floorplan and scan targets, the
@@ -51,12 +58,20 @@ signoff_checks: place_check route_check spare_check_routed equiv_routed scan_sim
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_INPUTS := gds views scan_enable_report signoff_checks fingerprint
 
-.PHONY: signoff_run
-signoff: $(SIGNOFF_INPUTS)
-	$(MAKE) signoff_run
+# Release 1.3's level first, then release 1.4's ECO on its routed layout. Under make -j 2 the
+# two sign-off runs go side by side once the ECO's inputs are built.
+.PHONY: signoff_run signoff_eco2 signoff_eco2_run
+signoff: signoff_run signoff_eco2
 
-signoff_run:
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/fre
+signoff_run: $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS) --out build/signoff/fre
+
+signoff_eco2: $(SIGNOFF_INPUTS)
+	$(MAKE) ECO=eco2 eco_inputs
+	$(MAKE) signoff_eco2_run
+
+signoff_eco2_run:
+	signoff run $(SIGNOFF_ECO2_CONFIG) -j 6 $(SIGNOFF_ARGS) --out build/signoff/fre_eco2
 
 # The pictures under runs/, made smaller from the flow's own, and the spare groups over the
 # routed cells (red on clk, purple on pclk).
