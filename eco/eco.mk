@@ -3,7 +3,7 @@
 # except list are in eco/NAME/. With no ECO every target stops with a message.
 ECO ?=
 ECO_FOLDER ?= eco/$(ECO)
-ECO_TARGETS := eco_source eco_synth eco_set eco_cones eco_taps eco_taps_selftest eco_edit eco_route eco_finish eco_gds eco_views \
+ECO_TARGETS := eco_source eco_synth eco_set eco_cones eco_taps eco_taps_selftest eco_edit eco_new_paths eco_route eco_finish eco_gds eco_views \
     eco_checks eco_except_check eco_except_write eco_fingerprint eco_picture eco_inputs eco_selftests \
     eco_except_check_selftest eco_set_selftest eco_equiv_selftest eco_scan_selftest
 
@@ -38,6 +38,7 @@ ECO_LAYOUT_ENV := ECO_NAME=$(ECO) ECO_DIR=$(ECO_DIR) ECO_METAL_ONLY=$(ECO_METAL_
 # which point FLOW_DIR at the ECO, still read the release.
 ECO_START := $(FLOW_DIR)/route/final.odb
 ECO_BASE_GDS := $(FLOW_DIR)/final/fre_top.gds
+ECO_BASE_FINGERPRINT := $(FLOW_DIR)/final/fre_top_fingerprint.txt
 ECO_FLOORPLAN := $(FLOW_DIR)/floorplan.json
 
 # The stamps live in the ECO's folder and carry an eco_ prefix, apart from the flow stages' own
@@ -178,8 +179,9 @@ eco_fingerprint: $(ECO_GDS) scripts/gds_fingerprint.py
 	$(PYTHON_EXE) scripts/gds_fingerprint.py print $(ECO_GDS) > $(ECO_DIR)/fingerprint.txt
 	@cat $(ECO_DIR)/fingerprint.txt
 ifeq ($(ECO_METAL_ONLY),1)
-	@test -f $(ECO_BASE_GDS) || { echo "no release GDS $(ECO_BASE_GDS) to compare the base layers with"; exit 1; }
-	$(PYTHON_EXE) scripts/gds_fingerprint.py compare $(ECO_BASE_GDS) $(ECO_GDS) | tee $(ECO_DIR)/fingerprint_compare.txt
+	@test -f $(ECO_BASE_FINGERPRINT) || { echo "no release fingerprint $(ECO_BASE_FINGERPRINT) to compare the base layers with"; exit 1; }
+	$(PYTHON_EXE) scripts/gds_fingerprint.py compare $(ECO_BASE_FINGERPRINT) $(ECO_DIR)/fingerprint.txt \
+	    | tee $(ECO_DIR)/fingerprint_compare.txt
 	grep -q "^base $(ECO_RELEASE_BASE) " $(ECO_DIR)/fingerprint.txt \
 	    || { echo "the base fingerprint differs from the release's recorded $(ECO_RELEASE_BASE)"; exit 1; }
 	$(PYTHON_EXE) scripts/gds_fingerprint.py masks $(ECO_BASE_GDS) $(ECO_GDS) | tee $(ECO_DIR)/masks.txt
@@ -190,6 +192,25 @@ endif
 eco_views: $(ECO_GDS)
 	$(MAKE) views ECO= FLOW_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEW_CHECK_DIR=$(ECO_DIR)/checks/views \
 	    -o $(ECO_DEF) -o $(ECO_DIR)/route/final.v
+
+# NEW PATHS
+# Setup and hold of every path through the spares that the edit used, at both view corners in
+# both modes.
+ECO_NEW_PATHS := $(ECO_DIR)/new_paths.txt
+
+eco_new_paths: $(ECO_NEW_PATHS)
+
+$(ECO_NEW_PATHS): $(ECO_DIR)/checks/views/passed eco/new_paths.tcl
+	rm -f $@
+	for mode in func shift; do for corner in slow fast; do \
+	    VIEWS_DIR=$(ECO_DIR)/views VIEW_CORNER=$$corner PATH_MODE=$$mode ECO_EDIT_REPORT=$(ECO_DIR)/edit.rpt \
+	    PATH_REPORT=$(ECO_DIR)/new_paths_$${mode}_$$corner.txt openroad -threads 4 -no_splash -exit eco/new_paths.tcl \
+	        > $(ECO_DIR)/logs/new_paths_$${mode}_$$corner.log 2>&1 || { tail -20 $(ECO_DIR)/logs/new_paths_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(ECO_DIR)/new_paths_*.txt > $@.new
+	! grep -q "untimed\| -[0-9]" $@.new || { grep "untimed\| -[0-9]" $@.new; echo "a new path is untimed or misses"; exit 1; }
+	mv $@.new $@
+	@cat $@
 
 # FROZEN EXCEPTIONS
 # The committed except list of the ECO's [frozen] table must name exactly what the edit removed
@@ -259,7 +280,7 @@ eco_scan_selftest: $(ECO_DEF) eco/scan_pair.py
 # no register set to find: its taps' proof stands in their place.
 ifneq ($(wildcard $(ECO_FOLDER)/edit.tcl),)
 eco_selftests: eco_taps_selftest eco_equiv_selftest eco_scan_selftest $(ECO_EXTRA_SELFTESTS)
-ECO_INPUT_CHECKS := eco_checks eco_selftests
+ECO_INPUT_CHECKS := eco_checks eco_selftests eco_new_paths
 else
 eco_selftests: eco_except_check_selftest eco_set_selftest eco_equiv_selftest eco_scan_selftest
 ECO_INPUT_CHECKS := eco_checks eco_except_check eco_selftests

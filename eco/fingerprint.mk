@@ -1,6 +1,7 @@
 # FINGERPRINT SELF-TESTS
 # The base-layer compare must fail on a copy with one standard cell moved by a site, and pass on
-# a copy with a Metal3 shape added and on a flattened one. The mask list must fail on the moved
+# a copy with a Metal3 shape added and on a flattened one, from the files or from their printed
+# fingerprints. The mask list must fail on the moved
 # cell and name Metal3 alone for the added shape. The cases are two rows of the kit's
 # cells, or a copy of FINGERPRINT_GDS (a block's GDS, say) where that is given.
 FINGERPRINT_DIR ?= build/fingerprint
@@ -16,6 +17,11 @@ fingerprint_selftest: $(FINGERPRINT_CASES)/base.gds scripts/gds_fingerprint.py
 	! $(PYTHON_EXE) scripts/gds_fingerprint.py compare $< $(FINGERPRINT_CASES)/moved.gds \
 	    > $(FINGERPRINT_DIR)/moved.txt 2>&1
 	@grep -h "^FAIL base layers differ" $(FINGERPRINT_DIR)/moved.txt
+	$(PYTHON_EXE) scripts/gds_fingerprint.py print $< > $(FINGERPRINT_DIR)/base_record.txt
+	$(PYTHON_EXE) scripts/gds_fingerprint.py print $(FINGERPRINT_CASES)/moved.gds > $(FINGERPRINT_DIR)/moved_record.txt
+	! $(PYTHON_EXE) scripts/gds_fingerprint.py compare $(FINGERPRINT_DIR)/base_record.txt \
+	    $(FINGERPRINT_DIR)/moved_record.txt > $(FINGERPRINT_DIR)/moved_records.txt 2>&1
+	@grep -h "^FAIL base layers differ" $(FINGERPRINT_DIR)/moved_records.txt
 	! $(PYTHON_EXE) scripts/gds_fingerprint.py masks $< $(FINGERPRINT_CASES)/moved.gds \
 	    > $(FINGERPRINT_DIR)/moved_masks.txt 2>&1
 	@grep -h "^FAIL the cell instances differ\|^FAIL base layers differ in the wiring" $(FINGERPRINT_DIR)/moved_masks.txt

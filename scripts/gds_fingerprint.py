@@ -199,6 +199,10 @@ def masks(options, names):
     print(f"masks to make again: {' '.join(changed) if changed else 'none'}")
 
 
+def is_gds(path):
+    return path.lower().endswith((".gds", ".gds2", ".gdsii"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -206,7 +210,7 @@ def main():
     show.add_argument("gds")
     compare = commands.add_parser("compare", help="fail where the base layers differ")
     compare.add_argument("reference", help="GDS file, or a fingerprint that print wrote")
-    compare.add_argument("gds")
+    compare.add_argument("gds", help="GDS file, or a fingerprint that print wrote")
     mask = commands.add_parser("masks", help="list the layers whose wiring differs")
     mask.add_argument("reference", help="GDS file of the start")
     mask.add_argument("gds")
@@ -223,10 +227,10 @@ def main():
         return
 
     # COMPARE
-    reference_is_gds = options.reference.lower().endswith((".gds", ".gds2", ".gdsii"))
+    reference_is_gds = is_gds(options.reference)
     reference = (fingerprint(options.reference, options.top, names) if reference_is_gds
                  else read_record(options.reference))
-    result = fingerprint(options.gds, options.top, names)
+    result = (fingerprint(options.gds, options.top, names) if is_gds(options.gds) else read_record(options.gds))
     labels = sorted(set(reference["layers"]) | set(result["layers"]))
     differing = [label for label in labels if reference["layers"].get(label) != result["layers"].get(label)]
     if result["file"] == reference["file"]:
@@ -237,7 +241,7 @@ def main():
         counts = f"{left[1] if left else 0} -> {right[1] if right else 0} polygons"
         print(f"{state:8s}{label}: {counts}")
     if differing:
-        if reference_is_gds:
+        if reference_is_gds and is_gds(options.gds):
             describe_difference([options.reference, options.gds], options.top, names, differing)
         sys.exit(f"FAIL base layers differ on {len(differing)} of {len(labels)} layers: "
                  f"{reference['base'][:16]} against {result['base'][:16]}")
