@@ -3,7 +3,7 @@
 # except list are in eco/NAME/. With no ECO every target stops with a message.
 ECO ?=
 ECO_FOLDER ?= eco/$(ECO)
-ECO_TARGETS := eco_source eco_synth eco_set eco_cones eco_taps eco_taps_selftest eco_edit eco_new_paths eco_route eco_finish eco_gds eco_views \
+ECO_TARGETS := eco_source eco_synth eco_set eco_cones eco_taps eco_taps_selftest eco_edit eco_new_paths eco_spare_selftest eco_route eco_finish eco_gds eco_views \
     eco_checks eco_except_check eco_except_write eco_fingerprint eco_picture eco_inputs eco_selftests \
     eco_except_check_selftest eco_set_selftest eco_equiv_selftest eco_scan_selftest
 
@@ -248,10 +248,16 @@ eco_set_selftest: $(ECO_DIR)/eco_set/registers.txt
 ECO_CHECK_DIR := $(ECO_DIR)/checks
 ECO_ROUTED_NETLIST := $(ECO_DIR)/route/final.v
 
+# A metal-only ECO's spare check reads the release's spare record and holds the used spares to
+# the edit's report.
+ifeq ($(ECO_METAL_ONLY),1)
+ECO_SPARE_CHECK = SPARE_FLOW_DIR=$(FLOW_DIR) SPARE_USED=$(ECO_DIR)/edit.rpt SPARE_CHECK_DIR=$(ECO_CHECK_DIR)/spares
+endif
+
 ECO_CHECKS = $(MAKE) --no-print-directory ECO= FLOW_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_LIST)" \
     DESIGN_JSON=$(ECO_DESIGN) CHECK_DIR=$(ECO_CHECK_DIR) \
     PLACE_CHECK_DEF=$(ECO_DEF) FLOORPLAN_JSON=$(ECO_FLOORPLAN) FLOORPLAN_CHECK_OPTIONS=--routed \
-    SCAN_NETLIST=$(ECO_ROUTED_NETLIST) \
+    SCAN_NETLIST=$(ECO_ROUTED_NETLIST) $(ECO_SPARE_CHECK) \
     -o place -o $(ECO_DIR)/7_placed.odb -o $(ECO_DEF) \
     -o $(ECO_CHECK_DIR)/equiv/job.yaml -o $(ECO_CHECK_DIR)/equiv/in/placed.v
 
@@ -261,6 +267,11 @@ eco_checks: $(ECO_DEF) $(ECO_FLOORPLAN)
 # SELF-TESTS
 # They share the proof's reference and the scan trace with the checks, so they follow them.
 eco_equiv_selftest eco_scan_selftest: eco_checks
+
+# A used spare's pin on another net, a used spare left out of the report and a report line
+# naming no spare must each fail the spare check.
+eco_spare_selftest: eco_checks
+	$(ECO_CHECKS) spare_check_used_selftest
 
 # One AND gate of the routed ECO netlist becomes an OR gate, as in the release's self-test.
 eco_equiv_selftest: $(ECO_DEF)
@@ -279,7 +290,7 @@ eco_scan_selftest: $(ECO_DEF) eco/scan_pair.py
 # A hand-written metal-only edit removes nothing and adds nothing, so it has no except list and
 # no register set to find: its taps' proof stands in their place.
 ifneq ($(wildcard $(ECO_FOLDER)/edit.tcl),)
-eco_selftests: eco_taps_selftest eco_equiv_selftest eco_scan_selftest $(ECO_EXTRA_SELFTESTS)
+eco_selftests: eco_taps_selftest eco_equiv_selftest eco_scan_selftest eco_spare_selftest $(ECO_EXTRA_SELFTESTS)
 ECO_INPUT_CHECKS := eco_checks eco_selftests eco_new_paths
 else
 eco_selftests: eco_except_check_selftest eco_set_selftest eco_equiv_selftest eco_scan_selftest
