@@ -208,7 +208,7 @@ The APB space is word addressed by apb_paddr[13:2]. Accesses take a few pclk cyc
      - STATUS
      - RO, W1C
      - 0
-     - bit 0 BUSY (RO), bit 1 DONE (W1C), bit 2 FAILED (W1C), bit 3 MBIST_BUSY (RO)
+     - bit 0 BUSY (RO), bit 1 DONE (W1C), bit 2 FAILED (W1C), bit 3 MBIST_BUSY (RO), bit 4 SCORE_FAILED (W1C, release 1.4)
    * - 0x00C
      - JOB
      - RW
@@ -254,6 +254,10 @@ Like EDGE_MIN it is a core-side register: rst_n sets it to 0x8000, and presetn a
 
 A fine template entry t·128 + y·4 + x div 8 holds pixels x to x+7 of row y of template t. DONE is set when the last beat of a job is accepted by the sink, and FAILED is set with it if any beat of the job had res_error. apb_irq is IRQ_ENABLE and DONE, synchronised into pclk.
 
+SCORE_FAILED was added by release 1.4's metal-only ECO. Release 1.3 has no such bit and reads bit 4 of STATUS as 0. The bit is set in the cycle that a fiducial's search ends without a search failure and with a score below SCORE_MIN, once for each such fiducial. A flat coarse or fine template fails the search itself with a peak of 0, so it does not set SCORE_FAILED even when SCORE_MIN is positive. No other failure sets it.
+
+SCORE_FAILED is cleared by writing 1 to bit 4 and by START, as DONE and FAILED are, and a write of 0 leaves it. It is a core-side register like SCORE_MIN, so rst_n clears it and presetn alone keeps it. A read during a job returns its current value, which lets software see a score failure before DONE. The bit does not drive apb_irq, and a write to STATUS returns 0 in bit 4 of apb_prdata.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -274,8 +278,12 @@ Where requests meet
      - OKAY, current value
    * - write 1 to DONE in the cycle the job sets DONE
      - the set wins and DONE stays 1
+   * - write 1 to SCORE_FAILED in the cycle a fiducial sets it
+     - the set wins and SCORE_FAILED stays 1. This can occur, because STATUS takes writes while a job runs.
    * - START with DONE set
      - DONE and FAILED clear, the job starts
+   * - START with SCORE_FAILED set
+     - SCORE_FAILED clears, the job starts
    * - unmapped address
      - PSLVERR, data 0, no effect
    * - any access while the core is in reset
