@@ -204,7 +204,7 @@ $(ECO_NEW_PATHS): $(ECO_DIR)/checks/views/passed eco/new_paths.tcl
 	rm -f $@
 	for mode in func shift; do for corner in slow fast; do \
 	    VIEWS_DIR=$(ECO_DIR)/views VIEW_CORNER=$$corner PATH_MODE=$$mode ECO_EDIT_REPORT=$(ECO_DIR)/edit.rpt \
-	    PATH_REPORT=$(ECO_DIR)/new_paths_$${mode}_$$corner.txt openroad -threads 4 -no_splash -exit eco/new_paths.tcl \
+	    PATH_REPORT=$(ECO_DIR)/new_paths_$${mode}_$$corner.txt sta -no_init -no_splash -threads 4 -exit eco/new_paths.tcl \
 	        > $(ECO_DIR)/logs/new_paths_$${mode}_$$corner.log 2>&1 || { tail -20 $(ECO_DIR)/logs/new_paths_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	cat $(ECO_DIR)/new_paths_*.txt > $@.new
@@ -255,7 +255,9 @@ ECO_SPARE_CHECK = SPARE_FLOW_DIR=$(FLOW_DIR) SPARE_USED=$(ECO_DIR)/edit.rpt SPAR
 endif
 
 ECO_CHECKS = $(MAKE) --no-print-directory ECO= FLOW_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_LIST)" \
-    DESIGN_JSON=$(ECO_DESIGN) CHECK_DIR=$(ECO_CHECK_DIR) \
+    DESIGN_JSON=$(ECO_DESIGN) CHECK_DIR=$(ECO_CHECK_DIR) SCORE_DIR=$(ECO_DIR)/score \
+    SCORE_BENCH="$(addprefix $(ECO_SOURCE)/tb/,fre_cases_pkg.sv fre_score_tb.sv fre_score_probes.sv)" \
+    XCHECK_BENCH="$(ECO_SOURCE)/tb/fre_cases_pkg.sv tests/xcheck/fre_xcheck_tb.sv" \
     PLACE_CHECK_DEF=$(ECO_DEF) FLOORPLAN_JSON=$(ECO_FLOORPLAN) FLOORPLAN_CHECK_OPTIONS=--routed \
     SCAN_NETLIST=$(ECO_ROUTED_NETLIST) $(ECO_SPARE_CHECK) \
     -o place -o $(ECO_DIR)/7_placed.odb -o $(ECO_DEF) \
@@ -301,6 +303,9 @@ endif
 eco_inputs:
 	$(MAKE) eco_gds eco_fingerprint eco_views
 	$(MAKE) $(ECO_INPUT_CHECKS)
+
+# The ECO's own tests of its patched bench, where it has them
+-include $(ECO_FOLDER)/checks.mk
 
 # PICTURE
 # runs/NAME_cells.png, the new cells (or the spares taken) over u_regs, u_ctrl and the macros
