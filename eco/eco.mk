@@ -301,7 +301,7 @@ endif
 
 # Everything that the ECO's sign-off level reads, built one after the other.
 eco_inputs:
-	$(MAKE) eco_gds eco_fingerprint eco_views
+	$(MAKE) eco_synth eco_gds eco_fingerprint eco_views
 	$(MAKE) $(ECO_INPUT_CHECKS)
 
 # The ECO's own tests of its patched bench, where it has them
