@@ -58,17 +58,18 @@ signoff_checks: place_check route_check spare_check_routed equiv_routed scan_sim
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_INPUTS := gds views scan_enable_report signoff_checks fingerprint
 
-# Release 1.3's level first, then release 1.4's ECO on its routed layout. Under make -j 2 the
-# two sign-off runs go side by side once the ECO's inputs are built.
+# Release 1.3's level is built and checked first. Its sign-off run then goes beside the build of
+# release 1.4's ECO on its routed layout, and the ECO's own checks beside the ECO's sign-off run.
 .PHONY: signoff_run signoff_eco2 signoff_eco2_run
-signoff: signoff_run signoff_eco2
+signoff: $(SIGNOFF_INPUTS)
+	$(MAKE) -j 2 signoff_run signoff_eco2
 
-signoff_run: $(SIGNOFF_INPUTS)
+signoff_run:
 	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS) --out build/signoff/fre
 
-signoff_eco2: $(SIGNOFF_INPUTS)
-	$(MAKE) ECO=eco2 eco_inputs
-	$(MAKE) signoff_eco2_run
+signoff_eco2:
+	$(MAKE) ECO=eco2 eco_layout_inputs
+	$(MAKE) -j 2 ECO=eco2 eco_own_checks signoff_eco2_run
 
 signoff_eco2_run:
 	signoff run $(SIGNOFF_ECO2_CONFIG) -j 6 $(SIGNOFF_ARGS) --out build/signoff/fre_eco2

@@ -3,7 +3,7 @@
 # except list are in eco/NAME/. With no ECO every target stops with a message.
 ECO ?=
 ECO_FOLDER ?= eco/$(ECO)
-ECO_TARGETS := eco_source eco_synth eco_set eco_cones eco_taps eco_taps_selftest eco_edit eco_new_paths eco_spare_selftest eco_route eco_finish eco_gds eco_views \
+ECO_TARGETS := eco_source eco_synth eco_set eco_cones eco_taps eco_taps_selftest eco_edit eco_new_paths eco_spare_selftest eco_layout_inputs eco_own_checks eco_route eco_finish eco_gds eco_views \
     eco_checks eco_except_check eco_except_write eco_fingerprint eco_picture eco_inputs eco_selftests \
     eco_except_check_selftest eco_set_selftest eco_equiv_selftest eco_scan_selftest
 
@@ -299,10 +299,18 @@ eco_selftests: eco_except_check_selftest eco_set_selftest eco_equiv_selftest eco
 ECO_INPUT_CHECKS := eco_checks eco_except_check eco_selftests
 endif
 
-# Everything that the ECO's sign-off level reads, built one after the other.
-eco_inputs:
-	$(MAKE) eco_synth eco_gds eco_fingerprint eco_views
-	$(MAKE) $(ECO_INPUT_CHECKS)
+# Everything that the ECO's sign-off level reads, and the ECO's own checks, each built one after
+# the other. The checks read only what the first part builds, so they may run beside the
+# sign-off command.
+.PHONY: eco_layout_inputs eco_own_checks
+eco_layout_inputs:
+	$(MAKE) -j 1 eco_synth eco_gds eco_fingerprint eco_views
+
+eco_own_checks:
+	$(MAKE) -j 1 $(ECO_INPUT_CHECKS)
+
+eco_inputs: eco_layout_inputs
+	$(MAKE) eco_own_checks
 
 # The ECO's own tests of its patched bench, where it has them
 -include $(ECO_FOLDER)/checks.mk
