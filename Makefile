@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/fre.toml
 SIGNOFF_ECO2_CONFIG := signoff/fre_eco2.toml
 SIGNOFF_CORES ?= 5
 
-.PHONY: all ci ci-function ci-function-eco2 ci-layout bench signoff signoff_checks route_check pictures
+.PHONY: all ci ci-function ci-function-eco2 ci-layout bench signoff signoff_checks route_check pictures views
 
 all: place
 
@@ -46,6 +46,12 @@ ci-layout: place_check floorplan_check_selftest place_check_tool place_check_too
 ci:
 	$(MAKE) -j 3 ci-function ci-function-eco2 ci-layout
 
+# HAND-OFF VIEWS
+# Release 1.4's views come from the ECO's database into build/eco2/views. Release 1.3's, which its
+# own sign-off level reads, are built first into build/views.
+views: layout_views
+	$(MAKE) ECO=eco2 eco_views
+
 # SIGN-OFF
 # The project's own checks run on the same layout first: the floorplan and scan targets, the
 # register-file distance on the routed design, the proof of the routed netlist against the RTL,
@@ -56,7 +62,7 @@ route_check: $(FLOW_DIR)/route/final.def
 signoff_checks: place_check route_check spare_check_routed equiv_routed scan_sim xcheck score_bench
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_INPUTS := gds views scan_enable_report signoff_checks fingerprint
+SIGNOFF_INPUTS := gds layout_views scan_enable_report signoff_checks fingerprint
 
 # Release 1.3's level is built and checked first. Its sign-off run then goes beside the build of
 # release 1.4's ECO on its routed layout, and the ECO's own checks beside the ECO's sign-off run.

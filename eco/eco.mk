@@ -190,7 +190,7 @@ endif
 # HAND-OFF VIEWS
 # The views come from the ECO's database, by the release's own view stages and checks.
 eco_views: $(ECO_GDS)
-	$(MAKE) views ECO= FLOW_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEW_CHECK_DIR=$(ECO_DIR)/checks/views \
+	$(MAKE) layout_views ECO= FLOW_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEW_CHECK_DIR=$(ECO_DIR)/checks/views \
 	    -o $(ECO_DEF) -o $(ECO_DIR)/route/final.v
 
 # NEW PATHS

@@ -16,7 +16,7 @@ GDS_CELLS = $(KIT_CELLS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     $(KIT_CELLS)/sg13g2_sram/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds
 FINAL_GDS := $(FLOW_DIR)/final/fre_top.gds
 
-.PHONY: cts route gds views views_selftest scan_enable_report
+.PHONY: cts route gds layout_views views_selftest scan_enable_report
 
 cts: $(FLOW_DIR)/8_cts.odb
 route: $(FLOW_DIR)/route/final.def $(FLOW_DIR)/routed.png $(FLOW_DIR)/congestion.png
@@ -73,7 +73,7 @@ VIEW_CHECK_DIR := build/checks/views
 VIEW_SETUP := flow/view_setup.tcl
 export VIEW_CHECK_DIR
 
-views: $(VIEW_CHECK_DIR)/passed
+layout_views: $(VIEW_CHECK_DIR)/passed
 
 $(VIEW_WRITTEN) $(VIEW_CHECK_DIR)/passed views_selftest: private TOOL_THREADS := $(VIEW_THREADS)
 
