@@ -258,3 +258,38 @@ The change of release 1.3 (ECO 1 merged into the sources, the block re-implement
      - minor
      - The design description is merged too.
      - sign-off bench check lists test=score_min
+
+Release 1.4
+-----------
+
+The change of release 1.4 (ECO 2, STATUS bit 4 SCORE_FAILED made in metal alone on release 1.3's spare cells, see "ECO 2" under "ECO procedure" in ``plan.rst``) was reviewed once before any change, against the requirements, the plan and the built design's sources and records. Its ids are the review's own. The covering runs are those of the release 1.4 sign-off run (``runs/2026-12-25-release-1.4.rst``). Bench runs of the patched bench are named by their plusargs in the patched design description (``eco/eco2/design.patch``).
+
+.. list-table:: Review of the release 1.4 change
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Setting the bit on the condition that keeps the edge sampler and the fit from running (search done and, search failed or score low) sets it for a flat template, whose failed search has a peak score of 0, below any positive SCORE_MIN.
+     - serious
+     - The set is search done, score low and not search failed; the edit takes the inverse of u_score's search-failed flop through a spare inverter.
+     - ``test=score_min,score_failed`` (flat coarse and fine templates at SCORE_MIN 0x4000 leave it clear); ``make ECO=eco2 eco_score_failed_selftest`` (mutant without ``!search_failed``); the tap proof of search_failed and score_fail; the routed proof against the patched RTL
+   * - M2
+     - ack_rdata has no reset, loads only when an access is taken and is a qualified crossing, and the STATUS read select is not among the first taps. A term on ack_rdata[4] itself would turn a read of EDGE_MIN (0x0200) into 0x0210 after a score failure, or change bit 4 while the acknowledge is up.
+     - serious
+     - The taps include the STATUS access (two inputs of the write strobe's gate) and the access's direction, each proved in release 1.3's netlist; the term enters the value that ack_rdata[4] loads (the A1 input of its load gate), with four gates from group g039.
+     - ``test=score_min,score_failed`` (every other register read after a score failure, EDGE_MIN 0x0200; a STATUS read held open across the set cycle); mutants that OR the bit into EDGE_MIN or into ack_rdata while the access is open; the routed proof; the sign-off's crossings check
+   * - M3
+     - At the shortest legal rst_n the bridge drops the request and the core-side synchronizer clears it before the core leaves reset, so no legal test reaches the request guard of fre_regs.
+     - minor
+     - A new bench (``tests/guard/fre_guard_tb.sv``) drives rst_n pulses shorter than the 80 ns minimum, labelled as outside the interface, each after an APB write raised before it. The longest pulse that reaches the guard is 59.0 ns, and every phase reaches it up to 38.0 ns. The sign-off's mutant draw holds no mutant that removes the guard; ``make guard_bench_selftest`` fails the bench on three removals of it.
+     - ``make guard_bench`` and ``guard_bench_selftest`` (CI and before sign-off); the bench's ``test=refuse`` run as an extra bench of both levels
+   * - M4
+     - The set path ends on the score compare, and u_ctrl's cells lie up to 298 um from a spare group; with no sizing or buffering allowed, a flop near u_regs puts a long wire on the compare's path.
+     - minor
+     - The flop and the set and hold gates come from group g030, 83 um from the score-fail net's driver, so the long wires carry the flop's output and the APB strobes. The set is not registered a second time, since the set path meets setup.
+     - ``make ECO=eco2 eco_new_paths`` and the sign-off's slack check at fre_eco2 (the set path's slack at the slow corner is in the run record)

@@ -6,7 +6,7 @@ Boxthorn-FRE, the fiducial registration engine of the board-camera ASIC, is deli
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database and checks them. Every file is in build/views/.
+``make views`` builds the hand-off views from the routed database and checks them. Release 1.3's views are in build/views/, and release 1.4's, the current hand-off, come from the ECO's database into build/eco2/views/ with the same names (see "Release 1.4").
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +52,17 @@ Release 1.3 merges release 1.2's change into the sources and re-implements the b
 - the block's internal timing. At sign-off the worst setup slack is +0.362 ns (release 1.2: +0.185 ns, release 1.1: +0.453 ns) and the worst hold slack +0.113 ns.
 
 Ports, outline, pin file, supply pins, macro places and the abstract's geometry are unchanged, and the sign-off's rebuilt check holds the pin file and the LEF geometry equal to the committed copies. In the release 1.3 run the view timing check read a worst difference of 3.8 ps (mbist_fail[6], late) at the slow corner and 2.1 ps (scan_out[5], late) at the fast corner. A later fix in metal alone keeps the base layers of release 1.3's GDS, whose fingerprints are in ``runs/2026-12-24-release-1.3.rst``.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 adds STATUS bit 4, SCORE_FAILED (``interface.rst``), as a metal-only ECO on release 1.3's routed database (``plan.rst``, "ECO 2"). ``make views`` builds its views into build/eco2/views/ from the ECO's database, by the same view stages and checks. For the chip, release 1.4 changes:
+
+- STATUS bit 4, write 1 to clear, 0 after rst_n. In release 1.3 the bit read 0 and ignored writes. apb_irq does not follow it.
+- the masks of Metal1 to Metal5 and Via1 to Via4, where 23 nets were rerouted to wire nine spare cells (``spare_g030_*``, ``spare_g039_*``) into the logic. Every layer below Metal1 is release 1.3's: the base-layer fingerprint of release 1.4's GDS equals release 1.3's recorded 047352cd…, and TopVia1 and TopMetal1 are unchanged.
+- the netlist (nine spares connected, no cell added, removed, moved or resized), the parasitics and the timing views
+
+Ports, outline, pin file, supply pins, macro places, the abstract's geometry and the base layers are unchanged, and the sign-off's rebuilt check holds the pin file and the LEF geometry equal to the committed copies. The spare flop that holds the bit keeps its place on scan chain, so the chain lengths are release 1.3's.
 
 Some figures rest on models rather than on the layout, and are estimates:
 
@@ -475,9 +486,17 @@ The figures are those of the runs named, and a final run will renew them.
      - release 1.3 run
      - The run binds probes into fre_edge and fre_fit, which the sign-off's mutant runs flatten away. Its presetn and cut-write runs are an extra bench of the sign-off.
    * - request guard of fre_regs
-     - not exercised
-     - SCORE_MIN bench
-     - The guard refuses an APB request raised before a core reset. At the shortest rst_n that the interface allows, the bridge has always withdrawn the request before the core leaves reset, so no bench reaches it, and two mutants that remove it survive the cut-write run.
+     - reached only by rst_n pulses below the interface's 80 ns minimum: up to 59.0 ns, and at every phase up to 38.0 ns
+     - ``make guard_bench``
+     - The guard refuses an APB request raised before a core reset. At the shortest legal rst_n the bridge has always withdrawn the request before the core leaves reset, so only a reset shorter than the interface allows reaches it. The guard bench drives such pulses, labelled as outside the interface, and fails on three removals of the guard (``make guard_bench_selftest``). The sign-off's mutant draw holds no mutant of the guard. In 1,108 of its points, all with pulses up to 17.5 ns, a write is answered with PSLVERR and still performed; that is outside the interface and is counted, not failed.
+   * - masks of a metal-only fix
+     - release 1.4 remakes all of Metal1 to Metal5 and Via1 to Via4
+     - release 1.4 run
+     - The router rerouted the touched nets on every signal layer. Holding some layers would need the touched nets routed within the others.
+   * - spare cells after release 1.4
+     - 602 of 611 spare cells unused; 45 groups untouched, g030 and g039 partly used
+     - spare check, release 1.4 run
+     - Over the untouched groups, 28 cells in the dense zones lie beyond the plan's reach of 221.2 um (worst 238.0 um, in u_regs).
    * - mutants caught by the pin-level bench
      - 3 of 30, and 2 of 20 in control
      - release run

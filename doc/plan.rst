@@ -346,13 +346,15 @@ An ECO named NAME lives in ``eco/NAME/`` and builds in ``build/NAME/``. The scri
    * - file
      - contents
    * - ``*.patch``
-     - the change to ``rtl``, ``model``, ``tb`` and ``tests/cases``, applied in name order
-   * - ``design.json``
-     - the design description with the paths of the patched copy in ``build/NAME/src``
+     - the change to ``rtl``, ``model``, ``tb``, ``tests/cases`` and ``design.json``, applied in name order; the patched design description names the paths of the copy in ``build/NAME/src``
    * - ``frozen.toml``
-     - the [frozen] table, whose except list is written from the edit report, included by the ECO's sign-off level
+     - the [frozen] table of a copied-cone ECO, whose except list is written from the edit report
+   * - ``taps.toml``, ``edit.tcl``
+     - a hand-written edit: the nets that it taps with the RTL signal each must carry, and the edit itself, which names every spare it uses (see "Hand-written edit on proved taps")
+   * - ``checks.mk``
+     - the ECO's own tests of its patched bench, with their self-tests
    * - ``settings.mk``
-     - ``ECO_NEW_REGISTERS``, a pattern of the registers that only the patched RTL has (empty if none), and ``ECO_METAL_ONLY``
+     - ``ECO_NEW_REGISTERS``, a pattern of the registers that only the patched RTL has (empty if none), ``ECO_METAL_ONLY``, the release's recorded base fingerprint and the ECO's extra self-tests
 
 .. list-table:: Targets
    :header-rows: 1
@@ -367,20 +369,26 @@ An ECO named NAME lives in ``eco/NAME/`` and builds in ``build/NAME/``. The scri
      - the registers whose next state differs, by rounds of the equivalence checker
    * - ``eco_cones``
      - the fan-in cones of those registers, copied from the patched netlist (``eco/cones.py``)
+   * - ``eco_taps``
+     - for a hand-written edit, the candidate nets of each tap proved against the release's RTL
    * - ``eco_edit``, ``eco_route``, ``eco_finish``
      - the three layout stages on the release's database, then the final DEF
    * - ``eco_gds``, ``eco_views``
      - the GDS and the hand-off views, by the release's own merge and view stages
    * - ``eco_fingerprint``
-     - the GDS fingerprint, and for a metal-only ECO the base-layer compare with the release
+     - the GDS fingerprint, and for a metal-only ECO the base-layer compare with the release's recorded fingerprint and the list of masks that change
+   * - ``eco_new_paths``
+     - setup and hold of every path through a used spare, at both view corners in both modes
    * - ``eco_checks``
      - the release's own checks on the ECO's routed layout and patched RTL
    * - ``eco_except_check``
      - the committed except list against the edit report (``eco_except_write`` rewrites it)
    * - ``eco_selftests``
      - the self-tests of the except check, the register set, the routed proof and the scan shift
+   * - ``eco_layout_inputs``, ``eco_own_checks``
+     - what the ECO's sign-off level reads, then the ECO's own checks and self-tests, which may run beside its sign-off
    * - ``eco_inputs``
-     - all of the above, for the ECO's sign-off level
+     - both, one after the other
 
 The release's checks run in a make of their own with ``FLOW_DIR`` pointed at the ECO. The ECO has no placed layout, so the placement checks read its routed DEF against the release's floorplan record.
 
@@ -413,17 +421,69 @@ Base-layer fingerprint
 
 A metal-only ECO's ``eco_fingerprint`` must match release 1.3's GDS exactly. ``make fingerprint_selftest`` builds two rows of the kit's cells and must see the compare fail on a copy with one cell moved by one site, and ``make fingerprint_metal_selftest`` must see it pass on a copy with a Metal3 box added and on a flattened copy. ``FINGERPRINT_GDS`` runs both on a block's GDS instead.
 
+Hand-written edit on proved taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copied cone brings the patched netlist's own masters and gates, which the spare groups may not hold, and a change of a few gates is clearer by hand. An ECO folder with ``edit.tcl`` and ``taps.toml`` is edited so:
+
+- Each tap in ``taps.toml`` names an RTL signal of the release, in its module's scope, and a query for candidate nets in the release's routed netlist: the net at a pin and its buffered copies, the fan-in of a pin to a depth, the outputs behind a pin, or the inputs of a pin's driver, alone or two at a time.
+- ``eco_taps`` (``eco/probes.py``, ``tools/eco_taps.py``) brings each signal out to a port of a copy of the release's RTL, and each candidate out to a port of the same name on a copy of the routed netlist, and runs the equivalence checker on the two. A run that finds a difference does not look at every other port, so each round drops the ports found to differ, until one round proves every remaining port equal. A tap with no candidate left, or a round that settles nothing, fails the step. The proved nets go to ``build/NAME/taps/taps.tcl`` and the proof's report to ``taps.rpt``.
+- ``edit.tcl`` names each spare it uses, checks that each is free, takes each tap's proved net nearest to the spare that has room for one more load, and rewires. It writes the same report as the copied-cone edit, with each used spare's pins and nets (``spare_pin``), which the spare check holds the routed layout to.
+
+The proof of the whole routed netlist against the patched RTL, not the tap names, is what shows the edit right.
+
 Checks and self-tests
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ECO's sign-off level takes the [frozen] table from ``eco/NAME/frozen.toml``. A metal-only ECO keeps ``base_layers`` there. The except list names the removed cells and the new flops and clock leaves, and ``eco_except_check`` fails when it differs from the edit report. Each self-test must see its check fail:
+A copied-cone ECO's sign-off level takes the [frozen] table from ``eco/NAME/frozen.toml``, and a hand-written one writes it in its configuration, with no except list, since it adds and removes nothing. The sign-off's frozen ``layers`` are the layers held unchanged, so a metal-only ECO names the supply layers there (TopVia1, TopMetal1) and keeps ``base_layers``. The except list names the removed cells and the new flops and clock leaves, and ``eco_except_check`` fails when it differs from the edit report. Each self-test must see its check fail:
 
 - the except check on a list with a name added, and with the first name taken out where there is one
 - the register set search held to two rounds, which needs an ECO whose proof took more than two
 - the routed proof on the netlist with one AND gate turned into an OR gate
 - the scan shift with two neighbouring flops of a chain swapped, two new flops where they follow each other and otherwise a new flop (a spare taken) and the one before it
+- the tap proof with the set term's query pointed at a wrong net, which must leave that tap with no candidate
+- the spare check with a used spare's pin on another net, a used spare left out of the report, and a report line naming no spare
 
 ECO 1
 ~~~~~
 
 Release 1.2 added the SCORE_MIN register and its failure rule to release 1.1 as an ordinary ECO on release 1.1's routed database, signed off as its own level. It added 714 cells, and 16 of them were new flops appended to chain 4. Release 1.3 merged the change into the sources and rebuilt the block from them, so its patches and level are no longer in the head.
+
+ECO 2
+~~~~~
+
+Release 1.4 adds STATUS bit 4, SCORE_FAILED (``interface.rst``), to release 1.3 in metal alone on its spare cells, signed off as the level ``fre_eco2``. The RTL patch sets it in u_ctrl's search state when the search ends without a search failure and the score is below SCORE_MIN, clears it at START or by a write of 1, and reads it in bit 4 of a STATUS read. The taps, found in release 1.3's routed netlist and proved as above, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - RTL signal
+     - net
+   * - score_fail
+     - search state, search done, and search failed or score low (u_ctrl)
+     - ``u_ctrl._0294_``
+   * - search_failed
+     - u_score's search-failed flop
+     - ``_0963_``
+   * - status_write_n
+     - not the STATUS write strobe
+     - ``u_regs._0446_``
+   * - wdata4_n
+     - not write-data bit 4
+     - ``u_regs._0020_``
+   * - start
+     - the START write (write_start)
+     - ``u_regs._0400_``
+   * - status_access
+     - an access taken, register space, word 2
+     - ``u_regs._0234_`` and ``u_regs._0398_``
+   * - write
+     - the access's direction
+     - ``_1516_`` (or ``_0940_``)
+   * - rdata4_load, rdata4_value
+     - ack_rdata[4] loads, and the value it loads
+     - ``net11284``, and ``net15288`` under it
+
+The edit (``eco/eco2/edit.tcl``) takes the flop and four gates from group g030, 83 um from the score-fail logic, so the long wires carry the flop's output and the strobes, and four gates from g039 beside u_regs' address decode. The read term goes into the A1 input of the AND-OR that loads ack_rdata[4], never onto the register, so a read of any other register and a held STATUS read are unchanged. Nine spares, no cell added, removed, moved or resized.
+
