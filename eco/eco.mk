@@ -316,7 +316,8 @@ eco_inputs: eco_layout_inputs
 -include $(ECO_FOLDER)/checks.mk
 
 # PICTURE
-# runs/NAME_cells.png, the new cells (or the spares taken) over u_regs, u_ctrl and the macros
+# runs/NAME_cells.png, the new cells (or the spares taken) over u_regs, u_ctrl and the macros, and
+# the nets rerouted against the release
 ECO_MACRO_SIZES := RM_IHPSG13_1P_512x64_c2_bm_bist=784.48x191.34 RM_IHPSG13_1P_256x32_c2_bm_bist=416.64x118.78 \
     RM_IHPSG13_1P_256x16_c2_bm_bist=236.8x118.78
 
@@ -324,7 +325,7 @@ eco_picture: $(ECO_DEF) eco/picture.py
 	awk 'NR == FNR { if ($$1 == "mapped_cell") used[$$3] = 1; next } !($$1 in used)' \
 	    $(ECO_DIR)/edit.rpt $(ECO_DIR)/release_cells.txt > $(ECO_DIR)/unchanged_cells.txt
 	python3 eco/picture.py $(ECO_DEF) $(ECO_DIR)/unchanged_cells.txt $(ECO_DIR)/cells.svg \
-	    $(addprefix --macro-size ,$(ECO_MACRO_SIZES))
-	convert $(ECO_DIR)/cells.svg -colors 16 runs/$(ECO)_cells.png
+	    $(addprefix --macro-size ,$(ECO_MACRO_SIZES)) --start-def $(FLOW_DIR)/route/final.def
+	convert $(ECO_DIR)/cells.svg -colors 64 runs/$(ECO)_cells.png
 
 endif

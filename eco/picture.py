@@ -79,7 +79,7 @@ def main():
         left, top = point(x, y)
         if name not in release:
             counts["new"] += 1
-            shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="2.2" fill="#d00000"/>')
+            shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="4" fill="#d00000"/>')
         elif name.startswith("u_regs."):
             shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="0.8" fill="#6080ff"/>')
         elif name.startswith("u_ctrl."):
@@ -89,10 +89,12 @@ def main():
         after = net_wiring(text)
         changed = sorted(name for name in after if after[name] != before.get(name))
         for name in changed:
+            # As thin boxes, which every SVG renderer fills
             for (x0, y0), (x1, y1) in segments(after[name], units):
                 (left0, top0), (left1, top1) = point(x0, y0), point(x1, y1)
-                shapes.append(f'<line x1="{left0:.1f}" y1="{top0:.1f}" x2="{left1:.1f}" y2="{top1:.1f}" '
-                              f'stroke="#ff8000" stroke-width="1.2"/>')
+                left, top = min(left0, left1) - 1, min(top0, top1) - 1
+                shapes.append(f'<rect x="{left:.1f}" y="{top:.1f}" width="{abs(left1 - left0) + 2:.1f}" '
+                              f'height="{abs(top1 - top0) + 2:.1f}" fill="#ff8000"/>')
         with open(re.sub(r"\.svg$", "", options.svg) + "_rerouted.txt", "w") as listing:
             listing.writelines(f"{name}\n" for name in changed)
         print(f"{options.svg}: {len(changed)} nets rerouted against {options.start_def}")
