@@ -14,10 +14,11 @@ read_spef $views_dir/fre_top_[view_corner $corner name].spef
 read_sdc $views_dir/fre_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# The worst over every path group, since the reset pins' max_delay forms a group of its own
 proc slack {kind args} {
-    set paths [find_timing_paths -path_delay $kind {*}$args]
+    set paths [find_timing_paths -path_delay $kind -sort_by_slack {*}$args]
     if {[llength $paths] == 0} { return "untimed" }
-    format %.3f [get_property [lindex $paths 0] slack]
+    format %.3f [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
 }
 
 set out [open $report w]

@@ -29,6 +29,7 @@ OUTPUT_PINS = {"Y", "Q", "X", "Q_N", "L_HI", "L_LO"}
 SUPPLY_PINS = {"VDD", "VSS"}
 REGISTER = re.compile(r"^sg13g2_s?dfrbp")
 PASS_THROUGH = re.compile(r"^sg13g2_buf_")
+INVERTER = re.compile(r"^sg13g2_inv_")
 
 
 # NETLIST
@@ -69,16 +70,21 @@ class Netlist:
             sys.exit(f"net {net} has no driving cell")
         return self.driver[net][0]
 
-    # The same value behind plain buffers
+    # Outputs of the inverters that NET feeds
+    def inverses(self, net):
+        return [pins["Y"] for cell, _ in self.loads.get(net, [])
+                for master, pins in [self.cells[cell]] if INVERTER.match(master) and "Y" in pins]
+
+    # The same value behind plain buffers and inverter pairs
     def copies(self, net):
         found = [net]
         for current in found:
-            for cell, _ in self.loads.get(current, []):
-                master, pins = self.cells[cell]
-                if PASS_THROUGH.match(master):
-                    out = pins.get("X")
-                    if out and out not in found:
-                        found.append(out)
+            following = [pins.get("X") for cell, _ in self.loads.get(current, [])
+                         for master, pins in [self.cells[cell]] if PASS_THROUGH.match(master)]
+            following += [twice for once in self.inverses(current) for twice in self.inverses(once)]
+            for out in following:
+                if out and out not in found:
+                    found.append(out)
         return found
 
     # Nets in the fan-in of NET, register outputs included, up to DEPTH gates back
@@ -145,6 +151,8 @@ def candidates(netlist, query):
         for _ in range(query.get("depth", 1)):
             nets += [out for item in nets for copy in netlist.copies(item) for out in netlist.fanout(copy)
                      if out not in nets]
+    elif kind == "inverse":
+        nets = [inverse for copy in netlist.copies(net) for inverse in netlist.inverses(copy)]
     elif kind == "inputs":
         cell = netlist.driver_cell(net)
         nets = [source for pin, source in netlist.cells[cell][1].items()

@@ -1,9 +1,11 @@
 # TAPS OF ECO 2
 # Each tap is an existing net of release 1.3's routed netlist that the edit connects to. rtl is
 # the signal that it must carry, in the scope of module (instance in fre_top) of release 1.3's
-# RTL. query names the candidate nets: kind "net" is the net at a pin and its buffered copies,
-# "cone" the fan-in of a pin up to depth gates, "fanout" the outputs of the cells behind a pin,
-# and "inputs" the inputs of the cell that drives a pin; pairs takes the AND of every two.
+# RTL. query names the candidate nets: kind "net" is the net at a pin and its copies behind
+# buffers and inverter pairs, "inverse" the outputs of the inverters on those, "cone" the fan-in
+# of a pin up to depth gates, "fanout" the outputs of the cells behind a pin up to depth cells,
+# and "inputs" the inputs of the cell that drives a pin; pairs takes the AND of every two. Each
+# query is kept narrow, since every wrong candidate can cost the proof a round.
 # "cell:pin>A>B" steps from the pin back to its driver's input A, then that driver's input B.
 
 # SET TERM
@@ -12,7 +14,8 @@ name = "score_fail"
 module = "fre_ctrl"
 instance = "u_ctrl"
 rtl = "state == SEARCH && search_done && (search_failed || score_low)"
-query = { kind = "cone", at = "u_ctrl.slot_failed[0]$*:D", depth = 5 }
+# The condition reads search failed, so it lies behind u_score's search-failed flop.
+query = { kind = "fanout", at = "u_score.failed_q$*:Q", depth = 2 }
 
 [[tap]]
 name = "search_failed"
@@ -27,14 +30,15 @@ name = "status_write_n"
 module = "fre_regs"
 instance = "u_regs"
 rtl = "!write_status"
-query = { kind = "cone", at = "u_regs.done$*:D", depth = 2 }
+# DONE's clear by a write of 1 reads the strobe beside write-data bit 1.
+query = { kind = "inputs", at = "u_regs.done$*:D>A1" }
 
 [[tap]]
 name = "wdata4_n"
 module = "fre_regs"
 instance = "u_regs"
 rtl = "!req_wdata[4]"
-query = { kind = "fanout", at = "u_apb_bridge.req_wdata[4]$*:Q" }
+query = { kind = "inverse", at = "u_apb_bridge.req_wdata[4]$*:Q" }
 
 [[tap]]
 name = "start"
@@ -58,7 +62,7 @@ name = "write"
 module = "fre_regs"
 instance = "u_regs"
 rtl = "req_write"
-query = { kind = "fanout", at = "u_apb_bridge.req_write$*:Q", depth = 2 }
+query = { kind = "net", at = "u_apb_bridge.req_write$*:Q" }
 
 # ack_rdata[4] loads A1 where A2 is high, and holds its own output (B1) where B2 is.
 [[tap]]
