@@ -39,7 +39,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--stages", required=True, help="the release's synthesis stages, as hints")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--rounds", type=int, default=6)
+    parser.add_argument("--rounds", type=int, default=30)
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
