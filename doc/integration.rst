@@ -62,7 +62,7 @@ Release 1.4 adds STATUS bit 4, SCORE_FAILED (``interface.rst``), as a metal-only
 - the masks of Metal1 to Metal5 and Via1 to Via4, where 23 nets were rerouted to wire nine spare cells (``spare_g030_*``, ``spare_g039_*``) into the logic. Every layer below Metal1 is release 1.3's: the base-layer fingerprint of release 1.4's GDS equals release 1.3's recorded 047352cd…, and TopVia1 and TopMetal1 are unchanged.
 - the netlist (nine spares connected, no cell added, removed, moved or resized), the parasitics and the timing views
 
-Ports, outline, pin file, supply pins, macro places, the abstract's geometry and the base layers are unchanged, and the sign-off's rebuilt check holds the pin file and the LEF geometry equal to the committed copies. The spare flop that holds the bit keeps its place on scan chain, so the chain lengths are release 1.3's.
+Ports, outline, pin file, supply pins, macro places, the abstract's geometry and the base layers are unchanged, and the sign-off's rebuilt check holds the pin file and the LEF geometry equal to the committed copies. The spare flop that holds the bit keeps its place on its scan chain, so the chain lengths are release 1.3's. In the release 1.4 run the view timing check read a worst difference of 3.8 ps (mbist_fail[6], late) at the slow corner and 2.2 ps (scan_out[5], late) at the fast corner (``runs/2026-12-25-release-1.4.rst``).
 
 Some figures rest on models rather than on the layout, and are estimates:
 

@@ -346,3 +346,43 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      - 0
      - 1,860,383
      - ``2026-12-24-release-1.3.rst``
+   * - release 1.4, ECO 2 on release 1.3's database rebuilt at c02f2a3, trial of the logic, timing and layout checks
+     - b9b7d97 to 2fbef84
+     - metal-only edit, route, GDS; sign-off without the function checks and decks
+     - +0.362
+     - 0.00
+     - +0.113
+     - none
+     -
+     - 1,860,383
+     - ``2026-12-25-release-1.4.rst``
+   * - release 1.4, first release run
+     - e2046da
+     - ``fre``: from empty to SIGNOFF PASS; ``fre_eco2``: stopped in the tap proof after six rounds
+     - +0.362
+     - 0.00
+     - +0.113
+     - none
+     - 0
+     - 1,860,383
+     - ``2026-12-25-release-1.4.rst``
+   * - release 1.4, ``fre_eco2`` in the same build folder after the tap queries were narrowed
+     - d4d2341
+     - metal-only ECO, views, own checks, whole sign-off
+     - +0.362
+     - 0.00
+     - +0.113
+     - none
+     - 0
+     - 1,860,383
+     - ``2026-12-25-release-1.4.rst``
+   * - release 1.4, from-empty release run of both levels
+     - 08303d9
+     - started 04:23, running when this table was written
+     - 
+     - 0.00
+     - 
+     - none
+     - 
+     - 1,860,383
+     - ``2026-12-25-release-1.4.rst``

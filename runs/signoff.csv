@@ -33,3 +33,20 @@ fre_eco1,setup_slack_ns,0.185175
 fre_eco1,synth_cells,57235
 fre_eco1,timed_endpoints,41825
 fre_eco1,wire_length_um,4.8017e+06
+fre_eco2,bench_job_end_ns,705227
+fre_eco2,bench_job_start_ns,130694
+fre_eco2,bench_region_cycles,17142
+fre_eco2,cell_area_um2,1.03226e+06
+fre_eco2,core_area_um2,3.41239e+06
+fre_eco2,die_area_um2,3.49536e+06
+fre_eco2,die_aspect,1.60013
+fre_eco2,excepted_endpoints,19904
+fre_eco2,exceptions,23
+fre_eco2,hold_slack_ns,0.112724
+fre_eco2,max_delays_ns,68.333
+fre_eco2,period_ns,8.333
+fre_eco2,power_mw,40.2582
+fre_eco2,setup_slack_ns,0.362456
+fre_eco2,synth_cells,57320
+fre_eco2,timed_endpoints,42297
+fre_eco2,wire_length_um,4.75223e+06

@@ -4,18 +4,21 @@ Boxthorn-FRE is the fiducial registration engine of the placement machine's boar
 
 ![routed block](runs/routed.png)
 
-The picture shows release 1.3's routed block: macro rows S, M and T, the court between rows S and M, and the fit cluster in the north-east. `runs/spares.png` marks its 47 spare-cell groups (red on clk, purple on pclk) over the cells of u_fit (orange), u_regs (blue) and u_ctrl (green). `runs/placed.png` and `runs/congestion.png` show the placement and the routing density, and `runs/eco1_cells.png` where release 1.2's ECO put its new cells.
+The picture shows release 1.3's routed block: macro rows S, M and T, the court between rows S and M, and the fit cluster in the north-east. Release 1.4 keeps every cell of it in place. `runs/spares.png` marks its 47 spare-cell groups (red on clk, purple on pclk) over the cells of u_fit (orange), u_regs (blue) and u_ctrl (green), and `runs/eco2_cells.png` the nine spares that release 1.4 used (red) and the 23 nets it rerouted (orange) over u_regs and u_ctrl. `runs/placed.png` and `runs/congestion.png` show the placement and the routing density, and `runs/eco1_cells.png` where release 1.2's ECO put its new cells.
 
 ## Status
 
 | release | commit | what changed | cells | power | setup, hold | run |
 |---|---|---|---|---|---|---|
+| 1.4 | 08303d9 | STATUS bit 4 SCORE_FAILED, a metal-only ECO on release 1.3's spare cells, base layers unchanged | 9 spares used, none added, removed, moved or resized | 40.26 mW | +0.362 ns, +0.113 ns | `runs/2026-12-25-release-1.4.rst` |
 | 1.3 | 0dbe45b | release 1.2 merged into the sources, re-implemented from synthesis with 47 spare-cell groups, same outline, pins and abstract | 57,235 synthesized, 752 spares | 40.26 mW | +0.362 ns, +0.113 ns | `runs/2026-12-24-release-1.3.rst` |
 | 1.2 | 94b1381 | SCORE_MIN register and score failure, a functional ECO on release 1.1's routed database | 57,235 (714 added, 337 removed) | 38.94 mW | +0.185 ns, +0.109 ns | `runs/2026-12-24-release-1.2.rst` |
 | 1.1 | 4d20c07 | score unit at the rate of LANES, designed scan_en tree, fit region at 40%, same outline, pins and abstract | 57,050 | 38.81 mW | +0.453 ns, +0.110 ns | `runs/2026-12-24-release-1.1.rst` |
 | 1.0 | f6c3e99 | first signed-off block | 58,853 | 40.74 mW | +0.526 ns, +0.117 ns | `runs/2026-12-24-release.rst` |
 
-**Release 1.3** is commit 0dbe45b, the next base. It merges release 1.2's change (SCORE_MIN and its failure rule) into the RTL, model, cases, design description and testbench, re-implements the block from synthesis at release 1.0's outline, pin file, supply pins and macro places, and designs in 47 groups of spare cells so that a later fix can be made in metal alone (`doc/plan.rst`, "Spare cells"). The merged RTL is release 1.2's patched RTL exactly, and the testbench differs from its patched copy in the case path alone (`runs/2026-12-24-release-1.3.rst`). At that commit a from-empty `make signoff SIGNOFF_ARGS=--record`, in a new clone beside the locked limits with an empty build folder, rebuilt synthesis to GDS and the hand-off views, passed every own check and gave **SIGNOFF PASS** for `fre` in 104 minutes. The targets below are release 1.3's figures from that run unless the last column names another source.
+**Release 1.4** is commit 08303d9. It adds STATUS bit 4, SCORE_FAILED, set when a fiducial fails its score test (`doc/interface.rst`), as a metal-only ECO on release 1.3's routed database (`doc/plan.rst`, "ECO 2"): nine of release 1.3's spare cells, in groups g030 and g039, are rewired in Metal1 to Metal5 and their vias, and no cell is added, removed, moved or resized. The head sources stay release 1.3's, and the change lives as patches and a hand-written edit in `eco/eco2/`, signed off as the level `fre_eco2`. The base-layer fingerprint of its GDS equals release 1.3's recorded one, and the masks of Metal1 to Metal5 and Via1 to Via4 change. At release 1.4, `make signoff SIGNOFF_ARGS=--record` in a new clone of e2046da beside the locked limits, from an empty build folder, rebuilt release 1.3 and gave **SIGNOFF PASS** at `fre`; its ECO half stopped in the tap proof. With the tap queries narrowed (d4d2341, which changes only `eco/`, `tools/eco_taps.py` and documents), `make signoff_eco2 SIGNOFF_ARGS=--record` in the same clone and build folder rebuilt the ECO and gave **SIGNOFF PASS** at `fre_eco2`, with every own check passing; 08303d9 adds only a record script (`runs/2026-12-25-release-1.4.rst`). A single from-empty run of both levels at 08303d9 was still running when this was written, so "one from-empty `make signoff` at the release commit" is not yet shown. New paths meet setup by +1.287 ns or more and hold by +0.283 ns or more, and every other figure is release 1.3's.
+
+**Release 1.3** is commit 0dbe45b, the base of release 1.4. It merges release 1.2's change (SCORE_MIN and its failure rule) into the RTL, model, cases, design description and testbench, re-implements the block from synthesis at release 1.0's outline, pin file, supply pins and macro places, and designs in 47 groups of spare cells so that a later fix can be made in metal alone (`doc/plan.rst`, "Spare cells"). The merged RTL is release 1.2's patched RTL exactly, and the testbench differs from its patched copy in the case path alone (`runs/2026-12-24-release-1.3.rst`). At that commit a from-empty `make signoff SIGNOFF_ARGS=--record`, in a new clone beside the locked limits with an empty build folder, rebuilt synthesis to GDS and the hand-off views, passed every own check and gave **SIGNOFF PASS** for `fre` in 104 minutes. The targets below are release 1.3's figures from that run unless a row or the last column names release 1.4.
 
 **Release 1.2** is commit 94b1381, the design that shipped before release 1.3. It added SCORE_MIN to release 1.1 as a functional ECO on release 1.1's routed database, signed off as the level `fre_eco1` by a from-empty run at that commit (`runs/2026-12-24-release-1.2.rst`). Release 1.3 retired that level from the head, with its patches and make targets, and release 1.2 stays buildable from its own commit.
 
@@ -49,6 +52,11 @@ Every release keeps release 1.0's outline, pin file, supply pins and macro place
 | mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | sign-off |
 | DRC and LVS | clean | clean (main and extra rules; SRAMs are the kit's black boxes) | sign-off |
 | hand-off views | agree with sign-off | every port within 3.8 ps of the routed design at both corners (tolerance 10 ps) | `make views` |
+| release 1.4: cells of release 1.3 | none added, removed, moved or resized; at most 200 nets rerouted | none added, removed, moved or resized; 23 nets rerouted | sign-off frozen check and goals at `fre_eco2` |
+| release 1.4: base layers | release 1.3's | fingerprint 047352cd… equal; Metal1 to Metal5 and Via1 to Via4 change | `make ECO=eco2 eco_fingerprint` |
+| release 1.4: routed netlist against the patched RTL | proved | proved in functional mode, every register and output | `make ECO=eco2 eco_checks`, sign-off equiv and rtl at `fre_eco2` |
+| release 1.4: new paths | setup and hold met at every corner in both modes | worst setup +1.287 ns (the read term into ack_rdata[4]) and +1.613 ns (the set term from the score compare) at the slow corner, worst hold +0.283 ns at the fast corner | `make ECO=eco2 eco_new_paths` |
+| release 1.4: spares left | | 602 of 611 spare cells, 45 groups untouched | `scripts/check_spares.py` |
 
 The block is flat, so there is no flat timing across a hierarchy to check. The SDC sets no clock-path slew limit, so no own clock-slew measurement is needed. The sign-off's clocks check reads 59 ps at the clock pins against its 150 ps.
 
@@ -57,14 +65,20 @@ The block is flat, so there is no flat timing across a hierarchy to check. The S
 - The spare groups miss their reach bounds. 47 groups fill the room below the 52.1% utilisation that fixed the outline, and they reach every logic cell within 335 um and every cell of u_fit, u_regs and u_ctrl in their planned zones within 218 um, against 200 um and 120 um. The planner's cover needs 103 groups for the bounds, which would take the utilisation to 52.5%. The spare check prints the bounds as a known miss and holds the plan's reach (`doc/plan.rst`, "Spare cells").
 - Setup at the slow corner reads +0.362 ns against release 1.1's +0.453 ns. The worst paths run from the fit's MAC result address at the east end of the register file's 32 slice columns to the operand flops of bits 0 to 5 at the west end, a register-file path as release 1.1's worst was. The score compare keeps +1.40 ns (`runs/2026-12-24-release-1.3.rst`).
 - The SCORE_MIN bench's `idle_units` run, which probes the edge sampler's and the fit's start handshakes, runs from make (`make score_bench`, in CI and before sign-off) and not in the sign-off command, because the sign-off's mutant runs flatten the modules that its probes bind into. Its presetn and cut-write runs are an extra bench of the sign-off.
-- The request guard of `fre_regs`, which refuses an APB request raised before a core reset, is reached by no bench at the shortest rst_n that the interface allows, and two mutants that remove it survive the cut-write run. The four-state reset check sees a lost SCORE_MIN reset only through the X check of SCORE_MIN's read data, because an unknown score compare takes the passing branch in the RTL.
+- The request guard of `fre_regs`, which refuses an APB request raised before a core reset, is reached by no legal stimulus: at the shortest rst_n that the interface allows the request is withdrawn before the core leaves reset. `tests/guard/fre_guard_tb.sv` drives shorter pulses, labelled as outside the interface, and reaches the guard for pulses up to 59.0 ns (at every phase up to 38.0 ns, against the 80 ns minimum). It fails on three removals of the guard (`make guard_bench_selftest`) and runs in CI, before sign-off and as an extra bench of both levels. The sign-off's mutant draw holds no mutant that removes the guard, so its figures did not change. In 1,108 of its points, all with pulses of 17.5 ns or less, a write is answered with PSLVERR and still performed; the bench counts that case outside the interface and does not fail on it.
+- Release 1.4's two levels passed in two steps of one build folder (`fre` from empty at e2046da, `fre_eco2` after the tap fix at d4d2341), not yet in one from-empty `make signoff` at 08303d9; that run was started and was still in the sign-off's DRC when this was written (`runs/2026-12-25-release-1.4.rst`).
+- The four-state reset check sees a lost SCORE_MIN reset only through the X check of SCORE_MIN's read data, because an unknown score compare takes the passing branch in the RTL.
+- Release 1.4 remakes all five signal metals and their vias, because the router rerouted the 23 touched nets on every layer. No layer was held.
+- After release 1.4, over the 45 untouched groups, 28 cells of the dense zones lie beyond the plan's reach of 221.2 um (worst 238.0 um, in u_regs). The spare check reports this and does not fail on it.
+- `+test=resets` of the testbench fails in the project's simulator on release 1.3's RTL and bench ("first write after rst_n answered PSLVERR but took effect", with apb_prdata unknown), and passes in Verilator, where the sign-off runs it. This was not traced.
+- With any other seed than the default the sign-off's mutant check may draw differently; with seed 3 it caught 24 of 30, below the bar of 26. The signed-off figures are those of the default draw.
 - The sign-off's `rtl` check compares the routed netlist with the RTL register by register. It rests 829 of 24,171 compare points (lane accumulator bits) on random runs, which it passes with a note. That is the sign-off's own verdict and is left as it is. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full in functional mode, and the sign-off's `equiv` check proves the routed netlist equal to the synthesized one.
 - The density rules were not run, and the block ships without metal fill. The locked limits hold no density deck, because the chip's fill and its density check cover the block (`doc/integration.rst`).
 - The IR drop treats every TopMetal1 pin shape as an ideal supply, so it leaves out the chip's bumps and TopMetal2 grid.
 - Three of the 30 mutants (two of the 20 in control) are caught only by the pin-level bench, which the sign-off counts but leaves out under `signoff run --release`.
 - Scan mode passes rst_n and presetn straight to the flops. The sign-off's crossings check takes the tester's steady resets in shift mode on their written reason and does not verify them.
 
-No check of the sign-off fails, so `tb/pending` is empty and there is no `signoff/pending`. `doc/integration.rst` lists every open item with its figure and reason.
+No check of the sign-off fails at either level, so `tb/pending` is empty and there is no `signoff/pending`. `doc/integration.rst` lists every open item with its figure and reason.
 
 ## Layout of the repository
 
@@ -73,29 +87,30 @@ No check of the sign-off fails, so `tb/pending` is empty and there is no `signof
 | `rtl/` | SystemVerilog, one module per file, top `fre_top` |
 | `model/` | bit-exact reference model, fit microprogram, generators of the sequencer ROM and the test cases |
 | `tb/` | self-checking testbench `fre_tb`, the pin probes and checks of its extra sign-off runs, and the SCORE_MIN bench `fre_score_tb` |
-| `tests/` | generated test cases, unit benches, the scan, four-state, spare-check and SCORE_MIN self-tests |
+| `tests/` | generated test cases, unit benches, the request-guard bench, the scan, four-state, spare-check and SCORE_MIN self-tests |
 | `constraints/` | SDC for the functional and scan-shift modes, and the flow's own file |
 | `flow/` | floorplan, pins, power grid, scan, spare-cell and placement stages and their settings |
 | `scripts/` | floorplan, spare-cell, register-file, equivalence-job, scan-chain and GDS fingerprint scripts |
-| `signoff/` | sign-off configuration of the block (`fre`) and the locked limits |
+| `signoff/` | sign-off configurations of the block (`fre`) and of release 1.4's ECO (`fre_eco2`), and the locked limits |
 | `doc/` | plan, interface, integration notes, design review |
 | `runs/` | table of runs, a record of each run that decided something, the sign-off figures and pictures |
 | `views/` | the committed pin file and abstract geometry of release 1.0 |
-| `eco/` | the ECO tooling for the next change on release 1.3's database, ordinary or metal-only (`doc/plan.rst`, "ECO procedure") |
+| `eco/` | the ECO tooling on release 1.3's database, ordinary or metal-only, and ECO 2 (`eco/eco2/`), release 1.4 (`doc/plan.rst`, "ECO procedure") |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool, with their versions |
 
 ## Building and testing
 
 The project needs the installed tools listed in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 and the sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 PDK is read from `$PDK_ROOT`.
 
-- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) beside the flow through placement, which is held to the floorplan and scan targets, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an open supply pin, and is followed by the spare check, the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the SCORE_MIN bench, the search unit bench at 7 to 12 lanes and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail, and so do the GDS fingerprint's compare. It took 11 minutes in a clean clone with an empty HOME.
+- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) at `fre`, and at `fre_eco2` on release 1.4's patched sources, beside the flow through placement, which is held to the floorplan and scan targets, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an open supply pin, and is followed by the spare check, the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the SCORE_MIN bench, the request-guard bench, the search unit bench at 7 to 12 lanes and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail, and so do the GDS fingerprint's compare and mask list. It took 17 minutes in a clean clone with an empty HOME, beside a sign-off run on the same machine.
 - `make bench` runs the testbench alone.
 - `make place` runs synthesis to detailed placement, the spare cells' stage included. Each stage saves a database under `build/flow/` and is redone only when the content of its inputs changes.
-- `make signoff` rebuilds the layout to GDS and the hand-off views, writes the GDS fingerprint, runs the project's own checks (floorplan and scan targets, register-file distance, the spare check on the routed layout, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check, SCORE_MIN bench) and then the whole sign-off command. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it took 104 minutes, most of it in the sign-off's DRC, part of which ran beside another run.
+- `make signoff` rebuilds release 1.3's layout to GDS and its views, writes the GDS fingerprint, runs the project's own checks (floorplan and scan targets, register-file distance, the spare check on the routed layout, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check, SCORE_MIN bench) and then the whole sign-off command at `fre`. Beside that run it builds release 1.4 on the routed layout (patched synthesis, tap proof, metal-only edit, routing, GDS, base-layer compare and mask list, views) and signs it off at `fre_eco2`, with its own checks beside: the equivalence proof of the ECO's routed netlist against the patched RTL, the spare check with the used spares held to the edit's report, scan shift, the four-state reset check and the SCORE_MIN bench on the patched design, the timing of the new paths, and the ECO's self-tests. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder the `fre` half took 95 minutes; `fre_eco2`'s half, run again in the same build folder after the tap fix, took 102 minutes, most of each in the sign-off's DRC, beside other runs on the same machine.
 - `make spare_check` and `make spare_check_routed` check the spare groups of the placed and the routed layout, and `make spare_check_selftest` sees the check fail on four broken layouts.
 - `make score_bench` runs the SCORE_MIN bench in Verilator and in the simulator, and `make score_bench_selftest` sees each of its runs fail on a copy of the RTL with one line changed.
-- `make ECO=NAME eco_gds` and its companions build the next ECO from `eco/NAME/` on release 1.3's database, and `make fingerprint` prints the GDS fingerprint that a metal-only ECO must keep (`doc/plan.rst`, "ECO procedure").
-- `make views` writes the hand-off views (GDS, LEF, slow and fast Liberty and SPEF, netlists with and without supply pins, SDC of each mode and the pin file) into `build/views/` and checks them against the routed design. `make views_selftest` and `make equiv_routed_selftest` show those checks failing on broken inputs. See `doc/integration.rst`.
+- `make ECO=eco2 eco_inputs` builds release 1.4 and runs its own checks; `make ECO=NAME eco_gds` and its companions build any ECO from `eco/NAME/` on release 1.3's database, and `make fingerprint` prints the GDS fingerprint that a metal-only ECO must keep (`doc/plan.rst`, "ECO procedure"). `make ECO=eco2 eco_score_failed` and `eco_score_failed_selftest` run release 1.4's SCORE_FAILED test and see it fail on fifteen one-line mutants.
+- `make guard_bench` runs the request-guard bench, and `make guard_bench_selftest` sees it fail on three removals of the guard.
+- `make views` writes the hand-off views (GDS, LEF, slow and fast Liberty and SPEF, netlists with and without supply pins, SDC of each mode and the pin file) of release 1.3 into `build/views/`, and then release 1.4's, from the ECO's database, into `build/eco2/views/`, and checks each against its routed design. `make views_selftest` and `make equiv_routed_selftest` show those checks failing on broken inputs. See `doc/integration.rst`.
 - `make pace_selftest` runs the pin-level workload on a copy of the RTL whose score unit falls behind the correlator, and passes only when the bench fails on the spacing of the coarse passes. It runs outside CI.
 - `make search_lanes` runs the search cluster's unit bench at every lane count from 7 to 12, where every score must match the model with no coarse-pass stall, and `make search_lanes_selftest` sees it fail on a slowed score unit.
 - `make fetch_selftest` runs the pin-level workload on a copy of the RTL whose fine passes read the region banks at every fetch step, and passes only when the bench fails on a fine-pass bank read. It runs outside CI.
