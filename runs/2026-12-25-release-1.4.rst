@@ -10,7 +10,7 @@ The first run was made in a new clone of e2046da beside the locked limits, with 
 
 The tap queries were then narrowed and the proof allowed more rounds (726a118, 4d03bb7, d4d2341, which change only ``eco/``, ``tools/eco_taps.py`` and documents). In the same clone, pulled to d4d2341, and the same build folder, ``make signoff_eco2 SIGNOFF_ARGS=--record`` rebuilt the ECO from its patched sources on the routed layout that the first run had made (patched synthesis, tap proof, edit, routing, GDS, fingerprint and mask list, views), ran the ECO's own checks and self-tests beside the sign-off, and gave **SIGNOFF PASS fre_eco2** (31 passed; levels, faults and record not applicable) in 102 minutes, most of it the DRC. Both runs wrote their figures into ``runs/signoff.csv`` under ``--record``. The release commit 08303d9 adds only ``scripts/compare_reports.py`` to d4d2341.
 
-A whole ``make signoff SIGNOFF_ARGS=--record`` of both levels from an empty build folder in a new clone of 08303d9 was started at 04:23, beside the second run. It had passed its own checks of both levels and was in the sign-off's DRC when this record was written; its result is not part of this record.
+The release run proper was then made at the release commit: a whole ``make signoff SIGNOFF_ARGS=--record`` in a new clone of 08303d9 beside the locked limits, from an empty build folder, partly beside the second run. It rebuilt ``fre`` and its own checks, then built the ECO beside ``fre``'s sign-off and ran the ECO's own checks beside ``fre_eco2``'s, and gave **SIGNOFF PASS fre** (30 passed) and **SIGNOFF PASS fre_eco2** (31 passed) with every own check passing, in 118 minutes (exit 0). It wrote the same ``runs/signoff.csv`` as the two steps above. The summaries below are those of the two steps; the release run's items and figures are the same.
 
 The sign-off summary of ``fre``, in part:
 

@@ -378,11 +378,11 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      - ``2026-12-25-release-1.4.rst``
    * - release 1.4, from-empty release run of both levels
      - 08303d9
-     - started 04:23, running when this table was written
-     - 
+     - from empty: ``fre`` and ``fre_eco2`` whole sign-off, SIGNOFF PASS at both
+     - +0.362
      - 0.00
-     - 
+     - +0.113
      - none
-     - 
+     - 0
      - 1,860,383
      - ``2026-12-25-release-1.4.rst``

@@ -16,7 +16,7 @@ The picture shows release 1.3's routed block: macro rows S, M and T, the court b
 | 1.1 | 4d20c07 | score unit at the rate of LANES, designed scan_en tree, fit region at 40%, same outline, pins and abstract | 57,050 | 38.81 mW | +0.453 ns, +0.110 ns | `runs/2026-12-24-release-1.1.rst` |
 | 1.0 | f6c3e99 | first signed-off block | 58,853 | 40.74 mW | +0.526 ns, +0.117 ns | `runs/2026-12-24-release.rst` |
 
-**Release 1.4** is commit 08303d9. It adds STATUS bit 4, SCORE_FAILED, set when a fiducial fails its score test (`doc/interface.rst`), as a metal-only ECO on release 1.3's routed database (`doc/plan.rst`, "ECO 2"): nine of release 1.3's spare cells, in groups g030 and g039, are rewired in Metal1 to Metal5 and their vias, and no cell is added, removed, moved or resized. The head sources stay release 1.3's, and the change lives as patches and a hand-written edit in `eco/eco2/`, signed off as the level `fre_eco2`. The base-layer fingerprint of its GDS equals release 1.3's recorded one, and the masks of Metal1 to Metal5 and Via1 to Via4 change. At release 1.4, `make signoff SIGNOFF_ARGS=--record` in a new clone of e2046da beside the locked limits, from an empty build folder, rebuilt release 1.3 and gave **SIGNOFF PASS** at `fre`; its ECO half stopped in the tap proof. With the tap queries narrowed (d4d2341, which changes only `eco/`, `tools/eco_taps.py` and documents), `make signoff_eco2 SIGNOFF_ARGS=--record` in the same clone and build folder rebuilt the ECO and gave **SIGNOFF PASS** at `fre_eco2`, with every own check passing; 08303d9 adds only a record script (`runs/2026-12-25-release-1.4.rst`). A single from-empty run of both levels at 08303d9 was still running when this was written, so "one from-empty `make signoff` at the release commit" is not yet shown. New paths meet setup by +1.287 ns or more and hold by +0.283 ns or more, and every other figure is release 1.3's.
+**Release 1.4** is commit 08303d9. It adds STATUS bit 4, SCORE_FAILED, set when a fiducial fails its score test (`doc/interface.rst`), as a metal-only ECO on release 1.3's routed database (`doc/plan.rst`, "ECO 2"): nine of release 1.3's spare cells, in groups g030 and g039, are rewired in Metal1 to Metal5 and their vias, and no cell is added, removed, moved or resized. The head sources stay release 1.3's, and the change lives as patches and a hand-written edit in `eco/eco2/`, signed off as the level `fre_eco2`. The base-layer fingerprint of its GDS equals release 1.3's recorded one, and the masks of Metal1 to Metal5 and Via1 to Via4 change. At release 1.4, `make signoff SIGNOFF_ARGS=--record` in a new clone of e2046da beside the locked limits, from an empty build folder, rebuilt release 1.3 and gave **SIGNOFF PASS** at `fre`; its ECO half stopped in the tap proof. With the tap queries narrowed (d4d2341, which changes only `eco/`, `tools/eco_taps.py` and documents), `make signoff_eco2 SIGNOFF_ARGS=--record` in the same clone and build folder rebuilt the ECO and gave **SIGNOFF PASS** at `fre_eco2`, with every own check passing; 08303d9 adds only a record script (`runs/2026-12-25-release-1.4.rst`). Then a whole `make signoff SIGNOFF_ARGS=--record` at 08303d9, in a new clone beside the locked limits from an empty build folder, gave **SIGNOFF PASS** at both `fre` and `fre_eco2` with every own check passing, in 118 minutes. New paths meet setup by +1.287 ns or more and hold by +0.283 ns or more, and every other figure is release 1.3's.
 
 **Release 1.3** is commit 0dbe45b, the base of release 1.4. It merges release 1.2's change (SCORE_MIN and its failure rule) into the RTL, model, cases, design description and testbench, re-implements the block from synthesis at release 1.0's outline, pin file, supply pins and macro places, and designs in 47 groups of spare cells so that a later fix can be made in metal alone (`doc/plan.rst`, "Spare cells"). The merged RTL is release 1.2's patched RTL exactly, and the testbench differs from its patched copy in the case path alone (`runs/2026-12-24-release-1.3.rst`). At that commit a from-empty `make signoff SIGNOFF_ARGS=--record`, in a new clone beside the locked limits with an empty build folder, rebuilt synthesis to GDS and the hand-off views, passed every own check and gave **SIGNOFF PASS** for `fre` in 104 minutes. The targets below are release 1.3's figures from that run unless a row or the last column names release 1.4.
 
@@ -66,7 +66,6 @@ The block is flat, so there is no flat timing across a hierarchy to check. The S
 - Setup at the slow corner reads +0.362 ns against release 1.1's +0.453 ns. The worst paths run from the fit's MAC result address at the east end of the register file's 32 slice columns to the operand flops of bits 0 to 5 at the west end, a register-file path as release 1.1's worst was. The score compare keeps +1.40 ns (`runs/2026-12-24-release-1.3.rst`).
 - The SCORE_MIN bench's `idle_units` run, which probes the edge sampler's and the fit's start handshakes, runs from make (`make score_bench`, in CI and before sign-off) and not in the sign-off command, because the sign-off's mutant runs flatten the modules that its probes bind into. Its presetn and cut-write runs are an extra bench of the sign-off.
 - The request guard of `fre_regs`, which refuses an APB request raised before a core reset, is reached by no legal stimulus: at the shortest rst_n that the interface allows the request is withdrawn before the core leaves reset. `tests/guard/fre_guard_tb.sv` drives shorter pulses, labelled as outside the interface, and reaches the guard for pulses up to 59.0 ns (at every phase up to 38.0 ns, against the 80 ns minimum). It fails on three removals of the guard (`make guard_bench_selftest`) and runs in CI, before sign-off and as an extra bench of both levels. The sign-off's mutant draw holds no mutant that removes the guard, so its figures did not change. In 1,108 of its points, all with pulses of 17.5 ns or less, a write is answered with PSLVERR and still performed; the bench counts that case outside the interface and does not fail on it.
-- Release 1.4's two levels passed in two steps of one build folder (`fre` from empty at e2046da, `fre_eco2` after the tap fix at d4d2341), not yet in one from-empty `make signoff` at 08303d9; that run was started and was still in the sign-off's DRC when this was written (`runs/2026-12-25-release-1.4.rst`).
 - The four-state reset check sees a lost SCORE_MIN reset only through the X check of SCORE_MIN's read data, because an unknown score compare takes the passing branch in the RTL.
 - Release 1.4 remakes all five signal metals and their vias, because the router rerouted the 23 touched nets on every layer. No layer was held.
 - After release 1.4, over the 45 untouched groups, 28 cells of the dense zones lie beyond the plan's reach of 221.2 um (worst 238.0 um, in u_regs). The spare check reports this and does not fail on it.
@@ -105,7 +104,7 @@ The project needs the installed tools listed in `tools/README.rst`, OpenROAD, KL
 - `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) at `fre`, and at `fre_eco2` on release 1.4's patched sources, beside the flow through placement, which is held to the floorplan and scan targets, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an open supply pin, and is followed by the spare check, the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the SCORE_MIN bench, the request-guard bench, the search unit bench at 7 to 12 lanes and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail, and so do the GDS fingerprint's compare and mask list. It took 17 minutes in a clean clone with an empty HOME, beside a sign-off run on the same machine.
 - `make bench` runs the testbench alone.
 - `make place` runs synthesis to detailed placement, the spare cells' stage included. Each stage saves a database under `build/flow/` and is redone only when the content of its inputs changes.
-- `make signoff` rebuilds release 1.3's layout to GDS and its views, writes the GDS fingerprint, runs the project's own checks (floorplan and scan targets, register-file distance, the spare check on the routed layout, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check, SCORE_MIN bench) and then the whole sign-off command at `fre`. Beside that run it builds release 1.4 on the routed layout (patched synthesis, tap proof, metal-only edit, routing, GDS, base-layer compare and mask list, views) and signs it off at `fre_eco2`, with its own checks beside: the equivalence proof of the ECO's routed netlist against the patched RTL, the spare check with the used spares held to the edit's report, scan shift, the four-state reset check and the SCORE_MIN bench on the patched design, the timing of the new paths, and the ECO's self-tests. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder the `fre` half took 95 minutes; `fre_eco2`'s half, run again in the same build folder after the tap fix, took 102 minutes, most of each in the sign-off's DRC, beside other runs on the same machine.
+- `make signoff` rebuilds release 1.3's layout to GDS and its views, writes the GDS fingerprint, runs the project's own checks (floorplan and scan targets, register-file distance, the spare check on the routed layout, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check, SCORE_MIN bench) and then the whole sign-off command at `fre`. Beside that run it builds release 1.4 on the routed layout (patched synthesis, tap proof, metal-only edit, routing, GDS, base-layer compare and mask list, views) and signs it off at `fre_eco2`, with its own checks beside: the equivalence proof of the ECO's routed netlist against the patched RTL, the spare check with the used spares held to the edit's report, scan shift, the four-state reset check and the SCORE_MIN bench on the patched design, the timing of the new paths, and the ECO's self-tests. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it took 118 minutes for both levels at 08303d9, most of it in the two sign-off runs' DRC, beside another run on the same machine.
 - `make spare_check` and `make spare_check_routed` check the spare groups of the placed and the routed layout, and `make spare_check_selftest` sees the check fail on four broken layouts.
 - `make score_bench` runs the SCORE_MIN bench in Verilator and in the simulator, and `make score_bench_selftest` sees each of its runs fail on a copy of the RTL with one line changed.
 - `make ECO=eco2 eco_inputs` builds release 1.4 and runs its own checks; `make ECO=NAME eco_gds` and its companions build any ECO from `eco/NAME/` on release 1.3's database, and `make fingerprint` prints the GDS fingerprint that a metal-only ECO must keep (`doc/plan.rst`, "ECO procedure"). `make ECO=eco2 eco_score_failed` and `eco_score_failed_selftest` run release 1.4's SCORE_FAILED test and see it fail on fifteen one-line mutants.
