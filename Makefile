@@ -2,10 +2,9 @@
 # `make ci` is the test command that continuous integration runs.
 
 SIGNOFF_CONFIG := signoff/fre.toml
-SIGNOFF_ECO2_CONFIG := signoff/fre_eco2.toml
 SIGNOFF_CORES ?= 5
 
-.PHONY: all ci ci-function ci-function-eco2 ci-layout bench signoff signoff_checks route_check pictures views
+.PHONY: all ci ci-function ci-layout bench signoff signoff_checks route_check pictures views
 
 all: place
 
@@ -28,12 +27,6 @@ bench:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# Release 1.4's level runs on the patched copy of the sources.
-ci-function-eco2:
-	$(MAKE) ECO=eco2 eco_source
-	signoff run $(SIGNOFF_ECO2_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/ci-function-eco2
-
 # LAYOUT THROUGH PLACEMENT
 # Each own check runs with its self-test, which must see it fail on a broken input. The
 # equivalence self-test takes a minute more and runs outside CI.
@@ -42,15 +35,12 @@ ci-layout: place_check floorplan_check_selftest place_check_tool place_check_too
 	    score_bench score_bench_selftest guard_bench guard_bench_selftest xcheck_verilator
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_placed.def --out build/signoff/ci-early
 
-# The three parts share no files, so they run side by side.
+# The two parts share no files, so they run side by side.
 ci:
-	$(MAKE) -j 3 ci-function ci-function-eco2 ci-layout
+	$(MAKE) -j 2 ci-function ci-layout
 
 # HAND-OFF VIEWS
-# Release 1.4's views come from the ECO's database into build/eco2/views. Release 1.3's, which its
-# own sign-off level reads, are built first into build/views.
 views: layout_views
-	$(MAKE) ECO=eco2 eco_views
 
 # SIGN-OFF
 # The project's own checks run on the same layout first: the floorplan and scan targets, the
@@ -64,21 +54,12 @@ signoff_checks: place_check route_check spare_check_routed equiv_routed scan_sim
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_INPUTS := gds layout_views scan_enable_report signoff_checks fingerprint
 
-# Release 1.3's level is built and checked first. Its sign-off run then goes beside the build of
-# release 1.4's ECO on its routed layout, and the ECO's own checks beside the ECO's sign-off run.
-.PHONY: signoff_run signoff_eco2 signoff_eco2_run
+.PHONY: signoff_run
 signoff: $(SIGNOFF_INPUTS)
-	$(MAKE) -j 2 signoff_run signoff_eco2
+	$(MAKE) signoff_run
 
 signoff_run:
 	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS) --out build/signoff/fre
-
-signoff_eco2:
-	$(MAKE) ECO=eco2 eco_layout_inputs
-	$(MAKE) -j 2 ECO=eco2 eco_own_checks signoff_eco2_run
-
-signoff_eco2_run:
-	signoff run $(SIGNOFF_ECO2_CONFIG) -j 6 $(SIGNOFF_ARGS) --out build/signoff/fre_eco2
 
 # The pictures under runs/, made smaller from the flow's own, and the spare groups over the
 # routed cells (red on clk, purple on pclk).

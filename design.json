@@ -26,7 +26,7 @@
       "+test=limits",
       "+test=mbist",
       "+test=scan",
-      "+test=score_min"
+      "+test=score_min,score_failed"
     ]
   },
   "spec": "doc/interface.rst",

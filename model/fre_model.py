@@ -317,3 +317,13 @@ def board(job, regions):
         stream.append((result.beat(), not result.ok))
     stream.extend(transform_beats(job["slots"], results, job["origins"], job["nominals"]))
     return stream, results
+
+
+def score_failures(results):
+    """Slots that set STATUS.SCORE_FAILED, as a mask: a search that ended with its peak below
+    SCORE_MIN. A flat template fails the search itself, with a peak of 0, and sets nothing."""
+    mask = 0
+    for slot, result in enumerate(results):
+        if result.detail.get("fail") == "score":
+            mask |= 1 << slot
+    return mask

@@ -11,6 +11,7 @@ module fre_ctrl (
     output logic            busy,
     output logic            job_done,          // pulse with job_failed
     output logic            job_failed,
+    output logic            score_fail_set,    // a fiducial failed its score test
 
     // INGEST
     output logic            ingest_start,
@@ -89,6 +90,9 @@ module fre_ctrl (
 
     // The test takes the score as the beat carries it, before a failure clears the beat
     assign score_low = $signed(score_field) < $signed(score_min);
+
+    // A flat template fails the search with a peak of 0, which is no score failure
+    assign score_fail_set = (state == SEARCH) && search_done && score_low && !search_failed;
 
     // SEQUENCE
     always_ff @(posedge clk or negedge rst_sync_n) begin

@@ -17,6 +17,7 @@ module fre_regs (
     input  logic             job_busy,
     input  logic             job_done,       // pulse with job_failed
     input  logic             job_failed,
+    input  logic             score_fail_set,
     input  logic             mbist_busy,
     output logic             start,
     output logic             irq,
@@ -63,6 +64,7 @@ module fre_regs (
     logic        irq_enable;
     logic        done;
     logic        failed;
+    logic        score_failed;
     logic [31:0] fine_data;
     logic        fine_high;
     logic        fine_low;
@@ -111,7 +113,8 @@ module fre_regs (
                     read_value = {30'd0, irq_enable, 1'b0};
                     locked     = req_write && req_wdata[0];
                 end
-                5'd2:    read_value = {28'd0, mbist_busy, failed, done, job_busy};
+                // SCORE_FAILED reads on a read access alone
+                5'd2:    read_value = {27'd0, score_failed && !req_write, mbist_busy, failed, done, job_busy};
                 5'd3: begin
                     read_value = {16'd0, template_type, 6'd0, slots_minus_one};
                     locked     = req_write;
@@ -244,19 +247,22 @@ module fre_regs (
     // A job's DONE wins over a write-one-to-clear in the same cycle.
     always_ff @(posedge clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
-            start  <= 1'b0;
-            done   <= 1'b0;
-            failed <= 1'b0;
-            irq    <= 1'b0;
+            start        <= 1'b0;
+            done         <= 1'b0;
+            failed       <= 1'b0;
+            score_failed <= 1'b0;
+            irq          <= 1'b0;
         end else begin
             start <= write_start;
             irq   <= irq_enable & done;
             if (write_start) begin
-                done   <= 1'b0;
-                failed <= 1'b0;
+                done         <= 1'b0;
+                failed       <= 1'b0;
+                score_failed <= 1'b0;
             end else begin
-                done   <= job_done | (done & !(write_status && req_wdata[1]));
-                failed <= (job_done & job_failed) | (failed & !(write_status && req_wdata[2]));
+                done         <= job_done | (done & !(write_status && req_wdata[1]));
+                failed       <= (job_done & job_failed) | (failed & !(write_status && req_wdata[2]));
+                score_failed <= score_fail_set | (score_failed & !(write_status && req_wdata[4]));
             end
         end
     end

@@ -83,6 +83,7 @@ module fre_top #(
     logic             job_busy;
     logic             job_done;
     logic             job_failed;
+    logic             score_fail_set;
     logic             mbist_busy;
     logic [1:0]       slots_minus_one;
     logic [3:0][1:0]  template_type;
@@ -146,6 +147,7 @@ module fre_top #(
         .job_busy        (job_busy),
         .job_done        (job_done),
         .job_failed      (job_failed),
+        .score_fail_set  (score_fail_set),
         .mbist_busy      (mbist_busy),
         .start           (job_start),
         .irq             (irq),
@@ -219,6 +221,7 @@ module fre_top #(
         .busy              (job_busy),
         .job_done          (job_done),
         .job_failed        (job_failed),
+        .score_fail_set    (score_fail_set),
         .ingest_start      (ingest_start),
         .hunt_board        (hunt_board),
         .region_done       (region_done),

@@ -27,12 +27,14 @@ package fre_cases_pkg;
   localparam logic [31:0] BUSY = 32'h1;     // STATUS bits
   localparam logic [31:0] DONE = 32'h2;
   localparam logic [31:0] FAILED = 32'h4;
+  localparam logic [31:0] SCORE_FAILED = 32'h10;
 
   logic [63:0] region_words [MAX_REGIONS * BEATS];
   logic [31:0] template_words [4 * TEMPLATE_WORDS];
   logic [63:0] segment_words [MAX_SEGMENTS];
   logic [63:0] job_words [MAX_JOBS * JOB_WORDS];
   logic [15:0] score_min_words [MAX_JOBS];
+  logic [3:0] score_failed_words [MAX_JOBS];
 
   function automatic void read_cases();
     $readmemh({CASES, "regions.hex"}, region_words);
@@ -40,6 +42,7 @@ package fre_cases_pkg;
     $readmemh({CASES, "segments.hex"}, segment_words);
     $readmemh({CASES, "jobs.hex"}, job_words);
     $readmemh({CASES, "score_min.hex"}, score_min_words);
+    $readmemh({CASES, "score_failed.hex"}, score_failed_words);
   endfunction
 
   // JOBS
@@ -53,6 +56,7 @@ package fre_cases_pkg;
     int segments;
     logic [23:0] codes;                    // fine and coarse code of each template type
     logic [7:0] beat_errors;
+    logic [3:0] score_failures;            // slots that fail on their score
   } job_t;
 
   // index is -1 when the run has no job at that position.
@@ -72,6 +76,7 @@ package fre_cases_pkg;
         job.segments = int'(layout[31:16]);
         job.codes = layout[55:32];
         job.beat_errors = layout[63:56];
+        job.score_failures = score_failed_words[index];
         break;
       end
     end

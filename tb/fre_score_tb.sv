@@ -83,6 +83,7 @@ module fre_score_tb;
     job_t job = find_job(RUN_SCORE_MIN, position);
     check(job.index >= 0, $sformatf("no job %0d of run %0d in %sjobs.hex", position, RUN_SCORE_MIN, CASES));
     check(!$isunknown(job.score_min), $sformatf("no SCORE_MIN for job %0d in %sscore_min.hex", job.index, CASES));
+    check(!$isunknown(job.score_failures), $sformatf("no SCORE_FAILED for job %0d in %sscore_failed.hex", job.index, CASES));
     return job;
   endfunction
 
@@ -315,8 +316,9 @@ module fre_score_tb;
 
   task automatic finish_job(job_t job, string what);
     wait_results(what);
-    expect_register(ADDR_STATUS, DONE | (job.beat_errors != 0 ? FAILED : 0), {"STATUS after ", what});
-    write_register(ADDR_STATUS, DONE | FAILED);
+    expect_register(ADDR_STATUS, DONE | (job.beat_errors != 0 ? FAILED : 0) | (job.score_failures != 0 ? SCORE_FAILED : 0),
+                    {"STATUS after ", what});
+    write_register(ADDR_STATUS, DONE | FAILED | SCORE_FAILED);
     $display("%s: %0d result beats checked", what, job.slots + 2);
   endtask
 
