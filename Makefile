@@ -4,6 +4,10 @@
 SIGNOFF_CONFIG := signoff/fre.toml
 SIGNOFF_CORES ?= 5
 
+# The project's own benches take the clk period from the design description, as the sign-off's do.
+CLK_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
+PERIOD_ARG := +period_ns=$(CLK_PERIOD_NS)
+
 .PHONY: all ci ci-function ci-layout bench signoff signoff_checks route_check pictures views
 
 all: place

@@ -3,7 +3,7 @@
   "files": ["rtl/*.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
     {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

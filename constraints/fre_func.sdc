@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 8.333 [get_ports clk]
+create_clock -name clk -period 7.142 [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -49,11 +49,11 @@ set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
 
 # rst_n asserts asynchronously and releases through a two-flop synchronizer on clk, so one clk
 # period bounds the pin.
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
 # The synchronizer, not the pin, meets removal.
 set_false_path -hold -from [get_ports rst_n]
 # mbist_start enters through a two-flop synchronizer on clk. One clk period bounds its skew.
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports mbist_start]
+set_max_delay -ignore_clock_latency 7.142 -from [get_ports mbist_start]
 # The synchronizer takes mbist_start at any time, so it has no hold check.
 set_false_path -hold -from [get_ports mbist_start]
 
@@ -76,9 +76,9 @@ set_false_path -hold -from [get_ports presetn]
 # CLK AND PCLK CROSSINGS
 # Request and acknowledge pass two-flop synchronizers while the payload is held stable. Bounding
 # every crossing to one period of the faster clock keeps payload skew below one synchronizer cycle.
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk] -to [get_clocks pclk]
 # The same bound holds from pclk to clk.
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 7.142 -from [get_clocks pclk] -to [get_clocks clk]
 # Hold between the unrelated clocks has no meaning once the bound above holds.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # The same holds from pclk to clk.

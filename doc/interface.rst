@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 8.333 ns
+     - core clock, 7.142 ns (140 MHz)
    * - rst_n
      - in
      - 1
@@ -254,7 +254,7 @@ Like EDGE_MIN it is a core-side register: rst_n sets it to 0x8000, and presetn a
 
 A fine template entry t·128 + y·4 + x div 8 holds pixels x to x+7 of row y of template t. DONE is set when the last beat of a job is accepted by the sink, and FAILED is set with it if any beat of the job had res_error. apb_irq is IRQ_ENABLE and DONE, synchronised into pclk.
 
-SCORE_FAILED was added by release 1.4's metal-only ECO. Release 1.3 has no such bit and reads bit 4 of STATUS as 0. The bit is set in the cycle that a fiducial's search ends without a search failure and with a score below SCORE_MIN, once for each such fiducial. A flat coarse or fine template fails the search itself with a peak of 0, so it does not set SCORE_FAILED even when SCORE_MIN is positive. No other failure sets it.
+SCORE_FAILED was added by release 1.4's metal-only ECO and is part of the RTL from release 1.5. Release 1.3 has no such bit and reads bit 4 of STATUS as 0. The bit is set in the cycle that a fiducial's search ends without a search failure and with a score below SCORE_MIN, once for each such fiducial. A flat coarse or fine template fails the search itself with a peak of 0, so it does not set SCORE_FAILED even when SCORE_MIN is positive. No other failure sets it.
 
 SCORE_FAILED is cleared by writing 1 to bit 4 and by START, as DONE and FAILED are, and a write of 0 leaves it. It is a core-side register like SCORE_MIN, so rst_n clears it and presetn alone keeps it. A read during a job returns its current value, which lets software see a score failure before DONE. The bit does not drive apb_irq, and a write to STATUS returns 0 in bit 4 of apb_prdata.
 
@@ -342,10 +342,10 @@ Each reset asserts asynchronously and is released through a two-flop synchronise
      - minimum length
      - effect
    * - rst_n alone
-     - 80 ns (4 pclk cycles, 9.6 clk cycles)
+     - 80 ns (4 pclk cycles, 11.2 clk cycles)
      - The core returns to idle: a job is abandoned, pix_ready and res_valid go low, an offered result beat is withdrawn, configuration registers (EDGE_MIN and SCORE_MIN among them) return to their reset values and MBIST stops. Memory contents are kept, except during MBIST. APB accesses complete with PSLVERR until the core has left reset and that state has reached pclk.
    * - presetn alone
-     - 100 ns (12 clk and 5 pclk cycles)
+     - 100 ns (14 clk and 5 pclk cycles)
      - The APB side of the bridge returns to idle and apb_irq is low. The core keeps running, and its registers keep their values. An access cut by the reset either takes effect once, or not at all.
    * - both
      - both lengths

@@ -13,7 +13,7 @@ top_supply_layer = "TopMetal1"     # TopMetal2 belongs to the chip
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 8.333                  # 120 MHz at slow, 1.08 V, 125 C
+period_ns = 7.142                  # 140 MHz speed grade at slow, 1.08 V, 125 C
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]

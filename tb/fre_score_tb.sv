@@ -17,14 +17,17 @@ module fre_score_tb;
   localparam int MAX_ERRORS = 10;
 
   // CLOCKS
-  localparam real CLK_PERIOD = 8.333;
+  real clk_period = 7.142;                // ns; +period_ns overrides it
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
   longint cycle = 0;
 
-  always #(CLK_PERIOD / 2.0) clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
 
   initial begin
     #3.1;
@@ -423,7 +426,7 @@ module fre_score_tb;
     int okay = 0;
     int refused = 0;
     measure_write(length);
-    points = int'((length + 3) * CLK_PERIOD / CUT_STEP_NS);
+    points = int'((length + 3) * clk_period / CUT_STEP_NS);
     for (int point = 0; point < points; point++) begin
       real delay = 0.3 + point * CUT_STEP_NS;
       string what = $sformatf("rst_n %0.1f ns into a SCORE_MIN write", delay);

@@ -11,7 +11,7 @@ module fre_guard_tb;
   // CLOCKS
   // The two clocks come back into step every five pclk cycles, so PSEL is raised on each of those
   // five edges in turn to meet every phase of clk.
-  localparam real CLK_PERIOD = 8.333;
+  real clk_period = 7.142;                // ns; +period_ns overrides it
   localparam real PCLK_PERIOD = 20.0;
   localparam real PCLK_START = 3.1;
   localparam int PHASES = 5;
@@ -20,7 +20,10 @@ module fre_guard_tb;
   logic rst_n = 1'b1, presetn = 1'b1;
   longint cycle = 0, pclk_cycle = 0;
 
-  initial forever #(CLK_PERIOD / 2.0) clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
   initial #(PCLK_START) forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -143,7 +146,7 @@ module fre_guard_tb;
 
   function automatic string point_name(int phase, real delay, real pulse);
     return $sformatf("rst_n pulse of %0.1f ns (%0.2f clk cycles, below the %0.0f ns minimum, outside the interface) at %0.2f ns from the request, pclk phase %0d",
-                     pulse, pulse / CLK_PERIOD, RST_N_MIN_NS, delay, phase);
+                     pulse, pulse / clk_period, RST_N_MIN_NS, delay, phase);
   endfunction
 
   task automatic cut_request(int phase, real delay, real pulse, output bit reached, output bit refused,
@@ -296,9 +299,9 @@ module fre_guard_tb;
         after_request = unbroken[index];
     end
     $display("guard threshold: %0.1f ns (%0.2f clk cycles, %0.2f pclk cycles), the longest rst_n pulse that reached the guard, with rst_n falling %0.2f ns from the request edge",
-             threshold, threshold / CLK_PERIOD, threshold / PCLK_PERIOD, threshold_delay);
+             threshold, threshold / clk_period, threshold / PCLK_PERIOD, threshold_delay);
     $display("guard threshold: with rst_n falling after the request edge, every pulse up to %0.1f ns (%0.2f clk cycles) reached it",
-             after_request, after_request / CLK_PERIOD);
+             after_request, after_request / clk_period);
     check(reached_points > 0, "no pulse reached the core's guard");
     check(threshold < RST_N_MIN_NS - THRESHOLD_PULSE_STEP,
           "the guard was reached up to the longest pulse swept, so the threshold lies outside the sweep");

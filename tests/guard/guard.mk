@@ -14,7 +14,7 @@ guard_bench: $(RTL_FILES) $(GUARD_BENCH) $(SCORE_KIT)
 	$(VERILATOR_BUILD) --top fre_guard_tb --Mdir $(GUARD_DIR)/verilator $(RTL_FILES) $(GUARD_BENCH) \
 	    > $(GUARD_DIR)/verilator/build.log 2>&1 || { tail -20 $(GUARD_DIR)/verilator/build.log; exit 1; }
 	@for test in $(GUARD_TESTS); do \
-	    $(GUARD_DIR)/verilator/Vfre_guard_tb +test=$$test > $(GUARD_DIR)/verilator/$$test.log 2>&1; \
+	    $(GUARD_DIR)/verilator/Vfre_guard_tb $(PERIOD_ARG) +test=$$test > $(GUARD_DIR)/verilator/$$test.log 2>&1; \
 	    $(call bench_passed,$(GUARD_DIR)/verilator/$$test.log); \
 	    echo "$$test in Verilator: BENCH PASS"; \
 	done

@@ -20,7 +20,7 @@ score_bench: $(RTL_FILES) $(SCORE_BENCH) $(SCORE_KIT) $(wildcard tests/cases/*.h
 	$(VERILATOR_BUILD) --top fre_score_tb --Mdir $(SCORE_DIR)/verilator $(RTL_FILES) $(SCORE_BENCH) \
 	    > $(SCORE_DIR)/verilator/build.log 2>&1 || { tail -20 $(SCORE_DIR)/verilator/build.log; exit 1; }
 	@for test in $(SCORE_TESTS); do \
-	    $(SCORE_DIR)/verilator/Vfre_score_tb +test=$$test > $(SCORE_DIR)/verilator/$$test.log 2>&1; \
+	    $(SCORE_DIR)/verilator/Vfre_score_tb $(PERIOD_ARG) +test=$$test > $(SCORE_DIR)/verilator/$$test.log 2>&1; \
 	    $(call bench_passed,$(SCORE_DIR)/verilator/$$test.log); \
 	    echo "$$test in Verilator: BENCH PASS"; \
 	done
@@ -71,7 +71,7 @@ xcheck_verilator: $(RTL_FILES) $(XCHECK_BENCH) $(SCORE_KIT) $(wildcard tests/cas
 	@mkdir -p $(SCORE_DIR)/xcheck
 	$(VERILATOR_BUILD) --top fre_xcheck_tb --Mdir $(SCORE_DIR)/xcheck $(RTL_FILES) $(XCHECK_BENCH) \
 	    > $(SCORE_DIR)/xcheck/build.log 2>&1 || { tail -20 $(SCORE_DIR)/xcheck/build.log; exit 1; }
-	$(SCORE_DIR)/xcheck/Vfre_xcheck_tb +start=random > $(SCORE_DIR)/xcheck/run.log 2>&1 \
+	$(SCORE_DIR)/xcheck/Vfre_xcheck_tb $(PERIOD_ARG) +start=random > $(SCORE_DIR)/xcheck/run.log 2>&1 \
 	    || { tail -20 $(SCORE_DIR)/xcheck/run.log; exit 1; }
 	@grep -q "^XCHECK PASS" $(SCORE_DIR)/xcheck/run.log || { tail -20 $(SCORE_DIR)/xcheck/run.log; echo "no XCHECK PASS"; exit 1; }
 	@echo "four-state reset check in Verilator: XCHECK PASS"

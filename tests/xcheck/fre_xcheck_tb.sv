@@ -3,7 +3,7 @@ module fre_xcheck_tb;
 
   import fre_cases_pkg::*;
 
-  localparam real CLK_PERIOD = 8.333;
+  real clk_period = 7.142;                // ns; +period_ns overrides it
   localparam real PCLK_PERIOD = 20.0;
   localparam real RST_N_MIN_NS = 80.0;
   localparam real PRESETN_MIN_NS = 100.0;
@@ -15,7 +15,10 @@ module fre_xcheck_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
 
-  always #(CLK_PERIOD / 2.0) clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
 
   initial begin
     #3.1;

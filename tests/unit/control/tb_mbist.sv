@@ -6,7 +6,11 @@ module tb_mbist;
     logic rst_n = 1'b1;
     logic rst_sync_n;
 
-    always #4.1665 clk = !clk;
+    real clk_period = 7.142;  // ns; +period_ns overrides it
+    initial begin
+        void'($value$plusargs("period_ns=%f", clk_period));
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
 
     fre_reset_sync u_core_reset (
         .clk       (clk),

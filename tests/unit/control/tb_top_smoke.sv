@@ -7,7 +7,11 @@ module tb_top_smoke;
     logic rst_n = 1'b1;
     logic presetn = 1'b1;
 
-    always #4.1665 clk = !clk;
+    real clk_period = 7.142;  // ns; +period_ns overrides it
+    initial begin
+        void'($value$plusargs("period_ns=%f", clk_period));
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
 
     initial begin
         #6.1;

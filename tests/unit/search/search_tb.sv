@@ -16,7 +16,11 @@ module search_tb;
     logic clk = 1'b0;
     logic rst_sync_n = 1'b0;
 
-    always #4.1665 clk = ~clk;
+    real clk_period = 7.142;  // ns; +period_ns overrides it
+    initial begin
+        void'($value$plusargs("period_ns=%f", clk_period));
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
 
     // DEVICE
     logic               start;
