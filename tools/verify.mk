@@ -150,7 +150,7 @@ scan_sim_selftest: $(SCAN_DIR)/chains.args
 # FOUR-STATE RESET CHECK
 XCHECK_DIR := $(CHECK_DIR)/xcheck
 XCHECK_BENCH := tb/fre_cases_pkg.sv tests/xcheck/fre_xcheck_tb.sv
-XCHECK_SIM = $(SIMULATION_COMMAND) -f tests/xcheck/kit.f $(RTL_FILES) $(XCHECK_BENCH) --top fre_xcheck_tb
+XCHECK_SIM = $(SIMULATION_COMMAND) -f tests/xcheck/kit.f $(RTL_FILES) $(XCHECK_BENCH) --top fre_xcheck_tb $(PERIOD_ARG)
 XCHECK_CASES := $(wildcard tests/cases/*.hex)
 
 # $(1) run name, $(2) options
@@ -182,19 +182,19 @@ xcheck_job_selftest: $(RTL_FILES) $(XCHECK_BENCH) tests/score/mutate.py $(XCHECK
 	cp -r rtl $(XCHECK_JOB_DIR)/rtl
 	python3 tests/score/mutate.py $(XCHECK_JOB_DIR)/rtl/fre_ctrl.sv "slot_failed     <= '0;" "" "slot_failed  <= '0;" ""
 	! $(SIMULATION_COMMAND) -f tests/xcheck/kit.f $(XCHECK_JOB_DIR)/rtl/*.sv $(XCHECK_BENCH) \
-	    --top fre_xcheck_tb --seed 1 +start=unknown > $(XCHECK_JOB_DIR)/unknown.log 2>&1
+	    --top fre_xcheck_tb --seed 1 $(PERIOD_ARG) +start=unknown > $(XCHECK_JOB_DIR)/unknown.log 2>&1
 	@grep -h -m 1 "job [0-9] of the SCORE_MIN run: unknown after the reset: res_error" $(XCHECK_JOB_DIR)/unknown.log
 
 # BENCHES ON THE RTL
 # $(1) top, $(2) sources, $(3) plusargs, $(4) log
-simulate_rtl = $(SIMULATION_COMMAND) -f tests/xcheck/kit.f $(2) --top $(1) --seed 1 $(3) > $(4) 2>&1
+simulate_rtl = $(SIMULATION_COMMAND) -f tests/xcheck/kit.f $(2) --top $(1) --seed 1 $(PERIOD_ARG) $(3) > $(4) 2>&1
 
 # SEARCH CLUSTER AT EVERY LANE COUNT
 # The unit bench compares every coarse and fine score with the model and fails on any cycle that
 # a coarse pass waits for the score unit.
 SEARCH_DIR := $(CHECK_DIR)/search
 SEARCH_LANES := 7 8 9 10 11 12
-SEARCH_SIM = $(SIMULATION_COMMAND) -f tests/unit/search/files.f --top search_tb +vectors=$(SEARCH_DIR)/vectors
+SEARCH_SIM = $(SIMULATION_COMMAND) -f tests/unit/search/files.f --top search_tb $(PERIOD_ARG) +vectors=$(SEARCH_DIR)/vectors
 
 $(SEARCH_DIR)/vectors: tests/unit/search/gen_search.py model/fre_model.py model/fre_arith.py
 	python3 tests/unit/search/gen_search.py --out $@ > /dev/null
@@ -212,7 +212,7 @@ search_lanes_selftest: $(SEARCH_DIR)/vectors
 	grep -c -F 'localparam int INTERVAL = 63 / (LANES - 1);' rtl/fre_score.sv
 	sed 's|localparam int INTERVAL = 63 / (LANES - 1);|localparam int INTERVAL = 11;|' rtl/fre_score.sv > $(SEARCH_DIR)/slow/fre_score.sv
 	sed 's|^rtl/fre_score.sv$$|$(SEARCH_DIR)/slow/fre_score.sv|' tests/unit/search/files.f > $(SEARCH_DIR)/slow/files.f
-	! $(SIMULATION_COMMAND) -f $(SEARCH_DIR)/slow/files.f --top search_tb +vectors=$(SEARCH_DIR)/vectors -G LANES=7 \
+	! $(SIMULATION_COMMAND) -f $(SEARCH_DIR)/slow/files.f --top search_tb $(PERIOD_ARG) +vectors=$(SEARCH_DIR)/vectors -G LANES=7 \
 	    > $(SEARCH_DIR)/slow/lanes_7.log 2>&1
 	@grep -m 1 "lane stall cycles in the coarse search" $(SEARCH_DIR)/slow/lanes_7.log
 
