@@ -52,8 +52,16 @@ views: layout_views
 # the scan shift and the four-state reset check.
 route_check: $(FLOW_DIR)/route/final.def
 	python3 scripts/check_regfile_distance.py $<
+	python3 scripts/check_floorplan.py $< $(FLOW_DIR)/floorplan.json flow/settings.tcl --routed
 
-signoff_checks: place_check route_check spare_check_routed equiv_routed scan_sim xcheck score_bench
+# The routed area check must fail against a budget below the routed design's.
+route_check_selftest: $(FLOW_DIR)/route/final.def
+	sed 's/^set routed_budget .*/set routed_budget 0.50/' flow/settings.tcl > $(FLOW_DIR)/tight_budget.tcl
+	! python3 scripts/check_floorplan.py $< $(FLOW_DIR)/floorplan.json $(FLOW_DIR)/tight_budget.tcl --routed \
+	    > $(FLOW_DIR)/tight_budget.txt
+	grep "^FAIL routed utilization" $(FLOW_DIR)/tight_budget.txt
+
+signoff_checks: place_check route_check route_check_selftest spare_check_routed equiv_routed scan_sim xcheck score_bench
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_INPUTS := gds layout_views scan_enable_report signoff_checks fingerprint

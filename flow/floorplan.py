@@ -3,6 +3,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 
@@ -31,6 +32,27 @@ def read_settings(path):
                 except ValueError:
                     settings[match.group(1)] = value
     return settings
+
+
+def spare_area(path, settings):
+    """Area of the spare groups that the spares stage adds, from flow/settings.tcl and the kit's LEF."""
+    with open(path) as handle:
+        match = re.search(r"^\s*set\s+spare_group\s+\{([^}]*)\}", handle.read(), re.M)
+    if not match:
+        sys.exit(f"floorplan: no spare_group in {path}")
+    words = match.group(1).split()
+    group = dict(zip(words[0::2], (int(count) for count in words[1::2])))
+    lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lef",
+                       "sg13g2_stdcell.lef")
+    sizes = {}
+    with open(lef) as handle:
+        for macro, width, height in re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", handle.read(),
+                                               re.M | re.S):
+            sizes[macro] = float(width) * float(height)
+    missing = sorted(set(group) - set(sizes))
+    if missing:
+        sys.exit(f"floorplan: no LEF size for the spare cells {missing}")
+    return settings["spare_groups"] * sum(sizes[master] * count for master, count in group.items())
 
 
 def snap_up(value, step):
@@ -77,9 +99,11 @@ def main():
         sys.exit(f"floorplan: the die {die[2]} x {die[3]} um is off the site and row grid")
     core = box(margin_x, margin_y, margin_x + core_width, margin_y + core_height)
     utilization = (measure["cell_area"] + macro_area) / (core_width * core_height)
-    if utilization > settings["freeze_utilization"] + 0.005:
-        sys.exit(f"floorplan: utilization {utilization:.4f} exceeds the {settings['freeze_utilization']} "
-                 "that fixed the outline")
+    spares = spare_area(args.settings, settings)
+    budgeted = (measure["cell_area"] + spares + macro_area) / (core_width * core_height)
+    if budgeted > settings["synth_budget"]:
+        sys.exit(f"floorplan: the synthesized cells, {spares:.0f} um2 of spares and the macros take "
+                 f"{budgeted:.4f} of the core, over the budget of {settings['synth_budget']}")
 
     # MACRO ROWS
     by_unit = {}
@@ -176,6 +200,7 @@ def main():
 
     plan = {
         "die": die, "core": core, "utilization": round(utilization, 5),
+        "spare_area": round(spares, 1), "budgeted_utilization": round(budgeted, 5),
         "cell_area": measure["cell_area"], "macro_area": round(macro_area, 1),
         "court_height": court_height, "court_density": round(court_density, 4), "north_band": [round(north_bottom, 3), core[3]],
         "east_strip": [round(strip_left, 3), core[2]],
@@ -204,7 +229,7 @@ def main():
             handle.write("}\n")
 
     print(f"die {die[2]:.2f} x {die[3]:.2f} um, aspect {die[2] / die[3]:.4f}, "
-          f"utilization {utilization:.4f}, court {court_height:.2f} um at {court_density:.3f}, "
+          f"utilization {utilization:.4f} ({budgeted:.4f} with the spares, budget {settings['synth_budget']}), court {court_height:.2f} um at {court_density:.3f}, "
           f"fit region {fit_area:.0f} um2 at {plan['fit_density']:.3f}, "
           f"{len(columns)} slices of {slice_width:.2f} x {slice_height:.2f} um at {plan['slice_density']:.3f}")
 

@@ -5,6 +5,13 @@
 set die_width 2364.96
 set die_height 1477.98
 set freeze_utilization 0.5211
+# Release 1.5 closes the same outline at 7.142 ns. The upsizing and buffering of the faster clock
+# get an area budget of their own in place of freeze_utilization and its 0.5% allowance, which
+# stays as the outline's record: the synthesized cells with scan flops, the spares and the macros
+# at most synth_budget of the core, and every placed cell of the routed design (buffers, clock
+# tree and hold cells included, fillers and decap cells not) at most routed_budget.
+set synth_budget 0.56
+set routed_budget 0.59
 set court_height 525.42
 set core_margin 10.0
 set west_channel 160.0
@@ -34,8 +41,9 @@ set signal_bottom Metal2
 set signal_top Metal5
 
 # SPARE CELLS
-# The groups fill the room that the merged netlist leaves below freeze_utilization: 11,977 um²
-# over 254 um² a group. Each group ties its 24 inputs to three tie cells, eight to a tie net.
+# The count is fixed at 47 groups by name, as release 1.3 planned them (11,977 um² over 254 um²
+# a group), and no longer follows the room below a utilization bound. Each group ties its 24
+# inputs to three tie cells, eight to a tie net.
 set spare_groups 47
 set spare_group {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 2}
 set spare_tie sg13g2_tielo

@@ -365,13 +365,21 @@ def main():
     spare_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
                      for name, c in cells.items() if name.startswith("spare_g"))
     outline_utilization = (plan["cell_area"] + spare_area + macro_area) / core_area
-    freeze = settings["freeze_utilization"]
-    check.item("utilization", outline_utilization <= freeze
+    budget = settings["synth_budget"]
+    check.item("utilization", outline_utilization <= budget
                and abs(macro_area - plan["macro_area"]) < 1.0,
                f"{outline_utilization:.5f} of the core for the synthesized cells with scan flops, "
-               f"{spare_area:.0f} um2 of spare cells and the macros, at most {freeze} as when the outline was "
-               f"fixed ({(plan['cell_area'] + macro_area) / core_area:.5f} without the spares), "
+               f"{spare_area:.0f} um2 of spare cells and the macros, at most the budget of {budget} "
+               f"(the outline was fixed at {settings['freeze_utilization']}; "
+               f"{(plan['cell_area'] + macro_area) / core_area:.5f} without the spares), "
                f"{(placed_area + macro_area) / core_area:.4f} as placed")
+    if args.routed:
+        routed_budget = settings["routed_budget"]
+        routed_utilization = (placed_area + macro_area) / core_area
+        check.item("routed utilization", routed_utilization <= routed_budget,
+                   f"{routed_utilization:.5f} of the core for every placed cell of the routed design "
+                   f"({len(cells)} cells, {placed_area:.0f} um2, fillers and decap cells left out) and the "
+                   f"macros, at most the budget of {routed_budget}")
 
     # MACROS
     rows = {}
