@@ -28,6 +28,26 @@ $(FLOW_DIR)/8_cts.odb: $(STAMPS)/cts.sum
 	$(call run_layout,flow/cts.tcl,$(LOGS)/8_cts.log)
 	@grep -E "CTS-0901|^worst slack|^tns" $(LOGS)/8_cts.log
 
+# TIMING CLASSES
+# Every endpoint within 1.5 ns of failing at placement, after the tree and after routing, by
+# class, for the run records.
+CLASS_DIR := $(FLOW_DIR)/classes
+
+# $(1) name, $(2) database, $(3) parasitics, $(4) 1 with the tree built
+define timing_class_run
+	PATHS_DB=$(2) PATHS_PARASITICS=$(3) PATHS_TREE=$(4) PATHS_SLACK=1.5 PATHS_OUT=$(CLASS_DIR)/$(1)_paths.txt \
+	    $(call run_layout,flow/timing_paths.tcl,$(CLASS_DIR)/$(1).log)
+	python3 scripts/timing_classes.py $(CLASS_DIR)/$(1)_paths.txt > $(CLASS_DIR)/$(1).txt
+endef
+
+.PHONY: timing_classes
+timing_classes: $(FLOW_DIR)/route/final.def flow/timing_paths.tcl scripts/timing_classes.py
+	@mkdir -p $(CLASS_DIR)
+	$(call timing_class_run,placed,$(FLOW_DIR)/7_placed.odb,placement,0)
+	$(call timing_class_run,cts,$(FLOW_DIR)/8_cts.odb,placement,1)
+	$(call timing_class_run,routed,$(FLOW_DIR)/route/final.odb,extraction,1)
+	@for stage in placed cts routed; do echo "== $$stage"; cat $(CLASS_DIR)/$$stage.txt; done
+
 # ROUTING
 $(eval $(call stage,global_route,$(FLOW_DIR)/8_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/9_global_route.odb: $(STAMPS)/global_route.sum
