@@ -42,6 +42,8 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc constraints/fre_flow.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/macro_clocks.tcl
 
 # REPAIR
 # The SRAM inputs need hold margin at both corners, and the same margin elsewhere costs little.

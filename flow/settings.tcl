@@ -67,6 +67,9 @@ set scan_enable_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg1
 # CLOCK TREE
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# Each macro is clocked early enough to leave this much slack on its read and its inputs.
+set macro_clock_margin 0.3
+set macro_clock_buffer_master sg13g2_buf_8
 set hold_margin 0.1
 
 # REPAIR
