@@ -34,7 +34,7 @@ ci-function:
 # LAYOUT THROUGH PLACEMENT
 # Each own check runs with its self-test, which must see it fail on a broken input. The
 # equivalence self-test takes a minute more and runs outside CI.
-ci-layout: place_check floorplan_check_selftest place_check_tool place_check_tool_selftest spare_check spare_check_selftest fingerprint_selftest fingerprint_metal_selftest
+ci-layout: place_check floorplan_check_selftest macro_port_check macro_port_check_selftest place_check_tool place_check_tool_selftest spare_check spare_check_selftest fingerprint_selftest fingerprint_metal_selftest
 	$(MAKE) equiv scan_sim scan_sim_selftest xcheck xcheck_selftest search_lanes search_lanes_selftest \
 	    score_bench score_bench_selftest guard_bench guard_bench_selftest xcheck_verilator
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_placed.def --out build/signoff/ci-early
@@ -61,7 +61,7 @@ route_check_selftest: $(FLOW_DIR)/route/final.def
 	    > $(FLOW_DIR)/tight_budget.txt
 	grep "^FAIL routed utilization" $(FLOW_DIR)/tight_budget.txt
 
-signoff_checks: place_check route_check route_check_selftest spare_check_routed equiv_routed scan_sim xcheck score_bench
+signoff_checks: place_check route_check route_check_selftest macro_port_check_routed spare_check_routed equiv_routed scan_sim xcheck score_bench
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_INPUTS := gds layout_views scan_enable_report signoff_checks fingerprint

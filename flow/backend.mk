@@ -29,6 +29,25 @@ $(FLOW_DIR)/8_cts.odb: $(STAMPS)/cts.sum
 	@grep -E "CTS-0901|^worst slack|^tns" $(LOGS)/8_cts.log
 	@cat $(FLOW_DIR)/macro_clocks.rpt
 
+# PORT PATHS OF THE EARLY MACROS
+# $(1) database, $(2) log
+macro_port_paths = PORT_PATHS_DB=$(1) $(call run_layout,flow/macro_port_paths.tcl,$(2))
+
+.PHONY: macro_port_check macro_port_check_routed macro_port_check_selftest
+macro_port_check: $(FLOW_DIR)/7_placed.odb flow/macro_port_paths.tcl
+	$(call macro_port_paths,$<,$(LOGS)/macro_port_paths.log)
+	@grep -h "^port paths" $(LOGS)/macro_port_paths.log
+
+macro_port_check_routed: $(FLOW_DIR)/route/final.def flow/macro_port_paths.tcl
+	$(call macro_port_paths,$(FLOW_DIR)/route/final.odb,$(LOGS)/macro_port_paths_routed.log)
+	@grep -h "^port paths" $(LOGS)/macro_port_paths_routed.log
+
+# The check must fail on the result registers, which drive res_data.
+macro_port_check_selftest: $(FLOW_DIR)/7_placed.odb flow/macro_port_paths.tcl
+	! PORT_PATHS_DB=$< PORT_PATHS_CELLS='u_results.res_data*' $(LAYOUT_COMMAND) \
+	    -log $(LOGS)/macro_port_paths_selftest.log flow/macro_port_paths.tcl > /dev/null
+	@grep -h "^FAIL port paths" $(LOGS)/macro_port_paths_selftest.log
+
 # TIMING CLASSES
 # Every endpoint within 1.5 ns of failing at placement, after the tree and after routing, by
 # class, for the run records.
