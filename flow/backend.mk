@@ -74,12 +74,18 @@ $(FLOW_DIR)/9_global_route.odb: $(STAMPS)/global_route.sum
 	$(call run_layout,flow/global_route.tcl,$(LOGS)/9_global_route.log)
 	@grep -E "GRT-9010|^worst slack|^tns" $(LOGS)/9_global_route.log
 
-$(eval $(call stage,detail_route,$(FLOW_DIR)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
+# The kit's extraction rules with the capacitance scaled to the sign-off's slow corner
+SLOW_RULES := $(FLOW_DIR)/rcx_slow.rules
+KIT_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+$(SLOW_RULES): flow/scale_rules.py flow/settings.tcl $(KIT_RULES)
+	python3 flow/scale_rules.py $(KIT_RULES) $@ $$(sed -n 's/^set slow_cap_scale //p' flow/settings.tcl)
+
+$(eval $(call stage,detail_route,$(FLOW_DIR)/9_global_route.odb $(SLOW_RULES) flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/10_routed.odb: $(STAMPS)/detail_route.sum
 	$(call run_layout,flow/detail_route.tcl,$(LOGS)/10_routed.log)
 	@grep -E "DRT-0199|^worst slack|^tns" $(LOGS)/10_routed.log | tail -4
 
-$(eval $(call stage,finish,$(FLOW_DIR)/10_routed.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
+$(eval $(call stage,finish,$(FLOW_DIR)/10_routed.odb $(SLOW_RULES) flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/route/final.def: $(STAMPS)/finish.sum
 	$(call run_layout,flow/finish.tcl,$(LOGS)/11_finish.log)
 	@grep -E "^worst slack|^tns|^Design area" $(LOGS)/11_finish.log

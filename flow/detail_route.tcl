@@ -11,15 +11,16 @@ set_routing_layers -signal $signal_bottom-$signal_top
 detailed_route -output_drc $flow_dir/route_drc.rpt -top_routing_layer $signal_top -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-# The sign-off reads the slow corner with 12% more capacitance and the fast one with 12% less
-# than these rules give, so both repairs keep a margin on the nominal extraction.
+# The rules are scaled to the sign-off's slow corner. The fast corner reads 12% less
+# capacitance at the sign-off, so hold repair keeps its margin.
+set slow_rules $flow_dir/rcx_slow.rules
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $platform/IHP_rcx_patterns.rules] \
+    -extract_args [list -ext_model_file $slow_rules] \
     -route_args [list -top_routing_layer $signal_top]
 save_stage 10_routed
 
 # EXTRACTED TIMING
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $slow_rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns

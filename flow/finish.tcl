@@ -29,7 +29,7 @@ write_def $flow_dir/route/final.def
 write_verilog $flow_dir/route/final.v
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $flow_dir/rcx_slow.rules
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

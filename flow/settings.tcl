@@ -79,6 +79,11 @@ set cap_margin 20
 set routed_setup_margin 0.15
 set routed_hold_margin 0.08
 
+# The sign-off times the slow corner with 12% more capacitance than the kit's extraction rules
+# give, and the register-file read, mostly wire, hid 0.3 ns of that from a repair on the nominal
+# rules. The routed repair and reports extract with a copy scaled to the sign-off's slow corner.
+set slow_cap_scale 1.12
+
 # GLOBAL ROUTE
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 

@@ -4,13 +4,13 @@ read_sdc constraints/fre_flow.sdc
 source $platform/setRC.tcl
 
 # PARASITICS
-# Placement and global-route estimates before routing, extraction after it. Clocks are
-# propagated once the database holds a tree.
+# Placement and global-route estimates before routing, and after it extraction at the sign-off's
+# slow corner. Clocks are propagated once the database holds a tree.
 set parasitics $::env(PATHS_PARASITICS)
 if {$parasitics in {placement global_routing}} {
     estimate_parasitics -$parasitics
 } elseif {$parasitics eq "extraction"} {
-    extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $::env(FLOW_DIR)/rcx_slow.rules
 } else {
     error "timing paths: PATHS_PARASITICS is $parasitics"
 }
