@@ -293,3 +293,43 @@ The change of release 1.4 (ECO 2, STATUS bit 4 SCORE_FAILED made in metal alone 
      - minor
      - The flop and the set and hold gates come from group g030, 83 um from the score-fail net's driver, so the long wires carry the flop's output and the APB strobes. The set is not registered a second time, since the set path meets setup.
      - ``make ECO=eco2 eco_new_paths`` and the sign-off's slack check at fre_eco2 (the set path's slack at the slow corner is in the run record)
+
+Release 1.5
+-----------
+
+The change of release 1.5 (the 140 MHz speed grade with ECO 2 merged into the sources, see "Release 1.5" in ``plan.rst``) was reviewed once before any change, against the requirements, the plan, the built design's sources and records, the locked limits and the kit's SRAM views. Its ids are the review's own. The covering runs are the trial (``runs/2026-12-25-trial-140mhz.rst``) and the release 1.5 sign-off run (``runs/2026-12-25-release-1.5.rst``).
+
+.. list-table:: Review of the release 1.5 change
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A bypass select computed a cycle early needs the next read address, which ends the sequencer's longest path (ALU compare, branch taken, fetch address, ROM, read field, read address). A compare appended there lengthens a path that already fails.
+     - serious
+     - The sequencer's read-address path is a class of its own in the trial. It missed by 0.27 ns after routing in the first trial and meets with the macros clocked early and the repair on the sign-off's corner, so the read address and the bypass are left as they were and nothing is appended to the path.
+     - trial record's class table (trials 1 and 4); sign-off slack at ``fre``
+   * - F2
+     - The result address also drives the write decode of every entry, the 32 entry clock-gate enables and the sequencer's issue logic, over the same span and compare depth.
+     - serious
+     - The register-file class covers the write decode and the clock-gate enables as a class of their own. They keep +0.67 ns or more in every trial, and the issue logic meets with the others, so no enable is registered early and no register is duplicated.
+     - trial record's class table; sign-off slack and gating checks at ``fre``
+   * - F3
+     - The freeze figure of 0.5211 with its 0.5% allowance fails at the first landing once the merged flop is in, and raising it would make the spare planner plan hundreds of groups. The synthesised measure also leaves out repair, tree and hold cells.
+     - serious
+     - ``freeze_utilization`` stays 0.5211 as the outline's record. ``synth_budget`` (0.56) holds the synthesised cells, spares and macros in the floorplan stage and the floorplan check, and ``routed_budget`` (0.59) holds every placed cell of the routed design in the routed check. The spare count is 47 groups by name.
+     - floorplan check and its self-test in CI; routed check and its self-test in ``make signoff``
+   * - F4
+     - ECO 2's patched design description points every file at the ECO's build folder, and the plan changed its clock, so "exactly the patched copy" was neither true nor buildable.
+     - serious
+     - The design description is release 1.3's with the SCORE_FAILED run and the 7.142 ns clock. The locked bench's case path and comments are release 1.3's.
+     - lock and design checks in CI; the merge diff in the release record
+   * - F5
+     - The SCORE_MIN bench, the request-guard bench and the four-state reset check fixed the clk period at 8.333 ns, so their reset and crossing runs tested the 2.4 clk-to-pclk ratio of the 120 MHz part, and the interface gave reset lengths in 120 MHz cycles.
+     - minor
+     - Every project bench takes the period from ``+period_ns``, 7.142 ns by default, and make passes the design description's period. The interface restates the core clock and the cycle counts (80 ns is 11.2 clk cycles, 100 ns is 14).
+     - ``make score_bench guard_bench xcheck`` in CI and before sign-off; the SCORE_MIN and guard benches as extra benches of the sign-off

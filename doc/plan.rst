@@ -1,7 +1,7 @@
 Boxthorn-FRE plan
 =================
 
-Boxthorn-FRE is the fiducial registration engine of the placement machine's board camera. For each region of interest that the frame-buffer block streams to it, the engine finds the fiducial by normalised correlation against one of four stored templates, refines the peak to 1/256 pixel, samples 64 radial rays for the fiducial's edge and fits a circle to the edge points. After the last region of a board it computes the board transform from two to four fiducials. It is one flat block in IHP SG13G2, clocked at 120 MHz at the slow corner (1.08 V, 125 C) with on-chip variation.
+Boxthorn-FRE is the fiducial registration engine of the placement machine's board camera. For each region of interest that the frame-buffer block streams to it, the engine finds the fiducial by normalised correlation against one of four stored templates, refines the peak to 1/256 pixel, samples 64 radial rays for the fiducial's edge and fits a circle to the edge points. After the last region of a board it computes the board transform from two to four fiducials. It is one flat block in IHP SG13G2, clocked at 140 MHz (7.142 ns) at the slow corner (1.08 V, 125 C) with on-chip variation from release 1.5. Release 1.4 is the 120 MHz part.
 
 The ports, registers, result formats and arithmetic are specified in ``interface.rst``. This document covers the structure, the budgets and the physical plan.
 
@@ -193,7 +193,7 @@ Memories
      - RM_IHPSG13_1P_256x16_c2_bm_bist
      - four 8 x 8 coarse templates, one signed coefficient a word
 
-Each macro sits behind a wrapper that ties A_DLY high and registers A_DOUT, so read data arrives two cycles after the address. The macros' clock-to-output is 6.4 to 6.7 ns at the slow corner (SRAM datasheet, timing characteristics), which leaves only wire between A_DOUT and the capture flop. Rows are interleaved over four banks so that the next row of any window and both rows of a bilinear tap always come from another bank. The MBIST controller drives the A_BIST_* port, so the functional port carries no test multiplexer. A_BIST_EN and A_MEN are held low while scan_mode is high.
+Each macro sits behind a wrapper that ties A_DLY high and registers A_DOUT, so read data arrives two cycles after the address. The macros' clock-to-output is 6.4 to 6.7 ns at the slow corner (SRAM datasheet, timing characteristics), which leaves only wire between A_DOUT and the capture flop. At 7.142 ns that is not enough, so each macro is clocked early (see "Release 1.5"). Rows are interleaved over four banks so that the next row of any window and both rows of a bilinear tap always come from another bank. The MBIST controller drives the A_BIST_* port, so the functional port carries no test multiplexer. A_BIST_EN and A_MEN are held low while scan_mode is high.
 
 Fit cluster
 -----------
@@ -215,7 +215,7 @@ Clocks and resets
      - shift
      - domain
    * - clk
-     - 8.333 ns
+     - 7.142 ns
      - 40 ns
      - everything but the APB side of the bridge
    * - pclk
@@ -452,7 +452,7 @@ Release 1.2 added the SCORE_MIN register and its failure rule to release 1.1 as 
 ECO 2
 ~~~~~
 
-Release 1.4 adds STATUS bit 4, SCORE_FAILED (``interface.rst``), to release 1.3 in metal alone on its spare cells, signed off as the level ``fre_eco2``. The RTL patch sets it in u_ctrl's search state when the search ends without a search failure and the score is below SCORE_MIN, clears it at START or by a write of 1, and reads it in bit 4 of a STATUS read. The taps, found in release 1.3's routed netlist and proved as above, are:
+Release 1.4 adds STATUS bit 4, SCORE_FAILED (``interface.rst``), to release 1.3 in metal alone on its spare cells, signed off as the level ``fre_eco2``. Release 1.5 merged the change into the sources, so its patches, edit and level are no longer in the head; they stand at release 1.4's commit, 08303d9. The RTL patch sets it in u_ctrl's search state when the search ends without a search failure and the score is below SCORE_MIN, clears it at START or by a write of 1, and reads it in bit 4 of a STATUS read. The taps, found in release 1.3's routed netlist and proved as above, are:
 
 .. list-table::
    :header-rows: 1
@@ -487,3 +487,27 @@ Release 1.4 adds STATUS bit 4, SCORE_FAILED (``interface.rst``), to release 1.3 
 
 The edit (``eco/eco2/edit.tcl``) takes the flop and four gates from group g030, 83 um from the score-fail logic, so the long wires carry the flop's output and the strobes, and four gates from g039 beside u_regs' address decode. The read term goes into the A1 input of the AND-OR that loads ack_rdata[4], never onto the register, so a read of any other register and a held STATUS read are unchanged. Nine spares, no cell added, removed, moved or resized.
 
+Release 1.5
+-----------
+
+Release 1.5 is the 140 MHz grade: release 1.4's function, ports, outline, pin file, supply pins, macro places and abstract, re-implemented from synthesis at 7.142 ns with ECO 2 merged into the RTL. The port budgets stay in ns, so the pixel and result ports keep 3.84 ns of the cycle.
+
+Area budget
+~~~~~~~~~~~
+
+The outline keeps the 52.11% that fixed it at release 1.0 (``freeze_utilization``) as its record. The faster clock needs more upsizing and buffering, so the floorplan stage and the floorplan check hold the synthesised cells with scan flops, the spares and the macros to at most 56% of the core (``synth_budget``), and the routed check holds every placed cell of the routed design, buffers, clock tree and hold cells included, to at most 59% (``routed_budget``). The spare count stays 47 groups, set by name.
+
+Early macro clocks
+~~~~~~~~~~~~~~~~~~
+
+A 512x64 macro's clock-to-output is 6.42 to 6.73 ns at the slow corner, so with the late derate, the capture flop's setup and 250 ps of uncertainty a read needs about 7.2 ns, more than the period. After the clock tree is built, ``flow/macro_clocks.tcl`` gives each macro a buffer of its own beside A_CLK and A_BIST_CLK, fed from the ancestor net of its old leaf whose arrival leaves 0.3 ns of read slack (``macro_clock_margin``). The leads come out at 0 to 0.73 ns. The input paths into the macros lose the lead and the repair that follows mends them, and the capture registers' hold gains it. No path runs from an input port into a macro or a capture register, or from them to an output port (``flow/macro_port_paths.tcl``), so the rule on port-register skew does not reach them.
+
+Routed repair on the sign-off's corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off times the slow corner with 12% more capacitance than the kit's extraction rules give. The register-file read, from the sequencer's read-address flops across the 32 slices, is mostly wire and lost 0.33 ns to that, which a repair on the nominal rules did not see. The routed repair, the final report and the timing classes therefore extract with a copy of the rules whose capacitance is scaled by 1.12 (``flow/scale_rules.py``).
+
+Register file and sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the macros clocked early and the repair on the sign-off's corner, the register-file read and bypass, the write decode and entry clock-gate enables, and the sequencer's read-address and issue paths all meet at 7.142 ns (``runs/2026-12-25-trial-140mhz.rst``). The read stays one cycle from the read-address register through the 32-way multiplexer and the bypass into the operand register, and the RTL is release 1.4's merged RTL. The precomputed selects and duplicated registers that the plan allowed were not needed.
