@@ -51,6 +51,7 @@ def main():
     plan = folder / "plan.json"
     step([sys.executable, PROBES, "plan", options.taps, options.query_netlist, plan], folder / "plan.log")
     print((folder / "plan.log").read_text(), end="")
+    entries = json.loads(plan.read_text())
 
     libraries = subprocess.run([sys.executable, EQUIV_JOB, "liberty", options.design], check=True,
                                capture_output=True, text=True).stdout.split()
@@ -104,6 +105,12 @@ def main():
                 sys.exit(f"round {round_number}: {undecided} points stay undecided")
             undecided_before = undecided
         dropped.update(failing)
+        # A tap with every candidate dropped cannot pass in a later round, so the proof ends here.
+        lost = [tap["name"] for tap in entries
+                if all(f"probe_{tap['name']}_{index}" in dropped for index in range(len(tap["candidates"])))]
+        if lost:
+            (folder / "failing.txt").write_text("".join(f"{name}\n" for name in sorted(dropped)))
+            sys.exit(f"round {round_number}: no candidate carries the signal of tap {', '.join(lost)}")
     else:
         sys.exit(f"no proof after {options.rounds} rounds")
 

@@ -233,8 +233,12 @@ find_eco_set_selftest = ! $(call eco_set_command,$(1),$(2),$(3),$(4),--rounds 2)
 # Candidate nets of a metal-only ECO, proved against the release's RTL in rounds of the checker.
 ECO_TAPS_SCRIPT := tools/eco_taps.py
 
+# The release's routed netlist, unless a target names another
+ECO_TAPS_NETLIST ?= $(EQUIV_ROUTED_DIR)/in/routed.v
+ECO_TAPS_QUERY_NETLIST ?= $(ROUTED_NETLIST)
+
 # $(1) taps.toml, $(2) folder, $(3) more options
-eco_taps_command = python3 tools/eco_taps.py --taps $(1) --netlist $(EQUIV_ROUTED_DIR)/in/routed.v \
-    --query-netlist $(ROUTED_NETLIST) --rtl rtl --design design.json --stages $(EQUIV_INPUTS)/stages \
+eco_taps_command = python3 tools/eco_taps.py --taps $(1) --netlist $(ECO_TAPS_NETLIST) \
+    --query-netlist $(ECO_TAPS_QUERY_NETLIST) --rtl rtl --design design.json --stages $(EQUIV_INPUTS)/stages \
     --threads $(CHECK_THREADS) --out $(2) $(3) > $(2).log 2>&1
 find_eco_taps = $(call eco_taps_command,$(1),$(2)) || { cat $(2).log; exit 1; }; cat $(2).log
