@@ -19,6 +19,7 @@ include flow/flow.mk
 -include tools/verify.mk
 include flow/spare_checks.mk
 include eco/eco.mk
+include tests/eco/eco.mk
 include tests/pace/pace.mk
 include tests/fetch/fetch.mk
 include tests/score/score.mk
@@ -33,10 +34,13 @@ ci-function:
 
 # LAYOUT THROUGH PLACEMENT
 # Each own check runs with its self-test, which must see it fail on a broken input. The
-# equivalence self-test takes a minute more and runs outside CI.
-ci-layout: place_check floorplan_check_selftest macro_port_check macro_port_check_selftest place_check_tool place_check_tool_selftest spare_check spare_check_selftest fingerprint_selftest fingerprint_metal_selftest
+# equivalence self-test takes a minute more and runs outside CI. The ECO tools' tests follow on
+# the placed layout, the tap proof's two runs side by side on two threads each.
+ci-layout: place_check floorplan_check_selftest macro_port_check macro_port_check_selftest place_check_tool place_check_tool_selftest \
+    spare_check spare_check_selftest fingerprint_selftest fingerprint_metal_selftest spare_used_placed_selftest
 	$(MAKE) equiv scan_sim scan_sim_selftest xcheck xcheck_selftest search_lanes search_lanes_selftest \
 	    score_bench score_bench_selftest guard_bench guard_bench_selftest xcheck_verilator
+	$(MAKE) -j 2 CHECK_THREADS=2 tap_proof_placed tap_proof_placed_selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_placed.def --out build/signoff/ci-early
 
 # The two parts share no files, so they run side by side.
@@ -61,7 +65,9 @@ route_check_selftest: $(FLOW_DIR)/route/final.def
 	    > $(FLOW_DIR)/tight_budget.txt
 	grep "^FAIL routed utilization" $(FLOW_DIR)/tight_budget.txt
 
-signoff_checks: place_check route_check route_check_selftest macro_port_check_routed spare_check_routed equiv_routed scan_sim xcheck score_bench
+# The ECO tools' tests run again on the routed layout, which the next ECO starts from.
+signoff_checks: place_check route_check route_check_selftest macro_port_check_routed spare_check_routed equiv_routed scan_sim \
+    xcheck score_bench tap_proof_routed tap_proof_routed_selftest spare_used_routed_selftest
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_INPUTS := gds layout_views scan_enable_report signoff_checks fingerprint

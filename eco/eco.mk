@@ -116,16 +116,9 @@ $(eval $(call eco_stage,taps,$(ECO_FOLDER)/taps.toml eco/probes.py $(ECO_TAPS_SC
 $(ECO_TAPS): $(ECO_STAMPS)/eco_taps.sum $(EQUIV_ROUTED_DIR)/in/routed.v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/ladder.txt
 	$(call find_eco_taps,$(ECO_FOLDER)/taps.toml,$(ECO_TAPS_DIR))
 
-# A tap whose only candidate is a wrong net must fail: here the inverse of write-data bit 4 alone,
-# with its query pointed at the bit itself.
-ECO_TAPS_BROKEN := $(ECO_DIR)/taps_selftest.toml
-
-eco_taps_selftest: $(ECO_TAPS)
-	awk 'BEGIN { RS = ""; ORS = "\n\n" } /name = "wdata4_n"/ { sub(/query = [^\n]*/, "query = { kind = \"net\", at = \"u_apb_bridge.req_wdata[4]$$*:Q\" }"); print }' \
-	    $(ECO_FOLDER)/taps.toml > $(ECO_TAPS_BROKEN)
-	grep -q 'kind = "net", at = "u_apb_bridge.req_wdata' $(ECO_TAPS_BROKEN)
-	! $(call eco_taps_command,$(ECO_TAPS_BROKEN),$(ECO_DIR)/taps_selftest)
-	@grep -h "no candidate carries the signal of tap wdata4_n" $(ECO_DIR)/taps_selftest.log
+# The proof must fail on a wrong tap. An ECO's own taps hold no known wrong one, so the self-test
+# takes the fixture's taps in tests/eco/, on the release's routed netlist that the ECO taps.
+eco_taps_selftest: $(ECO_TAPS) tap_proof_routed_selftest
 
 # EDIT
 # An ECO with its own edit.tcl is wired by hand on the proved taps; any other copies its cones.
