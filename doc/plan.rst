@@ -485,7 +485,7 @@ Release 1.4 adds STATUS bit 4, SCORE_FAILED (``interface.rst``), to release 1.3 
      - ack_rdata[4] loads, and the value it loads
      - ``net11284``, and ``net15288`` under it
 
-The edit (``eco/eco2/edit.tcl``) takes the flop and four gates from group g030, 83 um from the score-fail logic, so the long wires carry the flop's output and the strobes, and four gates from g039 beside u_regs' address decode. The read term goes into the A1 input of the AND-OR that loads ack_rdata[4], never onto the register, so a read of any other register and a held STATUS read are unchanged. Nine spares, no cell added, removed, moved or resized.
+The edit, ``eco/eco2/edit.tcl`` of release 1.4 (08303d9), takes the flop and four gates from group g030, 83 um from the score-fail logic, so the long wires carry the flop's output and the strobes, and four gates from g039 beside u_regs' address decode. The read term goes into the A1 input of the AND-OR that loads ack_rdata[4], never onto the register, so a read of any other register and a held STATUS read are unchanged. Nine spares, no cell added, removed, moved or resized.
 
 Release 1.5
 -----------
