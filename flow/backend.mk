@@ -48,6 +48,12 @@ macro_port_check_selftest: $(FLOW_DIR)/7_placed.odb flow/macro_port_paths.tcl
 	    -log $(LOGS)/macro_port_paths_selftest.log flow/macro_port_paths.tcl > /dev/null
 	@grep -h "^FAIL port paths" $(LOGS)/macro_port_paths_selftest.log
 
+# AREA BY UNIT
+# The routed cells by unit, with the cells that the layout adds in groups of their own.
+.PHONY: unit_area
+unit_area: $(FLOW_DIR)/route/final.def scripts/unit_area.py
+	python3 scripts/unit_area.py $< $(FLOW_DIR)/floorplan.json | tee $(FLOW_DIR)/unit_area.txt
+
 # TIMING CLASSES
 # Every endpoint within 1.5 ns of failing at placement, after the tree and after routing, by
 # class, for the run records.
