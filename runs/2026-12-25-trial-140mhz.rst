@@ -142,6 +142,6 @@ Its worst setup path is a macro read of u_bank1 (+0.222 ns); the register-file r
 Decision
 --------
 
-The block closes at 7.142 ns with the early macro clocks and the repair on the sign-off's corner alone, so no RTL change is made for timing. The register-file changes that the plan allows (duplicated read-address registers, write enables and bypass selects a cycle early) are not needed: the register-file read, the write decode and clock-gate enables, and the sequencer's read-address path (F1, F2) meet the sign-off's slack with the one-cycle read as it stands. No path was left for an ECO on the routed database.
+The block closes at 7.142 ns with the early macro clocks and the repair on the sign-off's corner alone, so no RTL change is made for timing. The register-file changes that the plan allows (duplicated read-address registers, write enables and bypass selects a cycle early) are not needed: the register-file read, the write decode and clock-gate enables, and the sequencer's read-address path (F1, F2) meet the sign-off's slack with the one-cycle read as it stands. A version of the RTL with those changes was built on the side and taken to placement: the 32 entry clock-gate enables, the entry selects and the bypass selects registered a cycle early from the MAC's, ALU's and divider's next-state result ports, the read addresses copied for each group of 8 slices, and the sequencer's fetch reading the ROM at the next, branch-target and entry addresses in parallel with the compares selected late. At placement with ideal clocks it raised the operand flops from +0.339 to +1.075 ns and the sequencer's read address from +0.354 to +0.734 ns, and cost u_fit 1,377 cells and 20,692 um² (+7.2%). It was not routed or signed off and is not merged, because the block closes without it. No path was left for an ECO on the routed database.
 
 Not checked here: the trial ran the sign-off's timing groups alone; the whole sign-off is in the release record.
