@@ -184,7 +184,7 @@ The score test takes the fine peak score saturated to 16 bits exactly as a passi
 Registers
 ---------
 
-The APB space is word addressed by apb_paddr[13:2]. Accesses take a few pclk cycles because they cross into clk (see Clock crossing).
+The APB space is word addressed by apb_paddr[13:2]. Accesses cross into clk (see Clock crossing). An access that the core answers takes 8 to 10 pclk cycles, or 9 to 11 for a template word that it reads or writes, counted from the cycle in which PSEL rises to the cycle with PREADY.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ The length of presetn covers the longest core-side access (8 clk cycles) plus th
 Clock crossing
 --------------
 
-An APB access raises a request level in pclk. The request and its acknowledge each cross through a two-flop synchroniser in a four-phase handshake. The address, write data and direction are held in pclk registers while the request is up, and the read data and error are held in clk registers while the acknowledge is up. These payload registers have no reset, so a reset on one side never changes a value that the other side is about to sample. A request that has reached the core-side synchroniser is performed there once. An access cut by either reset either takes effect once and returns OKAY with correct data, or returns PSLVERR.
+An APB access raises a request level in pclk. The request and its acknowledge each cross through a two-flop synchroniser in a four-phase handshake. The address, write data and direction are held in pclk registers while the request is up. The read data and error are held in clk registers from the acknowledge until the core takes the next request, and the bridge samples them once the acknowledge has fallen. apb_pready rises only after that fall, so every access finds the handshake idle and raises its request on the first pclk edge that samples PSEL. The request is therefore raised a fixed number of pclk edges after the access starts, and only the clk phase decides its order against mbist_start. These payload registers have no reset, so a reset on one side never changes a value that the other side is about to sample. A request that has reached the core-side synchroniser is performed there once. An access cut by either reset either takes effect once and returns OKAY with correct data, or returns PSLVERR.
 
 Memory test
 -----------

@@ -31,6 +31,7 @@ module fre_apb_bridge (
     typedef enum logic [1:0] {
         IDLE,
         WAIT_ACK,
+        WAIT_DROP,
         RELEASE
     } state_t;
 
@@ -95,7 +96,7 @@ module fre_apb_bridge (
 
     // RESPONSE DATA
     always_ff @(posedge pclk) begin
-        if (state == WAIT_ACK && ack_seen) begin
+        if (state == WAIT_DROP && !ack_seen) begin
             read_data <= ack_rdata;
         end else if (state == IDLE || state == WAIT_ACK) begin
             read_data <= '0;
@@ -128,14 +129,23 @@ module fre_apb_bridge (
 
                 WAIT_ACK: begin
                     if (ack_seen) begin
-                        req_raised  <= 1'b0;
-                        apb_pready  <= 1'b1;
-                        apb_pslverr <= ack_error;
-                        state       <= RELEASE;
+                        req_raised <= 1'b0;
+                        state      <= WAIT_DROP;
                     end else if (!core_ready) begin
                         req_raised  <= 1'b0;
                         apb_pready  <= 1'b1;
                         apb_pslverr <= 1'b1;
+                        state       <= RELEASE;
+                    end
+                end
+
+                // The access ends only once the acknowledge has fallen, so the next one finds the
+                // handshake idle and raises its request a fixed number of pclk edges after PSEL.
+                // The core keeps the read data and error until that next request.
+                WAIT_DROP: begin
+                    if (!ack_seen) begin
+                        apb_pready  <= 1'b1;
+                        apb_pslverr <= ack_error;
                         state       <= RELEASE;
                     end
                 end
