@@ -19,18 +19,32 @@ proc worst_slack {pins kind} {
     return $worst
 }
 
-# Nets from the leaf upwards, each with the arrival at its driver's output
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Nets from the leaf upwards, each with the arrival at its driver's output. The tree may hold
+# inverters, so a net whose edge is the inverse of the leaf's is left out.
 proc tree_ancestors {net} {
     set ancestors {}
+    set inverted 0
     while {1} {
         set source [driver $net]
         if {$source eq "NULL" || [catch {$source getInst} buffer]} break
-        set input [$buffer findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        if {[string match *inv* [[$buffer getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set input [input_iterm $buffer]
+        if {$input eq "" || [$input getNet] eq "NULL"} break
         set net [$input getNet]
         set upper [driver $net]
         if {$upper eq "NULL" || [catch {$upper getInst} upper_buffer]} break
-        lappend ancestors [list $net [pin_arrival [$upper_buffer getName]/X]]
+        if {!$inverted} {
+            lappend ancestors [list $net [pin_arrival [$upper_buffer getName]/[[$upper getMTerm] getName]]]
+        }
     }
     return $ancestors
 }
@@ -63,7 +77,8 @@ foreach macro [lsort [lmap cell [get_cells -hierarchical *u_macro] {get_full_nam
     # TAP
     # The new buffer's own delay is taken from the old leaf buffer's.
     set leaf_buffer [[driver $leaf] getInst]
-    set leaf_delay [expr {$macro_arrival - [pin_arrival [$leaf_buffer getName]/A]}]
+    set leaf_input [input_iterm $leaf_buffer]
+    set leaf_delay [expr {$macro_arrival - [pin_arrival [$leaf_buffer getName]/[[$leaf_input getMTerm] getName]]}]
     set chosen ""
     foreach ancestor [tree_ancestors $leaf] {
         lassign $ancestor net arrival
