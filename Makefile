@@ -22,6 +22,7 @@ include eco/eco.mk
 include tests/eco/eco.mk
 include tests/pace/pace.mk
 include tests/fetch/fetch.mk
+include tests/mutants/draws.mk
 include tests/score/score.mk
 include tests/guard/guard.mk
 
@@ -39,7 +40,8 @@ ci-function:
 ci-layout: place_check floorplan_check_selftest macro_port_check macro_port_check_selftest place_check_tool place_check_tool_selftest \
     spare_check spare_check_selftest fingerprint_selftest fingerprint_metal_selftest spare_used_placed_selftest
 	$(MAKE) equiv scan_sim scan_sim_selftest xcheck xcheck_selftest search_lanes search_lanes_selftest \
-	    score_bench score_bench_selftest guard_bench guard_bench_selftest xcheck_verilator
+	    score_bench score_bench_selftest guard_bench guard_bench_selftest draws_selftest \
+	    xcheck_verilator
 	$(MAKE) -j 2 CHECK_THREADS=2 tap_proof_placed tap_proof_placed_selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_placed.def --out build/signoff/ci-early
 

@@ -3,7 +3,7 @@
 # probes of tb/fre_score_probes.sv are bound into the RTL by module name, so the bench runs on
 # the RTL alone.
 SCORE_DIR ?= build/score
-SCORE_TESTS := idle_units presetn_job cut_write
+SCORE_TESTS := idle_units presetn_job cut_write $(DRAWS_TESTS)
 SCORE_BENCH := tb/fre_cases_pkg.sv tb/fre_score_tb.sv tb/fre_score_probes.sv
 SCORE_KIT := tests/xcheck/kit.f
 VERILATOR_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
@@ -15,7 +15,7 @@ VERILATOR_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j
 bench_passed = grep -q "^BENCH PASS" $(1) && ! grep -q "^BENCH FAIL" $(1) \
     || { tail -20 $(1); echo "no BENCH PASS in $(1)"; exit 1; }
 
-score_bench: $(RTL_FILES) $(SCORE_BENCH) $(SCORE_KIT) $(wildcard tests/cases/*.hex)
+score_bench: $(RTL_FILES) $(SCORE_BENCH) $(SCORE_KIT) $(wildcard tests/cases/*.hex) tests/mutants/tiled.hex
 	@mkdir -p $(SCORE_DIR)/verilator $(SCORE_DIR)/sim
 	$(VERILATOR_BUILD) --top fre_score_tb --Mdir $(SCORE_DIR)/verilator $(RTL_FILES) $(SCORE_BENCH) \
 	    > $(SCORE_DIR)/verilator/build.log 2>&1 || { tail -20 $(SCORE_DIR)/verilator/build.log; exit 1; }

@@ -1,0 +1,28 @@
+# TESTS FOR THE MUTANT DRAWS
+# Runs of the SCORE_MIN bench that answer survivors of the sign-off's mutant draws with seeds 1
+# to 5. tests/score/score.mk runs them and sees each fail on its one-line change of the RTL,
+# given here. The reset synchroniser's change reaches both instances, and the test sees the
+# one on pclk.
+SCORE_FILE_tiled := rtl/fre_corr.sv
+SCORE_LINE_tiled := window_load[8*s +: 8] = row_buffer[8*(COARSE_OFFSET + p * LANES + s) +: 8];
+SCORE_CHANGE_tiled := window_load[8*s +: 8] = row_buffer[8*(COARSE_OFFSET + p * LANES + s) +: 8] | ((COARSE_OFFSET + p * LANES + s == 14) ? 8'd2 : 8'd0);
+SCORE_ERROR_tiled := result data: seen
+
+SCORE_FILE_apb_release := rtl/fre_reset_sync.sv
+SCORE_LINE_apb_release := assign rst_n_out = scan_mode ? rst_n_in : released;
+SCORE_CHANGE_apb_release := assign rst_n_out = scan_mode ? released : rst_n_in;
+SCORE_ERROR_apb_release := apb_irq rose on pclk edge [0-9]+ after presetn, before the APB side left reset
+
+SCORE_FILE_reset_access := rtl/fre_apb_bridge.sv
+SCORE_LINE_reset_access := .d     (core_running),
+SCORE_CHANGE_reset_access := .d     (1'b1),
+SCORE_ERROR_reset_access := read of ID in a core reset: done 1, pslverr 1, rst_n 1 at its end
+
+DRAWS_TESTS := tiled apb_release reset_access
+
+.PHONY: draws_cases draws_selftest
+
+draws_cases: tests/mutants/gen_draws.py model/fre_model.py
+	python3 tests/mutants/gen_draws.py
+
+draws_selftest: $(addprefix score_selftest_,$(DRAWS_TESTS))
