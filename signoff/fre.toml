@@ -32,13 +32,14 @@ plusargs = ["+test=workload +pins", "+test=degenerate +pins", "+test=scan +pins"
 
 # SCORE_MIN against presetn pulses in a running job and against core resets that cut its write.
 # The run that probes the edge sampler and the fit binds into their modules, which the mutants
-# check flattens away, so it runs from make alone (tests/score/score.mk). The last three runs
+# check flattens away, so it runs from make alone (tests/score/score.mk). The last four runs
 # answer survivors of the mutant draws with seeds 1 to 5: tied coarse peaks over a tiled
-# region, the APB reset release seen at apb_irq, and accesses held in a core reset.
+# region, board transforms that keep a divide's low quotient bits, the APB reset release seen
+# at apb_irq, and accesses held in a core reset.
 [[extra_bench]]
 top = "fre_score_tb"
 files = ["tb/fre_cases_pkg.sv", "tb/fre_score_tb.sv", "tb/fre_score_probes.sv"]
-plusargs = ["+test=presetn_job", "+test=cut_write", "+test=tiled", "+test=apb_release", "+test=reset_access"]
+plusargs = ["+test=presetn_job", "+test=cut_write", "+test=tiled", "+test=boards", "+test=apb_release", "+test=reset_access"]
 
 # Refusal of an APB write raised before a core reset shorter than the interface allows. The
 # threshold run needs a probe in fre_regs, which the mutants check flattens, so make runs it.

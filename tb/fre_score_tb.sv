@@ -98,18 +98,23 @@ module fre_score_tb;
   localparam int TILED_RESULT = TILED_REGION + BEATS;
   localparam logic [31:0] START_WITH_IRQ = 32'h3;  // CONTROL bits START and IRQ_ENABLE
 
-  logic [63:0] tiled_words [TILED_RESULT + 1];
+  localparam int BOARD_FIRST = TILED_RESULT + 1;
+  localparam int BOARD_WORDS = 16;         // slots, four origins, four nominals, six beats, spare
+  localparam int BOARDS = 2;
+
+  logic [63:0] tiled_words [BOARD_FIRST + BOARDS * BOARD_WORDS];
 
   initial $readmemh("tests/mutants/tiled.hex", tiled_words);
 
-  function automatic logic [65:0] tiled_beat(int beat);
-    return {beat == 0, beat == 0 || beat == BEATS - 1, tiled_words[TILED_REGION + beat]};
+  function automatic logic [65:0] tiled_beat(int beat, bit mark);
+    return {beat == 0, (beat == 0 && mark) || beat == BEATS - 1, tiled_words[TILED_REGION + beat]};
   endfunction
 
   // PIXEL SOURCE
   // Whole regions back to back, with no gaps. The tiled region of tests/mutants/ stands in the
-  // queue as segment TILED.
+  // queue as segment TILED with the board mark, and TILED_NEXT without it.
   localparam int TILED = MAX_SEGMENTS;
+  localparam int TILED_NEXT = MAX_SEGMENTS + 1;
   int queued_regions[$];                   // segment numbers
   int segment = -1;
   int beat_number = 0;
@@ -136,7 +141,8 @@ module fre_score_tb;
       end
       pix_valid <= segment >= 0;
       if (segment >= 0)
-        {pix_first, pix_last, pix_data} <= segment == TILED ? tiled_beat(beat_number) : region_beat(segment, beat_number);
+        {pix_first, pix_last, pix_data} <= segment >= TILED ? tiled_beat(beat_number, segment == TILED)
+                                                            : region_beat(segment, beat_number);
     end
   end
 
@@ -477,16 +483,21 @@ module fre_score_tb;
     run_job(PASS_THEN_FAIL, "job after the sweep");
   endtask
 
-  // TIED COARSE PEAKS
-  // The tiled region repeats its disc every 32 pixels, so coarse scores tie every 8 positions
-  // and the first in raster order must win. One slot, so both transform beats fail.
-  task automatic run_tiled_job();
-    bit failed = tiled_words[TILED_RESULT] == 0;
+  // TEMPLATES OF THE TILED CASE
+  task automatic load_tiled_templates();
     for (int word = 0; word < FINE_WORDS; word++)
       write_register(ADDR_FINE + 14'(4 * word), tiled_words[word][31:0]);
     for (int index = 0; index < COARSE_WORDS; index++)
       write_register(ADDR_COARSE + 14'(4 * index), tiled_words[FINE_WORDS + index][31:0]);
     loaded_codes[0] = -1;
+  endtask
+
+  // TIED COARSE PEAKS
+  // The tiled region repeats its disc every 32 pixels, so coarse scores tie every 8 positions
+  // and the first in raster order must win. One slot, so both transform beats fail.
+  task automatic run_tiled_job();
+    bit failed = tiled_words[TILED_RESULT] == 0;
+    load_tiled_templates();
     write_register(ADDR_JOB, 32'h0);
     write_register(ADDR_EDGE_MIN, 32'h0200);
     write_register(ADDR_SCORE_MIN, SCORE_MIN_RESET);
@@ -502,6 +513,39 @@ module fre_score_tb;
   task automatic test_tiled();
     run_tiled_job();
     $display("tiled region: fiducial beat %h", tiled_words[TILED_RESULT]);
+  endtask
+
+  // BOARD TRANSFORMS OF TILED REGIONS
+  // Every slot takes the tiled region, and ORIGIN and NOMINAL place it so that a divide of the
+  // transform carries the low bits of its numerator into a coefficient.
+  task automatic test_boards();
+    load_tiled_templates();
+    write_register(ADDR_EDGE_MIN, 32'h0200);
+    write_register(ADDR_SCORE_MIN, SCORE_MIN_RESET);
+    for (int number = 0; number < BOARDS; number++) begin
+      int base = BOARD_FIRST + number * BOARD_WORDS;
+      int slots = int'(tiled_words[base]);
+      string what = $sformatf("board %0d of tiled regions", number);
+      write_register(ADDR_JOB, 32'(slots - 1));
+      for (int slot = 0; slot < 4; slot++) begin
+        logic [13:0] address = ADDR_ORIGIN + 14'(16 * slot);
+        logic [63:0] nominal = tiled_words[base + 5 + slot];
+        write_register(address, tiled_words[base + 1 + slot][31:0]);
+        write_register(address + 14'h4, 32'(nominal[19:0]));
+        write_register(address + 14'h8, 32'(nominal[51:32]));
+      end
+      for (int beat = 0; beat < slots + 2; beat++) begin
+        if (beat < slots)
+          queued_regions.push_back(beat == 0 ? TILED : TILED_NEXT);
+        expected_beats.push_back('{data: tiled_words[base + 9 + beat], error: 1'b0, first: beat == 0,
+                                   last: beat == slots + 1, fiducial: beat < slots});
+      end
+      write_register(ADDR_CONTROL, 32'h1);
+      wait_results(what);
+      expect_register(ADDR_STATUS, DONE, {"STATUS after ", what});
+      write_register(ADDR_STATUS, DONE);
+      $display("%s: %0d result beats checked", what, slots + 2);
+    end
   endtask
 
   // APB RESET RELEASE
@@ -603,6 +647,7 @@ module fre_score_tb;
       "presetn_job": test_presetn_job();
       "cut_write": test_cut_write();
       "tiled": test_tiled();
+      "boards": test_boards();
       "apb_release": test_apb_release();
       "reset_access": test_reset_access();
       default: fail($sformatf("unknown test '%s'", test_name));

@@ -2,7 +2,8 @@
 # Runs of the SCORE_MIN bench that answer survivors of the sign-off's mutant draws with seeds 1
 # to 5. tests/score/score.mk runs them and sees each fail on its one-line change of the RTL,
 # given here. The reset synchroniser's change reaches both instances, and the test sees the
-# one on pclk.
+# one on pclk. The held divide shifts its numerator in the normalising step and holds it while
+# dividing, as the survivor's state decode does.
 SCORE_FILE_tiled := rtl/fre_corr.sv
 SCORE_LINE_tiled := window_load[8*s +: 8] = row_buffer[8*(COARSE_OFFSET + p * LANES + s) +: 8];
 SCORE_CHANGE_tiled := window_load[8*s +: 8] = row_buffer[8*(COARSE_OFFSET + p * LANES + s) +: 8] | ((COARSE_OFFSET + p * LANES + s == 14) ? 8'd2 : 8'd0);
@@ -18,11 +19,25 @@ SCORE_LINE_reset_access := .d     (core_running),
 SCORE_CHANGE_reset_access := .d     (1'b1),
 SCORE_ERROR_reset_access := read of ID in a core reset: done 1, pslverr 1, rst_n 1 at its end
 
-DRAWS_TESTS := tiled apb_release reset_access
+SCORE_TEST_divide_held := boards
+SCORE_FILE_divide_held := rtl/fre_divsqrt.sv
+SCORE_LINE_divide_held := numerator_q <= {numerator_q[61:0], 2'b00};
+SCORE_CHANGE_divide_held := numerator_q <= numerator_q;
+SCORE_MORE_divide_held := "numerator_q <= {numerator_normalized[33:0], 30'd0};" "numerator_q <= {numerator_q[61:0], 2'b00};"
+SCORE_ERROR_divide_held := result data: seen
+
+SCORE_TEST_divide_low_bit := boards
+SCORE_FILE_divide_low_bit := rtl/fre_divsqrt.sv
+SCORE_LINE_divide_low_bit := assign numerator_normalized = numerator_q << numerator_zeros;
+SCORE_CHANGE_divide_low_bit := assign numerator_normalized = (numerator_q | 64'd1) << numerator_zeros;
+SCORE_ERROR_divide_low_bit := result data: seen
+
+DRAWS_TESTS := tiled boards apb_release reset_access
+DRAWS_MUTANTS := tiled apb_release reset_access divide_held divide_low_bit
 
 .PHONY: draws_cases draws_selftest
 
 draws_cases: tests/mutants/gen_draws.py model/fre_model.py
 	python3 tests/mutants/gen_draws.py
 
-draws_selftest: $(addprefix score_selftest_,$(DRAWS_TESTS))
+draws_selftest: $(addprefix score_selftest_,$(DRAWS_MUTANTS))

@@ -31,7 +31,9 @@ score_bench: $(RTL_FILES) $(SCORE_BENCH) $(SCORE_KIT) $(wildcard tests/cases/*.h
 	done
 
 # SELF-TEST
-# Each test runs on a copy of the RTL with one change, and must fail with the error given.
+# Each test runs on a copy of the RTL with one change, and must fail with the error given. A
+# self-test named other than its test gives the test in SCORE_TEST_name, and a change of two
+# lines gives the second pair in SCORE_MORE_name.
 SCORE_FILE_idle_units := rtl/fre_ctrl.sv
 SCORE_LINE_idle_units := assign edge_start     = circle_start;
 SCORE_CHANGE_idle_units := assign edge_start     = circle_start || (search_done && score_low);
@@ -47,7 +49,7 @@ SCORE_LINE_cut_write := score_min       <= 16'h8000;
 SCORE_CHANGE_cut_write := score_min       <= score_min;
 SCORE_ERROR_cut_write := ns into a SCORE_MIN write: first read of 0014 that the core answered
 
-SCORE_SELFTESTS := $(addprefix score_selftest_,$(SCORE_TESTS))
+SCORE_SELFTESTS := $(addprefix score_selftest_,idle_units presetn_job cut_write $(DRAWS_MUTANTS))
 
 .PHONY: $(SCORE_SELFTESTS)
 
@@ -57,8 +59,8 @@ $(SCORE_SELFTESTS): score_selftest_%: $(SCORE_BENCH) tests/score/mutate.py
 	rm -rf $(SCORE_DIR)/$*
 	mkdir -p $(SCORE_DIR)/$*
 	cp -r rtl $(SCORE_DIR)/$*/rtl
-	python3 tests/score/mutate.py $(SCORE_DIR)/$*/$(SCORE_FILE_$*) "$(SCORE_LINE_$*)" "$(SCORE_CHANGE_$*)"
-	-$(call simulate_rtl,fre_score_tb,$(SCORE_DIR)/$*/rtl/*.sv $(SCORE_BENCH),+test=$*,$(SCORE_DIR)/$*/run.log)
+	python3 tests/score/mutate.py $(SCORE_DIR)/$*/$(SCORE_FILE_$*) "$(SCORE_LINE_$*)" "$(SCORE_CHANGE_$*)" $(SCORE_MORE_$*)
+	-$(call simulate_rtl,fre_score_tb,$(SCORE_DIR)/$*/rtl/*.sv $(SCORE_BENCH),+test=$(or $(SCORE_TEST_$*),$*),$(SCORE_DIR)/$*/run.log)
 	@grep -q "^BENCH FAIL" $(SCORE_DIR)/$*/run.log || { tail -20 $(SCORE_DIR)/$*/run.log; echo "no BENCH FAIL on the changed RTL"; exit 1; }
 	@grep -m 1 "^ERROR" $(SCORE_DIR)/$*/run.log
 	@grep -m 1 -E "^ERROR.*$(SCORE_ERROR_$*)" $(SCORE_DIR)/$*/run.log \
