@@ -100,7 +100,7 @@ module fre_score_tb;
 
   localparam int BOARD_FIRST = TILED_RESULT + 1;
   localparam int BOARD_WORDS = 16;         // slots, four origins, four nominals, six beats, spare
-  localparam int BOARDS = 2;
+  localparam int BOARDS = 3;
 
   logic [63:0] tiled_words [BOARD_FIRST + BOARDS * BOARD_WORDS];
 
@@ -516,8 +516,9 @@ module fre_score_tb;
   endtask
 
   // BOARD TRANSFORMS OF TILED REGIONS
-  // Every slot takes the tiled region, and ORIGIN and NOMINAL place it so that a divide of the
-  // transform carries the low bits of its numerator into a coefficient.
+  // Every slot takes the tiled region. ORIGIN and NOMINAL place it so that a divide of the
+  // transform carries the low bits of its numerator into a coefficient, or so that the second
+  // moments are small enough to need no operand shift.
   task automatic test_boards();
     load_tiled_templates();
     write_register(ADDR_EDGE_MIN, 32'h0200);

@@ -3,7 +3,9 @@
 # to 5. tests/score/score.mk runs them and sees each fail on its one-line change of the RTL,
 # given here. The reset synchroniser's change reaches both instances, and the test sees the
 # one on pclk. The held divide shifts its numerator in the normalising step and holds it while
-# dividing, as the survivor's state decode does.
+# dividing, as the survivor's state decode does. The bit length survivor sets bit 4 of the
+# length taken below some bit of the operand, and the change keeps the part of it that every
+# such place shares, a length of 16 for an operand of 0.
 SCORE_FILE_tiled := rtl/fre_corr.sv
 SCORE_LINE_tiled := window_load[8*s +: 8] = row_buffer[8*(COARSE_OFFSET + p * LANES + s) +: 8];
 SCORE_CHANGE_tiled := window_load[8*s +: 8] = row_buffer[8*(COARSE_OFFSET + p * LANES + s) +: 8] | ((COARSE_OFFSET + p * LANES + s == 14) ? 8'd2 : 8'd0);
@@ -32,8 +34,14 @@ SCORE_LINE_divide_low_bit := assign numerator_normalized = numerator_q << numera
 SCORE_CHANGE_divide_low_bit := assign numerator_normalized = (numerator_q | 64'd1) << numerator_zeros;
 SCORE_ERROR_divide_low_bit := result data: seen
 
+SCORE_TEST_small_length := boards
+SCORE_FILE_small_length := rtl/fre_alu.sv
+SCORE_LINE_small_length := length = 6'd0;
+SCORE_CHANGE_small_length := length = 6'd16;
+SCORE_ERROR_small_length := result error: seen 0000000000000001, expected 0000000000000000
+
 DRAWS_TESTS := tiled boards apb_release reset_access
-DRAWS_MUTANTS := tiled apb_release reset_access divide_held divide_low_bit
+DRAWS_MUTANTS := tiled apb_release reset_access divide_held divide_low_bit small_length
 
 .PHONY: draws_cases draws_selftest
 

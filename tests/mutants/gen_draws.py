@@ -47,14 +47,18 @@ def tiled_case():
 
 
 # BOARDS OF TILED REGIONS
-# Every slot takes the tiled region, and the registers place it. Each board has a divide of
-# the transform whose quotient keeps bits from the low end of its normalised numerator up to
-# a coefficient: the first in a and d, the second in d and ty.
+# Every slot takes the tiled region, and the registers place it. The first two boards each
+# have a divide of the transform whose quotient keeps bits from the low end of its normalised
+# numerator up to a coefficient: the first in a and d, the second in d and ty. The third puts
+# every slot at one origin and the nominal positions within a quarter pixel of each other, so
+# that every second moment is below 2^15 and its operand shift is taken from a bit length of 0.
 BOARDS = [
     {"origins": [(529, 389), (2879, 2645)],
      "nominals": [(235452, 137345), (844915, 672697)]},
     {"origins": [(2918, 2652), (2041, 2730), (987, 2850)],
      "nominals": [(806910, 584632), (599441, 598364), (349845, 620632)]},
+    {"origins": [(1734, 1012)] * 3,
+     "nominals": [(682985, 519182), (683018, 519188), (682955, 519168)]},
 ]
 BOARD_WORDS = 16
 
