@@ -86,30 +86,31 @@ No check of the sign-off fails at either level, so `tb/pending` is empty and the
 | `rtl/` | SystemVerilog, one module per file, top `fre_top` |
 | `model/` | bit-exact reference model, fit microprogram, generators of the sequencer ROM and the test cases |
 | `tb/` | self-checking testbench `fre_tb`, the pin probes and checks of its extra sign-off runs, and the SCORE_MIN bench `fre_score_tb` |
-| `tests/` | generated test cases, unit benches, the request-guard bench, the scan, four-state, spare-check and SCORE_MIN self-tests |
+| `tests/` | generated test cases, unit benches, the request-guard bench, the scan, four-state, spare-check, SCORE_MIN and ECO-tooling self-tests |
 | `constraints/` | SDC for the functional and scan-shift modes, and the flow's own file |
-| `flow/` | floorplan, pins, power grid, scan, spare-cell and placement stages and their settings |
+| `flow/` | floorplan, pins, power grid, scan, spare-cell, placement, clock-tree (with the early macro clocks), routing and view stages and their settings |
 | `scripts/` | floorplan, spare-cell, register-file, equivalence-job, scan-chain and GDS fingerprint scripts |
-| `signoff/` | sign-off configurations of the block (`fre`) and of release 1.4's ECO (`fre_eco2`), and the locked limits |
+| `signoff/` | sign-off configuration of the block (`fre`) and the locked limits |
 | `doc/` | plan, interface, integration notes, design review |
 | `runs/` | table of runs, a record of each run that decided something, the sign-off figures and pictures |
 | `views/` | the committed pin file and abstract geometry of release 1.0 |
-| `eco/` | the ECO tooling on release 1.3's database, ordinary or metal-only, and ECO 2 (`eco/eco2/`), release 1.4 (`doc/plan.rst`, "ECO procedure") |
+| `eco/` | the ECO tooling on the release's routed database, ordinary or metal-only (`doc/plan.rst`, "ECO procedure"); its tests on the release's own layout are in `tests/eco/` |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool, with their versions |
 
 ## Building and testing
 
 The project needs the installed tools listed in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 and the sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 PDK is read from `$PDK_ROOT`.
 
-- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) at `fre`, and at `fre_eco2` on release 1.4's patched sources, beside the flow through placement, which is held to the floorplan and scan targets, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an open supply pin, and is followed by the spare check, the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the SCORE_MIN bench, the request-guard bench, the search unit bench at 7 to 12 lanes and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail, and so do the GDS fingerprint's compare and mask list. It took 17 minutes in a clean clone with an empty HOME, beside a sign-off run on the same machine.
+- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) at `fre` beside the flow through placement, which is held to the floorplan and scan targets and the area budget, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro, an open supply pin or a macro or capture register on a port path, and is followed by the spare check, the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the SCORE_MIN bench with the runs that answer the seed 1 to 5 mutant draws, the request-guard bench, the search unit bench at 7 to 12 lanes, the ECO tools' tap proof and used-spares check on the placed layout, and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail, and so do the GDS fingerprint's compare and mask list. Its run time is in the release record.
 - `make bench` runs the testbench alone.
 - `make place` runs synthesis to detailed placement, the spare cells' stage included. Each stage saves a database under `build/flow/` and is redone only when the content of its inputs changes.
-- `make signoff` rebuilds release 1.3's layout to GDS and its views, writes the GDS fingerprint, runs the project's own checks (floorplan and scan targets, register-file distance, the spare check on the routed layout, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check, SCORE_MIN bench) and then the whole sign-off command at `fre`. Beside that run it builds release 1.4 on the routed layout (patched synthesis, tap proof, metal-only edit, routing, GDS, base-layer compare and mask list, views) and signs it off at `fre_eco2`, with its own checks beside: the equivalence proof of the ECO's routed netlist against the patched RTL, the spare check with the used spares held to the edit's report, scan shift, the four-state reset check and the SCORE_MIN bench on the patched design, the timing of the new paths, and the ECO's self-tests. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it took 118 minutes for both levels at 08303d9, most of it in the two sign-off runs' DRC, beside another run on the same machine.
+- `make signoff` rebuilds the layout to GDS and the views, writes the GDS fingerprint, runs the project's own checks (floorplan and scan targets, routed area budget, register-file distance, macro port paths, the spare check on the routed layout, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check, SCORE_MIN bench, and the ECO tools' tap proof and used-spares check on the routed layout) and then the whole sign-off command at `fre`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Its run time is in the release record.
+- `make timing_classes` sorts every endpoint within 1.5 ns of failing at placement, after the clock tree and after routing by class, and `make unit_area` gives the routed cells and area by unit. `build/flow/macro_clocks.rpt` gives each macro's early clock.
 - `make spare_check` and `make spare_check_routed` check the spare groups of the placed and the routed layout, and `make spare_check_selftest` sees the check fail on four broken layouts.
 - `make score_bench` runs the SCORE_MIN bench in Verilator and in the simulator, and `make score_bench_selftest` sees each of its runs fail on a copy of the RTL with one line changed.
-- `make ECO=eco2 eco_inputs` builds release 1.4 and runs its own checks; `make ECO=NAME eco_gds` and its companions build any ECO from `eco/NAME/` on release 1.3's database, and `make fingerprint` prints the GDS fingerprint that a metal-only ECO must keep (`doc/plan.rst`, "ECO procedure"). `make ECO=eco2 eco_score_failed` and `eco_score_failed_selftest` run release 1.4's SCORE_FAILED test and see it fail on fifteen one-line mutants.
+- `make ECO=NAME eco_gds` and its companions build an ECO from `eco/NAME/` on the release's routed database, ordinary or metal-only, and `make fingerprint` prints the GDS fingerprint that a metal-only ECO must keep (`doc/plan.rst`, "ECO procedure"). `make tap_proof_routed`, `spare_used_routed` and their self-tests try the tap proof and the used-spares check on the release's own layout (`tests/eco/`). Release 1.4's ECO 2 is built from its own commit, 08303d9.
 - `make guard_bench` runs the request-guard bench, and `make guard_bench_selftest` sees it fail on three removals of the guard.
-- `make views` writes the hand-off views (GDS, LEF, slow and fast Liberty and SPEF, netlists with and without supply pins, SDC of each mode and the pin file) of release 1.3 into `build/views/`, and then release 1.4's, from the ECO's database, into `build/eco2/views/`, and checks each against its routed design. `make views_selftest` and `make equiv_routed_selftest` show those checks failing on broken inputs. See `doc/integration.rst`.
+- `make views` writes the hand-off views (GDS, LEF, slow and fast Liberty and SPEF, netlists with and without supply pins, SDC of each mode and the pin file) into `build/views/` and checks them against the routed design. `make views_selftest` and `make equiv_routed_selftest` show those checks failing on broken inputs. See `doc/integration.rst`.
 - `make pace_selftest` runs the pin-level workload on a copy of the RTL whose score unit falls behind the correlator, and passes only when the bench fails on the spacing of the coarse passes. It runs outside CI.
 - `make search_lanes` runs the search cluster's unit bench at every lane count from 7 to 12, where every score must match the model with no coarse-pass stall, and `make search_lanes_selftest` sees it fail on a slowed score unit.
 - `make fetch_selftest` runs the pin-level workload on a copy of the RTL whose fine passes read the region banks at every fetch step, and passes only when the bench fails on a fine-pass bank read. It runs outside CI.
