@@ -170,32 +170,40 @@ def main():
     # FIT-CLUSTER REGION
     # A square in the north-east corner when the north band is tall enough; otherwise the
     # region keeps the full band height and runs down the east strip, sized to stay near square.
+    # Snapping and the slice columns' carve can leave the rest of the cluster a little over the
+    # density, so the region grows a row at a time until it is not.
     rest_area = (measure["units"][FIT_UNIT] - sum(slices)) / density
     region_area = rest_area + len(slices) * slice_width * slice_height
-    side = math.sqrt(region_area)
-    if side <= north_height:
-        side = snap_up(side, ROW_HEIGHT)
-        outline = [box(core[2] - side, core[3] - side, core[2], core[3])]
-    else:
-        side = (region_area + strip_width * north_height) / (north_height + strip_width)
-        if side <= strip_width:
+    for attempt in range(20):
+        side = math.sqrt(region_area)
+        if side <= north_height:
             side = snap_up(side, ROW_HEIGHT)
             outline = [box(core[2] - side, core[3] - side, core[2], core[3])]
         else:
-            side = snap_up(side, ROW_HEIGHT)
-            outline = [box(core[2] - side, north_bottom, core[2], core[3]),
-                       box(strip_left, core[3] - side, core[2], north_bottom)]
-    top = outline[0]
-    if block_left < top[0] or block_bottom < top[1]:
-        sys.exit("floorplan: the register-file slices do not fit the fit-cluster region")
-    if min(item[1] for item in outline) < core[1] or min(item[0] for item in outline) < core[0]:
-        sys.exit("floorplan: the fit-cluster region does not fit the core")
-    # The rest of the cluster takes the outline less the slice columns.
-    fit = [box(top[0], top[1], block_left, top[3])]
-    if block_bottom - top[1] >= ROW_HEIGHT:
-        fit.append(box(block_left, top[1], top[2], block_bottom))
-    fit += outline[1:]
-    fit_area = sum((item[2] - item[0]) * (item[3] - item[1]) for item in fit)
+            side = (region_area + strip_width * north_height) / (north_height + strip_width)
+            if side <= strip_width:
+                side = snap_up(side, ROW_HEIGHT)
+                outline = [box(core[2] - side, core[3] - side, core[2], core[3])]
+            else:
+                side = snap_up(side, ROW_HEIGHT)
+                outline = [box(core[2] - side, north_bottom, core[2], core[3]),
+                           box(strip_left, core[3] - side, core[2], north_bottom)]
+        top = outline[0]
+        if block_left < top[0] or block_bottom < top[1]:
+            sys.exit("floorplan: the register-file slices do not fit the fit-cluster region")
+        if min(item[1] for item in outline) < core[1] or min(item[0] for item in outline) < core[0]:
+            sys.exit("floorplan: the fit-cluster region does not fit the core")
+        # The rest of the cluster takes the outline less the slice columns.
+        fit = [box(top[0], top[1], block_left, top[3])]
+        if block_bottom - top[1] >= ROW_HEIGHT:
+            fit.append(box(block_left, top[1], top[2], block_bottom))
+        fit += outline[1:]
+        fit_area = sum((item[2] - item[0]) * (item[3] - item[1]) for item in fit)
+        if round((measure["units"][FIT_UNIT] - sum(slices)) / fit_area, 4) <= density:
+            break
+        region_area += ROW_HEIGHT * side
+    else:
+        sys.exit("floorplan: the fit-cluster region stays over its density")
     column_area = slice_width * slice_height
 
     plan = {
