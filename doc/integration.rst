@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Boxthorn-FRE, the fiducial registration engine of the board-camera ASIC, is delivered to the chip's top level as one flat hard block in IHP SG13G2 with seven SRAM macros. Its core clock clk runs at 8.333 ns at the slow corner and its APB clock pclk at 20 ns. The outline is fixed at 2,364.96 x 1,477.98 um.
+Boxthorn-FRE, the fiducial registration engine of the board-camera ASIC, is delivered to the chip's top level as one flat hard block in IHP SG13G2 with seven SRAM macros. Its core clock clk runs at 7.142 ns (140 MHz) at the slow corner from release 1.5, and at 8.333 ns in release 1.4, the 120 MHz part, and its APB clock pclk at 20 ns. The outline is fixed at 2,364.96 x 1,477.98 um.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database and checks them. Release 1.3's views are in build/views/, and release 1.4's, the current hand-off, come from the ECO's database into build/eco2/views/ with the same names (see "Release 1.4").
+``make views`` builds the hand-off views from the routed database into build/views/ and checks them. Release 1.5's views carry the 7.142 ns clock. Release 1.4's are built at its own commit, 08303d9, into build/eco2/views/ (see "Release 1.4").
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +64,17 @@ Release 1.4 adds STATUS bit 4, SCORE_FAILED (``interface.rst``), as a metal-only
 
 Ports, outline, pin file, supply pins, macro places, the abstract's geometry and the base layers are unchanged, and the sign-off's rebuilt check holds the pin file and the LEF geometry equal to the committed copies. The spare flop that holds the bit keeps its place on its scan chain, so the chain lengths are release 1.3's. In the release 1.4 run the view timing check read a worst difference of 3.8 ps (mbist_fail[6], late) at the slow corner and 2.2 ps (scan_out[5], late) at the fast corner (``runs/2026-12-25-release-1.4.rst``).
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is the 140 MHz grade of the block. It merges release 1.4's SCORE_FAILED into the RTL and re-implements the block from synthesis at 7.142 ns (``plan.rst``, "Release 1.5"). ``make views`` builds its views into build/views/. Its function and register map are release 1.4's. For the chip, release 1.5 changes:
+
+- the core clock clk, 7.142 ns at the slow corner with the same uncertainties and derates, and the bounds on rst_n, mbist_start and the clk-pclk crossings, now 7.142 ns
+- the timing views, the netlists, the parasitics and every mask, since the block was placed and routed again. Each macro is clocked 0 to 0.65 ns ahead of its capture registers from an earlier point of the tree, inside the block
+- the length of an APB access, now 8 to 10 pclk cycles (9 to 11 for a template word), because the bridge raises apb_pready only after its handshake with the core has returned to idle (``interface.rst``, "Registers" and "Clock crossing")
+
+Ports, outline, pin file, supply pins, macro places and the abstract's geometry are unchanged, and the sign-off's rebuilt check holds the pin file and the LEF geometry equal to the committed copies. The port budgets stay in ns, so the pixel and result ports keep 3.84 ns of the cycle and the frame-buffer block must meet 3.3 ns on its side as before. In the release 1.5 run the view timing check read a worst difference of 3.6 ps (scan_out[5], late) at the slow corner and 0.5 ps (apb_prdata[9], late) at the fast corner (``runs/2026-12-25-release-1.5.rst``). Release 1.4 stays the 120 MHz part, built from its commit, 08303d9.
+
 Some figures rest on models rather than on the layout, and are estimates:
 
 - The power (38.8 mW, against 40.7 mW at release 1.0) is taken at the typical corner over the workload run, with activity from a simulation without cell delays, so glitch power is left out. The SRAMs' share comes from their Liberty at that corner. The static drop is computed from this power.
@@ -86,7 +97,7 @@ On the layout signed off at d910a93, the slow Liberty view read +0.02 ns of wors
 
 With both changed, the session that wrote the views of that layout read +0.275 ns of setup and +0.348 ns of hold at the slow corner, and +0.117 ns of hold at the fast corner, as the sign-off did. In the release 1.1 run it reads +0.454 ns of setup at the slow corner and +0.110 ns of hold at the fast corner, against +0.453 ns and +0.110 ns at sign-off. The derates, clock propagation and corner were already the sign-off's.
 
-The bounds on rst_n, mbist_start and presetn ignore clock latency (``set_max_delay -ignore_clock_latency``). A Liberty setup arc always contains the clock latency to its register, so the model would give these pins the block's insertion delay as extra slack. At the top, bound these three pins to their sign-off value less the model's min_clock_tree_path of clk or pclk (1.50 ns and 0.25 ns at the slow corner in release 1.1, 1.42 ns and 0.41 ns in release 1.0).
+The bounds on rst_n, mbist_start and presetn ignore clock latency (``set_max_delay -ignore_clock_latency``). A Liberty setup arc always contains the clock latency to its register, so the model would give these pins the block's insertion delay as extra slack. At the top, bound these three pins to their sign-off value less the model's min_clock_tree_path of clk or pclk (0.78 ns and 0.25 ns at the slow corner in release 1.5, where the clock gates and the early macro taps sit nearest the root; 1.50 ns and 0.25 ns in release 1.1, 1.42 ns and 0.41 ns in release 1.0).
 
 Checks
 ~~~~~~
@@ -185,7 +196,7 @@ The block is timed in two modes, func (scan_mode and scan_en held low) and shift
      - uncertainty, setup and hold
      - driver
    * - clk
-     - 8.333 ns
+     - 7.142 ns
      - 40 ns
      - 0.25 ns, 0.05 ns
      - sg13g2_buf_8
@@ -195,7 +206,7 @@ The block is timed in two modes, func (scan_mode and scan_en held low) and shift
      - 0.25 ns, 0.05 ns
      - sg13g2_buf_8
 
-clk and pclk are asynchronous in both modes, and the top must not time paths between them. Inside the block every crossing passes a two-flop synchroniser or is held stable while one does. The SDCs bound the crossings with set_max_delay -ignore_clock_latency (8.333 ns in func, 40 ns in shift) and drop hold between the two clocks.
+clk and pclk are asynchronous in both modes, and the top must not time paths between them. Inside the block every crossing passes a two-flop synchroniser or is held stable while one does. The SDCs bound the crossings with set_max_delay -ignore_clock_latency (7.142 ns in func, 40 ns in shift) and drop hold between the two clocks.
 
 Port delays are external delays, counted from the mean arrival of the port's clock at the block's port registers. The frame-buffer block must meet the same 3.3 ns split on its side of the north edge, and the APB fabric the 10 ns split of pclk. Every input not named as a clock is driven by sg13g2_buf_4.
 
@@ -264,7 +275,7 @@ Port delays are external delays, counted from the mean arrival of the port's clo
      -
    * - rst_n
      - asynchronous
-     - max delay 8.333, no hold
+     - max delay 7.142, no hold
      - max delay 40.0, no hold
      -
    * - presetn
@@ -274,7 +285,7 @@ Port delays are external delays, counted from the mean arrival of the port's clo
      -
    * - mbist_start
      - asynchronous
-     - max delay 8.333, no hold
+     - max delay 7.142, no hold
      - max delay 40.0, no hold
      -
 
@@ -319,10 +330,10 @@ Each reset asserts asynchronously and is released through a two-flop synchronise
      - minimum low
      - alone
    * - rst_n
-     - 80 ns (4 pclk cycles, 9.6 clk cycles)
+     - 80 ns (4 pclk cycles, 11.2 clk cycles)
      - The core returns to idle. A job is abandoned, pix_ready and res_valid go low and an offered result beat is withdrawn. The configuration registers return to their reset values, STATUS, mbist_done and mbist_fail return to 0, and a running memory test stops. Memory contents are kept, except during a memory test. APB accesses end with PSLVERR until the core has left reset and its state has reached pclk.
    * - presetn
-     - 100 ns (12 clk and 5 pclk cycles)
+     - 100 ns (14 clk and 5 pclk cycles)
      - The APB side of the bridge returns to idle and apb_irq goes low. The core keeps running. An access cut by the reset takes effect once or not at all.
 
 The presetn length covers the longest core-side access (8 clk cycles) plus three clk cycles, so that an access started in the core before the reset ends before the bridge can start another. The following rules come from the RTL:
@@ -399,7 +410,7 @@ Memory test
      - clk
      - One sticky bit per macro, valid while mbist_done is high and cleared by the next request or rst_n. Bits 0 to 3 are u_bank0 to u_bank3, bit 4 u_quarter, bit 5 u_fine_tmpl and bit 6 u_coarse_tmpl.
 
-The test waits until no job, ingest or APB access is in progress, and then runs March C- on all seven macros at once through their BIST ports. It takes about 5,130 clk cycles (43 us at 8.333 ns), 5,120 of them for the March elements over 512 words. While it runs, STATUS.MBIST_BUSY is high, pix_ready stays low, and template accesses and configuration writes end with PSLVERR. rst_n stops a test. The memory contents are undefined after a test, whole or cut, so software must reload the templates.
+The test waits until no job, ingest or APB access is in progress, and then runs March C- on all seven macros at once through their BIST ports. It takes about 5,130 clk cycles (37 us at 7.142 ns), 5,120 of them for the March elements over 512 words. While it runs, STATUS.MBIST_BUSY is high, pix_ready stays low, and template accesses and configuration writes end with PSLVERR. rst_n stops a test. The memory contents are undefined after a test, whole or cut, so software must reload the templates.
 
 Fill, DRC and LVS
 -----------------
@@ -422,20 +433,20 @@ The figures are those of the runs named, and a final run will renew them.
      - run or record
      - reason
    * - static drop
-     - VDD 0.076%, VSS 0.060% of the 3%
-     - release run
+     - VDD 0.09%, VSS 0.08% of the 3%, at 140 MHz
+     - release 1.5 run
      - Every TopMetal1 pin shape is taken as an ideal source. The chip's bump plan and TopMetal2 grid are not modelled.
    * - RTL to netlist, sign-off command
-     - 6,602 of 7,449 registers proved. 847 of 24,123 compare points (lane accumulator bits, u_lane.acc_ii) rest on 64 random runs of 20,000 cycles, with no difference (900 of 24,159 in release 1.0).
-     - release run
+     - 864 of 24,174 compare points (lane accumulator bits, u_lane.acc_ii) rest on 20,000 random cycles, with no difference (900 of 24,159 in release 1.0).
+     - release 1.5 run
      - The sign-off's checker does not prove the accumulator bits. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full (``make equiv``, ``make equiv_routed``), and the sign-off proves the routed netlist equal to the synthesised one for all 7,449 registers.
    * - equivalence in functional mode only
      - scan_mode = scan_en = 0, scan_out not compared
      - release run, own equivalence checks
      - Scan is covered by the scan shift simulation through all eight chains, on the placed netlist without delays.
    * - scan_en buffer tree
-     - 1,091 buffers in 5 to 6 levels, 1.84 to 6.01 ns insertion delay at the slow corner, shift setup slack +22.54 ns at slow and hold slack +0.66 ns at fast
-     - release run, ``make scan_enable_report``
+     - 1,104 buffers in 5 to 6 levels, 2.74 to 6.49 ns insertion delay at the slow corner, shift setup slack +22.05 ns at slow and hold slack +0.93 ns at fast
+     - release 1.5 run, ``make scan_enable_report``
      - The flow builds the tree by location and keeps it out of repair (``runs/2026-12-24-scan-enable-tree.rst``). Its leaves take eight sinks, the Liberty's fanout limit, so it has five levels rather than the three first planned. It is timed in shift mode as a tester input, and the shift period must stay at 40 ns.
    * - reset crossings in shift mode
      - rst_n and presetn reach every flop directly
@@ -458,8 +469,8 @@ The figures are those of the runs named, and a final run will renew them.
      - ``flow/finish.tcl``
      - Fill is plain filler cells, because the kit's decap cells break rule M1.b.
    * - power
-     - 38.8 mW, workload window, typical corner
-     - release run
+     - 46.71 mW at 140 MHz, workload window, typical corner (40.26 mW at 120 MHz in release 1.4)
+     - release 1.5 run
      - Activity comes from a simulation without cell delays, so glitch power is left out.
    * - parasitic views
      - one extraction with the kit's rules, capacitance times 1.12 (slow) and 0.88 (fast), resistance nominal
@@ -470,34 +481,38 @@ The figures are those of the runs named, and a final run will renew them.
      -
      - Neither was produced for the block. Both are left to the chip's ATPG on the netlist view.
    * - spare-cell reach
-     - every cell within 335 um of a group, and within 218 um in the dense zones of u_fit, u_regs and u_ctrl, against 200 um and 120 um
-     - spare check, release 1.3 run
+     - every cell within 338.5 um of a group, and within 234.8 um in the dense zones of u_fit, u_regs and u_ctrl, against 200 um and 120 um
+     - spare check, release 1.5 run
      - The 47 groups that fit below the outline's utilisation cannot meet the bounds, which would take 103 groups. The spare check lists them as a known miss and holds the plan's reach. A metal-only wire longer than 200 um may need a jumper to a higher layer for its antenna ratio, because the metal-only mode inserts no diodes.
    * - spare cells for a fix
      - 47 groups of 2 nand2_1, 2 nor2_1, 2 inv_1, mux2_1, xor2_1, a21oi_1, o21ai_1, buf_4 and 2 sdfrbpq_1
      - spare check
      - A metal-only fix can use these masters alone, so a patched netlist must be mapped onto them. The ECO tooling maps cells onto the nearest free spare of the same master and stops when a master is short.
-   * - setup slack against release 1.1
-     - +0.362 ns against +0.453 ns
-     - release 1.3 run
-     - The worst path is the fit cluster's register-file bypass, from the MAC's result address at the east end of the 32 slice columns to bit 0 at the west end, as release 1.1's worst was a read-address path of the same file. It is not the score compare, which keeps +1.40 ns.
+   * - setup slack at 140 MHz
+     - +0.162 ns at 7.142 ns, against +0.362 ns at 8.333 ns in release 1.4
+     - release 1.5 run
+     - The worst path is a macro read of u_bank1, whose clock is taken early from the tree. The register-file read, the score compare and the sequencer keep +0.17 to +0.29 ns in the flow's timing at the sign-off's slow corner (``runs/2026-12-25-release-1.5.rst``).
    * - probes of the edge sampler and the fit after a score failure
      - run by ``make score_bench`` and before sign-off, not by the sign-off command
      - release 1.3 run
      - The run binds probes into fre_edge and fre_fit, which the sign-off's mutant runs flatten away. Its presetn and cut-write runs are an extra bench of the sign-off.
    * - request guard of fre_regs
-     - reached only by rst_n pulses below the interface's 80 ns minimum: up to 59.0 ns, and at every phase up to 38.0 ns
+     - reached only by rst_n pulses below the interface's 80 ns minimum: up to 59.5 ns, and at every phase up to 38.5 ns
      - ``make guard_bench``
-     - The guard refuses an APB request raised before a core reset. At the shortest legal rst_n the bridge has always withdrawn the request before the core leaves reset, so only a reset shorter than the interface allows reaches it. The guard bench drives such pulses, labelled as outside the interface, and fails on three removals of the guard (``make guard_bench_selftest``). The sign-off's mutant draw holds no mutant of the guard. In 1,108 of its points, all with pulses up to 17.5 ns, a write is answered with PSLVERR and still performed; that is outside the interface and is counted, not failed.
+     - The guard refuses an APB request raised before a core reset. At the shortest legal rst_n the bridge has always withdrawn the request before the core leaves reset, so only a reset shorter than the interface allows reaches it. The guard bench drives such pulses, labelled as outside the interface, and fails on three removals of the guard (``make guard_bench_selftest``). The sign-off's mutant draw holds no mutant of the guard. In 1,175 of its points, all with pulses up to 18.0 ns, a write is answered with PSLVERR and still performed; that is outside the interface and is counted, not failed.
    * - masks of a metal-only fix
-     - release 1.4 remakes all of Metal1 to Metal5 and Via1 to Via4
+     - release 1.4 remade all of Metal1 to Metal5 and Via1 to Via4
      - release 1.4 run
      - The router rerouted the touched nets on every signal layer. Holding some layers would need the touched nets routed within the others.
-   * - spare cells after release 1.4
-     - 602 of 611 spare cells unused; 45 groups untouched, g030 and g039 partly used
-     - spare check, release 1.4 run
-     - Over the untouched groups, 28 cells in the dense zones lie beyond the plan's reach of 221.2 um (worst 238.0 um, in u_regs).
+   * - mutant draws with other seeds
+     - seed 1 catches 25 of 30, below the bar of 26; seeds 2 to 5 reach both bars
+     - ``runs/2026-12-25-mutant-draws.rst``
+     - Seed 1's five survivors left change nothing that a test at the pins was found to show. The signed-off figure is the default draw's.
+   * - four-state run of the locked bench's resets test
+     - fails in the project's simulator, passes in Verilator
+     - release 1.5 run
+     - The test reads two template words that it never wrote, which the SRAM model returns as X in four states. A fault of the locked testbench, not of the RTL.
    * - mutants caught by the pin-level bench
      - 3 of 30, and 2 of 20 in control
-     - release run
+     - release 1.5 run
      - These are caught only by the pin-level bench (SRAM pins, lane gates, pass spacing and fine-pass bank reads), which the sign-off counts but leaves out under ``--release``. The design's own bench catches 27 of 30 and 18 of 20, above the bars of 26 and 14.

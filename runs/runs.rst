@@ -386,3 +386,73 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      - 0
      - 1,860,383
      - ``2026-12-25-release-1.4.rst``
+   * - trial 1 at 7.142 ns, release 1.4's flow on the merged RTL
+     - 617189c's sources
+     - routed, flow timing
+     - -0.403
+     - -75.48
+     - +0.12
+     - none
+     -
+     - 1,875,895
+     - ``2026-12-25-trial-140mhz.rst``
+   * - trial 2, early macro clocks
+     - caa8ff9
+     - GDS, sign-off timing groups
+     - +0.008
+     - 0.00
+     - +0.121
+     - none
+     -
+     - 1,876,795
+     - ``2026-12-25-trial-140mhz.rst``
+   * - trial 3, routed setup margin 0.35 ns on the nominal rules
+     - caa8ff9 with the margin changed
+     - GDS, sign-off timing groups
+     - +0.007
+     - 0.00
+     -
+     - none
+     -
+     -
+     - ``2026-12-25-trial-140mhz.rst``
+   * - trial 4, routed repair on the sign-off's slow corner
+     - 89696f1
+     - GDS, sign-off timing groups
+     - +0.222
+     - 0.00
+     - +0.108
+     - none
+     -
+     -
+     - ``2026-12-25-trial-140mhz.rst``
+   * - release 1.5, first from-empty run
+     - 4eb9e02
+     - stopped in the floorplan check (fit region at 0.4001)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-25-release-1.5.rst``
+   * - release 1.5, from-empty release run
+     - 7d6d45c
+     - from empty: whole sign-off, SIGNOFF PASS
+     - +0.162
+     - 0.00
+     - +0.098
+     - none
+     - 0
+     - 1,874,987
+     - ``2026-12-25-release-1.5.rst``
+   * - mutant draws, seeds 1 to 5
+     - e8d7371 to b51df70 at 8.333 ns; 7d6d45c at 7.142 ns
+     - sign-off mutants check
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-25-mutant-draws.rst``

@@ -1,21 +1,21 @@
 name,figure,value
-fre,bench_job_end_ns,705227
-fre,bench_job_start_ns,130694
+fre,bench_job_end_ns,623879
+fre,bench_job_start_ns,131554
 fre,bench_region_cycles,17142
-fre,cell_area_um2,1.03226e+06
+fre,cell_area_um2,1.04686e+06
 fre,core_area_um2,3.41239e+06
 fre,die_area_um2,3.49536e+06
 fre,die_aspect,1.60013
-fre,excepted_endpoints,19900
+fre,excepted_endpoints,19908
 fre,exceptions,23
-fre,hold_slack_ns,0.112724
-fre,max_delays_ns,68.333
-fre,period_ns,8.333
-fre,power_mw,40.2578
-fre,setup_slack_ns,0.362397
-fre,synth_cells,57235
-fre,timed_endpoints,42295
-fre,wire_length_um,4.75075e+06
+fre,hold_slack_ns,0.097703
+fre,max_delays_ns,67.142
+fre,period_ns,7.142
+fre,power_mw,46.7094
+fre,setup_slack_ns,0.162099
+fre,synth_cells,57754
+fre,timed_endpoints,42302
+fre,wire_length_um,4.80233e+06
 fre_eco1,bench_job_end_ns,705227
 fre_eco1,bench_job_start_ns,130694
 fre_eco1,bench_region_cycles,17142

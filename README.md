@@ -1,83 +1,86 @@
 # Boxthorn-FRE
 
-Boxthorn-FRE is the fiducial registration engine of the placement machine's board-camera ASIC. It takes 128 x 128 regions of interest from the frame-buffer block on a 64-bit pixel stream, finds each fiducial by normalised correlation against one of four stored templates, refines the peak to 1/256 pixel, samples 64 radial rays for the fiducial's edge and fits a circle to them. After the last region of a board it returns the scaled rigid or least-squares affine board transform. It is one flat block in IHP SG13G2 with seven SRAM macros, clocked at 120 MHz at the slow corner.
+Boxthorn-FRE is the fiducial registration engine of the placement machine's board-camera ASIC. It takes 128 x 128 regions of interest from the frame-buffer block on a 64-bit pixel stream, finds each fiducial by normalised correlation against one of four stored templates, refines the peak to 1/256 pixel, samples 64 radial rays for the fiducial's edge and fits a circle to them. After the last region of a board it returns the scaled rigid or least-squares affine board transform. It is one flat block in IHP SG13G2 with seven SRAM macros, clocked at 140 MHz at the slow corner from release 1.5. Release 1.4 is the 120 MHz part.
 
 ![routed block](runs/routed.png)
 
-The picture shows release 1.3's routed block: macro rows S, M and T, the court between rows S and M, and the fit cluster in the north-east. Release 1.4 keeps every cell of it in place. `runs/spares.png` marks its 47 spare-cell groups (red on clk, purple on pclk) over the cells of u_fit (orange), u_regs (blue) and u_ctrl (green), and `runs/eco2_cells.png` the nine spares that release 1.4 used (red) and the 23 nets it rerouted (orange) over u_regs and u_ctrl. `runs/placed.png` and `runs/congestion.png` show the placement and the routing density, and `runs/eco1_cells.png` where release 1.2's ECO put its new cells.
+The picture shows release 1.5's routed block: macro rows S, M and T, the court between rows S and M, and the fit cluster in the north-east. `runs/spares.png` marks its 47 spare-cell groups (red on clk, purple on pclk) over the cells of u_fit (orange), u_regs (blue) and u_ctrl (green). `runs/placed.png` and `runs/congestion.png` show the placement and the routing density. `runs/eco2_cells.png` and `runs/eco1_cells.png` show where the ECOs of releases 1.4 and 1.2 worked on their own bases.
 
 ## Status
 
 | release | commit | what changed | cells | power | setup, hold | run |
 |---|---|---|---|---|---|---|
-| 1.4 | 08303d9 | STATUS bit 4 SCORE_FAILED, a metal-only ECO on release 1.3's spare cells, base layers unchanged | 9 spares used, none added, removed, moved or resized | 40.26 mW | +0.362 ns, +0.113 ns | `runs/2026-12-25-release-1.4.rst` |
+| 1.5 | 7d6d45c | 140 MHz grade (7.142 ns): ECO 2 merged, re-implemented from synthesis with early macro clocks, same outline, pins and abstract | 57,761 synthesized, 752 spares | 46.71 mW at 140 MHz | +0.162 ns, +0.098 ns | `runs/2026-12-25-release-1.5.rst` |
+| 1.4 | 08303d9 | 120 MHz part (8.333 ns): STATUS bit 4 SCORE_FAILED, a metal-only ECO on release 1.3's spare cells, base layers unchanged | 9 spares used, none added, removed, moved or resized | 40.26 mW | +0.362 ns, +0.113 ns | `runs/2026-12-25-release-1.4.rst` |
 | 1.3 | 0dbe45b | release 1.2 merged into the sources, re-implemented from synthesis with 47 spare-cell groups, same outline, pins and abstract | 57,235 synthesized, 752 spares | 40.26 mW | +0.362 ns, +0.113 ns | `runs/2026-12-24-release-1.3.rst` |
 | 1.2 | 94b1381 | SCORE_MIN register and score failure, a functional ECO on release 1.1's routed database | 57,235 (714 added, 337 removed) | 38.94 mW | +0.185 ns, +0.109 ns | `runs/2026-12-24-release-1.2.rst` |
 | 1.1 | 4d20c07 | score unit at the rate of LANES, designed scan_en tree, fit region at 40%, same outline, pins and abstract | 57,050 | 38.81 mW | +0.453 ns, +0.110 ns | `runs/2026-12-24-release-1.1.rst` |
 | 1.0 | f6c3e99 | first signed-off block | 58,853 | 40.74 mW | +0.526 ns, +0.117 ns | `runs/2026-12-24-release.rst` |
 
-**Release 1.4** is commit 08303d9. It adds STATUS bit 4, SCORE_FAILED, set when a fiducial fails its score test (`doc/interface.rst`), as a metal-only ECO on release 1.3's routed database (`doc/plan.rst`, "ECO 2"): nine of release 1.3's spare cells, in groups g030 and g039, are rewired in Metal1 to Metal5 and their vias, and no cell is added, removed, moved or resized. The head sources stay release 1.3's, and the change lives as patches and a hand-written edit in `eco/eco2/`, signed off as the level `fre_eco2`. The base-layer fingerprint of its GDS equals release 1.3's recorded one, and the masks of Metal1 to Metal5 and Via1 to Via4 change. At release 1.4, `make signoff SIGNOFF_ARGS=--record` in a new clone of e2046da beside the locked limits, from an empty build folder, rebuilt release 1.3 and gave **SIGNOFF PASS** at `fre`; its ECO half stopped in the tap proof. With the tap queries narrowed (d4d2341, which changes only `eco/`, `tools/eco_taps.py` and documents), `make signoff_eco2 SIGNOFF_ARGS=--record` in the same clone and build folder rebuilt the ECO and gave **SIGNOFF PASS** at `fre_eco2`, with every own check passing; 08303d9 adds only a record script (`runs/2026-12-25-release-1.4.rst`). Then a whole `make signoff SIGNOFF_ARGS=--record` at 08303d9, in a new clone beside the locked limits from an empty build folder, gave **SIGNOFF PASS** at both `fre` and `fre_eco2` with every own check passing, in 118 minutes. New paths meet setup by +1.287 ns or more and hold by +0.283 ns or more, and every other figure is release 1.3's.
+**Release 1.5** is commit 7d6d45c, the 140 MHz grade. It merges release 1.4's SCORE_FAILED into the RTL, model, cases, design description and testbench, and re-implements the block from synthesis at 7.142 ns on release 1.0's outline, pin file, supply pins and macro places (`doc/plan.rst`, "Release 1.5"). Each macro is clocked early from an earlier point of the clock tree, and the routed repair extracts at the sign-off's slow corner; the trial that found both is `runs/2026-12-25-trial-140mhz.rst`. The bridge now ends an APB access only when its handshake with the core is idle, so an access takes 8 to 10 pclk cycles. At that commit a from-empty `make signoff SIGNOFF_ARGS=--record`, in a new clone beside the locked limits, rebuilt synthesis to GDS and the views, passed every own check and gave **SIGNOFF PASS** for `fre` (30 passed) in 94 minutes, beside a CI run and five mutant draws (`runs/2026-12-25-release-1.5.rst`). The targets below are release 1.5's figures from that run, at the clock named in each row.
 
-**Release 1.3** is commit 0dbe45b, the base of release 1.4. It merges release 1.2's change (SCORE_MIN and its failure rule) into the RTL, model, cases, design description and testbench, re-implements the block from synthesis at release 1.0's outline, pin file, supply pins and macro places, and designs in 47 groups of spare cells so that a later fix can be made in metal alone (`doc/plan.rst`, "Spare cells"). The merged RTL is release 1.2's patched RTL exactly, and the testbench differs from its patched copy in the case path alone (`runs/2026-12-24-release-1.3.rst`). At that commit a from-empty `make signoff SIGNOFF_ARGS=--record`, in a new clone beside the locked limits with an empty build folder, rebuilt synthesis to GDS and the hand-off views, passed every own check and gave **SIGNOFF PASS** for `fre` in 104 minutes. The targets below are release 1.3's figures from that run unless a row or the last column names release 1.4.
+**Release 1.4** is commit 08303d9, the 120 MHz part. It added SCORE_FAILED as a metal-only ECO on release 1.3's routed database, signed off as the level `fre_eco2` beside `fre` by a from-empty run at that commit (`runs/2026-12-25-release-1.4.rst`). Release 1.5 retired that level from the head, with its patches, edit, checks and make targets, and release 1.4 stays buildable from its own commit.
+
+**Release 1.3** is commit 0dbe45b, the base of release 1.4. It merges release 1.2's change (SCORE_MIN and its failure rule) into the RTL, model, cases, design description and testbench, re-implements the block from synthesis at release 1.0's outline, pin file, supply pins and macro places, and designs in 47 groups of spare cells so that a later fix can be made in metal alone (`doc/plan.rst`, "Spare cells"). The merged RTL is release 1.2's patched RTL exactly, and the testbench differs from its patched copy in the case path alone (`runs/2026-12-24-release-1.3.rst`). At that commit a from-empty `make signoff SIGNOFF_ARGS=--record`, in a new clone beside the locked limits with an empty build folder, rebuilt synthesis to GDS and the hand-off views, passed every own check and gave **SIGNOFF PASS** for `fre` in 104 minutes. 
 
 **Release 1.2** is commit 94b1381, the design that shipped before release 1.3. It added SCORE_MIN to release 1.1 as a functional ECO on release 1.1's routed database, signed off as the level `fre_eco1` by a from-empty run at that commit (`runs/2026-12-24-release-1.2.rst`). Release 1.3 retired that level from the head, with its patches and make targets, and release 1.2 stays buildable from its own commit.
 
 **Release 1.1** is commit 4d20c07, signed off by a from-empty run at that commit (`runs/2026-12-24-release-1.1.rst`). Release 1.0 stays buildable from f6c3e99, and its records stay in `runs/`.
 
-An earlier release's sign-off is its recorded run at its commit, beside the limits of its time. A repeat of it beside a later lock fails the lock check alone, because the lock has changed since (the testbench left it for release 1.3, and `signoff/fre_eco1.limits.toml` with the level).
+An earlier release's sign-off is its recorded run at its commit, beside the limits of its time. A repeat of it beside a later lock fails the lock check alone, because the lock has changed since (the testbench left it for release 1.3 and came back merged at release 1.5, `signoff/fre_eco1.limits.toml` and `signoff/fre_eco2.limits.toml` left with their levels, and release 1.5 changed the clock).
 
 Every release keeps release 1.0's outline, pin file, supply pins and macro places, because the frame-buffer block and the chip floorplan were built against them. The sign-off holds the pin file and the abstract's outline, pins and obstructions equal to the committed copies of release 1.0's (`views/`).
 
-| target | specification | measured | source |
-|---|---|---|---|
-| cycles from a region's first beat to its fiducial beat | at most 20,000 (budget 17,843) | 17,142 | bench workload, sign-off goal |
-| coarse passes of a search | exactly 72 cycles apart at seven lanes | every pair in the +pins runs (396 in test=workload) | `tb/fre_pace.sv` |
-| core clock at the slow corner, OCV 5% | 8.333 ns | setup slack +0.362 ns (release 1.1: +0.453 ns, release 1.2: +0.185 ns) | sign-off |
-| hold at the slow, typical and fast corners | met | hold slack +0.113 ns, also in shift at the fast corner | sign-off |
-| APB clock, scan shift | 20 ns, 40 ns | met in both modes, scan_en timed as a tester input in shift | sign-off |
-| die outline, fixed at release 1.0 | 3,494,000 to 3,497,000 um² | 3,495,361 um² (2,364.96 x 1,477.98 um) | sign-off goal, floorplan check |
-| die aspect (width / height) | 1.59 to 1.61 | 1.6001 | sign-off goal |
-| utilisation at the outline, spares counted | at most the 52.1% that fixed it | 52.109% (51.759% without the spares; 54.5% routed) | floorplan check, sign-off |
-| size | planned 33,000 cells, at most 66,000 | 57,235 synthesized cells at LANES = 7 | sign-off |
-| power, typical corner, workload | estimate | 40.26 mW | sign-off |
-| static IR drop per rail | at most 3% | VDD 0.060%, VSS 0.043% | sign-off |
-| register-file read and bypass | one cycle, address register to operand register | one cycle, every endpoint meets setup | sign-off |
-| register file within 450 um of its operand flops | every entry flop | 325.6 um at worst, routed | `scripts/check_regfile_distance.py` |
-| scan chains, clk chains balanced within 10% | 8 chains | 5 x 1,067 and 2 x 1,066 on clk, 92 on pclk, spare flops included, all shift | floorplan check, scan shift simulation |
-| scan_en tree | kept out of repair, hold met by its own delay | 1,103 buffers, 5 to 6 levels, 7.1 ns at slow, hold +1.01 ns at fast | `make scan_enable_report` |
-| spare cells | groups of 12 cells and 3 tie cells, every logic cell within 200 um of a group (120 um in u_fit, u_regs, u_ctrl) | 47 groups, 752 cells, 11,939 um²; reach 335 um and 218 um (listed miss) | `scripts/check_spares.py` |
-| results bit-exact to the model | every beat | every beat of 12 bench runs, on the RTL and the synthesized and routed netlists | sign-off bench and gate simulation |
-| routed netlist equal to the RTL | proved | proved in functional mode, every register and output, spare flops unread | `make equiv_routed` |
-| coverage of lines and branches | at least 90% | 99.3% lines, 98.8% branches | sign-off |
-| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | sign-off |
-| DRC and LVS | clean | clean (main and extra rules; SRAMs are the kit's black boxes) | sign-off |
-| hand-off views | agree with sign-off | every port within 3.8 ps of the routed design at both corners (tolerance 10 ps) | `make views` |
-| release 1.4: cells of release 1.3 | none added, removed, moved or resized; at most 200 nets rerouted | none added, removed, moved or resized; 23 nets rerouted | sign-off frozen check and goals at `fre_eco2` |
-| release 1.4: base layers | release 1.3's | fingerprint 047352cd… equal; Metal1 to Metal5 and Via1 to Via4 change | `make ECO=eco2 eco_fingerprint` |
-| release 1.4: routed netlist against the patched RTL | proved | proved in functional mode, every register and output | `make ECO=eco2 eco_checks`, sign-off equiv and rtl at `fre_eco2` |
-| release 1.4: new paths | setup and hold met at every corner in both modes | worst setup +1.287 ns (the read term into ack_rdata[4]) and +1.613 ns (the set term from the score compare) at the slow corner, worst hold +0.283 ns at the fast corner | `make ECO=eco2 eco_new_paths` |
-| release 1.4: spares left | | 602 of 611 spare cells, 45 groups untouched | `scripts/check_spares.py` |
+Each figure below was measured at the clk period in its fourth column: 7.142 ns for release 1.5, 8.333 ns for release 1.4's rows.
 
-The block is flat, so there is no flat timing across a hierarchy to check. The SDC sets no clock-path slew limit, so no own clock-slew measurement is needed. The sign-off's clocks check reads 59 ps at the clock pins against its 150 ps.
+| target | specification | measured | clk | source |
+|---|---|---|---|---|
+| cycles from a region's first beat to its fiducial beat | at most 20,000 (budget 17,843) | 17,142 (122 us) | 7.142 ns | bench workload, sign-off goal |
+| coarse passes of a search | exactly 72 cycles apart at seven lanes | every pair in the +pins runs | 7.142 ns | `tb/fre_pace.sv` |
+| core clock at the slow corner, OCV 5%, uncertainty 0.25 ns setup and 0.05 ns hold | 7.142 ns (140 MHz) | setup slack +0.162 ns, a macro read (release 1.4 at 8.333 ns: +0.362 ns) | 7.142 ns | sign-off |
+| hold at the slow, typical and fast corners | met | hold slack +0.098 ns at the fast corner, in both modes +0.098 ns or more | 7.142 ns | sign-off |
+| APB clock, scan shift | 20 ns, 40 ns | met in both modes, scan_en timed as a tester input in shift | 7.142 ns | sign-off |
+| die outline, fixed at release 1.0 | 3,494,000 to 3,497,000 um² | 3,495,361 um² (2,364.96 x 1,477.98 um) | | sign-off goal, floorplan check |
+| die aspect (width / height) | 1.59 to 1.61 | 1.6001 | | sign-off goal |
+| synthesized cells, spares and macros | at most 56% of the core (the outline's 52.11% stays its record) | 52.166% (51.816% without the spares) | 7.142 ns | floorplan stage and check |
+| every placed cell of the routed design and the macros | at most 59% of the core | 54.946% (release 1.4: 54.5%) | 7.142 ns | routed check |
+| size | planned 33,000 cells, at most 66,000 | 57,761 synthesized cells at LANES = 7 | 7.142 ns | sign-off |
+| power, typical corner, workload | estimate | 46.71 mW (release 1.4: 40.26 mW at 8.333 ns) | 7.142 ns | sign-off |
+| static IR drop per rail | at most 3% | VDD 0.09%, VSS 0.08% | 7.142 ns | sign-off |
+| register-file read and bypass | one cycle, address register to operand register | one cycle, every endpoint meets setup | 7.142 ns | sign-off |
+| register file within 450 um of its operand flops | every entry flop | 323.9 um at worst, routed | | `scripts/check_regfile_distance.py` |
+| macros clocked early | each by what its read needs | 0 to 0.65 ns ahead of the capture registers; no macro or capture register on a port path | 7.142 ns | `build/flow/macro_clocks.rpt`, `make macro_port_check_routed` |
+| scan chains, clk chains balanced within 10% | 8 chains | 1 x 1,066 and 6 x 1,067 on clk, 92 on pclk, spare flops included, all shift | | floorplan check, scan shift simulation |
+| scan_en tree | kept out of repair, hold met by its own delay | 1,104 buffers, 5 to 6 levels, 2.74 to 6.49 ns at slow, hold +0.93 ns at fast | | `make scan_enable_report` |
+| spare cells | groups of 12 cells and 3 tie cells, every logic cell within 200 um of a group (120 um in u_fit, u_regs, u_ctrl) | 47 groups, 752 cells, 11,939 um²; reach 338.5 um and 234.8 um (listed miss) | | `scripts/check_spares.py` |
+| results bit-exact to the model | every beat | every beat of 12 bench runs, on the RTL and the synthesized and routed netlists | 7.142 ns | sign-off bench and gate simulation |
+| routed netlist equal to the RTL | proved | proved in functional mode, every register and output, spare flops unread | | `make equiv_routed` |
+| coverage of lines and branches | at least 90% | 99.4% lines, 98.9% branches | 7.142 ns | sign-off |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (default draw); seed 1 25 of 30 (listed miss), seeds 2 to 5 meet both bars | 7.142 ns | sign-off |
+| DRC and LVS | clean | clean (main and extra rules; SRAMs are the kit's black boxes), antenna clean | | sign-off |
+| hand-off views | agree with sign-off | every port within 3.6 ps of the routed design at both corners (tolerance 10 ps) | 7.142 ns | `make views` |
+| release 1.4: cells of release 1.3 | none added, removed, moved or resized; at most 200 nets rerouted | none added, removed, moved or resized; 23 nets rerouted | 8.333 ns | release 1.4 run |
+| release 1.4: new paths | setup and hold met at every corner in both modes | worst setup +1.287 ns, worst hold +0.283 ns | 8.333 ns | release 1.4 run |
+
+The block is flat, so there is no flat timing across a hierarchy to check. The SDC sets no clock-path slew limit, so no own clock-slew measurement is needed. The sign-off's clocks check reads 74 ps at the clock pins against its 150 ps.
 
 ### Open
 
-- The spare groups miss their reach bounds. 47 groups fill the room below the 52.1% utilisation that fixed the outline, and they reach every logic cell within 335 um and every cell of u_fit, u_regs and u_ctrl in their planned zones within 218 um, against 200 um and 120 um. The planner's cover needs 103 groups for the bounds, which would take the utilisation to 52.5%. The spare check prints the bounds as a known miss and holds the plan's reach (`doc/plan.rst`, "Spare cells").
-- Setup at the slow corner reads +0.362 ns against release 1.1's +0.453 ns. The worst paths run from the fit's MAC result address at the east end of the register file's 32 slice columns to the operand flops of bits 0 to 5 at the west end, a register-file path as release 1.1's worst was. The score compare keeps +1.40 ns (`runs/2026-12-24-release-1.3.rst`).
-- The SCORE_MIN bench's `idle_units` run, which probes the edge sampler's and the fit's start handshakes, runs from make (`make score_bench`, in CI and before sign-off) and not in the sign-off command, because the sign-off's mutant runs flatten the modules that its probes bind into. Its presetn and cut-write runs are an extra bench of the sign-off.
-- The request guard of `fre_regs`, which refuses an APB request raised before a core reset, is reached by no legal stimulus: at the shortest rst_n that the interface allows the request is withdrawn before the core leaves reset. `tests/guard/fre_guard_tb.sv` drives shorter pulses, labelled as outside the interface, and reaches the guard for pulses up to 59.0 ns (at every phase up to 38.0 ns, against the 80 ns minimum). It fails on three removals of the guard (`make guard_bench_selftest`) and runs in CI, before sign-off and as an extra bench of both levels. The sign-off's mutant draw holds no mutant that removes the guard, so its figures did not change. In 1,108 of its points, all with pulses of 17.5 ns or less, a write is answered with PSLVERR and still performed; the bench counts that case outside the interface and does not fail on it.
+- The spare groups miss their reach bounds. The 47 groups reach every logic cell within 338.5 um and every cell of u_fit, u_regs and u_ctrl in their planned zones within 234.8 um, against 200 um and 120 um. The planner's cover needs about 103 groups for the bounds. The spare check prints the bounds as a known miss and holds the plan's reach (`doc/plan.rst`, "Spare cells").
+- With seed 1 the sign-off's mutant check catches 25 of 30 at release 1.5, below the bar of 26. Seeds 2 to 5 reach both bars after the SCORE_MIN bench's runs `tiled`, `boards`, `apb_release` and `reset_access` were added for their survivors. Seed 1's five survivors left change nothing that a test at the pins was found to show, each with its reason in `runs/2026-12-25-mutant-draws.rst`. The signed-off figures are those of the default draw.
+- `+test=resets` of the locked testbench fails in the project's four-state simulator ("first write after rst_n answered PSLVERR but took effect") and passes in Verilator, where the sign-off runs it. The run reads two fine template words that it never wrote; the SRAM model returns X for them in four states, and the bench's `!=` and `==` compares turn that X into a failure. The write itself is refused, and no RTL register is involved. This is a fault of the locked testbench (`runs/2026-12-25-release-1.5.rst`, "Carried test items").
+- An APB access takes 8 to 10 pclk cycles from release 1.5 (5 to 8 before), because the bridge answers only once its handshake with the core is idle. Without that the locked bench's MBIST sweep failed at 7.142 ns. `doc/interface.rst` states the new length.
+- The SCORE_MIN bench's `idle_units` run, which probes the edge sampler's and the fit's start handshakes, runs from make (`make score_bench`, in CI and before sign-off) and not in the sign-off command, because the sign-off's mutant runs flatten the modules that its probes bind into. Its other runs are an extra bench of the sign-off.
+- The request guard of `fre_regs`, which refuses an APB request raised before a core reset, is reached by no legal stimulus. `tests/guard/fre_guard_tb.sv` drives shorter rst_n pulses, labelled as outside the interface, and reaches the guard for pulses up to 59.5 ns (at every phase up to 38.5 ns, against the 80 ns minimum). It fails on three removals of the guard (`make guard_bench_selftest`) and runs in CI, before sign-off and as an extra bench of the sign-off. In 1,175 of its points, all with pulses of 18.0 ns or less, a write is answered with PSLVERR and still performed; the bench counts that case outside the interface and does not fail on it.
 - The four-state reset check sees a lost SCORE_MIN reset only through the X check of SCORE_MIN's read data, because an unknown score compare takes the passing branch in the RTL.
-- Release 1.4 remakes all five signal metals and their vias, because the router rerouted the 23 touched nets on every layer. No layer was held.
-- After release 1.4, over the 45 untouched groups, 28 cells of the dense zones lie beyond the plan's reach of 221.2 um (worst 238.0 um, in u_regs). The spare check reports this and does not fail on it.
-- `+test=resets` of the testbench fails in the project's simulator on release 1.3's RTL and bench ("first write after rst_n answered PSLVERR but took effect", with apb_prdata unknown), and passes in Verilator, where the sign-off runs it. This was not traced.
-- With any other seed than the default the sign-off's mutant check may draw differently; with seed 3 it caught 24 of 30, below the bar of 26. The signed-off figures are those of the default draw.
-- The sign-off's `rtl` check compares the routed netlist with the RTL register by register. It rests 829 of 24,171 compare points (lane accumulator bits) on random runs, which it passes with a note. That is the sign-off's own verdict and is left as it is. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full in functional mode, and the sign-off's `equiv` check proves the routed netlist equal to the synthesized one.
+- The sign-off's `rtl` check compares the routed netlist with the RTL register by register. It rests 864 of 24,174 compare points (lane accumulator bits) on random runs, which it passes with a note. That is the sign-off's own verdict and is left as it is. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full in functional mode, and the sign-off's `equiv` check proves the routed netlist equal to the synthesized one.
 - The density rules were not run, and the block ships without metal fill. The locked limits hold no density deck, because the chip's fill and its density check cover the block (`doc/integration.rst`).
 - The IR drop treats every TopMetal1 pin shape as an ideal supply, so it leaves out the chip's bumps and TopMetal2 grid.
 - Three of the 30 mutants (two of the 20 in control) are caught only by the pin-level bench, which the sign-off counts but leaves out under `signoff run --release`.
 - Scan mode passes rst_n and presetn straight to the flops. The sign-off's crossings check takes the tester's steady resets in shift mode on their written reason and does not verify them.
+- The register-file changes that the plan allowed for 140 MHz (write enables and bypass selects a cycle early, duplicated read addresses) were built on the side and measured at placement, and are not in the RTL, because the block closes without them (`runs/2026-12-25-trial-140mhz.rst`).
 
-No check of the sign-off fails at either level, so `tb/pending` is empty and there is no `signoff/pending`. `doc/integration.rst` lists every open item with its figure and reason.
+No check of the sign-off fails, so `tb/pending` is empty and there is no `signoff/pending`. `doc/integration.rst` lists every open item with its figure and reason.
 
 ## Layout of the repository
 
@@ -101,10 +104,10 @@ No check of the sign-off fails at either level, so `tb/pending` is empty and the
 
 The project needs the installed tools listed in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 and the sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 PDK is read from `$PDK_ROOT`.
 
-- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) at `fre` beside the flow through placement, which is held to the floorplan and scan targets and the area budget, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro, an open supply pin or a macro or capture register on a port path, and is followed by the spare check, the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the SCORE_MIN bench with the runs that answer the seed 1 to 5 mutant draws, the request-guard bench, the search unit bench at 7 to 12 lanes, the ECO tools' tap proof and used-spares check on the placed layout, and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail, and so do the GDS fingerprint's compare and mask list. Its run time is in the release record.
+- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) at `fre` beside the flow through placement, which is held to the floorplan and scan targets and the area budget, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro, an open supply pin or a macro or capture register on a port path, and is followed by the spare check, the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the SCORE_MIN bench with the runs that answer the seed 1 to 5 mutant draws, the request-guard bench, the search unit bench at 7 to 12 lanes, the ECO tools' tap proof and used-spares check on the placed layout, and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail, and so do the GDS fingerprint's compare and mask list. It took 15 minutes in a clean clone with an empty HOME at 7d6d45c, beside a sign-off run on the same machine.
 - `make bench` runs the testbench alone.
 - `make place` runs synthesis to detailed placement, the spare cells' stage included. Each stage saves a database under `build/flow/` and is redone only when the content of its inputs changes.
-- `make signoff` rebuilds the layout to GDS and the views, writes the GDS fingerprint, runs the project's own checks (floorplan and scan targets, routed area budget, register-file distance, macro port paths, the spare check on the routed layout, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check, SCORE_MIN bench, and the ECO tools' tap proof and used-spares check on the routed layout) and then the whole sign-off command at `fre`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Its run time is in the release record.
+- `make signoff` rebuilds the layout to GDS and the views, writes the GDS fingerprint, runs the project's own checks (floorplan and scan targets, routed area budget, register-file distance, macro port paths, the spare check on the routed layout, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check, SCORE_MIN bench, and the ECO tools' tap proof and used-spares check on the routed layout) and then the whole sign-off command at `fre`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it took 94 minutes at 7d6d45c, most of it the sign-off's DRC, beside other runs on the same machine.
 - `make timing_classes` sorts every endpoint within 1.5 ns of failing at placement, after the clock tree and after routing by class, and `make unit_area` gives the routed cells and area by unit. `build/flow/macro_clocks.rpt` gives each macro's early clock.
 - `make spare_check` and `make spare_check_routed` check the spare groups of the placed and the routed layout, and `make spare_check_selftest` sees the check fail on four broken layouts.
 - `make score_bench` runs the SCORE_MIN bench in Verilator and in the simulator, and `make score_bench_selftest` sees each of its runs fail on a copy of the RTL with one line changed.
