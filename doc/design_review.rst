@@ -262,7 +262,7 @@ The change of release 1.3 (ECO 1 merged into the sources, the block re-implement
 Release 1.4
 -----------
 
-The change of release 1.4 (ECO 2, STATUS bit 4 SCORE_FAILED made in metal alone on release 1.3's spare cells, see "ECO 2" under "ECO procedure" in ``plan.rst``) was reviewed once before any change, against the requirements, the plan and the built design's sources and records. Its ids are the review's own. The covering runs are those of the release 1.4 sign-off run (``runs/2026-12-25-release-1.4.rst``). Bench runs of the patched bench are named by their plusargs in the patched design description (``eco/eco2/design.patch``).
+The change of release 1.4 (ECO 2, STATUS bit 4 SCORE_FAILED made in metal alone on release 1.3's spare cells, see "ECO 2" under "ECO procedure" in ``plan.rst``) was reviewed once before any change, against the requirements, the plan and the built design's sources and records. Its ids are the review's own. The covering runs are those of the release 1.4 sign-off run (``runs/2026-12-25-release-1.4.rst``). Bench runs of the patched bench are named by their plusargs in the patched design description. The make targets named below are those of release 1.4's commit, 08303d9, where the level and its patches still stand.
 
 .. list-table:: Review of the release 1.4 change
    :header-rows: 1

@@ -333,7 +333,7 @@ The bench holds every full-rate region to 17,800 cycles, release 1.0's budget, w
 ECO procedure
 -------------
 
-A functional change after a release is made as an ECO on that release's routed database, so that everything the change does not need stays exactly as signed off. The base of the next ECO is release 1.3's routed database (``build/flow/route/final.odb``) and its GDS (``build/flow/final/fre_top.gds``). Release 1.3 carries groups of FIXED spare cells (instance names ``spare_gNNN_*``) with their own tie-low cells, so that the next fix can be made in metal alone.
+A functional change after a release is made as an ECO on that release's routed database, so that everything the change does not need stays exactly as signed off. The base of the next ECO is release 1.5's routed database (``build/flow/route/final.odb``) and its GDS (``build/flow/final/fre_top.gds``). Release 1.3 carries groups of FIXED spare cells (instance names ``spare_gNNN_*``) with their own tie-low cells, so that the next fix can be made in metal alone.
 
 Files and targets
 ~~~~~~~~~~~~~~~~~
@@ -419,7 +419,7 @@ Base-layer fingerprint
 
 ``scripts/gds_fingerprint.py`` prints the SHA-256 of a GDS file and a fingerprint of its base layers. The base layers are every layer of the kit's layer table (``sg13g2.lyp``, read from the PDK) that is not a metal, via, top metal or top via, nor a pin, text or label purpose. On the block these are Activ, GatPoly, Cont, NWell, pSD, SRAM, DigiBnd, the diode recognition layer and the die boundary. Each layer of the flattened top cell is merged in tiles of 200 um from the origin and hashed over its sorted polygons, so the fingerprint does not depend on cell hierarchy or shape order. ``compare`` takes a GDS or a recorded fingerprint as reference and fails when any base layer differs, with the area and place of the first difference. It reads the block in about two minutes.
 
-A metal-only ECO's ``eco_fingerprint`` must match release 1.3's GDS exactly. ``make fingerprint_selftest`` builds two rows of the kit's cells and must see the compare fail on a copy with one cell moved by one site, and ``make fingerprint_metal_selftest`` must see it pass on a copy with a Metal3 box added and on a flattened copy. ``FINGERPRINT_GDS`` runs both on a block's GDS instead.
+A metal-only ECO's ``eco_fingerprint`` must match the base release's GDS exactly (release 1.5's fingerprint is written by ``make fingerprint`` in its release run). ``make fingerprint_selftest`` builds two rows of the kit's cells and must see the compare fail on a copy with one cell moved by one site, and ``make fingerprint_metal_selftest`` must see it pass on a copy with a Metal3 box added and on a flattened copy. ``FINGERPRINT_GDS`` runs both on a block's GDS instead.
 
 Hand-written edit on proved taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,7 +441,7 @@ A copied-cone ECO's sign-off level takes the [frozen] table from ``eco/NAME/froz
 - the register set search held to two rounds, which needs an ECO whose proof took more than two
 - the routed proof on the netlist with one AND gate turned into an OR gate
 - the scan shift with two neighbouring flops of a chain swapped, two new flops where they follow each other and otherwise a new flop (a spare taken) and the one before it
-- the tap proof with the set term's query pointed at a wrong net, which must leave that tap with no candidate
+- the tap proof with a tap's query pointed at a wrong net, which must leave that tap with no candidate (``tests/eco/``: the START tap asked for its inverse)
 - the spare check with a used spare's pin on another net, a used spare left out of the report, and a report line naming no spare
 
 ECO 1
@@ -510,4 +510,4 @@ The sign-off times the slow corner with 12% more capacitance than the kit's extr
 Register file and sequencer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the macros clocked early and the repair on the sign-off's corner, the register-file read and bypass, the write decode and entry clock-gate enables, and the sequencer's read-address and issue paths all meet at 7.142 ns (``runs/2026-12-25-trial-140mhz.rst``). The read stays one cycle from the read-address register through the 32-way multiplexer and the bypass into the operand register, and the RTL is release 1.4's merged RTL. The precomputed selects and duplicated registers that the plan allowed were not needed.
+With the macros clocked early and the repair on the sign-off's corner, the register-file read and bypass, the write decode and entry clock-gate enables, and the sequencer's read-address and issue paths all meet at 7.142 ns (``runs/2026-12-25-trial-140mhz.rst``). The read stays one cycle from the read-address register through the 32-way multiplexer and the bypass into the operand register, and the fit cluster's RTL is release 1.4's merged RTL. The precomputed selects and duplicated registers that the plan allowed were not needed.

@@ -48,6 +48,8 @@ The sign-off summary:
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS fre: 30 passed; not applicable: frozen, levels, faults, record
 
+The GDS's base-layer fingerprint, which the next metal-only ECO must keep, is 610bb366d1fbb829483696b6a0f96eb1c8913e683e7d7bd1b76c08efc7884887 over 9 layers (``make fingerprint``).
+
 The own checks before it, in part:
 
 .. code-block:: text
