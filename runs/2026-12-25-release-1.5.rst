@@ -190,6 +190,9 @@ Release 1.4's figures are those of its release run at 8.333 ns (release 1.3's la
    * - clock skew (ns)
      - 0.190
      - 0.316
+   * - static drop per rail (%)
+     - VDD 0.060, VSS 0.043
+     - VDD 0.09, VSS 0.08
    * - clock insertion at the registers, clk, slow (ns)
      - 1.628
      - 1.598
