@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Where the sign-off power of the routed design goes, by group and by unit."""
-
 import argparse
 import collections
 import csv
@@ -287,11 +285,10 @@ def breakdown(folder, def_path):
     # CLOCK TREES
     # Leaf buffers are split by the units of the registers, gates and macros on their outputs.
     # Buffers behind a clock gate belong to the clk tree as well.
-    clock_rows = {}
     leaf_split = collections.defaultdict(float)
+    gates = [name for name in components if netlist.kind(name) == "gate"]
     for port, row in (("clk", "clk tree"), ("pclk", "pclk tree")):
         buffers = trace_tree(netlist, port, lambda instance: instance not in share and "." not in instance)
-        gates = [name for name, kind in ((n, netlist.kind(n)) for n in components) if kind == "gate"]
         if port == "clk":
             for gate in gates:
                 for net in netlist.drives[gate]:
@@ -300,7 +297,6 @@ def breakdown(folder, def_path):
                             more = trace_tree_from(netlist, instance)
                             buffers.update({name: None for name in more if name not in buffers})
         for name in buffers:
-            clock_rows[name] = row
             share[name] = [(row, "logic", 1.0)]
             sinks = collections.Counter()
             for net in netlist.drives[name]:
@@ -359,7 +355,7 @@ def breakdown(folder, def_path):
         power = rows[name][4] * 1e3
         for row, column, weight in parts:
             table[row][column] += power * weight
-    return figures, rows, table, leaf_split, counts, total_mw, netlist
+    return figures, rows, table, leaf_split, counts, total_mw
 
 
 def trace_tree_from(netlist, start):
@@ -461,7 +457,7 @@ def main():
     parser.add_argument("--out", type=Path)
     args = parser.parse_args()
     try:
-        lines, passed = report(*breakdown(args.signoff, args.def_file)[:6])
+        lines, passed = report(*breakdown(args.signoff, args.def_file))
     except (Failure, OSError) as error:
         print(f"POWER BREAKDOWN FAIL: {error}")
         return 1

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Duty of the units, clock gates and memories over the job window of the workload run."""
-
 import argparse
 import collections
 import re
