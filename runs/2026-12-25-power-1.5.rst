@@ -9,7 +9,7 @@ Runs
 Two runs made the figures below.
 
 - Power: the release 1.5 sign-off run at commit 7d6d45c, its ``report.json`` and ``power/instances.tsv`` (every leaf instance of the routed design at the typical corner, with the activity of the workload run between ``job_start_ns`` 131,554.1 and ``job_end_ns`` 623,878.7), read with the routed DEF of the same run by ``scripts/power_breakdown.py`` (``make power_breakdown``).
-- Duty: the pin-level bench (``tb/fre_tb.sv`` with its probes, pacing and fetch files) with ``+test=workload +pins +period_ns=7.142``, built in Verilator with the duty probes of ``tests/power/fre_duty_probes.sv`` at commit 18215ee (``make duty``). Its RTL equals 7d6d45c's except for a scan_en port on the score, edge, register, result, memory-test and three memory wrapper modules, which nothing in them reads. The run printed ``BENCH PASS`` and the same job window, ``job_start_ns 131554.1`` and ``job_end_ns 623878.7``, 68,934 clk cycles. Clock gates are weighted by the flops they clock in release 1.5's synthesized netlist.
+- Duty: the pin-level bench (``tb/fre_tb.sv`` with its probes, pacing and fetch files) with ``+test=workload +pins +period_ns=7.142``, built in Verilator with the duty probes of ``tests/power/fre_duty_probes.sv`` at commit 18215ee. ``make duty duty_selftest`` from an empty build folder at that commit built it in 13.5 minutes and gave the same table. Its RTL equals 7d6d45c's except for a scan_en port on the score, edge, register, result, memory-test and three memory wrapper modules, which nothing in them reads. The run printed ``BENCH PASS`` and the same job window, ``job_start_ns 131554.1`` and ``job_end_ns 623878.7``, 68,934 clk cycles. Clock gates are weighted by the flops they clock in release 1.5's synthesized netlist.
 
 Both tables were made with the release's own folders passed in (``POWER_SIGNOFF``, ``POWER_DEF`` and ``DUTY_NETLIST``).
 
