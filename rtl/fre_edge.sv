@@ -2,6 +2,7 @@
 module fre_edge (
     input  logic             clk,
     input  logic             rst_sync_n,
+    input  logic             scan_en,
 
     // CONTROL
     input  logic             start,

@@ -2,6 +2,7 @@
 module fre_mbist (
     input  logic        clk,
     input  logic        rst_sync_n,
+    input  logic        scan_en,
     input  logic        mbist_start,     // asynchronous pin
     input  logic        engine_idle,
     output logic        mbist_busy,

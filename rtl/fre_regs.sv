@@ -2,6 +2,7 @@
 module fre_regs (
     input  logic             clk,
     input  logic             rst_sync_n,
+    input  logic             scan_en,
 
     // APB REQUEST
     input  logic             req,

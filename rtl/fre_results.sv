@@ -2,6 +2,7 @@
 module fre_results (
     input  logic        clk,
     input  logic        rst_sync_n,
+    input  logic        scan_en,
 
     // RESULT BEATS
     input  logic        beat_valid,

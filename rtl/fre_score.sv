@@ -4,6 +4,7 @@ module fre_score #(
 ) (
     input  logic               clk,
     input  logic               rst_sync_n,
+    input  logic               scan_en,
 
     // CORRELATOR
     input  logic               search_begin,

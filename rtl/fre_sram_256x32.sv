@@ -2,6 +2,7 @@
 module fre_sram_256x32 (
     input  logic        clk,
     input  logic        scan_mode,
+    input  logic        scan_en,
 
     // FUNCTIONAL PORT
     input  logic        men,

@@ -136,6 +136,7 @@ module fre_top #(
     fre_regs u_regs (
         .clk             (clk),
         .rst_sync_n      (rst_sync_n),
+        .scan_en         (scan_en),
         .req             (req),
         .req_write       (req_write),
         .req_addr        (req_addr),
@@ -374,6 +375,7 @@ module fre_top #(
     ) u_score (
         .clk            (clk),
         .rst_sync_n     (rst_sync_n),
+        .scan_en        (scan_en),
         .search_begin   (search_begin),
         .search_fine    (search_fine),
         .template_valid (template_valid),
@@ -410,6 +412,7 @@ module fre_top #(
     fre_edge u_edge (
         .clk         (clk),
         .rst_sync_n  (rst_sync_n),
+        .scan_en     (scan_en),
         .start       (edge_start),
         .center_x    (ray_center_x),
         .center_y    (ray_center_y),
@@ -465,6 +468,7 @@ module fre_top #(
     fre_results u_results (
         .clk        (clk),
         .rst_sync_n (rst_sync_n),
+        .scan_en    (scan_en),
         .beat_valid (beat_valid),
         .beat_ready (beat_ready),
         .beat_data  (beat_data),
@@ -495,6 +499,7 @@ module fre_top #(
     fre_mbist u_mbist (
         .clk          (clk),
         .rst_sync_n   (rst_sync_n),
+        .scan_en      (scan_en),
         .mbist_start  (mbist_start),
         .engine_idle  (!job_busy && regs_idle),
         .mbist_busy   (mbist_busy),
@@ -521,6 +526,7 @@ module fre_top #(
     fre_sram_512x64 u_bank0 (
         .clk       (clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (ingest_bank_men[0] | corr_bank_men[0] | edge_bank_men[0]),
         .wen       (ingest_bank_wen),
         .ren       (ingest_bank_ren | corr_bank_ren | edge_bank_ren[0]),
@@ -541,6 +547,7 @@ module fre_top #(
     fre_sram_512x64 u_bank1 (
         .clk       (clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (ingest_bank_men[1] | corr_bank_men[1] | edge_bank_men[1]),
         .wen       (ingest_bank_wen),
         .ren       (ingest_bank_ren | corr_bank_ren | edge_bank_ren[1]),
@@ -561,6 +568,7 @@ module fre_top #(
     fre_sram_512x64 u_bank2 (
         .clk       (clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (ingest_bank_men[2] | corr_bank_men[2] | edge_bank_men[2]),
         .wen       (ingest_bank_wen),
         .ren       (ingest_bank_ren | corr_bank_ren | edge_bank_ren[2]),
@@ -581,6 +589,7 @@ module fre_top #(
     fre_sram_512x64 u_bank3 (
         .clk       (clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (ingest_bank_men[3] | corr_bank_men[3] | edge_bank_men[3]),
         .wen       (ingest_bank_wen),
         .ren       (ingest_bank_ren | corr_bank_ren | edge_bank_ren[3]),
@@ -601,6 +610,7 @@ module fre_top #(
     fre_sram_256x32 u_quarter (
         .clk       (clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (ingest_quarter_men | corr_quarter_men),
         .wen       (ingest_quarter_wen),
         .ren       (corr_quarter_ren),
@@ -621,6 +631,7 @@ module fre_top #(
     fre_sram_512x64 u_fine_tmpl (
         .clk       (clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (regs_fine_men | corr_fine_men),
         .wen       (regs_fine_wen),
         .ren       (regs_fine_ren | corr_fine_ren),
@@ -641,6 +652,7 @@ module fre_top #(
     fre_sram_256x16 u_coarse_tmpl (
         .clk       (clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (regs_coarse_men | corr_coarse_men),
         .wen       (regs_coarse_wen),
         .ren       (regs_coarse_ren | corr_coarse_ren),
