@@ -74,6 +74,26 @@ timing_classes: $(FLOW_DIR)/route/final.def flow/timing_paths.tcl scripts/timing
 	$(call timing_class_run,routed,$(FLOW_DIR)/route/final.odb,extraction,1)
 	@for stage in placed cts routed; do echo "== $$stage"; cat $(CLASS_DIR)/$$stage.txt; done
 
+# The classifier must refuse a path line without the endpoint's cell, and must count the enable of
+# every clock gate as one of the two enable classes, from a port or a macro read too.
+CLASS_SELFTEST := $(CLASS_DIR)/selftest
+
+.PHONY: timing_classes_selftest
+timing_classes_selftest: scripts/timing_classes.py
+	@mkdir -p $(CLASS_SELFTEST)
+	echo "0.5000 u_ctrl.state/Q u_edge.u_ray_gate.u_cell/GATE" > $(CLASS_SELFTEST)/no_cell.txt
+	! python3 scripts/timing_classes.py $(CLASS_SELFTEST)/no_cell.txt > $(CLASS_SELFTEST)/no_cell.out
+	grep "unparsed line" $(CLASS_SELFTEST)/no_cell.out
+	{ echo "0.5000 pix_valid u_ingest.u_accumulate_gate.u_cell/GATE sg13g2_slgcp_1"; \
+	  echo "0.6000 u_bank0.u_macro/A_DOUT[3] u_bank0.u_read_gate.u_cell/GATE sg13g2_slgcp_1"; \
+	  echo "0.7000 u_fit.u_mac.result_address[2]/Q u_fit.u_regfile.g_entry_clock[19].u_clock_gate.u_cell/GATE sg13g2_slgcp_1"; \
+	  echo "0.8000 pix_valid u_ingest.valid_q/D sg13g2_sdfrbpq_1"; } > $(CLASS_SELFTEST)/enables.txt
+	python3 scripts/timing_classes.py $(CLASS_SELFTEST)/enables.txt > $(CLASS_SELFTEST)/enables.out
+	grep -E "^clock-gate enables +0 +2 " $(CLASS_SELFTEST)/enables.out
+	grep -E "^register-file entry enables +0 +1 " $(CLASS_SELFTEST)/enables.out
+	grep -E "^port +0 +1 " $(CLASS_SELFTEST)/enables.out
+	! grep "^macro read" $(CLASS_SELFTEST)/enables.out
+
 # ROUTING
 $(eval $(call stage,global_route,$(FLOW_DIR)/8_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/9_global_route.odb: $(STAMPS)/global_route.sum

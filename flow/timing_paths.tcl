@@ -21,12 +21,16 @@ if {$::env(PATHS_TREE)} {
 }
 
 # PATHS
-# Each endpoint below PATHS_SLACK with its worst path's startpoint, for scripts/timing_classes.py.
+# Each endpoint below PATHS_SLACK with its worst path's startpoint and the endpoint's cell, for
+# scripts/timing_classes.py. A port's cell is written as a dash.
 set out [open $::env(PATHS_OUT) w]
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(PATHS_SLACK)] {
     set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    puts $out "[format %.4f [get_property $path slack]] $start $end"
+    set endpoint [get_property $path endpoint]
+    set end [get_full_name $endpoint]
+    set cell [get_cells -quiet -of_objects $endpoint]
+    set master [expr {[llength $cell] ? [get_property $cell ref_name] : "-"}]
+    puts $out "[format %.4f [get_property $path slack]] $start $end $master"
 }
 close $out
 report_worst_slack -max
