@@ -94,6 +94,36 @@ timing_classes_selftest: scripts/timing_classes.py
 	grep -E "^port +0 +1 " $(CLASS_SELFTEST)/enables.out
 	! grep "^macro read" $(CLASS_SELFTEST)/enables.out
 
+# CLOCK AND POWER REPORTS
+# The clk network after the tree and after routing, and the power at the typical corner with
+# each clock gate's enable at its duty from GATE_DUTY (gate instance and duty a line); a gate
+# not listed there is counted as always enabled.
+GATE_DUTY ?= $(FLOW_DIR)/gate_duty.tsv
+export GATE_DUTY
+POWER_SCRIPTS := flow/power_activity.tcl $(FLOW_COMMON)
+
+# $(1) name, $(2) database, $(3) parasitics
+clock_report_run = CLOCK_NAME=$(1) CLOCK_DB=$(2) CLOCK_PARASITICS=$(3) \
+    $(call run_layout,flow/clock_report.tcl,$(LOGS)/clock_$(1).log)
+power_estimate_run = POWER_NAME=$(1) POWER_DB=$(2) POWER_PARASITICS=$(3) \
+    $(call run_layout,flow/power_estimate.tcl,$(LOGS)/power_$(1).log)
+
+.PHONY: clock_report power_estimate power_estimate_routed
+clock_report: $(FLOW_DIR)/route/final.def flow/clock_report.tcl $(POWER_SCRIPTS)
+	$(call clock_report_run,cts,$(FLOW_DIR)/8_cts.odb,placement)
+	$(call clock_report_run,routed,$(FLOW_DIR)/route/final.odb,extraction)
+	@cat $(FLOW_DIR)/clock_cts.rpt $(FLOW_DIR)/clock_routed.rpt
+
+power_estimate: $(FLOW_DIR)/8_cts.odb flow/power_estimate.tcl $(POWER_SCRIPTS)
+	$(call power_estimate_run,cts,$<,placement)
+	@grep "^gate duty" $(LOGS)/power_cts.log
+	@cat $(FLOW_DIR)/power_cts.rpt
+
+power_estimate_routed: $(FLOW_DIR)/route/final.def flow/power_estimate.tcl $(POWER_SCRIPTS)
+	$(call power_estimate_run,routed,$(FLOW_DIR)/route/final.odb,extraction)
+	@grep "^gate duty" $(LOGS)/power_routed.log
+	@cat $(FLOW_DIR)/power_routed.rpt
+
 # ROUTING
 $(eval $(call stage,global_route,$(FLOW_DIR)/8_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/9_global_route.odb: $(STAMPS)/global_route.sum

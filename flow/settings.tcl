@@ -90,3 +90,17 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # FINISH
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# POWER ESTIMATE
+# Data pins toggle power_activity times a clk cycle at the typical corner. A clock gate missing
+# from the duty file is taken as always enabled.
+set power_activity 0.03
+set power_duty 0.5
+set power_static_ports {scan_en scan_mode rst_n presetn mbist_start}
+# A macro's power follows its enables, which are held at this duty, and its test port is idle.
+set power_macro_enable_duty 0.1
+set power_macro_enables {A_MEN A_REN A_WEN}
+set power_macro_idle {A_BIST_EN A_BIST_MEN A_BIST_REN A_BIST_WEN}
+set gate_enable_activity 0.001
+set gate_default_duty 1.0
+set clock_gate_masters sg13g2_slgcp_*

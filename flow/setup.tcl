@@ -12,6 +12,7 @@ set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bi
 set corner_views {
     slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
     fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
+    typ {sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C}
 }
 if {![info exists corners]} {
     set corners slow
