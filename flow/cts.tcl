@@ -18,6 +18,65 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# CLOCK GATES AT THEIR REGISTERS
+# Each clock gate moves to the centroid of the registers that it clocks before the tree is built,
+# so that the subtree behind it starts among them and not where placement left the gate.
+proc clocked_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pins {*}[clocked_pins [$output getNet]]
+                }
+            }
+        } else {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+set gate_moves {}
+foreach gate [$block getInsts] {
+    if {!$clock_gates_at_registers || ![string match $clock_gate_masters [[$gate getMaster] getName]] || [$gate isFixed]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set pins [clocked_pins $output]
+    if {[llength $pins] == 0} continue
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        set box [[$pin getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    set box [$gate getBBox]
+    set before [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $x, ([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+    $gate setLocation [expr {int($x - [$box getDX] / 2.0)}] [expr {int($y - [$box getDY] / 2.0)}]
+    $gate setPlacementStatus PLACED
+    lappend gate_moves [list $gate $x $y $before]
+}
+if {[llength $gate_moves]} {
+    detailed_placement
+}
+set distances [lmap move $gate_moves {
+    lassign $move gate x y before
+    set box [$gate getBBox]
+    expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $x, ([$box yMin] + [$box yMax]) / 2.0 - $y)}
+}]
+if {[llength $gate_moves]} {
+    set micron [$block getDbUnitsPerMicron]
+    puts [format "clock gates: %d placed at their registers, distance to the centroid mean %.1f um before, %.1f um after, largest after %.1f um" \
+        [llength $gate_moves] [expr {[tcl::mathop::+ {*}[lmap move $gate_moves {lindex $move 3}]] / [llength $gate_moves] / $micron}] \
+        [expr {[tcl::mathop::+ {*}$distances] / [llength $distances] / $micron}] [expr {[tcl::mathfunc::max {*}$distances] / $micron}]]
+}
+
 # PORT BUFFERS
 buffer_ports
 
