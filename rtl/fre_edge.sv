@@ -86,6 +86,31 @@ module fre_edge (
 
     assign start_run = start & ~running;
 
+    // CLOCK GATES
+    // A run ends only once the read pipeline has drained behind its last ray, so every register
+    // on ray_clk holds until the next start. The run status and the point handshake stay on clk.
+    logic ray_clock_en;
+    logic ray_clk;
+    logic center_clock_en;
+    logic center_clk;
+
+    assign ray_clock_en    = running | start;
+    assign center_clock_en = start_run;
+
+    fre_clock_gate u_ray_gate (
+        .clk         (clk),
+        .enable      (ray_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (ray_clk)
+    );
+
+    fre_clock_gate u_center_gate (
+        .clk         (clk),
+        .enable      (center_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (center_clk)
+    );
+
     // ISSUE
     logic               in_ray;
     logic               second_half;
@@ -137,57 +162,65 @@ module fre_edge (
 
     always_ff @(posedge clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
-            running       <= 1'b0;
-            issue_active  <= 1'b0;
-            issue_ray     <= '0;
-            in_ray        <= 1'b0;
-            second_half   <= 1'b0;
-            sample_index  <= '0;
+            running <= 1'b0;
+        end else if (start_run) begin
+            running <= 1'b1;
+        end else if (run_end) begin
+            running <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge center_clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
             center_x_reg  <= '0;
             center_y_reg  <= '0;
             center_inside <= 1'b0;
             edge_min_reg  <= '0;
         end else begin
-            if (start_run) begin
-                running       <= 1'b1;
-                issue_active  <= 1'b1;
-                issue_ray     <= '0;
-                in_ray        <= 1'b0;
-                second_half   <= 1'b0;
-                center_x_reg  <= {2'b00, center_x};
-                center_y_reg  <= {2'b00, center_y};
-                center_inside <= within_region({2'b00, center_x}) & within_region({2'b00, center_y});
-                edge_min_reg  <= edge_min;
-            end else begin
-                if (run_end) begin
-                    running <= 1'b0;
-                end
+            center_x_reg  <= {2'b00, center_x};
+            center_y_reg  <= {2'b00, center_y};
+            center_inside <= within_region({2'b00, center_x}) & within_region({2'b00, center_y});
+            edge_min_reg  <= edge_min;
+        end
+    end
 
-                if (read_now && !advance) begin
-                    in_ray      <= 1'b1;
-                    second_half <= 1'b1;
-                end else if (ray_end) begin
-                    in_ray      <= 1'b0;
-                    second_half <= 1'b0;
-                    issue_ray   <= issue_ray + 6'd1;
-                    if (issue_ray == 6'(LAST_RAY)) begin
-                        issue_active <= 1'b0;
-                    end
-                end else if (advance) begin
-                    in_ray      <= 1'b1;
-                    second_half <= 1'b0;
+    always_ff @(posedge ray_clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            issue_active <= 1'b0;
+            issue_ray    <= '0;
+            in_ray       <= 1'b0;
+            second_half  <= 1'b0;
+            sample_index <= '0;
+        end else if (start_run) begin
+            issue_active <= 1'b1;
+            issue_ray    <= '0;
+            in_ray       <= 1'b0;
+            second_half  <= 1'b0;
+        end else begin
+            if (read_now && !advance) begin
+                in_ray      <= 1'b1;
+                second_half <= 1'b1;
+            end else if (ray_end) begin
+                in_ray      <= 1'b0;
+                second_half <= 1'b0;
+                issue_ray   <= issue_ray + 6'd1;
+                if (issue_ray == 6'(LAST_RAY)) begin
+                    issue_active <= 1'b0;
                 end
+            end else if (advance) begin
+                in_ray      <= 1'b1;
+                second_half <= 1'b0;
+            end
 
-                if (advance) begin
-                    sample_index <= sample_number + 5'd1;
-                end else if (read_now) begin
-                    sample_index <= sample_number;
-                end
+            if (advance) begin
+                sample_index <= sample_number + 5'd1;
+            end else if (read_now) begin
+                sample_index <= sample_number;
             end
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ray_clk) begin
         if (advance) begin
             position_x <= next_x;
             position_y <= next_y;
@@ -198,7 +231,7 @@ module fre_edge (
     end
 
     // Two rows of a tap always lie in neighbouring banks
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    always_ff @(posedge ray_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             bank_men  <= '0;
             bank_ren  <= '0;
@@ -255,17 +288,23 @@ module fre_edge (
         issue_token.fraction_y = sample_y[7:0];
     end
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    always_ff @(posedge ray_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             token_address <= '0;
             token_wait    <= '0;
             token_data    <= '0;
-            banks_free    <= 1'b0;
         end else begin
             token_address <= issue_token;
             token_wait    <= token_address;
             token_data    <= token_wait;
-            banks_free    <= token_data.valid & token_data.final_ray;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            banks_free <= 1'b0;
+        end else begin
+            banks_free <= token_data.valid & token_data.final_ray;
         end
     end
 
@@ -295,7 +334,7 @@ module fre_edge (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ray_clk) begin
         if (token_data.hold_left) begin
             held_top    <= top_left;
             held_bottom <= bottom_left;
@@ -313,7 +352,7 @@ module fre_edge (
     logic [7:0]  tap_fraction_x;
     logic [7:0]  tap_fraction_y;
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    always_ff @(posedge ray_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             tap_valid  <= 1'b0;
             tap_sample <= 1'b0;
@@ -325,7 +364,7 @@ module fre_edge (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ray_clk) begin
         if (token_data.valid && token_data.sample) begin
             tap_top_left     <= top_left;
             tap_top_right    <= top_right;
@@ -357,7 +396,7 @@ module fre_edge (
     logic [15:0] row_bottom;
     logic [7:0]  row_fraction_y;
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    always_ff @(posedge ray_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             row_valid  <= 1'b0;
             row_sample <= 1'b0;
@@ -369,7 +408,7 @@ module fre_edge (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ray_clk) begin
         if (tap_sample) begin
             row_top        <= top_row;
             row_bottom     <= bottom_row;
@@ -391,7 +430,7 @@ module fre_edge (
     logic        value_last;
     logic [15:0] value;
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    always_ff @(posedge ray_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             value_valid  <= 1'b0;
             value_sample <= 1'b0;
@@ -403,7 +442,7 @@ module fre_edge (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ray_clk) begin
         if (row_sample) begin
             value <= sample_value;
         end
@@ -427,7 +466,7 @@ module fre_edge (
     assign best_gradient_next = take_gradient ? gradient : best_gradient;
     assign best_index_next    = take_gradient ? sample_count[4:0] : best_index;
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    always_ff @(posedge ray_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             sample_count <= '0;
         end else if (start_run || (value_valid && value_last)) begin
@@ -437,7 +476,7 @@ module fre_edge (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ray_clk) begin
         if (value_sample) begin
             previous_value <= value;
         end
@@ -453,7 +492,7 @@ module fre_edge (
     logic [5:0]  finish_ray;
     logic [6:0]  rays_finished;
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    always_ff @(posedge ray_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             finish_valid  <= 1'b0;
             finish_enough <= 1'b0;
@@ -463,7 +502,7 @@ module fre_edge (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ray_clk) begin
         if (value_valid && value_last) begin
             finish_gradient <= best_gradient_next;
             finish_index    <= best_index_next;
@@ -499,30 +538,26 @@ module fre_edge (
     assign point_u     = point_entry[point_read_slot][19:10];
     assign point_v     = point_entry[point_read_slot][9:0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ray_clk) begin
         if (point_found) begin
             point_entry[point_write_slot] <= {rounded_x, rounded_y};
         end
     end
 
     // A ray takes a credit when it starts and returns it once its point has left, so the buffer never overflows
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    always_ff @(posedge ray_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             point_write_slot <= 1'b0;
             point_read_slot  <= 1'b0;
-            point_count      <= '0;
             credits          <= '0;
             finish_ray       <= '0;
             rays_finished    <= '0;
-            points_done      <= 1'b0;
         end else if (start_run) begin
             point_write_slot <= 1'b0;
             point_read_slot  <= 1'b0;
-            point_count      <= '0;
             credits          <= 2'd2;
             finish_ray       <= '0;
             rays_finished    <= '0;
-            points_done      <= 1'b0;
         end else begin
             if (point_found) begin
                 point_write_slot <= ~point_write_slot;
@@ -530,15 +565,26 @@ module fre_edge (
             if (point_pop) begin
                 point_read_slot <= ~point_read_slot;
             end
-            point_count <= point_count + {1'b0, point_found} - {1'b0, point_pop};
-            credits     <= credits - {1'b0, ray_start}
-                         + {1'b0, finish_valid & ~point_found} + {1'b0, point_pop};
+            credits <= credits - {1'b0, ray_start}
+                     + {1'b0, finish_valid & ~point_found} + {1'b0, point_pop};
 
             if (finish_valid) begin
                 finish_ray    <= finish_ray + 6'd1;
                 rays_finished <= rays_finished + 7'd1;
             end
+        end
+    end
 
+    // POINT HANDSHAKE
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            point_count <= '0;
+            points_done <= 1'b0;
+        end else if (start_run) begin
+            point_count <= '0;
+            points_done <= 1'b0;
+        end else begin
+            point_count <= point_count + {1'b0, point_found} - {1'b0, point_pop};
             if (run_end) begin
                 points_done <= 1'b1;
             end

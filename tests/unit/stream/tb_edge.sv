@@ -35,6 +35,7 @@ module tb_edge;
     fre_edge dut (
         .clk         (clk),
         .rst_sync_n  (rst_n),
+        .scan_en     (1'b0),
         .start       (start),
         .center_x    (center_x),
         .center_y    (center_y),
