@@ -68,6 +68,32 @@ module fre_fit (
 
     assign start = !running && (start_circle || start_transform);
 
+    // CLOCK GATES
+    // The sequencer and the point buffer hold while no run is open. Every register write has
+    // landed before DONE or FAIL issues, and point_ready covers a point taken in the cycle after
+    // a run ends.
+    logic control_clock_en;
+    logic control_clk;
+    logic setup_clock_en;
+    logic setup_clk;
+
+    assign control_clock_en = running || start_circle || start_transform || point_ready;
+    assign setup_clock_en   = start;
+
+    fre_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_clock_en),
+        .test_enable (test_enable),
+        .gated_clk   (control_clk)
+    );
+
+    fre_clock_gate u_setup_gate (
+        .clk         (clk),
+        .enable      (setup_clock_en),
+        .test_enable (test_enable),
+        .gated_clk   (setup_clk)
+    );
+
     // RUN PARAMETERS
     logic        circle_mode;
     logic [1:0]  slot_q;
@@ -83,21 +109,20 @@ module fre_fit (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge setup_clk or negedge rst_n) begin
         if (!rst_n) begin
             circle_mode <= 1'b0;
-        end else if (start) begin
+        end else begin
             circle_mode <= start_circle;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (start && start_circle) begin
+    always_ff @(posedge setup_clk) begin
+        if (start_circle) begin
             slot_q     <= slot;
             center_x_q <= center_x;
             center_y_q <= center_y;
-        end
-        if (start && !start_circle) begin
+        end else begin
             slots_q    <= slots;
             any_fail_q <= (slot_failed & slot_mask) != '0;
         end
@@ -113,19 +138,23 @@ module fre_fit (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            point_ready  <= 1'b0;
-            buffer_valid <= 1'b0;
+            point_ready <= 1'b0;
         end else begin
-            if (point_valid && point_ready) begin
-                buffer_valid <= 1'b1;
-            end else if (point_take) begin
-                buffer_valid <= 1'b0;
-            end
             point_ready <= running && circle_mode && (buffer_valid ? point_take : !(point_valid && point_ready));
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer_valid <= 1'b0;
+        end else if (point_valid && point_ready) begin
+            buffer_valid <= 1'b1;
+        end else if (point_take) begin
+            buffer_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge control_clk) begin
         if (point_valid && point_ready) begin
             buffer_u <= point_u;
             buffer_v <= point_v;
@@ -163,6 +192,7 @@ module fre_fit (
     // SEQUENCER AND UNITS
     fre_sequencer u_sequencer (
         .clk             (clk),
+        .control_clk     (control_clk),
         .rst_n           (rst_n),
         .start_circle    (start_circle),
         .start_transform (start_transform),

@@ -1,6 +1,7 @@
 // Issue control of the fit cluster, running the microprogram ROM.
 module fre_sequencer (
     input  logic            clk,
+    input  logic            control_clk,   // gated outside a run
     input  logic            rst_n,
     input  logic            start_circle,
     input  logic            start_transform,
@@ -210,22 +211,37 @@ module fre_sequencer (
         end
     end
 
+    // RUN STATUS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            running           <= 1'b0;
-            instruction_valid <= 1'b0;
-            branch_pending    <= 1'b0;
-            pending           <= '0;
-            done              <= 1'b0;
-            ok                <= 1'b0;
-            execute_valid     <= 1'b0;
+            running <= 1'b0;
+            done    <= 1'b0;
+            ok      <= 1'b0;
         end else begin
-            done          <= 1'b0;
-            execute_valid <= issue && executes;
+            done <= 1'b0;
 
             if (start) begin
                 running <= 1'b1;
             end
+
+            if (issue && finish) begin
+                running <= 1'b0;
+                done    <= 1'b1;
+                ok      <= op_q == OP_DONE;
+            end
+        end
+    end
+
+    // ISSUE STATE
+    // Outside a run nothing issues and no write is outstanding, so these hold on control_clk.
+    always_ff @(posedge control_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            instruction_valid <= 1'b0;
+            branch_pending    <= 1'b0;
+            pending           <= '0;
+            execute_valid     <= 1'b0;
+        end else begin
+            execute_valid <= issue && executes;
 
             if (load) begin
                 instruction_valid <= 1'b1;
@@ -242,23 +258,33 @@ module fre_sequencer (
                     pending[e] <= 1'b0;
                 end
             end
-
-            if (issue && finish) begin
-                running <= 1'b0;
-                done    <= 1'b1;
-                ok      <= op_q == OP_DONE;
-            end
         end
     end
 
-    // Op fields and read addresses need no reset, because instruction_valid and execute_valid
-    // qualify them. A read address only moves for an op that uses its port.
-    always_ff @(posedge clk) begin
+    // Op fields need no reset, because instruction_valid and execute_valid qualify them
+    always_ff @(posedge control_clk) begin
         if (load) begin
             op_q  <= fetch_op;
             rd_q  <= fetch_rd;
             imm_q <= rom_word[15:0];
             pc_q  <= fetch_address + 9'd1;
+        end
+        if (issue && conditional) begin
+            branch_op     <= op_q;
+            branch_target <= imm_q[8:0];
+        end
+        if (issue) begin
+            execute_op  <= op_q;
+            execute_rd  <= rd_q;
+            execute_imm <= imm_q;
+        end
+    end
+
+    // READ ADDRESSES
+    // These feed the register file's one-cycle read, so they stay on clk. A read address only
+    // moves for an op that uses its port.
+    always_ff @(posedge clk) begin
+        if (load) begin
             if (fetch_use[0]) begin
                 read_address[0] <= fetch_ra;
             end
@@ -271,15 +297,6 @@ module fre_sequencer (
             if (fetch_use[3]) begin
                 read_address[3] <= fetch_rb;
             end
-        end
-        if (issue && conditional) begin
-            branch_op     <= op_q;
-            branch_target <= imm_q[8:0];
-        end
-        if (issue) begin
-            execute_op  <= op_q;
-            execute_rd  <= rd_q;
-            execute_imm <= imm_q;
         end
     end
 
