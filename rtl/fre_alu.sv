@@ -2,6 +2,7 @@
 module fre_alu (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        execute_valid,
     input  logic [4:0]  execute_op,
     input  logic [4:0]  execute_rd,
@@ -136,7 +137,20 @@ module fre_alu (
     assign writes = execute_op inside {OP_LI, OP_ADD, OP_SUB, OP_ADDI, OP_SLLI, OP_SRAI, OP_SRAR, OP_ABS,
                                        OP_OR, OP_MAX, OP_BLEN, OP_RND, OP_EXT, OP_PT};
 
-    always_ff @(posedge clk) begin
+    // Write port 1 reads these only with result_valid, so they load only for a result
+    logic result_clock_en;
+    logic result_clk;
+
+    assign result_clock_en = execute_valid && writes;
+
+    fre_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_clock_en),
+        .test_enable (test_enable),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
         result_address <= execute_rd;
         result_data    <= value;
     end
@@ -145,7 +159,7 @@ module fre_alu (
         if (!rst_n) begin
             result_valid <= 1'b0;
         end else begin
-            result_valid <= execute_valid && writes;
+            result_valid <= result_clock_en;
         end
     end
 

@@ -252,6 +252,7 @@ module fre_fit (
     fre_alu u_alu (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_enable    (test_enable),
         .execute_valid  (execute_valid),
         .execute_op     (execute_op),
         .execute_rd     (execute_rd),

@@ -18,6 +18,7 @@ module tb_fre_alu;
     fre_alu dut (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_enable    (1'b0),
         .execute_valid  (execute_valid),
         .execute_op     (execute_op),
         .execute_rd     (execute_rd),
