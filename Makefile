@@ -25,6 +25,7 @@ include tests/fetch/fetch.mk
 include tests/mutants/draws.mk
 include tests/score/score.mk
 include tests/guard/guard.mk
+include tests/power/power.mk
 
 # FUNCTION
 bench:
