@@ -1,0 +1,83 @@
+# CLOCK-GATE IDLE BENCH
+# The pin-level bench runs the workload with an idle check bound into the unit of each gate in
+# GATE_LIST (tests/gates/fre_gates_probes.sv), in Verilator and in the simulator. One Verilator
+# build serves the normal run and a run for each gate with its enable forced high, which must
+# fail on that gate. GATE_EXTRA_FILES adds other probe files to the same build.
+# bench_passed and SCORE_KIT come from tests/score/score.mk, which is included first.
+GATES_DIR ?= build/gates
+GATE_LIST :=
+GATE_EXTRA_FILES ?=
+GATE_BENCH := tb/fre_tb.sv tb/fre_probes.sv tb/fre_pace.sv tb/fre_fetch.sv tests/gates/fre_gates_probes.sv $(GATE_EXTRA_FILES)
+GATE_PLUSARGS := +test=workload +pins
+GATE_BINARY := $(GATES_DIR)/verilator/Vfre_tb
+GATE_RELEASED := tests/gates/release_1.5_gates.txt
+GATE_FORCE_JOBS := 4
+
+# The build is not optimised. The bench's main process becomes one function that gcc takes
+# twelve minutes over at -O1 and about three at -O0, and the workload then runs in 10 to 14 s
+# instead of 2 s.
+GATE_VERILATOR_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -f $(SCORE_KIT)
+
+.PHONY: gate_bench gate_bench_selftest
+
+$(GATE_BINARY): $(RTL_FILES) $(GATE_BENCH) $(SCORE_KIT)
+	@mkdir -p $(GATES_DIR)/verilator
+	$(GATE_VERILATOR_BUILD) --top fre_tb --Mdir $(GATES_DIR)/verilator $(RTL_FILES) $(GATE_BENCH) \
+	    > $(GATES_DIR)/verilator/build.log 2>&1 || { tail -20 $(GATES_DIR)/verilator/build.log; exit 1; }
+
+# Every listed gate is checked in an idle cycle, and every gate without a check is one of
+# release 1.5's. $(1) log of a normal run
+define gates_passed
+	@$(call bench_passed,$(1))
+	@grep -q "^GATES PASS" $(1) || { grep -E "^(ERROR|gate|GATES)" $(1) | tail -20; echo "no GATES PASS in $(1)"; exit 1; }
+	@for gate in $(GATE_LIST); do \
+	    grep -q -F "gate $$gate: " $(1) && grep -F "gate $$gate: " $(1) \
+	        | grep -q -E "^gate [^ ]+: [1-9][0-9]* idle cycles checked, [0-9]+ busy, 0 errors" \
+	        || { echo "gate $$gate not checked in $(1)"; exit 1; }; \
+	done
+	@test $$(grep -c -E "^gate [^ ]+: [0-9]+ idle cycles checked" $(1)) -eq $(words $(GATE_LIST)) \
+	    || { grep -E "^gate [^ ]+: [0-9]+ idle cycles checked" $(1); echo "checked gates differ from GATE_LIST"; exit 1; }
+	@sed -n 's/^clock gate without idle check: //p' $(1) | grep -v -x -F -f $(GATE_RELEASED) \
+	    | sed 's/^/no idle check for the new clock gate /' | grep . && exit 1 || true
+	@grep -h -E "^gate [^ ]+: [0-9]+ idle cycles checked" $(1)
+endef
+
+gate_bench: $(GATE_BINARY) $(GATE_BENCH) $(GATE_RELEASED) $(wildcard tests/cases/*.hex)
+	@test -n "$(GATE_LIST)" || { echo "GATE_LIST names no clock gate"; exit 1; }
+	@mkdir -p $(GATES_DIR)/sim
+	-$(GATE_BINARY) $(PERIOD_ARG) $(GATE_PLUSARGS) > $(GATES_DIR)/verilator/workload.log 2>&1
+	$(call gates_passed,$(GATES_DIR)/verilator/workload.log)
+	@echo "workload in Verilator with $(words $(GATE_LIST)) gate checks: BENCH PASS"
+	-$(call simulate_rtl,fre_tb,$(RTL_FILES) $(GATE_BENCH),$(GATE_PLUSARGS),$(GATES_DIR)/sim/workload.log)
+	$(call gates_passed,$(GATES_DIR)/sim/workload.log)
+	@echo "workload in the simulator with $(words $(GATE_LIST)) gate checks: BENCH PASS"
+
+# SELF-TEST
+# Each listed gate's enable is forced high in turn, and the run must stop with that gate's idle
+# error as its first, after the gated clock was seen running. A name that matches no gate must
+# fail the run. The first gate is forced in the simulator as well.
+GATE_UNKNOWN := u_none.u_none_gate
+GATE_FIRST := $(firstword $(GATE_LIST))
+
+# $(1) gate, $(2) log
+gate_forced_failed = { grep -q "^BENCH FAIL" $(2) || { tail -20 $(2); echo "no BENCH FAIL with +gate_force=$(1)"; exit 1; }; \
+    grep -m 1 "^ERROR" $(2) | grep -F "gate $(1): enable 1 in an idle cycle" \
+        || { grep "^ERROR" $(2) | head -5; echo "the first error is not the idle check of $(1)"; exit 1; }; \
+    grep -F "gate $(1): gated clock rose at " $(2) | grep -E " rose at ([1-9][0-9]*) of \1 clk edges" \
+        || { echo "the gated clock of $(1) was not seen running"; exit 1; }; }
+
+gate_bench_selftest: $(GATE_BINARY) $(GATE_BENCH) $(wildcard tests/cases/*.hex)
+	@test -n "$(GATE_LIST)" || { echo "GATE_LIST names no clock gate"; exit 1; }
+	rm -rf $(GATES_DIR)/forced
+	@mkdir -p $(GATES_DIR)/forced
+	printf '%s\n' $(GATE_LIST) $(GATE_UNKNOWN) | xargs -P $(GATE_FORCE_JOBS) -I GATE \
+	    sh -c '$(GATE_BINARY) $(PERIOD_ARG) $(GATE_PLUSARGS) +gate_force=GATE > "$(GATES_DIR)/forced/GATE.log" 2>&1; true'
+	@for gate in $(GATE_LIST); do \
+	    $(call gate_forced_failed,$$gate,"$(GATES_DIR)/forced/$$gate.log"); \
+	done
+	@grep -q "^BENCH FAIL" $(GATES_DIR)/forced/$(GATE_UNKNOWN).log \
+	    && grep -m 1 -F "+gate_force=$(GATE_UNKNOWN): 0 clock gates of that name" $(GATES_DIR)/forced/$(GATE_UNKNOWN).log \
+	    || { tail -20 $(GATES_DIR)/forced/$(GATE_UNKNOWN).log; echo "no failure for a name that matches no gate"; exit 1; }
+	-$(call simulate_rtl,fre_tb,$(RTL_FILES) $(GATE_BENCH),$(GATE_PLUSARGS) +gate_force=$(GATE_FIRST),$(GATES_DIR)/forced/sim.log)
+	@$(call gate_forced_failed,$(GATE_FIRST),$(GATES_DIR)/forced/sim.log)
