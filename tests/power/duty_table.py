@@ -203,12 +203,17 @@ def main():
     parser.add_argument("--log", required=True, help="log of the workload run with its FIGURE lines")
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the same RTL")
     parser.add_argument("--out", type=Path)
+    parser.add_argument("--gate-duty", type=Path, help="writes each clock gate's enable duty for the power estimate")
     args = parser.parse_args()
     try:
         window = read_window(args.log)
         named, cycles = read_trace(args.trace, window)
         total, driven = read_netlist(args.netlist)
         lines = [f"job window {window[0]} to {window[1]} ns"] + tables(named, cycles, total, driven)
+        if args.gate_duty:
+            duties = {name[:-len(".duty_gate")]: count / cycles for name, count in named.items()
+                      if name.endswith(".duty_gate")}
+            args.gate_duty.write_text("".join(f"{gate} {duties[gate]:.6f}\n" for gate in sorted(driven)))
     except (Failure, OSError) as error:
         print(f"DUTY FAIL: {error}")
         return 1

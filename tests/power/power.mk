@@ -55,7 +55,7 @@ $(POWER_DIR)/duty_trace.txt: $(DUTY_BINARY) $(wildcard tests/cases/*.hex)
 
 duty: $(POWER_DIR)/duty_trace.txt tests/power/duty_table.py
 	python3 tests/power/duty_table.py --trace $< --log $(POWER_DIR)/workload.log --netlist $(DUTY_NETLIST) \
-	    --out $(POWER_DIR)/duty.txt
+	    --out $(POWER_DIR)/duty.txt --gate-duty $(POWER_DIR)/gate_duty.tsv
 
 # SELF-TEST
 # A trace cut short, and a log that lacks the end of the job, must both fail.
