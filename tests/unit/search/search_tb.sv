@@ -106,6 +106,7 @@ module search_tb;
     fre_score #(.LANES(LANES)) u_score (
         .clk            (clk),
         .rst_sync_n     (rst_sync_n),
+        .scan_en        (1'b0),
         .search_begin   (search_begin),
         .search_fine    (search_fine),
         .template_valid (template_valid),
