@@ -94,6 +94,8 @@ module fre_corr #(
     endfunction
 
     // PASS SEQUENCER
+    logic        search_clock_en;
+    logic        search_clk;
     phase_t      phase;
     logic [1:0]  type_q;
     logic [10:0] cycle;            // cycle within the pass
@@ -224,6 +226,14 @@ module fre_corr #(
     // SEQUENCER STATE
     always_ff @(posedge clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
+            search_begin <= 1'b0;
+        end else begin
+            search_begin <= start || (!search_abort && phase == TURN && corner_valid);
+        end
+    end
+
+    always_ff @(posedge search_clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
             phase        <= IDLE;
             type_q       <= 2'd0;
             cycle        <= '0;
@@ -233,10 +243,7 @@ module fre_corr #(
             base_y       <= '0;
             fine_q       <= 1'b0;
             active_lanes <= '0;
-            search_begin <= 1'b0;
         end else begin
-            search_begin <= 1'b0;
-
             if (start) begin
                 phase        <= COARSE;
                 type_q       <= template_type;
@@ -245,7 +252,6 @@ module fre_corr #(
                 pass         <= '0;
                 fine_q       <= 1'b0;
                 active_lanes <= '0;
-                search_begin <= 1'b1;
             end else if (search_abort) begin
                 phase        <= IDLE;
                 active_lanes <= '0;
@@ -287,7 +293,6 @@ module fre_corr #(
                             fine_q       <= 1'b1;
                             cycle        <= '0;
                             row          <= '0;
-                            search_begin <= 1'b1;
                         end
                     end
 
@@ -322,7 +327,7 @@ module fre_corr #(
     assign search_fine = fine_q;
 
     // MEMORY REQUESTS
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    always_ff @(posedge search_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             quarter_men      <= 1'b0;
             quarter_ren      <= 1'b0;
@@ -365,7 +370,9 @@ module fre_corr #(
     logic   lane_last;
     logic   handoff;               // stage 6
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    // A start or an abort clears the side fields too, because the unit clock stops soon after
+    // an abort and they would otherwise keep the aborted pass's values.
+    always_ff @(posedge search_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             token                <= '{default: '0};
             broadcast_mac        <= 1'b0;
@@ -381,8 +388,13 @@ module fre_corr #(
         end else if (start || search_abort) begin
             token                <= '{default: '0};
             broadcast_mac        <= 1'b0;
+            broadcast_row_first  <= 1'b0;
+            broadcast_pass_first <= 1'b0;
             broadcast_pass_last  <= 1'b0;
+            broadcast_template   <= 1'b0;
+            broadcast_pass       <= '0;
             lane_mac             <= 1'b0;
+            lane_first           <= 1'b0;
             lane_last            <= 1'b0;
             handoff              <= 1'b0;
         end else begin
@@ -406,33 +418,130 @@ module fre_corr #(
     assign pipe_busy = token[0].mac || token[1].mac || token[2].mac || token[3].mac
                      || broadcast_mac || lane_mac || handoff;
 
+    // UNIT CLOCK
+    // Runs from the start pulse until the lane count has cleared. The count clears only once the
+    // last pass has left the pipeline, so it also covers the drain. The holding count stays on
+    // the free clock, as the score unit's handshake.
+    assign search_clock_en = start || (phase != IDLE) || (active_lanes != 4'd0);
+
+    fre_clock_gate u_search_gate (
+        .clk         (clk),
+        .enable      (search_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (search_clk)
+    );
+
     // READ CAPTURE
+    // Coarse reads fill the low words only. The high words load in fine passes alone and keep
+    // the last fine pass's data through a coarse search, which never selects them.
     logic [63:0] image_word;
     logic [63:0] template_word;
+    logic [31:0] image_low;
+    logic [31:0] image_high;
+    logic [15:0] template_low;
+    logic [47:0] template_high;
+    logic [63:0] bank_word;
 
-    always_ff @(posedge clk) begin
-        if (token[2].image_read) begin
-            image_word <= fine_q ? bank_dout[token[2].bank] : {32'b0, quarter_dout};
-        end
+    logic        image_low_clock_en;
+    logic        image_low_clk;
+    logic        image_high_clock_en;
+    logic        image_high_clk;
+    logic        template_high_clock_en;
+    logic        template_high_clk;
+
+    assign bank_word              = bank_dout[token[2].bank];
+    assign image_low_clock_en     = token[2].image_read;
+    assign image_high_clock_en    = token[2].image_read && fine_q;
+    assign template_high_clock_en = token[2].template_read && fine_q;
+
+    fre_clock_gate u_image_low_gate (
+        .clk         (clk),
+        .enable      (image_low_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (image_low_clk)
+    );
+
+    fre_clock_gate u_image_high_gate (
+        .clk         (clk),
+        .enable      (image_high_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (image_high_clk)
+    );
+
+    fre_clock_gate u_template_high_gate (
+        .clk         (clk),
+        .enable      (template_high_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (template_high_clk)
+    );
+
+    always_ff @(posedge image_low_clk) begin
+        image_low <= fine_q ? bank_word[31:0] : quarter_dout;
+    end
+
+    always_ff @(posedge image_high_clk) begin
+        image_high <= bank_word[63:32];
+    end
+
+    always_ff @(posedge search_clk) begin
         if (token[2].template_read) begin
-            template_word <= fine_q ? fine_tmpl_dout : {48'b0, coarse_tmpl_dout};
+            template_low <= fine_q ? fine_tmpl_dout[15:0] : coarse_tmpl_dout;
         end
     end
 
+    always_ff @(posedge template_high_clk) begin
+        template_high <= fine_tmpl_dout[63:16];
+    end
+
+    assign image_word    = {image_high, image_low};
+    assign template_word = {template_high, template_low};
+
     // ROW BUFFER AND BROADCAST
-    logic [BUFFER*8-1:0] row_buffer;     // pixel p in bits 8p+7:8p
-    logic signed [15:0]  coefficient;
-    logic [31:0]         pixel_group;
+    // A coarse row starts at pixel COARSE_OFFSET, so the pixels below it shift only in fine
+    // passes, whose ten groups refill the whole buffer before its row is taken.
+    logic [BUFFER*8-1:0]                 row_buffer;     // pixel p in bits 8p+7:8p
+    logic [BUFFER*8-1:0]                 row_shifted;
+    logic [(BUFFER-COARSE_OFFSET)*8-1:0] buffer_high;
+    logic [COARSE_OFFSET*8-1:0]          buffer_low;
+    logic signed [15:0]                  coefficient;
+    logic [31:0]                         pixel_group;
+
+    logic buffer_high_clock_en;
+    logic buffer_high_clk;
+    logic buffer_low_clock_en;
+    logic buffer_low_clk;
 
     assign pixel_group = token[3].upper_half ? image_word[63:32] : image_word[31:0];
+    assign row_buffer  = {buffer_high, buffer_low};
+    assign row_shifted = token[3].shift_group ? {pixel_group, row_buffer[BUFFER*8-1:32]}
+                                              : {8'b0, row_buffer[BUFFER*8-1:8]};
 
-    always_ff @(posedge clk) begin
-        if (token[3].shift_group) begin
-            row_buffer <= {pixel_group, row_buffer[BUFFER*8-1:32]};
-        end else if (token[3].shift_pixel) begin
-            row_buffer <= {8'b0, row_buffer[BUFFER*8-1:8]};
-        end
+    assign buffer_high_clock_en = token[3].shift_group || token[3].shift_pixel;
+    assign buffer_low_clock_en  = buffer_high_clock_en && fine_q;
 
+    fre_clock_gate u_buffer_high_gate (
+        .clk         (clk),
+        .enable      (buffer_high_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_high_clk)
+    );
+
+    fre_clock_gate u_buffer_low_gate (
+        .clk         (clk),
+        .enable      (buffer_low_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_low_clk)
+    );
+
+    always_ff @(posedge buffer_high_clk) begin
+        buffer_high <= row_shifted[BUFFER*8-1:COARSE_OFFSET*8];
+    end
+
+    always_ff @(posedge buffer_low_clk) begin
+        buffer_low <= row_shifted[COARSE_OFFSET*8-1:0];
+    end
+
+    always_ff @(posedge search_clk) begin
         if (token[3].mac) begin
             coefficient <= fine_q ? {8'b0, template_word[8*token[3].byte_index +: 8]}
                                   : template_word[15:0];
@@ -444,8 +553,18 @@ module fre_corr #(
     assign template_value = coefficient;
 
     // IMAGE WINDOW
-    logic [WINDOW*8-1:0] window;         // lane l reads pixel l
-    logic [WINDOW*8-1:0] window_load;
+    // A coarse row spans eight broadcasts, so no lane reads past pixel COARSE_WINDOW - 1 of its
+    // load. The pixels above it load and shift in fine passes only.
+    logic [WINDOW*8-1:0]                 window;         // lane l reads pixel l
+    logic [WINDOW*8-1:0]                 window_load;
+    logic [WINDOW*8-1:0]                 window_next;
+    logic [(WINDOW-COARSE_WINDOW)*8-1:0] window_high;
+    logic [COARSE_WINDOW*8-1:0]          window_low;
+
+    logic window_high_clock_en;
+    logic window_high_clk;
+    logic window_low_clock_en;
+    logic window_low_clk;
 
     // fine rows are aligned in the buffer, a coarse row is taken from the pass's first position
     always_comb begin
@@ -463,14 +582,32 @@ module fre_corr #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (broadcast_mac) begin
-            if (broadcast_row_first) begin
-                window <= window_load;
-            end else begin
-                window <= {8'b0, window[WINDOW*8-1:8]};
-            end
-        end
+    assign window      = {window_high, window_low};
+    assign window_next = broadcast_row_first ? window_load : {8'b0, window[WINDOW*8-1:8]};
+
+    assign window_low_clock_en  = broadcast_mac;
+    assign window_high_clock_en = broadcast_mac && fine_q;
+
+    fre_clock_gate u_window_low_gate (
+        .clk         (clk),
+        .enable      (window_low_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (window_low_clk)
+    );
+
+    fre_clock_gate u_window_high_gate (
+        .clk         (clk),
+        .enable      (window_high_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (window_high_clk)
+    );
+
+    always_ff @(posedge window_low_clk) begin
+        window_low <= window_next[COARSE_WINDOW*8-1:0];
+    end
+
+    always_ff @(posedge window_high_clk) begin
+        window_high <= window_next[WINDOW*8-1:COARSE_WINDOW*8];
     end
 
     // HOLDING CHAIN
