@@ -105,6 +105,21 @@ module fre_score #(
 
     assign run = (state == RUN);
 
+    // UNIT CLOCK
+    // Runs through a search and in the cycle after an abort, because the product register still
+    // changes in that cycle.
+    logic score_clock_en;
+    logic score_clk;
+
+    assign score_clock_en = search_begin || (state != IDLE) || abort_q;
+
+    fre_clock_gate u_score_gate (
+        .clk         (clk),
+        .enable      (score_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (score_clk)
+    );
+
     // TEMPLATE SUMS
     logic signed [21:0] sum_t;
     logic [36:0]        sum_tt;
@@ -180,6 +195,11 @@ module fre_score #(
     logic image_high;
     logic numerator_normal;
     logic image_normal;
+    logic dividing;
+    logic subpixel;
+
+    logic numerator_clock_en;
+    logic numerator_clk;
 
     // MULTIPLIER AND SCHEDULE
     logic [PRODUCT_WIDTH-1:0] product_q;
@@ -237,7 +257,7 @@ module fre_score #(
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge score_clk) begin
             product_q <= multiplicand * multiplier;
         end
 
@@ -301,7 +321,7 @@ module fre_score #(
 
         assign product_hold = run && setup == '0 && (frame == '0 || frame > FRAME_BITS'(4));
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge score_clk) begin
             if (!product_hold) begin
                 product_q <= multiplicand * multiplier;
             end
@@ -320,7 +340,7 @@ module fre_score #(
         logic              zero_next;
         logic              negative_next;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge numerator_clk) begin
             if (numerator_normal) begin
                 shift_next    <= 9'sd15 + 9'($signed({1'b0, length_n, 1'b0})) - 9'($signed({1'b0, length_t}))
                                - 9'($signed({1'b0, length_i}));
@@ -478,9 +498,87 @@ module fre_score #(
     endfunction
 
     // CONTROL
+    // The state and the pulses to the correlator and the sequencer stay on the free clock.
+    logic flat_template;
+
+    assign flat_template = template_normal && (variance == 43'd0);
+
     always_ff @(posedge clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
-            state          <= IDLE;
+            state        <= IDLE;
+            abort_q      <= 1'b0;
+            done_q       <= 1'b0;
+            failed_q     <= 1'b0;
+            corner_valid <= 1'b0;
+        end else begin
+            abort_q      <= 1'b0;
+            done_q       <= 1'b0;
+            corner_valid <= 1'b0;
+
+            if (search_begin) begin
+                state <= TEMPLATE;
+            end else begin
+                case (state)
+                    TEMPLATE: begin
+                        if (template_valid && template_last) begin
+                            state <= RUN;
+                        end
+                    end
+
+                    RUN: begin
+                        // A flat template has no score anywhere, so the search stops here. The
+                        // correlator's abort drops any sums taken meanwhile.
+                        if (flat_template) begin
+                            state    <= IDLE;
+                            abort_q  <= 1'b1;
+                            done_q   <= 1'b1;
+                            failed_q <= 1'b1;
+                        end
+                        if (scored == total) begin
+                            state <= fine_q ? OFFSET_X : CORNER;
+                        end
+                    end
+
+                    CORNER: begin
+                        corner_valid <= 1'b1;
+                        state        <= IDLE;
+                    end
+
+                    OFFSET_X: begin
+                        state <= (interior && curvature != 19'sd0) ? DIVIDE_X : OFFSET_Y;
+                    end
+
+                    DIVIDE_X: begin
+                        if (frame == FRAME_BITS'(DIVIDE_CYCLES - 1)) begin
+                            state <= OFFSET_Y;
+                        end
+                    end
+
+                    OFFSET_Y: begin
+                        state <= (interior && curvature != 19'sd0) ? DIVIDE_Y : FINISH;
+                    end
+
+                    DIVIDE_Y: begin
+                        if (frame == FRAME_BITS'(DIVIDE_CYCLES - 1)) begin
+                            state <= FINISH;
+                        end
+                    end
+
+                    FINISH: begin
+                        done_q   <= 1'b1;
+                        failed_q <= 1'b0;
+                        state    <= IDLE;
+                    end
+
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // FRAME COUNTERS
+    always_ff @(posedge score_clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
             fine_q         <= 1'b0;
             frame          <= '0;
             taken          <= '0;
@@ -489,24 +587,11 @@ module fre_score #(
             setup          <= '0;
             stage_valid    <= '0;
             score_valid    <= 1'b0;
-            abort_q        <= 1'b0;
-            done_q         <= 1'b0;
-            failed_q       <= 1'b0;
-            corner_valid   <= 1'b0;
-            corner_x       <= '0;
-            corner_y       <= '0;
-            peak_score     <= '0;
-            ray_center_x   <= '0;
-            ray_center_y   <= '0;
         end else begin
-            abort_q        <= 1'b0;
-            done_q         <= 1'b0;
-            corner_valid   <= 1'b0;
             score_valid    <= 1'b0;
             square_pending <= (state == TEMPLATE) && template_valid;
 
             if (search_begin) begin
-                state       <= TEMPLATE;
                 fine_q      <= search_fine;
                 setup       <= '0;
                 frame       <= '0;
@@ -517,7 +602,6 @@ module fre_score #(
                 case (state)
                     TEMPLATE: begin
                         if (template_valid && template_last) begin
-                            state <= RUN;
                             setup <= 3'(SETUP);
                         end
                     end
@@ -525,17 +609,6 @@ module fre_score #(
                     RUN: begin
                         if (setup != '0) begin
                             setup <= setup - 3'd1;
-                        end
-                        // A flat template has no score anywhere, so the search stops here. The
-                        // correlator's abort drops any sums taken meanwhile.
-                        if (template_normal && variance == 43'd0) begin
-                            state        <= IDLE;
-                            abort_q      <= 1'b1;
-                            done_q       <= 1'b1;
-                            failed_q     <= 1'b1;
-                            peak_score   <= '0;
-                            ray_center_x <= '0;
-                            ray_center_y <= '0;
                         end
                         if (frame != '0 || advance) begin
                             frame <= (frame == FRAME_BITS'(INTERVAL - 1)) ? '0 : frame + 1'b1;
@@ -550,49 +623,14 @@ module fre_score #(
                         if (score_valid) begin
                             scored <= scored + 10'd1;
                         end
-                        if (scored == total) begin
-                            state <= fine_q ? OFFSET_X : CORNER;
-                        end
                     end
 
-                    CORNER: begin
-                        corner_x     <= fine_corner(best_x);
-                        corner_y     <= fine_corner(best_y);
-                        corner_valid <= 1'b1;
-                        state        <= IDLE;
-                    end
-
-                    OFFSET_X: begin
+                    OFFSET_X, OFFSET_Y: begin
                         frame <= '0;
-                        state <= (interior && curvature != 19'sd0) ? DIVIDE_X : OFFSET_Y;
                     end
 
-                    DIVIDE_X: begin
+                    DIVIDE_X, DIVIDE_Y: begin
                         frame <= frame + 1'b1;
-                        if (frame == FRAME_BITS'(DIVIDE_CYCLES - 1)) begin
-                            state <= OFFSET_Y;
-                        end
-                    end
-
-                    OFFSET_Y: begin
-                        frame <= '0;
-                        state <= (interior && curvature != 19'sd0) ? DIVIDE_Y : FINISH;
-                    end
-
-                    DIVIDE_Y: begin
-                        frame <= frame + 1'b1;
-                        if (frame == FRAME_BITS'(DIVIDE_CYCLES - 1)) begin
-                            state <= FINISH;
-                        end
-                    end
-
-                    FINISH: begin
-                        peak_score   <= best;
-                        ray_center_x <= {1'b0, corner_x + 7'(best_x) + 7'd15, 8'd128} + 16'(offset_x);
-                        ray_center_y <= {1'b0, corner_y + 7'(best_y) + 7'd15, 8'd128} + 16'(offset_y);
-                        done_q       <= 1'b1;
-                        failed_q     <= 1'b0;
-                        state        <= IDLE;
                     end
 
                     default: ;
@@ -601,12 +639,70 @@ module fre_score #(
         end
     end
 
+    // RESULTS
+    logic result_clock_en;
+    logic result_clk;
+
+    assign result_clock_en = (state == CORNER) || (state == FINISH) || template_normal;
+
+    fre_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            corner_x     <= '0;
+            corner_y     <= '0;
+            peak_score   <= '0;
+            ray_center_x <= '0;
+            ray_center_y <= '0;
+        end else if (!search_begin) begin
+            case (state)
+                RUN: begin
+                    if (flat_template) begin
+                        peak_score   <= '0;
+                        ray_center_x <= '0;
+                        ray_center_y <= '0;
+                    end
+                end
+
+                CORNER: begin
+                    corner_x <= fine_corner(best_x);
+                    corner_y <= fine_corner(best_y);
+                end
+
+                FINISH: begin
+                    peak_score   <= best;
+                    ray_center_x <= {1'b0, corner_x + 7'(best_x) + 7'd15, 8'd128} + 16'(offset_x);
+                    ray_center_y <= {1'b0, corner_y + 7'(best_y) + 7'd15, 8'd128} + 16'(offset_y);
+                end
+
+                default: ;
+            endcase
+        end
+    end
+
     assign search_abort = abort_q;
     assign done         = done_q;
     assign failed       = failed_q;
 
     // TEMPLATE DATAPATH
-    always_ff @(posedge clk) begin
+    logic template_clock_en;
+    logic template_clk;
+
+    assign template_clock_en = search_begin || template_valid || square_pending;
+
+    fre_clock_gate u_template_gate (
+        .clk         (clk),
+        .enable      (template_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (template_clk)
+    );
+
+    always_ff @(posedge template_clk) begin
         if (search_begin) begin
             sum_t  <= '0;
             sum_tt <= '0;
@@ -618,6 +714,65 @@ module fre_score #(
                 sum_tt <= sum[36:0];
             end
         end
+    end
+
+    // POSITION DATAPATH
+    // Each group is clocked only in the frame steps that load it.
+    logic variance_clock_en;
+    logic variance_clk;
+    logic advance_clock_en;
+    logic advance_clk;
+    logic divider_clock_en;
+    logic divider_clk;
+
+    assign dividing = run && frame != '0 && frame < FRAME_BITS'(DIVIDE_CYCLES);
+    assign subpixel = (state == OFFSET_X) || (state == DIVIDE_X) || (state == OFFSET_Y) || (state == DIVIDE_Y);
+
+    assign variance_clock_en  = variance_load || image_normal || template_normal;
+    assign numerator_clock_en = numerator_start || numerator_high || numerator_normal;
+    assign advance_clock_en   = advance || subpixel;
+    assign divider_clock_en   = advance || dividing || subpixel;
+
+    fre_clock_gate u_variance_gate (
+        .clk         (clk),
+        .enable      (variance_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (variance_clk)
+    );
+
+    fre_clock_gate u_numerator_gate (
+        .clk         (clk),
+        .enable      (numerator_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (numerator_clk)
+    );
+
+    fre_clock_gate u_advance_gate (
+        .clk         (clk),
+        .enable      (advance_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (advance_clk)
+    );
+
+    fre_clock_gate u_divider_gate (
+        .clk         (clk),
+        .enable      (divider_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (divider_clk)
+    );
+
+    // variance, image and template normals
+    always_ff @(posedge variance_clk) begin
+        if (variance_load) begin
+            variance <= difference;
+        end
+
+        if (image_normal) begin
+            square_q   <= product_q[31:0];
+            length_i   <= normal[21:16];
+            mantissa_i <= normal[15:0];
+            zero_i     <= (variance == 43'd0);
+        end
 
         if (template_normal) begin
             length_t   <= normal[21:16];
@@ -625,12 +780,8 @@ module fre_score #(
         end
     end
 
-    // POSITION DATAPATH
-    always_ff @(posedge clk) begin
-        if (variance_load) begin
-            variance <= difference;
-        end
-
+    // numerator and its normal
+    always_ff @(posedge numerator_clk) begin
         if (numerator_start || numerator_high) begin
             numerator <= sum;
         end
@@ -641,40 +792,26 @@ module fre_score #(
             zero_n     <= (numerator == 42'sd0);
             negative_n <= numerator[41];
         end
+    end
 
-        if (image_normal) begin
-            square_q   <= product_q[31:0];
-            length_i   <= normal[21:16];
-            mantissa_i <= normal[15:0];
-            zero_i     <= (variance == 43'd0);
-        end
-
+    // sums taken, divider terms and subpixel offsets
+    always_ff @(posedge advance_clk) begin
         if (advance) begin
             if (take) begin
                 ti_a <= sum_ti;
                 i_a  <= sum_i;
                 ii_a <= sum_ii;
             end
-            divisor_q   <= product_q[31:0];
-            remainder_c <= {2'b00, square_q};
-            quotient_c  <= '0;
-            shift_c     <= shift_term;
-            zero_c      <= zero_term;
-            negative_c  <= negative_term;
-            score_d     <= score_final;
-        end else if (run && frame != '0 && frame < FRAME_BITS'(DIVIDE_CYCLES)) begin
-            {remainder_c, quotient_c} <= divided;
+            divisor_q  <= product_q[31:0];
+            shift_c    <= shift_term;
+            zero_c     <= zero_term;
+            negative_c <= negative_term;
+            score_d    <= score_final;
         end
 
-        // subpixel division on the same divider
         if (state == OFFSET_X || state == OFFSET_Y) begin
-            remainder_c     <= 34'(vertex_numerator);
-            quotient_c      <= '0;
             divisor_q       <= {vertex_denominator, 14'd0};
             vertex_negative <= side_difference[17] ^ curvature[18];
-        end
-        if (state == DIVIDE_X || state == DIVIDE_Y) begin
-            {remainder_c, quotient_c} <= divided;
         end
         if (state == OFFSET_X) begin
             offset_x <= '0;
@@ -690,14 +827,43 @@ module fre_score #(
         end
     end
 
+    // divider steps, shared by the score and the subpixel vertex
+    always_ff @(posedge divider_clk) begin
+        if (advance) begin
+            remainder_c <= {2'b00, square_q};
+            quotient_c  <= '0;
+        end else if (dividing) begin
+            {remainder_c, quotient_c} <= divided;
+        end
+
+        if (state == OFFSET_X || state == OFFSET_Y) begin
+            remainder_c <= 34'(vertex_numerator);
+            quotient_c  <= '0;
+        end
+        if (state == DIVIDE_X || state == DIVIDE_Y) begin
+            {remainder_c, quotient_c} <= divided;
+        end
+    end
+
     // PEAK TRACKING
     // Ties keep the earlier position. The four neighbours of the running peak are kept for the
     // subpixel step: left and up from the history, right and down as they arrive.
     logic better;
 
-    assign better = (scored == 10'd0) || (score_d > best);
+    logic peak_clock_en;
+    logic peak_clk;
 
-    always_ff @(posedge clk) begin
+    assign better        = (scored == 10'd0) || (score_d > best);
+    assign peak_clock_en = search_begin || score_valid;
+
+    fre_clock_gate u_peak_gate (
+        .clk         (clk),
+        .enable      (peak_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (peak_clk)
+    );
+
+    always_ff @(posedge peak_clk) begin
         if (search_begin) begin
             position_x <= '0;
             position_y <= '0;
