@@ -155,6 +155,7 @@ module fre_score #(
     logic [FRAME_BITS-1:0] frame;
     logic [9:0]            taken;
     logic [9:0]            total;
+    logic                  all_taken;       // taken == total, for the clock gates
     logic                  take;
     logic                  advance;
     logic [STAGES-1:0]     stage_valid;     // terms first, divider last
@@ -582,6 +583,7 @@ module fre_score #(
             fine_q         <= 1'b0;
             frame          <= '0;
             taken          <= '0;
+            all_taken      <= 1'b0;
             scored         <= '0;
             square_pending <= 1'b0;
             setup          <= '0;
@@ -596,6 +598,7 @@ module fre_score #(
                 setup       <= '0;
                 frame       <= '0;
                 taken       <= '0;
+                all_taken   <= 1'b0;
                 scored      <= '0;
                 stage_valid <= '0;
             end else begin
@@ -614,7 +617,8 @@ module fre_score #(
                             frame <= (frame == FRAME_BITS'(INTERVAL - 1)) ? '0 : frame + 1'b1;
                         end
                         if (take) begin
-                            taken <= taken + 10'd1;
+                            taken     <= taken + 10'd1;
+                            all_taken <= (taken == total - 10'd1);
                         end
                         if (advance) begin
                             stage_valid <= STAGES'({stage_valid, take});
@@ -717,7 +721,9 @@ module fre_score #(
     end
 
     // POSITION DATAPATH
-    // Each group is clocked only in the frame steps that load it.
+    // Each group is clocked only in the frame steps that load it. The advance and divider gates
+    // open on offered sums rather than on a take, to keep the taken count's compare out of
+    // their enables.
     logic variance_clock_en;
     logic variance_clk;
     logic advance_clock_en;
@@ -730,8 +736,8 @@ module fre_score #(
 
     assign variance_clock_en  = variance_load || image_normal || template_normal;
     assign numerator_clock_en = numerator_start || numerator_high || numerator_normal;
-    assign advance_clock_en   = advance || subpixel;
-    assign divider_clock_en   = advance || dividing || subpixel;
+    assign advance_clock_en   = (run && frame == '0 && (sums_valid || all_taken)) || subpixel;
+    assign divider_clock_en   = (run && (frame != '0 || sums_valid || all_taken)) || subpixel;
 
     fre_clock_gate u_variance_gate (
         .clk         (clk),
