@@ -208,40 +208,159 @@ module fre_regs (
     end
 
     // CONFIGURATION REGISTERS
+    // Every word but IRQ_ENABLE is locked while the engine runs, so its write needs an idle engine.
+    // Each word of eight bits or more is clocked only at its own write.
+    logic write_config;
+
+    assign write_config = take && req_write && in_registers && !engine_busy;
+
     always_ff @(posedge clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
-            irq_enable      <= 1'b0;
+            irq_enable <= 1'b0;
+        end else if (take && req_write && in_registers && word[4:0] == 5'd1 && !(locked && engine_busy)) begin
+            irq_enable <= req_wdata[1];
+        end
+    end
+
+    // CONTROL WORD
+    logic control_clock_en;
+    logic control_clk;
+
+    assign control_clock_en = write_config && word[4:0] == 5'd3;
+
+    fre_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
             slots_minus_one <= '0;
             template_type   <= '0;
-            edge_min        <= 16'h0200;
+        end else begin
+            slots_minus_one <= req_wdata[1:0];
+            template_type   <= req_wdata[15:8];
+        end
+    end
+
+    // EDGE_MIN
+    // This word and SCORE_MIN reset to values other than zero, so their gates also open in reset.
+    // A simulator whose reset is already low at time zero sees no falling edge, and a gated flop
+    // would keep its starting value.
+    logic edge_min_clock_en;
+    logic edge_min_clk;
+
+    assign edge_min_clock_en = !rst_sync_n || (write_config && word[4:0] == 5'd4);
+
+    fre_clock_gate u_edge_min_gate (
+        .clk         (clk),
+        .enable      (edge_min_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (edge_min_clk)
+    );
+
+    always_ff @(posedge edge_min_clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            edge_min <= 16'h0200;
+        end else begin
+            edge_min <= req_wdata[15:0];
+        end
+    end
+
+    // SCORE_MIN
+    logic score_min_clock_en;
+    logic score_min_clk;
+
+    assign score_min_clock_en = !rst_sync_n || (write_config && word[4:0] == 5'd5);
+
+    fre_clock_gate u_score_min_gate (
+        .clk         (clk),
+        .enable      (score_min_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (score_min_clk)
+    );
+
+    always_ff @(posedge score_min_clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
             score_min       <= 16'h8000;
-            origin_x        <= '0;
-            origin_y        <= '0;
-            nominal_x       <= '0;
-            nominal_y       <= '0;
-        end else if (take && req_write && in_registers && !(locked && engine_busy)) begin
-            if (is_slot_word) begin
-                case (word[1:0])
-                    2'd0: begin
-                        origin_x[slot] <= req_wdata[11:0];
-                        origin_y[slot] <= req_wdata[27:16];
-                    end
-                    2'd1:    nominal_x[slot] <= req_wdata[19:0];
-                    default: nominal_y[slot] <= req_wdata[19:0];
-                endcase
+        end else begin
+            score_min       <= req_wdata[15:0];
+        end
+    end
+
+    // SLOT WORDS
+    // Slot s holds words 4s + 8 (origin), 4s + 9 (nominal x) and 4s + 10 (nominal y).
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+        logic slot_write;
+        logic origin_clock_en;
+        logic nominal_x_clock_en;
+        logic nominal_y_clock_en;
+        logic origin_clk;
+        logic nominal_x_clk;
+        logic nominal_y_clk;
+        logic [11:0] origin_x_q;
+        logic [11:0] origin_y_q;
+        logic [19:0] nominal_x_q;
+        logic [19:0] nominal_y_q;
+
+        assign slot_write         = write_config && word[4:2] == 3'(s + 2);
+        assign origin_clock_en    = slot_write && word[1:0] == 2'd0;
+        assign nominal_x_clock_en = slot_write && word[1:0] == 2'd1;
+        assign nominal_y_clock_en = slot_write && word[1:0] == 2'd2;
+
+        fre_clock_gate u_origin_gate (
+            .clk         (clk),
+            .enable      (origin_clock_en),
+            .test_enable (scan_en),
+            .gated_clk   (origin_clk)
+        );
+
+        fre_clock_gate u_nominal_x_gate (
+            .clk         (clk),
+            .enable      (nominal_x_clock_en),
+            .test_enable (scan_en),
+            .gated_clk   (nominal_x_clk)
+        );
+
+        fre_clock_gate u_nominal_y_gate (
+            .clk         (clk),
+            .enable      (nominal_y_clock_en),
+            .test_enable (scan_en),
+            .gated_clk   (nominal_y_clk)
+        );
+
+        always_ff @(posedge origin_clk or negedge rst_sync_n) begin
+            if (!rst_sync_n) begin
+                origin_x_q <= '0;
+                origin_y_q <= '0;
             end else begin
-                case (word[4:0])
-                    5'd1: irq_enable <= req_wdata[1];
-                    5'd3: begin
-                        slots_minus_one <= req_wdata[1:0];
-                        template_type   <= req_wdata[15:8];
-                    end
-                    5'd4: edge_min <= req_wdata[15:0];
-                    5'd5: score_min <= req_wdata[15:0];
-                    default: ;
-                endcase
+                origin_x_q <= req_wdata[11:0];
+                origin_y_q <= req_wdata[27:16];
             end
         end
+
+        always_ff @(posedge nominal_x_clk or negedge rst_sync_n) begin
+            if (!rst_sync_n) begin
+                nominal_x_q <= '0;
+            end else begin
+                nominal_x_q <= req_wdata[19:0];
+            end
+        end
+
+        always_ff @(posedge nominal_y_clk or negedge rst_sync_n) begin
+            if (!rst_sync_n) begin
+                nominal_y_q <= '0;
+            end else begin
+                nominal_y_q <= req_wdata[19:0];
+            end
+        end
+
+        assign origin_x[s]  = origin_x_q;
+        assign origin_y[s]  = origin_y_q;
+        assign nominal_x[s] = nominal_x_q;
+        assign nominal_y[s] = nominal_y_q;
     end
 
     // STATUS AND INTERRUPT
@@ -270,7 +389,22 @@ module fre_regs (
 
     // TEMPLATE MEMORY REQUESTS
     // The ports hold zeros outside an access, because fre_top ORs them with the search requests.
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    // They are clocked at a request and in the cycle after it, which clears them.
+    logic memory_take;
+    logic memory_clock_en;
+    logic memory_clk;
+
+    assign memory_take     = take && is_memory && !engine_busy;
+    assign memory_clock_en = memory_take || fine_men || coarse_men;
+
+    fre_clock_gate u_memory_gate (
+        .clk         (clk),
+        .enable      (memory_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (memory_clk)
+    );
+
+    always_ff @(posedge memory_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             fine_men    <= 1'b0;
             fine_wen    <= 1'b0;
@@ -284,7 +418,7 @@ module fre_regs (
             coarse_ren  <= 1'b0;
             coarse_addr <= '0;
             coarse_din  <= '0;
-        end else if (take && is_memory && !engine_busy) begin
+        end else if (memory_take) begin
             if (in_fine) begin
                 fine_men  <= 1'b1;
                 fine_wen  <= req_write;

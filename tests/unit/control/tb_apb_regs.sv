@@ -117,6 +117,7 @@ module tb_apb_regs;
     fre_regs u_regs (
         .clk             (clk),
         .rst_sync_n      (rst_sync_n),
+        .scan_en         (1'b0),
         .req             (req),
         .req_write       (req_write),
         .req_addr        (req_addr),
@@ -156,6 +157,7 @@ module tb_apb_regs;
     fre_sram_512x64 u_fine_tmpl (
         .clk       (clk),
         .scan_mode (1'b0),
+        .scan_en   (1'b0),
         .men       (fine_men),
         .wen       (fine_wen),
         .ren       (fine_ren),
@@ -176,6 +178,7 @@ module tb_apb_regs;
     fre_sram_256x16 u_coarse_tmpl (
         .clk       (clk),
         .scan_mode (1'b0),
+        .scan_en   (1'b0),
         .men       (coarse_men),
         .wen       (coarse_wen),
         .ren       (coarse_ren),
