@@ -42,6 +42,22 @@ module fre_ingest (
         REGION
     } state_t;
 
+    // UNIT CLOCK
+    // Runs from the start pulse until the last bank and quarter writes have cleared. pix_ready
+    // and the done and error pulses to the controller stay on clk.
+    state_t      state;
+    logic        unit_clock_en;
+    logic        unit_clk;
+
+    assign unit_clock_en = (state != IDLE) || start || bank_wen || quarter_men;
+
+    fre_clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+    );
+
     // INPUT BUFFER
     logic [65:0] buffer_entry [2];   // {first, last, data}
     logic        write_slot;
@@ -59,7 +75,7 @@ module fre_ingest (
 
     assign accept = pix_valid & pix_ready;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
         if (accept) begin
             buffer_entry[write_slot] <= {pix_first, pix_last, pix_data};
         end
@@ -74,7 +90,6 @@ module fre_ingest (
     assign buffer_count_next = buffer_count + {1'b0, accept} - {1'b0, consume};
 
     // FRAMING
-    state_t      state;
     state_t      state_next;
     logic        board_slot;        // slot 0 hunts for the board mark
     logic [10:0] beat_index;
@@ -151,21 +166,17 @@ module fre_ingest (
     assign region_taken = {1'b0, beat_index_next} + {10'd0, buffer_count_next};
     assign region_full  = (state_next == REGION) && (region_taken >= 12'(LAST_BEAT + 1));
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    always_ff @(posedge unit_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
-            state         <= IDLE;
-            board_slot    <= 1'b0;
-            beat_index    <= '0;
-            write_slot    <= 1'b0;
-            read_slot     <= 1'b0;
-            buffer_count  <= '0;
-            pix_ready     <= 1'b0;
-            framing_error <= 1'b0;
-            mark_error    <= 1'b0;
+            state        <= IDLE;
+            board_slot   <= 1'b0;
+            beat_index   <= '0;
+            write_slot   <= 1'b0;
+            read_slot    <= 1'b0;
+            buffer_count <= '0;
         end else begin
             state        <= state_next;
             buffer_count <= buffer_count_next;
-            pix_ready    <= (state_next != IDLE) & ~mbist_busy & (buffer_count_next != 2'd2) & ~region_full;
 
             if (accept) begin
                 write_slot <= ~write_slot;
@@ -178,7 +189,16 @@ module fre_ingest (
                 board_slot <= hunt_board;
             end
             beat_index <= beat_index_next;
+        end
+    end
 
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            pix_ready     <= 1'b0;
+            framing_error <= 1'b0;
+            mark_error    <= 1'b0;
+        end else begin
+            pix_ready     <= (state_next != IDLE) & ~mbist_busy & (buffer_count_next != 2'd2) & ~region_full;
             framing_error <= (state == REGION) & head_valid & region_break;
             mark_error    <= (state == HUNT) & head_valid & hunt_stray;
         end
@@ -190,7 +210,7 @@ module fre_ingest (
 
     assign bank_ren = 1'b0;
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    always_ff @(posedge unit_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             bank_men        <= '0;
             bank_wen        <= 1'b0;
@@ -266,25 +286,31 @@ module fre_ingest (
     assign rounded_high = 8'((13'(block_high) + 13'd8) >> 4);
     assign block_end    = bank_wen & (write_row_phase == 2'd3);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
         if (block_end && !write_word[0]) begin
             quarter_pending <= {rounded_high, rounded_low};
         end
     end
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    always_ff @(posedge unit_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             quarter_men  <= 1'b0;
             quarter_wen  <= 1'b0;
             quarter_addr <= '0;
             quarter_din  <= '0;
-            region_done  <= 1'b0;
         end else begin
             quarter_men  <= block_end & write_word[0];
             quarter_wen  <= block_end & write_word[0];
             quarter_addr <= (block_end && write_word[0]) ? {bank_addr[8:4], write_word[3:1]} : 8'd0;
             quarter_din  <= (block_end && write_word[0]) ? {rounded_high, rounded_low, quarter_pending} : 32'd0;
-            region_done  <= write_last;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            region_done <= 1'b0;
+        end else begin
+            region_done <= write_last;
         end
     end
 
