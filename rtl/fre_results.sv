@@ -30,29 +30,62 @@ module fre_results (
     assign take        = beat_valid & ~spare_valid;
     assign output_free = ~res_valid | res_ready;
 
+    // HANDSHAKE
     always_ff @(posedge clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             res_valid   <= 1'b0;
-            res_data    <= '0;
-            res_error   <= 1'b0;
-            res_first   <= 1'b0;
-            res_last    <= 1'b0;
             spare_valid <= 1'b0;
-            spare       <= '0;
         end else if (output_free) begin
-            if (spare_valid) begin
-                res_valid   <= 1'b1;
-                {res_error, res_first, res_last, res_data} <= spare;
-                spare_valid <= 1'b0;
-            end else begin
-                res_valid <= take;
-                if (take) begin
-                    {res_error, res_first, res_last, res_data} <= {beat_error, beat_first, beat_last, beat_data};
-                end
-            end
+            res_valid   <= spare_valid | take;
+            spare_valid <= 1'b0;
         end else if (take) begin
             spare_valid <= 1'b1;
-            spare       <= {beat_error, beat_first, beat_last, beat_data};
+        end
+    end
+
+    // OUTPUT BEAT
+    // Loads from the spare when it holds a beat, otherwise from the input.
+    logic output_clock_en;
+    logic output_clk;
+
+    assign output_clock_en = output_free & (spare_valid | beat_valid);
+
+    fre_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            {res_error, res_first, res_last, res_data} <= '0;
+        end else if (spare_valid) begin
+            {res_error, res_first, res_last, res_data} <= spare;
+        end else begin
+            {res_error, res_first, res_last, res_data} <= {beat_error, beat_first, beat_last, beat_data};
+        end
+    end
+
+    // SPARE BEAT
+    // Takes a beat that arrives while the output is stalled.
+    logic spare_clock_en;
+    logic spare_clk;
+
+    assign spare_clock_en = ~output_free & take;
+
+    fre_clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (spare_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            spare <= '0;
+        end else begin
+            spare <= {beat_error, beat_first, beat_last, beat_data};
         end
     end
 

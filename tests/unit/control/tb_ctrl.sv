@@ -114,6 +114,7 @@ module tb_ctrl;
     fre_results u_results (
         .clk        (clk),
         .rst_sync_n (rst_sync_n),
+        .scan_en    (1'b0),
         .beat_valid (beat_valid),
         .beat_ready (beat_ready),
         .beat_data  (beat_data),

@@ -29,6 +29,7 @@ module tb_results;
     fre_results dut (
         .clk        (clk),
         .rst_sync_n (rst_n),
+        .scan_en    (1'b0),
         .beat_valid (beat_valid),
         .beat_ready (beat_ready),
         .beat_data  (beat_data),
