@@ -48,8 +48,25 @@ module fre_sram_256x16 (
         .A_BIST_BM   (bist_bm)
     );
 
-    // Read data register
+    // READ DATA REGISTER
+    // The macro output changes only at a read or write-through, on either port, so the register
+    // is clocked in the cycle after one. The wrapper has no reset, but the enable flop takes its
+    // input from reset flops, so it is known after the first clk edge of a reset.
+    logic dout_clock_en;
+    logic dout_clk;
+
     always_ff @(posedge clk) begin
+        dout_clock_en <= ~scan_mode & (bist_en ? bist_men & bist_ren : men & ren);
+    end
+
+    fre_clock_gate u_dout_gate (
+        .clk         (clk),
+        .enable      (dout_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (dout_clk)
+    );
+
+    always_ff @(posedge dout_clk) begin
         dout_reg <= macro_dout;
     end
 

@@ -33,6 +33,7 @@ module tb_sram;
     fre_sram_512x64 u_wide (
         .clk       (clk),
         .scan_mode (scan_mode),
+        .scan_en   (1'b0),
         .men       (men),
         .wen       (wen),
         .ren       (ren),
@@ -53,6 +54,7 @@ module tb_sram;
     fre_sram_256x32 u_word (
         .clk       (clk),
         .scan_mode (scan_mode),
+        .scan_en   (1'b0),
         .men       (men),
         .wen       (wen),
         .ren       (ren),
@@ -73,6 +75,7 @@ module tb_sram;
     fre_sram_256x16 u_half (
         .clk       (clk),
         .scan_mode (scan_mode),
+        .scan_en   (1'b0),
         .men       (men),
         .wen       (wen),
         .ren       (ren),
