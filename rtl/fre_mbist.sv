@@ -73,44 +73,78 @@ module fre_mbist (
     assign last_op      = (element == 3'd5) && last_address;
     assign next_element = element + 3'd1;
 
-    // SEQUENCE
-    // A_BIST_EN only changes in ENABLE and DISABLE, and the cycles on both sides of those have every
-    // memory enable low. The start waits for an idle engine, so no functional request is in flight.
+    // REQUEST AND STATUS
+    // A rising edge during a run is ignored. These stay on clk, because the start arrives at any
+    // time and the status bits are read through APB and the pins.
+    logic start_edge;
+    logic launch;
+
+    assign start_edge = start_sync && !start_previous && !mbist_busy;
+    assign launch     = (state == IDLE) && pending && engine_idle;
+
     always_ff @(posedge clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
-            state          <= IDLE;
             start_previous <= 1'b0;
             pending        <= 1'b0;
             mbist_busy     <= 1'b0;
             mbist_done     <= 1'b0;
-            element        <= '0;
-            second         <= 1'b0;
-            address        <= '0;
-            bist_en        <= 1'b0;
-            bist_men_512   <= 1'b0;
-            bist_men_256   <= 1'b0;
-            bist_wen       <= 1'b0;
-            bist_ren       <= 1'b0;
-            bist_addr      <= '0;
-            bist_data      <= 1'b0;
         end else begin
             start_previous <= start_sync;
 
-            // A rising edge during a run is ignored
-            if (start_sync && !start_previous && !mbist_busy) begin
+            if (start_edge) begin
                 pending    <= 1'b1;
                 mbist_done <= 1'b0;
             end
 
+            if (launch) begin
+                pending    <= 1'b0;
+                mbist_busy <= 1'b1;
+            end else if (state == RELEASE) begin
+                mbist_busy <= 1'b0;
+                mbist_done <= 1'b1;
+            end
+        end
+    end
+
+    // ENGINE CLOCK
+    // The engine moves only while a run is pending or busy, and its read pipeline has emptied by
+    // the time busy falls.
+    logic engine_clock_en;
+    logic engine_clk;
+
+    assign engine_clock_en = mbist_busy || pending;
+
+    fre_clock_gate u_engine_gate (
+        .clk         (clk),
+        .enable      (engine_clock_en),
+        .test_enable (scan_en),
+        .gated_clk   (engine_clk)
+    );
+
+    // SEQUENCE
+    // A_BIST_EN only changes in ENABLE and DISABLE, and the cycles on both sides of those have every
+    // memory enable low. The start waits for an idle engine, so no functional request is in flight.
+    always_ff @(posedge engine_clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            state        <= IDLE;
+            element      <= '0;
+            second       <= 1'b0;
+            address      <= '0;
+            bist_en      <= 1'b0;
+            bist_men_512 <= 1'b0;
+            bist_men_256 <= 1'b0;
+            bist_wen     <= 1'b0;
+            bist_ren     <= 1'b0;
+            bist_addr    <= '0;
+            bist_data    <= 1'b0;
+        end else begin
             case (state)
                 IDLE: begin
-                    if (pending && engine_idle) begin
-                        pending    <= 1'b0;
-                        mbist_busy <= 1'b1;
-                        element    <= '0;
-                        second     <= 1'b0;
-                        address    <= '0;
-                        state      <= ENABLE;
+                    if (launch) begin
+                        element <= '0;
+                        second  <= 1'b0;
+                        address <= '0;
+                        state   <= ENABLE;
                     end
                 end
 
@@ -163,9 +197,7 @@ module fre_mbist (
                 end
 
                 default: begin
-                    mbist_busy <= 1'b0;
-                    mbist_done <= 1'b1;
-                    state      <= IDLE;
+                    state <= IDLE;
                 end
             endcase
         end
@@ -189,18 +221,23 @@ module fre_mbist (
     assign fine_error    = expect_one[1] ? !(&fine_dout) : |fine_dout;
     assign coarse_error  = expect_one[1] ? !(&coarse_dout) : |coarse_dout;
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
+    always_ff @(posedge engine_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
             read_512   <= '0;
             read_256   <= '0;
             expect_one <= '0;
-            mbist_fail <= '0;
         end else begin
             read_512   <= {read_512[0], bist_men_512 & bist_ren};
             read_256   <= {read_256[0], bist_men_256 & bist_ren};
             expect_one <= {expect_one[0], bist_data};
+        end
+    end
 
-            if (start_sync && !start_previous && !mbist_busy) begin
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            mbist_fail <= '0;
+        end else begin
+            if (start_edge) begin
                 mbist_fail <= '0;
             end else begin
                 mbist_fail <= mbist_fail | {

@@ -40,6 +40,7 @@ module tb_mbist;
     fre_mbist u_mbist (
         .clk          (clk),
         .rst_sync_n   (rst_sync_n),
+        .scan_en      (1'b0),
         .mbist_start  (mbist_start),
         .engine_idle  (engine_idle),
         .mbist_busy   (mbist_busy),
@@ -83,6 +84,7 @@ module tb_mbist;
             fre_sram_512x64 u_bank (
                 .clk       (clk),
                 .scan_mode (1'b0),
+                .scan_en   (1'b0),
                 .men       (functional_men),
                 .wen       (functional_wen),
                 .ren       (!functional_wen),
@@ -105,6 +107,7 @@ module tb_mbist;
     fre_sram_256x32 u_quarter (
         .clk       (clk),
         .scan_mode (1'b0),
+        .scan_en   (1'b0),
         .men       (functional_men),
         .wen       (functional_wen),
         .ren       (!functional_wen),
@@ -125,6 +128,7 @@ module tb_mbist;
     fre_sram_512x64 u_fine_tmpl (
         .clk       (clk),
         .scan_mode (1'b0),
+        .scan_en   (1'b0),
         .men       (functional_men),
         .wen       (functional_wen),
         .ren       (!functional_wen),
@@ -145,6 +149,7 @@ module tb_mbist;
     fre_sram_256x16 u_coarse_tmpl (
         .clk       (clk),
         .scan_mode (1'b0),
+        .scan_en   (1'b0),
         .men       (functional_men),
         .wen       (functional_wen),
         .ren       (!functional_wen),
