@@ -52,6 +52,7 @@ module tb_apb_regs;
     logic [1:0]       slots_minus_one;
     logic [3:0][1:0]  template_type;
     logic [15:0]      edge_min;
+    logic [15:0]      score_min;
     logic [3:0][11:0] origin_x;
     logic [3:0][11:0] origin_y;
     logic [3:0][19:0] nominal_x;
@@ -129,12 +130,14 @@ module tb_apb_regs;
         .job_busy        (job_busy),
         .job_done        (job_done),
         .job_failed      (job_failed),
+        .score_fail_set  (1'b0),
         .mbist_busy      (mbist_busy),
         .start           (start),
         .irq             (irq),
         .slots_minus_one (slots_minus_one),
         .template_type   (template_type),
         .edge_min        (edge_min),
+        .score_min       (score_min),
         .origin_x        (origin_x),
         .origin_y        (origin_y),
         .nominal_x       (nominal_x),
@@ -286,6 +289,7 @@ module tb_apb_regs;
     logic [31:0] model_control;
     logic [31:0] model_job;
     logic [31:0] model_edge_min;
+    logic [31:0] model_score_min;
     logic [31:0] model_slot [4][3];
     logic        model_done;
     logic        model_failed;
@@ -300,6 +304,7 @@ module tb_apb_regs;
         model_control  = 32'h0;
         model_job      = 32'h0;
         model_edge_min = 32'h200;
+        model_score_min = 32'h8000;
         model_done     = 1'b0;
         model_failed   = 1'b0;
         for (int s = 0; s < 4; s++) begin
@@ -319,6 +324,7 @@ module tb_apb_regs;
         read_check(14'h008, model_status(), 1'b0);
         read_check(14'h00C, model_job, 1'b0);
         read_check(14'h010, model_edge_min, 1'b0);
+        read_check(14'h014, model_score_min, 1'b0);
         for (int s = 0; s < 4; s++) begin
             for (int k = 0; k < 3; k++) begin
                 read_check(14'(32'h20 + 16 * s + 4 * k), model_slot[s][k], 1'b0);
@@ -330,6 +336,7 @@ module tb_apb_regs;
         check(slots_minus_one == model_job[1:0] && template_type == model_job[15:8],
               "JOB outputs differ from the register");
         check(edge_min == model_edge_min[15:0], "edge_min output differs from the register");
+        check(score_min == model_score_min[15:0], "score_min output differs from the register");
         for (int s = 0; s < 4; s++) begin
             check(origin_x[s] == model_slot[s][0][11:0] && origin_y[s] == model_slot[s][0][27:16],
                   $sformatf("origin %0d output differs", s));
@@ -492,7 +499,7 @@ module tb_apb_regs;
     // TEST SEQUENCE
     initial begin
         logic [31:0] value;
-        logic [13:0] unmapped [14];
+        logic [13:0] unmapped [13];
 
         model_reset();
         // Reset falls after time zero, so the asynchronous reset acts before the first edge
@@ -520,6 +527,9 @@ module tb_apb_regs;
             value = (pass == 0) ? 32'hFFFF_FFFF : (pass == 1) ? 32'h0 : $urandom;
             write_check(14'h010, value, 1'b0);
             model_edge_min = value & 32'h0000_FFFF;
+            value = (pass == 0) ? 32'hFFFF_FFFF : (pass == 1) ? 32'h0 : $urandom;
+            write_check(14'h014, value, 1'b0);
+            model_score_min = value & 32'h0000_FFFF;
             for (int s = 0; s < 4; s++) begin
                 for (int k = 0; k < 3; k++) begin
                     value = (pass == 0) ? 32'hFFFF_FFFF : (pass == 1) ? 32'h0 : $urandom;
@@ -535,7 +545,7 @@ module tb_apb_regs;
         check(start_count == 0, "START without a write of bit 0");
 
         // Unmapped addresses
-        unmapped = '{14'h014, 14'h018, 14'h01C, 14'h02C, 14'h03C, 14'h04C, 14'h05C, 14'h060,
+        unmapped = '{14'h018, 14'h01C, 14'h02C, 14'h03C, 14'h04C, 14'h05C, 14'h060,
                      14'h0FFC, 14'h0080, 14'h1400, 14'h1FFC, 14'h3000, 14'h3FFC};
         foreach (unmapped[i]) begin
             write_check(unmapped[i], $urandom, 1'b1);
@@ -586,6 +596,7 @@ module tb_apb_regs;
             mbist_busy = (cause == 1);
             write_check(14'h00C, 32'h0000_5501, 1'b1);
             write_check(14'h010, 32'h0000_1234, 1'b1);
+            write_check(14'h014, 32'h0000_4321, 1'b1);
             for (int s = 0; s < 4; s++) begin
                 for (int k = 0; k < 3; k++) begin
                     write_check(14'(32'h20 + 16 * s + 4 * k), $urandom, 1'b1);
