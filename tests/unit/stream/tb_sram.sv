@@ -192,6 +192,38 @@ module tb_sram;
         @(negedge clk);
         check(5, expected[5], "functional");
 
+        // Read data holds through idle cycles and a plain write
+        men = 1'b1;
+        ren = 1'b1;
+        addr = 9'd7;
+        @(negedge clk);
+        idle();
+        men = 1'b1;
+        wen = 1'b1;
+        addr = 9'd8;
+        din = pattern(8, 2);
+        bm = '1;
+        expected[8] = pattern(8, 2);
+        @(negedge clk);
+        idle();
+        repeat (4) begin
+            check(7, expected[7], "functional");
+            @(negedge clk);
+        end
+
+        // A write-through replaces it
+        men = 1'b1;
+        wen = 1'b1;
+        ren = 1'b1;
+        addr = 9'd10;
+        din = pattern(10, 3);
+        bm = '1;
+        expected[10] = pattern(10, 3);
+        @(negedge clk);
+        idle();
+        @(negedge clk);
+        check(10, expected[10], "functional");
+
         // BIST port, entered with both enables low around the change
         @(negedge clk);
         bist_en = 1'b1;
