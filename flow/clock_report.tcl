@@ -103,7 +103,7 @@ set internal 0
 set switching 0
 set found 0
 foreach line [split [exec cat $flow_dir/clock_$name.power] \n] {
-    if {[regexp {^\s*([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+(\S+)$} $line -> cell_internal cell_switching leakage total cell]} {
+    if {[regexp {^\s*([-+0-9.e]+)\s+([-+0-9.e]+)\s+([-+0-9.e]+)\s+([-+0-9.e]+)\s+(\S+)$} $line -> cell_internal cell_switching leakage total cell]} {
         set internal [expr {$internal + $cell_internal}]
         set switching [expr {$switching + $cell_switching}]
         incr found
