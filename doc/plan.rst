@@ -228,7 +228,108 @@ Each reset asserts asynchronously and deasserts through a two-flop synchroniser 
 Test
 ----
 
-Every flop is a scan flop (sg13g2_sdfrbpq_1). There are eight chains: chains 0 to 6 on clk, balanced within 10%, and chain 7 on pclk, so no chain mixes clocks. Flops are swapped after the floorplan and chains are stitched by location after global placement. Clock gates are sg13g2_slgcp_1 behind fre_clock_gate with scan_en on the test enable. We gate the lanes (idle lanes in fine passes and outside the search), the register-file entries, the ingest's quarter accumulators and the fit units.
+Every flop is a scan flop (sg13g2_sdfrbpq_1). There are eight chains: chains 0 to 6 on clk, balanced within 10%, and chain 7 on pclk, so no chain mixes clocks. Flops are swapped after the floorplan and chains are stitched by location after global placement. Clock gates are sg13g2_slgcp_1 behind fre_clock_gate with scan_en on the test enable. We gate the lanes (idle lanes in fine passes and outside the search), the register-file entries, the ingest's quarter accumulators and the fit units. Release 1.6 adds unit clocks to the edge sampler, the fit's sequencer, the correlator, the score unit, the ingest and the memory test engine, and gates on the load enables of the configuration words, the template requests, the result beats, the correlator's and score unit's data groups and the memory wrappers' read data.
+
+Clock gates
+~~~~~~~~~~~
+
+Release 1.6 adds 48 gates to release 1.5's 72. They clock 3,338 of the 7,249 flops of the elaborated RTL, release 1.5's gates clock 3,541, and 370 stay on clk. Every gate is a fre_clock_gate in its unit's own scope with scan_en on its test enable.
+
+Each gate has an idle rule: the clk edges at which its unit is idle, stated in the unit's ports or in the documented states below. The enable must be low in the cycle before every idle edge, so the gated clock does not rise there. A run opens at the edge that samples its start and closes at the edge that samples its end, which is idle unless the rule adds edges after it. The rules hold outside reset and scan mode. The correlator's phase is IDLE, COARSE, TURN or FINE. The score unit's state is IDLE, TEMPLATE, RUN, CORNER, OFFSET_X, DIVIDE_X, OFFSET_Y, DIVIDE_Y or FINISH, and RUN is the state in which positions are taken and scored.
+
+.. list-table:: Release 1.6 clock gates
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+     - idle edges
+   * - u_edge.u_ray_gate
+     - 387
+     - running or start
+     - from reset, or from the edge that samples points_done, to the next start
+   * - u_edge.u_center_gate
+     - 53
+     - start with no run open
+     - every edge that does not sample start
+   * - u_fit.u_control_gate
+     - 151
+     - running, start_circle, start_transform or point_ready
+     - from reset, or from the edge that samples done, to the next start_circle or start_transform, except where point_ready is high
+   * - u_fit.u_setup_gate
+     - 39
+     - start with no run open
+     - every edge that samples neither start_circle nor start_transform
+   * - u_fit.u_alu.u_result_gate
+     - 37
+     - execute_valid with an op that writes an ALU result
+     - every edge that does not sample execute_valid with op 1 to 12 (LI to RND), 21 (EXT) or 22 (PT)
+   * - u_corr.u_search_gate, u_buffer_high_gate, u_window_low_gate, u_image_low_gate
+     - 197, 256, 112, 32
+     - start, a phase other than IDLE or active lanes for the unit clock, then a row-buffer shift, a broadcast and an image read
+     - from reset, or from one edge after the search ends, to the next start. A search ends at search_abort, or at the first edge with search_fine, sums_valid and phase IDLE.
+   * - u_corr.u_buffer_low_gate, u_window_high_gate, u_image_high_gate, u_template_high_gate
+     - 64, 176, 32, 48
+     - the same loads and a template read, in fine passes only
+     - as u_search_gate, but the run opens at search_begin with search_fine, so every coarse search is idle
+   * - u_score.u_score_gate
+     - 67
+     - search_begin, a state other than IDLE, or search_abort
+     - from reset, or from the edge that samples done or corner_valid, to the next search_begin, except where search_abort is high
+   * - u_score.u_template_gate
+     - 59
+     - search_begin, template_valid, or the square of the last value
+     - from reset, or from two edges after the one that samples template_valid with template_last, to the next search_begin
+   * - u_score.u_peak_gate
+     - 105
+     - search_begin or a score
+     - every edge outside RUN that does not sample search_begin
+   * - u_score.u_result_gate
+     - 63
+     - CORNER, FINISH or the template's normalising step
+     - every edge outside RUN, CORNER and FINISH
+   * - u_score.u_variance_gate, u_numerator_gate
+     - 120, 66
+     - their frame steps
+     - every edge outside RUN
+   * - u_score.u_advance_gate, u_divider_gate
+     - 153, 54
+     - frame cycle 0 with offered sums or all taken, the divider's frame steps, a subpixel state
+     - every edge outside RUN, OFFSET_X, DIVIDE_X, OFFSET_Y and DIVIDE_Y
+   * - u_regs.u_control_gate, u_edge_min_gate, u_score_min_gate
+     - 10, 16, 16
+     - a write to JOB, EDGE_MIN or SCORE_MIN, and rst_sync_n low for the last two
+     - every edge that does not sample req and req_write high, ack low, req_addr on the word (0x00C, 0x010, 0x014), and job_busy and mbist_busy low
+   * - u_regs.g_slot[s].u_origin_gate, u_nominal_x_gate, u_nominal_y_gate
+     - 24, 20, 20 (s = 0 to 3)
+     - a write to ORIGIN(s), NOMINAL_X(s) or NOMINAL_Y(s)
+     - the same, on 0x020 + 16s, 0x024 + 16s and 0x028 + 16s
+   * - u_regs.u_memory_gate
+     - 73
+     - a template access taken, fine_men or coarse_men
+     - every edge outside a template access, which lasts from its request (req high, ack low, req_addr in COARSE or FINE, job_busy and mbist_busy low) to one edge after its acknowledge
+   * - u_ingest.u_unit_gate
+     - 157
+     - a state other than IDLE, start, bank_wen or quarter_men
+     - from reset, or from the edge that samples region_done, framing_error or mark_error, to the next start, except where bank_wen or quarter_men is high
+   * - u_results.u_output_gate
+     - 67
+     - output free with the spare or an input beat
+     - every edge with res_valid high and res_ready low, or with beat_valid low and beat_ready high
+   * - u_results.u_spare_gate
+     - 67
+     - output stalled with an input beat taken
+     - every edge except one with res_valid, beat_valid and beat_ready high and res_ready low
+   * - u_mbist.u_engine_gate
+     - 37
+     - mbist_busy or a pending request
+     - from reset, or from the edge that samples mbist_done, to the edge that samples the synchronised mbist_start high
+   * - u_bank0 to u_bank3, u_fine_tmpl, u_quarter, u_coarse_tmpl: u_dout_gate
+     - 64 each, 32, 16
+     - a read on the port in use, registered
+     - every edge except the one after an edge at which the macro sampled a read or write-through on the port that A_BIST_EN selects (A_MEN and A_REN, or A_BIST_MEN and A_BIST_REN)
+
+The register counts are flop bits of the elaborated RTL. The register file's read path (the operand registers, the bypass and the sequencer's read addresses) is left on clk, because a gate or a hold multiplexer there costs the one-cycle read its margin. Status and handshake registers that APB or the pins read (STATUS, busy, done, valid and ready), the crossing synchronisers and the reset synchronisers are never gated. ``make gate_bench`` checks each rule on the locked workload in Verilator and in the simulator (``tests/gates``).
 
 Scan enable tree
 ~~~~~~~~~~~~~~~~
