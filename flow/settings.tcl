@@ -70,9 +70,10 @@ set cts_max_skew 0.15
 # Each macro is clocked early enough to leave this much slack on its read and its inputs.
 set macro_clock_margin 0.3
 set macro_clock_buffer_master sg13g2_buf_8
-# Clock gates moved to their registers' centroid before the tree: on release 1.5 this gave 121
-# more clock buffers and 1.6 mW more clock power at the tree step, so it stays off.
-set clock_gates_at_registers 0
+# Clock gates moved to their registers' centroid before the tree. With the unit and load-enable
+# gates this took the clk tree from 1,805 to 1,597 cells and its estimated power from 9.09 to
+# 7.75 mW at the tree step (release 1.5's 72 gates alone had gained 121 buffers from it).
+set clock_gates_at_registers 1
 set hold_margin 0.1
 
 # REPAIR
