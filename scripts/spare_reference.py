@@ -25,7 +25,7 @@ def read_cells(path):
                 break
             elif in_components:
                 match = PLACED.match(line)
-                if match and not PHYSICAL.match(match.group(2)):
+                if match and not PHYSICAL.match(match.group(2)) and not match.group(1).startswith("spare_"):
                     cells.append((match.group(1), int(match.group(3)), int(match.group(4))))
     if units is None or not cells:
         sys.exit(f"spare_reference: no units or no placed cells in {path}")
