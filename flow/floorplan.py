@@ -37,11 +37,19 @@ def read_settings(path):
 def spare_area(path, settings):
     """Area of the spare groups that the spares stage adds, from flow/settings.tcl and the kit's LEF."""
     with open(path) as handle:
-        match = re.search(r"^\s*set\s+spare_group\s+\{([^}]*)\}", handle.read(), re.M)
+        text = handle.read()
+    match = re.search(r"^\s*set\s+spare_group\s+\{([^}]*)\}", text, re.M)
     if not match:
         sys.exit(f"floorplan: no spare_group in {path}")
     words = match.group(1).split()
     group = dict(zip(words[0::2], (int(count) for count in words[1::2])))
+
+    # Tie cells and the gate row
+    for name, count in (("spare_tie", settings["spare_ties"] + 1), ("spare_clock_gate", 1), ("spare_tie_high", 1)):
+        master = re.search(rf"^\s*set\s+{name}\s+(\S+)", text, re.M)
+        if not master:
+            sys.exit(f"floorplan: no {name} in {path}")
+        group[master.group(1)] = group.get(master.group(1), 0) + int(count)
     lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lef",
                        "sg13g2_stdcell.lef")
     sizes = {}

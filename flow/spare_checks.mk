@@ -9,9 +9,7 @@ SPARE_LEFS := $(SPARE_LEF_DIR)/sg13g2_tech.lef $(SPARE_LEF_DIR)/sg13g2_stdcell.l
     $(foreach size,512x64 256x32 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 SPARE_INPUTS := $(SPARE_FLOW_DIR)/spares.tsv $(SPARE_FLOW_DIR)/spares_plan.json flow/settings.tcl
 
-# The 47 groups that the utilization limit leaves room for cannot meet spare_reach and
-# spare_dense_reach, so that item is a listed miss and the plan's own bound is held instead.
-SPARE_CHECK_OPTIONS := --known-miss reach
+SPARE_CHECK_OPTIONS :=
 
 # $(1) DEF, $(2) edit report of the used spares, if any
 spare_check_command = python3 scripts/check_spares.py $(1) $(SPARE_INPUTS) $(SPARE_LEFS) $(SPARE_CHECK_OPTIONS) \
@@ -35,13 +33,18 @@ define spare_fault
 endef
 
 # The check must fail on a spare moved by one site, a gate input moved onto a logic net, a
-# spare flop taken off its chain and a group removed where the plan's reach then breaks.
+# spare flop taken off its chain, a group removed where the plan's reach then breaks and one
+# where spare_reach or spare_dense_reach then breaks, a clock gate's enable moved onto a logic
+# net and a spare flop clocked ahead of its gate.
 spare_check_selftest: $(FLOW_DIR)/7_placed.odb scripts/check_spares.py tests/spares/break_def.py
 	@mkdir -p $(SPARE_CHECK_DIR)
 	$(call spare_fault,move,inserted)
 	$(call spare_fault,input,ties)
 	$(call spare_fault,chain,flops)
 	$(call spare_fault,group,plan reach)
+	$(call spare_fault,reach,reach)
+	$(call spare_fault,gate,gates)
+	$(call spare_fault,ungated,flops)
 
 # USED SPARES
 SPARE_ROUTED_DEF = $(FLOW_DIR)/route/final.def

@@ -10,12 +10,13 @@ import numpy as np
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
-GROUP_ROWS = 3
+GROUP_ROWS = 4
 DEMAND_STEP = 20.0
 SITE_STEP = 20.0
 ROUNDS = 40
 
-# The widest row of a group: a scan flop, a tie cell and two 2-input gates.
+# The widest row of a group: a scan flop, a tie cell and two 2-input gates. The fourth row holds
+# the flops' clock gate and its two tie cells.
 GROUP_WIDTH = 16.8 + 1.92 + 2 * 1.92
 
 
@@ -52,19 +53,29 @@ def scaled_distance(sites, demand, reach):
     return (distance / reach[None, :]).astype(np.float32)
 
 
-def greedy_cover(scaled, scale, limit):
+# Group centres on the 20 um lattice overlap one site apart in x, since a group is wider.
+def clashes(sites, others):
+    if len(others) == 0:
+        return np.zeros(len(sites), bool)
+    return ((np.abs(sites[:, None, 0] - others[None, :, 0]) < GROUP_WIDTH + SITE_WIDTH)
+            & (np.abs(sites[:, None, 1] - others[None, :, 1]) < GROUP_ROWS * ROW_HEIGHT)).any(axis=1)
+
+
+def greedy_cover(scaled, scale, limit, sites):
     covers = scaled <= scale
     open_points = np.ones(scaled.shape[1], bool)
+    free = np.ones(len(sites), bool)
     chosen = []
     while open_points.any():
         if len(chosen) == limit:
             return None
-        gain = covers[:, open_points].sum(axis=1)
+        gain = np.where(free, covers[:, open_points].sum(axis=1), -1)
         best = int(np.argmax(gain))
-        if gain[best] == 0:
+        if gain[best] <= 0:
             return None
         chosen.append(best)
         open_points &= ~covers[best]
+        free &= ~clashes(sites, sites[[best]])
     return chosen
 
 
@@ -104,7 +115,10 @@ def main():
             zones += [[x - bin_size, y - bin_size, x + 2 * bin_size, y + 2 * bin_size]
                       for x, y in reference["units"][unit]["bins"]]
     dense = inside(demand, zones)
-    demand_reach = np.where(dense, dense_reach, reach)
+
+    # A cell lies within half a step in x and in y of its nearest demand point, so the points are
+    # held to the bounds less one step, and a plan at scale 1 holds every cell to the bounds.
+    demand_reach = np.where(dense, dense_reach, reach) - DEMAND_STEP
 
     # SITES
     # A group takes three rows, clear of macros, halos and blockages, and lies whole inside or
@@ -121,16 +135,19 @@ def main():
     centres = centres[keep]
 
     # COVER
-    # The smallest scale of both bounds that the groups can meet, by greedy cover, then the
-    # groups left over go to the points that are farthest in scaled distance.
+    # The groups must meet both bounds by greedy cover, and then the smallest scale of the bounds
+    # that they meet is sought. The groups left over go to the points that are farthest in scaled
+    # distance.
     scaled = scaled_distance(centres, demand, demand_reach)
-    low, high = 0.5, 4.0
-    best = greedy_cover(scaled, high, count)
+    low, high = 0.5, 1.0
+    best = greedy_cover(scaled, high, count, centres)
     if best is None:
-        sys.exit(f"spares: {count} groups do not cover the core at {high} times the reach")
+        needed = greedy_cover(scaled, high, len(centres), centres)
+        sys.exit(f"spares: {count} groups do not meet the bounds less {DEMAND_STEP:g} um, and the greedy "
+                 f"cover needs {len(needed) if needed else 'more than the sites'} groups to meet them")
     while high - low > 0.01:
         middle = (low + high) / 2
-        chosen = greedy_cover(scaled, middle, count)
+        chosen = greedy_cover(scaled, middle, count, centres)
         if chosen is None:
             low = middle
         else:
@@ -138,7 +155,7 @@ def main():
     chosen = list(best)
     while len(chosen) < count:
         worst = int(np.argmax(scaled[chosen].min(axis=0)))
-        chosen.append(int(np.argmin(scaled[:, worst] + 1e3 * np.isin(np.arange(len(centres)), chosen))))
+        chosen.append(int(np.argmin(scaled[:, worst] + 1e3 * clashes(centres, centres[chosen]))))
 
     # IMPROVE
     # Minimax rounds: each point goes to its nearest group, and each group moves to the site
@@ -151,12 +168,17 @@ def main():
         for slot in range(count):
             members = nearest == slot
             if members.any():
-                chosen[slot] = int(np.argmin(scaled[:, members].max(axis=1)))
+                others = centres[np.delete(chosen, slot)]
+                cost = scaled[:, members].max(axis=1) + 1e3 * clashes(centres, others)
+                chosen[slot] = int(np.argmin(cost))
         round_scale = float(scaled[chosen].min(axis=0).max())
         if round_scale < best_scale - 1e-4:
             best_scale, best_chosen = round_scale, chosen.copy()
     chosen = list(best_chosen)
     scale = float(scaled[chosen].min(axis=0).max())
+    for slot, index in enumerate(chosen):
+        if clashes(centres[[index]], centres[np.delete(chosen, slot)])[0]:
+            sys.exit(f"spares: the group at {centres[index]} overlaps another")
 
     # SNAP
     # Lower-left corners on the site and row grid, ordered by row then by x.
@@ -188,8 +210,8 @@ def main():
     plan = {
         "groups": plan_groups,
         "scale": round(scale, 4),
-        "plan_reach_um": round(scale * reach + slack, 1),
-        "plan_dense_reach_um": round(scale * dense_reach + slack, 1),
+        "plan_reach_um": round(scale * (reach - slack) + slack, 1),
+        "plan_dense_reach_um": round(scale * (dense_reach - slack) + slack, 1),
         "dense_zones": [[round(value, 3) for value in zone] for zone in zones],
         "demand_points": int(len(demand)),
         "dense_points": int(dense.sum()),
@@ -206,8 +228,8 @@ def main():
     pclk = sum(group["domain"] == "pclk" for group in plan_groups)
     fenced = sum(inside(np.array([[group["x"], group["y"]]]), fit)[0] for group in plan_groups)
     print(f"spares: {count} groups ({pclk} on pclk, {fenced} in the fit cluster) over {len(demand)} points, "
-          f"{int(dense.sum())} of them dense; every point within {scale:.3f} times the reach "
-          f"({scale * reach:.0f} um, {scale * dense_reach:.0f} um dense)")
+          f"{int(dense.sum())} of them dense; every point within {scale:.3f} times the bounds "
+          f"less {slack:g} um ({plan['plan_reach_um']:.0f} um, {plan['plan_dense_reach_um']:.0f} um dense)")
 
 
 if __name__ == "__main__":

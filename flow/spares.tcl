@@ -172,9 +172,25 @@ foreach site $spare_sites {
         set x_max [expr {max($x_max, $x)}]
         set y [expr {$y + $row_height}]
     }
+
+    # GATE ROW
+    set x $x0
+    set orient [[row_at $x $y] getOrient]
+    set gate_cells {}
+    foreach {master_name suffix} [list $spare_clock_gate gate $spare_tie gate_low $spare_tie_high gate_high] {
+        set master [$db findMaster $master_name]
+        set inst [odb::dbInst_create $block $master "spare_${group}_$suffix"]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict set gate_cells $suffix $inst
+        set x [expr {$x + [$master getWidth]}]
+    }
+    set x_max [expr {max($x_max, $x)}]
+    set y [expr {$y + $row_height}]
     set fence [fence_at [list $x0 $y0 $x_max $y]]
     if {$fence ne "NULL"} {
-        foreach inst [concat {*}[dict values $cells]] { $fence addInst $inst }
+        foreach inst [concat {*}[dict values $cells] [dict values $gate_cells]] { $fence addInst $inst }
     }
 
     # TIES
@@ -201,26 +217,41 @@ foreach site $spare_sites {
         error "group $group ties $tied inputs to $spare_ties tie cells"
     }
 
+    # CLOCK GATE
+    # The enable is tied low and the test enable is scan_en, so the spare flops shift in scan
+    # mode and take no clock in functional mode. An ECO that uses a flop moves the enable onto
+    # the tie-high cell beside the gate, whose output is left open until then.
+    set gate [dict get $gate_cells gate]
+    set enable [odb::dbNet_create $block "spare_${group}_gate_enable"]
+    [[dict get $gate_cells gate_low] findITerm L_LO] connect $enable
+    [$gate findITerm GATE] connect $enable
+    [$gate findITerm SCE] connect $scan_enable
+    [$gate findITerm CLK] connect [dict get $domain_clock $clock]
+    set gated_clock [odb::dbNet_create $block "spare_${group}_gclk"]
+    $gated_clock setSigType CLOCK
+    [$gate findITerm GCLK] connect $gated_clock
+
     # FLOPS
-    # Complete flops of their domain. SCD stays open until the chains are stitched.
+    # Complete flops of their domain behind the group's gate. SCD stays open until the chains
+    # are stitched.
     foreach inst [dict get $cells $scan_flop] {
-        [$inst findITerm CLK] connect [dict get $domain_clock $clock]
+        [$inst findITerm CLK] connect $gated_clock
         [$inst findITerm RESET_B] connect [dict get $domain_reset $clock]
         [$inst findITerm SCE] connect $scan_enable
     }
 
     # PROTECTION
-    # The flops stay free until the clock tree and the scan chains are built.
-    foreach inst [concat {*}[dict values $cells]] {
+    # The flops and the gate stay free until the clock tree and the scan chains are built.
+    foreach inst [concat {*}[dict values $cells] [dict values $gate_cells]] {
         set master_name [[$inst getMaster] getName]
-        if {$master_name ne $scan_flop} {
+        if {$master_name ne $scan_flop && $master_name ne $spare_clock_gate} {
             $inst setDoNotTouch 1
         }
         puts $record [join [list [$inst getName] $master_name {*}[$inst getLocation] \
             [dict get $def_orient [$inst getOrient]] $group $clock] "\t"]
         incr inserted
     }
-    foreach net $ties { $net setDoNotTouch 1 }
+    foreach net [concat $ties $enable] { $net setDoNotTouch 1 }
 }
 close $record
 global_connect

@@ -114,12 +114,15 @@ def break_report(fault, path, broken):
             handle.write(f"mapped {count}\n" if words[:1] == ["mapped"] else " ".join(words) + "\n")
 
 
-def weakest_group(path, plan_path, settings_path, lefs):
-    """The group whose loss leaves a logic cell farthest beyond the plan's reach."""
+def weakest_group(path, plan_path, settings_path, lefs, own_bounds=False):
+    """The group whose loss leaves a logic cell farthest beyond the plan's reach, or the settings' own."""
     library = check_spares.read_lef(lefs)
     parsed = check_spares.read_def(path)
     plan = check_spares.read_plan(plan_path)
-    units = set(check_spares.read_settings(settings_path)["spare_dense_units"])
+    settings = check_spares.read_settings(settings_path)
+    units = set(settings["spare_dense_units"])
+    if own_bounds:
+        plan["reach"], plan["dense_reach"] = float(settings["spare_reach"]), float(settings["spare_dense_reach"])
     members = {}
     for name in parsed["components"]:
         match = check_spares.SPARE.match(name)
@@ -141,7 +144,8 @@ def weakest_group(path, plan_path, settings_path, lefs):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["move", "input", "chain", "group", "used_pin", "used_name", "used_drop"])
+    parser.add_argument("fault", choices=["move", "input", "chain", "group", "reach", "gate", "ungated",
+                                          "used_pin", "used_name", "used_drop"])
     parser.add_argument("original", help="the DEF, or for used_name and used_drop the edit's report")
     parser.add_argument("broken")
     parser.add_argument("--plan")
@@ -183,20 +187,33 @@ def main():
         layout.move_pin(name, pin, logic)
         print(f"{name} {pin} moved from {net} onto {logic[0]}\nexpect {name} {pin} on {check_spares.unescape(logic[0])}")
 
+    elif args.fault == "gate":
+        name = spares(layout, r"spare_g\d+_gate$")[0]
+        logic = logic_net(layout)
+        layout.move_pin(name, "GATE", logic)
+        print(f"{name} GATE moved onto {logic[0]}")
+
+    elif args.fault == "ungated":
+        name = spares(layout, r"spare_g\d+_sdfrbpq_0$")[0]
+        gate = re.sub(r"_sdfrbpq_0$", "_gate", name)
+        layout.move_pin(name, "CLK", layout.find(gate, "CLK"))
+        print(f"{name} CLK moved onto the net ahead of {gate}")
+
     elif args.fault == "chain":
         name = spares(layout, r"spare_g\d+_sdfrbpq_0$")[0]
         layout.bypass(name)
         print(f"{name} taken off its chain, its SCD left open")
 
     else:
-        group, worst = weakest_group(args.original, args.plan, args.settings, args.lef)
+        group, worst = weakest_group(args.original, args.plan, args.settings, args.lef, args.fault == "reach")
         if worst <= 1.0:
-            sys.exit(f"break_def: no single group leaves a cell beyond the plan's reach (at most {worst:.3f} times)")
+            sys.exit(f"break_def: no single group leaves a cell beyond the reach (at most {worst:.3f} times)")
         names = set(spares(layout, rf"spare_{group}_"))
         for flop in sorted(name for name in names if "_sdfrbpq_" in name):
             layout.bypass(flop)
         removed = layout.remove(names)
-        print(f"group {group} removed ({removed} cells), leaving a cell at {worst:.3f} times the plan's reach")
+        print(f"group {group} removed ({removed} cells), leaving a cell at {worst:.3f} times the "
+              f"{'settings' if args.fault == 'reach' else 'plan'}' reach")
 
     layout.write(args.broken)
 
