@@ -614,23 +614,10 @@ proc tree_root {net} {
     return $net
 }
 
-# A spare flop's clock gate, behind any clock buffers, or NULL.
-proc spare_gate {spare} {
-    set net [tree_root [[$spare findITerm CLK] getNet]]
-    set driver [driver_iterm $net]
-    if {$driver eq "NULL"} { return NULL }
-    set gate [$driver getInst]
-    if {![string match spare_g*_gate [$gate getName]] || ![regexp {^sg13g2_s?lgcp} [[$gate getMaster] getName]]} {
-        return NULL
-    }
-    return $gate
-}
-
 proc spare_fits {spare name} {
     global scan_flop clock_nets spare_needs
     if {[[$spare getMaster] getName] ne $scan_flop} { return 1 }
-    set gate [spare_gate $spare]
-    if {$gate eq "NULL" || [lsearch -exact $clock_nets [[$gate findITerm CLK] getNet]] < 0} { return 0 }
+    if {[lsearch -exact $clock_nets [[$spare findITerm CLK] getNet]] < 0} { return 0 }
     if {![dict exists $spare_needs $name]} { return 1 }
     dict for {pin net} [dict get $spare_needs $name] {
         if {[tree_root [[$spare findITerm $pin] getNet]] ne [tree_root $net]} { return 0 }
@@ -666,25 +653,6 @@ proc take_spare {inst spare} {
         }
     }
     $spare setDoNotTouch $held
-    if {[[$spare getMaster] getName] eq $scan_flop} { open_gate [spare_gate $spare] }
-}
-
-# A used spare flop takes the clock, so its group's gate enable moves from the tie-low cell to
-# the tie-high cell beside it.
-proc open_gate {gate} {
-    global block
-    set high [$block findInst "[$gate getName]_high"]
-    if {$high eq "NULL"} { error "no tie-high cell beside [$gate getName]" }
-    set enable [$gate findITerm GATE]
-    if {[[[driver_iterm [$enable getNet]] getInst] getName] eq [$high getName]} return
-    set net [new_net "[$gate getName]_open"]
-    foreach inst [list $gate $high] {
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        if {$inst eq $gate} { connect $enable $net } else { connect [$high findITerm L_HI] $net }
-        $inst setDoNotTouch $held
-    }
-    puts "[$gate getName] opened from [$high getName]"
 }
 
 # A metal-only edit places nothing. Each new cell takes the free spare of its master nearest to

@@ -44,12 +44,10 @@ def spare_area(path, settings):
     words = match.group(1).split()
     group = dict(zip(words[0::2], (int(count) for count in words[1::2])))
 
-    # Tie cells and the gate row
-    for name, count in (("spare_tie", settings["spare_ties"] + 1), ("spare_clock_gate", 1), ("spare_tie_high", 1)):
-        master = re.search(rf"^\s*set\s+{name}\s+(\S+)", text, re.M)
-        if not master:
-            sys.exit(f"floorplan: no {name} in {path}")
-        group[master.group(1)] = group.get(master.group(1), 0) + int(count)
+    tie = re.search(r"^\s*set\s+spare_tie\s+(\S+)", text, re.M)
+    if not tie:
+        sys.exit(f"floorplan: no spare_tie in {path}")
+    group[tie.group(1)] = group.get(tie.group(1), 0) + int(settings["spare_ties"])
     lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lef",
                        "sg13g2_stdcell.lef")
     sizes = {}

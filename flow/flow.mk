@@ -69,12 +69,15 @@ $(FLOW_DIR)/4_scan_swap.odb: $(STAMPS)/scan_swap.sum
 	$(call run_layout,flow/scan_swap.tcl,$(LOGS)/4_scan_swap.log)
 
 # SPARE CELLS
-$(eval $(call stage,spares_plan,$(FLOW_DIR)/floorplan.json flow/spares.py flow/spare_reference.json flow/settings.tcl,python3))
-$(FLOW_DIR)/spares_plan.tcl: $(STAMPS)/spares_plan.sum
+# The grid is planned on release 1.5's placement and inserted before global placement. The
+# top-up after global placement adds the groups that the placed cells still need, and writes
+# the record and plan of every group (spares.tsv, spares_plan.json) that the checks read.
+$(eval $(call stage,spares_grid,$(FLOW_DIR)/floorplan.json flow/spares.py flow/spare_reference.json flow/settings.tcl,python3))
+$(FLOW_DIR)/spares_grid.tcl: $(STAMPS)/spares_grid.sum
 	python3 flow/spares.py $(FLOW_DIR)/floorplan.json flow/settings.tcl flow/spare_reference.json \
-	    $(FLOW_DIR)/spares_plan.json $@
+	    $(FLOW_DIR)/spares_grid.json $@
 
-$(eval $(call stage,spares,$(FLOW_DIR)/4_scan_swap.odb $(FLOW_DIR)/spares_plan.tcl flow/spares.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(eval $(call stage,spares,$(FLOW_DIR)/4_scan_swap.odb $(FLOW_DIR)/spares_grid.tcl flow/spares.tcl flow/spare_groups.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/4_spares.odb: $(STAMPS)/spares.sum
 	$(call run_layout,flow/spares.tcl,$(LOGS)/4_spares.log)
 	@grep "^spares:" $(LOGS)/4_spares.log
@@ -84,7 +87,17 @@ $(eval $(call stage,global_place,$(FLOW_DIR)/4_spares.odb flow/global_place.tcl 
 $(FLOW_DIR)/5_global_place.odb: $(STAMPS)/global_place.sum
 	$(call run_layout,flow/global_place.tcl,$(LOGS)/5_global_place.log)
 
-$(eval $(call stage,scan_stitch,$(FLOW_DIR)/5_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(eval $(call stage,spares_topup_plan,$(FLOW_DIR)/5_global_place.odb flow/spares_topup.py flow/spares.py scripts/check_spares.py flow/spare_reference.json flow/settings.tcl,python3))
+$(FLOW_DIR)/spares_topup_plan.tcl: $(STAMPS)/spares_topup_plan.sum
+	python3 flow/spares_topup.py $(FLOW_DIR)/5_global_place.def $(FLOW_DIR)/floorplan.json flow/settings.tcl \
+	    flow/spare_reference.json $(FLOW_DIR)/spares_grid.json $(FLOW_DIR)/spares_plan.json $@ $(SPARE_LEFS)
+
+$(eval $(call stage,spares_topup,$(FLOW_DIR)/5_global_place.odb $(FLOW_DIR)/spares_topup_plan.tcl flow/spares_topup.tcl flow/spare_groups.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/5_spares_topup.odb: $(STAMPS)/spares_topup.sum
+	$(call run_layout,flow/spares_topup.tcl,$(LOGS)/5_spares_topup.log)
+	@grep "^spares:" $(LOGS)/5_spares_topup.log
+
+$(eval $(call stage,scan_stitch,$(FLOW_DIR)/5_spares_topup.odb flow/scan_stitch.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call run_layout,flow/scan_stitch.tcl,$(LOGS)/6_scan_stitch.log)
 

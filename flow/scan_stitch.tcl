@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $flow_dir/5_global_place.odb
+read_db $flow_dir/5_spares_topup.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]

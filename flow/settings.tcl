@@ -41,17 +41,17 @@ set signal_bottom Metal2
 set signal_top Metal5
 
 # SPARE CELLS
-# The count is the one that meets spare_reach and spare_dense_reach over release 1.5's placement
-# (flow/spares.py fails below it). Each group ties its 24 inputs to three tie cells, eight to a
-# tie net, and clocks its flops through a clock gate of its own, with a tie-low cell on the
-# enable and a spare tie-high cell for the ECO that opens the gate.
-set spare_groups 135
+# The grid is planned before global placement on release 1.5's placement, at spare_grid_scale
+# times the bounds, and spare_groups is the count that meets that (flow/spares.py fails below
+# it). After global placement a top-up adds the fewest groups that bring every placed logic cell
+# within spare_reach, and every cell of spare_dense_units within spare_dense_reach. Each group
+# ties its 24 inputs to three tie cells, eight to a tie net.
+set spare_groups 55
+set spare_grid_scale 1.5
 set spare_group {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 2}
 set spare_tie sg13g2_tielo
 set spare_ties 3
 set spare_tie_fanout 8
-set spare_clock_gate sg13g2_slgcp_1
-set spare_tie_high sg13g2_tiehi
 set spare_reach 200.0
 set spare_dense_reach 120.0
 set spare_dense_units {u_fit u_regs u_ctrl}

@@ -34,8 +34,7 @@ endef
 
 # The check must fail on a spare moved by one site, a gate input moved onto a logic net, a
 # spare flop taken off its chain, a group removed where the plan's reach then breaks and one
-# where spare_reach or spare_dense_reach then breaks, a clock gate's enable moved onto a logic
-# net and a spare flop clocked ahead of its gate.
+# where spare_reach or spare_dense_reach then breaks.
 spare_check_selftest: $(FLOW_DIR)/7_placed.odb scripts/check_spares.py tests/spares/break_def.py
 	@mkdir -p $(SPARE_CHECK_DIR)
 	$(call spare_fault,move,inserted)
@@ -43,8 +42,6 @@ spare_check_selftest: $(FLOW_DIR)/7_placed.odb scripts/check_spares.py tests/spa
 	$(call spare_fault,chain,flops)
 	$(call spare_fault,group,plan reach)
 	$(call spare_fault,reach,reach)
-	$(call spare_fault,gate,gates)
-	$(call spare_fault,ungated,flops)
 
 # USED SPARES
 SPARE_ROUTED_DEF = $(FLOW_DIR)/route/final.def

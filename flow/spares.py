@@ -10,13 +10,12 @@ import numpy as np
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
-GROUP_ROWS = 4
+GROUP_ROWS = 3
 DEMAND_STEP = 20.0
 SITE_STEP = 20.0
 ROUNDS = 40
 
-# The widest row of a group: a scan flop, a tie cell and two 2-input gates. The fourth row holds
-# the flops' clock gate and its two tie cells.
+# The widest row of a group: a scan flop, a tie cell and two 2-input gates.
 GROUP_WIDTH = 16.8 + 1.92 + 2 * 1.92
 
 
@@ -116,9 +115,11 @@ def main():
                       for x, y in reference["units"][unit]["bins"]]
     dense = inside(demand, zones)
 
-    # A cell lies within half a step in x and in y of its nearest demand point, so the points are
-    # held to the bounds less one step, and a plan at scale 1 holds every cell to the bounds.
-    demand_reach = np.where(dense, dense_reach, reach) - DEMAND_STEP
+    # The grid is held to the bounds widened by spare_grid_scale. The top-up after global
+    # placement holds the placed cells to the bounds themselves, so a coarse grid leaves it the
+    # fewest groups to add in all.
+    grid_scale = settings["spare_grid_scale"]
+    demand_reach = np.where(dense, dense_reach, reach) * grid_scale
 
     # SITES
     # A group takes three rows, clear of macros, halos and blockages, and lies whole inside or
@@ -135,15 +136,15 @@ def main():
     centres = centres[keep]
 
     # COVER
-    # The groups must meet both bounds by greedy cover, and then the smallest scale of the bounds
-    # that they meet is sought. The groups left over go to the points that are farthest in scaled
+    # The groups must meet the widened bounds by greedy cover, and then the smallest scale of
+    # them that they meet is sought. The groups left over go to the points that are farthest in scaled
     # distance.
     scaled = scaled_distance(centres, demand, demand_reach)
     low, high = 0.5, 1.0
     best = greedy_cover(scaled, high, count, centres)
     if best is None:
         needed = greedy_cover(scaled, high, len(centres), centres)
-        sys.exit(f"spares: {count} groups do not meet the bounds less {DEMAND_STEP:g} um, and the greedy "
+        sys.exit(f"spares: {count} groups do not meet {grid_scale:g} times the bounds, and the greedy "
                  f"cover needs {len(needed) if needed else 'more than the sites'} groups to meet them")
     while high - low > 0.01:
         middle = (low + high) / 2
@@ -206,12 +207,11 @@ def main():
         nearest["domain"] = "pclk"
 
     # REPORT
-    slack = DEMAND_STEP
     plan = {
         "groups": plan_groups,
         "scale": round(scale, 4),
-        "plan_reach_um": round(scale * (reach - slack) + slack, 1),
-        "plan_dense_reach_um": round(scale * (dense_reach - slack) + slack, 1),
+        "plan_reach_um": round(scale * grid_scale * reach + DEMAND_STEP, 1),
+        "plan_dense_reach_um": round(scale * grid_scale * dense_reach + DEMAND_STEP, 1),
         "dense_zones": [[round(value, 3) for value in zone] for zone in zones],
         "demand_points": int(len(demand)),
         "dense_points": int(dense.sum()),
@@ -228,8 +228,8 @@ def main():
     pclk = sum(group["domain"] == "pclk" for group in plan_groups)
     fenced = sum(inside(np.array([[group["x"], group["y"]]]), fit)[0] for group in plan_groups)
     print(f"spares: {count} groups ({pclk} on pclk, {fenced} in the fit cluster) over {len(demand)} points, "
-          f"{int(dense.sum())} of them dense; every point within {scale:.3f} times the bounds "
-          f"less {slack:g} um ({plan['plan_reach_um']:.0f} um, {plan['plan_dense_reach_um']:.0f} um dense)")
+          f"{int(dense.sum())} of them dense; every point within {scale * grid_scale:.3f} times the bounds "
+          f"({scale * grid_scale * reach:.0f} um, {scale * grid_scale * dense_reach:.0f} um dense)")
 
 
 if __name__ == "__main__":

@@ -17,8 +17,6 @@ SCAN_FLOP = check_floorplan.SCAN_FLOP
 MUX = re.compile(r"sg13g2_mux2_\d+$")
 SPARE = re.compile(r"spare_(g\d{3})_([a-z0-9]+)_(\d+)$")
 TIE_NET = re.compile(r"spare_g\d{3}_tie\d+$")
-GATE_CELLS = ("gate", "gate_low", "gate_high")
-GROUP = re.compile(r"spare_(g\d{3})_")
 RELEASED = {"clk": "u_core_reset.released", "pclk": "u_apb_reset.released"}
 RECORD_HEADER = ["name", "master", "x", "y", "orient", "group", "domain"]
 SHOWN = 3
@@ -351,15 +349,13 @@ def check_groups(spec, layout):
         for master, count in spec["composition"] + [(spec["tie"], spec["ties"])]:
             for index in range(count):
                 expected[f"spare_{group}_{kind(master)}_{index}"] = (group, master)
-        for suffix, master in zip(GATE_CELLS, (spec["gate"], spec["tie"], spec["tie_high"])):
-            expected[f"spare_{group}_{suffix}"] = (group, master)
     present = {name: entry[0] for name, entry in layout["components"].items() if name.startswith("spare_")}
     stray = sorted(set(present) - set(expected))
     missing = sorted(set(expected) - set(present))
     wrong = sorted(name for name in set(present) & set(expected) if present[name] != expected[name][1])
     groups = {group for name, (group, _) in expected.items() if name in present}
     short = sorted({expected[name][0] for name in missing + wrong})
-    per_group = sum(count for _, count in spec["composition"]) + spec["ties"] + len(GATE_CELLS)
+    per_group = sum(count for _, count in spec["composition"]) + spec["ties"]
     return (not stray and not missing and not wrong,
             f"{len(groups)} groups (want {spec['count']}) of {per_group} cells, {len(short)} groups "
             f"short or with a wrong master ({shown(short)}), missing {shown(missing)}, "
@@ -379,7 +375,7 @@ def check_inserted(record, plan, layout):
             differ.append(f"{name} {master} ({x} {y}) {orient}")
         if status != "FIXED":
             loose.append(f"{name} {status}")
-        match = GROUP.match(name)
+        match = SPARE.match(name)
         if not match or match.group(1) != entry["group"]:
             differ.append(f"{name} in group {entry['group']}")
         domains.setdefault(entry["group"], set()).add(entry["domain"])
@@ -449,40 +445,6 @@ def check_ties(spec, layout, netlist, library, members, used):
             + (f"; {len(used)} used gates and flops left to the used item" if used else ""))
 
 
-# CLOCK GATES
-# Each group's gate takes its domain's clock and scan_en, and its enable comes straight from the
-# group's tie-low cell. Once an ECO uses a flop of the group, the enable comes from the group's
-# tie-high cell instead, and until then that cell drives nothing.
-def check_gates(spec, record, netlist, members, used):
-    problems = {label: [] for label in ("missing", "CLK wrong", "SCE wrong", "enable wrong", "tie-high loaded")}
-    for group, names in sorted(members.items()):
-        gate, low, high = (f"spare_{group}_{suffix}" for suffix in GATE_CELLS)
-        if gate not in netlist.components or not CLOCK_GATE.match(netlist.master(gate)):
-            problems["missing"].append(gate)
-            continue
-        domain = record.get(gate, {}).get("domain")
-        (found, where), _ = netlist.upstream(netlist.net_of.get((gate, "CLK")))
-        if domain is None or found != "port" or where != domain:
-            problems["CLK wrong"].append(f"{gate} from {found} {where} (want port {domain})")
-        (found, where), passed = netlist.upstream(netlist.net_of.get((gate, "SCE")))
-        if found != "port" or where != "scan_en" or passed[-1][1]:
-            problems["SCE wrong"].append(f"{gate} from {found} {where}")
-        opened = any(name in used for name in names if SCAN_FLOP.match(netlist.master(name)))
-        source, pin = (high, "L_HI") if opened else (low, "L_LO")
-        enable = netlist.net_of.get((gate, "GATE"))
-        if enable is None or netlist.drivers.get(enable) != [(source, pin)] or enable in netlist.outputs:
-            problems["enable wrong"].append(f"{gate} GATE on {enable} (want {source} {pin}"
-                                            f"{', a flop of the group is used' if opened else ''})")
-        elif netlist.loads.get(enable) != [(gate, "GATE")]:
-            problems["enable wrong"].append(f"{enable} also drives {shown(inst for inst, _ in netlist.loads[enable] if inst != gate)}")
-        if not opened and netlist.net_of.get((high, "L_HI")) is not None \
-                and netlist.nets[netlist.net_of[(high, "L_HI")]] != [(high, "L_HI")]:
-            problems["tie-high loaded"].append(f"{high} on {netlist.net_of[(high, 'L_HI')]}")
-    return (bool(members) and not any(problems.values()),
-            f"{len(members)} group clock gates; "
-            + "; ".join(f"{len(items)} {label} ({shown(items)})" for label, items in problems.items()))
-
-
 # A used flop keeps the clock, reset, scan enable and chain place of a spare, and only its D
 # is taken from the edit's report.
 def check_flops(spec, record, netlist, members, chains, used):
@@ -516,10 +478,9 @@ def check_flops(spec, record, netlist, members, chains, used):
             problems["D"].append(f"{flop} on {netlist.net_of.get((flop, 'D'))}")
 
         (found, where), _ = netlist.upstream(netlist.net_of.get((flop, "CLK")))
-        gate = f"spare_{group}_gate"
-        if found != "cell" or where != gate or netlist.clock(flop) != domain:
+        if found != "port" or where != domain:
             at = f"{netlist.master(where)} {where}" if found == "cell" else where
-            problems["CLK"].append(f"{flop} from {found} {at} (want {gate} on {domain})")
+            problems["CLK"].append(f"{flop} from {found} {at} (want port {domain})")
 
         (found, where), passed = netlist.upstream(netlist.net_of.get((flop, "SCE")))
         if found != "port" or where != "scan_en" or passed[-1][1]:
@@ -657,17 +618,17 @@ def main():
     try:
         settings = read_settings(args.settings)
         composition = settings["spare_group"]
-        spec = {"count": int(settings["spare_groups"]), "tie": settings["spare_tie"],
+        spec = {"tie": settings["spare_tie"],
                 "ties": int(settings["spare_ties"]), "fanout": int(settings["spare_tie_fanout"]),
                 "reach": float(settings["spare_reach"]), "dense_reach": float(settings["spare_dense_reach"]),
                 "dense_units": set(settings["spare_dense_units"]), "chains": int(settings["scan_chains"]),
-                "gate": settings["spare_clock_gate"], "tie_high": settings["spare_tie_high"],
                 "composition": [(composition[index], int(composition[index + 1]))
                                 for index in range(0, len(composition), 2)]}
         library = read_lef(args.lef)
         layout = read_def(args.layout_def)
         record = read_record(args.record)
         plan = read_plan(args.plan)
+        spec["count"] = len(plan["groups"])
         netlist = Netlist(layout, library)
         report = read_used(args.used) if args.used else None
     except (OSError, KeyError, ValueError, IndexError, TypeError, Unreadable) as error:
@@ -695,7 +656,6 @@ def main():
               plan["reach"], plan["dense_reach"], plan["dense_zones"])
     check.run("ties", check_ties, spec, layout, netlist, library, members, used)
     check.run("flops", check_flops, spec, record, netlist, members, chains, used)
-    check.run("gates", check_gates, spec, record, netlist, members, used)
 
     # SPARES LEFT AFTER AN ECO
     if report is not None:

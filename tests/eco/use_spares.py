@@ -98,20 +98,6 @@ def main():
                 layout.move_pin(spare, pin, entry)
                 touched.append(old)
             touched.append(net)
-
-    # A used flop's group gate takes its enable from the tie-high cell, as the edit opens it.
-    for _, spare, master, _ in wiring:
-        if not check_spares.SCAN_FLOP.match(master):
-            continue
-        gate = re.sub(r"_sdfrbpq_\d+$", "_gate", spare)
-        opened = f"{gate}_open"
-        if net_entry(layout, opened) is not None:
-            continue
-        old = netlist.net_of.get((gate, "GATE"))
-        entry = [opened, [(f"{gate}_high", "L_HI")], ""]
-        layout.nets.append(entry)
-        layout.move_pin(gate, "GATE", entry)
-        touched += [old, opened]
     layout.nets = [entry for entry in layout.nets if entry[1]]
     layout.write(args.out_def)
 

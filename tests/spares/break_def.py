@@ -144,8 +144,8 @@ def weakest_group(path, plan_path, settings_path, lefs, own_bounds=False):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["move", "input", "chain", "group", "reach", "gate", "ungated",
-                                          "used_pin", "used_name", "used_drop"])
+    parser.add_argument("fault", choices=["move", "input", "chain", "group", "reach", "used_pin", "used_name",
+                                          "used_drop"])
     parser.add_argument("original", help="the DEF, or for used_name and used_drop the edit's report")
     parser.add_argument("broken")
     parser.add_argument("--plan")
@@ -186,18 +186,6 @@ def main():
         logic = logic_net(layout, avoid=net)
         layout.move_pin(name, pin, logic)
         print(f"{name} {pin} moved from {net} onto {logic[0]}\nexpect {name} {pin} on {check_spares.unescape(logic[0])}")
-
-    elif args.fault == "gate":
-        name = spares(layout, r"spare_g\d+_gate$")[0]
-        logic = logic_net(layout)
-        layout.move_pin(name, "GATE", logic)
-        print(f"{name} GATE moved onto {logic[0]}")
-
-    elif args.fault == "ungated":
-        name = spares(layout, r"spare_g\d+_sdfrbpq_0$")[0]
-        gate = re.sub(r"_sdfrbpq_0$", "_gate", name)
-        layout.move_pin(name, "CLK", layout.find(gate, "CLK"))
-        print(f"{name} CLK moved onto the net ahead of {gate}")
 
     elif args.fault == "chain":
         name = spares(layout, r"spare_g\d+_sdfrbpq_0$")[0]

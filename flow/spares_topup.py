@@ -1,0 +1,212 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import os
+import re
+import sys
+
+import numpy as np
+
+import spares
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "scripts"))
+import check_spares  # noqa: E402
+
+# Legalization after the top-up moves a cell by a few microns, and the clock tree and the
+# repair buffers land beside the cells that they drive, so the top-up holds the placed cells to
+# the bounds less this margin.
+MARGIN = 20.0
+FENCE_STEP = 10.0
+
+
+# FENCES
+# Global placement leaves some cells outside their own fence and others inside a fence they do
+# not belong to, and legalization then moves them by up to a thousand microns. Each cell is
+# measured where legalization will put it: a member at the nearest point of its fence, any
+# other cell at the nearest point outside a fence or a macro's halo that it lies in.
+def read_fences(path):
+    with open(path) as handle:
+        text = handle.read()
+    regions = {}
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M)
+    for name, body in re.findall(r"^\s*- (\S+)(.*?);", section.group(1) if section else "", re.S | re.M):
+        if "TYPE FENCE" in body:
+            corners = [float(value) for value in re.findall(r"-?\d+", body.split("+")[0])]
+            regions[name] = [corners[index:index + 4] for index in range(0, len(corners), 4)]
+    members = {}
+    section = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.S | re.M)
+    for name, body in re.findall(r"^\s*- (\S+)(.*?);", section.group(1) if section else "", re.S | re.M):
+        region = re.search(r"\+ REGION (\S+)", body)
+        if region and region.group(1) in regions:
+            for cell in body.split("+")[0].split():
+                members[check_spares.unescape(cell)] = region.group(1)
+    return regions, members
+
+
+def legal_points(points, cells, regions, members, scale, halos):
+    points = points.copy()
+    boxes = {name: np.array(found, float) / scale for name, found in regions.items()}
+    every = np.concatenate(list(boxes.values()) + [np.array(halos, float).reshape(-1, 4)])
+    for row, cell in enumerate(cells):
+        x, y = points[row]
+        if cell in members:
+            options = [(min(max(x, x0), x1), min(max(y, y0), y1)) for x0, y0, x1, y1 in boxes[members[cell]]]
+            points[row] = min(options, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+            continue
+        if any(box[0] < x < box[2] and box[1] < y < box[3] for box in every):
+            options = [point for x0, y0, x1, y1 in every for point in ((x0, y), (x1, y), (x, y0), (x, y1))
+                       if not any(box[0] < point[0] < box[2] and box[1] < point[1] < box[3] for box in every)]
+            x, y = min(options, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+        points[row] = (x, y)
+    return points
+
+
+def group_area(settings, library):
+    words = settings["spare_group"]
+    total = sum(np.prod(library[master]["size"]) * int(count) for master, count in zip(words[0::2], words[1::2]))
+    return total + np.prod(library[settings["spare_tie"]]["size"]) * int(settings["spare_ties"])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("placed_def")
+    parser.add_argument("floorplan")
+    parser.add_argument("settings")
+    parser.add_argument("reference")
+    parser.add_argument("grid_json")
+    parser.add_argument("plan_json")
+    parser.add_argument("plan_tcl")
+    parser.add_argument("lef", nargs="+")
+    args = parser.parse_args()
+
+    with open(args.floorplan) as handle:
+        floorplan = json.load(handle)
+    with open(args.reference) as handle:
+        reference = json.load(handle)
+    with open(args.grid_json) as handle:
+        grid = json.load(handle)
+    settings = check_spares.read_settings(args.settings)
+    library = check_spares.read_lef(args.lef)
+    layout = check_spares.read_def(args.placed_def)
+    reach = float(settings["spare_reach"])
+    dense_reach = float(settings["spare_dense_reach"])
+    core = floorplan["core"]
+
+    # CELLS
+    cells = check_spares.logic_cells(layout, library)
+    regions, members = read_fences(args.placed_def)
+    points = check_spares.centres(check_spares.boxes(layout, library, cells))
+    points = legal_points(points, cells, regions, members, layout["units"], floorplan["halos"])
+    dense = check_spares.in_units(cells, set(settings["spare_dense_units"]))
+
+    # Legalization moves fence members between the boxes of their fence, so every fence box is
+    # covered whole at the tighter bound.
+    fenced = np.array([corner for found in regions.values() for corner in found], float).reshape(-1, 4) / layout["units"]
+    lattice = np.concatenate([spares.lattice(box, FENCE_STEP) for box in fenced] + [np.empty((0, 2))])
+    labels = cells + [f"fence point ({x:.0f}, {y:.0f})" for x, y in lattice]
+    points = np.concatenate([points, lattice])
+    dense = np.concatenate([dense, np.ones(len(lattice), bool)])
+    bound = np.where(dense, dense_reach, reach) - MARGIN
+
+    # PLANNED GROUPS
+    groups = {}
+    for name in layout["components"]:
+        match = check_spares.SPARE.match(name)
+        if match:
+            groups.setdefault(match.group(1), []).append(name)
+    names, placed = check_spares.group_centres(layout, library, groups)
+    if sorted(names) != sorted(group["name"] for group in grid["groups"]):
+        sys.exit(f"spares: the layout holds {len(names)} groups, the grid plan {len(grid['groups'])}")
+    before = check_spares.distances(points, placed).min(axis=1)
+    open_cells = before > bound
+
+    # SITES
+    # The grid's sites, on the site and row grid, less those that a group takes already. Unlike the grid, the top-up may use
+    # the soft blockages between the macros, since legalization leaves logic cells there too.
+    height = spares.GROUP_ROWS * spares.ROW_HEIGHT
+    half_width, half_height = spares.GROUP_WIDTH / 2, height / 2
+    fit = floorplan["fit_region"]
+    sites = spares.lattice(core, spares.SITE_STEP, half_width + spares.SITE_WIDTH, half_height + spares.ROW_HEIGHT)
+    keep = ~spares.inside(sites, floorplan["halos"], half_width, half_height)
+    for x0, y0, x1, y1 in fit + floorplan["slice_columns"]:
+        crossing = spares.inside(sites, [[x0, y0, x1, y1]], half_width, half_height) \
+            & ~spares.inside(sites, [[x0 + half_width, y0 + half_height, x1 - half_width, y1 - half_height]])
+        keep &= ~crossing
+    sites = sites[keep]
+    sites[:, 0] = core[0] + np.round((sites[:, 0] - half_width - core[0]) / spares.SITE_WIDTH) * spares.SITE_WIDTH + half_width
+    sites[:, 1] = core[1] + np.round((sites[:, 1] - half_height - core[1]) / spares.ROW_HEIGHT) * spares.ROW_HEIGHT \
+        + half_height
+    free = ~spares.clashes(sites, placed)
+
+    # COVER
+    # Greedy cover of the cells that no planned group reaches.
+    chosen = []
+    targets = points[open_cells]
+    covers = check_spares.distances(sites, targets) <= bound[open_cells][None, :]
+    left = np.ones(len(targets), bool)
+    while left.any():
+        gain = np.where(free, covers[:, left].sum(axis=1), -1)
+        best = int(np.argmax(gain))
+        if gain[best] <= 0:
+            worst = labels[int(np.flatnonzero(open_cells)[np.flatnonzero(left)[0]])]
+            sys.exit(f"spares: no free site reaches {worst} and {int(left.sum()) - 1} other cells")
+        chosen.append(best)
+        left &= ~covers[best]
+        free &= ~spares.clashes(sites, sites[[best]])
+
+    # BUDGET
+    area = group_area(settings, library)
+    spare_area = (len(names) + len(chosen)) * area
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = (floorplan["cell_area"] + spare_area + floorplan["macro_area"]) / core_area
+    if utilization > float(settings["synth_budget"]):
+        sys.exit(f"spares: {len(names)} planned and {len(chosen)} added groups take the budgeted utilization "
+                 f"to {utilization:.4f}, over {settings['synth_budget']}")
+
+    # NAMES AND DOMAINS
+    bridge = reference["bridge"]
+    number = max(int(name[1:]) for name in names) + 1
+    added = []
+    for index in sorted(chosen, key=lambda index: (sites[index][1], sites[index][0])):
+        x, y = sites[index]
+        x0, y0 = x - half_width, y - half_height
+        centre = (x0 + half_width, y0 + half_height)
+        in_bridge = bridge[0] <= centre[0] <= bridge[2] and bridge[1] <= centre[1] <= bridge[3]
+        added.append({"name": f"g{number:03d}", "x0": round(x0, 3), "y0": round(y0, 3),
+                      "x": round(centre[0], 3), "y": round(centre[1], 3),
+                      "domain": "pclk" if in_bridge else "clk", "top_up": True})
+        number += 1
+
+    # REPORT
+    after = check_spares.distances(points, np.concatenate([placed, [[group["x"], group["y"]] for group in added]])
+                                   if added else placed).min(axis=1)
+    plan = dict(grid)
+    plan["groups"] = grid["groups"] + added
+    plan["planned_groups"] = len(grid["groups"])
+    plan["top_up_groups"] = len(added)
+    plan["top_up_margin_um"] = MARGIN
+    plan["global_place_reach_um"] = [round(float(before.max()), 1), round(float(before[dense].max()), 1),
+                                     round(float(after.max()), 1), round(float(after[dense].max()), 1)]
+    plan["budgeted_utilization"] = round(utilization, 5)
+    # From here on the plan's reach is the bounds themselves.
+    plan["grid_reach_um"] = [grid["plan_reach_um"], grid["plan_dense_reach_um"]]
+    plan["plan_reach_um"] = reach
+    plan["plan_dense_reach_um"] = dense_reach
+    with open(args.plan_json, "w") as handle:
+        json.dump(plan, handle, indent=1)
+        handle.write("\n")
+    with open(args.plan_tcl, "w") as handle:
+        handle.write("set spare_sites {\n")
+        for group in added:
+            handle.write(f"    {{{group['name']} {group['x0']} {group['y0']} {group['domain']}}}\n")
+        handle.write("}\n")
+    print(f"spares: {len(names)} planned groups reach {before.max():.1f} um, {before[dense].max():.1f} um for "
+          f"{', '.join(settings['spare_dense_units'])} and the fences at global placement, {int(open_cells.sum())} cells "
+          f"and fence points beyond "
+          f"the bounds less {MARGIN:g} um; {len(added)} groups added ({', '.join(g['name'] for g in added) or 'none'}) "
+          f"take them to {after.max():.1f} um and {after[dense].max():.1f} um; budgeted utilization {utilization:.5f}")
+
+
+if __name__ == "__main__":
+    main()
