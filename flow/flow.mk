@@ -87,12 +87,16 @@ $(eval $(call stage,global_place,$(FLOW_DIR)/4_spares.odb flow/global_place.tcl 
 $(FLOW_DIR)/5_global_place.odb: $(STAMPS)/global_place.sum
 	$(call run_layout,flow/global_place.tcl,$(LOGS)/5_global_place.log)
 
-$(eval $(call stage,spares_topup_plan,$(FLOW_DIR)/5_global_place.odb flow/spares_topup.py flow/spares.py scripts/check_spares.py flow/spare_reference.json flow/settings.tcl,python3))
+$(eval $(call stage,spares_legalize,$(FLOW_DIR)/5_global_place.odb flow/spares_legalize.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/5_legalized.odb: $(STAMPS)/spares_legalize.sum
+	$(call run_layout,flow/spares_legalize.tcl,$(LOGS)/5_legalized.log)
+
+$(eval $(call stage,spares_topup_plan,$(FLOW_DIR)/5_legalized.odb flow/spares_topup.py flow/spares.py scripts/check_spares.py flow/spare_reference.json flow/settings.tcl,python3))
 $(FLOW_DIR)/spares_topup_plan.tcl: $(STAMPS)/spares_topup_plan.sum
-	python3 flow/spares_topup.py $(FLOW_DIR)/5_global_place.def $(FLOW_DIR)/floorplan.json flow/settings.tcl \
+	python3 flow/spares_topup.py $(FLOW_DIR)/5_legalized.def $(FLOW_DIR)/floorplan.json flow/settings.tcl \
 	    flow/spare_reference.json $(FLOW_DIR)/spares_grid.json $(FLOW_DIR)/spares_plan.json $@ $(SPARE_LEFS)
 
-$(eval $(call stage,spares_topup,$(FLOW_DIR)/5_global_place.odb $(FLOW_DIR)/spares_topup_plan.tcl flow/spares_topup.tcl flow/spare_groups.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(eval $(call stage,spares_topup,$(FLOW_DIR)/5_legalized.odb $(FLOW_DIR)/spares_topup_plan.tcl flow/spares_topup.tcl flow/spare_groups.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/5_spares_topup.odb: $(STAMPS)/spares_topup.sum
 	$(call run_layout,flow/spares_topup.tcl,$(LOGS)/5_spares_topup.log)
 	@grep "^spares:" $(LOGS)/5_spares_topup.log

@@ -53,34 +53,70 @@ proc reset_parity {net synchronizer} {
 # the domain's synchronizer with the reset's own polarity. Flops without a reset have RESET_B
 # tied high, and that net is the largest.
 set synchronizers {clk u_core_reset pclk u_apb_reset}
-set loads {}
-foreach inst [$block getInsts] {
-    set reset [$inst findITerm RESET_B]
-    if {$reset eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
-    set net [$reset getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
-    set port [clock_port $inst]
-    if {[dict exists $synchronizers $port]} {
-        dict incr loads [list $port [$net getName]]
+
+# Timing-driven global placement splits that net into small buffered nets, so groups added after
+# it take the net behind the buffers that feeds the grid's flops of their clock.
+proc buffered_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set from [driver $net]
+        if {$from eq "NULL" || [$from getTypeName] eq "dbBTerm"} { return $net }
+        set inst [$from getInst]
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return $net }
+        set net [[$inst findITerm A] getNet]
     }
+    error "reset net [$net getName] is buffered more than 64 deep"
 }
-foreach {clock synchronizer} $synchronizers {
-    set best ""
-    set most 0
-    dict for {key count} $loads {
-        lassign $key port name
-        if {$port ne $clock || $count <= $most} continue
-        if {[reset_parity [$block findNet $name] $synchronizer] == 0} {
-            set best $name
-            set most $count
+if {[info exists spare_reset_record]} {
+    set roots {}
+    set handle [open $spare_reset_record]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+        lassign [split $line "\t"] name master x y orient group clock
+        if {$master ne $scan_flop} continue
+        set net [[[$block findInst $name] findITerm RESET_B] getNet]
+        dict set roots $clock [[buffered_root $net] getName] 1
+    }
+    close $handle
+    foreach {clock synchronizer} $synchronizers {
+        set names [expr {[dict exists $roots $clock] ? [dict keys [dict get $roots $clock]] : {}}]
+        if {[llength $names] != 1} {
+            error "the grid's $clock flops take their reset from [llength $names] nets ($names)"
+        }
+        set name [lindex $names 0]
+        dict set domain_reset $clock [$block findNet $name]
+        dict set domain_clock $clock [[$block findBTerm $clock] getNet]
+        puts "spares: $clock flops take reset net $name, which feeds the grid's $clock flops"
+    }
+} else {
+    set loads {}
+    foreach inst [$block getInsts] {
+        set reset [$inst findITerm RESET_B]
+        if {$reset eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+        set net [$reset getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+        set port [clock_port $inst]
+        if {[dict exists $synchronizers $port]} {
+            dict incr loads [list $port [$net getName]]
         }
     }
-    if {$best eq ""} {
-        error "no flop on $clock takes its reset from $synchronizer"
+    foreach {clock synchronizer} $synchronizers {
+        set best ""
+        set most 0
+        dict for {key count} $loads {
+            lassign $key port name
+            if {$port ne $clock || $count <= $most} continue
+            if {[reset_parity [$block findNet $name] $synchronizer] == 0} {
+                set best $name
+                set most $count
+            }
+        }
+        if {$best eq ""} {
+            error "no flop on $clock takes its reset from $synchronizer"
+        }
+        dict set domain_reset $clock [$block findNet $best]
+        dict set domain_clock $clock [[$block findBTerm $clock] getNet]
+        puts "spares: $clock flops take reset net $best ($most flops) from $synchronizer"
     }
-    dict set domain_reset $clock [$block findNet $best]
-    dict set domain_clock $clock [[$block findBTerm $clock] getNet]
-    puts "spares: $clock flops take reset net $best ($most flops) from $synchronizer"
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 

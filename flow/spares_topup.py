@@ -13,18 +13,17 @@ import spares
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "scripts"))
 import check_spares  # noqa: E402
 
-# Legalization after the top-up moves a cell by a few microns, and the clock tree and the
-# repair buffers land beside the cells that they drive, so the top-up holds the placed cells to
-# the bounds less this margin.
+# The top-up measures the legalized placement. Repair before the clock tree and the second
+# legalization still move cells, and the clock tree and the repair buffers land beside the
+# cells that they drive, so the top-up holds the cells to the bounds less this margin.
 MARGIN = 20.0
 FENCE_STEP = 10.0
 
 
 # FENCES
-# Global placement leaves some cells outside their own fence and others inside a fence they do
-# not belong to, and legalization then moves them by up to a thousand microns. Each cell is
-# measured where legalization will put it: a member at the nearest point of its fence, any
-# other cell at the nearest point outside a fence or a macro's halo that it lies in.
+# Repair before the clock tree upsizes cells, and legalization then takes an upsized fence
+# member to any box of its fence, up to a thousand microns away, so every fence box is
+# covered whole at the tighter bound.
 def read_fences(path):
     with open(path) as handle:
         text = handle.read()
@@ -34,32 +33,21 @@ def read_fences(path):
         if "TYPE FENCE" in body:
             corners = [float(value) for value in re.findall(r"-?\d+", body.split("+")[0])]
             regions[name] = [corners[index:index + 4] for index in range(0, len(corners), 4)]
-    members = {}
-    section = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.S | re.M)
-    for name, body in re.findall(r"^\s*- (\S+)(.*?);", section.group(1) if section else "", re.S | re.M):
-        region = re.search(r"\+ REGION (\S+)", body)
-        if region and region.group(1) in regions:
-            for cell in body.split("+")[0].split():
-                members[check_spares.unescape(cell)] = region.group(1)
-    return regions, members
+    return regions
 
 
-def legal_points(points, cells, regions, members, scale, halos):
-    points = points.copy()
-    boxes = {name: np.array(found, float) / scale for name, found in regions.items()}
-    every = np.concatenate(list(boxes.values()) + [np.array(halos, float).reshape(-1, 4)])
-    for row, cell in enumerate(cells):
-        x, y = points[row]
-        if cell in members:
-            options = [(min(max(x, x0), x1), min(max(y, y0), y1)) for x0, y0, x1, y1 in boxes[members[cell]]]
-            points[row] = min(options, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
-            continue
-        if any(box[0] < x < box[2] and box[1] < y < box[3] for box in every):
-            options = [point for x0, y0, x1, y1 in every for point in ((x0, y), (x1, y), (x, y0), (x, y1))
-                       if not any(box[0] < point[0] < box[2] and box[1] < point[1] < box[3] for box in every)]
-            x, y = min(options, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
-        points[row] = (x, y)
-    return points
+# PORTS
+# Repair buffers a port's net from a cell placed between the pin and its loads.
+def read_ports(path):
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    found = []
+    for name, body in re.findall(r"^\s*- (\S+)(.*?);", section.group(1), re.S | re.M):
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", body)
+        if "USE SIGNAL" in body and place:
+            found.append((name, float(place.group(1)), float(place.group(2))))
+    return found
 
 
 def group_area(settings, library):
@@ -95,18 +83,16 @@ def main():
 
     # CELLS
     cells = check_spares.logic_cells(layout, library)
-    regions, members = read_fences(args.placed_def)
     points = check_spares.centres(check_spares.boxes(layout, library, cells))
-    points = legal_points(points, cells, regions, members, layout["units"], floorplan["halos"])
     dense = check_spares.in_units(cells, set(settings["spare_dense_units"]))
 
-    # Legalization moves fence members between the boxes of their fence, so every fence box is
-    # covered whole at the tighter bound.
-    fenced = np.array([corner for found in regions.values() for corner in found], float).reshape(-1, 4) / layout["units"]
+    fenced = np.array([corner for found in read_fences(args.placed_def).values() for corner in found],
+                      float).reshape(-1, 4) / layout["units"]
     lattice = np.concatenate([spares.lattice(box, FENCE_STEP) for box in fenced] + [np.empty((0, 2))])
-    labels = cells + [f"fence point ({x:.0f}, {y:.0f})" for x, y in lattice]
-    points = np.concatenate([points, lattice])
-    dense = np.concatenate([dense, np.ones(len(lattice), bool)])
+    ports = read_ports(args.placed_def)
+    labels = cells + [f"fence point ({x:.0f}, {y:.0f})" for x, y in lattice] + [f"port {name}" for name, _, _ in ports]
+    points = np.concatenate([points, lattice, np.array([[x, y] for _, x, y in ports]).reshape(-1, 2) / layout["units"]])
+    dense = np.concatenate([dense, np.ones(len(lattice), bool), np.zeros(len(ports), bool)])
     bound = np.where(dense, dense_reach, reach) - MARGIN
 
     # PLANNED GROUPS
@@ -122,13 +108,17 @@ def main():
     open_cells = before > bound
 
     # SITES
-    # The grid's sites, on the site and row grid, less those that a group takes already. Unlike the grid, the top-up may use
-    # the soft blockages between the macros, since legalization leaves logic cells there too.
+    # The grid's sites, on the site and row grid, less those that a group takes already. A soft
+    # blockage between the macros takes a group only if legalization left cells there that no
+    # planned group reaches.
     height = spares.GROUP_ROWS * spares.ROW_HEIGHT
     half_width, half_height = spares.GROUP_WIDTH / 2, height / 2
     fit = floorplan["fit_region"]
+    channels = floorplan["soft_blockages"]
+    channel_cells = [int(spares.inside(points[open_cells], [box]).sum()) for box in channels]
+    closed = [box for box, count in zip(channels, channel_cells) if count == 0]
     sites = spares.lattice(core, spares.SITE_STEP, half_width + spares.SITE_WIDTH, half_height + spares.ROW_HEIGHT)
-    keep = ~spares.inside(sites, floorplan["halos"], half_width, half_height)
+    keep = ~spares.inside(sites, floorplan["halos"] + closed, half_width, half_height)
     for x0, y0, x1, y1 in fit + floorplan["slice_columns"]:
         crossing = spares.inside(sites, [[x0, y0, x1, y1]], half_width, half_height) \
             & ~spares.inside(sites, [[x0 + half_width, y0 + half_height, x1 - half_width, y1 - half_height]])
@@ -186,8 +176,9 @@ def main():
     plan["planned_groups"] = len(grid["groups"])
     plan["top_up_groups"] = len(added)
     plan["top_up_margin_um"] = MARGIN
-    plan["global_place_reach_um"] = [round(float(before.max()), 1), round(float(before[dense].max()), 1),
-                                     round(float(after.max()), 1), round(float(after[dense].max()), 1)]
+    plan["legalized_reach_um"] = [round(float(before.max()), 1), round(float(before[dense].max()), 1),
+                                  round(float(after.max()), 1), round(float(after[dense].max()), 1)]
+    plan["channel_cells"] = channel_cells
     plan["budgeted_utilization"] = round(utilization, 5)
     # From here on the plan's reach is the bounds themselves.
     plan["grid_reach_um"] = [grid["plan_reach_um"], grid["plan_dense_reach_um"]]
@@ -201,12 +192,13 @@ def main():
         for group in added:
             handle.write(f"    {{{group['name']} {group['x0']} {group['y0']} {group['domain']}}}\n")
         handle.write("}\n")
+    in_channels = int(spares.inside(np.array([[group["x"], group["y"]] for group in added]).reshape(-1, 2), channels).sum())
     print(f"spares: {len(names)} planned groups reach {before.max():.1f} um, {before[dense].max():.1f} um for "
-          f"{', '.join(settings['spare_dense_units'])} and the fences at global placement, {int(open_cells.sum())} cells "
-          f"and fence points beyond "
-          f"the bounds less {MARGIN:g} um; {len(added)} groups added ({', '.join(g['name'] for g in added) or 'none'}) "
+          f"{', '.join(settings['spare_dense_units'])} and the fences on the legalized placement, {int(open_cells.sum())} cells, fence points and ports beyond "
+          f"the bounds less {MARGIN:g} um ({', '.join(map(str, channel_cells))} of them in the soft blockages); "
+          f"{len(added)} groups added, {in_channels} in the soft blockages "
+          f"({', '.join(g['name'] for g in added) or 'none'}), "
           f"take them to {after.max():.1f} um and {after[dense].max():.1f} um; budgeted utilization {utilization:.5f}")
-
 
 if __name__ == "__main__":
     main()
