@@ -1,0 +1,83 @@
+Spare top-up on the legalized placement
+=======================================
+
+The spare grid of 55 groups is planned before global placement, and a top-up stage adds groups until every logic cell is within 200 um of a group and every u_fit, u_regs and u_ctrl cell within 120 um. The first trial measured the global placement, and legalization then moved u_ctrl._0404_ 66 um to 135.4 um from its nearest group. The top-up now measures a legalized placement (stage ``5_legalized``), inserts its groups fixed and legalizes again. Its flops take the reset net behind the buffers that feed the grid's flops.
+
+Runs
+----
+
+Every figure below comes from one trial on release 1.5's synthesized netlist, 4 threads, through detailed route and finishing, with the code of this commit. The make calls were given ``TOOL_THREADS=4`` and kept the netlist in ``build/flow/synth`` as it was. The trial of the previous commit is shown for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - previous trial
+     - this trial
+   * - planned + top-up groups
+     - 55 + 104
+     - 55 + 114
+   * - top-up groups in a soft blockage
+     - not counted
+     - 1 (8 and 2 uncovered cells in two of the three, none in the third)
+   * - reach on 7_placed, all cells
+     - 180.3 um
+     - 180.2 um
+   * - reach on 7_placed, u_fit, u_regs, u_ctrl
+     - 135.4 um (1 cell)
+     - 148.5 um (2 cells)
+   * - budgeted utilization
+     - 0.52999
+     - 0.53074
+   * - clk skew after the tree
+     - 140.6 ps
+     - 172.8 ps
+   * - worst setup / hold slack after the tree
+     - 0.03 / 0.10 ns
+     - 0.20 / 0.10 ns
+   * - global route overflow after incremental routing
+     - 102 edges, 110 tracks
+     - 61 edges, 62 tracks
+   * - routed worst setup / hold slack, violations
+     - not run
+     - 0.17 / 0.12 ns, 0
+
+Release 1.5 closed global route with 90 gcell edges over the adjusted capacity by 103 tracks, all with free tracks. The top-up flops take ``_1544_`` (clk) and ``_1554_`` (pclk), the nets that feed the grid's flops through the rebuffered tree, where the previous trial took the 217-load ``net9361`` and the 7-load ``net3327``. The spare check passes the flops' reset item on both layouts.
+
+Moves after the top-up
+----------------------
+
+Legalizing the global placement moves cells a mean of 2.9 um (p99 19.5 um), and inserting the groups and legalizing again moves them a mean of 0.08 um (at most 18.9 um). Between ``5_spares_topup`` and ``7_placed`` the moves of cells that keep their master and sit outside the fences are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - p95
+     - p99
+     - over 20 um
+   * - within 8 um of a halo or soft blockage
+     - 196
+     - 42.2 um
+     - 282.1 um
+     - 24
+   * - elsewhere
+     - 32,856
+     - 9.9 um
+     - 25.0 um
+     - 471
+
+The 20 um margin covers the second row to about its 98th percentile, so it stays. No margin covers the tail. A dense margin of 30 um needs 132 top-up groups, and one of 40 um leaves fit cells that no free site reaches. Fence members that repair upsizes are taken to another box of their fence (77 of the 200 members moved over 100 um), so every fence box stays covered at the 120 um bound.
+
+The two misses, u_ctrl._0402_ and u_ctrl._0404_, sit in the row under the halos of u_bank2 and u_bank3. Repair before the clock tree adds 679 tie cells, one beside each macro pin tied to a constant, and they took those rows over, pushing the two cells 57 and 81 um along the row. Splitting the ties in the legalize stage with ``repair_tie_fanout`` split only 13, because the macro pins take their ties from repair's wire rule. It left one miss at 126.6 um, so it was not kept.
+
+Checks
+------
+
+- ``make spare_check``: FAIL on reach (2 of 19,188 dense-unit cells beyond 120 um). The other items pass, the plan's reach included. ``spare_check_routed`` fails the same way.
+- ``make spare_check_selftest``, ``place_check``, ``floorplan_check_selftest`` and ``route_check``: pass. Utilization is 0.53074 against the budget of 0.56, and 0.55652 routed against 0.59.
+- ``make spare_used_placed_selftest``: fails on the same reach item in the used-spares fixture, whose other items pass.
+- ``make tap_proof_placed``: INCONCLUSIVE, with 474 points that differ. The proof compares release 1.5's netlist with the head's RTL, which now gates the edge sampler, the fit and the ALU, so it cannot pass on this netlist. ``tap_proof_placed_selftest`` waits on that proof and did not finish, so it is unchecked.
+- ``make power_estimate`` on 8_cts, with no duty file (every gate enabled): 54.725 mW in all and 23.721 mW of clock. The 338 spare flops take 1.050 mW. The 117 clk and pclk leaf buffers that drive them take 1.965 mW. These buffers drive 918 flops in all, 338 of them spares. The leaf buffer figure came from a ``report_power -instances`` run on the same database, outside the make targets.
+- Early sign-off on 7_placed: lock, constrained, exceptions and sdc pass, with 43,522 timed endpoints.
