@@ -87,7 +87,7 @@ $(eval $(call stage,global_place,$(FLOW_DIR)/4_spares.odb flow/global_place.tcl 
 $(FLOW_DIR)/5_global_place.odb: $(STAMPS)/global_place.sum
 	$(call run_layout,flow/global_place.tcl,$(LOGS)/5_global_place.log)
 
-$(eval $(call stage,spares_legalize,$(FLOW_DIR)/5_global_place.odb flow/spares_legalize.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(eval $(call stage,spares_legalize,$(FLOW_DIR)/5_global_place.odb flow/spares_legalize.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/5_legalized.odb: $(STAMPS)/spares_legalize.sum
 	$(call run_layout,flow/spares_legalize.tcl,$(LOGS)/5_legalized.log)
 
