@@ -72,6 +72,54 @@ The 20 um margin covers the second row to about its 98th percentile, so it stays
 
 The two misses, u_ctrl._0402_ and u_ctrl._0404_, sit in the row under the halos of u_bank2 and u_bank3. Repair before the clock tree adds 679 tie cells, one beside each macro pin tied to a constant, and they took those rows over, pushing the two cells 57 and 81 um along the row. Splitting the ties in the legalize stage with ``repair_tie_fanout`` split only 13, because the macro pins take their ties from repair's wire rule. It left one miss at 126.6 um, so it was not kept.
 
+Tie cells before the top-up
+---------------------------
+
+The macro pins held at a constant (A_BM, A_BIST_BM and A_DLY) hang on the tree of inverters and buffers behind the design's one ``sg13g2_tiehi``, which also holds the RESET_B pins of the flops that have no reset. ``repair_tie_fanout`` only parts the loads of the tie net itself, and the buffers directly behind the ties (8 ``sg13g2_buf_1`` on the ``sg13g2_tielo``) drive nothing, so it cannot reach these pins. The legalize stage now runs the tie step of repair itself (``share_tie_cells`` on both tie cells) before legalizing. It gives the same result as repair did in the previous trial, with no buffers removed by hand:
+
+.. code-block:: text
+
+   [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 679, moved 0, removed 137 buffers behind them.
+
+The spare tie nets are under dont_touch and are left as they are. Stage ``7_placed`` no longer prints RSZ-9912, so repair adds no tie cells. All 681 design tie cells of ``7_placed`` exist at the top-up, 141 of them move more than 5 um and none more than 13.0 um. The trial was run again on release 1.5's netlist through the clock tree and routing with ``TOOL_THREADS=4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ties added by repair
+     - ties added before the top-up
+   * - planned + top-up groups
+     - 55 + 114
+     - 55 + 113
+   * - budgeted utilization
+     - 0.53074
+     - 0.53066
+   * - reach on 7_placed, all cells
+     - 180.2 um
+     - 180.1 um
+   * - reach on 7_placed, u_fit, u_regs, u_ctrl
+     - 148.5 um (2 cells)
+     - 145.3 um (1 cell)
+   * - plan reach on 7_placed, dense zones
+     - pass
+     - 124.5 um (1 cell)
+   * - 7_placed worst setup slack / tns
+     - -0.24 / -66.91 ns
+     - -0.23 / -68.02 ns
+   * - clk skew after the tree
+     - 172.8 ps
+     - 178.0 ps
+   * - worst setup / hold slack after the tree
+     - 0.20 / 0.10 ns
+     - 0.16 / 0.10 ns
+
+u_ctrl._0402_ now moves 8 um and passes. u_ctrl._0404_ still moves 53 um along the row under the u_bank3 halo (1332.0 to 1278.7 um) and ends at 145.3 um. The ties in that row stay within a few microns. The cells that take its place come from repair before the clock tree: slew and rebuffering buffers (``load_slew*``, ``rebuffer*``) on the nets into the macro, and four ``u_bank3.dout_reg`` flops that legalization lifts from the rows below into this one. The first legalization after repair moves cells a mean of 9.6 um and at most 966 um.
+
+The new plan reach miss, u_regs._1606_, is not near a macro. It is an inverter that drives a scan flop at x = 289 um and u_regs gates at x = 840 um, and repair moves it 344 um toward the middle of its loads (223 um in the previous trial), where it ends at 124.5 um.
+
+On this trial ``make spare_check`` fails on reach (1 of 19,186 dense-unit cells beyond 120 um) and plan reach (1 of 19,160), and passes the other items. ``make spare_check_selftest`` passes. The routed checks were not yet run when this was written.
+
 Checks
 ------
 
