@@ -113,12 +113,21 @@ The spare tie nets are under dont_touch and are left as they are. Stage ``7_plac
    * - worst setup / hold slack after the tree
      - 0.20 / 0.10 ns
      - 0.16 / 0.10 ns
+   * - global route overflow after incremental routing
+     - 61 edges, 62 tracks
+     - 79 edges, 81 tracks
+   * - routed worst setup / hold slack, violations
+     - 0.17 / 0.12 ns, 0
+     - 0.16 / 0.12 ns, 0
+   * - routed utilization
+     - 0.55652
+     - 0.56148
 
 u_ctrl._0402_ now moves 8 um and passes. u_ctrl._0404_ still moves 53 um along the row under the u_bank3 halo (1332.0 to 1278.7 um) and ends at 145.3 um. The ties in that row stay within a few microns. The cells that take its place come from repair before the clock tree: slew and rebuffering buffers (``load_slew*``, ``rebuffer*``) on the nets into the macro, and four ``u_bank3.dout_reg`` flops that legalization lifts from the rows below into this one. The first legalization after repair moves cells a mean of 9.6 um and at most 966 um.
 
 The new plan reach miss, u_regs._1606_, is not near a macro. It is an inverter that drives a scan flop at x = 289 um and u_regs gates at x = 840 um, and repair moves it 344 um toward the middle of its loads (223 um in the previous trial), where it ends at 124.5 um.
 
-On this trial ``make spare_check`` fails on reach (1 of 19,186 dense-unit cells beyond 120 um) and plan reach (1 of 19,160), and passes the other items. ``make spare_check_selftest`` passes. The routed checks were not yet run when this was written.
+On this trial ``make spare_check`` fails on reach (1 of 19,186 dense-unit cells beyond 120 um) and plan reach (1 of 19,160), and passes the other items. ``make spare_check_routed`` fails the same two items (2 of 18,290 and 1 of 18,264 cells, worst 145.3 um at u_ctrl._0404_). ``make spare_check_selftest`` and ``route_check`` pass. The other checks of the list above were not run again on this trial.
 
 Checks
 ------
