@@ -46,7 +46,7 @@ set signal_top Metal5
 # it). After global placement a top-up adds the fewest groups that bring every placed logic cell
 # within spare_reach, and every cell of spare_dense_units within spare_dense_reach. Each group
 # ties its 24 inputs to three tie cells, eight to a tie net.
-set spare_groups 55
+set spare_groups 56
 set spare_grid_scale 1.5
 set spare_group {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 2}
 set spare_tie sg13g2_tielo
