@@ -23,7 +23,7 @@ route: $(FLOW_DIR)/route/final.def $(FLOW_DIR)/routed.png $(FLOW_DIR)/congestion
 gds: $(FINAL_GDS)
 
 # CLOCK TREE
-$(eval $(call stage,cts,$(FLOW_DIR)/7_placed.odb flow/cts.tcl flow/macro_clocks.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
+$(eval $(call stage,cts,$(FLOW_DIR)/7_spares_reach.odb flow/cts.tcl flow/macro_clocks.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/8_cts.odb: $(STAMPS)/cts.sum
 	$(call run_layout,flow/cts.tcl,$(LOGS)/8_cts.log)
 	@grep -E "CTS-0901|^worst slack|^tns" $(LOGS)/8_cts.log

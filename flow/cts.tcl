@@ -1,6 +1,6 @@
 set corners {slow fast}
 source flow/setup.tcl
-read_db $flow_dir/7_placed.odb
+read_db $flow_dir/7_spares_reach.odb
 read_sdc constraints/fre_flow.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_bottom-$signal_top

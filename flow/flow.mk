@@ -12,7 +12,7 @@ FLOW_SDC := constraints/fre_flow.sdc constraints/fre_func.sdc
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/4_spares.odb
-place: $(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/placed.png
+place: $(FLOW_DIR)/7_spares_reach.odb $(FLOW_DIR)/placed.png
 
 # CONTENT STAMPS
 # A stage waits on a stamp that holds the hash of its inputs and its command. The stamp is
@@ -70,8 +70,9 @@ $(FLOW_DIR)/4_scan_swap.odb: $(STAMPS)/scan_swap.sum
 
 # SPARE CELLS
 # The grid is planned on release 1.5's placement and inserted before global placement. The
-# top-up after global placement adds the groups that the placed cells still need, and writes
-# the record and plan of every group (spares.tsv, spares_plan.json) that the checks read.
+# top-up after global placement adds the groups that the placed cells still need, and the reach
+# top-up after repair adds those that repair's moves call for. The last writes the record and
+# plan of every group (spares.tsv, spares_plan.json) that the checks read.
 $(eval $(call stage,spares_grid,$(FLOW_DIR)/floorplan.json flow/spares.py flow/spare_reference.json flow/settings.tcl,python3))
 $(FLOW_DIR)/spares_grid.tcl: $(STAMPS)/spares_grid.sum
 	python3 flow/spares.py $(FLOW_DIR)/floorplan.json flow/settings.tcl flow/spare_reference.json \
@@ -94,7 +95,7 @@ $(FLOW_DIR)/5_legalized.odb: $(STAMPS)/spares_legalize.sum
 $(eval $(call stage,spares_topup_plan,$(FLOW_DIR)/5_legalized.odb flow/spares_topup.py flow/spares.py scripts/check_spares.py flow/spare_reference.json flow/settings.tcl,python3))
 $(FLOW_DIR)/spares_topup_plan.tcl: $(STAMPS)/spares_topup_plan.sum
 	python3 flow/spares_topup.py $(FLOW_DIR)/5_legalized.def $(FLOW_DIR)/floorplan.json flow/settings.tcl \
-	    flow/spare_reference.json $(FLOW_DIR)/spares_grid.json $(FLOW_DIR)/spares_plan.json $@ $(SPARE_LEFS)
+	    flow/spare_reference.json $(FLOW_DIR)/spares_grid.json $(FLOW_DIR)/spares_topup.json $@ $(SPARE_LEFS)
 
 $(eval $(call stage,spares_topup,$(FLOW_DIR)/5_legalized.odb $(FLOW_DIR)/spares_topup_plan.tcl flow/spares_topup.tcl flow/spare_groups.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/5_spares_topup.odb: $(STAMPS)/spares_topup.sum
@@ -115,6 +116,21 @@ $(FLOW_DIR)/7_placed.odb: $(STAMPS)/detail_place.sum
 	$(call run_layout,flow/detail_place.tcl,$(LOGS)/7_placed.log)
 	@grep -E "^(worst slack|wns|tns|Design area)" $(LOGS)/7_placed.log
 
+# A wider margin than the planner's own makes it add groups on a placement that needs none, to
+# try the insertion, the scan splice and the checks on them.
+SPARE_REACH_MARGIN ?= 10
+
+$(eval $(call stage,spares_reach_plan,$(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/spares_topup.json flow/spares_reach.py flow/spares.py scripts/check_spares.py scripts/check_floorplan.py flow/spare_reference.json flow/settings.tcl,python3 --margin $(SPARE_REACH_MARGIN)))
+$(FLOW_DIR)/spares_reach_plan.tcl: $(STAMPS)/spares_reach_plan.sum
+	python3 flow/spares_reach.py $(FLOW_DIR)/7_placed.def $(FLOW_DIR)/floorplan.json flow/settings.tcl \
+	    flow/spare_reference.json $(FLOW_DIR)/spares_topup.json $(FLOW_DIR)/spares_plan.json $@ $(SPARE_LEFS) \
+	    --margin $(SPARE_REACH_MARGIN)
+
+$(eval $(call stage,spares_reach,$(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/spares_reach_plan.tcl flow/spares_reach.tcl flow/spare_groups.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/7_spares_reach.odb: $(STAMPS)/spares_reach.sum
+	$(call run_layout,flow/spares_reach.tcl,$(LOGS)/7_spares_reach.log)
+	@grep "^spares:" $(LOGS)/7_spares_reach.log
+
 $(eval $(call stage,picture,$(FLOW_DIR)/7_placed.odb flow/picture.tcl,openroad))
 $(FLOW_DIR)/placed.png: $(STAMPS)/picture.sum
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/7_placed.def PICTURE_PNG=$@ \
@@ -126,7 +142,7 @@ congestion: place
 	@$(call congestion_summary,$(LOGS)/congestion.log)
 
 # CHECKS
-PLACE_CHECK_DEF = $(FLOW_DIR)/7_placed.def
+PLACE_CHECK_DEF = $(FLOW_DIR)/7_spares_reach.def
 FLOORPLAN_JSON = $(FLOW_DIR)/floorplan.json
 FLOORPLAN_CHECK_OPTIONS =
 

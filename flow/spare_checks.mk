@@ -17,17 +17,19 @@ spare_check_command = python3 scripts/check_spares.py $(1) $(SPARE_INPUTS) $(SPA
 
 .PHONY: spare_check spare_check_routed spare_check_selftest spare_check_used_selftest
 
-spare_check: $(FLOW_DIR)/7_placed.odb scripts/check_spares.py
-	$(call spare_check_command,$(FLOW_DIR)/7_placed.def)
+SPARE_PLACED = $(FLOW_DIR)/7_spares_reach
+
+spare_check: $(SPARE_PLACED).odb scripts/check_spares.py
+	$(call spare_check_command,$(SPARE_PLACED).def)
 
 spare_check_routed: $(FLOW_DIR)/route/final.def $(SPARE_USED) scripts/check_spares.py
 	$(call spare_check_command,$<,$(SPARE_USED))
 
 # $(1) fault, $(2) item that the check must fail on
 define spare_fault
-	python3 tests/spares/break_def.py $(1) $(FLOW_DIR)/7_placed.def $(SPARE_CHECK_DIR)/$(1).def \
+	python3 tests/spares/break_def.py $(1) $(SPARE_PLACED).def $(SPARE_CHECK_DIR)/$(1).def \
 	    --plan $(SPARE_FLOW_DIR)/spares_plan.json --settings flow/settings.tcl --lef $(SPARE_LEFS)
-	! cmp -s $(FLOW_DIR)/7_placed.def $(SPARE_CHECK_DIR)/$(1).def
+	! cmp -s $(SPARE_PLACED).def $(SPARE_CHECK_DIR)/$(1).def
 	! $(call spare_check_command,$(SPARE_CHECK_DIR)/$(1).def) > $(SPARE_CHECK_DIR)/$(1).log
 	grep "^FAIL $(2):" $(SPARE_CHECK_DIR)/$(1).log
 endef
@@ -35,7 +37,7 @@ endef
 # The check must fail on a spare moved by one site, a gate input moved onto a logic net, a
 # spare flop taken off its chain, a group removed where the plan's reach then breaks and one
 # where spare_reach or spare_dense_reach then breaks.
-spare_check_selftest: $(FLOW_DIR)/7_placed.odb scripts/check_spares.py tests/spares/break_def.py
+spare_check_selftest: $(SPARE_PLACED).odb scripts/check_spares.py tests/spares/break_def.py
 	@mkdir -p $(SPARE_CHECK_DIR)
 	$(call spare_fault,move,inserted)
 	$(call spare_fault,input,ties)

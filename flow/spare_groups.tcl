@@ -229,11 +229,14 @@ foreach site $spare_sites {
     }
 
     # FLOPS
-    # Complete flops of their domain. SCD stays open until the chains are stitched.
+    # Complete flops of their domain. SCD stays open until the chains are stitched. Groups added
+    # after the scan_en tree is built (spare_links) take its leaves from the caller instead.
     foreach inst [dict get $cells $scan_flop] {
         [$inst findITerm CLK] connect [dict get $domain_clock $clock]
         [$inst findITerm RESET_B] connect [dict get $domain_reset $clock]
-        [$inst findITerm SCE] connect $scan_enable
+        if {![info exists spare_links]} {
+            [$inst findITerm SCE] connect $scan_enable
+        }
     }
 
     # PROTECTION

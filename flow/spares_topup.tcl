@@ -4,9 +4,9 @@ read_db $flow_dir/5_legalized.odb
 
 # RECORD
 # The record of every spare group, the planned ones first.
-file copy -force $flow_dir/spares_grid.tsv $flow_dir/spares.tsv
+file copy -force $flow_dir/spares_grid.tsv $flow_dir/spares_topup.tsv
 set spare_reset_record $flow_dir/spares_grid.tsv
-set record [open $flow_dir/spares.tsv a]
+set record [open $flow_dir/spares_topup.tsv a]
 source flow/spare_groups.tcl
 close $record
 

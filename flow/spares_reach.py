@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+
+import argparse
+import fnmatch
+import json
+import os
+import sys
+
+import numpy as np
+
+import spares
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "scripts"))
+import check_floorplan  # noqa: E402
+import check_spares  # noqa: E402
+
+# Only the clock tree stage follows. Its legalization moves cells by a few microns, and the clock
+# gates that it takes to their registers are measured there.
+MARGIN = 10.0
+SEARCH = 80.0
+CHAIN_BALANCE = 1.10
+
+
+def scan_flops(group):
+    return [f"spare_{group}_sdfrbpq_{index}" for index in range(2)]
+
+
+# FREE SITES
+# The group takes the spot nearest its cover point that overlaps the least movable cell area and
+# no fixed cell, among the spots that still reach every cell it was chosen for.
+def occupied(layout, library):
+    names = list(layout["components"])
+    box = np.asarray(check_spares.boxes(layout, library, names), float).reshape(-1, 4)
+    fixed = np.array([layout["components"][name][1] == "FIXED" for name in names])
+    return box, fixed
+
+
+def overlap(box, cells):
+    dx = np.clip(np.minimum(box[2], cells[:, 2]) - np.maximum(box[0], cells[:, 0]), 0, None)
+    dy = np.clip(np.minimum(box[3], cells[:, 3]) - np.maximum(box[1], cells[:, 1]), 0, None)
+    return dx * dy
+
+
+def free_spot(centre, targets, bound, cells, fixed, core, blocked, width, height):
+    window = ((cells[:, 2] > centre[0] - SEARCH - width) & (cells[:, 0] < centre[0] + SEARCH + width)
+              & (cells[:, 3] > centre[1] - SEARCH - height) & (cells[:, 1] < centre[1] + SEARCH + height))
+    cells, fixed = cells[window], fixed[window]
+    best = None
+    for dy in np.arange(-round(SEARCH / spares.ROW_HEIGHT), round(SEARCH / spares.ROW_HEIGHT) + 1) * spares.ROW_HEIGHT:
+        for dx in np.arange(-SEARCH, SEARCH + 1e-6, spares.SITE_WIDTH * 4):
+            x0 = core[0] + round((centre[0] + dx - width / 2 - core[0]) / spares.SITE_WIDTH) * spares.SITE_WIDTH
+            y0 = core[1] + round((centre[1] + dy - height / 2 - core[1]) / spares.ROW_HEIGHT) * spares.ROW_HEIGHT
+            box = np.array([x0, y0, x0 + width, y0 + height])
+            middle = np.array([[x0 + width / 2, y0 + height / 2]])
+            if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+                continue
+            if spares.inside(middle, blocked, width / 2, height / 2).any():
+                continue
+            if (check_spares.distances(targets, middle)[:, 0] > bound).any():
+                continue
+            area = overlap(box, cells)
+            if (area[fixed] > 0).any():
+                continue
+            key = (round(float(area.sum()), 2), float(np.hypot(dx, dy)))
+            if best is None or key < best[0]:
+                best = (key, x0, y0)
+    return best
+
+
+# CLOCK GATES
+# The clock tree stage moves every clock gate to the centroid of the registers that it clocks,
+# often some hundreds of microns, so a gate is measured there.
+def clocked_cells(netlist, net, depth=0):
+    found = []
+    for inst, pin in netlist.loads.get(net, []):
+        if inst == "PIN":
+            continue
+        master = netlist.master(inst)
+        if depth < 64 and (master.startswith("sg13g2_buf_") or master.startswith("sg13g2_inv_")):
+            found += clocked_cells(netlist, netlist.net_of.get((inst, "X" if "buf" in master else "Y")), depth + 1)
+        else:
+            found.append(inst)
+    return found
+
+
+# A centroid over a macro is taken straight up, down, left or right to the nearest point clear of
+# every halo, where legalization puts the gate.
+def out_of_halos(point, halos):
+    def inside(spot):
+        return [box for box in halos if box[0] <= spot[0] <= box[2] and box[1] <= spot[1] <= box[3]]
+
+    exits = []
+    for axis, sign in ((0, -1), (0, 1), (1, -1), (1, 1)):
+        spot = np.array(point, float)
+        for _ in range(len(halos) + 1):
+            found = inside(spot)
+            if not found:
+                exits.append((abs(spot[axis] - point[axis]), spot))
+                break
+            edge = min(box[axis] for box in found) if sign < 0 else max(box[axis + 2] for box in found)
+            spot[axis] = edge + sign * spares.SITE_WIDTH
+    return min(exits, key=lambda item: item[0])[1] if exits else np.array(point, float)
+
+
+def gate_points(layout, library, netlist, cells, points, pattern, halos):
+    moved = 0
+    for row, name in enumerate(cells):
+        master, status = layout["components"][name][:2]
+        if status == "FIXED" or not fnmatch.fnmatch(master, pattern):
+            continue
+        registers = clocked_cells(netlist, netlist.net_of.get((name, "GCLK")))
+        if registers:
+            centroid = check_spares.centres(check_spares.boxes(layout, library, registers)).mean(axis=0)
+            points[row] = out_of_halos(centroid, halos)
+            moved += 1
+    return moved
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("placed_def")
+    parser.add_argument("floorplan")
+    parser.add_argument("settings")
+    parser.add_argument("reference")
+    parser.add_argument("topup_json")
+    parser.add_argument("plan_json")
+    parser.add_argument("plan_tcl")
+    parser.add_argument("lef", nargs="+")
+    parser.add_argument("--margin", type=float, default=MARGIN)
+    args = parser.parse_args()
+    margin = args.margin
+
+    with open(args.floorplan) as handle:
+        floorplan = json.load(handle)
+    with open(args.reference) as handle:
+        reference = json.load(handle)
+    with open(args.topup_json) as handle:
+        topup = json.load(handle)
+    settings = check_spares.read_settings(args.settings)
+    library = check_spares.read_lef(args.lef)
+    layout = check_spares.read_def(args.placed_def)
+    netlist = check_spares.Netlist(layout, library)
+    reach = float(settings["spare_reach"])
+    dense_reach = float(settings["spare_dense_reach"])
+    core = floorplan["core"]
+
+    # CELLS
+    cells = check_spares.logic_cells(layout, library)
+    points = check_spares.centres(check_spares.boxes(layout, library, cells))
+    dense = check_spares.in_units(cells, set(settings["spare_dense_units"]))
+    bound = np.where(dense, dense_reach, reach)
+    gates = 0
+    if settings.get("clock_gates_at_registers") == "1":
+        gates = gate_points(layout, library, netlist, cells, points, settings["clock_gate_masters"], floorplan["halos"])
+
+    groups = {}
+    for name in layout["components"]:
+        match = check_spares.SPARE.match(name)
+        if match:
+            groups.setdefault(match.group(1), []).append(name)
+    names, placed = check_spares.group_centres(layout, library, groups)
+    if sorted(names) != sorted(group["name"] for group in topup["groups"]):
+        sys.exit(f"spares: the layout holds {len(names)} groups, the top-up plan {len(topup['groups'])}")
+    before = check_spares.distances(points, placed).min(axis=1)
+    open_cells = before > bound - margin
+
+    # COVER
+    height = spares.GROUP_ROWS * spares.ROW_HEIGHT
+    width = spares.GROUP_WIDTH
+    blocked = floorplan["halos"] + floorplan["soft_blockages"]
+    sites = spares.lattice(core, spares.SITE_STEP, width / 2 + spares.SITE_WIDTH, height / 2 + spares.ROW_HEIGHT)
+    sites = sites[~spares.inside(sites, blocked, width / 2, height / 2)]
+    targets = points[open_cells]
+    limits = bound[open_cells] - margin
+    covers = check_spares.distances(sites, targets) <= limits[None, :]
+    left = np.ones(len(targets), bool)
+    chosen = []
+    while left.any():
+        gain = covers[:, left].sum(axis=1)
+        best = int(np.argmax(gain))
+        if gain[best] == 0:
+            worst = cells[int(np.flatnonzero(open_cells)[np.flatnonzero(left)[0]])]
+            sys.exit(f"spares: no site reaches {worst} and {int(left.sum()) - 1} other cells")
+        chosen.append((best, covers[best] & left))
+        left &= ~covers[best]
+
+    # PLACES
+    occupancy, fixed = occupied(layout, library)
+    bridge = reference["bridge"]
+    number = max(int(name[1:]) for name in names) + 1
+    added = []
+    for index, covered in chosen:
+        found = free_spot(sites[index], targets[covered], limits[covered], occupancy, fixed, core, blocked, width, height)
+        if found is None:
+            sys.exit(f"spares: no spot near ({sites[index][0]:.1f}, {sites[index][1]:.1f}) reaches its cells")
+        (area, shift), x0, y0 = found
+        x, y = x0 + width / 2, y0 + height / 2
+        in_bridge = bridge[0] <= x <= bridge[2] and bridge[1] <= y <= bridge[3]
+        added.append({"name": f"g{number:03d}", "x0": round(x0, 3), "y0": round(y0, 3), "x": round(x, 3),
+                      "y": round(y, 3), "domain": "pclk" if in_bridge else "clk", "reach_top_up": True,
+                      "overlap_um2": round(area, 2), "shift_um": round(shift, 1)})
+        occupancy = np.vstack([occupancy, [[x0, y0, x0 + width, y0 + height]]])
+        fixed = np.append(fixed, True)
+        number += 1
+
+    # SCAN ENABLE LEAVES
+    # A leaf is a scan_en tree buffer whose net feeds scan enables only. The tree fills its
+    # leaves up to its leaf size, so the fullest leaf gives the size that a leaf may reach.
+    leaves = {}
+    for net, loads in netlist.loads.items():
+        drivers = netlist.drivers.get(net, [])
+        if not net.startswith("scan_enable_") or len(drivers) != 1 or drivers[0][0] == "PIN":
+            continue
+        if all(pin == "SCE" for _, pin in loads):
+            leaves[net] = [len(loads), check_spares.centres(check_spares.boxes(layout, library, [drivers[0][0]]))[0]]
+    if not leaves:
+        sys.exit("spares: no scan_en leaf net in the layout")
+    leaf_size = max(count for count, _ in leaves.values())
+    leaf_names = sorted(leaves)
+    leaf_points = np.array([leaves[name][1] for name in leaf_names])
+
+    # CHAINS
+    # Each group's two flops go in before the chain flop nearest the group, on a chain of the
+    # group's clock that stays within the balance of the clk chains.
+    core_chains = int(settings["core_chains"])
+    chains = []
+    for index in range(int(settings["scan_chains"])):
+        chain, problem = check_floorplan.trace_chain(netlist, index)
+        if problem:
+            sys.exit(f"spares: chain {index} {problem}")
+        chains.append(chain)
+    lengths = [len(chain) for chain in chains]
+    chain_clock = [netlist.clock(chain[0]) for chain in chains]
+    links = []
+    for group in added:
+        centre = np.array([[group["x"], group["y"]]])
+        best = None
+        for index, chain in enumerate(chains):
+            if chain_clock[index] != group["domain"]:
+                continue
+            if index < core_chains:
+                trial = lengths[:core_chains]
+                trial[index] += 2
+                if max(trial) > CHAIN_BALANCE * min(trial):
+                    continue
+            flop_points = check_spares.centres(check_spares.boxes(layout, library, chain))
+            distance = check_spares.distances(flop_points, centre)[:, 0]
+            nearest = int(distance.argmin())
+            if best is None or distance[nearest] < best[0]:
+                best = (float(distance[nearest]), index, chain[nearest])
+        if best is None:
+            sys.exit(f"spares: no {group['domain']} chain takes group {group['name']} within the balance")
+        lengths[best[1]] += 2
+        group["chain"] = best[1]
+        group["before"] = best[2]
+
+        enables = []
+        for flop in scan_flops(group["name"]):
+            room = np.array([leaves[name][0] < leaf_size for name in leaf_names])
+            if not room.any():
+                sys.exit("spares: every scan_en leaf is full")
+            distance = np.where(room, check_spares.distances(leaf_points, centre)[:, 0], np.inf)
+            leaf = leaf_names[int(distance.argmin())]
+            leaves[leaf][0] += 1
+            enables.append(leaf)
+        group["scan_enable"] = enables
+        links.append(group)
+
+    # REPORT
+    after_targets = np.concatenate([placed, [[group["x"], group["y"]] for group in added]]) if added else placed
+    after = check_spares.distances(points, after_targets).min(axis=1)
+    plan = dict(topup)
+    plan["groups"] = topup["groups"] + added
+    plan["reach_top_up_groups"] = len(added)
+    plan["reach_top_up_margin_um"] = margin
+    plan["placed_reach_um"] = [round(float(before.max()), 1), round(float(before[dense].max()), 1),
+                               round(float(after.max()), 1), round(float(after[dense].max()), 1)]
+    with open(args.plan_json, "w") as handle:
+        json.dump(plan, handle, indent=1)
+        handle.write("\n")
+    with open(args.plan_tcl, "w") as handle:
+        handle.write("set spare_sites {\n")
+        for group in added:
+            handle.write(f"    {{{group['name']} {group['x0']} {group['y0']} {group['domain']}}}\n")
+        handle.write("}\nset spare_links {\n")
+        for group in links:
+            next_flop = group["before"].replace("[", "\\[").replace("]", "\\]")
+            handle.write(f"    {{{group['name']} {{{next_flop}}} {' '.join(group['scan_enable'])}}}\n")
+        handle.write("}\n")
+    worst = [cells[int(index)] for index in np.flatnonzero(open_cells)]
+    if not added:
+        print(f"spares: {len(names)} groups reach {before.max():.1f} um, {before[dense].max():.1f} um for "
+              f"{', '.join(settings['spare_dense_units'])} on the repaired placement with {gates} clock gates at their "
+              f"registers, every cell within its "
+              f"bound less {margin:g} um; no group added")
+        return
+    print(f"spares: {len(names)} groups reach {before.max():.1f} um, {before[dense].max():.1f} um for "
+          f"{', '.join(settings['spare_dense_units'])} on the repaired placement with {gates} clock gates at their "
+          f"registers, {len(worst)} cells beyond their "
+          f"bound less {margin:g} um ({check_spares.shown(worst)}); "
+          + "; ".join(f"{group['name']} ({group['domain']}) at ({group['x']:.1f}, {group['y']:.1f}), "
+                      f"{group['shift_um']:.1f} um from its cover point over {group['overlap_um2']:.1f} um2 of cells, "
+                      f"chain {group['chain']} before {group['before']}, scan enables on {', '.join(group['scan_enable'])}"
+                      for group in added)
+          + f"; they take the reach to {after.max():.1f} um and {after[dense].max():.1f} um")
+
+
+if __name__ == "__main__":
+    main()
