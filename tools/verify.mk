@@ -7,7 +7,7 @@ CHECK_LAYOUT_COMMAND = laypnr -threads $(CHECK_THREADS) -no_splash -exit
 SIMULATION_COMMAND = poppy sim --threads $(CHECK_THREADS)
 EQUIVALENCE_COMMAND = eqcheck --config
 
-PLACED_DB := $(FLOW_DIR)/7_placed.odb
+PLACED_DB := $(FLOW_DIR)/7_spares_reach.odb
 PLACED_NETLIST := $(CHECK_DIR)/placed.v
 
 .PHONY: equiv equiv_routed equiv_routed_selftest equiv_selftest scan_sim scan_sim_selftest xcheck xcheck_selftest \
