@@ -138,3 +138,54 @@ Checks
 - ``make tap_proof_placed``: INCONCLUSIVE, with 474 points that differ. The proof compares release 1.5's netlist with the head's RTL, which now gates the edge sampler, the fit and the ALU, so it cannot pass on this netlist. ``tap_proof_placed_selftest`` waits on that proof and did not finish, so it is unchecked.
 - ``make power_estimate`` on 8_cts, with no duty file (every gate enabled): 54.725 mW in all and 23.721 mW of clock. The 338 spare flops take 1.050 mW. The 117 clk and pclk leaf buffers that drive them take 1.965 mW. These buffers drive 918 flops in all, 338 of them spares. The leaf buffer figure came from a ``report_power -instances`` run on the same database, outside the make targets.
 - Early sign-off on 7_placed: lock, constrained, exceptions and sdc pass, with 43,522 timed endpoints.
+
+Reach top-up after repair
+-------------------------
+
+Repair before the clock tree still moved u_ctrl._0404_ and u_regs._1606_ past 120 um, after the top-up had measured them. A new stage, ``7_spares_reach``, measures every logic cell again on the repaired placement with the spare check's rules and covers the cells beyond their bound less 10 um. Its groups are inserted by ``flow/spare_groups.tcl`` on the freest spot near the cover point, their flops take the nearest scan_en leaf net with room, and the two flops go into the nearest link of a chain of their clock. The clock tree stage reads it, so ``7_placed`` stays repair's database.
+
+The run is on the head's clock-gated RTL, synthesized afresh, through detailed route and finishing with ``TOOL_THREADS=4``. On this netlist's floorplan 55 grid groups no longer meet 1.5 times the bounds (the planner needs 56), so ``spare_groups`` is now 56. Repair left no cell beyond its bound as it stands, so a first pass of the stage added nothing. That run's routed layout had a clock gate (u_fit.g_measured[1].u_measured_gate) at 113.9 um, because the tree stage moves every clock gate to its registers' centroid (a mean of 287 um). The stage now measures each gate there, which found two u_fit gates at 114.1 um and added one group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - gates where placed
+     - gates at their registers
+   * - grid + top-up + reach top-up groups
+     - 56 + 98 + 0
+     - 56 + 98 + 1 (g154)
+   * - reach on 7_placed, all / dense-unit cells
+     - 186.5 / 106.4 um
+     - 186.5 / 114.1 um (gates at their registers)
+   * - reach after 7_spares_reach
+     - 186.5 / 106.4 um
+     - 186.5 / 106.4 um
+   * - reach routed
+     - 186.5 / 113.9 um
+     - 186.5 / 115.9 um
+   * - cells moved by the stage's legalization
+     - not run (no group)
+     - 0
+   * - worst setup / hold slack after the tree
+     - 0.09 / 0.08 ns
+     - 0.15 / 0.05 ns
+   * - global route overflow, first / after incremental routing
+     - 897 edges 1,559 tracks / 989 edges 1,510 tracks
+     - 916 edges 1,282 tracks / 866 edges 1,128 tracks
+   * - routed worst setup / hold slack, violations
+     - 0.10 / 0.12 ns, 0
+     - 0.19 / 0.12 ns, 0
+
+.. code-block:: text
+
+   spares: 154 groups reach 186.5 um, 114.1 um for u_fit, u_regs, u_ctrl on the repaired placement with 120 clock gates at their registers, 2 cells beyond their bound less 10 um (u_fit.g_measured[0].u_measured_gate.u_cell, u_fit.g_measured[1].u_measured_gate.u_cell); g154 (clk) at (1462.3, 1124.5), 60.9 um from its cover point over 0.0 um2 of cells, chain 4 before u_edge.point_entry[1][13]$_DFFE_PP_, scan enables on scan_enable_1_777, scan_enable_1_807; they take the reach to 186.5 um and 106.4 um
+   spares: legalizing moved 0 cells, the largest move 0.00 um
+
+The clk tree's skew after the tree is 122.3 ps and the routed utilization 0.55642. The global route overflow is about ten times that of the release 1.5 trials above. It came with the new netlist and is similar with and without the added group.
+
+To try the stage where it has more to do, it was run a second time on the same ``7_placed`` in a copy of the build with ``SPARE_REACH_MARGIN=20`` (bounds of 180 and 100 um). It added six groups, one of them over 5.4 um² of cells, and legalizing moved one cell (rebuffer2389) by 7.56 um. The clk chains came to 1,099 to 1,103 flops.
+
+Checks on the main run: ``make spare_check spare_check_routed spare_check_selftest place_check route_check scan_sim`` all pass. The spare check passes the flops item for all 310 spare flops, g154's included, on both layouts, and the chain items pass with clk chains of 1,098 to 1,100 flops. On the copy with the wider margin ``spare_check``, ``spare_check_selftest``, ``place_check`` and ``scan_sim`` pass with 320 spare flops. The equivalence checks, the sign-off and the power figures were not run on these layouts.
+
+A gate is not always legalized near its registers' centroid. Set at a centroid over a macro, u_edge.u_center_gate ended 943 um away, and u_fit.u_setup_gate, the cell closest to its bound on the routed layout, 283 um away. The 10 um margin covers neither, so a gate can still end beyond 120 um.
