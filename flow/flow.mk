@@ -116,17 +116,24 @@ $(FLOW_DIR)/7_placed.odb: $(STAMPS)/detail_place.sum
 	$(call run_layout,flow/detail_place.tcl,$(LOGS)/7_placed.log)
 	@grep -E "^(worst slack|wns|tns|Design area)" $(LOGS)/7_placed.log
 
+# Clock gates go to their registers before the spare reach is measured, so that the last spare
+# stage sees them where the clock tree starts.
+$(eval $(call stage,clock_gates,$(FLOW_DIR)/7_placed.odb flow/clock_gates.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(FLOW_DIR)/7_gates.odb: $(STAMPS)/clock_gates.sum
+	$(call run_layout,flow/clock_gates.tcl,$(LOGS)/7_gates.log)
+	@grep "^clock gates:" $(LOGS)/7_gates.log || true
+
 # A wider margin than the planner's own makes it add groups on a placement that needs none, to
 # try the insertion, the scan splice and the checks on them.
 SPARE_REACH_MARGIN ?= 10
 
-$(eval $(call stage,spares_reach_plan,$(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/spares_topup.json flow/spares_reach.py flow/spares.py scripts/check_spares.py scripts/check_floorplan.py flow/spare_reference.json flow/settings.tcl,python3 --margin $(SPARE_REACH_MARGIN)))
+$(eval $(call stage,spares_reach_plan,$(FLOW_DIR)/7_gates.odb $(FLOW_DIR)/spares_topup.json flow/spares_reach.py flow/spares.py scripts/check_spares.py scripts/check_floorplan.py flow/spare_reference.json flow/settings.tcl,python3 --margin $(SPARE_REACH_MARGIN)))
 $(FLOW_DIR)/spares_reach_plan.tcl: $(STAMPS)/spares_reach_plan.sum
-	python3 flow/spares_reach.py $(FLOW_DIR)/7_placed.def $(FLOW_DIR)/floorplan.json flow/settings.tcl \
+	python3 flow/spares_reach.py $(FLOW_DIR)/7_gates.def $(FLOW_DIR)/floorplan.json flow/settings.tcl \
 	    flow/spare_reference.json $(FLOW_DIR)/spares_topup.json $(FLOW_DIR)/spares_plan.json $@ $(SPARE_LEFS) \
 	    --margin $(SPARE_REACH_MARGIN)
 
-$(eval $(call stage,spares_reach,$(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/spares_reach_plan.tcl flow/spares_reach.tcl flow/spare_groups.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(eval $(call stage,spares_reach,$(FLOW_DIR)/7_gates.odb $(FLOW_DIR)/spares_reach_plan.tcl flow/spares_reach.tcl flow/spare_groups.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/7_spares_reach.odb: $(STAMPS)/spares_reach.sum
 	$(call run_layout,flow/spares_reach.tcl,$(LOGS)/7_spares_reach.log)
 	@grep "^spares:" $(LOGS)/7_spares_reach.log

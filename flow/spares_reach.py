@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 
 import argparse
-import fnmatch
 import json
 import os
 import sys
@@ -14,8 +13,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.p
 import check_floorplan  # noqa: E402
 import check_spares  # noqa: E402
 
-# Only the clock tree stage follows. Its legalization moves cells by a few microns, and the clock
-# gates that it takes to their registers are measured there.
+# Only the clock tree stage follows, and its legalization moves cells by a few microns. The clock
+# gates stand at their registers already (stage 7_gates).
 MARGIN = 10.0
 SEARCH = 80.0
 CHAIN_BALANCE = 1.10
@@ -67,55 +66,6 @@ def free_spot(centre, targets, bound, cells, fixed, core, blocked, width, height
     return best
 
 
-# CLOCK GATES
-# The clock tree stage moves every clock gate to the centroid of the registers that it clocks,
-# often some hundreds of microns, so a gate is measured there.
-def clocked_cells(netlist, net, depth=0):
-    found = []
-    for inst, pin in netlist.loads.get(net, []):
-        if inst == "PIN":
-            continue
-        master = netlist.master(inst)
-        if depth < 64 and (master.startswith("sg13g2_buf_") or master.startswith("sg13g2_inv_")):
-            found += clocked_cells(netlist, netlist.net_of.get((inst, "X" if "buf" in master else "Y")), depth + 1)
-        else:
-            found.append(inst)
-    return found
-
-
-# A centroid over a macro is taken straight up, down, left or right to the nearest point clear of
-# every halo, where legalization puts the gate.
-def out_of_halos(point, halos):
-    def inside(spot):
-        return [box for box in halos if box[0] <= spot[0] <= box[2] and box[1] <= spot[1] <= box[3]]
-
-    exits = []
-    for axis, sign in ((0, -1), (0, 1), (1, -1), (1, 1)):
-        spot = np.array(point, float)
-        for _ in range(len(halos) + 1):
-            found = inside(spot)
-            if not found:
-                exits.append((abs(spot[axis] - point[axis]), spot))
-                break
-            edge = min(box[axis] for box in found) if sign < 0 else max(box[axis + 2] for box in found)
-            spot[axis] = edge + sign * spares.SITE_WIDTH
-    return min(exits, key=lambda item: item[0])[1] if exits else np.array(point, float)
-
-
-def gate_points(layout, library, netlist, cells, points, pattern, halos):
-    moved = 0
-    for row, name in enumerate(cells):
-        master, status = layout["components"][name][:2]
-        if status == "FIXED" or not fnmatch.fnmatch(master, pattern):
-            continue
-        registers = clocked_cells(netlist, netlist.net_of.get((name, "GCLK")))
-        if registers:
-            centroid = check_spares.centres(check_spares.boxes(layout, library, registers)).mean(axis=0)
-            points[row] = out_of_halos(centroid, halos)
-            moved += 1
-    return moved
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("placed_def")
@@ -149,9 +99,6 @@ def main():
     points = check_spares.centres(check_spares.boxes(layout, library, cells))
     dense = check_spares.in_units(cells, set(settings["spare_dense_units"]))
     bound = np.where(dense, dense_reach, reach)
-    gates = 0
-    if settings.get("clock_gates_at_registers") == "1":
-        gates = gate_points(layout, library, netlist, cells, points, settings["clock_gate_masters"], floorplan["halos"])
 
     groups = {}
     for name in layout["components"]:
@@ -290,12 +237,12 @@ def main():
     worst = [cells[int(index)] for index in np.flatnonzero(open_cells)]
     if not added:
         print(f"spares: {len(names)} groups reach {before.max():.1f} um, {before[dense].max():.1f} um for "
-              f"{', '.join(settings['spare_dense_units'])} on the repaired placement with {gates} clock gates at their "
+              f"{', '.join(settings['spare_dense_units'])} on the repaired placement with the clock gates at their "
               f"registers, every cell within its "
               f"bound less {margin:g} um; no group added")
         return
     print(f"spares: {len(names)} groups reach {before.max():.1f} um, {before[dense].max():.1f} um for "
-          f"{', '.join(settings['spare_dense_units'])} on the repaired placement with {gates} clock gates at their "
+          f"{', '.join(settings['spare_dense_units'])} on the repaired placement with the clock gates at their "
           f"registers, {len(worst)} cells beyond their "
           f"bound less {margin:g} um ({check_spares.shown(worst)}); "
           + "; ".join(f"{group['name']} ({group['domain']}) at ({group['x']:.1f}, {group['y']:.1f}), "

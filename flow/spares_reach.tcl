@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source $flow_dir/spares_reach_plan.tcl
-read_db $flow_dir/7_placed.odb
+read_db $flow_dir/7_gates.odb
 set block [ord::get_db_block]
 
 # RECORD
