@@ -45,7 +45,7 @@ ci-layout: place_check floorplan_check_selftest macro_port_check macro_port_chec
 	    score_bench score_bench_selftest guard_bench guard_bench_selftest draws_selftest \
 	    xcheck_verilator gate_bench gate_bench_selftest
 	$(MAKE) -j 2 CHECK_THREADS=2 tap_proof_placed tap_proof_placed_selftest
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_placed.def --out build/signoff/ci-early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_spares_reach.def --out build/signoff/ci-early
 
 # The two parts share no files, so they run side by side.
 ci:

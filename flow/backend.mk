@@ -34,7 +34,7 @@ $(FLOW_DIR)/8_cts.odb: $(STAMPS)/cts.sum
 macro_port_paths = PORT_PATHS_DB=$(1) $(call run_layout,flow/macro_port_paths.tcl,$(2))
 
 .PHONY: macro_port_check macro_port_check_routed macro_port_check_selftest
-macro_port_check: $(FLOW_DIR)/7_placed.odb flow/macro_port_paths.tcl
+macro_port_check: $(FLOW_DIR)/7_spares_reach.odb flow/macro_port_paths.tcl
 	$(call macro_port_paths,$<,$(LOGS)/macro_port_paths.log)
 	@grep -h "^port paths" $(LOGS)/macro_port_paths.log
 
@@ -43,7 +43,7 @@ macro_port_check_routed: $(FLOW_DIR)/route/final.def flow/macro_port_paths.tcl
 	@grep -h "^port paths" $(LOGS)/macro_port_paths_routed.log
 
 # The check must fail on the result registers, which drive res_data.
-macro_port_check_selftest: $(FLOW_DIR)/7_placed.odb flow/macro_port_paths.tcl
+macro_port_check_selftest: $(FLOW_DIR)/7_spares_reach.odb flow/macro_port_paths.tcl
 	! PORT_PATHS_DB=$< PORT_PATHS_CELLS='u_results.res_data*' $(LAYOUT_COMMAND) \
 	    -log $(LOGS)/macro_port_paths_selftest.log flow/macro_port_paths.tcl > /dev/null
 	@grep -h "^FAIL port paths" $(LOGS)/macro_port_paths_selftest.log

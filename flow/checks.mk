@@ -17,7 +17,7 @@ endef
 .PHONY: place_check_tool place_check_tool_selftest
 
 # Every mode's constraints are read on their own, so that each mode is timed alone.
-place_check_tool: $(FLOW_DIR)/7_placed.odb flow/place_checks.tcl
+place_check_tool: $(FLOW_DIR)/7_spares_reach.odb flow/place_checks.tcl
 	@mkdir -p $(PLACE_CHECK_DIR)
 	$(call place_checks,$<,constraints/fre_flow.sdc,$(PLACE_CHECK_DIR)/flow.log)
 	$(call place_checks,$<,constraints/fre_func.sdc,$(PLACE_CHECK_DIR)/func.log)
@@ -25,7 +25,7 @@ place_check_tool: $(FLOW_DIR)/7_placed.odb flow/place_checks.tcl
 
 # Each check must fail once: on an SDC name that matches nothing, on an output left without a
 # delay, on a macro moved onto its neighbour and on a cell whose power pin is left open.
-place_check_tool_selftest: $(FLOW_DIR)/7_placed.odb flow/place_checks.tcl tests/place/break_layout.tcl
+place_check_tool_selftest: $(FLOW_DIR)/7_spares_reach.odb flow/place_checks.tcl tests/place/break_layout.tcl
 	@mkdir -p $(PLACE_CHECK_DIR)
 	printf 'source constraints/fre_func.sdc\nset_load 0.010 [get_ports {res_dat[*]}]\n' > $(PLACE_CHECK_DIR)/unmatched.sdc
 	$(call place_checks_fail,$<,$(PLACE_CHECK_DIR)/unmatched.sdc,$(PLACE_CHECK_DIR)/unmatched.log,not found)

@@ -59,5 +59,5 @@ spare_used_$(1)_selftest: spare_used_$(1)
 	    SPARE_USED=$$(ECO_FIXTURE_$(1))/edit.rpt SPARE_CHECK_DIR=$$(ECO_FIXTURE_$(1))/spares
 endef
 
-$(eval $(call eco_fixture,placed,$(EQUIV_INPUTS)/placed.v,$(PLACED_NETLIST),$(FLOW_DIR)/7_placed.def,$(FLOW_DIR)/7_placed.odb))
+$(eval $(call eco_fixture,placed,$(EQUIV_INPUTS)/placed.v,$(PLACED_NETLIST),$(FLOW_DIR)/7_spares_reach.def,$(FLOW_DIR)/7_spares_reach.odb))
 $(eval $(call eco_fixture,routed,$(EQUIV_ROUTED_DIR)/in/routed.v,$(ROUTED_NETLIST),$(FLOW_DIR)/route/final.def,$(FLOW_DIR)/route/final.def))

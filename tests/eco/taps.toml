@@ -11,12 +11,14 @@ instance = "u_regs"
 rtl = "req_write"
 query = { kind = "net", at = "u_apb_bridge.req_write$*:Q" }
 
+# An inverse tap needs a data bit whose flop drives an inverter in the release's netlist. Since
+# release 1.6 bit 4 reaches its loads through a buffer, and bit 5 drives an inverter.
 [[tap]]
-name = "wdata4_n"
+name = "wdata5_n"
 module = "fre_regs"
 instance = "u_regs"
-rtl = "!req_wdata[4]"
-query = { kind = "inverse", at = "u_apb_bridge.req_wdata[4]$*:Q" }
+rtl = "!req_wdata[5]"
+query = { kind = "inverse", at = "u_apb_bridge.req_wdata[5]$*:Q" }
 
 [[tap]]
 name = "start"
