@@ -334,7 +334,7 @@ The register counts are flop bits of the elaborated RTL. The register file's rea
 Scan enable tree
 ~~~~~~~~~~~~~~~~
 
-scan_en is the block's largest non-clock net, with 7,449 scan-flop SCE pins and 72 clock-gate test enables. The flow builds its tree in a stage of its own (``flow/scan_enable_tree.tcl``, stage ``scan_enable``), after the chains are stitched on the global placement and before repair:
+scan_en is the block's largest non-clock net, with 7,784 scan-flop SCE pins and 120 clock-gate test enables in release 1.6 (7,449 and 72 in release 1.1). The flow builds its tree in a stage of its own (``flow/scan_enable_tree.tcl``, stage ``scan_enable``), after the chains are stitched on the global placement and before repair:
 
 - The sinks are found by tracing the net from the port, and the stage stops if a load is not a scan enable or if the count differs from the design's scan flops and clock gates.
 - The sinks are clustered by location into leaves. The Liberty's default fanout limit of 8, which the sign-off enforces, binds before capacitance (49 sinks on sg13g2_buf_1 less the 20% repair margin) or slew (66), so a leaf drives at most eight sinks.
@@ -615,3 +615,25 @@ Register file and sequencer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the macros clocked early and the repair on the sign-off's corner, the register-file read and bypass, the write decode and entry clock-gate enables, and the sequencer's read-address and issue paths all meet at 7.142 ns (``runs/2026-12-25-trial-140mhz.rst``). The read stays one cycle from the read-address register through the 32-way multiplexer and the bypass into the operand register, and the fit cluster's RTL is release 1.4's merged RTL. The precomputed selects and duplicated registers that the plan allowed were not needed.
+
+Release 1.6
+-----------
+
+Release 1.6 takes power out of the 140 MHz grade at release 1.5's function, clock, ports, outline, pin file, supply pins, macro places and abstract. Its own target is 42.0 mW on the locked workload at the typical corner, 10% below release 1.5's 46.71 mW, measured by the sign-off over the job window (``job_start_ns`` to ``job_end_ns``). The target is not a locked limit. The spare groups also meet their reach bounds from this release.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+``runs/2026-12-25-power-1.5.rst`` breaks release 1.5's 46.71 mW down by group and by unit (``make power_breakdown``) and sets each unit's work against the cycles in which its registers are clocked (``make duty``). Flops and clock buffers drew 40.5 mW of it. An ungated flop costs about 6 uW at 140 MHz whether or not its data moves, and most of the flops outside the lanes, the register file and the fit's units were clocked on every edge: u_regs, u_results and u_mbist have almost no work in the job window, the edge sampler works 13% of it, the ingest 12%, the fit 15%, and the correlator and score unit 72%. The macros are never enabled without a used access, so the macro item of the plan was left to the read-data registers.
+
+Fixes
+~~~~~
+
+- Unit clock gates (section "Clock gates" under Test). Each unit gate's enable is the unit's busy state ORed with the registered start request from fre_ctrl, so the edge that samples a start reaches the unit and every cycle at the pins stays. Status and handshake registers that APB reads, the crossing and reset synchronisers, the correlator's holding count and the score unit's state, done, failed and abort stay on the free clock.
+- Shared enables. The configuration words of fre_regs, the result and spare beats, the correlator's row buffer, window and read words, and the score unit's data groups are clocked through gates of their load enables instead of hold multiplexers. The parts of the correlator's window that only fine passes read load on fine passes alone.
+- Memories. Each wrapper's read-data register is clocked only in the cycle after a read or write-through. The macro enables are unchanged, because every enable already carries a used access.
+- The register file's read path, its operand registers and the read addresses are left as they were (review item P1).
+- Clock tree. Stage ``7_gates`` moves every clock gate to the centroid of the registers it clocks, clear of the macro halos, before the tree is built. The early macro taps are kept.
+- Spare groups. They are placed in three steps (see "Spare cells") so that every logic cell lies within 200 um of a group and every cell of u_fit, u_regs and u_ctrl within 120 um. Their flops stay on the ungated tree, because the timing takes a flop behind a gate with a tied-low enable for an unclocked endpoint.
+
+The figures of the trials and of the release run are in ``runs/2026-12-25-power-trials.rst`` and ``runs/2026-12-25-release-1.6.rst``.

@@ -4,7 +4,8 @@ set block [ord::get_db_block]
 
 # RELEASE THE FENCES
 # Clock and repair buffers join no group, so with the fit-cluster fences in place the tree
-# drove the register-file slices from outside the cluster, over leaf wires of up to 1.2 mm.
+# drove the register-file slices from outside the cluster, over leaf wires of up to 1.2 mm, and
+# an entry's clock gate, which clocks a flop in every slice, stayed up to 283 um from them.
 # The fences have placed their members by now, and every later cell may stand inside them.
 foreach group [$block getGroups] {
     odb::dbGroup_destroy $group

@@ -149,7 +149,9 @@ congestion: place
 	@$(call congestion_summary,$(LOGS)/congestion.log)
 
 # CHECKS
-PLACE_CHECK_DEF = $(FLOW_DIR)/7_spares_reach.def
+# The fences are released with the clock gates' move, so the floorplan items are checked on the
+# repaired placement. The spare check reads the last placed stage.
+PLACE_CHECK_DEF = $(FLOW_DIR)/7_placed.def
 FLOORPLAN_JSON = $(FLOW_DIR)/floorplan.json
 FLOORPLAN_CHECK_OPTIONS =
 
@@ -161,12 +163,12 @@ place_check: place
 # edge, and against an outline other than the fixed one and a budget below the design's.
 floorplan_check_selftest: place
 	sed '/^    - pix_data\[0\] + NET/,/FIXED/ s/FIXED ( [0-9]* /FIXED ( 2100000 /' \
-	    $(FLOW_DIR)/7_spares_reach.def > $(FLOW_DIR)/moved_pin.def
-	! cmp -s $(FLOW_DIR)/7_spares_reach.def $(FLOW_DIR)/moved_pin.def
+	    $(PLACE_CHECK_DEF) > $(FLOW_DIR)/moved_pin.def
+	! cmp -s $(PLACE_CHECK_DEF) $(FLOW_DIR)/moved_pin.def
 	! python3 scripts/check_floorplan.py $(FLOW_DIR)/moved_pin.def $(FLOW_DIR)/floorplan.json flow/settings.tcl
 	sed -e 's/^set die_width .*/set die_width 2301.6/' -e 's/^set synth_budget .*/set synth_budget 0.49/' \
 	    flow/settings.tcl > $(FLOW_DIR)/shrunk_settings.tcl
-	! python3 scripts/check_floorplan.py $(FLOW_DIR)/7_spares_reach.def $(FLOW_DIR)/floorplan.json \
+	! python3 scripts/check_floorplan.py $(PLACE_CHECK_DEF) $(FLOW_DIR)/floorplan.json \
 	    $(FLOW_DIR)/shrunk_settings.tcl > $(FLOW_DIR)/shrunk_outline.txt
 	grep "^FAIL outline" $(FLOW_DIR)/shrunk_outline.txt
 	grep "^FAIL utilization" $(FLOW_DIR)/shrunk_outline.txt
