@@ -97,6 +97,8 @@ $(FLOW_DIR)/spares_topup_plan.tcl: $(STAMPS)/spares_topup_plan.sum
 	python3 flow/spares_topup.py $(FLOW_DIR)/5_legalized.def $(FLOW_DIR)/floorplan.json flow/settings.tcl \
 	    flow/spare_reference.json $(FLOW_DIR)/spares_grid.json $(FLOW_DIR)/spares_topup.json $@ $(SPARE_LEFS)
 
+$(FLOW_DIR)/spares_topup.json: $(FLOW_DIR)/spares_topup_plan.tcl ;
+
 $(eval $(call stage,spares_topup,$(FLOW_DIR)/5_legalized.odb $(FLOW_DIR)/spares_topup_plan.tcl flow/spares_topup.tcl flow/spare_groups.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/5_spares_topup.odb: $(STAMPS)/spares_topup.sum
 	$(call run_layout,flow/spares_topup.tcl,$(LOGS)/5_spares_topup.log)
