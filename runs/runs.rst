@@ -456,3 +456,63 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      -
      -
      - ``2026-12-25-mutant-draws.rst``
+   * - release 1.6 spare trials, gated spare flops (135 groups)
+     - ccc04cf, on release 1.5's netlist
+     - clock tree, early sign-off check (failed constrained: 141 unconstrained endpoints)
+     - +0.02 (flow)
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-25-spares-legalized.rst``
+   * - release 1.6 spare trials, top-up after global placement and after repair
+     - 893823e to 97a255b
+     - detailed route
+     - +0.19 (flow)
+     - 0.00
+     - +0.12 (flow)
+     - 866 edges over adjusted capacity, all with free tracks
+     - 0 (router)
+     -
+     - ``2026-12-25-spares-legalized.rst``
+   * - release 1.6 power trial A, gates where placed
+     - 08e9df5 (47 spare groups)
+     - whole sign-off, all passed but record
+     - +0.165
+     - 0.00
+     - +0.109
+     - 744 edges over adjusted capacity, all with free tracks
+     - 0
+     -
+     - ``2026-12-25-power-trials.rst``
+   * - release 1.6 power trial B, gates at their registers
+     - 08e9df5 with clock_gates_at_registers 1
+     - detailed route
+     - +0.18 (flow)
+     - 0.00
+     - +0.12 (flow)
+     - 730 edges over adjusted capacity, all with free tracks
+     - 0 (router)
+     -
+     - ``2026-12-25-power-trials.rst``
+   * - release 1.6, from-empty release run
+     - f16a5bb
+     - from empty: whole sign-off, SIGNOFF PASS
+     - +0.287
+     - 0.00
+     - +0.106
+     - 834 edges over adjusted capacity, all with free tracks
+     - 0
+     - 1,903,356
+     - ``2026-12-25-release-1.6.rst``
+   * - release 1.6 mutant draws, seeds 1 to 5
+     - f16a5bb
+     - sign-off mutants check
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-25-mutant-draws-1.6.rst``
