@@ -333,3 +333,43 @@ The change of release 1.5 (the 140 MHz speed grade with ECO 2 merged into the so
      - minor
      - Every project bench takes the period from ``+period_ns``, 7.142 ns by default, and make passes the design description's period. The interface restates the core clock and the cycle counts (80 ns is 11.2 clk cycles, 100 ns is 14).
      - ``make score_bench guard_bench xcheck`` in CI and before sign-off; the SCORE_MIN and guard benches as extra benches of the sign-off
+
+Release 1.6
+-----------
+
+The change of release 1.6 (power recovery at the 140 MHz grade and the spare groups' reach bounds, see "Release 1.6" in ``plan.rst``) was reviewed once before any change, against the requirements, the plan, the built design's sources and records and the kit's Liberty views. Its ids are the review's own. Faults P2 and P4 rested on the reviewer's estimates, and the release measures them. The covering runs are the power record of release 1.5 (``runs/2026-12-25-power-1.5.rst``), the trials of release 1.6 (``runs/2026-12-25-power-trials.rst``) and the release 1.6 sign-off run (``runs/2026-12-25-release-1.6.rst``).
+
+.. list-table:: Review of the release 1.6 change
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan let broadcast and operand registers hold their value, but ``operand_q`` loads on every edge right after the bypass multiplexer. A hold multiplexer whose select crosses 32 slices, or a gated subtree that launches the MAC path, takes the one-cycle read's margin.
+     - serious
+     - The register file's read path, its operand registers and the read addresses are left out of every gate and hold multiplexer. The ALU's result register, a source of the bypass, now loads only for a result through a gate, and its path is reported in the register-file read class.
+     - timing class table at placement, after the tree and after routing (trials record); sign-off slack at ``fre``
+   * - P2
+     - Meeting the reach bounds doubles the spare groups, and their flops on the ungated tree add clock power.
+     - serious
+     - Each group's flops were put behind a gate with its enable tied low. The early sign-off check then found 141 unconstrained endpoints in both modes, so the flops stay on the ungated tree, as the plan's fallback allows, and the record gives their measured power beside the target.
+     - early sign-off run and spare trials (``runs/2026-12-25-spares-legalized.rst``); power table of the release record; scan shift simulation; ECO tools' tests on the release's layout
+   * - P3
+     - A gate on a unit's busy state alone blocks the edge that samples its one-cycle start pulse, and the workload ends on its watchdog.
+     - serious
+     - Every unit gate's enable is the unit's busy state ORed with the registered start from fre_ctrl (``ingest_start``, ``search_start``, ``circle_start``, ``transform_start``), with the terms that still clock a run's last pulses.
+     - the locked testbench's workload, pace and fetch runs; ``make gate_bench``
+   * - P4
+     - A copy of the RTL per gate for the failing runs of the gate tests is a whole-design build each, too many for CI's 20 minutes.
+     - minor
+     - One Verilator build serves every gate. ``+gate_force=NAME`` forces one gate's enable high, and ``make gate_bench_selftest`` requires each forced run to fail on that gate's idle check.
+     - ``make gate_bench gate_bench_selftest`` in CI and before sign-off; CI time at the release commit
+   * - P5
+     - The sign-off's power window runs from ``job_start_ns`` to ``job_end_ns``, after the templates are loaded, so gating during the template load changes nothing, and the macros' reads are fixed by the locked bench's rules.
+     - minor
+     - Savings were sized against the job window with the duty bench (``make duty``). No fix targets the template load, and the macro fix is the read-data registers' gates, since every macro enable already carries a used access.
+     - power record of release 1.5; power table of the release record

@@ -6,7 +6,7 @@ Boxthorn-FRE, the fiducial registration engine of the board-camera ASIC, is deli
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into build/views/ and checks them. Release 1.5's views carry the 7.142 ns clock. Release 1.4's are built at its own commit, 08303d9, into build/eco2/views/ (see "Release 1.4").
+``make views`` builds the hand-off views from the routed database into build/views/ and checks them. Release 1.6's views, like release 1.5's, carry the 7.142 ns clock. Release 1.4's are built at its own commit, 08303d9, into build/eco2/views/ (see "Release 1.4").
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,18 @@ The hand-off SDC of each mode is the sign-off SDC with the mean clock arrival wr
 
 The abstract blocks Metal1 to Metal5 over the whole die, and TopMetal1 everywhere but on our supply straps. TopMetal2 is free.
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 takes power out of the 140 MHz grade (``plan.rst``, "Release 1.6"). Its function, register map, pin timing and cycle counts at the pins are release 1.5's, and the locked testbench with its pace and fetch checks passes unchanged (17,142 cycles a region). ``make views`` builds its views into build/views/. For the chip, release 1.6 changes:
+
+- the power, 29.52 mW on the workload at the typical corner against 46.71 mW for release 1.5, because 48 more clock gates stop the clocks of idle units and of held register groups. The static drop falls with it.
+- the clock tree inside the block. Its insertion at the slow corner is now 1.84 to 2.02 ns to the registers after the tree (release 1.5: 1.64 to 1.85 ns), and the model's min_clock_tree_path is 1.07 ns for clk and 0.40 ns for pclk (see "Timing of the views").
+- the spare cells: 155 groups (2,480 cells, 39,373 um², 310 spare flops on the ungated tree), so that every logic cell lies within 200 um of a group and every cell of u_fit, u_regs and u_ctrl within 120 um. A metal-only ECO has spares in reach anywhere in the block.
+- the timing views, the netlists, the parasitics and every mask, since the block was synthesized, placed and routed again. At sign-off the worst setup slack is 0.287 ns and the worst hold slack 0.106 ns.
+
+Ports, outline, pin file, supply pins, macro places and the abstract's geometry are unchanged, and the sign-off's rebuilt check holds the pin file and the LEF geometry equal to the committed copies. In the release 1.6 run the view timing check read a worst difference of 6.1 ps (mbist_fail[0], output delay) at the slow corner and 2.6 ps (mbist_fail[1], output delay) at the fast corner (``runs/2026-12-25-release-1.6.rst``). Release 1.5 stays buildable from its commit, 7d6d45c.
+
 Timing of the views
 ~~~~~~~~~~~~~~~~~~~
 
@@ -97,7 +109,7 @@ On the layout signed off at d910a93, the slow Liberty view read +0.02 ns of wors
 
 With both changed, the session that wrote the views of that layout read +0.275 ns of setup and +0.348 ns of hold at the slow corner, and +0.117 ns of hold at the fast corner, as the sign-off did. In the release 1.1 run it reads +0.454 ns of setup at the slow corner and +0.110 ns of hold at the fast corner, against +0.453 ns and +0.110 ns at sign-off. The derates, clock propagation and corner were already the sign-off's.
 
-The bounds on rst_n, mbist_start and presetn ignore clock latency (``set_max_delay -ignore_clock_latency``). A Liberty setup arc always contains the clock latency to its register, so the model would give these pins the block's insertion delay as extra slack. At the top, bound these three pins to their sign-off value less the model's min_clock_tree_path of clk or pclk (0.78 ns and 0.25 ns at the slow corner in release 1.5, where the clock gates and the early macro taps sit nearest the root; 1.50 ns and 0.25 ns in release 1.1, 1.42 ns and 0.41 ns in release 1.0).
+The bounds on rst_n, mbist_start and presetn ignore clock latency (``set_max_delay -ignore_clock_latency``). A Liberty setup arc always contains the clock latency to its register, so the model would give these pins the block's insertion delay as extra slack. At the top, bound these three pins to their sign-off value less the model's min_clock_tree_path of clk or pclk (1.07 ns and 0.40 ns at the slow corner in release 1.6, 0.78 ns and 0.25 ns in release 1.5, where the clock gates and the early macro taps sit nearest the root; 1.50 ns and 0.25 ns in release 1.1, 1.42 ns and 0.41 ns in release 1.0).
 
 Checks
 ~~~~~~
@@ -370,13 +382,13 @@ Every flop is a scan flop (sg13g2_sdfrbpq_1). The chains are stitched by locatio
    * - 0 to 6
      - scan_in[0] to scan_in[6], scan_out[0] to scan_out[6]
      - clk
-     - 1,066 or 1,067 (chains 0 and 3 take 1,066)
+     - 1,098 to 1,100 (chains 0 and 2 take 1,098, chain 4 1,100)
    * - 7
      - scan_in[7], scan_out[7]
      - pclk
      - 92
 
-The lengths are those of release 1.3's layout, checked by the floorplan check and shifted through in the scan shift simulation of the release run, 7,559 flops in all with the 94 spare flops (7,465 in release 1.2 and 7,449 in release 1.1). A metal-only fix that takes a spare flop keeps the chains as they are.
+The lengths are those of release 1.6's layout, checked by the routed floorplan check and shifted through in the scan shift simulation of the release run, 7,784 flops in all with the 310 spare flops (7,559 with 94 in release 1.3, 7,465 in release 1.2 and 7,449 in release 1.1). A metal-only fix that takes a spare flop keeps the chains as they are.
 
 A scan test runs as follows:
 
@@ -469,8 +481,8 @@ The figures are those of the runs named, and a final run will renew them.
      - ``flow/finish.tcl``
      - Fill is plain filler cells, because the kit's decap cells break rule M1.b.
    * - power
-     - 46.71 mW at 140 MHz, workload window, typical corner (40.26 mW at 120 MHz in release 1.4)
-     - release 1.5 run
+     - 29.52 mW at 140 MHz, workload window, typical corner (46.71 mW in release 1.5, 40.26 mW at 120 MHz in release 1.4)
+     - release 1.6 run
      - Activity comes from a simulation without cell delays, so glitch power is left out.
    * - parasitic views
      - one extraction with the kit's rules, capacitance times 1.12 (slow) and 0.88 (fast), resistance nominal
@@ -480,17 +492,17 @@ The figures are those of the runs named, and a final run will renew them.
      - no patterns, no fault coverage
      -
      - Neither was produced for the block. Both are left to the chip's ATPG on the netlist view.
-   * - spare-cell reach
-     - every cell within 338.5 um of a group, and within 234.8 um in the dense zones of u_fit, u_regs and u_ctrl, against 200 um and 120 um
-     - spare check, release 1.5 run
-     - The 47 groups that fit below the outline's utilisation cannot meet the bounds, which would take 103 groups. The spare check lists them as a known miss and holds the plan's reach. A metal-only wire longer than 200 um may need a jumper to a higher layer for its antenna ratio, because the metal-only mode inserts no diodes.
+   * - spare flops on the ungated tree
+     - 310 flops, 1.87 mW, and 1.02 mW in the clk leaves that drive them
+     - release 1.6 run, power table
+     - A spare flop behind a clock gate with a tied-low enable is an unclocked endpoint for the timing and the sign-off's constraint check (141 unconstrained endpoints in both modes in the trial), so the flops stay on the ungated tree. The spare groups now meet their reach bounds (186.5 um and 116.4 um against 200 um and 120 um).
    * - spare cells for a fix
-     - 47 groups of 2 nand2_1, 2 nor2_1, 2 inv_1, mux2_1, xor2_1, a21oi_1, o21ai_1, buf_4 and 2 sdfrbpq_1
+     - 155 groups of 2 nand2_1, 2 nor2_1, 2 inv_1, mux2_1, xor2_1, a21oi_1, o21ai_1, buf_4 and 2 sdfrbpq_1
      - spare check
      - A metal-only fix can use these masters alone, so a patched netlist must be mapped onto them. The ECO tooling maps cells onto the nearest free spare of the same master and stops when a master is short.
    * - setup slack at 140 MHz
-     - +0.162 ns at 7.142 ns, against +0.362 ns at 8.333 ns in release 1.4
-     - release 1.5 run
+     - +0.287 ns at 7.142 ns (release 1.5: +0.162 ns; release 1.4: +0.362 ns at 8.333 ns)
+     - release 1.6 run
      - The worst path is a macro read of u_bank1, whose clock is taken early from the tree. The register-file read, the score compare and the sequencer keep +0.17 to +0.29 ns in the flow's timing at the sign-off's slow corner (``runs/2026-12-25-release-1.5.rst``).
    * - probes of the edge sampler and the fit after a score failure
      - run by ``make score_bench`` and before sign-off, not by the sign-off command
@@ -505,14 +517,22 @@ The figures are those of the runs named, and a final run will renew them.
      - release 1.4 run
      - The router rerouted the touched nets on every signal layer. Holding some layers would need the touched nets routed within the others.
    * - mutant draws with other seeds
-     - seed 1 catches 25 of 30, below the bar of 26; seeds 2 to 5 reach both bars
-     - ``runs/2026-12-25-mutant-draws.rst``
-     - Seed 1's five survivors left change nothing that a test at the pins was found to show. The signed-off figure is the default draw's.
+     - seeds 1 to 5 reach both bars (26 to 29 of 30, 16 to 19 of 20); with the design's own bench alone only seed 4 reaches 26 of 30
+     - ``runs/2026-12-25-mutant-draws-1.6.rst``
+     - Surviving gate enables stuck at 1 are caught by the clock-gate idle bench on a mutated copy. Seed 2's mutant 16 drops A_BIST_EN a cycle before A_BIST_MEN, which the MBIST run would show at the macro pins, and no bench checks that rule yet. The signed-off figure is the default draw's.
+   * - clock-gate idle checks
+     - 48 gates checked on the workload; 7 rules restate their gate's enable
+     - ``make gate_bench``
+     - The workload aborts no search, raises no framing or mark error, never stalls res_ready and runs no memory test, so those gates' busy cycles are not seen by the bench. Release 1.5's 72 gates have no idle check.
+   * - global route overflow
+     - 730 to 870 gcell edges over the adjusted capacity, all with free tracks
+     - release 1.6 run and trials
+     - Detailed routing ends without violation and DRC passes. Release 1.5 had 90 such edges. The cause was not traced.
    * - four-state run of the locked bench's resets test
      - fails in the project's simulator, passes in Verilator
      - release 1.5 run
      - The test reads two template words that it never wrote, which the SRAM model returns as X in four states. A fault of the locked testbench, not of the RTL.
    * - mutants caught by the pin-level bench
-     - 3 of 30, and 2 of 20 in control
-     - release 1.5 run
-     - These are caught only by the pin-level bench (SRAM pins, lane gates, pass spacing and fine-pass bank reads), which the sign-off counts but leaves out under ``--release``. The design's own bench catches 27 of 30 and 18 of 20, above the bars of 26 and 14.
+     - 3 of 30, and 1 of 20 in control
+     - release 1.6 run
+     - These are caught only by the extra benches (the pin-level bench and the SCORE_MIN and guard benches), which the sign-off counts but leaves out under ``--release``. The design's own bench catches 27 of 30 and 19 of 20, above the bars of 26 and 14.
