@@ -61,13 +61,13 @@ Each figure below was measured at the clk period in its fourth column: 7.142 ns 
 | results bit-exact to the model | every beat | every beat of 12 bench runs, on the RTL and the synthesized and routed netlists | 7.142 ns | sign-off bench and gate simulation |
 | routed netlist equal to the RTL | proved | proved in functional mode, every register and output, spare flops unread | | `make equiv_routed` |
 | coverage of lines and branches | at least 90% | 99.5% lines, 98.9% branches | 7.142 ns | sign-off |
-| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (default draw); seeds 1 to 5 at f16a5bb: 26, 27, 26, 29 and 27 of 30 and 18, 19, 16, 18 and 18 of 20, every draw above both bars (`runs/2026-12-25-mutant-draws-1.6.rst`) | 7.142 ns | sign-off |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (default draw); seeds 1 to 5 at f16a5bb: 26, 27, 26, 29 and 27 of 30 and 18, 19, 16, 18 and 18 of 20, every draw at or above both bars (`runs/2026-12-25-mutant-draws-1.6.rst`) | 7.142 ns | sign-off |
 | DRC and LVS | clean | clean (main and extra rules; SRAMs are the kit's black boxes), antenna clean | | sign-off |
 | hand-off views | agree with sign-off | every port within 6.1 ps of the routed design at both corners (tolerance 10 ps) | 7.142 ns | `make views` |
 | release 1.4: cells of release 1.3 | none added, removed, moved or resized; at most 200 nets rerouted | none added, removed, moved or resized; 23 nets rerouted | 8.333 ns | release 1.4 run |
 | release 1.4: new paths | setup and hold met at every corner in both modes | worst setup +1.287 ns, worst hold +0.283 ns | 8.333 ns | release 1.4 run |
 
-The block is flat, so there is no flat timing across a hierarchy to check. The SDC sets no clock-path slew limit, so no own clock-slew measurement is needed. The sign-off's clocks check reads 74 ps at the clock pins against its 150 ps.
+The block is flat, so there is no flat timing across a hierarchy to check. The SDC sets no clock-path slew limit, so no own clock-slew measurement is needed. The sign-off's clocks check reads 70 ps of slew at the clock pins against its 150 ps (release 1.5: 74 ps).
 
 ### Open
 
