@@ -60,7 +60,7 @@ The own checks before it, in part:
    PASS reach: 155 groups, 0 of 67747 logic cells beyond 200.0 um (worst 186.5 um at scan_enable_buffer_1_29), 0 of 18221 dense-unit cells beyond 120.0 um (worst 116.4 um at u_fit.u_setup_gate.u_cell)
    PASS chain balance: clk chains 1098 to 1100 flops, ratio 1.002 (at most 1.10)
    port paths: 375 cells, 0 paths from input ports into them, 0 from them to output ports
-   eqcheck verdict on the routed netlist: EQUIVALENT (exit 0)
+   equivalence of the routed netlist: EQUIVALENT (exit 0)
    SCAN PASS: 8 chains
    workload in Verilator with 48 gate checks: BENCH PASS
    workload in the simulator with 48 gate checks: BENCH PASS
