@@ -6,7 +6,7 @@ Release 1.6 is commit f16a5bb, the 140 MHz grade at lower power: release 1.5's f
 Run
 ---
 
-The release run was made in a new clone of f16a5bb beside the locked limits, with ``build`` pointing at an empty folder, as ``make signoff SIGNOFF_ARGS=--record``. It rebuilt synthesis to GDS and the hand-off views, ran every own check and then the sign-off command at ``fre``: **SIGNOFF PASS fre** (30 passed; frozen, levels, faults and record not applicable) with every own check passing, in 99 minutes (exit 0), beside a CI run and the five mutant draws on the same machine. The CI run (``.ci/run`` in a clean clone of f16a5bb with an empty HOME) passed in 20.2 minutes beside it. Two earlier starts of the release run, at e4754c4 and fd19bb6, were stopped: the first failed its placed floorplan check after the clock-gate stage released the fences, and CI at fd19bb6 found a missing make rule under a parallel make.
+The release run was made in a new clone of f16a5bb beside the locked limits, with ``build`` pointing at an empty folder, as ``make signoff SIGNOFF_ARGS=--record``. It rebuilt synthesis to GDS and the hand-off views, ran every own check and then the sign-off command at ``fre``: **SIGNOFF PASS fre** (30 passed; frozen, levels, faults and record not applicable) with every own check passing, in 99 minutes (exit 0), beside a CI run and the five mutant draws on the same machine. The CI run (``.ci/run`` in a clean clone of f16a5bb with an empty HOME) passed in 20.2 minutes beside it, and again alone at fabcac9, whose later commits change only records and documents, in 19.1 minutes. Two earlier starts of the release run, at e4754c4 and fd19bb6, were stopped: the first failed its placed floorplan check after the clock-gate stage released the fences, and CI at fd19bb6 found a missing make rule under a parallel make.
 
 The sign-off summary:
 

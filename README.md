@@ -112,7 +112,7 @@ No check of the sign-off fails, so `tb/pending` is empty and there is no `signof
 
 The project needs the installed tools listed in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 and the sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 PDK is read from `$PDK_ROOT`.
 
-- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) at `fre` beside the flow through placement, which is held to the floorplan and scan targets and the area budget, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro, an open supply pin or a macro or capture register on a port path, and is followed by the spare check, the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the SCORE_MIN bench with the runs that answer the seed 1 to 5 mutant draws, the request-guard bench, the clock-gate idle bench, the search unit bench at 7 to 12 lanes, the ECO tools' tap proof and used-spares check on the placed layout, and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail, and so do the GDS fingerprint's compare and mask list. It took 20 minutes in a clean clone with an empty HOME at f16a5bb, beside a sign-off run on the same machine.
+- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) at `fre` beside the flow through placement, which is held to the floorplan and scan targets and the area budget, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro, an open supply pin or a macro or capture register on a port path, and is followed by the spare check, the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the SCORE_MIN bench with the runs that answer the seed 1 to 5 mutant draws, the request-guard bench, the clock-gate idle bench, the search unit bench at 7 to 12 lanes, the ECO tools' tap proof and used-spares check on the placed layout, and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail, and so do the GDS fingerprint's compare and mask list. It took 19.1 minutes alone in a clean clone with an empty HOME at fabcac9, and 20.2 minutes at f16a5bb beside the release run on the same machine.
 - `make bench` runs the testbench alone.
 - `make place` runs synthesis to detailed placement, the spare cells' stage included. Each stage saves a database under `build/flow/` and is redone only when the content of its inputs changes.
 - `make signoff` rebuilds the layout to GDS and the views, writes the GDS fingerprint, runs the project's own checks (floorplan and scan targets, routed area budget, register-file distance, macro port paths, the spare check on the routed layout, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check, SCORE_MIN bench, clock-gate idle bench, and the ECO tools' tap proof and used-spares check on the routed layout) and then the whole sign-off command at `fre`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it took 99 minutes at f16a5bb, most of it the sign-off's DRC, beside other runs on the same machine.
