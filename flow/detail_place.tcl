@@ -5,6 +5,22 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_bottom-$signal_top
 set_dont_use $dont_use
 
+# ONE-SITE MOVE
+# SITE_MOVE="instance sites" shifts one cell by whole sites before the repairs, to measure how far
+# the flow's figures move on their own. The default build leaves it unset.
+if {[info exists ::env(SITE_MOVE)] && $::env(SITE_MOVE) ne ""} {
+    lassign $::env(SITE_MOVE) move_name move_sites
+    set move_inst [[ord::get_db_block] findInst $move_name]
+    if {$move_inst eq "NULL"} {
+        puts "ERROR: SITE_MOVE names no instance $move_name"
+        exit 1
+    }
+    set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    lassign [$move_inst getLocation] move_x move_y
+    $move_inst setLocation [expr {$move_x + $move_sites * $site_width}] $move_y
+    puts "site move: $move_name by $move_sites sites to [ord::dbu_to_microns [expr {$move_x + $move_sites * $site_width}]] [ord::dbu_to_microns $move_y] um"
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -113,7 +113,10 @@ $(FLOW_DIR)/6_scan_enable.odb: $(STAMPS)/scan_enable.sum
 	$(call run_layout,flow/scan_enable_tree.tcl,$(LOGS)/6_scan_enable.log)
 	@grep "^scan_en" $(LOGS)/6_scan_enable.log
 
-$(eval $(call stage,detail_place,$(FLOW_DIR)/6_scan_enable.odb flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)))
+# SITE_MOVE (an instance and a count of sites) moves one cell before repair, for spread runs.
+SITE_MOVE ?=
+export SITE_MOVE
+$(eval $(call stage,detail_place,$(FLOW_DIR)/6_scan_enable.odb flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(LAYOUT_COMMAND)$(if $(SITE_MOVE), SITE_MOVE=$(SITE_MOVE))))
 $(FLOW_DIR)/7_placed.odb: $(STAMPS)/detail_place.sum
 	$(call run_layout,flow/detail_place.tcl,$(LOGS)/7_placed.log)
 	@grep -E "^(worst slack|wns|tns|Design area)" $(LOGS)/7_placed.log
