@@ -104,12 +104,47 @@ proc split_slabs {insts count} {
     return $slabs
 }
 
+# ORDER BY CLOCK GATE
+# A shift hop between two clock gates' subtrees sees their skew, which hold repair then pays for
+# in delay cells. Within a slab the flops of one gate, or of the free tree, are stitched together
+# in their snake order, and the groups follow one another by their median place on the snake.
+proc subtree_of {inst} {
+    set from [source_of [[$inst findITerm CLK] getNet] 0]
+    if {$from eq "NULL"} {
+        error "[$inst getName]: clock has no source"
+    }
+    if {[$from getTypeName] eq "dbBTerm"} {
+        return [$from getName]
+    }
+    return [[$from getInst] getName]
+}
+
+proc by_subtree {order} {
+    set groups {}
+    set index 0
+    foreach inst $order {
+        dict lappend groups [subtree_of $inst] [list $index $inst]
+        incr index
+    }
+    set keyed {}
+    foreach {subtree members} $groups {
+        lappend keyed [list [lindex $members [expr {[llength $members] / 2}] 0] $members]
+    }
+    set result {}
+    foreach group [lsort -integer -index 0 $keyed] {
+        foreach member [lindex $group 1] {
+            lappend result [lindex $member 1]
+        }
+    }
+    return $result
+}
+
 set band [ord::microns_to_dbu $chain_band]
 set chains {}
 foreach slab [split_slabs [dict get $flops clk] $core_chains] {
-    lappend chains [snake $slab $band]
+    lappend chains [by_subtree [snake $slab $band]]
 }
-lappend chains [snake [dict get $flops pclk] $band]
+lappend chains [by_subtree [snake [dict get $flops pclk] $band]]
 if {[llength $chains] != $scan_chains} {
     error "made [llength $chains] chains, expected $scan_chains"
 }
@@ -143,7 +178,7 @@ proc free_output {bterm} {
 }
 
 set report [open $flow_dir/scan_chains.rpt w]
-puts $report [format "%-6s %-6s %7s  %s" chain clock flops "first ... last"]
+puts $report [format "%-6s %-6s %7s %5s  %s" chain clock flops hops "first ... last"]
 set index 0
 foreach chain $chains {
     set last [llength $chain]
@@ -171,7 +206,11 @@ foreach chain $chains {
     free_output $scan_out
     $scan_out connect $previous
     set clock [dict get $domain [[lindex $chain 0] getName]]
-    puts $report [format "%-6d %-6s %7d  %s ... %s" $index $clock [llength $chain] \
+    set hops 0
+    foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+        if {[subtree_of $from] ne [subtree_of $to]} { incr hops }
+    }
+    puts $report [format "%-6d %-6s %7d %5d  %s ... %s" $index $clock [llength $chain] $hops \
         [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     incr index
 }
