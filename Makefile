@@ -17,6 +17,7 @@ include flow/flow.mk
 -include flow/checks.mk
 -include flow/backend.mk
 -include tools/verify.mk
+include flow/hold.mk
 include flow/spare_checks.mk
 include eco/eco.mk
 include tests/eco/eco.mk
