@@ -18,6 +18,7 @@ include flow/flow.mk
 -include flow/backend.mk
 -include tools/verify.mk
 include flow/hold.mk
+include flow/overflow.mk
 include flow/spare_checks.mk
 include eco/eco.mk
 include tests/eco/eco.mk
