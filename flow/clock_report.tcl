@@ -20,29 +20,41 @@ read_sdc constraints/fre_flow.sdc
 set_propagated_clock [all_clocks]
 
 # CLK NETWORK
-# Cells from the clk port through buffers, inverters and clock gates, and the pins they clock
+# Cells from the clk port through buffers, inverters and clock gates, and the pins they clock.
+# Only the clock pins of sequential cells count as registers. The macros' test clock pins and
+# the antenna diodes that the router puts on clk nets are listed apart, and any other load
+# fails the report.
 set clock [get_clocks clk]
 set counts [dict create buffer 0 inverter 0 gate 0]
 set network_cells {}
 set register_pins {}
 set macro_pins {}
+set other_pins {}
+set unknown {}
 set pins [get_property $clock sources]
 while {[llength $pins]} {
     set next {}
     foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pins] -filter "direction == input"] {
         set cell [get_cells -of_objects $load]
         set master [get_property $cell ref_name]
+        set pin_name [get_property $load lib_pin_name]
         if {[string match sg13g2_buf_* $master]} {
             dict incr counts buffer
         } elseif {[string match sg13g2_inv_* $master]} {
             dict incr counts inverter
-        } elseif {[string match $clock_gate_masters $master] && [get_property $load lib_pin_name] eq "CLK"} {
+        } elseif {[string match $clock_gate_masters $master] && $pin_name eq "CLK"} {
             dict incr counts gate
-        } elseif {[string match RM_IHPSG13_* $master]} {
-            if {[get_property $load lib_pin_name] eq "A_CLK"} { lappend macro_pins $load }
+        } elseif {[string match RM_IHPSG13_* $master] && $pin_name eq "A_CLK"} {
+            lappend macro_pins $load
+            continue
+        } elseif {[get_property $load is_register_clock]} {
+            lappend register_pins $load
+            continue
+        } elseif {$master eq $antenna_cell || ([string match RM_IHPSG13_* $master] && $pin_name eq "A_BIST_CLK")} {
+            lappend other_pins $load
             continue
         } else {
-            lappend register_pins $load
+            lappend unknown "[get_full_name $load] ($master)"
             continue
         }
         lappend network_cells $cell
@@ -50,6 +62,29 @@ while {[llength $pins]} {
     }
     set pins $next
 }
+if {[llength $unknown]} {
+    error "clock report: [llength $unknown] clk network load of unknown kind: [join [lrange $unknown 0 9] {, }]"
+}
+if {[llength $register_pins] == 0} {
+    error "clock report: no register clock pin on clk"
+}
+
+# SINKS BY LATENCY
+set sinks {}
+foreach {kind group} [list register $register_pins macro $macro_pins other $other_pins] {
+    foreach pin $group {
+        lappend sinks [list [get_property $pin arrival_max_rise] [get_full_name $pin] \
+            [get_property [get_cells -of_objects $pin] ref_name] $kind]
+    }
+}
+set sink_file [open $flow_dir/clock_$name.sinks w]
+puts $sink_file "latency_ns\tpin\tmaster\tkind"
+foreach sink [lsort -real -index 0 $sinks] {
+    lassign $sink latency pin master kind
+    puts $sink_file [format "%.3f\t%s\t%s\t%s" $latency $pin $master $kind]
+}
+close $sink_file
+
 set latencies [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
 set lines {}
 lappend lines [format "clock %s period %.3f ns (%.1f MHz)" $name [get_property $clock period] [expr {1e3 / [get_property $clock period]}]]
@@ -57,6 +92,16 @@ lappend lines [format "clock %s buffers %d inverters %d clock gates %d" $name \
     [dict get $counts buffer] [dict get $counts inverter] [dict get $counts gate]]
 lappend lines [format "clock %s registers %d latency slow min %.3f max %.3f ns, spread %.3f ns" $name \
     [llength $register_pins] [lindex $latencies 0] [lindex $latencies end] [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
+set masters [dict create]
+foreach pin $other_pins {
+    dict incr masters [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+}
+if {[dict size $masters] == 0} {
+    lappend lines "clock $name other loads none"
+}
+dict for {master count} $masters {
+    lappend lines "clock $name other loads $master $count"
+}
 report_clock_skew -setup -clock clk -corner slow -digits 3 > $flow_dir/clock_$name.skew
 set skew ""
 foreach line [split [exec cat $flow_dir/clock_$name.skew] \n] {
