@@ -105,6 +105,100 @@ The power target of the release is 42.0 mW. The sign-off read **29.52 mW**, 36.8
 .. list-table:: Power by unit, cells of the unit (mW)
    :header-rows: 1
 
+   * - unit
+     - release 1.5
+     - release 1.6
+   * - u_corr outside the lanes
+     - 6.081
+     - 3.478
+   * - u_corr.g_lane[0]
+     - 1.266
+     - 1.261
+   * - u_corr.g_lane[1]
+     - 1.267
+     - 1.281
+   * - u_corr.g_lane[2]
+     - 1.259
+     - 1.274
+   * - u_corr.g_lane[3]
+     - 1.261
+     - 1.279
+   * - u_corr.g_lane[4]
+     - 1.151
+     - 1.156
+   * - u_corr.g_lane[5]
+     - 0.677
+     - 0.679
+   * - u_corr.g_lane[6]
+     - 0.655
+     - 0.662
+   * - u_score
+     - 4.629
+     - 1.457
+   * - u_edge
+     - 2.789
+     - 0.663
+   * - u_ingest
+     - 1.924
+     - 0.567
+   * - u_regs
+     - 2.512
+     - 0.318
+   * - u_fit outside u_regfile
+     - 1.911
+     - 0.829
+   * - u_fit.u_regfile
+     - 0.963
+     - 0.965
+   * - u_results
+     - 0.754
+     - 0.017
+   * - u_mbist
+     - 0.304
+     - 0.084
+   * - u_apb_bridge
+     - 0.208
+     - 0.209
+   * - u_ctrl
+     - 0.128
+     - 0.128
+   * - reset synchronizers
+     - 0.017
+     - 0.017
+   * - u_bank0
+     - 0.686
+     - 0.421
+   * - u_bank1
+     - 0.696
+     - 0.432
+   * - u_bank2
+     - 0.702
+     - 0.440
+   * - u_bank3
+     - 0.694
+     - 0.418
+   * - u_quarter
+     - 0.794
+     - 0.721
+   * - u_fine_tmpl
+     - 0.365
+     - 0.057
+   * - u_coarse_tmpl
+     - 0.403
+     - 0.360
+   * - clk tree
+     - 11.955
+     - 8.350
+   * - pclk tree
+     - 0.098
+     - 0.133
+   * - spares
+     - 0.560
+     - 1.867
+   * - total
+     - 46.709
+     - 29.524
+
 Of the clk tree's 8.35 mW, the trunk takes 3.36 mW (3.71 mW in release 1.5), and the leaves that drive the spare flops 1.02 mW (0.23 mW). The 310 spare flops and their leaves take 2.89 mW of the 29.52 mW, against 0.79 mW for release 1.5's 94. The register file, the lanes, the macros and u_ctrl are unchanged, as planned. Each unit's work and clocked share after the gates is in ``make duty``'s table (the run at 08e9df5, whose RTL equals f16a5bb's): u_corr outside the lanes is clocked 45.7% of the job, u_score 14.7%, u_edge 12.6%, u_fit outside the register file 7.1%, u_ingest 6.0%, u_regs 10.8% (its ungated status and handshake registers) and u_results 1.5%.
 
 Clock network
