@@ -45,7 +45,7 @@ set signal_top Metal5
 # times the bounds, and spare_groups is the count that meets that (flow/spares.py fails below
 # it). After global placement a top-up adds the fewest groups that bring every placed logic cell
 # within spare_reach, and every cell of spare_dense_units within spare_dense_reach. Each group
-# ties its 24 inputs to three tie cells, eight to a tie net.
+# ties its 24 inputs (22 without flops) to three tie cells, eight to a tie net.
 set spare_groups 56
 set spare_grid_scale 1.5
 set spare_group {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 2}
@@ -55,6 +55,14 @@ set spare_tie_fanout 8
 set spare_reach 200.0
 set spare_dense_reach 120.0
 set spare_dense_units {u_fit u_regs u_ctrl}
+
+# A group keeps its two flops only where a register of its domain needs them. Every register
+# must lie within spare_flop_reach of a spare flop of its own clock, and a register of
+# spare_dense_units within spare_flop_dense_reach. The plan is made on the legalized placement at
+# spare_flop_margin inside these bounds, so that the stitch sees only the kept flops.
+set spare_flop_reach {clk 300.0 pclk 200.0}
+set spare_flop_dense_reach 200.0
+set spare_flop_margin 20.0
 
 # PLACEMENT
 set place_density 0.62

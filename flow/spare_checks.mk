@@ -36,7 +36,9 @@ endef
 
 # The check must fail on a spare moved by one site, a gate input moved onto a logic net, a
 # spare flop taken off its chain, a group removed where the plan's reach then breaks and one
-# where spare_reach or spare_dense_reach then breaks.
+# where spare_reach or spare_dense_reach then breaks. It must also fail on one flop of the clk
+# group that a register needs, on both of its flops (a register then beyond its flop bound) and
+# on the layout without its pclk spare flops.
 spare_check_selftest: $(SPARE_PLACED).odb scripts/check_spares.py tests/spares/break_def.py
 	@mkdir -p $(SPARE_CHECK_DIR)
 	$(call spare_fault,move,inserted)
@@ -44,6 +46,9 @@ spare_check_selftest: $(SPARE_PLACED).odb scripts/check_spares.py tests/spares/b
 	$(call spare_fault,chain,flops)
 	$(call spare_fault,group,plan reach)
 	$(call spare_fault,reach,reach)
+	$(call spare_fault,flop,groups)
+	$(call spare_fault,clk_flops,flop reach)
+	$(call spare_fault,pclk_flops,flop reach)
 
 # USED SPARES
 SPARE_ROUTED_DEF = $(FLOW_DIR)/route/final.def

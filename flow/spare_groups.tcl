@@ -171,8 +171,15 @@ proc fence_at {box} {
 set def_orient {R0 N MX FS MY FN R180 S}
 set row_height [ord::microns_to_dbu 3.78]
 set inserted 0
+proc members {cells master} {
+    expr {[dict exists $cells $master] ? [dict get $cells $master] : {}}
+}
+
+# A group without flops leaves their sites empty, so that its outline and centre stay those of a
+# whole group and the flops can be put back where a register needs them later.
 foreach site $spare_sites {
-    lassign $site group x0 y0 clock
+    lassign $site group x0 y0 clock flops
+    set flops [expr {$flops eq "" ? 1 : $flops}]
     set x0 [ord::microns_to_dbu $x0]
     set y0 [ord::microns_to_dbu $y0]
 
@@ -186,6 +193,10 @@ foreach site $spare_sites {
         set orient [[row_at $x $y] getOrient]
         foreach master_name $row {
             set master [$db findMaster $master_name]
+            if {$master_name eq $scan_flop && !$flops} {
+                set x [expr {$x + [$master getWidth]}]
+                continue
+            }
             set kind [kind $master_name]
             set index [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
             dict set counts $kind [expr {$index + 1}]
@@ -206,14 +217,18 @@ foreach site $spare_sites {
 
     # TIES
     set ties {}
-    foreach inst [dict get $cells $spare_tie] {
+    foreach inst [members $cells $spare_tie] {
         set net [odb::dbNet_create $block "spare_${group}_tie[llength $ties]"]
         [$inst findITerm L_LO] connect $net
         lappend ties $net
     }
     set tied 0
     foreach master_name $tie_order {
-        foreach inst [dict get $cells $master_name] {
+        # The absent flops keep their places on the first tie net for their return.
+        if {$master_name eq $scan_flop && !$flops} {
+            incr tied [dict get $wanted $scan_flop]
+        }
+        foreach inst [members $cells $master_name] {
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
@@ -231,7 +246,7 @@ foreach site $spare_sites {
     # FLOPS
     # Complete flops of their domain. SCD stays open until the chains are stitched. Groups added
     # after the scan_en tree is built (spare_links) take its leaves from the caller instead.
-    foreach inst [dict get $cells $scan_flop] {
+    foreach inst [members $cells $scan_flop] {
         [$inst findITerm CLK] connect [dict get $domain_clock $clock]
         [$inst findITerm RESET_B] connect [dict get $domain_reset $clock]
         if {![info exists spare_links]} {
@@ -251,6 +266,41 @@ foreach site $spare_sites {
         incr inserted
     }
     foreach net $ties { $net setDoNotTouch 1 }
+}
+
+# FLOPS PUT BACK
+# A group planned without flops takes them back in its own empty sites (spare_refills), with D
+# on its first tie net, which has room for them. Legalization then moves the cells that sit there.
+if {[info exists spare_refills]} {
+    foreach refill $spare_refills {
+        lassign $refill group x0 y0 clock
+        set x0 [ord::microns_to_dbu $x0]
+        set y [ord::microns_to_dbu $y0]
+        set tie [$block findNet "spare_${group}_tie0"]
+        if {$tie eq "NULL"} {
+            error "group $group has no tie net"
+        }
+        foreach index {0 1} {
+            if {[$block findInst "spare_${group}_[kind $scan_flop]_$index"] ne "NULL"} {
+                error "group $group has its flops already"
+            }
+            set inst [odb::dbInst_create $block [$db findMaster $scan_flop] "spare_${group}_[kind $scan_flop]_$index"]
+            $inst setOrient [[row_at $x0 $y] getOrient]
+            $inst setLocation $x0 $y
+            $inst setPlacementStatus FIRM
+            set fence [fence_at [list $x0 $y [expr {$x0 + [[$inst getMaster] getWidth]}] [expr {$y + $row_height}]]]
+            if {$fence ne "NULL"} { $fence addInst $inst }
+            $tie setDoNotTouch 0
+            [$inst findITerm D] connect $tie
+            $tie setDoNotTouch 1
+            [$inst findITerm CLK] connect [dict get $domain_clock $clock]
+            [$inst findITerm RESET_B] connect [dict get $domain_reset $clock]
+            puts $record [join [list [$inst getName] $scan_flop {*}[$inst getLocation] \
+                [dict get $def_orient [$inst getOrient]] $group $clock] "\t"]
+            incr inserted
+            set y [expr {$y + $row_height}]
+        }
+    }
 }
 global_connect
 

@@ -78,6 +78,79 @@ def greedy_cover(scaled, scale, limit, sites):
     return chosen
 
 
+# FLOP PLAN
+# A group's flop slots lie at the west end of its first two rows. The pclk registers are few and
+# tight, so pclk is covered first, and clk then from the groups left. Greedy cover in both, and
+# pclk takes a group that is the last to reach some clk register only where no other group
+# serves, preferring the groups that are on pclk already. Should clk still be left without a
+# group, the group that reaches most of its stranded registers is kept from pclk and the cover
+# starts again. A chosen group whose registers all have another chosen group is dropped.
+FLOP_DOMAINS = ("pclk", "clk")
+
+
+class Stranded(Exception):
+    pass
+
+FLOP_WIDTH = 16.8
+
+
+def flop_slots(corners):
+    corners = np.asarray(corners, float).reshape(-1, 2)
+    x = corners[:, 0] + FLOP_WIDTH / 2
+    return np.stack([np.column_stack((x, corners[:, 1] + ROW_HEIGHT / 2)),
+                     np.column_stack((x, corners[:, 1] + 1.5 * ROW_HEIGHT))], axis=1)
+
+
+def flop_distance(points, slots):
+    return np.minimum(*(np.abs(slots[:, None, slot, 0] - points[None, :, 0])
+                        + np.abs(slots[:, None, slot, 1] - points[None, :, 1]) for slot in range(2)))
+
+
+def cover_domains(covers, domains, current, reserved):
+    assigned = np.array([None] * len(current))
+    for rank, domain in enumerate(FLOP_DOMAINS):
+        reach = covers[:, domains == domain]
+        later = covers[:, np.isin(domains, FLOP_DOMAINS[rank + 1:])]
+        free = (assigned == None) & ~(reserved if rank == 0 else False)  # noqa: E711
+        left = np.ones(reach.shape[1], bool)
+        chosen = []
+        while left.any():
+            gain = np.where(free, reach[:, left].sum(axis=1) + 0.5 * (current == domain), 0)
+            open_groups = assigned == None  # noqa: E711
+            open_groups[chosen] = False
+            last = later[:, later[open_groups].sum(axis=0) == 1].any(axis=1)
+            if (gain[~last] >= 1).any():
+                gain[last] = 0
+            best = int(np.argmax(gain))
+            if gain[best] < 1:
+                return assigned, domain, np.flatnonzero(domains == domain)[left]
+            chosen.append(best)
+            free[best] = False
+            left &= ~reach[best]
+        for group in reversed(list(chosen)):
+            others = [item for item in chosen if item != group]
+            if others and reach[others].any(axis=0)[reach[group]].all():
+                chosen.remove(group)
+        assigned[chosen] = domain
+    return assigned, None, None
+
+
+def plan_flops(points, domains, bounds, slots, current, labels):
+    covers = flop_distance(points, slots) <= np.asarray(bounds)[None, :]
+    domains = np.asarray(domains)
+    current = np.asarray(current)
+    reserved = np.zeros(len(slots), bool)
+    while True:
+        assigned, domain, stranded = cover_domains(covers, domains, current, reserved)
+        if domain is None:
+            return list(assigned)
+        needed = np.where(reserved, 0, covers[:, stranded].sum(axis=1))
+        if domain == FLOP_DOMAINS[0] or needed.max() == 0:
+            raise Stranded(f"no group is within reach of {domain} register {labels[stranded[0]]} "
+                           f"and {len(stranded) - 1} others")
+        reserved[int(np.argmax(needed))] = True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("floorplan")

@@ -111,32 +111,97 @@ def main():
     before = check_spares.distances(points, placed).min(axis=1)
     open_cells = before > bound - margin
 
+    # REGISTERS
+    # Repair and the clock gates' move take registers away from the flops planned for them.
+    found = check_spares.registers(layout, library, netlist)
+    register_names = sorted(found)
+    register_domains = np.array([found[name] for name in register_names])
+    strays = [name for name, domain in zip(register_names, register_domains) if domain not in check_spares.RELEASED]
+    if strays:
+        sys.exit(f"spares: registers of no spare domain: {check_spares.shown(strays)}")
+    register_points = check_spares.centres(check_spares.boxes(layout, library, register_names))
+    register_bound = check_spares.flop_bounds(settings, register_names, register_domains) - margin
+    flops = [name for name, entry in layout["components"].items()
+             if name.startswith("spare_") and check_spares.SCAN_FLOP.match(entry[0])]
+    flop_domains = np.array([netlist.clock(name) for name in flops])
+    spare_points = check_spares.centres(check_spares.boxes(layout, library, flops)) if flops else np.empty((0, 2))
+    register_before = np.full(len(register_names), np.inf)
+    for domain in check_spares.RELEASED:
+        mask = register_domains == domain
+        if (flop_domains == domain).any():
+            register_before[mask] = check_spares.distances(register_points[mask],
+                                                           spare_points[flop_domains == domain]).min(axis=1)
+    open_registers = register_before > register_bound
+
+    # FLOPS PUT BACK
+    # A group without flops takes them back where that covers a register that lost its flop.
+    planned = {group["name"]: group for group in topup["groups"]}
+    bare = [name for name in names if not planned[name].get("flops", True)]
+    bare_slots = spares.flop_slots([[planned[name]["x0"], planned[name]["y0"]] for name in bare])
+    refills = []
+    if bare:
+        # A fixed cell in a flop site, such as a scan_en buffer, rules the group out.
+        occupancy, fixed = occupied(layout, library)
+        fixed_boxes = occupancy[fixed]
+        half = np.array([spares.FLOP_WIDTH / 2, spares.ROW_HEIGHT / 2])
+        blocked_slot = np.array([any(overlap(np.concatenate([slot - half, slot + half]), fixed_boxes).any()
+                                     for slot in group_slots) for group_slots in bare_slots])
+        reach_of = spares.flop_distance(register_points, bare_slots) <= register_bound[None, :]
+        reach_of[blocked_slot] = False
+        for domain in check_spares.RELEASED:
+            left = open_registers & (register_domains == domain)
+            taken = np.array([name in {item["name"] for item in refills} for name in bare])
+            while left.any():
+                gain = np.where(taken, 0, reach_of[:, left].sum(axis=1))
+                best = int(np.argmax(gain))
+                if gain[best] == 0:
+                    break
+                group = dict(planned[bare[best]], flops=True, domain=domain, refill=True)
+                refills.append(group)
+                taken[best] = True
+                left &= ~reach_of[best]
+            open_registers[register_domains == domain] = left[register_domains == domain]
+    else:
+        reach_of = np.zeros((0, len(register_names)), bool)
+
     # COVER
+    # New groups cover the registers still open with flops of their clock, and the logic cells
+    # still open without flops.
     height = spares.GROUP_ROWS * spares.ROW_HEIGHT
     width = spares.GROUP_WIDTH
     blocked = floorplan["halos"] + floorplan["soft_blockages"]
     sites = spares.lattice(core, spares.SITE_STEP, width / 2 + spares.SITE_WIDTH, height / 2 + spares.ROW_HEIGHT)
     sites = sites[~spares.inside(sites, blocked, width / 2, height / 2)]
-    targets = points[open_cells]
-    limits = bound[open_cells] - margin
-    covers = check_spares.distances(sites, targets) <= limits[None, :]
-    left = np.ones(len(targets), bool)
+    # A flop sits up to 7 um from its group's centre.
+    demands = [(None, points[open_cells], bound[open_cells] - margin,
+                [cells[index] for index in np.flatnonzero(open_cells)])]
+    for domain in check_spares.RELEASED:
+        mask = open_registers & (register_domains == domain)
+        demands.insert(0, (domain, register_points[mask], register_bound[mask] - 7.0,
+                           [register_names[index] for index in np.flatnonzero(mask)]))
     chosen = []
-    while left.any():
-        gain = covers[:, left].sum(axis=1)
-        best = int(np.argmax(gain))
-        if gain[best] == 0:
-            worst = cells[int(np.flatnonzero(open_cells)[np.flatnonzero(left)[0]])]
-            sys.exit(f"spares: no site reaches {worst} and {int(left.sum()) - 1} other cells")
-        chosen.append((best, covers[best] & left))
-        left &= ~covers[best]
+    for domain, targets, limits, labels in demands:
+        if domain is None and chosen:
+            # The groups with flops cover logic cells as well.
+            new_points = sites[[index for index, _, _, _, _ in chosen]]
+            near = check_spares.distances(targets, new_points).min(axis=1) <= limits
+            targets, limits, labels = targets[~near], limits[~near], [label for label, hit in zip(labels, near) if not hit]
+        covers = check_spares.distances(sites, targets) <= limits[None, :]
+        left = np.ones(len(targets), bool)
+        while left.any():
+            gain = covers[:, left].sum(axis=1)
+            best = int(np.argmax(gain))
+            if gain[best] == 0:
+                sys.exit(f"spares: no site reaches {labels[int(np.flatnonzero(left)[0])]} and {int(left.sum()) - 1} others")
+            chosen.append((best, covers[best] & left, targets, limits, domain))
+            left &= ~covers[best]
 
     # PLACES
     occupancy, fixed = occupied(layout, library)
     bridge = reference["bridge"]
     number = max(int(name[1:]) for name in names) + 1
     added = []
-    for index, covered in chosen:
+    for index, covered, targets, limits, domain in chosen:
         found = free_spot(sites[index], targets[covered], limits[covered], occupancy, fixed, core, blocked, width, height)
         if found is None:
             sys.exit(f"spares: no spot near ({sites[index][0]:.1f}, {sites[index][1]:.1f}) reaches its cells")
@@ -144,7 +209,8 @@ def main():
         x, y = x0 + width / 2, y0 + height / 2
         in_bridge = bridge[0] <= x <= bridge[2] and bridge[1] <= y <= bridge[3]
         added.append({"name": f"g{number:03d}", "x0": round(x0, 3), "y0": round(y0, 3), "x": round(x, 3),
-                      "y": round(y, 3), "domain": "pclk" if in_bridge else "clk", "reach_top_up": True,
+                      "y": round(y, 3), "domain": domain or ("pclk" if in_bridge else "clk"),
+                      "flops": domain is not None, "reach_top_up": True,
                       "overlap_um2": round(area, 2), "shift_um": round(shift, 1)})
         occupancy = np.vstack([occupancy, [[x0, y0, x0 + width, y0 + height]]])
         fixed = np.append(fixed, True)
@@ -179,7 +245,7 @@ def main():
     lengths = [len(chain) for chain in chains]
     chain_clock = [netlist.clock(chain[0]) for chain in chains]
     links = []
-    for group in added:
+    for group in refills + [group for group in added if group["flops"]]:
         centre = np.array([[group["x"], group["y"]]])
         best = None
         for index, chain in enumerate(chains):
@@ -216,9 +282,12 @@ def main():
     # REPORT
     after_targets = np.concatenate([placed, [[group["x"], group["y"]] for group in added]]) if added else placed
     after = check_spares.distances(points, after_targets).min(axis=1)
+    for group in refills:
+        planned[group["name"]].update(group)
     plan = dict(topup)
     plan["groups"] = topup["groups"] + added
     plan["reach_top_up_groups"] = len(added)
+    plan["reach_flop_refills"] = len(refills)
     plan["reach_top_up_margin_um"] = margin
     plan["placed_reach_um"] = [round(float(before.max()), 1), round(float(before[dense].max()), 1),
                                round(float(after.max()), 1), round(float(after[dense].max()), 1)]
@@ -228,6 +297,9 @@ def main():
     with open(args.plan_tcl, "w") as handle:
         handle.write("set spare_sites {\n")
         for group in added:
+            handle.write(f"    {{{group['name']} {group['x0']} {group['y0']} {group['domain']} {int(group['flops'])}}}\n")
+        handle.write("}\nset spare_refills {\n")
+        for group in refills:
             handle.write(f"    {{{group['name']} {group['x0']} {group['y0']} {group['domain']}}}\n")
         handle.write("}\nset spare_links {\n")
         for group in links:
@@ -235,22 +307,24 @@ def main():
             handle.write(f"    {{{group['name']} {{{next_flop}}} {' '.join(group['scan_enable'])}}}\n")
         handle.write("}\n")
     worst = [cells[int(index)] for index in np.flatnonzero(open_cells)]
-    if not added:
-        print(f"spares: {len(names)} groups reach {before.max():.1f} um, {before[dense].max():.1f} um for "
-              f"{', '.join(settings['spare_dense_units'])} on the repaired placement with the clock gates at their "
-              f"registers, every cell within its "
-              f"bound less {margin:g} um; no group added")
-        return
+    lost = [register_names[int(index)] for index in np.flatnonzero(register_before > register_bound)]
     print(f"spares: {len(names)} groups reach {before.max():.1f} um, {before[dense].max():.1f} um for "
           f"{', '.join(settings['spare_dense_units'])} on the repaired placement with the clock gates at their "
-          f"registers, {len(worst)} cells beyond their "
-          f"bound less {margin:g} um ({check_spares.shown(worst)}); "
-          + "; ".join(f"{group['name']} ({group['domain']}) at ({group['x']:.1f}, {group['y']:.1f}), "
-                      f"{group['shift_um']:.1f} um from its cover point over {group['overlap_um2']:.1f} um2 of cells, "
-                      f"chain {group['chain']} before {group['before']}, scan enables on {', '.join(group['scan_enable'])}"
-                      for group in added)
-          + f"; they take the reach to {after.max():.1f} um and {after[dense].max():.1f} um")
-
+          f"registers, {len(worst)} cells beyond their bound less {margin:g} um ({check_spares.shown(worst)}), "
+          f"{len(lost)} registers beyond their flop bound less {margin:g} um ({check_spares.shown(lost)})")
+    if not added and not refills:
+        print("spares: no group added, no flops put back")
+        return
+    for group in refills:
+        print(f"spares: {group['name']} takes its flops back on {group['domain']}, chain {group['chain']} "
+              f"before {group['before']}, scan enables on {', '.join(group['scan_enable'])}")
+    for group in added:
+        print(f"spares: {group['name']} ({group['domain']}{'' if group['flops'] else ', no flops'}) at "
+              f"({group['x']:.1f}, {group['y']:.1f}), {group['shift_um']:.1f} um from its cover point over "
+              f"{group['overlap_um2']:.1f} um2 of cells"
+              + (f", chain {group['chain']} before {group['before']}, scan enables on "
+                 f"{', '.join(group['scan_enable'])}" if group["flops"] else ""))
+    print(f"spares: the groups take the reach to {after.max():.1f} um and {after[dense].max():.1f} um")
 
 if __name__ == "__main__":
     main()

@@ -4,9 +4,25 @@ read_db $flow_dir/7_gates.odb
 set block [ord::get_db_block]
 
 # RECORD
-file copy -force $flow_dir/spares_topup.tsv $flow_dir/spares.tsv
-if {[llength $spare_sites] == 0} {
-    puts "spares: every cell of the repaired placement is within its bound, no group added"
+# A group that takes its flops back takes their clock as well.
+set refilled {}
+foreach refill $spare_refills {
+    dict set refilled [lindex $refill 0] [lindex $refill 3]
+}
+set handle [open $flow_dir/spares_topup.tsv]
+set record [open $flow_dir/spares.tsv w]
+puts $record [gets $handle]
+while {[gets $handle line] >= 0} {
+    set fields [split $line "\t"]
+    if {[dict exists $refilled [lindex $fields 5]]} {
+        lset fields 6 [dict get $refilled [lindex $fields 5]]
+    }
+    puts $record [join $fields "\t"]
+}
+close $handle
+if {[llength $spare_sites] == 0 && [llength $spare_refills] == 0} {
+    close $record
+    puts "spares: every cell and register of the repaired placement is within its bound, no group added"
     save_stage 7_spares_reach
     exit
 }
@@ -15,8 +31,7 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
 }
-set spare_reset_record $flow_dir/spares_grid.tsv
-set record [open $flow_dir/spares.tsv a]
+set spare_reset_record $flow_dir/spares_topup.tsv
 source flow/spare_groups.tcl
 close $record
 

@@ -168,6 +168,51 @@ def main():
                       "domain": "pclk" if in_bridge else "clk", "top_up": True})
         number += 1
 
+    # FLOPS
+    # Every register needs a spare flop of its own clock within its bound less the margin, and
+    # only the groups that the cover chooses keep their flops.
+    netlist = check_spares.Netlist(layout, library)
+    found = check_spares.registers(layout, library, netlist)
+    register_names = sorted(found)
+    register_domains = [found[name] for name in register_names]
+    strays = [name for name, domain in zip(register_names, register_domains) if domain not in check_spares.RELEASED]
+    if strays:
+        sys.exit(f"spares: registers of no spare domain: {check_spares.shown(strays)}")
+    register_points = check_spares.centres(check_spares.boxes(layout, library, register_names))
+    every = grid["groups"] + added
+    slots = spares.flop_slots([[group["x0"], group["y0"]] for group in every])
+
+    # A group takes one clock only, so two domains can want the same group. The margin is then
+    # halved until they can share the groups, and the reach stage adds flops where it falls short.
+    flop_margin = float(settings["spare_flop_margin"])
+    while True:
+        flop_bound = check_spares.flop_bounds(settings, register_names, register_domains) - flop_margin
+        try:
+            assigned = spares.plan_flops(register_points, register_domains, flop_bound, slots,
+                                         [group["domain"] for group in every], register_names)
+            break
+        except spares.Stranded as problem:
+            if flop_margin < 1:
+                sys.exit(f"spares: {problem}")
+            print(f"spares: at {flop_margin:g} um inside the flop bounds {problem}, margin halved")
+            flop_margin /= 2
+    moved = {}
+    for group, domain in zip(every, assigned):
+        group["flops"] = domain is not None
+        if domain is not None and domain != group["domain"]:
+            if not group.get("top_up"):
+                moved[group["name"]] = domain
+            group["domain"] = domain
+    flopless = [group["name"] for group in grid["groups"] if not group["flops"]]
+    flop_distance = spares.flop_distance(register_points, slots)
+    flop_reach = {}
+    for domain in check_spares.RELEASED:
+        mask = np.array([item == domain for item in register_domains])
+        keep = np.array([item == domain for item in assigned])
+        worst = flop_distance[np.ix_(keep, mask)].min(axis=0) - (flop_bound[mask] + flop_margin)
+        flop_reach[domain] = {"groups": int(keep.sum()), "registers": int(mask.sum()),
+                              "worst_slack_um": round(float(-worst.max()), 1)}
+
     # REPORT
     after = check_spares.distances(points, np.concatenate([placed, [[group["x"], group["y"]] for group in added]])
                                    if added else placed).min(axis=1)
@@ -180,6 +225,8 @@ def main():
                                   round(float(after.max()), 1), round(float(after[dense].max()), 1)]
     plan["channel_cells"] = channel_cells
     plan["budgeted_utilization"] = round(utilization, 5)
+    plan["flop_margin_um"] = flop_margin
+    plan["legalized_flop_reach"] = flop_reach
     # From here on the plan's reach is the bounds themselves.
     plan["grid_reach_um"] = [grid["plan_reach_um"], grid["plan_dense_reach_um"]]
     plan["plan_reach_um"] = reach
@@ -190,8 +237,10 @@ def main():
     with open(args.plan_tcl, "w") as handle:
         handle.write("set spare_sites {\n")
         for group in added:
-            handle.write(f"    {{{group['name']} {group['x0']} {group['y0']} {group['domain']}}}\n")
+            handle.write(f"    {{{group['name']} {group['x0']} {group['y0']} {group['domain']} {int(group['flops'])}}}\n")
         handle.write("}\n")
+        handle.write(f"set spare_flopless {{{' '.join(flopless)}}}\n")
+        handle.write(f"set spare_domains {{{' '.join(f'{name} {domain}' for name, domain in moved.items())}}}\n")
     in_channels = int(spares.inside(np.array([[group["x"], group["y"]] for group in added]).reshape(-1, 2), channels).sum())
     print(f"spares: {len(names)} planned groups reach {before.max():.1f} um, {before[dense].max():.1f} um for "
           f"{', '.join(settings['spare_dense_units'])} and the fences on the legalized placement, {int(open_cells.sum())} cells, fence points and ports beyond "
@@ -199,6 +248,11 @@ def main():
           f"{len(added)} groups added, {in_channels} in the soft blockages "
           f"({', '.join(g['name'] for g in added) or 'none'}), "
           f"take them to {after.max():.1f} um and {after[dense].max():.1f} um; budgeted utilization {utilization:.5f}")
+    print(f"spares: flops kept in " + ", ".join(
+        f"{item['groups']} groups for {item['registers']} {domain} registers" for domain, item in flop_reach.items())
+        + f" at {flop_margin:g} um inside the bounds (slack {', '.join(str(item['worst_slack_um']) for item in flop_reach.values())} um), "
+        f"{len(flopless)} grid and {sum(not group['flops'] for group in added)} added groups without flops, "
+        f"grid groups moved to another clock: {', '.join(f'{name} {domain}' for name, domain in moved.items()) or 'none'}")
 
 if __name__ == "__main__":
     main()

@@ -161,6 +161,8 @@ def read_plan(path):
     for group in plan["groups"]:
         if group["domain"] not in RELEASED:
             raise Unreadable(f"{path}: group {group['name']} has domain {group['domain']}")
+    for group in plan["groups"]:
+        group.setdefault("flops", True)
     return {"groups": {group["name"]: group for group in plan["groups"]},
             "reach": float(plan["plan_reach_um"]), "dense_reach": float(plan["plan_dense_reach_um"]),
             "dense_zones": np.array(plan["dense_zones"], float).reshape(-1, 4)}
@@ -294,6 +296,26 @@ def group_centres(layout, library, members):
     return names, centres(points)
 
 
+# REGISTERS
+# Every standard-cell flop outside the spare groups, by the clock port behind its clock gates.
+def registers(layout, library, netlist):
+    found = {}
+    for name, entry in layout["components"].items():
+        master = entry[0]
+        if (name.startswith("spare_") or library[master]["class"] != "CORE" or CLOCK_GATE.match(master)
+                or "CLK" not in library[master]["pins"]):
+            continue
+        found[name] = netlist.clock(name)
+    return found
+
+
+def flop_bounds(settings, names, domains):
+    reach = dict(zip(settings["spare_flop_reach"][0::2], map(float, settings["spare_flop_reach"][1::2])))
+    dense = in_units(names, set(settings["spare_dense_units"]))
+    bound = np.array([reach[domain] for domain in domains], float)
+    return np.where(dense, np.minimum(bound, float(settings["spare_flop_dense_reach"])), bound)
+
+
 class Check:
     def __init__(self, known):
         self.known = set(known)
@@ -342,11 +364,14 @@ def kind(master):
 
 
 # ITEMS
-def check_groups(spec, layout):
+def check_groups(spec, plan, layout):
     expected = {}
     for number in range(spec["count"]):
         group = f"g{number:03d}"
+        flops = group in plan["groups"] and plan["groups"][group]["flops"]
         for master, count in spec["composition"] + [(spec["tie"], spec["ties"])]:
+            if SCAN_FLOP.match(master) and not flops:
+                continue
             for index in range(count):
                 expected[f"spare_{group}_{kind(master)}_{index}"] = (group, master)
     present = {name: entry[0] for name, entry in layout["components"].items() if name.startswith("spare_")}
@@ -356,8 +381,11 @@ def check_groups(spec, layout):
     groups = {group for name, (group, _) in expected.items() if name in present}
     short = sorted({expected[name][0] for name in missing + wrong})
     per_group = sum(count for _, count in spec["composition"]) + spec["ties"]
+    flop_count = sum(count for master, count in spec["composition"] if SCAN_FLOP.match(master))
+    with_flops = sum(group["flops"] for group in plan["groups"].values())
     return (not stray and not missing and not wrong,
-            f"{len(groups)} groups (want {spec['count']}) of {per_group} cells, {len(short)} groups "
+            f"{len(groups)} groups (want {spec['count']}), {with_flops} with flops ({per_group} cells) and "
+            f"{len(groups) - with_flops} without ({per_group - flop_count} cells), {len(short)} groups "
             f"short or with a wrong master ({shown(short)}), missing {shown(missing)}, "
             f"wrong master {shown(wrong)}, other spare_* instances {shown(stray)}")
 
@@ -411,6 +439,48 @@ def reach_detail(layout, library, members, dense_units, bound, dense_bound, zone
         parts.append(f"{beyond} of {int(mask.sum())} {label} cells beyond {limit:.1f} um "
                      f"(worst {distance[worst]:.1f} um at {cells[worst]})")
     return passed, f"{len(names)} groups, " + ", ".join(parts)
+
+
+# A spare flop counts for the domain of the port that clocks it, whatever its record says, so
+# that a flop wired to the wrong clock leaves its registers uncovered.
+def flop_reach(settings, layout, library, netlist):
+    found = registers(layout, library, netlist)
+    names = sorted(found)
+    domains = [found[name] for name in names]
+    bound = flop_bounds(settings, names, [domain or "clk" for domain in domains])
+    points = centres(boxes(layout, library, names))
+    dense = in_units(names, set(settings["spare_dense_units"]))
+    flops = [name for name, entry in layout["components"].items()
+             if name.startswith("spare_") and SCAN_FLOP.match(entry[0])]
+    flop_domain = [netlist.clock(name) for name in flops]
+    flop_points = centres(boxes(layout, library, flops)) if flops else np.empty((0, 2))
+    orphans = [name for name, domain in zip(names, domains) if domain not in RELEASED]
+    passed = not orphans
+    parts = []
+    for domain in RELEASED:
+        mask = np.array([item == domain for item in domains])
+        targets = flop_points[[item == domain for item in flop_domain]]
+        if not mask.any():
+            raise Unreadable(f"no {domain} registers")
+        if len(targets) == 0:
+            passed = False
+            parts.append(f"{domain}: no spare flop for {int(mask.sum())} registers")
+            continue
+        distance = distances(points[mask], targets).min(axis=1)
+        limit = bound[mask]
+        beyond = distance > limit
+        passed &= not beyond.any()
+        worst = int(np.argmax(distance - limit))
+        label = names[int(np.flatnonzero(mask)[worst])]
+        summary = [f"{domain}: {len(targets)} spare flops, {int(beyond.sum())} of {int(mask.sum())} registers "
+                   f"beyond {', '.join(f'{value:g}' for value in sorted(set(limit), reverse=True))} um "
+                   f"(worst {distance[worst]:.1f} um against {limit[worst]:g} um at {label})"]
+        inner = dense[mask]
+        if inner.any():
+            summary.append(f"{int(inner.sum())} of them in {', '.join(sorted(settings['spare_dense_units']))}, "
+                           f"farthest {distance[inner].max():.1f} um")
+        parts.append(", ".join(summary))
+    return passed, "; ".join(parts) + f"; {len(orphans)} registers of no domain ({shown(orphans)})"
 
 
 def check_ties(spec, layout, netlist, library, members, used):
@@ -648,12 +718,13 @@ def main():
     if report is not None:
         used = {name for _, name, _ in report["cells"] if name in layout["components"] and name in record}
 
-    check.run("groups", check_groups, spec, layout)
+    check.run("groups", check_groups, spec, plan, layout)
     check.run("inserted", check_inserted, record, plan, layout)
     check.run("reach", reach_detail, layout, library, members, spec["dense_units"],
               spec["reach"], spec["dense_reach"])
     check.run("plan reach", reach_detail, layout, library, members, spec["dense_units"],
               plan["reach"], plan["dense_reach"], plan["dense_zones"])
+    check.run("flop reach", flop_reach, settings, layout, library, netlist)
     check.run("ties", check_ties, spec, layout, netlist, library, members, used)
     check.run("flops", check_flops, spec, record, netlist, members, chains, used)
 

@@ -32,6 +32,24 @@ def net_entry(layout, name):
     return None
 
 
+# GROUP OF THE FIXTURE
+# Group numbers change with every layout, so the fixture names the clock of its flop and a
+# register, and takes the group with a flop of that clock nearest to the register.
+def pick_group(components, netlist, wanted):
+    near = components[find_cell(components, wanted["near"])]
+    best = None
+    for name, (master, _, x, y, _) in components.items():
+        match = check_spares.SPARE.match(name)
+        if not match or not check_spares.SCAN_FLOP.match(master) or netlist.clock(name) != wanted["clock"]:
+            continue
+        distance = abs(x - near[2]) + abs(y - near[3])
+        if best is None or distance < best[0]:
+            best = (distance, match.group(1))
+    if best is None:
+        sys.exit(f"use_spares: no spare flop on {wanted['clock']}")
+    return best[1]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Wire spares of a layout as the fixture names them, "
                                      "and write the edit's report of what was taken.")
@@ -47,19 +65,26 @@ def main():
     components = parsed["components"]
     netlist = check_spares.Netlist(parsed, library)
     layout = break_def.Layout(args.layout_def)
-    cells = tomllib.loads(open(args.fixture).read())["cell"]
+    fixture = tomllib.loads(open(args.fixture).read())
+    cells = fixture["cell"]
+    group = pick_group(components, netlist, fixture["group"])
+    print(f"use_spares: group {group} ({fixture['group']['clock']}) is the nearest to {fixture['group']['near']}")
 
     # NETS OF EACH PIN
     # A register's pin is read before any spare is rewired, so that every reference names a net
     # of the release.
     wiring = []
     for cell in cells:
-        spare = cell["spare"]
+        spare = f"spare_{group}_{cell['spare']}"
         if spare not in components or not check_spares.SPARE.match(spare):
             sys.exit(f"use_spares: {spare} is no spare of {args.layout_def}")
         master = components[spare][0]
+        if "clock" in cell and netlist.clock(spare) != cell["clock"]:
+            sys.exit(f"use_spares: {spare} is clocked by {netlist.clock(spare) or 'no port'}, "
+                     f"the fixture needs {cell['clock']}")
         pins = {}
         for pin, target in cell["pins"].items():
+            target = target.replace("{group}", group)
             if pin not in library[master]["pins"]:
                 sys.exit(f"use_spares: {master} has no pin {pin}")
             reference = REFERENCE.match(target)

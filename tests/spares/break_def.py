@@ -142,10 +142,38 @@ def weakest_group(path, plan_path, settings_path, lefs, own_bounds=False):
     return names[chosen], worst[chosen]
 
 
+def needed_flops(path, settings_path, lefs):
+    """The clk group whose flops leave a register farthest beyond its flop bound when they go."""
+    library = check_spares.read_lef(lefs)
+    parsed = check_spares.read_def(path)
+    settings = check_spares.read_settings(settings_path)
+    netlist = check_spares.Netlist(parsed, library)
+    found = check_spares.registers(parsed, library, netlist)
+    names = sorted(name for name, domain in found.items() if domain == "clk")
+    points = check_spares.centres(check_spares.boxes(parsed, library, names))
+    bound = check_spares.flop_bounds(settings, names, ["clk"] * len(names))
+    flops = {}
+    for name, entry in parsed["components"].items():
+        match = check_spares.SPARE.match(name)
+        if match and check_spares.SCAN_FLOP.match(entry[0]) and netlist.clock(name) == "clk":
+            flops.setdefault(match.group(1), []).append(name)
+    groups = sorted(flops)
+    if len(groups) < 2:
+        sys.exit(f"break_def: {len(groups)} groups with clk flops")
+    nearest = np.array([check_spares.distances(points, check_spares.centres(check_spares.boxes(parsed, library, flops[group])))
+                        .min(axis=1) for group in groups]) / bound[None, :]
+    order = np.argsort(nearest, axis=0)
+    columns = np.arange(len(names))
+    first, second = nearest[order[0], columns], nearest[order[1], columns]
+    worst = [second[order[0] == index].max(initial=0.0) for index in range(len(groups))]
+    chosen = int(np.argmax(worst))
+    return groups[chosen], worst[chosen], sorted(flops[groups[chosen]])
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["move", "input", "chain", "group", "reach", "used_pin", "used_name",
-                                          "used_drop"])
+    parser.add_argument("fault", choices=["move", "input", "chain", "group", "reach", "flop", "clk_flops",
+                                          "pclk_flops", "used_pin", "used_name", "used_drop"])
     parser.add_argument("original", help="the DEF, or for used_name and used_drop the edit's report")
     parser.add_argument("broken")
     parser.add_argument("--plan")
@@ -191,6 +219,30 @@ def main():
         name = spares(layout, r"spare_g\d+_sdfrbpq_0$")[0]
         layout.bypass(name)
         print(f"{name} taken off its chain, its SCD left open")
+
+    elif args.fault in ("flop", "clk_flops"):
+        group, worst, flops = needed_flops(args.original, args.settings, args.lef)
+        if worst <= 1.0:
+            sys.exit(f"break_def: no group's clk flops leave a register beyond its bound (at most {worst:.3f} times)")
+        if args.fault == "flop":
+            flops = flops[:1]
+        for flop in flops:
+            layout.bypass(flop)
+        layout.remove(set(flops))
+        print(f"{', '.join(flops)} of group {group} taken off the chain and removed; without both, a clk register "
+              f"lies at {worst:.3f} times its bound")
+
+    elif args.fault == "pclk_flops":
+        library = check_spares.read_lef(args.lef)
+        netlist = check_spares.Netlist(check_spares.read_def(args.original), library)
+        flops = [name for name in spares(layout, r"spare_g\d+_sdfrbpq_\d+$")
+                 if netlist.clock(check_spares.unescape(name)) == "pclk"]
+        if not flops:
+            sys.exit("break_def: no pclk spare flop")
+        for flop in flops:
+            layout.bypass(flop)
+        layout.remove(set(flops))
+        print(f"{len(flops)} pclk spare flops taken off the chain and removed ({', '.join(flops)})")
 
     else:
         group, worst = weakest_group(args.original, args.plan, args.settings, args.lef, args.fault == "reach")
