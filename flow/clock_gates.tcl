@@ -18,7 +18,8 @@ foreach region [$block getRegions] {
 # Each clock gate moves to the centroid of the registers that it clocks before the tree is built,
 # so that the subtree behind it starts among them and not where placement left the gate.
 # A centroid over a macro or its halo goes straight up, down, left or right to the nearest point
-# clear of every halo. Left there, the legalizer took one gate 943 um away.
+# clear of every halo. Left there, the legalizer took one gate 943 um away. The channels between
+# facing macros count as halos too, since their tracks are all needed for wires.
 set halo_boxes {}
 set halo [ord::microns_to_dbu $macro_halo]
 foreach inst [$block getInsts] {
@@ -26,6 +27,10 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend halo_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+source $flow_dir/floorplan_plan.tcl
+foreach channel $channel_boxes {
+    lappend halo_boxes [lmap value $channel {ord::microns_to_dbu $value}]
 }
 proc out_of_halos {x y} {
     set step [ord::microns_to_dbu 1.0]

@@ -144,11 +144,26 @@ def main():
     # KEEP-OUTS
     halos = [box(max(e[0] - halo, core[0]), max(e[1] - halo, core[1]), min(e[2] + halo, core[2]),
                  min(e[3] + halo, core[3])) for e in extents.values()]
-    soft = []
+    channels = []
     for left, right in (("u_bank0", "u_bank1"), ("u_bank2", "u_bank3"), ("u_fine_tmpl", "u_quarter")):
         low = max(extents[left][1], extents[right][1])
         high = min(extents[left][3], extents[right][3])
-        soft.append(box(extents[left][2] + halo, low, extents[right][0] - halo, high))
+        channels.append(box(extents[left][2] + halo, low, extents[right][0] - halo, high))
+    # The channel of rows M and T runs on through the gap between the rows, which no halo covers.
+    if channels[2][1] - channels[1][3] <= settings["row_gap"] + 2 * halo:
+        channels[1] = box(channels[1][0], channels[1][1], channels[1][2], channels[2][3])
+        del channels[2]
+
+    # EDGE-SAMPLER REGION
+    # The edge sampler takes the north-east corner of the court, under row M and beside the fit
+    # cluster, at edge_density.
+    court = box(extents["u_bank0"][0] - halo, extents["u_bank0"][3] + halo,
+                extents["u_bank3"][2] + halo, extents["u_bank2"][1] - halo)
+    edge_width = snap(settings["edge_width"], SITE_WIDTH)
+    edge_height = snap_up(measure["units"]["u_edge"] / settings["edge_density"] / edge_width, ROW_HEIGHT)
+    edge = box(court[2] - edge_width, court[3] - edge_height, court[2], court[3])
+    if edge[1] < court[1]:
+        sys.exit("floorplan: the edge-sampler region does not fit the court")
 
     north_bottom = max(extent[3] for extent in extents.values()) + halo
     strip_left = max(extent[2] for extent in extents.values()) + halo
@@ -216,9 +231,10 @@ def main():
         "die": die, "core": core, "utilization": round(utilization, 5),
         "spare_area": round(spares, 1), "budgeted_utilization": round(budgeted, 5),
         "cell_area": measure["cell_area"], "macro_area": round(macro_area, 1),
-        "court_height": court_height, "court_density": round(court_density, 4), "north_band": [round(north_bottom, 3), core[3]],
+        "court_height": court_height, "court_density": round(court_density, 4), "court": court, "edge_region": edge,
+        "north_band": [round(north_bottom, 3), core[3]],
         "east_strip": [round(strip_left, 3), core[2]],
-        "macros": places, "halos": halos, "soft_blockages": soft,
+        "macros": places, "halos": halos, "channels": channels,
         "fit_region": fit, "fit_area": measure["units"][FIT_UNIT],
         "fit_density": round((measure["units"][FIT_UNIT] - sum(slices)) / fit_area, 4),
         "slice_columns": columns, "slice_density": round(max(slices) / column_area, 4),
@@ -235,7 +251,7 @@ def main():
         for place in places:
             handle.write(f"    {{{{{place['name']}}} {place['x']} {place['y']} {place['orient']}}}\n")
         handle.write("}\n")
-        for name, boxes in (("halo_boxes", halos), ("soft_boxes", soft), ("fit_boxes", fit),
+        for name, boxes in (("halo_boxes", halos), ("channel_boxes", channels), ("edge_boxes", [edge]), ("fit_boxes", fit),
                             ("slice_boxes", columns)):
             handle.write(f"set {name} {{\n")
             for item in boxes:

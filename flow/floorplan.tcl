@@ -25,9 +25,10 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach region $halo_boxes {
     create_blockage -region $region
 }
-# The pockets between facing macros are too narrow for useful logic but are needed for wires.
-foreach region $soft_boxes {
-    create_blockage -region $region -soft
+# The channels between facing macros are too narrow for useful logic and every track in them
+# is needed for the wires between the court and the north band, so no cell may stand there.
+foreach region $channel_boxes {
+    create_blockage -region $region
 }
 
 # FIT-CLUSTER REGIONS
@@ -54,17 +55,28 @@ foreach slice $slices column $slice_boxes {
         $group addInst $inst
     }
 }
-set group [fence fit_cluster $fit_boxes]
-set members 0
-foreach inst [$block getInsts] {
-    if {[regexp {^u_fit[./]} [$inst getName]] && [$inst getGroup] eq "NULL"} {
-        $group addInst $inst
-        incr members
+
+# Every instance of the unit that no other fence holds joins the group.
+proc fence_unit {group unit} {
+    set members 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^$unit\[./\]" [$inst getName]] && [$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr members
+        }
     }
+    if {$members == 0} {
+        error "no instance of $unit found for the [$group getName] region"
+    }
+    return $members
 }
-if {$members == 0} {
-    error "no instance of u_fit found for the fit-cluster region"
-}
+
+set members [fence_unit [fence fit_cluster $fit_boxes] u_fit]
 puts "fit cluster: $members instances, and [llength $slices] register-file slices"
+
+# EDGE-SAMPLER REGION
+# Left free since its registers were gated, the edge sampler straddled row M beside the quarter
+# memory, and its wires took the channel between the macro columns over its capacity.
+puts "edge sampler: [fence_unit [fence edge_sampler $edge_boxes] u_edge] instances"
 
 save_stage 1_floorplan

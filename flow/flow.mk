@@ -123,7 +123,7 @@ $(FLOW_DIR)/7_placed.odb: $(STAMPS)/detail_place.sum
 
 # Clock gates go to their registers before the spare reach is measured, so that the last spare
 # stage sees them where the clock tree starts.
-$(eval $(call stage,clock_gates,$(FLOW_DIR)/7_placed.odb flow/clock_gates.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
+$(eval $(call stage,clock_gates,$(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/floorplan_plan.tcl flow/clock_gates.tcl $(FLOW_COMMON),$(LAYOUT_COMMAND)))
 $(FLOW_DIR)/7_gates.odb: $(STAMPS)/clock_gates.sum
 	$(call run_layout,flow/clock_gates.tcl,$(LOGS)/7_gates.log)
 	@grep "^clock gates:" $(LOGS)/7_gates.log || true

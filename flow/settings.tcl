@@ -19,6 +19,8 @@ set macro_halo 20.0
 set bank_gap 100.0
 set row_gap 20.0
 set fit_density 0.40
+set edge_width 700.0
+set edge_density 0.45
 set slice_height 400.0
 set scan_flop sg13g2_sdfrbpq_1
 

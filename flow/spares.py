@@ -169,11 +169,11 @@ def main():
     reach = settings["spare_reach"]
     dense_reach = settings["spare_dense_reach"]
     core = floorplan["core"]
-    blocked = floorplan["halos"] + floorplan["soft_blockages"]
+    blocked = floorplan["halos"] + floorplan["channels"]
     fit = floorplan["fit_region"]
 
     # DEMAND
-    # Standard-cell area outside the halos, soft blockages included, on a lattice and within a
+    # Standard-cell area outside the halos, the channels included, on a lattice and within a
     # bin of where the reference placement had cells. The fit cluster's fences, its register-file
     # slices and the bins where u_regs and u_ctrl sat take the tighter bound.
     bin_size = reference["bin_um"]

@@ -169,7 +169,7 @@ def main():
     # still open without flops.
     height = spares.GROUP_ROWS * spares.ROW_HEIGHT
     width = spares.GROUP_WIDTH
-    blocked = floorplan["halos"] + floorplan["soft_blockages"]
+    blocked = floorplan["halos"] + floorplan["channels"]
     sites = spares.lattice(core, spares.SITE_STEP, width / 2 + spares.SITE_WIDTH, height / 2 + spares.ROW_HEIGHT)
     sites = sites[~spares.inside(sites, blocked, width / 2, height / 2)]
     # A flop sits up to 7 um from its group's centre.

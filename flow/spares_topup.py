@@ -108,13 +108,13 @@ def main():
     open_cells = before > bound
 
     # SITES
-    # The grid's sites, on the site and row grid, less those that a group takes already. A soft
-    # blockage between the macros takes a group only if legalization left cells there that no
-    # planned group reaches.
+    # The grid's sites, on the site and row grid, less those that a group takes already. A channel
+    # between the macros takes a group only if legalization left cells there that no planned group
+    # reaches.
     height = spares.GROUP_ROWS * spares.ROW_HEIGHT
     half_width, half_height = spares.GROUP_WIDTH / 2, height / 2
     fit = floorplan["fit_region"]
-    channels = floorplan["soft_blockages"]
+    channels = floorplan["channels"]
     channel_cells = [int(spares.inside(points[open_cells], [box]).sum()) for box in channels]
     closed = [box for box, count in zip(channels, channel_cells) if count == 0]
     sites = spares.lattice(core, spares.SITE_STEP, half_width + spares.SITE_WIDTH, half_height + spares.ROW_HEIGHT)
@@ -244,8 +244,8 @@ def main():
     in_channels = int(spares.inside(np.array([[group["x"], group["y"]] for group in added]).reshape(-1, 2), channels).sum())
     print(f"spares: {len(names)} planned groups reach {before.max():.1f} um, {before[dense].max():.1f} um for "
           f"{', '.join(settings['spare_dense_units'])} and the fences on the legalized placement, {int(open_cells.sum())} cells, fence points and ports beyond "
-          f"the bounds less {MARGIN:g} um ({', '.join(map(str, channel_cells))} of them in the soft blockages); "
-          f"{len(added)} groups added, {in_channels} in the soft blockages "
+          f"the bounds less {MARGIN:g} um ({', '.join(map(str, channel_cells))} of them in the channels); "
+          f"{len(added)} groups added, {in_channels} in the channels "
           f"({', '.join(g['name'] for g in added) or 'none'}), "
           f"take them to {after.max():.1f} um and {after[dense].max():.1f} um; budgeted utilization {utilization:.5f}")
     print(f"spares: flops kept in " + ", ".join(

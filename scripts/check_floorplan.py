@@ -410,8 +410,12 @@ def main():
         intruders = [cell for cell, component in cells.items() if overlap(bbox(cell), keep)]
         check.item(f"halo {name}", covered and not intruders,
                    f"{halo} um keep-out {'blocked' if covered else 'NOT blocked'}, {len(intruders)} cells inside")
-    soft = [blockage for blockage in layout["blockages"] if blockage["soft"]]
-    check.item("soft blockages", len(soft) >= 3, f"{len(soft)} soft blockages in the gaps between facing macros")
+    for channel in plan["channels"]:
+        covered = any(inside(channel, blockage) for blockage in hard)
+        intruders = [cell for cell in cells if overlap(bbox(cell), channel)]
+        check.item(f"channel {channel[0]:.1f} {channel[1]:.1f}", covered and not intruders,
+                   f"{'blocked' if covered else 'NOT blocked'}, {len(intruders)} cells inside")
+    check.item("channels", len(plan["channels"]) >= 2, f"{len(plan['channels'])} channels between facing macros")
 
     # FIT-CLUSTER REGIONS
     fences = {name: group for name, group in layout["groups"].items()
@@ -447,6 +451,20 @@ def main():
                    f"{total_area:.0f} um2 at {total_cells / total_area:.3f}, densest {worst[1]} at "
                    f"{worst[0]:.3f}, {outside} cells outside their fence, {stray} u_fit cells in no fence, "
                    f"{'anchored' if corner else 'NOT anchored'} at the north-east corner")
+
+    # EDGE-SAMPLER REGION
+    edge_group = layout["groups"].get("edge_sampler")
+    if edge_group is None and args.routed:
+        print("SKIP edge region: no fences in a routed layout, checked on the placed one")
+    else:
+        region = layout["regions"].get(edge_group["region"], []) if edge_group else []
+        sampler = [name for name in cells if re.match(r"u_edge[./]", name)]
+        outside = [name for name in sampler if not any(inside(bbox(name), item) for item in region)]
+        planned = bool(region) and all(inside(item, plan["edge_region"]) and inside(plan["edge_region"], item)
+                                       for item in region[:1])
+        check.item("edge region", planned and sampler and not outside,
+                   f"{len(sampler)} u_edge cells, {len(outside)} outside the region "
+                   f"{'as planned' if planned else 'NOT as planned'} at {plan['edge_region']}")
 
     # PINS
     pins = layout["pins"]

@@ -31,7 +31,7 @@ def area_of(floorplan, x, y):
     for macro in floorplan["macros"]:
         if inside((macro["x"], macro["y"], macro["x"] + macro["width"], macro["y"] + macro["height"]), x, y):
             return "over macros"
-    if any(inside(box, x, y) for box in floorplan["soft_blockages"]):
+    if any(inside(box, x, y) for box in floorplan["channels"]):
         return "bank channels"
     if any(inside(box, x, y) for box in floorplan["halos"]):
         return "macro halos"
