@@ -165,7 +165,8 @@ place_check: place
 	python3 scripts/check_regfile_distance.py $(PLACE_CHECK_DEF)
 
 # The check must fail on the placed layout with pix_data[0] moved to the east end of the north
-# edge, and against an outline other than the fixed one and a budget below the design's.
+# edge, against an outline other than the fixed one and a budget below the design's, and with an
+# edge-sampler cell moved into the channel between the macro columns.
 floorplan_check_selftest: place
 	sed '/^    - pix_data\[0\] + NET/,/FIXED/ s/FIXED ( [0-9]* /FIXED ( 2100000 /' \
 	    $(PLACE_CHECK_DEF) > $(FLOW_DIR)/moved_pin.def
@@ -177,5 +178,12 @@ floorplan_check_selftest: place
 	    $(FLOW_DIR)/shrunk_settings.tcl > $(FLOW_DIR)/shrunk_outline.txt
 	grep "^FAIL outline" $(FLOW_DIR)/shrunk_outline.txt
 	grep "^FAIL utilization" $(FLOW_DIR)/shrunk_outline.txt
+	awk '!moved && /^ *- u_edge\./ && /PLACED/ { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 1000000 800000 )"); moved = 1 } { print }' \
+	    $(PLACE_CHECK_DEF) > $(FLOW_DIR)/channel_cell.def
+	! cmp -s $(PLACE_CHECK_DEF) $(FLOW_DIR)/channel_cell.def
+	! python3 scripts/check_floorplan.py $(FLOW_DIR)/channel_cell.def $(FLOW_DIR)/floorplan.json flow/settings.tcl \
+	    > $(FLOW_DIR)/channel_cell.txt
+	grep "^FAIL channel .* 1 cells inside" $(FLOW_DIR)/channel_cell.txt
+	grep "^FAIL edge region: .* 1 outside" $(FLOW_DIR)/channel_cell.txt
 
 FORCE:
