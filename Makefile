@@ -71,9 +71,17 @@ route_check_selftest: $(FLOW_DIR)/route/final.def
 	    > $(FLOW_DIR)/tight_budget.txt
 	grep "^FAIL routed utilization" $(FLOW_DIR)/tight_budget.txt
 
-# The ECO tools' tests run again on the routed layout, which the next ECO starts from.
+# The ECO tools' tests run again on the routed layout, which the next ECO starts from, and the
+# layout reports of the run records must each fail on a broken input.
 signoff_checks: place_check route_check route_check_selftest macro_port_check_routed spare_check_routed equiv_routed scan_sim \
-    xcheck score_bench tap_proof_routed tap_proof_routed_selftest spare_used_routed_selftest gate_bench gate_bench_selftest
+    xcheck score_bench tap_proof_routed tap_proof_routed_selftest spare_used_routed_selftest gate_bench gate_bench_selftest \
+    clock_report_selftest overflow_report_selftest hold_report_selftest
+
+# LAYOUT REPORTS
+# The figures of the run records: hold cells by path, global-route overflow, the clk network and
+# the timing classes at placement, after the tree and after routing.
+.PHONY: layout_reports
+layout_reports: hold_report overflow_report clock_report timing_classes
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_INPUTS := gds layout_views scan_enable_report signoff_checks fingerprint
