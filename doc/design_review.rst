@@ -373,3 +373,43 @@ The change of release 1.6 (power recovery at the 140 MHz grade and the spare gro
      - minor
      - Savings were sized against the job window with the duty bench (``make duty``). No fix targets the template load, and the macro fix is the read-data registers' gates, since every macro enable already carries a used access.
      - power record of release 1.5; power table of the release record
+
+Release 1.7
+-----------
+
+The change of release 1.7 (global-route overflow, hold cells, clock latency and spare flops traced to their causes, see "Release 1.7" in ``plan.rst``) was reviewed once before any change, against the requirements, the plan, the built design's sources and records and the locked limits. Its ids are the review's own. The same review traced the routed clock report's 0.1 ns figure to a load that is not a register, which the plan's rule for such a pin covers. The covering runs are the figures of release 1.6 (``runs/2026-12-25-layout-figures-1.6.rst``), the trials (``runs/2026-12-25-layout-trials-1.7.rst``) and the release 1.7 sign-off run (``runs/2026-12-25-release-1.7.rst``).
+
+.. list-table:: Review of the release 1.7 change
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The spare-flop bound named no clock domain. A clk group just east of the APB bridge reaches every bridge register within 242 um, so a planner keeping the fewest flops could drop every pclk spare flop, and a clk spare flop cannot serve a pclk fix.
+     - serious
+     - The bound holds per domain: every clk register within 300 um of a clk spare flop (200 um in u_fit, u_regs and u_ctrl), every pclk register within 200 um of a pclk spare flop.
+     - the spare check's ``flop reach`` item on the placed and routed layouts; its self-test on a layout missing a needed clk group's flops and on one without pclk spare flops (``make spare_check_selftest``); the ECO fixture's pclk tap into a pclk spare flop (``make spare_used_placed_selftest``, ``spare_used_routed_selftest``)
+   * - H2
+     - The overflow and hold targets were to be judged on single runs, inside the flow's own spread: a one-site move changed overflow by up to 65 edges and hold cells 1.8 times, and release 1.5's netlist gave 61 to 102 edges over four layouts.
+     - serious
+     - Three one-site moves each of releases 1.5 and 1.6 give the baseline ranges, and a fix is judged over the layout and three one-site moves and kept only when its range clears release 1.6's. The bounds stay.
+     - the spread table of the figures record and each change's four-run range in the trials record
+   * - H3
+     - At most 29.52 mW let the release spend the spare saving on a regression: a layout that moved the gates back with about 100 spare flops would pass while losing about 1 mW of clock power.
+     - serious
+     - The workload power must be at most 29.52 mW less the spare rows' measured saving, so the block outside the spare rows stays at or below release 1.6's 26.63 mW by ``make power_breakdown``.
+     - power table by unit in the release record; the sign-off's ``power_mw``
+   * - H4
+     - "Only a layout with no overflow goes on to detailed routing" contradicted the target of at most 90 edges, and every signed-off release routed with some.
+     - minor
+     - Detailed routing starts with at most 90 edges over the adjusted capacity, none over the tracks, and setup nearly met.
+     - overflow column of the trials record; the release run's global-route figures
+   * - H5
+     - The closest timing classes named were the register-file read and the macro reads, but release 1.6's routed table has the sequencer, the edge sampler, the score unit and the sequencer's read address closer, and a longer gate insertion would take those first.
+     - minor
+     - The class table tracks all six classes at placement, after the tree and after routing.
+     - ``make timing_classes`` in the release record
