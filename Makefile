@@ -95,10 +95,11 @@ signoff_run:
 
 # The pictures under runs/, made smaller from the flow's own, and the spare groups over the
 # routed cells (red on clk, purple on pclk).
-pictures: $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png $(FLOW_DIR)/congestion.png
+pictures: $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png $(FLOW_DIR)/congestion.png overflow_report
 	for picture in placed routed congestion; do \
 	    convert $(FLOW_DIR)/$$picture.png -resize 1000x -colors 64 runs/$$picture.png || exit 1; \
 	done
+	convert $(OVERFLOW_DIR)/overflow.png -resize 1000x -colors 64 runs/overflow.png
 	python3 scripts/spare_picture.py $(FLOW_DIR)/route/final.def $(FLOW_DIR)/floorplan.json \
 	    $(FLOW_DIR)/spares_plan.json $(FLOW_DIR)/spares.svg
 	convert $(FLOW_DIR)/spares.svg -colors 32 runs/spares.png
