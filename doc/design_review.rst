@@ -406,7 +406,7 @@ The change of release 1.7 (global-route overflow, hold cells, clock latency and 
    * - H4
      - "Only a layout with no overflow goes on to detailed routing" contradicted the target of at most 90 edges, and every signed-off release routed with some.
      - minor
-     - Detailed routing starts with at most 90 edges over the adjusted capacity, none over the tracks, and setup nearly met.
+     - Detailed routing starts with at most 90 edges over the adjusted capacity, none over the tracks, and setup nearly met. The release layout does not meet the first part: after the target's attempts it goes to detailed routing with 127 edges, all with free tracks, and the miss is listed as open.
      - overflow column of the trials record; the release run's global-route figures
    * - H5
      - The closest timing classes named were the register-file read and the macro reads, but release 1.6's routed table has the sequencer, the edge sampler, the score unit and the sequencer's read address closer, and a longer gate insertion would take those first.

@@ -6,7 +6,7 @@ Boxthorn-FRE, the fiducial registration engine of the board-camera ASIC, is deli
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into build/views/ and checks them. Release 1.6's views, like release 1.5's, carry the 7.142 ns clock. Release 1.4's are built at its own commit, 08303d9, into build/eco2/views/ (see "Release 1.4").
+``make views`` builds the hand-off views from the routed database into build/views/ and checks them. Release 1.7's views, like those of releases 1.5 and 1.6, carry the 7.142 ns clock. Release 1.4's are built at its own commit, 08303d9, into build/eco2/views/ (see "Release 1.4").
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +99,19 @@ Release 1.6 takes power out of the 140 MHz grade (``plan.rst``, "Release 1.6"). 
 
 Ports, outline, pin file, supply pins, macro places and the abstract's geometry are unchanged, and the sign-off's rebuilt check holds the pin file and the LEF geometry equal to the committed copies. In the release 1.6 run the view timing check read a worst difference of 6.1 ps (mbist_fail[0], output delay) at the slow corner and 2.6 ps (mbist_fail[1], output delay) at the fast corner (``runs/2026-12-25-release-1.6.rst``). Release 1.5 stays buildable from its commit, 7d6d45c.
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 traces four figures of release 1.6's layout to their causes (``plan.rst``, "Release 1.7"). Its function, RTL, register map, pin timing and cycle counts at the pins are release 1.6's, and ``make views`` builds its views into build/views/. For the chip, release 1.7 changes:
+
+- the power, 27.42 mW on the workload at the typical corner against 29.52 mW for release 1.6, most of it from 110 spare flops in place of 310.
+- the spare cells: 169 groups (2,476 cells, 28,450 um²). Every group keeps its gates, and 55 keep their flops (104 on clk, 6 on pclk), so that every clk register lies within 300 um of a clk spare flop (200 um in u_fit, u_regs and u_ctrl) and every pclk register within 200 um of a pclk spare flop.
+- the scan chains, stitched by clock-gate subtree: 1,069 to 1,070 flops on each clk chain and 96 on pclk.
+- the clock tree inside the block. Its insertion at the slow corner is 2.01 to 2.21 ns to the registers after the tree (release 1.6: 1.84 to 2.02 ns).
+- the timing views, the netlists, the parasitics and every mask, since the block was placed and routed again. At sign-off the worst setup slack is 0.332 ns and the worst hold slack 0.103 ns. A metal-only ECO on release 1.7 keeps its base-layer fingerprint, f8691c28… (``runs/2026-12-25-release-1.7.rst``).
+
+Ports, outline, pin file, supply pins, macro places and the abstract's geometry are unchanged, and the sign-off's rebuilt check holds the pin file and the LEF geometry equal to the committed copies. The channels between the macro columns now hold no cells. In the release 1.7 run the view timing check read a worst difference of 4.3 ps (res_data[55], output delay) at the slow corner and 0.5 ps (scan_out[6], output delay) at the fast corner. Release 1.6 stays buildable from its commit, f16a5bb.
+
 Timing of the views
 ~~~~~~~~~~~~~~~~~~~
 
@@ -185,14 +198,14 @@ Of the 3% static drop allowed per rail, the block uses the share below. It was c
      - value
      - run
    * - static drop, VDD
-     - 0.076% of the 3%
-     - release run (``runs/2026-12-24-release-1.1.rst``)
+     - 0.06% of the 3%
+     - release 1.7 run (``runs/2026-12-25-release-1.7.rst``)
    * - static drop, VSS
-     - 0.060% of the 3%
-     - release run
+     - 0.04% of the 3%
+     - release 1.7 run
    * - power, workload window, typical corner
-     - 38.8 mW (estimate)
-     - release run
+     - 27.42 mW (estimate)
+     - release 1.7 run
 
 Clocks and timing
 -----------------
@@ -445,8 +458,8 @@ The figures are those of the runs named, and a final run will renew them.
      - run or record
      - reason
    * - static drop
-     - VDD 0.09%, VSS 0.08% of the 3%, at 140 MHz
-     - release 1.5 run
+     - VDD 0.06%, VSS 0.04% of the 3%, at 140 MHz
+     - release 1.7 run
      - Every TopMetal1 pin shape is taken as an ideal source. The chip's bump plan and TopMetal2 grid are not modelled.
    * - RTL to netlist, sign-off command
      - 864 of 24,174 compare points (lane accumulator bits, u_lane.acc_ii) rest on 20,000 random cycles, with no difference (900 of 24,159 in release 1.0).
@@ -481,8 +494,8 @@ The figures are those of the runs named, and a final run will renew them.
      - ``flow/finish.tcl``
      - Fill is plain filler cells, because the kit's decap cells break rule M1.b.
    * - power
-     - 29.52 mW at 140 MHz, workload window, typical corner (46.71 mW in release 1.5, 40.26 mW at 120 MHz in release 1.4)
-     - release 1.6 run
+     - 27.42 mW at 140 MHz, workload window, typical corner (29.52 mW in release 1.6, 46.71 mW in release 1.5, 40.26 mW at 120 MHz in release 1.4)
+     - release 1.7 run
      - Activity comes from a simulation without cell delays, so glitch power is left out.
    * - parasitic views
      - one extraction with the kit's rules, capacitance times 1.12 (slow) and 0.88 (fast), resistance nominal
@@ -493,17 +506,17 @@ The figures are those of the runs named, and a final run will renew them.
      -
      - Neither was produced for the block. Both are left to the chip's ATPG on the netlist view.
    * - spare flops on the ungated tree
-     - 310 flops, 1.87 mW, and 1.02 mW in the clk leaves that drive them
-     - release 1.6 run, power table
-     - A spare flop behind a clock gate with a tied-low enable is an unclocked endpoint for the timing and the sign-off's constraint check (141 unconstrained endpoints in both modes in the trial), so the flops stay on the ungated tree. The spare groups now meet their reach bounds (186.5 um and 116.4 um against 200 um and 120 um).
+     - 110 flops (104 clk, 6 pclk), 0.64 mW, and 0.53 mW in the clk leaves that drive them
+     - release 1.7 run, power table
+     - A spare flop behind a clock gate with a tied-low enable is an unclocked endpoint for the timing and the sign-off's constraint check (141 unconstrained endpoints in both modes in release 1.6's trial), so the flops stay on the ungated tree. The groups meet their reach bounds (185.8 um and 101.5 um against 200 um and 120 um), and the flops theirs per clock domain (178.4 um and 178.5 um against 200 um).
    * - spare cells for a fix
-     - 155 groups of 2 nand2_1, 2 nor2_1, 2 inv_1, mux2_1, xor2_1, a21oi_1, o21ai_1, buf_4 and 2 sdfrbpq_1
+     - 169 groups of 2 nand2_1, 2 nor2_1, 2 inv_1, mux2_1, xor2_1, a21oi_1, o21ai_1 and buf_4, 55 of them with 2 sdfrbpq_1
      - spare check
      - A metal-only fix can use these masters alone, so a patched netlist must be mapped onto them. The ECO tooling maps cells onto the nearest free spare of the same master and stops when a master is short.
    * - setup slack at 140 MHz
-     - +0.287 ns at 7.142 ns (release 1.5: +0.162 ns; release 1.4: +0.362 ns at 8.333 ns)
-     - release 1.6 run
-     - The worst path is a macro read of u_bank1, whose clock is taken early from the tree. The register-file read, the score compare and the sequencer keep +0.17 to +0.29 ns in the flow's timing at the sign-off's slow corner (``runs/2026-12-25-release-1.5.rst``).
+     - +0.332 ns at 7.142 ns (release 1.6: +0.287 ns; release 1.5: +0.162 ns; release 1.4: +0.362 ns at 8.333 ns)
+     - release 1.7 run
+     - The worst path is a macro read of u_coarse_tmpl, whose clock is taken early from the tree. The score unit, the sequencer, the register-file read and the edge sampler keep +0.28 to +0.38 ns in the flow's timing at the sign-off's slow corner (``runs/2026-12-25-release-1.7.rst``).
    * - probes of the edge sampler and the fit after a score failure
      - run by ``make score_bench`` and before sign-off, not by the sign-off command
      - release 1.3 run
@@ -517,17 +530,17 @@ The figures are those of the runs named, and a final run will renew them.
      - release 1.4 run
      - The router rerouted the touched nets on every signal layer. Holding some layers would need the touched nets routed within the others.
    * - mutant draws with other seeds
-     - seeds 1 to 5 reach both bars (26 to 29 of 30, 16 to 19 of 20); with the design's own bench alone only seed 4 reaches 26 of 30
-     - ``runs/2026-12-25-mutant-draws-1.6.rst``
+     - seeds 1 to 5 reach both bars (26 to 29 of 30, 16 to 19 of 20), at release 1.6 and again at release 1.7; with the design's own bench alone only seed 4 reaches 26 of 30
+     - ``runs/2026-12-25-mutant-draws-1.6.rst``, ``runs/2026-12-25-release-1.7.rst``
      - Surviving gate enables stuck at 1 are caught by the clock-gate idle bench on a mutated copy. Seed 2's mutant 16 drops A_BIST_EN a cycle before A_BIST_MEN, which the MBIST run would show at the macro pins, and no bench checks that rule yet. The signed-off figure is the default draw's.
    * - clock-gate idle checks
      - 48 gates checked on the workload; 7 rules restate their gate's enable
      - ``make gate_bench``
      - The workload aborts no search, raises no framing or mark error, never stalls res_ready and runs no memory test, so those gates' busy cycles are not seen by the bench. Release 1.5's 72 gates have no idle check.
    * - global route overflow
-     - 730 to 870 gcell edges over the adjusted capacity, all with free tracks
-     - release 1.6 run and trials
-     - Detailed routing ends without violation and DRC passes. Release 1.5 had 90 such edges. The cause was not traced.
+     - 127 gcell edges over the adjusted capacity, all with free tracks, against the target of 90 (release 1.6: 834, release 1.5: 90)
+     - release 1.7 run and trials
+     - The cause in release 1.6 was the edge sampler's wires across the channel between the macro columns of rows M and T, which is now blocked to cells and relieved by the sampler's fence. What remains lies in the fit cluster's register-file slices and in the channel at its capacity. Three more changes were tried and did not clear the target (``runs/2026-12-25-layout-trials-1.7.rst``). Detailed routing ends without violation and DRC passes.
    * - four-state run of the locked bench's resets test
      - fails in the project's simulator, passes in Verilator
      - release 1.5 run

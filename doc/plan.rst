@@ -228,7 +228,7 @@ Each reset asserts asynchronously and deasserts through a two-flop synchroniser 
 Test
 ----
 
-Every flop is a scan flop (sg13g2_sdfrbpq_1). There are eight chains: chains 0 to 6 on clk, balanced within 10%, and chain 7 on pclk, so no chain mixes clocks. Flops are swapped after the floorplan and chains are stitched by location after global placement. Each of the seven clk chains takes a horizontal slab of the clk flops and snakes through it, and within its slab the flops of one clock gate, or of the free tree, follow one another in snake order, the groups by their median place on the snake. A shift hop between two gates' subtrees sees the derate on the parts of their clock routes that they do not share, which hold repair pays for in delay cells, so release 1.7 takes the chains across a subtree boundary 289 times in all instead of 3,644. ``scan_chains.rpt`` gives each chain's crossings. Clock gates are sg13g2_slgcp_1 behind fre_clock_gate with scan_en on the test enable. We gate the lanes (idle lanes in fine passes and outside the search), the register-file entries, the ingest's quarter accumulators and the fit units. Release 1.6 adds unit clocks to the edge sampler, the fit's sequencer, the correlator, the score unit, the ingest and the memory test engine, and gates on the load enables of the configuration words, the template requests, the result beats, the correlator's and score unit's data groups and the memory wrappers' read data.
+Every flop is a scan flop (sg13g2_sdfrbpq_1). There are eight chains: chains 0 to 6 on clk, balanced within 10%, and chain 7 on pclk, so no chain mixes clocks. Flops are swapped after the floorplan and chains are stitched by location after global placement. Each of the seven clk chains takes a horizontal slab of the clk flops and snakes through it, and within its slab the flops of one clock gate, or of the free tree, follow one another in snake order, the groups by their median place on the snake. A shift hop between two gates' subtrees sees the derate on the parts of their clock routes that they do not share, which hold repair pays for in delay cells, so release 1.7 takes the chains across a subtree boundary 282 times in all at the stitch, instead of 3,644. ``scan_chains.rpt`` gives each chain's crossings. Clock gates are sg13g2_slgcp_1 behind fre_clock_gate with scan_en on the test enable. We gate the lanes (idle lanes in fine passes and outside the search), the register-file entries, the ingest's quarter accumulators and the fit units. Release 1.6 adds unit clocks to the edge sampler, the fit's sequencer, the correlator, the score unit, the ingest and the memory test engine, and gates on the load enables of the configuration words, the template requests, the result beats, the correlator's and score unit's data groups and the memory wrappers' read data.
 
 Clock gates
 ~~~~~~~~~~~
@@ -440,7 +440,7 @@ The bench holds every full-rate region to 17,800 cycles, release 1.0's budget, w
 ECO procedure
 -------------
 
-A functional change after a release is made as an ECO on that release's routed database, so that everything the change does not need stays exactly as signed off. The base of the next ECO is release 1.5's routed database (``build/flow/route/final.odb``) and its GDS (``build/flow/final/fre_top.gds``). Release 1.3 carries groups of FIXED spare cells (instance names ``spare_gNNN_*``) with their own tie-low cells, so that the next fix can be made in metal alone.
+A functional change after a release is made as an ECO on that release's routed database, so that everything the change does not need stays exactly as signed off. The base of the next ECO is release 1.7's routed database (``build/flow/route/final.odb``) and its GDS (``build/flow/final/fre_top.gds``). Release 1.3 carries groups of FIXED spare cells (instance names ``spare_gNNN_*``) with their own tie-low cells, so that the next fix can be made in metal alone.
 
 Files and targets
 ~~~~~~~~~~~~~~~~~
@@ -526,7 +526,7 @@ Base-layer fingerprint
 
 ``scripts/gds_fingerprint.py`` prints the SHA-256 of a GDS file and a fingerprint of its base layers. The base layers are every layer of the kit's layer table (``sg13g2.lyp``, read from the PDK) that is not a metal, via, top metal or top via, nor a pin, text or label purpose. On the block these are Activ, GatPoly, Cont, NWell, pSD, SRAM, DigiBnd, the diode recognition layer and the die boundary. Each layer of the flattened top cell is merged in tiles of 200 um from the origin and hashed over its sorted polygons, so the fingerprint does not depend on cell hierarchy or shape order. ``compare`` takes a GDS or a recorded fingerprint as reference and fails when any base layer differs, with the area and place of the first difference. It reads the block in about two minutes.
 
-A metal-only ECO's ``eco_fingerprint`` must match the base release's GDS exactly (release 1.5's fingerprint is written by ``make fingerprint`` in its release run). ``make fingerprint_selftest`` builds two rows of the kit's cells and must see the compare fail on a copy with one cell moved by one site, and ``make fingerprint_metal_selftest`` must see it pass on a copy with a Metal3 box added and on a flattened copy. ``FINGERPRINT_GDS`` runs both on a block's GDS instead.
+A metal-only ECO's ``eco_fingerprint`` must match the base release's GDS exactly (release 1.7's fingerprint is written by ``make fingerprint`` in its release run and recorded in ``runs/2026-12-25-release-1.7.rst``). ``make fingerprint_selftest`` builds two rows of the kit's cells and must see the compare fail on a copy with one cell moved by one site, and ``make fingerprint_metal_selftest`` must see it pass on a copy with a Metal3 box added and on a flattened copy. ``FINGERPRINT_GDS`` runs both on a block's GDS instead.
 
 Hand-written edit on proved taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -640,3 +640,28 @@ Fixes
 - Spare groups. They are placed in three steps (see "Spare cells") so that every logic cell lies within 200 um of a group and every cell of u_fit, u_regs and u_ctrl within 120 um. Their flops stay on the ungated tree, because the timing takes a flop behind a gate with a tied-low enable for an unclocked endpoint.
 
 The figures of the trials and of the release run are in ``runs/2026-12-25-power-trials.rst`` and ``runs/2026-12-25-release-1.6.rst``.
+
+Release 1.7
+-----------
+
+Release 1.7 traces four figures of release 1.6's layout to their causes and fixes them there, at release 1.6's function and RTL, clock, ports, outline, pin file, supply pins, macro places and abstract. It is a new base for metal-only ECOs, with a base-layer fingerprint of its own. Release 1.6 stays buildable from its commit, f16a5bb.
+
+Causes
+~~~~~~
+
+Each figure was measured on release 1.6's own databases, and release 1.5's by the same scripts, before any change (``runs/2026-12-25-layout-figures-1.6.rst``).
+
+- Hold cells (11,739 um² against 5,688 um²). 82% of the rise padded shift hops between two clock gates' subtrees, where the derate on the unshared clock routes calls for delay cells. The chains were stitched by place before the gates moved, and release 1.6's 48 new gates gave 3,644 such hops against 2,123.
+- Global route (834 edges over the adjusted capacity against 90). 643 of the edges lay in the channel between the macro columns of rows M and T, which every wire between the court and the north band takes unless it goes round the rows, and which was already at its capacity in release 1.5. Since its registers were gated, placement drew the edge sampler's ray pipeline north across row M to the quarter memory, and the unit's wires crossed the channel.
+- Clock latency (a routed minimum of 0.126 ns against 1.84 ns after the tree). The report counted an antenna diode on the clk root net as a register. No register is at fault.
+- Spare flops (310). Every group carried two flops whether or not a register needed them.
+
+Fixes
+~~~~~
+
+- The chains are stitched by clock-gate subtree within their slabs (section "Test"), which leaves 282 crossings at the stitch.
+- The channels between the macro columns are placement blockages, and the edge sampler has a fence in the court's north-east corner (section "Floorplan").
+- The clock report counts only register clock pins as registers, lists the diodes and the macros' test clock pins apart, and fails on any other load.
+- A group keeps its flops only where a register of their clock domain needs them (section "Spare cells", review item H1).
+
+Each change was judged over the layout and three one-site moves, ``SITE_MOVE`` in ``flow/flow.mk`` moving one register by whole sites before the placement repairs, against the same four runs of release 1.6 (review item H2), and kept only when its range cleared release 1.6's (``runs/2026-12-25-layout-trials-1.7.rst``). A fence for the whole court and one for the memory test engine made the overflow worse and were dropped. The target of 90 edges was not reached: the kept layout and its moves give 127 to 393 edges, all with free tracks, and the release routes with them (review item H4). The power target is release 1.6's 29.52 mW less the spare rows' saving, so the block outside the spare rows must stay at or below release 1.6's 26.63 mW (review item H3).

@@ -516,3 +516,33 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      -
      -
      - ``2026-12-25-mutant-draws-1.6.rst``
+   * - release 1.5 and 1.6 spread, three one-site moves each
+     - 7d6d45c, f16a5bb with ``SITE_MOVE``
+     - global route
+     - -0.14 to +0.25 (flow)
+     -
+     - +0.10 (flow)
+     - 90 to 210 and 834 to 1,013 edges over adjusted capacity
+     -
+     -
+     - ``2026-12-25-layout-figures-1.6.rst``
+   * - release 1.7 trials 1 to 5, layout and three one-site moves each
+     - d558c52 and later, trial files named in the record
+     - global route (trial 4 detailed route)
+     - -0.19 to +0.36 (flow)
+     -
+     - +0.10 (flow)
+     - 127 to 1,788 edges over adjusted capacity, all with free tracks
+     - 0 (router, trial 4)
+     -
+     - ``2026-12-25-layout-trials-1.7.rst``
+   * - release 1.7, from-empty release run
+     - 67525dc
+     - from empty: whole sign-off, SIGNOFF PASS
+     - +0.332
+     - 0.00
+     - +0.103
+     - 127 edges over adjusted capacity, all with free tracks
+     - 0
+     - 1,901,128
+     - ``2026-12-25-release-1.7.rst``
