@@ -4,12 +4,13 @@ Boxthorn-FRE is the fiducial registration engine of the placement machine's boar
 
 ![routed block](runs/routed.png)
 
-The picture shows release 1.6's routed block: macro rows S, M and T, the court between rows S and M, and the fit cluster in the north-east. `runs/spares.png` marks its 155 spare-cell groups (red on clk, purple on pclk) over the cells of u_fit (orange), u_regs (blue) and u_ctrl (green). `runs/placed.png` and `runs/congestion.png` show the placement and the routing density. `runs/eco2_cells.png` and `runs/eco1_cells.png` show where the ECOs of releases 1.4 and 1.2 worked on their own bases.
+The picture shows release 1.7's routed block: macro rows S, M and T, the court between rows S and M with the edge sampler's fence in its north-east corner, and the fit cluster in the north-east. `runs/spares.png` marks its 169 spare-cell groups (red on clk, purple on pclk) over the cells of u_fit (orange), u_regs (blue) and u_ctrl (green), and `runs/overflow.png` the gcell edges over the adjusted capacity after global route. `runs/placed.png` and `runs/congestion.png` show the placement and the routing density. `runs/eco2_cells.png` and `runs/eco1_cells.png` show where the ECOs of releases 1.4 and 1.2 worked on their own bases.
 
 ## Status
 
 | release | commit | what changed | cells | power | setup, hold | run |
 |---|---|---|---|---|---|---|
+| 1.7 | 67525dc | the layout's open figures traced to their causes: scan chains stitched by clock-gate subtree, the channels between the macro columns blocked to cells, a fence for the edge sampler, spare flops only where a register of their clock needs them; same function, RTL, pins, outline and abstract | 56,380 synthesized, 2,476 spares | 27.42 mW at 140 MHz | +0.332 ns, +0.103 ns | `runs/2026-12-25-release-1.7.rst` |
 | 1.6 | f16a5bb | power recovery at 140 MHz: 48 more clock gates on idle units, held register groups and memory read data, the gates at their registers, spare groups within their reach bounds; same function, pins, outline and abstract | 56,380 synthesized, 2,480 spares | 29.52 mW at 140 MHz | +0.287 ns, +0.106 ns | `runs/2026-12-25-release-1.6.rst` |
 | 1.5 | 7d6d45c | 140 MHz grade (7.142 ns): ECO 2 merged, re-implemented from synthesis with early macro clocks, same outline, pins and abstract | 57,761 synthesized, 752 spares | 46.71 mW at 140 MHz | +0.162 ns, +0.098 ns | `runs/2026-12-25-release-1.5.rst` |
 | 1.4 | 08303d9 | 120 MHz part (8.333 ns): STATUS bit 4 SCORE_FAILED, a metal-only ECO on release 1.3's spare cells, base layers unchanged | 9 spares used, none added, removed, moved or resized | 40.26 mW | +0.362 ns, +0.113 ns | `runs/2026-12-25-release-1.4.rst` |
@@ -18,7 +19,9 @@ The picture shows release 1.6's routed block: macro rows S, M and T, the court b
 | 1.1 | 4d20c07 | score unit at the rate of LANES, designed scan_en tree, fit region at 40%, same outline, pins and abstract | 57,050 | 38.81 mW | +0.453 ns, +0.110 ns | `runs/2026-12-24-release-1.1.rst` |
 | 1.0 | f6c3e99 | first signed-off block | 58,853 | 40.74 mW | +0.526 ns, +0.117 ns | `runs/2026-12-24-release.rst` |
 
-**Release 1.6** is commit f16a5bb, the 140 MHz grade at lower power. Release 1.5's function, clock, ports, outline, pin file, supply pins, macro places and abstract stay. The idle units (edge sampler, fit control, ingest, memory test), the correlator's shared registers and the score unit get unit clock gates opened by their busy state or the registered start from fre_ctrl, and held register groups (configuration words, result beats, the correlator's buffers and window, the score unit's data, each memory's read-data register) get gates of their load enables. Each gate is placed at its registers before the clock tree, and the spare groups are topped up on the placement until they meet their reach bounds (`doc/plan.rst`, "Release 1.6"). Where the power went in release 1.5 is `runs/2026-12-25-power-1.5.rst`, and the trials are `runs/2026-12-25-power-trials.rst` and `runs/2026-12-25-spares-legalized.rst`. At that commit a from-empty `make signoff SIGNOFF_ARGS=--record`, in a new clone beside the locked limits, rebuilt synthesis to GDS and the views, passed every own check and gave **SIGNOFF PASS** for `fre` (30 passed) in 99 minutes, beside a CI run and five mutant draws (`runs/2026-12-25-release-1.6.rst`). The targets below are release 1.6's figures from that run, at the clock named in each row.
+**Release 1.7** is commit 67525dc. It keeps release 1.6's function, RTL, clock, ports, outline, pin file, supply pins, macro places and abstract, and traces four figures of release 1.6's layout to their causes (`runs/2026-12-25-layout-figures-1.6.rst`): the hold cells padded shift hops between clock-gate subtrees, the global-route overflow lay in the channel between the macro columns of rows M and T that the edge sampler's wires had filled, the routed clock report's 0.1 ns minimum was an antenna diode, and every spare group carried flops. The chains are now stitched by clock-gate subtree, the channels are placement blockages, the edge sampler has a fence in the court, the clock report counts register clock pins alone, and a spare group keeps flops only where a register of their clock domain needs them (`doc/plan.rst`, "Release 1.7"; the trials are `runs/2026-12-25-layout-trials-1.7.rst`). The hold cells fell from 11,739 to 4,583 um² and the spare flops from 310 to 110. The overflow fell from 834 to 127 edges but stays above its target of 90. At that commit a from-empty `make signoff SIGNOFF_ARGS=--record`, in a new clone beside the locked limits, rebuilt synthesis to GDS and the views, passed every own check and gave **SIGNOFF PASS** for `fre` (30 passed) in 113 minutes, and `signoff run --release` on the same build gave **SIGNOFF PASS** under the release bars as well (31 passed, the record check included) (`runs/2026-12-25-release-1.7.rst`). The targets below are release 1.7's figures from that run.
+
+**Release 1.6** is commit f16a5bb, the 140 MHz grade at lower power. Release 1.5's function, clock, ports, outline, pin file, supply pins, macro places and abstract stay. The idle units (edge sampler, fit control, ingest, memory test), the correlator's shared registers and the score unit get unit clock gates opened by their busy state or the registered start from fre_ctrl, and held register groups (configuration words, result beats, the correlator's buffers and window, the score unit's data, each memory's read-data register) get gates of their load enables. Each gate is placed at its registers before the clock tree, and the spare groups are topped up on the placement until they meet their reach bounds (`doc/plan.rst`, "Release 1.6"). Where the power went in release 1.5 is `runs/2026-12-25-power-1.5.rst`, and the trials are `runs/2026-12-25-power-trials.rst` and `runs/2026-12-25-spares-legalized.rst`. At that commit a from-empty `make signoff SIGNOFF_ARGS=--record`, in a new clone beside the locked limits, rebuilt synthesis to GDS and the views, passed every own check and gave **SIGNOFF PASS** for `fre` (30 passed) in 99 minutes, beside a CI run and five mutant draws (`runs/2026-12-25-release-1.6.rst`). 
 
 **Release 1.5** is commit 7d6d45c, the 140 MHz grade. It merges release 1.4's SCORE_FAILED into the RTL, model, cases, design description and testbench, and re-implements the block from synthesis at 7.142 ns on release 1.0's outline, pin file, supply pins and macro places (`doc/plan.rst`, "Release 1.5"). Each macro is clocked early from an earlier point of the clock tree, and the routed repair extracts at the sign-off's slow corner; the trial that found both is `runs/2026-12-25-trial-140mhz.rst`. The bridge now ends an APB access only when its handshake with the core is idle, so an access takes 8 to 10 pclk cycles. At that commit a from-empty `make signoff SIGNOFF_ARGS=--record`, in a new clone beside the locked limits, rebuilt synthesis to GDS and the views, passed every own check and gave **SIGNOFF PASS** for `fre` (30 passed) in 94 minutes, beside a CI run and five mutant draws (`runs/2026-12-25-release-1.5.rst`).
 
@@ -34,48 +37,50 @@ An earlier release's sign-off is its recorded run at its commit, beside the limi
 
 Every release keeps release 1.0's outline, pin file, supply pins and macro places, because the frame-buffer block and the chip floorplan were built against them. The sign-off holds the pin file and the abstract's outline, pins and obstructions equal to the committed copies of release 1.0's (`views/`).
 
-Each figure below was measured at the clk period in its fourth column: 7.142 ns for release 1.6, 8.333 ns for release 1.4's rows.
+Each figure below was measured at the clk period in its fourth column: 7.142 ns for release 1.7, 8.333 ns for release 1.4's rows.
 
 | target | specification | measured | clk | source |
 |---|---|---|---|---|
 | cycles from a region's first beat to its fiducial beat | at most 20,000 (budget 17,843) | 17,142 (122 us) | 7.142 ns | bench workload, sign-off goal |
 | coarse passes of a search | exactly 72 cycles apart at seven lanes | every pair in the +pins runs | 7.142 ns | `tb/fre_pace.sv` |
-| core clock at the slow corner, OCV 5%, uncertainty 0.25 ns setup and 0.05 ns hold | 7.142 ns (140 MHz) | setup slack +0.287 ns, a macro read of u_bank0 (release 1.5: +0.162 ns) | 7.142 ns | sign-off |
-| hold at the slow, typical and fast corners | met | hold slack +0.106 ns at the fast corner, in both modes +0.106 ns or more (release 1.5: +0.098 ns) | 7.142 ns | sign-off |
+| core clock at the slow corner, OCV 5%, uncertainty 0.25 ns setup and 0.05 ns hold | 7.142 ns (140 MHz) | setup slack +0.332 ns, a macro read of u_coarse_tmpl (release 1.6: +0.287 ns) | 7.142 ns | sign-off |
+| hold at the slow, typical and fast corners | met | hold slack +0.103 ns at the fast corner, u_regs' template data into u_fine_tmpl, in both modes +0.103 ns or more (release 1.6: +0.106 ns) | 7.142 ns | sign-off |
 | APB clock, scan shift | 20 ns, 40 ns | met in both modes, scan_en timed as a tester input in shift | 7.142 ns | sign-off |
 | die outline, fixed at release 1.0 | 3,494,000 to 3,497,000 um² | 3,495,361 um² (2,364.96 x 1,477.98 um) | | sign-off goal, floorplan check |
 | die aspect (width / height) | 1.59 to 1.61 | 1.6001 | | sign-off goal |
-| synthesized cells, spares and macros | at most 56% of the core (the outline's 52.11% stays its record) | 52.676% (51.522% without the spares) | 7.142 ns | floorplan stage and check |
-| every placed cell of the routed design and the macros | at most 59% of the core | 55.778% (release 1.5: 54.946%) | 7.142 ns | routed check |
+| synthesized cells, spares and macros | at most 56% of the core (the outline's 52.11% stays its record) | 52.348% (51.522% without the spares) | 7.142 ns | floorplan stage and check |
+| every placed cell of the routed design and the macros | at most 59% of the core | 55.713% (release 1.6: 55.778%) | 7.142 ns | routed check |
 | size | planned 33,000 cells, at most 66,000 | 56,380 synthesized cells at LANES = 7 (release 1.5: 57,761) | 7.142 ns | sign-off |
-| power, typical corner, workload | release 1.6's own target: at most 42.0 mW, 10% below release 1.5 (not a locked limit) | 29.52 mW, 14,535 nJ over the job (release 1.5: 46.71 mW, 22,996 nJ) | 7.142 ns | sign-off |
-| static IR drop per rail | at most 3% | VDD 0.07%, VSS 0.04% | 7.142 ns | sign-off |
+| power, typical corner, workload | release 1.7's own target: at most 29.52 mW less the spare rows' saving, the block outside the spare rows at most release 1.6's 26.63 mW (not a locked limit) | 27.42 mW, 13,501 nJ over the job; spare rows 1.17 mW (release 1.6: 2.88 mW), the rest 26.26 mW (release 1.6: 29.52 mW, 14,535 nJ) | 7.142 ns | sign-off, `make power_breakdown` |
+| static IR drop per rail | at most 3% | VDD 0.06%, VSS 0.04% | 7.142 ns | sign-off |
 | register-file read and bypass | one cycle, address register to operand register | one cycle, every endpoint meets setup | 7.142 ns | sign-off |
-| register file within 450 um of its operand flops | every entry flop | 325.8 um at worst, routed | | `scripts/check_regfile_distance.py` |
-| macros clocked early | each by what its read needs | 0.07 to 0.74 ns ahead of the capture registers; no macro or capture register on a port path | 7.142 ns | `build/flow/macro_clocks.rpt`, `make macro_port_check_routed` |
-| clock gates | every new gate's enable low in its unit's idle cycles (`doc/plan.rst`, "Clock gates") | 48 new gates (120 in all), each checked on the workload and each seen failing with its enable forced high | 7.142 ns | `make gate_bench gate_bench_selftest` |
-| clk tree | built through the gates, each gate at its registers | 1,519 buffers, insertion 1.84 to 2.02 ns at slow after the tree (release 1.5: 1,305 buffers, 1.64 to 1.85 ns) | 7.142 ns | `make clock_report` |
-| scan chains, clk chains balanced within 10% | 8 chains | 1,098 to 1,100 on clk, 92 on pclk, spare flops included, all shift | | floorplan check, scan shift simulation |
-| scan_en tree | kept out of repair, hold met by its own delay | 1,145 buffers, 5 to 7 levels, 2.92 to 8.10 ns at slow, hold +0.97 ns at fast | | `make scan_enable_report` |
-| spare cells | groups of 12 cells and 3 tie cells, every logic cell within 200 um of a group (120 um in u_fit, u_regs, u_ctrl) | 155 groups, 2,480 cells, 39,373 um²; reach 186.5 um and 116.4 um, routed (release 1.5: 338.5 um and 234.8 um with 47 groups) | | `scripts/check_spares.py` |
+| register file within 450 um of its operand flops | every entry flop | 326.8 um at worst, routed | | `scripts/check_regfile_distance.py` |
+| macros clocked early | each by what its read needs | 0.11 to 1.19 ns ahead of the capture registers at the tree step; no macro or capture register on a port path | 7.142 ns | `build/flow/macro_clocks.rpt`, `make macro_port_check_routed` |
+| clock gates | every gate of release 1.6 with its enable low in its unit's idle cycles (`doc/plan.rst`, "Clock gates") | 48 gates of release 1.6 (120 in all), each checked on the workload and each seen failing with its enable forced high | 7.142 ns | `make gate_bench gate_bench_selftest` |
+| clk tree | built through the gates, each gate at its registers; every register clock pin counted, other loads apart | 1,541 buffers, register latency 2.01 to 2.21 ns at slow after the tree and 1.91 to 2.18 ns routed, 7,488 registers (release 1.6: 1,519 buffers, 1.84 to 2.02 ns and 1.83 to 2.06 ns); the macros' seven test clock pins listed apart | 7.142 ns | `make clock_report` |
+| scan chains, clk chains balanced within 10% | 8 chains | 1,069 to 1,070 on clk, 96 on pclk, spare flops included, all shift; 282 hops between clock-gate subtrees at the stitch (release 1.6: 3,551) | | floorplan check, scan shift simulation |
+| scan_en tree | kept out of repair, hold met by its own delay | 1,110 buffers, 5 to 6 levels, hold +0.97 ns at fast | | `make scan_enable_report` |
+| spare cells | groups of 12 cells and 3 tie cells, every logic cell within 200 um of a group (120 um in u_fit, u_regs, u_ctrl); every clk register within 300 um of a clk spare flop (200 um in those units), every pclk register within 200 um of a pclk spare flop | 169 groups, 2,476 cells, 28,450 um², 110 flops (104 clk, 6 pclk) in 55 groups; reach 185.8 um and 101.5 um placed, flops 178.4 um (clk) and 178.5 um (pclk) (release 1.6: 155 groups, 310 flops) | | `scripts/check_spares.py` |
 | results bit-exact to the model | every beat | every beat of 12 bench runs, on the RTL and the synthesized and routed netlists | 7.142 ns | sign-off bench and gate simulation |
 | routed netlist equal to the RTL | proved | proved in functional mode, every register and output, spare flops unread | | `make equiv_routed` |
 | coverage of lines and branches | at least 90% | 99.5% lines, 98.9% branches | 7.142 ns | sign-off |
-| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (default draw); seeds 1 to 5 at f16a5bb: 26, 27, 26, 29 and 27 of 30 and 18, 19, 16, 18 and 18 of 20, every draw at or above both bars (`runs/2026-12-25-mutant-draws-1.6.rst`) | 7.142 ns | sign-off |
-| DRC and LVS | clean | clean (main and extra rules; SRAMs are the kit's black boxes), antenna clean | | sign-off |
-| hand-off views | agree with sign-off | every port within 6.1 ps of the routed design at both corners (tolerance 10 ps) | 7.142 ns | `make views` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (default draw); seeds 1 to 5 at 412932e: 26, 27, 26, 29 and 27 of 30 and 18, 19, 16, 18 and 18 of 20, every draw at or above both bars and equal to release 1.6's (`runs/2026-12-25-release-1.7.rst`, `runs/2026-12-25-mutant-draws-1.6.rst`) | 7.142 ns | sign-off |
+| DRC and LVS | clean | clean (main rules; the sign-off runs the extra rules only below 10,000 cells; SRAMs are the kit's black boxes), antenna clean | | sign-off |
+| hand-off views | agree with sign-off | every port within 4.3 ps of the routed design at both corners (tolerance 10 ps) | 7.142 ns | `make views` |
 | release 1.4: cells of release 1.3 | none added, removed, moved or resized; at most 200 nets rerouted | none added, removed, moved or resized; 23 nets rerouted | 8.333 ns | release 1.4 run |
 | release 1.4: new paths | setup and hold met at every corner in both modes | worst setup +1.287 ns, worst hold +0.283 ns | 8.333 ns | release 1.4 run |
 
-The block is flat, so there is no flat timing across a hierarchy to check. The SDC sets no clock-path slew limit, so no own clock-slew measurement is needed. The sign-off's clocks check reads 70 ps of slew at the clock pins against its 150 ps (release 1.5: 74 ps).
+The block is flat, so there is no flat timing across a hierarchy to check. The SDC sets no clock-path slew limit, so no own clock-slew measurement is needed. The sign-off's clocks check reads 70 ps of slew at the clock pins against its 150 ps (release 1.6: 70 ps).
 
 ### Open
 
-- The spare flops stay on the ungated clock tree. A flop behind a clock gate with its enable tied low is an unclocked endpoint for the timing and for the sign-off's constraint check, which failed on 141 unconstrained endpoints in both modes in the trial, so the plan's fallback holds. The 310 spare flops take 1.87 mW, and the clk leaves that drive them 1.02 mW, of the 29.52 mW.
+- Global route still shows 127 gcell edges over the adjusted capacity at release 1.7, against the target of 90 (release 1.6: 834, release 1.5: 90). Four changes were tried over the layout and three one-site moves each (`runs/2026-12-25-layout-trials-1.7.rst`): a fence for the whole court (1,374 to 1,788 edges), the channels between the macro columns blocked (113 to 940), with the edge sampler's fence as well (127 to 393, kept) and with a fence for the memory test engine (1,260 to 1,427). What holds the figure is the channel between rows M and T, which every wire between the court and the north band takes unless it goes round the rows and which was at its capacity in release 1.5 too, and the fit cluster's register-file slices (50 of the 127 edges). Every edge has free tracks, and the layout goes to detailed routing with them, against the rule of at most 90 (review item H4). Detailed routing and DRC are clean.
+- The spare flops stay on the ungated clock tree. A flop behind a clock gate with its enable tied low is an unclocked endpoint for the timing and for the sign-off's constraint check, which failed on 141 unconstrained endpoints in both modes in release 1.6's trial. The 110 spare flops take 0.64 mW, and the clk leaves that drive them 0.53 mW, of the 27.42 mW.
+- The clk insertion after the tree grew from 1.84 to 2.02 ns at release 1.6 to 2.01 to 2.21 ns, with the channels blocked and the edge sampler fenced; the routed timing classes all gained slack, and the cause of the longer insertion was not traced.
+- The hold cells that remain (4,583 um²) are mostly functional: u_corr into u_score (1,045 um², a capture skew of 0.04 to 0.06 ns), the pixel ports into u_ingest (929 um², the port's early arrival against the ingest registers' clock) and u_ingest into the quarter memory (891 um²). `make hold_report` names every group.
 - Seven of the 48 gate checks restate the gate's own enable (u_edge's centre gate, u_fit's setup gate and the ALU's result gate, the two result-beat gates, and nearly so the u_regs words and the memories' read-data gates), so they see an enable stuck high but not a rule that is wrong in the same way as the enable. The workload aborts no search, raises no framing or mark error, never stalls res_ready and runs no memory test, so the gate bench never sees those gates busy there.
-- Global route reports 730 to 870 gcell edges over the adjusted capacity on every layout of the clock-gated netlist, against 90 for release 1.5. Every such edge has free tracks, detailed routing ends without a violation and DRC passes, and the congestion map's densest spots lie in the fit cluster. The cause was not traced.
-- The power estimate at the clock-tree stage (`make power_estimate`) read the sequential group 1.685 times below the sign-off on release 1.5, so its figures are used only as differences between layouts. The clock report's minimum register latency after routing (about 0.1 ns, against 1.84 ns after the tree) comes from a pin that was not identified, and is not used.
-- The mutant draws with seeds 1 to 5 at release 1.6 meet both bars with every bench counted, but with the design's own bench alone, which `signoff run --release` counts, only seed 4 reaches 26 of 30 (seeds 1, 2, 3 and 5 reach 22, 24, 24 and 25). The clock-gate enables stuck at 1 and the gate clocked on the wrong edge that survive are each caught by `make gate_bench` on a copy of the RTL with that mutation. The other survivors change nothing that a run was found to show, each with its reason in `runs/2026-12-25-mutant-draws-1.6.rst`, except seed 2's mutant 16: it drops A_BIST_EN a cycle before A_BIST_MEN, which the MBIST run would show at the macro pins, and no bench checks that rule yet.
+- The power estimate at the clock-tree stage (`make power_estimate`) read the sequential group 1.685 times below the sign-off on release 1.5, so its figures are used only as differences between layouts.
+- The mutant draws with seeds 1 to 5 at release 1.6, and again at release 1.7, whose RTL and benches are release 1.6's, meet both bars with every bench counted, but with the design's own bench alone, which `signoff run --release` counts, only seed 4 reaches 26 of 30 (seeds 1, 2, 3 and 5 reach 22, 24, 24 and 25). The clock-gate enables stuck at 1 and the gate clocked on the wrong edge that survive are each caught by `make gate_bench` on a copy of the RTL with that mutation. The other survivors change nothing that a run was found to show, each with its reason in `runs/2026-12-25-mutant-draws-1.6.rst`, except seed 2's mutant 16: it drops A_BIST_EN a cycle before A_BIST_MEN, which the MBIST run would show at the macro pins, and no bench checks that rule yet.
 - `+test=resets` of the locked testbench fails in the project's four-state simulator ("first write after rst_n answered PSLVERR but took effect") and passes in Verilator, where the sign-off runs it. The run reads two fine template words that it never wrote; the SRAM model returns X for them in four states, and the bench's `!=` and `==` compares turn that X into a failure. The write itself is refused, and no RTL register is involved. This is a fault of the locked testbench (`runs/2026-12-25-release-1.5.rst`, "Carried test items").
 - An APB access takes 8 to 10 pclk cycles from release 1.5 (5 to 8 before), because the bridge answers only once its handshake with the core is idle. Without that the locked bench's MBIST sweep failed at 7.142 ns. `doc/interface.rst` states the new length.
 - The SCORE_MIN bench's `idle_units` run, which probes the edge sampler's and the fit's start handshakes, runs from make (`make score_bench`, in CI and before sign-off) and not in the sign-off command, because the sign-off's mutant runs flatten the modules that its probes bind into. Its other runs are an extra bench of the sign-off.
@@ -115,9 +120,9 @@ The project needs the installed tools listed in `tools/README.rst`, OpenROAD, KL
 - `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) at `fre` beside the flow through placement, which is held to the floorplan and scan targets and the area budget, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro, an open supply pin or a macro or capture register on a port path, and is followed by the spare check, the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the SCORE_MIN bench with the runs that answer the seed 1 to 5 mutant draws, the request-guard bench, the clock-gate idle bench, the search unit bench at 7 to 12 lanes, the ECO tools' tap proof and used-spares check on the placed layout, and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail, and so do the GDS fingerprint's compare and mask list. It took 19.1 minutes alone in a clean clone with an empty HOME at fabcac9, and 20.2 minutes at f16a5bb beside the release run on the same machine.
 - `make bench` runs the testbench alone.
 - `make place` runs synthesis to detailed placement, the spare cells' stage included. Each stage saves a database under `build/flow/` and is redone only when the content of its inputs changes.
-- `make signoff` rebuilds the layout to GDS and the views, writes the GDS fingerprint, runs the project's own checks (floorplan and scan targets, routed area budget, register-file distance, macro port paths, the spare check on the routed layout, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check, SCORE_MIN bench, clock-gate idle bench, and the ECO tools' tap proof and used-spares check on the routed layout) and then the whole sign-off command at `fre`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it took 99 minutes at f16a5bb, most of it the sign-off's DRC, beside other runs on the same machine.
+- `make signoff` rebuilds the layout to GDS and the views, writes the GDS fingerprint, runs the project's own checks (floorplan and scan targets, routed area budget, register-file distance, macro port paths, the spare check on the routed layout, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check, SCORE_MIN bench, clock-gate idle bench, and the ECO tools' tap proof and used-spares check on the routed layout) and then the whole sign-off command at `fre`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it took 113 minutes at 67525dc, most of it the sign-off's DRC, beside other runs on the same machine.
 - `make timing_classes` sorts every endpoint within 1.5 ns of failing at placement, after the clock tree and after routing by class, and `make unit_area` gives the routed cells and area by unit. `build/flow/macro_clocks.rpt` gives each macro's early clock.
-- `make spare_check` and `make spare_check_routed` check the spare groups of the placed and the routed layout, and `make spare_check_selftest` sees the check fail on five broken layouts, among them a removed group that breaks the 200 um or 120 um bound.
+- `make spare_check` and `make spare_check_routed` check the spare groups of the placed and the routed layout, and `make spare_check_selftest` sees the check fail on eight broken layouts, among them a removed group that breaks the 200 um or 120 um bound, a clk group without the flops that a register needs and a layout without pclk spare flops.
 - `make score_bench` runs the SCORE_MIN bench in Verilator and in the simulator, and `make score_bench_selftest` sees each of its runs fail on a copy of the RTL with one line changed.
 - `make ECO=NAME eco_gds` and its companions build an ECO from `eco/NAME/` on the release's routed database, ordinary or metal-only, and `make fingerprint` prints the GDS fingerprint that a metal-only ECO must keep (`doc/plan.rst`, "ECO procedure"). `make tap_proof_routed`, `spare_used_routed` and their self-tests try the tap proof and the used-spares check on the release's own layout (`tests/eco/`). Release 1.4's ECO 2 is built from its own commit, 08303d9.
 - `make guard_bench` runs the request-guard bench, and `make guard_bench_selftest` sees it fail on three removals of the guard.
@@ -127,6 +132,7 @@ The project needs the installed tools listed in `tools/README.rst`, OpenROAD, KL
 - `make fetch_selftest` runs the pin-level workload on a copy of the RTL whose fine passes read the region banks at every fetch step, and passes only when the bench fails on a fine-pass bank read. It runs outside CI.
 - `make gate_bench` runs the locked workload with an idle check bound to every clock gate added since release 1.5, and `make gate_bench_selftest` forces each gate's enable high in the same build (`+gate_force=NAME`) and sees its check fail.
 - `make duty` measures each unit's work and each clock gate's enable over the workload's job window, `make power_breakdown` splits a sign-off run's power by group and unit, and `make clock_report` and `make power_estimate` give the clk tree's cells, latency and power and an estimate of the block's power at the clock-tree stage with the measured duties. They run outside CI.
+- `make layout_reports` gives the figures of the run records: `make hold_report` traces every hold cell to the path that it pads and groups them by units, endpoint, mode, corner and clock arrivals, `make overflow_report` gives the global-route edges over the adjusted capacity by layer, area and tile with the nets on the worst of them and a map, and `make clock_report` and `make timing_classes` as above. Each report has a self-test that runs before sign-off. `SITE_MOVE="INSTANCE SITES"` moves one cell by whole sites before placement repair, for measuring the flow's spread.
 - `make pictures` renews the pictures under `runs/`.
 
 Only a SIGNOFF PASS of `make signoff` signs the block off.
