@@ -465,6 +465,11 @@ They equal release 1.6's draws (``runs/2026-12-25-mutant-draws-1.6.rst``), where
 
 The own checks of ``make signoff`` all passed: the floorplan and scan targets with the channels blocked and the edge sampler in its fence, the routed area budget, the register-file distance, the macro port paths, the spare check on the routed layout, the equivalence proof of the routed netlist against the RTL, the scan shift simulation through the eight new chains, the four-state reset check, the SCORE_MIN bench, the clock-gate idle bench and its self-test, the tap proof and used-spares check on the routed layout, and the self-tests of the clock, overflow and hold reports.
 
+CI
+--
+
+``.ci/run`` (``make ci``) passed in a clean clone with an empty HOME: 18.3 minutes alone at f3c808a, whose code is the release's, and 23.7 minutes at 412932e beside the release run and other checks. Nothing slow was added to it: the new self-tests of the layout reports run with the sign-off's own checks.
+
 Not run
 -------
 

@@ -86,7 +86,7 @@ The block is flat, so there is no flat timing across a hierarchy to check. The S
 - The SCORE_MIN bench's `idle_units` run, which probes the edge sampler's and the fit's start handshakes, runs from make (`make score_bench`, in CI and before sign-off) and not in the sign-off command, because the sign-off's mutant runs flatten the modules that its probes bind into. Its other runs are an extra bench of the sign-off.
 - The request guard of `fre_regs`, which refuses an APB request raised before a core reset, is reached by no legal stimulus. `tests/guard/fre_guard_tb.sv` drives shorter rst_n pulses, labelled as outside the interface, and reaches the guard for pulses up to 59.5 ns (at every phase up to 38.5 ns, against the 80 ns minimum). It fails on three removals of the guard (`make guard_bench_selftest`) and runs in CI, before sign-off and as an extra bench of the sign-off. In 1,175 of its points, all with pulses of 18.0 ns or less, a write is answered with PSLVERR and still performed; the bench counts that case outside the interface and does not fail on it.
 - The four-state reset check sees a lost SCORE_MIN reset only through the X check of SCORE_MIN's read data, because an unknown score compare takes the passing branch in the RTL.
-- The sign-off's `rtl` check compares the routed netlist with the RTL register by register. It rests 854 of 24,198 compare points at release 1.6 (lane accumulator bits) on random runs, which it passes with a note. That is the sign-off's own verdict and is left as it is. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full in functional mode, and the sign-off's `equiv` check proves the routed netlist equal to the synthesized one.
+- The sign-off's `rtl` check compares the routed netlist with the RTL register by register. It rests 854 of 24,198 compare points at release 1.7 (lane accumulator bits) on random runs, which it passes with a note. That is the sign-off's own verdict and is left as it is. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full in functional mode, and the sign-off's `equiv` check proves the routed netlist equal to the synthesized one.
 - The density rules were not run, and the block ships without metal fill. The locked limits hold no density deck, because the chip's fill and its density check cover the block (`doc/integration.rst`).
 - The IR drop treats every TopMetal1 pin shape as an ideal supply, so it leaves out the chip's bumps and TopMetal2 grid.
 - Three of the 30 mutants of the default draw (one of the 20 in control) are caught only by the extra benches, which the sign-off counts but leaves out under `signoff run --release`.
@@ -117,7 +117,7 @@ No check of the sign-off fails, so `tb/pending` is empty and there is no `signof
 
 The project needs the installed tools listed in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 and the sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 PDK is read from `$PDK_ROOT`.
 
-- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) at `fre` beside the flow through placement, which is held to the floorplan and scan targets and the area budget, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro, an open supply pin or a macro or capture register on a port path, and is followed by the spare check, the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the SCORE_MIN bench with the runs that answer the seed 1 to 5 mutant draws, the request-guard bench, the clock-gate idle bench, the search unit bench at 7 to 12 lanes, the ECO tools' tap proof and used-spares check on the placed layout, and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail, and so do the GDS fingerprint's compare and mask list. It took 19.1 minutes alone in a clean clone with an empty HOME at fabcac9, and 20.2 minutes at f16a5bb beside the release run on the same machine.
+- `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) at `fre` beside the flow through placement, which is held to the floorplan and scan targets and the area budget, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro, an open supply pin or a macro or capture register on a port path, and is followed by the spare check, the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the SCORE_MIN bench with the runs that answer the seed 1 to 5 mutant draws, the request-guard bench, the clock-gate idle bench, the search unit bench at 7 to 12 lanes, the ECO tools' tap proof and used-spares check on the placed layout, and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail, and so do the GDS fingerprint's compare and mask list. It took 18.3 minutes alone in a clean clone with an empty HOME at f3c808a (release 1.7's code), and 23.7 minutes at 412932e beside the release run and other checks on the same machine.
 - `make bench` runs the testbench alone.
 - `make place` runs synthesis to detailed placement, the spare cells' stage included. Each stage saves a database under `build/flow/` and is redone only when the content of its inputs changes.
 - `make signoff` rebuilds the layout to GDS and the views, writes the GDS fingerprint, runs the project's own checks (floorplan and scan targets, routed area budget, register-file distance, macro port paths, the spare check on the routed layout, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check, SCORE_MIN bench, clock-gate idle bench, and the ECO tools' tap proof and used-spares check on the routed layout) and then the whole sign-off command at `fre`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it took 113 minutes at 67525dc, most of it the sign-off's DRC, beside other runs on the same machine.
