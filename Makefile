@@ -29,6 +29,7 @@ include tests/score/score.mk
 include tests/guard/guard.mk
 include tests/power/power.mk
 include tests/gates/gates.mk
+include tests/trace/trace.mk
 
 # FUNCTION
 bench:
@@ -45,7 +46,7 @@ ci-layout: place_check floorplan_check_selftest macro_port_check macro_port_chec
     spare_check spare_check_selftest fingerprint_selftest fingerprint_metal_selftest spare_used_placed_selftest
 	$(MAKE) equiv scan_sim scan_sim_selftest xcheck xcheck_selftest search_lanes search_lanes_selftest \
 	    score_bench score_bench_selftest guard_bench guard_bench_selftest draws_selftest \
-	    xcheck_verilator gate_bench gate_bench_selftest
+	    xcheck_verilator gate_bench gate_bench_selftest workload_trace_selftest
 	$(MAKE) -j 2 CHECK_THREADS=2 tap_proof_placed tap_proof_placed_selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_spares_reach.def --out build/signoff/ci-early
 
@@ -75,7 +76,7 @@ route_check_selftest: $(FLOW_DIR)/route/final.def
 # layout reports of the run records must each fail on a broken input.
 signoff_checks: place_check route_check route_check_selftest macro_port_check_routed spare_check_routed equiv_routed scan_sim \
     xcheck score_bench tap_proof_routed tap_proof_routed_selftest spare_used_routed_selftest gate_bench gate_bench_selftest \
-    clock_report_selftest overflow_report_selftest hold_report_selftest
+    clock_report_selftest overflow_report_selftest hold_report_selftest workload_trace_selftest
 
 # LAYOUT REPORTS
 # The figures of the run records: hold cells by path, global-route overflow, the clk network and
