@@ -56,14 +56,19 @@ figure = "bench_region_cycles"
 max = 17843
 
 # MACROS
+# Every simulation takes the macros' own models, which behave as the kit's and check the
+# A_BIST_EN rule of the memory test at the macro pins.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/sram_1p_model.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/sram_1p_model.sv", "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/models/sram_1p_model.sv", "tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
 
 # POWER
 [power]

@@ -40,7 +40,7 @@ module fre_fetch_probe #(
 
 endmodule
 
-bind SRAM_1P_behavioral_bm_bist fre_fetch_probe #(.ADDRESS_BITS (P_ADDR_WIDTH)) u_fetch_probe (
+bind sram_1p_model fre_fetch_probe #(.ADDRESS_BITS (ADDRESS_BITS)) u_fetch_probe (
   .clk     (A_CLK),
   .men     (A_MEN),
   .wen     (A_WEN),

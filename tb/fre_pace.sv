@@ -137,7 +137,7 @@ module fre_pace_probe (
 
 endmodule
 
-bind SRAM_1P_behavioral_bm_bist fre_pace_probe u_pace_probe (
+bind sram_1p_model fre_pace_probe u_pace_probe (
   .clk     (A_CLK),
   .men     (A_MEN),
   .wen     (A_WEN),

@@ -26,19 +26,19 @@ module fre_macro_probe #(
     always @(fre_tb.stuck_macro)
       if (index >= 0 && fre_tb.stuck_macro == index && fre_tb.stuck_bit(index) == b) begin
         if (fre_tb.stuck_value(index))
-          force SRAM_1P_behavioral_bm_bist.A_DOUT[b] = 1'b1;
+          force sram_1p_model.A_DOUT[b] = 1'b1;
         else
-          force SRAM_1P_behavioral_bm_bist.A_DOUT[b] = 1'b0;
+          force sram_1p_model.A_DOUT[b] = 1'b0;
       end else begin
-        release SRAM_1P_behavioral_bm_bist.A_DOUT[b];
+        release sram_1p_model.A_DOUT[b];
       end
   end
 
 endmodule
 
-bind SRAM_1P_behavioral_bm_bist fre_macro_probe #(
-  .WIDTH        (P_DATA_WIDTH),
-  .ADDRESS_BITS (P_ADDR_WIDTH)
+bind sram_1p_model fre_macro_probe #(
+  .WIDTH        (WIDTH),
+  .ADDRESS_BITS (ADDRESS_BITS)
 ) u_bench_probe (
   .clk     (A_CLK),
   .men     (A_MEN),
