@@ -70,6 +70,13 @@ model = ["tb/models/sram_1p_model.sv", "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bis
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 model = ["tb/models/sram_1p_model.sv", "tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
 
+# FAULTS
+# A_BIST_EN falls one cycle early, with the memory test's last read at the macro pins. The
+# data of the test is unchanged, so only the macro models' A_BIST_EN rule sees it.
+[[fault]]
+patch = "tests/faults/early_bist_en.patch"
+fails = "bench:run/test=mbist"
+
 # POWER
 [power]
 workload = "test=workload"
