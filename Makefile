@@ -30,6 +30,7 @@ include tests/guard/guard.mk
 include tests/power/power.mk
 include tests/gates/gates.mk
 include tests/trace/trace.mk
+include tests/models/models.mk
 
 # FUNCTION
 bench:
