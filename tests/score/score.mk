@@ -11,9 +11,9 @@ VERILATOR_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j
 
 .PHONY: score_bench score_bench_selftest xcheck_verilator
 
-# $(1) log of a run
-bench_passed = grep -q "^BENCH PASS" $(1) && ! grep -q "^BENCH FAIL" $(1) \
-    || { tail -20 $(1); echo "no BENCH PASS in $(1)"; exit 1; }
+# $(1) log of a run. An $error of an SRAM model stops Verilator but not the simulator.
+bench_passed = grep -q "^BENCH PASS" $(1) && ! grep -q "^BENCH FAIL" $(1) && ! grep -q -E "^(\[[0-9]+\] )?(%Error|ERROR: )" $(1) \
+    || { tail -20 $(1); echo "no BENCH PASS in $(1), or an error"; exit 1; }
 
 score_bench: $(RTL_FILES) $(SCORE_BENCH) $(SCORE_KIT) $(wildcard tests/cases/*.hex) tests/mutants/tiled.hex
 	@mkdir -p $(SCORE_DIR)/verilator $(SCORE_DIR)/sim
