@@ -417,6 +417,14 @@ Verification
 
 The reference model (``model/``) is bit-exact for every output. ``model/gen_cases.py`` writes test images, templates and the expected result streams into ``tests/cases/``. The self-checking testbench ``tb/fre_tb.sv`` is written from this specification and checks every result beat at the ports, so that it runs on the netlists as on the RTL. Its runs are listed in ``doc/design_review.rst`` against the review's findings.
 
+Every simulation takes the macros' own models in ``tb/models``, named as the kit's, in place of the kit's models. They behave as the kit's at every pin and in four states, and they hold the memory test's A_BIST_EN rule of ``interface.rst`` at each macro's pins, because that is the one place inside the design that the RTL, gate-level and mutant runs all keep. A model judges the pins at each rising A_CLK edge from its second one on:
+
+- When A_BIST_EN differs from its value at the edge before, A_MEN and A_BIST_MEN must be low at both edges.
+- A fall of A_BIST_EN in a time step without an A_CLK edge is taken as a reset or scan entry, and A_MEN must then not change until the next edge and be low there. A_BIST_MEN is not judged, because scan entry leaves the test engine running.
+- A_BIST_EN must never rise in a time step without an A_CLK edge.
+
+The interface states no other rule that a macro can judge from its own pins (the scan rule needs scan_mode). Each break ends the run with $error. ``tests/faults/early_bist_en.patch`` drops A_BIST_EN one cycle early, with the last read of the test still at the macros, which leaves every output as it was and fails the mbist run. ``make model_compare`` runs every run of the bench with the kit's models and a renamed copy of the own models bound beside each of them, in Verilator and in the simulator, and requires A_DOUT to be equal, unknown bits included, at every falling clk edge. ``make model_compare_selftest`` gives the copy one inverted read data bit and requires both simulators to find it.
+
 The same bench runs a second time with ``+pins`` and ``tb/fre_probes.sv``, which binds probes into the SRAM models and the clock-gate cells. This pin-level bench holds u_quarter's reads and the lane gate enables to the rules under Correlator passes, requires every macro enable low in scan mode, and forces one stuck data output bit on each macro in turn for MBIST. It reaches inside the design, so it is an extra bench of the sign-off, run on the RTL alone, and it does not count at a release.
 
 ``tb/fre_score_tb.sv`` tests SCORE_MIN where the main bench does not reach. Its ``idle_units`` run probes the edge sampler's and the fit's start handshakes (``tb/fre_score_probes.sv``) and requires both to stay idle for a fiducial that failed on its score, while each passing fiducial of the same job starts them once. ``presetn_job`` pulses presetn about every 2,500 cycles through a job whose middle slot fails only at its SCORE_MIN of 0xC000, and requires SCORE_MIN and the results to come through unchanged. ``cut_write`` asserts rst_n at 185 points across a SCORE_MIN write and requires the reset value on the first read. The last two are an extra bench of the sign-off. ``idle_units`` binds into the units' modules, which the sign-off's mutant runs flatten away, so it runs from ``make score_bench`` alone. The four-state reset check (``tests/xcheck``) runs two whole jobs of SCORE_MIN's cases after its reset phases, up to the fiducial beats where SCORE_MIN is read. Each of these is seen failing on a copy of the RTL with one line changed (``make score_bench_selftest``, ``make xcheck_selftest``).
