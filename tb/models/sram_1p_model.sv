@@ -57,11 +57,13 @@ module sram_1p_model #(
   assign A_DOUT = read_data;
 
   // A_BIST_EN RULE
-  // Judged at A_CLK rising edges from the second one on, on the pins as they stand at the edge.
-  // A change of A_BIST_EN between two edges must find both memory enables low at both. A fall
-  // away from an edge is a reset or scan entry, and A_MEN must then stay low from the end of that
-  // time step to the next edge. A_BIST_MEN is not judged after such a fall, because scan mode
-  // leaves the test engine running while the macro ignores its port.
+  // Judged at A_CLK rising edges, on the pins as they stand at the edge, once an edge has found
+  // A_BIST_EN and both memory enables low, as a reset leaves them. The start state before that
+  // is not judged. A change of A_BIST_EN between two edges must find both memory enables low at
+  // both. A fall away from an edge is a reset or scan entry, and A_MEN must then stay low from
+  // the end of that time step to the next edge. A_BIST_MEN is not judged after such a fall,
+  // because scan mode leaves the test engine running while the macro ignores its port.
+  bit armed = 1'b0;
   realtime edge_at = -1.0;
   realtime moved_at = -1.0;                // A_BIST_EN away from an edge
   realtime men_moved_at = -1.0;            // A_MEN after that
@@ -74,7 +76,7 @@ module sram_1p_model #(
   endfunction
 
   always @(A_BIST_EN)
-    if (edge_at >= 0.0 && $realtime != edge_at && moved_at < 0.0 && known(A_BIST_EN) && known(test_before)
+    if (armed && $realtime != edge_at && moved_at < 0.0 && known(A_BIST_EN) && known(test_before)
         && A_BIST_EN !== test_before)
       moved_at = $realtime;
 
@@ -96,7 +98,7 @@ module sram_1p_model #(
       else if (men_moved_at >= 0.0)
         $error("%m: A_BIST_EN fell at %.3f ns away from an A_CLK edge, and A_MEN changed at %.3f ns before the next edge",
                moved_at, men_moved_at);
-    end else if (edge_at >= 0.0 && known(test_before) && known(A_BIST_EN) && A_BIST_EN !== test_before
+    end else if (armed && known(test_before) && known(A_BIST_EN) && A_BIST_EN !== test_before
                  && {men_before, bist_men_before, A_MEN, A_BIST_MEN} !== 4'b0000) begin
       $error("%m: A_BIST_EN %b -> %b between the A_CLK edges at %.3f and %.3f ns, with A_MEN %b -> %b and A_BIST_MEN %b -> %b",
              test_before, A_BIST_EN, edge_at, $realtime, men_before, A_MEN, bist_men_before, A_BIST_MEN);
@@ -104,6 +106,7 @@ module sram_1p_model #(
 
     moved_at = -1.0;
     men_moved_at = -1.0;
+    armed |= {A_BIST_EN, A_MEN, A_BIST_MEN} === 3'b000;
     test_before = A_BIST_EN;
     men_before = A_MEN;
     bist_men_before = A_BIST_MEN;
