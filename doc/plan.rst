@@ -417,13 +417,13 @@ Verification
 
 The reference model (``model/``) is bit-exact for every output. ``model/gen_cases.py`` writes test images, templates and the expected result streams into ``tests/cases/``. The self-checking testbench ``tb/fre_tb.sv`` is written from this specification and checks every result beat at the ports, so that it runs on the netlists as on the RTL. Its runs are listed in ``doc/design_review.rst`` against the review's findings.
 
-Every simulation takes the macros' own models in ``tb/models``, named as the kit's, in place of the kit's models. They behave as the kit's at every pin and in four states, and they hold the memory test's A_BIST_EN rule of ``interface.rst`` at each macro's pins, because that is the one place inside the design that the RTL, gate-level and mutant runs all keep. A model judges the pins at each rising A_CLK edge from its second one on:
+Every simulation takes the macros' own models in ``tb/models``, named as the kit's, in place of the kit's models. They behave as the kit's at every pin and in four states, and they hold the memory test's A_BIST_EN rule of ``interface.rst`` at each macro's pins, because that is the one place inside the design that the RTL, gate-level and mutant runs all keep. A model judges the pins at each rising A_CLK edge, once an edge has found A_BIST_EN, A_MEN and A_BIST_MEN all low, as every reset leaves them. A random or unknown start before the first reset is not judged. The rules are:
 
 - When A_BIST_EN differs from its value at the edge before, A_MEN and A_BIST_MEN must be low at both edges.
 - A fall of A_BIST_EN in a time step without an A_CLK edge is taken as a reset or scan entry, and A_MEN must then not change until the next edge and be low there. A_BIST_MEN is not judged, because scan entry leaves the test engine running.
 - A_BIST_EN must never rise in a time step without an A_CLK edge.
 
-The interface states no other rule that a macro can judge from its own pins (the scan rule needs scan_mode). Each break ends the run with $error. ``tests/faults/early_bist_en.patch`` drops A_BIST_EN one cycle early, with the last read of the test still at the macros, which leaves every output as it was and fails the mbist run. ``make model_compare`` runs every run of the bench with the kit's models and a renamed copy of the own models bound beside each of them, in Verilator and in the simulator, and requires A_DOUT to be equal, unknown bits included, at every falling clk edge. ``make model_compare_selftest`` gives the copy one inverted read data bit and requires both simulators to find it.
+The interface states no other rule that a macro can judge from its own pins (the scan rule needs scan_mode). Each break ends the run with $error. The simulator prints it and runs on, so the make targets fail a run on the error line. ``tests/faults/early_bist_en.patch`` drops A_BIST_EN one cycle early, with the last read of the test still at the macros, which leaves every output as it was and fails the mbist run. ``make model_compare`` runs every run of the bench with the kit's models and a renamed copy of the own models bound beside each of them, in Verilator and in the simulator, and requires A_DOUT to be equal, unknown bits included, at every falling clk edge. ``make model_compare_selftest`` gives the copy one inverted read data bit and requires both simulators to find it.
 
 The same bench runs a second time with ``+pins`` and ``tb/fre_probes.sv``, which binds probes into the SRAM models and the clock-gate cells. This pin-level bench holds u_quarter's reads and the lane gate enables to the rules under Correlator passes, requires every macro enable low in scan mode, and forces one stuck data output bit on each macro in turn for MBIST. It reaches inside the design, so it is an extra bench of the sign-off, run on the RTL alone, and it does not count at a release.
 
