@@ -59,3 +59,24 @@ model_compare_selftest: $(COMPARE_DIR)/selftest/Vfre_tb $(COMPARE_DIR)/selftest/
 	    grep -m 1 -E "MODEL COMPARE FAIL .*(differences|from the own model)" $(COMPARE_DIR)/selftest/$$log.table \
 	        || { tail -5 $(COMPARE_DIR)/selftest/$$log.table; echo "no difference found in $$log"; exit 1; }; \
 	done
+
+# A_BIST_EN RULE
+# Each break of the rule in tests/models/fre_model_rules_tb.sv must stop the model with its own
+# message, and the legal sequence must raise none.
+RULES_DIR := $(COMPARE_DIR)/rules
+RULES_CASES := enable_with_men:between.the.A_CLK.edges men_after_cut:A_MEN.is.1 men_pulse_after_cut:A_MEN.changed.at \
+    rise_off_edge:rose.at
+RULES_SIM = $(SIMULATION_COMMAND) -f tests/xcheck/kit.f tests/models/fre_model_rules_tb.sv --top fre_model_rules_tb --seed 1
+
+.PHONY: model_rules_selftest
+
+model_rules_selftest: tests/models/fre_model_rules_tb.sv $(COMPARE_MODELS)
+	@mkdir -p $(RULES_DIR)
+	$(RULES_SIM) +case=legal > $(RULES_DIR)/legal.log 2>&1 || { tail -5 $(RULES_DIR)/legal.log; exit 1; }
+	@grep -q "RULES RUN legal done" $(RULES_DIR)/legal.log && ! grep -q "^ERROR" $(RULES_DIR)/legal.log \
+	    || { tail -5 $(RULES_DIR)/legal.log; echo "the legal sequence broke the rule"; exit 1; }
+	@for entry in $(RULES_CASES); do \
+	    name=$${entry%%:*}; message=$${entry#*:}; \
+	    ! $(RULES_SIM) +case=$$name > $(RULES_DIR)/$$name.log 2>&1 || { echo "$$name passed"; exit 1; }; \
+	    grep -m 1 "^ERROR.*$$message" $(RULES_DIR)/$$name.log || { tail -5 $(RULES_DIR)/$$name.log; echo "$$name: no error '$$message'"; exit 1; }; \
+	done
