@@ -423,7 +423,7 @@ Every simulation takes the macros' own models in ``tb/models``, named as the kit
 - A fall of A_BIST_EN in a time step without an A_CLK edge is taken as a reset or scan entry, and A_MEN must then not change until the next edge and be low there. A_BIST_MEN is not judged, because scan entry leaves the test engine running.
 - A_BIST_EN must never rise in a time step without an A_CLK edge.
 
-The interface states no other rule that a macro can judge from its own pins (the scan rule needs scan_mode). Each break ends the run with $error. The simulator prints it and runs on, so the make targets fail a run on the error line. ``make model_rules_selftest`` drives one model at its pins through a legal sequence and through one break of each rule, and requires each break, and only those, to raise its own error. ``tests/faults/early_bist_en.patch`` drops A_BIST_EN one cycle early, with the last read of the test still at the macros, which leaves every output as it was and fails the mbist run. ``make model_compare`` runs every run of the bench with the kit's models and a renamed copy of the own models bound beside each of them, in Verilator and in the simulator, and requires A_DOUT to be equal, unknown bits included, at every falling clk edge. ``make model_compare_selftest`` gives the copy one inverted read data bit and requires both simulators to find it.
+The interface states no other rule that a macro can judge from its own pins (the scan rule needs scan_mode). Each break raises $error, which ends a Verilator run. The four-state simulator prints it and runs on, so the make targets also fail a run on the error line. ``make model_rules_selftest`` drives one model at its pins through a legal sequence and through one break of each rule, and requires each break, and only those, to raise its own error. ``tests/faults/early_bist_en.patch`` drops A_BIST_EN one cycle early, with the last read of the test still at the macros, which leaves every output as it was and fails the mbist run. ``make model_compare`` runs every run of the bench with the kit's models and a renamed copy of the own models bound beside each of them, in Verilator and in the simulator, and requires A_DOUT to be equal, unknown bits included, at every falling clk edge. ``make model_compare_selftest`` gives the copy one inverted read data bit and requires both simulators to find it.
 
 The same bench runs a second time with ``+pins`` and ``tb/fre_probes.sv``, which binds probes into the SRAM models and the clock-gate cells. This pin-level bench holds u_quarter's reads and the lane gate enables to the rules under Correlator passes, requires every macro enable low in scan mode, and forces one stuck data output bit on each macro in turn for MBIST. It reaches inside the design, so it is an extra bench of the sign-off, run on the RTL alone, and it does not count at a release.
 
