@@ -363,7 +363,7 @@ Memory test
 
 A rising edge on mbist_start requests a March C- test of all seven macros through their test ports. The test starts when no job, ingest or APB access is in progress, and pix_ready stays low while it runs. A_BIST_EN changes only at a rising clk edge, with both memory enables (A_MEN and A_BIST_MEN) low in the cycle before and the cycle after. mbist_done rises at the end and stays high until the next request. mbist_fail bit order is u_bank0 to u_bank3, u_quarter, u_fine_tmpl and u_coarse_tmpl. A read that returns any bit other than the value last written to that word sets the macro's own bit, so a data output bit stuck at 0 or 1 on one macro sets exactly that bit of mbist_fail. Memory contents are undefined afterwards, so software reloads the templates.
 
-A core reset or scan entry ends a memory test at once, away from the clk edges. rst_n clears A_BIST_EN, A_MEN and A_BIST_MEN together, asynchronously. scan_mode clears A_BIST_EN and A_MEN, while A_BIST_MEN may keep toggling, which the macro ignores with A_BIST_EN low. In both cases A_MEN is low from the end of the time step in which A_BIST_EN falls, through the next rising clk edge, and the rule above does not apply to that fall. A_BIST_EN never rises away from a clk edge.
+A core reset or scan entry ends a memory test at once, away from the clk edges. rst_n clears A_BIST_EN, A_MEN and A_BIST_MEN together, asynchronously. scan_mode clears A_BIST_EN and A_MEN, while A_BIST_MEN may keep toggling, which the macro ignores with A_BIST_EN low. In both cases A_MEN is low from the fall of A_BIST_EN through the next rising clk edge, and the rule above does not apply to that fall. A_BIST_EN never rises away from a clk edge.
 
 Scan mode
 ---------
