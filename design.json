@@ -20,7 +20,7 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=apb",
-      "+test=resets",
+      "+test=resets,turned",
       "+test=framing",
       "+test=degenerate",
       "+test=limits",

@@ -2058,6 +2058,104 @@ module fre_tb;
     forget_templates();
   endtask
 
+  // TURNED BOARD AFTER A CORE RESET
+  // The boards run's three-slot job again, on a board turned by half a turn and a few degrees, so
+  // that the measured y falls as the nominal y rises (tests/cases/turned.hex, from
+  // model/gen_turned.py). Slot 0 runs alone once to time its fiducial beat from its last pixel
+  // beat, and once more with rst_n pulsed RADIUS_LEAD cycles ahead of that beat, which falls
+  // in the circle fit's divide for the radius. The whole board then runs after that reset.
+  // Its pixels start a fixed time after the release of rst_n, so that its circle fit starts
+  // at the same clk cycle after the release however the runs before it went. That cycle is 7
+  // past a multiple of 22, the length of a divide, which puts the write of a divide left
+  // running from before the reset between the fit's clearing of its sums and its first point.
+  localparam int TURNED_WORDS = 7;         // base job, four geometry words, two transform beats
+  localparam int RADIUS_LEAD = 40;
+  localparam int RESTART_HOLD = 2007;      // cycles from the release of rst_n to the board's first pixel beat
+
+  logic [63:0] turned_words [TURNED_WORDS];
+  longint last_beat_cycle = 0;
+
+  initial $readmemh({CASES, "turned.hex"}, turned_words);
+
+  always @(posedge clk)
+    if (pix_valid && pix_ready && pix_last)
+      last_beat_cycle = cycle;
+
+  function automatic void expect_beat(logic [63:0] data, bit error, bit first, bit last, bit fiducial);
+    expected_beats.push_back('{data: error ? 64'h0 : data, error: error, first: first, last: last, fiducial: fiducial});
+  endfunction
+
+  // Slot 0 of the job as a one-slot job, whose transform beats fail
+  task automatic start_first_slot(int job, output longint beats_before);
+    configure_job(job);
+    write_register(ADDR_JOB, 32'(job_word(job, 0)[47:32]) & ~32'h3);
+    beats_before = beats_taken;
+    pending_segments.push_back(first_segment(job));
+    expect_beat(job_word(job, 6), beat_error(job, 0), 1'b1, 1'b0, 1'b1);
+    expect_beat('0, 1'b1, 1'b0, 1'b0, 1'b0);
+    expect_beat('0, 1'b1, 1'b0, 1'b1, 1'b0);
+    result_cycles.delete();
+    job_active = 1'b1;
+    write_register(ADDR_CONTROL, START);
+  endtask
+
+  task automatic test_turned();
+    int job = int'(turned_words[0]);
+    longint beats_before;
+    longint span;
+    longint limit;
+    longint released;
+    check(turned_words[0] !== 'x && job_slots(job) == 3, {CASES, "turned.hex not read"});
+    gap_percent = 0;
+    ready_percent = 100;
+    prepare_templates(job);
+
+    start_first_slot(job, beats_before);
+    wait_results(job, "turned board, slot 0 alone");
+    check(result_cycles.size() == 3, "turned board, slot 0 alone: result count");
+    span = result_cycles[0] - last_beat_cycle;
+    $display("turned board, slot 0 alone: fiducial beat %0d cycles after the last pixel beat", span);
+    job_active = 1'b0;
+    write_register(ADDR_STATUS, DONE | FAILED);
+
+    // rst_n in the radius divide
+    start_first_slot(job, beats_before);
+    limit = cycle + 40000;
+    while (beats_taken < beats_before + BEATS && cycle < limit)
+      @(posedge clk);
+    check(beats_taken == beats_before + BEATS, "turned board, slot 0 again: region not taken");
+    while (cycle < last_beat_cycle + span - RADIUS_LEAD)
+      @(posedge clk);
+    #1.9;
+    pulse_core_reset();
+    released = cycle;
+    wait_core_ready("rst_n in the radius divide");
+
+    // whole board
+    configure_job(job);
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [63:0] geometry = turned_words[1 + slot];
+      write_register(slot_address(ADDR_ORIGIN, slot), {4'h0, geometry[23:12], 4'h0, geometry[11:0]});
+      write_register(slot_address(ADDR_NOMINAL_X, slot), 32'(geometry[43:24]));
+      write_register(slot_address(ADDR_NOMINAL_Y, slot), 32'(geometry[63:44]));
+    end
+    for (int slot = 0; slot < 3; slot++)
+      expect_beat(job_word(job, 6 + slot), beat_error(job, slot), slot == 0, 1'b0, 1'b1);
+    expect_beat(turned_words[5], 1'b0, 1'b0, 1'b0, 1'b0);
+    expect_beat(turned_words[6], 1'b0, 1'b0, 1'b1, 1'b0);
+    result_cycles.delete();
+    job_active = 1'b1;
+    write_register(ADDR_CONTROL, START);
+    check(cycle < released + RESTART_HOLD, "turned board after rst_n: started too late for its pixel beats");
+    while (cycle < released + RESTART_HOLD)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    check(pix_ready, "turned board after rst_n: pix_ready low in the hunt");
+    queue_segments(job);
+    wait_results(job, "turned board after rst_n");
+    finish_job(job, "turned board after rst_n");
+  endtask
+
   // WATCHDOG
   longint progress_cycle = 0;
   longint progress_count = 0;
@@ -2120,6 +2218,7 @@ module fre_tb;
         "scan": test_scan();
         "score_min": test_score_min();
         "score_failed": test_score_failed();
+        "turned": test_turned();
         default: fail($sformatf("unknown test '%s'", tests[index]));
       endcase
 
