@@ -24,6 +24,7 @@ include eco/eco.mk
 include tests/eco/eco.mk
 include tests/pace/pace.mk
 include tests/fetch/fetch.mk
+include tests/turned/turned.mk
 include tests/mutants/draws.mk
 include tests/score/score.mk
 include tests/guard/guard.mk

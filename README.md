@@ -130,6 +130,7 @@ The project needs the installed tools listed in `tools/README.rst`, OpenROAD, KL
 - `make pace_selftest` runs the pin-level workload on a copy of the RTL whose score unit falls behind the correlator, and passes only when the bench fails on the spacing of the coarse passes. It runs outside CI.
 - `make search_lanes` runs the search cluster's unit bench at every lane count from 7 to 12, where every score must match the model with no coarse-pass stall, and `make search_lanes_selftest` sees it fail on a slowed score unit.
 - `make fetch_selftest` runs the pin-level workload on a copy of the RTL whose fine passes read the region banks at every fetch step, and passes only when the bench fails on a fine-pass bank read. It runs outside CI.
+- `make turned_selftest` runs the testbench's turned-board run (`+test=resets,turned`) through the sign-off's bench check on two copies of the RTL, one whose fit divider restarts after a core reset cut its radius divide and one whose fit register entry 28 takes the MAC's port while it is idle, and passes only when each fails with its expected first error. It runs outside CI (`runs/2026-12-26-mutant-stimulus.rst`).
 - `make gate_bench` runs the locked workload with an idle check bound to every clock gate added since release 1.5, and `make gate_bench_selftest` forces each gate's enable high in the same build (`+gate_force=NAME`) and sees its check fail.
 - `make duty` measures each unit's work and each clock gate's enable over the workload's job window, `make power_breakdown` splits a sign-off run's power by group and unit, and `make clock_report` and `make power_estimate` give the clk tree's cells, latency and power and an estimate of the block's power at the clock-tree stage with the measured duties. They run outside CI.
 - `make layout_reports` gives the figures of the run records: `make hold_report` traces every hold cell to the path that it pads and groups them by units, endpoint, mode, corner and clock arrivals, `make overflow_report` gives the global-route edges over the adjusted capacity by layer, area and tile with the nets on the worst of them and a map, and `make clock_report` and `make timing_classes` as above. Each report has a self-test that runs before sign-off. `SITE_MOVE="INSTANCE SITES"` moves one cell by whole sites before placement repair, for measuring the flow's spread.
