@@ -546,3 +546,13 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      - 0
      - 1,901,128
      - ``2026-12-25-release-1.7.rst``
+   * - own-bench stimulus for the seed 1 and 5 survivors, turned board after a core reset
+     - 3739234
+     - sign-off lock, design and bench checks, and the bench check on two changed copies
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-26-mutant-stimulus.rst``
