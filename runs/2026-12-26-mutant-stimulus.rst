@@ -160,7 +160,28 @@ With the planned changes of the other two branches and this run, the own-bench f
      - 10
      - 26
 
-These totals add the catches shown on changed copies. No mutant draw was rerun with the new run, so they are not the check's own figures.
+We then ran the draws with seeds 1 and 5 on this branch (``signoff run signoff/fre.toml -j 2 --only mutants --seed N --out build/signoff/draw-N``, 31 and 26 minutes beside other work). Each passed, and the check's note gives the own bench alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - own bench, all
+     - own bench, control
+     - caught by ``test=resets,turned``
+     - survivors with every bench
+   * - 1
+     - 23 of 30 (76.7 %), release 1.7 22
+     - 18 of 20 (90.0 %)
+     - 29
+     - 6, 7, 24, control 93, 96
+   * - 5
+     - 26 of 30 (86.7 %), release 1.7 25
+     - 18 of 20 (90.0 %)
+     - 10
+     - 21, 30, control 92, 106
+
+Seed 5 now meets the bar of 26 under ``--release`` with this run alone. Seed 1 reaches 26 only with the SCORE_MIN runs moved in, and the totals for seeds 1 to 3 in the table above are sums, not the check's figures. The draws with seeds 2, 3 and 4 were not rerun.
 
 Weaknesses
 ----------
@@ -171,6 +192,6 @@ Weaknesses
 Not checked
 -----------
 
-- No mutant draw was run with the new run. The catches are shown on copies of the RTL with the one-line changes, and the draws' totals above are sums, not the check's figures.
+- Only the draws with seeds 1 and 5 were rerun, on this branch alone. The totals with the other two branches' changes are sums, not the check's figures.
 - The reasons for seed 1's 6, 18 and 93, seed 3's 11 and seed 5's 0, 28 and 30 are argued from the RTL and the fit program, not proved. The point buffer's figures are a measurement on our own build with a probe, which is not committed.
 - The local builds that found the reset time and the release hold ran with ``-O0``, and their times are not the budget's. The times above are the sign-off's own build.
