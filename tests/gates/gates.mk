@@ -1,8 +1,9 @@
 # CLOCK-GATE IDLE BENCH
-# The pin-level bench runs the workload with an idle check bound into the unit of each gate in
-# GATE_LIST (tests/gates/fre_gates_probes.sv), in Verilator and in the simulator. One Verilator
-# build serves the normal run and a run for each gate with its enable forced high, which must
-# fail on that gate. GATE_EXTRA_FILES adds other probe files to the same build.
+# The pin-level bench runs every run of the own bench with an idle check bound into the unit of
+# each gate in GATE_LIST (tests/gates/fre_gates_probes.sv) in Verilator, and the workload in the
+# simulator as well. One Verilator build serves these runs and a run for each gate with its
+# enable forced high, which must fail on that gate. GATE_EXTRA_FILES adds other probe files to
+# the same build.
 # bench_passed and SCORE_KIT come from tests/score/score.mk, which is included first.
 GATES_DIR ?= build/gates
 GATE_LIST := \
@@ -33,7 +34,7 @@ GATE_FORCE_JOBS := 4
 GATE_VERILATOR_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -f $(SCORE_KIT)
 
-.PHONY: gate_bench gate_bench_selftest
+.PHONY: gate_bench gate_bench_selftest gate_workload
 
 $(GATE_BINARY): $(RTL_FILES) $(GATE_BENCH) $(SCORE_KIT)
 	@mkdir -p $(GATES_DIR)/verilator
@@ -41,31 +42,57 @@ $(GATE_BINARY): $(RTL_FILES) $(GATE_BENCH) $(SCORE_KIT)
 	    > $(GATES_DIR)/verilator/build.log 2>&1 || { tail -20 $(GATES_DIR)/verilator/build.log; exit 1; }
 
 # Every listed gate is checked in an idle cycle, and every gate without a check is one of
-# release 1.5's. $(1) log of a normal run
+# release 1.5's. The first errors are printed to name the failing gate. $(1) log of a normal run
+gate_log_passed = { grep -m 5 "^ERROR" $(1) || true; }; $(call bench_passed,$(1)); \
+    grep -q "^GATES PASS" $(1) || { grep -E "^(ERROR|gate|GATES)" $(1) | tail -20; echo "no GATES PASS in $(1)"; exit 1; }; \
+    for gate in $(GATE_LIST); do \
+        grep -q -F "gate $$gate: " $(1) && grep -F "gate $$gate: " $(1) \
+            | grep -q -E "^gate [^ ]+: [1-9][0-9]* idle cycles checked, [0-9]+ busy, 0 errors" \
+            || { echo "gate $$gate not checked in $(1)"; exit 1; }; \
+    done; \
+    test $$(grep -c -E "^gate [^ ]+: [0-9]+ idle cycles checked" $(1)) -eq $(words $(GATE_LIST)) \
+        || { grep -E "^gate [^ ]+: [0-9]+ idle cycles checked" $(1); echo "checked gates differ from GATE_LIST"; exit 1; }; \
+    sed -n 's/^clock gate without idle check: //p' $(1) | grep -v -x -F -f $(GATE_RELEASED) \
+        | sed 's/^/no idle check for the new clock gate /' | grep . && exit 1 || true
+
 define gates_passed
-	@$(call bench_passed,$(1))
-	@grep -q "^GATES PASS" $(1) || { grep -E "^(ERROR|gate|GATES)" $(1) | tail -20; echo "no GATES PASS in $(1)"; exit 1; }
-	@for gate in $(GATE_LIST); do \
-	    grep -q -F "gate $$gate: " $(1) && grep -F "gate $$gate: " $(1) \
-	        | grep -q -E "^gate [^ ]+: [1-9][0-9]* idle cycles checked, [0-9]+ busy, 0 errors" \
-	        || { echo "gate $$gate not checked in $(1)"; exit 1; }; \
-	done
-	@test $$(grep -c -E "^gate [^ ]+: [0-9]+ idle cycles checked" $(1)) -eq $(words $(GATE_LIST)) \
-	    || { grep -E "^gate [^ ]+: [0-9]+ idle cycles checked" $(1); echo "checked gates differ from GATE_LIST"; exit 1; }
-	@sed -n 's/^clock gate without idle check: //p' $(1) | grep -v -x -F -f $(GATE_RELEASED) \
-	    | sed 's/^/no idle check for the new clock gate /' | grep . && exit 1 || true
+	@$(call gate_log_passed,$(1))
 	@grep -h -E "^gate [^ ]+: [0-9]+ idle cycles checked" $(1)
 endef
 
-gate_bench: $(GATE_BINARY) $(GATE_BENCH) $(GATE_RELEASED) $(wildcard tests/cases/*.hex)
+# ALL BENCH RUNS
+# Every run of the own bench (design.json) goes through the same build with the pins probed,
+# longest first by its last time. Each run must pass with every gate checked, and the table
+# gives each gate's idle and busy edges per run.
+GATE_RUNS_DIR := $(GATES_DIR)/runs
+GATE_RUNS := $(GATES_DIR)/runs.txt
+GATE_JOBS := 4
+
+# $(1) binary, $(2) folder of the logs, $(3) further plusargs
+gate_run_all = xargs -P $(GATE_JOBS) -L 1 sh -c 'start=$$(date +%s); \
+    $(1) $(PERIOD_ARG) "$$@" +pins $(3) > "$(2)/$$0.log" 2>&1; echo $$(($$(date +%s) - start)) > "$(2)/$$0.seconds"'
+
+gate_bench: $(GATE_BINARY) $(GATE_BENCH) $(GATE_RELEASED) $(wildcard tests/cases/*.hex) design.json tests/gates/gate_runs.py
 	@test -n "$(GATE_LIST)" || { echo "GATE_LIST names no clock gate"; exit 1; }
-	@mkdir -p $(GATES_DIR)/sim
-	-$(GATE_BINARY) $(PERIOD_ARG) $(GATE_PLUSARGS) > $(GATES_DIR)/verilator/workload.log 2>&1
-	$(call gates_passed,$(GATES_DIR)/verilator/workload.log)
-	@echo "workload in Verilator with $(words $(GATE_LIST)) gate checks: BENCH PASS"
+	@mkdir -p $(GATE_RUNS_DIR) $(GATES_DIR)/sim
+	python3 tests/gates/gate_runs.py list design.json $(GATE_RUNS_DIR) > $(GATE_RUNS)
+	rm -f $(GATE_RUNS_DIR)/*.log
+	$(call gate_run_all,$(GATE_BINARY),$(GATE_RUNS_DIR)) < $(GATE_RUNS)
+	@for run in $$(cut -d " " -f 1 $(GATE_RUNS)); do \
+	    $(call gate_log_passed,$(GATE_RUNS_DIR)/$$run.log); \
+	done
+	@python3 tests/gates/gate_runs.py table design.json $(GATE_RUNS_DIR) $(GATES_DIR)/gate_runs.csv $(GATE_LIST)
+	@echo "$$(wc -l < $(GATE_RUNS)) runs in Verilator with $(words $(GATE_LIST)) gate checks: BENCH PASS"
 	-$(call simulate_rtl,fre_tb,$(RTL_FILES) $(GATE_BENCH),$(GATE_PLUSARGS),$(GATES_DIR)/sim/workload.log)
 	$(call gates_passed,$(GATES_DIR)/sim/workload.log)
 	@echo "workload in the simulator with $(words $(GATE_LIST)) gate checks: BENCH PASS"
+
+# The workload alone in Verilator, the quick form of gate_bench.
+gate_workload: $(GATE_BINARY) $(GATE_BENCH) $(GATE_RELEASED) $(wildcard tests/cases/*.hex)
+	@test -n "$(GATE_LIST)" || { echo "GATE_LIST names no clock gate"; exit 1; }
+	-$(GATE_BINARY) $(PERIOD_ARG) $(GATE_PLUSARGS) > $(GATES_DIR)/verilator/workload.log 2>&1
+	$(call gates_passed,$(GATES_DIR)/verilator/workload.log)
+	@echo "workload in Verilator with $(words $(GATE_LIST)) gate checks: BENCH PASS"
 
 # SELF-TEST
 # Each listed gate's enable is forced high in turn, and the run must stop with that gate's idle
@@ -95,3 +122,4 @@ gate_bench_selftest: $(GATE_BINARY) $(GATE_BENCH) $(wildcard tests/cases/*.hex)
 	    || { tail -20 $(GATES_DIR)/forced/$(GATE_UNKNOWN).log; echo "no failure for a name that matches no gate"; exit 1; }
 	-$(call simulate_rtl,fre_tb,$(RTL_FILES) $(GATE_BENCH),$(GATE_PLUSARGS) +gate_force=$(GATE_FIRST),$(GATES_DIR)/forced/sim.log)
 	@$(call gate_forced_failed,$(GATE_FIRST),$(GATES_DIR)/forced/sim.log)
+
