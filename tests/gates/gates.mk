@@ -123,3 +123,38 @@ gate_bench_selftest: $(GATE_BINARY) $(GATE_BENCH) $(wildcard tests/cases/*.hex)
 	-$(call simulate_rtl,fre_tb,$(RTL_FILES) $(GATE_BENCH),$(GATE_PLUSARGS) +gate_force=$(GATE_FIRST),$(GATES_DIR)/forced/sim.log)
 	@$(call gate_forced_failed,$(GATE_FIRST),$(GATES_DIR)/forced/sim.log)
 
+# ENABLE CHANGES
+# A test copy of the RTL holds one widening change of each gate's enable expression, chosen at
+# run time by +enable_change=NAME, so one Verilator build serves every gate. Each gate's change
+# runs with the bench run named for it in enable_changes.py and must stop on that gate's own
+# idle error. A run with no change selected must pass, and its log must count as a missing change.
+# Known misses are listed with their reasons in GATE_CHANGE_MISSES.
+GATE_CHANGE_DIR := $(GATES_DIR)/changes
+GATE_CHANGE_RTL := $(GATE_CHANGE_DIR)/rtl
+GATE_CHANGE_BINARY := $(GATE_CHANGE_DIR)/verilator/Vfre_tb
+GATE_CHANGE_MISSES := tests/gates/enable_misses.txt
+GATE_CHANGE_TOOLS := tests/gates/enable_changes.py tests/gates/gate_runs.py
+
+.PHONY: gate_enable_changes gate_enable_changes_selftest
+
+$(GATE_CHANGE_BINARY): $(RTL_FILES) $(GATE_BENCH) $(SCORE_KIT) $(GATE_CHANGE_TOOLS)
+	python3 tests/gates/enable_changes.py copy rtl $(GATE_CHANGE_RTL)
+	@mkdir -p $(GATE_CHANGE_DIR)/verilator
+	$(GATE_VERILATOR_BUILD) --top fre_tb --Mdir $(GATE_CHANGE_DIR)/verilator $(GATE_CHANGE_RTL)/fre_enable_change_pkg.sv \
+	    $(addprefix $(GATE_CHANGE_RTL)/,$(notdir $(RTL_FILES))) $(GATE_BENCH) \
+	    > $(GATE_CHANGE_DIR)/verilator/build.log 2>&1 || { tail -20 $(GATE_CHANGE_DIR)/verilator/build.log; exit 1; }
+
+gate_enable_changes: $(GATE_CHANGE_BINARY) $(GATE_BENCH) $(wildcard tests/cases/*.hex) design.json $(wildcard $(GATE_CHANGE_MISSES))
+	@test -n "$(GATE_LIST)" || { echo "GATE_LIST names no clock gate"; exit 1; }
+	rm -rf $(GATE_CHANGE_DIR)/runs
+	@mkdir -p $(GATE_CHANGE_DIR)/runs
+	python3 tests/gates/enable_changes.py plan design.json $(GATE_LIST) > $(GATE_CHANGE_DIR)/plan.txt
+	echo "no_change $(GATE_PLUSARGS)" | cat - $(GATE_CHANGE_DIR)/plan.txt | sed 's/ +pins$$//' \
+	    | $(call gate_run_all,$(GATE_CHANGE_BINARY),$(GATE_CHANGE_DIR)/runs,+enable_change=$$0)
+	@$(call gate_log_passed,$(GATE_CHANGE_DIR)/runs/no_change.log)
+	@echo "workload with no enable change: BENCH PASS"
+	@python3 tests/gates/enable_changes.py table $(GATE_CHANGE_DIR)/runs $(GATES_DIR)/enable_changes.csv \
+	    $(GATE_CHANGE_MISSES) $(GATE_CHANGE_DIR)/runs/no_change.log $(GATE_LIST)
+
+gate_enable_changes_selftest: $(GATE_CHANGE_TOOLS) $(RTL_FILES)
+	python3 tests/gates/enable_changes.py selftest rtl
