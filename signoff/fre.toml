@@ -175,3 +175,10 @@ built = "build/views/fre_top_pins.csv"
 [[rebuilt]]
 committed = "views/fre_top_lef_geometry.txt"
 built = "build/views/fre_top_lef_geometry.txt"
+
+# FAULTS
+[[fault]]
+name = "pair12_phase3"
+patch = "tests/faults/pair12_phase3.patch"
+command = "make gate_workload"
+says = "gate u_ingest.g_pair[12].u_gate: enable 1 in an idle cycle"
