@@ -5,21 +5,7 @@
 # fail on that gate. GATE_EXTRA_FILES adds other probe files to the same build.
 # bench_passed and SCORE_KIT come from tests/score/score.mk, which is included first.
 GATES_DIR ?= build/gates
-GATE_LIST := \
-    u_edge.u_ray_gate u_edge.u_center_gate \
-    u_fit.u_control_gate u_fit.u_setup_gate u_fit.u_alu.u_result_gate \
-    u_corr.u_search_gate u_corr.u_buffer_high_gate u_corr.u_window_low_gate u_corr.u_image_low_gate \
-    u_corr.u_buffer_low_gate u_corr.u_window_high_gate u_corr.u_image_high_gate u_corr.u_template_high_gate \
-    u_score.u_score_gate u_score.u_template_gate u_score.u_peak_gate u_score.u_result_gate \
-    u_score.u_variance_gate u_score.u_numerator_gate u_score.u_advance_gate u_score.u_divider_gate \
-    u_regs.u_control_gate u_regs.u_edge_min_gate u_regs.u_score_min_gate u_regs.u_memory_gate \
-    u_regs.g_slot[0].u_origin_gate u_regs.g_slot[0].u_nominal_x_gate u_regs.g_slot[0].u_nominal_y_gate \
-    u_regs.g_slot[1].u_origin_gate u_regs.g_slot[1].u_nominal_x_gate u_regs.g_slot[1].u_nominal_y_gate \
-    u_regs.g_slot[2].u_origin_gate u_regs.g_slot[2].u_nominal_x_gate u_regs.g_slot[2].u_nominal_y_gate \
-    u_regs.g_slot[3].u_origin_gate u_regs.g_slot[3].u_nominal_x_gate u_regs.g_slot[3].u_nominal_y_gate \
-    u_ingest.u_unit_gate u_results.u_output_gate u_results.u_spare_gate u_mbist.u_engine_gate \
-    u_bank0.u_dout_gate u_bank1.u_dout_gate u_bank2.u_dout_gate u_bank3.u_dout_gate \
-    u_quarter.u_dout_gate u_fine_tmpl.u_dout_gate u_coarse_tmpl.u_dout_gate
+include tests/gates/gate_list.mk
 GATE_EXTRA_FILES ?=
 GATE_BENCH := tb/fre_tb.sv tb/fre_probes.sv tb/fre_pace.sv tb/fre_fetch.sv tests/gates/fre_gates_probes.sv $(GATE_EXTRA_FILES)
 GATE_PLUSARGS := +test=workload +pins
