@@ -94,7 +94,7 @@ CHANGES = [
            ["u_corr.u_window_low_gate"], "workload", WORKLOAD),
     Change("fre_corr.sv", "assign", "window_high_clock_en", "fine_q", "", "u_window_high_gate",
            ["u_corr.u_window_high_gate"], "workload", WORKLOAD),
-    Change("fre_corr.sv", "port", "u_lane", "lane_holding", "lane_mac", "u_lane.u_clock_gate",
+    Change("fre_corr.sv", "port", "u_lane", "lane_holding", "(phase != IDLE)", "u_lane.u_clock_gate",
            indexed("u_corr.g_lane[{}].u_lane.u_clock_gate", 7), "workload", WORKLOAD),
 
     # SCORE UNIT
@@ -296,13 +296,13 @@ def verdict(gate, log):
     first = errors[0] if errors else ""
     if len(applied) != 1:
         return "broken", f"{len(applied)} enable changes of that name in the copy"
-    if not any(line.startswith("BENCH ") for line in lines):
-        return "miss", "no bench verdict (crash or time-out)"
-    if not errors and any(line.startswith("BENCH PASS") for line in lines):
-        return "miss", "the run passed"
+    if not errors:
+        if any(line.startswith("BENCH PASS") for line in lines):
+            return "miss", "the run passed"
+        return "miss", "no error and no bench verdict (crash or time-out)"
     own = re.search(rf"gate {re.escape(gate)}: (enable \S+ in an idle cycle|gated clock ran in an idle cycle)", first)
     if not own:
-        return "miss", first or "BENCH FAIL without an error line"
+        return "miss", first
     return "caught", first
 
 

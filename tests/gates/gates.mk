@@ -54,11 +54,11 @@ GATE_RUNS_DIR := $(GATES_DIR)/runs
 GATE_RUNS := $(GATES_DIR)/runs.txt
 GATE_JOBS := 4
 
-# $(1) binary, $(2) folder of the logs, $(3) further plusargs
+# $(1) binary, $(2) folder of the logs
 gate_run_all = xargs -P $(GATE_JOBS) -L 1 sh -c 'start=$$(date +%s); \
-    $(1) $(PERIOD_ARG) "$$@" +pins $(3) > "$(2)/$$0.log" 2>&1; echo $$(($$(date +%s) - start)) > "$(2)/$$0.seconds"'
+    $(1) $(PERIOD_ARG) "$$@" +pins > "$(2)/$$0.log" 2>&1; echo $$(($$(date +%s) - start)) > "$(2)/$$0.seconds"'
 
-gate_bench: $(GATE_BINARY) $(GATE_BENCH) $(GATE_RELEASED) $(wildcard tests/cases/*.hex) design.json tests/gates/gate_runs.py
+gate_bench: $(GATE_BINARY) $(GATE_BENCH) $(GATE_RELEASED) $(wildcard tests/cases/*.hex tests/gates/*.hex) design.json tests/gates/gate_runs.py
 	@test -n "$(GATE_LIST)" || { echo "GATE_LIST names no clock gate"; exit 1; }
 	@mkdir -p $(GATE_RUNS_DIR) $(GATES_DIR)/sim
 	python3 tests/gates/gate_runs.py list design.json $(GATE_RUNS_DIR) > $(GATE_RUNS)
@@ -74,7 +74,7 @@ gate_bench: $(GATE_BINARY) $(GATE_BENCH) $(GATE_RELEASED) $(wildcard tests/cases
 	@echo "workload in the simulator with $(words $(GATE_LIST)) gate checks: BENCH PASS"
 
 # The workload alone in Verilator, the quick form of gate_bench.
-gate_workload: $(GATE_BINARY) $(GATE_BENCH) $(GATE_RELEASED) $(wildcard tests/cases/*.hex)
+gate_workload: $(GATE_BINARY) $(GATE_BENCH) $(GATE_RELEASED) $(wildcard tests/cases/*.hex tests/gates/*.hex)
 	@test -n "$(GATE_LIST)" || { echo "GATE_LIST names no clock gate"; exit 1; }
 	-$(GATE_BINARY) $(PERIOD_ARG) $(GATE_PLUSARGS) > $(GATES_DIR)/verilator/workload.log 2>&1
 	$(call gates_passed,$(GATES_DIR)/verilator/workload.log)
@@ -130,13 +130,20 @@ $(GATE_CHANGE_BINARY): $(RTL_FILES) $(GATE_BENCH) $(SCORE_KIT) $(GATE_CHANGE_TOO
 	    $(addprefix $(GATE_CHANGE_RTL)/,$(notdir $(RTL_FILES))) $(GATE_BENCH) \
 	    > $(GATE_CHANGE_DIR)/verilator/build.log 2>&1 || { tail -20 $(GATE_CHANGE_DIR)/verilator/build.log; exit 1; }
 
-gate_enable_changes: $(GATE_CHANGE_BINARY) $(GATE_BENCH) $(wildcard tests/cases/*.hex) design.json $(wildcard $(GATE_CHANGE_MISSES))
+# Each run stops at its first error, which decides its verdict, because the errors of most
+# changes start well before the end of their run. The output is line-buffered for this, and
+# the log exists before the run starts so that the watch on it cannot end first.
+gate_change_run_all = xargs -P $(GATE_JOBS) -L 1 sh -c 'start=$$(date +%s); log="$(GATE_CHANGE_DIR)/runs/$$0.log"; : > "$$log"; \
+    stdbuf -oL $(GATE_CHANGE_BINARY) $(PERIOD_ARG) "$$@" +pins +enable_change=$$0 > "$$log" 2>&1 & pid=$$!; \
+    tail -s 0.2 -f --pid=$$pid "$$log" | { grep -q -m 1 "^ERROR"; kill $$pid 2>/dev/null; }; wait $$pid 2>/dev/null; \
+    echo $$(($$(date +%s) - start)) > "$(GATE_CHANGE_DIR)/runs/$$0.seconds"'
+
+gate_enable_changes: $(GATE_CHANGE_BINARY) $(GATE_BENCH) $(wildcard tests/cases/*.hex tests/gates/*.hex) design.json $(wildcard $(GATE_CHANGE_MISSES))
 	@test -n "$(GATE_LIST)" || { echo "GATE_LIST names no clock gate"; exit 1; }
 	rm -rf $(GATE_CHANGE_DIR)/runs
 	@mkdir -p $(GATE_CHANGE_DIR)/runs
 	python3 tests/gates/enable_changes.py plan design.json $(GATE_LIST) > $(GATE_CHANGE_DIR)/plan.txt
-	echo "no_change $(GATE_PLUSARGS)" | cat - $(GATE_CHANGE_DIR)/plan.txt | sed 's/ +pins$$//' \
-	    | $(call gate_run_all,$(GATE_CHANGE_BINARY),$(GATE_CHANGE_DIR)/runs,+enable_change=$$0)
+	echo "no_change $(GATE_PLUSARGS)" | cat - $(GATE_CHANGE_DIR)/plan.txt | sed 's/ +pins$$//' | $(gate_change_run_all)
 	@$(call gate_log_passed,$(GATE_CHANGE_DIR)/runs/no_change.log)
 	@echo "workload with no enable change: BENCH PASS"
 	@python3 tests/gates/enable_changes.py table $(GATE_CHANGE_DIR)/runs $(GATES_DIR)/enable_changes.csv \
