@@ -488,11 +488,10 @@ module fre_gate_fit (
       if (!rst_n || !fre_tb.judging || fre_tb.scan_mode) begin
         owed <= used;
       end else if (done && owed != used) begin
-        int index = fre_gates_pkg::find_check(gate);
+        automatic int index = fre_gates_pkg::find_check(gate);
         if (index >= 0)
           fre_gates_pkg::errors[index]++;
-        fre_tb.fail($sformatf("gate %s: %0d writes of the fit program owed, %0d gated clock rises at done",
-                              gate, owed, used));
+        fre_tb.fail($sformatf("gate %s: %0d writes of the fit program not landed at done", gate, owed - used));
         owed <= used;
       end else if (writes(issued, point_take) && issued[4:0] == 5'(entry)) begin
         owed <= owed + 1;
