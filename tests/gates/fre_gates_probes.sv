@@ -400,6 +400,8 @@ module fre_gate_fit (
   input wire [8:0] fetch_address,
   input wire [1:0] slot,
   input wire done,
+  input wire [1:0] write_enable,
+  input wire [1:0][4:0] write_address,
   input wire [31:0] entry_clocks,
   output logic run_start,
   output logic alu_result,
@@ -473,13 +475,33 @@ module fre_gate_fit (
     end
 
   // WRITES OWED
-  // A run's end must find every write of its ops landed through the entry's own gate.
+  // A run's end must find every write of its ops landed through the entry's own gate, and each
+  // rise of the gated clock that lands an owed write must come from the op's own port. The port
+  // is judged at the next edge, from what both ports wrote at the edge of the rise.
+  function automatic bit port_of(logic [19:0] word);
+    return !word[MAC_WRITE];
+  endfunction
+
   for (genvar entry = 0; entry < 32; entry++) begin : g_entry
     longint owed = 0;
     longint used = 0;
+    longint used_seen = 0;
+    bit port = 1'b0;                       // of the write owed
+    bit owing_seen = 1'b0;
+    bit port_seen = 1'b0;
+    bit [1:0] writers_seen = '0;
+    bit [1:0] writers;
     string gate = $sformatf("%s.u_regfile.g_entry_clock[%0d].u_clock_gate", scope, entry);
 
+    function automatic void report(string what);
+      automatic int index = fre_gates_pkg::find_check(gate);
+      if (index >= 0)
+        fre_gates_pkg::errors[index]++;
+      fre_tb.fail($sformatf("gate %s: %s", gate, what));
+    endfunction
+
     assign entries[entry] = owed > used;
+    assign writers = {write_enable[1] && write_address[1] == 5'(entry), write_enable[0] && write_address[0] == 5'(entry)};
 
     always @(posedge entry_clocks[entry])
       used <= used + 1;
@@ -487,14 +509,23 @@ module fre_gate_fit (
     always @(posedge clk)
       if (!rst_n || !fre_tb.judging || fre_tb.scan_mode) begin
         owed <= used;
-      end else if (done && owed != used) begin
-        automatic int index = fre_gates_pkg::find_check(gate);
-        if (index >= 0)
-          fre_gates_pkg::errors[index]++;
-        fre_tb.fail($sformatf("gate %s: %0d writes of the fit program not landed at done", gate, owed - used));
-        owed <= used;
-      end else if (writes(issued, point_take) && issued[4:0] == 5'(entry)) begin
-        owed <= owed + 1;
+        used_seen <= used;
+        owing_seen <= 1'b0;
+      end else begin
+        if (used != used_seen && owing_seen && (!writers_seen[port_seen] || (port_seen && writers_seen[0])))
+          report($sformatf("gated clock rose with write ports %b on the entry, the fit program's op writes through port %0d",
+                           writers_seen, port_seen));
+        used_seen <= used;
+        owing_seen <= owed > used;
+        port_seen <= port;
+        writers_seen <= writers;
+        if (done && owed != used) begin
+          report($sformatf("%0d writes of the fit program not landed at done", owed - used));
+          owed <= used;
+        end else if (writes(issued, point_take) && issued[4:0] == 5'(entry)) begin
+          owed <= owed + 1;
+          port <= port_of(issued);
+        end
       end
   end
 
@@ -548,7 +579,8 @@ bind fre_edge fre_gate_check #(.INSTANCE("u_center_gate")) u_center_gate_check (
 bind fre_fit fre_gate_fit u_gate_fit (
   .clk(clk), .rst_n(rst_n), .issue(u_sequencer.issue), .issue_next(u_sequencer.pc_q),
   .point_take(point_take), .fetch(u_sequencer.load), .fetch_address(u_sequencer.fetch_address),
-  .slot(slot), .done(done), .entry_clocks(u_regfile.entry_clk),
+  .slot(slot), .done(done), .write_enable(write_enable), .write_address(write_address),
+  .entry_clocks(u_regfile.entry_clk),
   .run_start(), .alu_result(), .mac_stage(), .accumulate(), .mac_result(), .divide(), .fields(),
   .measured(), .entries());
 
