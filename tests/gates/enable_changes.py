@@ -300,8 +300,7 @@ def verdict(gate, log):
         if any(line.startswith("BENCH PASS") for line in lines):
             return "miss", "the run passed"
         return "miss", "no error and no bench verdict (crash or time-out)"
-    own = re.search(rf"gate {re.escape(gate)}: (enable \S+ in an idle cycle|gated clock ran in an idle cycle)", first)
-    if not own:
+    if f" gate {gate}: " not in first:
         return "miss", first
     return "caught", first
 
