@@ -520,7 +520,7 @@ module fre_gate_fit (
         port_seen <= port;
         writers_seen <= writers;
         if (done && owed != used) begin
-          report($sformatf("%0d writes of the fit program not landed at done", owed - used));
+          report($sformatf("writes of the fit program not landed at done: %0d", owed - used));
           owed <= used;
         end else if (writes(issued, point_take) && issued[4:0] == 5'(entry)) begin
           owed <= owed + 1;
