@@ -1,25 +1,12 @@
 # CLOCK-GATE IDLE BENCH
-# The pin-level bench runs the workload with an idle check bound into the unit of each gate in
-# GATE_LIST (tests/gates/fre_gates_probes.sv), in Verilator and in the simulator. One Verilator
-# build serves the normal run and a run for each gate with its enable forced high, which must
-# fail on that gate. GATE_EXTRA_FILES adds other probe files to the same build.
+# The pin-level bench runs every run of the own bench with an idle check bound into the unit of
+# each gate in GATE_LIST (tests/gates/fre_gates_probes.sv) in Verilator, and the workload in the
+# simulator as well. One Verilator build serves these runs and a run for each gate with its
+# enable forced high, which must fail on that gate. GATE_EXTRA_FILES adds other probe files to
+# the same build.
 # bench_passed and SCORE_KIT come from tests/score/score.mk, which is included first.
 GATES_DIR ?= build/gates
-GATE_LIST := \
-    u_edge.u_ray_gate u_edge.u_center_gate \
-    u_fit.u_control_gate u_fit.u_setup_gate u_fit.u_alu.u_result_gate \
-    u_corr.u_search_gate u_corr.u_buffer_high_gate u_corr.u_window_low_gate u_corr.u_image_low_gate \
-    u_corr.u_buffer_low_gate u_corr.u_window_high_gate u_corr.u_image_high_gate u_corr.u_template_high_gate \
-    u_score.u_score_gate u_score.u_template_gate u_score.u_peak_gate u_score.u_result_gate \
-    u_score.u_variance_gate u_score.u_numerator_gate u_score.u_advance_gate u_score.u_divider_gate \
-    u_regs.u_control_gate u_regs.u_edge_min_gate u_regs.u_score_min_gate u_regs.u_memory_gate \
-    u_regs.g_slot[0].u_origin_gate u_regs.g_slot[0].u_nominal_x_gate u_regs.g_slot[0].u_nominal_y_gate \
-    u_regs.g_slot[1].u_origin_gate u_regs.g_slot[1].u_nominal_x_gate u_regs.g_slot[1].u_nominal_y_gate \
-    u_regs.g_slot[2].u_origin_gate u_regs.g_slot[2].u_nominal_x_gate u_regs.g_slot[2].u_nominal_y_gate \
-    u_regs.g_slot[3].u_origin_gate u_regs.g_slot[3].u_nominal_x_gate u_regs.g_slot[3].u_nominal_y_gate \
-    u_ingest.u_unit_gate u_results.u_output_gate u_results.u_spare_gate u_mbist.u_engine_gate \
-    u_bank0.u_dout_gate u_bank1.u_dout_gate u_bank2.u_dout_gate u_bank3.u_dout_gate \
-    u_quarter.u_dout_gate u_fine_tmpl.u_dout_gate u_coarse_tmpl.u_dout_gate
+include tests/gates/gate_list.mk
 GATE_EXTRA_FILES ?=
 GATE_BENCH := tb/fre_tb.sv tb/fre_probes.sv tb/fre_pace.sv tb/fre_fetch.sv tests/gates/fre_gates_probes.sv $(GATE_EXTRA_FILES)
 GATE_PLUSARGS := +test=workload +pins
@@ -33,7 +20,7 @@ GATE_FORCE_JOBS := 4
 GATE_VERILATOR_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -f $(SCORE_KIT)
 
-.PHONY: gate_bench gate_bench_selftest
+.PHONY: gate_bench gate_bench_selftest gate_workload
 
 $(GATE_BINARY): $(RTL_FILES) $(GATE_BENCH) $(SCORE_KIT)
 	@mkdir -p $(GATES_DIR)/verilator
@@ -41,31 +28,57 @@ $(GATE_BINARY): $(RTL_FILES) $(GATE_BENCH) $(SCORE_KIT)
 	    > $(GATES_DIR)/verilator/build.log 2>&1 || { tail -20 $(GATES_DIR)/verilator/build.log; exit 1; }
 
 # Every listed gate is checked in an idle cycle, and every gate without a check is one of
-# release 1.5's. $(1) log of a normal run
+# release 1.5's. The first errors are printed to name the failing gate. $(1) log of a normal run
+gate_log_passed = { grep -m 5 "^ERROR" $(1) || true; }; $(call bench_passed,$(1)); \
+    grep -q "^GATES PASS" $(1) || { grep -E "^(ERROR|gate|GATES)" $(1) | tail -20; echo "no GATES PASS in $(1)"; exit 1; }; \
+    for gate in $(GATE_LIST); do \
+        grep -q -F "gate $$gate: " $(1) && grep -F "gate $$gate: " $(1) \
+            | grep -q -E "^gate [^ ]+: [1-9][0-9]* idle cycles checked, [0-9]+ busy, 0 errors" \
+            || { echo "gate $$gate not checked in $(1)"; exit 1; }; \
+    done; \
+    test $$(grep -c -E "^gate [^ ]+: [0-9]+ idle cycles checked" $(1)) -eq $(words $(GATE_LIST)) \
+        || { grep -E "^gate [^ ]+: [0-9]+ idle cycles checked" $(1); echo "checked gates differ from GATE_LIST"; exit 1; }; \
+    sed -n 's/^clock gate without idle check: //p' $(1) | grep -v -x -F -f $(GATE_RELEASED) \
+        | sed 's/^/no idle check for the new clock gate /' | grep . && exit 1 || true
+
 define gates_passed
-	@$(call bench_passed,$(1))
-	@grep -q "^GATES PASS" $(1) || { grep -E "^(ERROR|gate|GATES)" $(1) | tail -20; echo "no GATES PASS in $(1)"; exit 1; }
-	@for gate in $(GATE_LIST); do \
-	    grep -q -F "gate $$gate: " $(1) && grep -F "gate $$gate: " $(1) \
-	        | grep -q -E "^gate [^ ]+: [1-9][0-9]* idle cycles checked, [0-9]+ busy, 0 errors" \
-	        || { echo "gate $$gate not checked in $(1)"; exit 1; }; \
-	done
-	@test $$(grep -c -E "^gate [^ ]+: [0-9]+ idle cycles checked" $(1)) -eq $(words $(GATE_LIST)) \
-	    || { grep -E "^gate [^ ]+: [0-9]+ idle cycles checked" $(1); echo "checked gates differ from GATE_LIST"; exit 1; }
-	@sed -n 's/^clock gate without idle check: //p' $(1) | grep -v -x -F -f $(GATE_RELEASED) \
-	    | sed 's/^/no idle check for the new clock gate /' | grep . && exit 1 || true
+	@$(call gate_log_passed,$(1))
 	@grep -h -E "^gate [^ ]+: [0-9]+ idle cycles checked" $(1)
 endef
 
-gate_bench: $(GATE_BINARY) $(GATE_BENCH) $(GATE_RELEASED) $(wildcard tests/cases/*.hex)
+# ALL BENCH RUNS
+# Every run of the own bench (design.json) goes through the same build with the pins probed,
+# longest first by its last time. Each run must pass with every gate checked, and the table
+# gives each gate's idle and busy edges per run.
+GATE_RUNS_DIR := $(GATES_DIR)/runs
+GATE_RUNS := $(GATES_DIR)/runs.txt
+GATE_JOBS := 4
+
+# $(1) binary, $(2) folder of the logs
+gate_run_all = xargs -P $(GATE_JOBS) -L 1 sh -c 'start=$$(date +%s); \
+    $(1) $(PERIOD_ARG) "$$@" +pins > "$(2)/$$0.log" 2>&1; echo $$(($$(date +%s) - start)) > "$(2)/$$0.seconds"'
+
+gate_bench: $(GATE_BINARY) $(GATE_BENCH) $(GATE_RELEASED) $(wildcard tests/cases/*.hex tests/gates/*.hex) design.json tests/gates/gate_runs.py
 	@test -n "$(GATE_LIST)" || { echo "GATE_LIST names no clock gate"; exit 1; }
-	@mkdir -p $(GATES_DIR)/sim
-	-$(GATE_BINARY) $(PERIOD_ARG) $(GATE_PLUSARGS) > $(GATES_DIR)/verilator/workload.log 2>&1
-	$(call gates_passed,$(GATES_DIR)/verilator/workload.log)
-	@echo "workload in Verilator with $(words $(GATE_LIST)) gate checks: BENCH PASS"
+	@mkdir -p $(GATE_RUNS_DIR) $(GATES_DIR)/sim
+	python3 tests/gates/gate_runs.py list design.json $(GATE_RUNS_DIR) > $(GATE_RUNS)
+	rm -f $(GATE_RUNS_DIR)/*.log
+	$(call gate_run_all,$(GATE_BINARY),$(GATE_RUNS_DIR)) < $(GATE_RUNS)
+	@for run in $$(cut -d " " -f 1 $(GATE_RUNS)); do \
+	    $(call gate_log_passed,$(GATE_RUNS_DIR)/$$run.log); \
+	done
+	@python3 tests/gates/gate_runs.py table design.json $(GATE_RUNS_DIR) $(GATES_DIR)/gate_runs.csv $(GATE_LIST)
+	@echo "$$(wc -l < $(GATE_RUNS)) runs in Verilator with $(words $(GATE_LIST)) gate checks: BENCH PASS"
 	-$(call simulate_rtl,fre_tb,$(RTL_FILES) $(GATE_BENCH),$(GATE_PLUSARGS),$(GATES_DIR)/sim/workload.log)
 	$(call gates_passed,$(GATES_DIR)/sim/workload.log)
 	@echo "workload in the simulator with $(words $(GATE_LIST)) gate checks: BENCH PASS"
+
+# The workload alone in Verilator, the quick form of gate_bench.
+gate_workload: $(GATE_BINARY) $(GATE_BENCH) $(GATE_RELEASED) $(wildcard tests/cases/*.hex tests/gates/*.hex)
+	@test -n "$(GATE_LIST)" || { echo "GATE_LIST names no clock gate"; exit 1; }
+	-$(GATE_BINARY) $(PERIOD_ARG) $(GATE_PLUSARGS) > $(GATES_DIR)/verilator/workload.log 2>&1
+	$(call gates_passed,$(GATES_DIR)/verilator/workload.log)
+	@echo "workload in Verilator with $(words $(GATE_LIST)) gate checks: BENCH PASS"
 
 # SELF-TEST
 # Each listed gate's enable is forced high in turn, and the run must stop with that gate's idle
@@ -95,3 +108,46 @@ gate_bench_selftest: $(GATE_BINARY) $(GATE_BENCH) $(wildcard tests/cases/*.hex)
 	    || { tail -20 $(GATES_DIR)/forced/$(GATE_UNKNOWN).log; echo "no failure for a name that matches no gate"; exit 1; }
 	-$(call simulate_rtl,fre_tb,$(RTL_FILES) $(GATE_BENCH),$(GATE_PLUSARGS) +gate_force=$(GATE_FIRST),$(GATES_DIR)/forced/sim.log)
 	@$(call gate_forced_failed,$(GATE_FIRST),$(GATES_DIR)/forced/sim.log)
+
+# ENABLE CHANGES
+# A test copy of the RTL holds one widening change of each gate's enable expression, chosen at
+# run time by +enable_change=NAME, so one Verilator build serves every gate. Each gate's change
+# runs with the bench run named for it in enable_changes.py and must stop on that gate's own
+# idle error. A run with no change selected must pass, and its log must count as a missing change.
+# Known misses are listed with their reasons in GATE_CHANGE_MISSES.
+GATE_CHANGE_DIR := $(GATES_DIR)/changes
+GATE_CHANGE_RTL := $(GATE_CHANGE_DIR)/rtl
+GATE_CHANGE_BINARY := $(GATE_CHANGE_DIR)/verilator/Vfre_tb
+GATE_CHANGE_MISSES := tests/gates/enable_misses.txt
+GATE_CHANGE_TOOLS := tests/gates/enable_changes.py tests/gates/gate_runs.py
+
+.PHONY: gate_enable_changes gate_enable_changes_selftest
+
+$(GATE_CHANGE_BINARY): $(RTL_FILES) $(GATE_BENCH) $(SCORE_KIT) $(GATE_CHANGE_TOOLS)
+	python3 tests/gates/enable_changes.py copy rtl $(GATE_CHANGE_RTL)
+	@mkdir -p $(GATE_CHANGE_DIR)/verilator
+	$(GATE_VERILATOR_BUILD) --top fre_tb --Mdir $(GATE_CHANGE_DIR)/verilator $(GATE_CHANGE_RTL)/fre_enable_change_pkg.sv \
+	    $(addprefix $(GATE_CHANGE_RTL)/,$(notdir $(RTL_FILES))) $(GATE_BENCH) \
+	    > $(GATE_CHANGE_DIR)/verilator/build.log 2>&1 || { tail -20 $(GATE_CHANGE_DIR)/verilator/build.log; exit 1; }
+
+# Each run stops at its first error, which decides its verdict, because the errors of most
+# changes start well before the end of their run. The output is line-buffered for this, and
+# the log exists before the run starts so that the watch on it cannot end first.
+gate_change_run_all = xargs -P $(GATE_JOBS) -L 1 sh -c 'start=$$(date +%s); log="$(GATE_CHANGE_DIR)/runs/$$0.log"; : > "$$log"; \
+    stdbuf -oL $(GATE_CHANGE_BINARY) $(PERIOD_ARG) "$$@" +pins +enable_change=$$0 > "$$log" 2>&1 & pid=$$!; \
+    tail -s 0.2 -f --pid=$$pid "$$log" | { grep -q -m 1 "^ERROR"; kill $$pid 2>/dev/null; }; wait $$pid 2>/dev/null; \
+    echo $$(($$(date +%s) - start)) > "$(GATE_CHANGE_DIR)/runs/$$0.seconds"'
+
+gate_enable_changes: $(GATE_CHANGE_BINARY) $(GATE_BENCH) $(wildcard tests/cases/*.hex tests/gates/*.hex) design.json $(wildcard $(GATE_CHANGE_MISSES))
+	@test -n "$(GATE_LIST)" || { echo "GATE_LIST names no clock gate"; exit 1; }
+	rm -rf $(GATE_CHANGE_DIR)/runs
+	@mkdir -p $(GATE_CHANGE_DIR)/runs
+	python3 tests/gates/enable_changes.py plan design.json $(GATE_LIST) > $(GATE_CHANGE_DIR)/plan.txt
+	echo "no_change $(GATE_PLUSARGS)" | cat - $(GATE_CHANGE_DIR)/plan.txt | sed 's/ +pins$$//' | $(gate_change_run_all)
+	@$(call gate_log_passed,$(GATE_CHANGE_DIR)/runs/no_change.log)
+	@echo "workload with no enable change: BENCH PASS"
+	@python3 tests/gates/enable_changes.py table $(GATE_CHANGE_DIR)/runs $(GATES_DIR)/enable_changes.csv \
+	    $(GATE_CHANGE_MISSES) $(GATE_CHANGE_DIR)/runs/no_change.log $(GATE_LIST)
+
+gate_enable_changes_selftest: $(GATE_CHANGE_TOOLS) $(RTL_FILES)
+	python3 tests/gates/enable_changes.py selftest rtl
