@@ -27,6 +27,7 @@ include tests/fetch/fetch.mk
 include tests/mutants/draws.mk
 include tests/score/score.mk
 include tests/guard/guard.mk
+include tests/bench/bench.mk
 include tests/power/power.mk
 include tests/gates/gates.mk
 

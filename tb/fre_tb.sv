@@ -1049,13 +1049,13 @@ module fre_tb;
 
   // RESETS
   // Times one access to a fine template word, in clk cycles from PSEL to its end.
-  task automatic measure_access(output int length);
+  task automatic measure_access(logic [13:0] address, output int length);
     logic [31:0] data;
     bit error;
     bit done;
     longint begun;
     fork
-      apb_transfer(1'b0, fine_address(1000), '0, data, error, done);
+      apb_transfer(1'b0, address, '0, data, error, done);
       begin
         @(posedge apb_psel);
         begun = cycle;
@@ -1077,7 +1077,8 @@ module fre_tb;
       what = {what, "write"};
     else
       what = {what, "read"};
-    measure_access(length);
+    write_register(target, 32'h0F1E_FFFF);
+    measure_access(target, length);
     for (int offset = 0; offset <= length + 3; offset++) begin
       logic [31:0] old_value = 32'h0F1E_0000 | 32'(offset);
       logic [31:0] new_value = 32'hA05B_0000 | 32'(offset);
@@ -1149,6 +1150,12 @@ module fre_tb;
     expect_first_answer(ADDR_SCORE_MIN, SCORE_MIN_RESET, "SCORE_MIN", what);
   endtask
 
+  // The first write after rst_n goes to a word that holds the complement of its data, so a
+  // refused write that took effect in any bit shows. The same write is refused once in the job
+  // before the reset, which leaves its address and data in the bridge.
+  localparam logic [31:0] FIRST_WRITE = 32'hC0DE_0001;
+  localparam logic [31:0] FIRST_KEPT = ~FIRST_WRITE;
+
   task automatic test_resets();
     int cut = find_job(RUN_RESETS, 0);
     int restart = find_job(RUN_RESETS, 1);
@@ -1162,6 +1169,7 @@ module fre_tb;
     prepare_templates(cut);
     configure_job(cut);
     write_register(ADDR_SCORE_MIN, 32'h0000_3C5A);
+    write_register(fine_address(1023), FIRST_KEPT);
     queue_segments(cut);
     queue_segments(restart);
     result_cycles.delete();
@@ -1171,25 +1179,34 @@ module fre_tb;
     while (beats_taken < 1000 && cycle < limit)
       @(posedge clk);
     check(beats_taken >= 1000, "first region of the cut job not taken");
+    expect_write_error(fine_address(1023), FIRST_WRITE, "FINE write while the job to be cut runs");
+    // rst_n is held until the read in it has ended, so that the first write starts as the core
+    // leaves reset and reaches the bridge before the release has crossed into pclk.
     #1.9;
+    rst_n = 1'b0;
+    job_active = 1'b0;
+    expected_beats.delete();
     fork
-      pulse_core_reset();
+      #(RST_N_MIN_NS);
       begin
         #(2.0 * PCLK_PERIOD);
         apb_transfer(1'b0, ADDR_ID, '0, rdata, error, done);
         check(done && error, $sformatf("APB read in core reset: done %b, pslverr %b", done, error));
       end
     join
+    #0.3;
+    rst_n = 1'b1;
+
     // first access after rst_n: a write takes effect with OKAY or has none with PSLVERR
-    apb_transfer(1'b1, fine_address(1023), 32'hC0DE_0001, rdata, error, done);
+    apb_transfer(1'b1, fine_address(1023), FIRST_WRITE, rdata, error, done);
     check(done, "first access after rst_n completes");
     loaded_fine[3] = -1;
     wait_core_ready("rst_n in mid-traffic");
     read_register(fine_address(1023), rdata);
     if (!error)
-      check_value(64'(rdata), 64'hC0DE_0001, "first write after rst_n answered OKAY");
+      check_value(64'(rdata), 64'(FIRST_WRITE), "first write after rst_n answered OKAY");
     else
-      check(rdata != 32'hC0DE_0001, "first write after rst_n answered PSLVERR but took effect");
+      check_value(64'(rdata), 64'(FIRST_KEPT), "first write after rst_n answered PSLVERR but took effect");
     expect_reset_values("rst_n");
     read_register(ADDR_STATUS, status);
     check_value(64'(status), 64'h0, "STATUS after rst_n");
