@@ -24,10 +24,10 @@ include eco/eco.mk
 include tests/eco/eco.mk
 include tests/pace/pace.mk
 include tests/fetch/fetch.mk
+include tests/bench/bench.mk
 include tests/mutants/draws.mk
 include tests/score/score.mk
 include tests/guard/guard.mk
-include tests/bench/bench.mk
 include tests/power/power.mk
 include tests/gates/gates.mk
 

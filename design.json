@@ -12,15 +12,15 @@
     "top": "fre_tb",
     "files": ["tb/fre_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "tests/mutants/tiled.hex"],
     "seconds": 12,
     "plusargs": [
       "+test=workload",
-      "+test=boards",
+      "+test=boards,tiled_boards",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=apb",
-      "+test=resets",
+      "+test=apb,tiled,apb_release",
+      "+test=resets,reset_access",
       "+test=framing",
       "+test=degenerate",
       "+test=limits",

@@ -90,31 +90,8 @@ module fre_score_tb;
     return job;
   endfunction
 
-  // TILED CASE
-  // Templates, region and fiducial beat of tests/mutants/gen_draws.py.
-  localparam int FINE_WORDS = 256;
-  localparam int COARSE_WORDS = 64;
-  localparam int TILED_REGION = FINE_WORDS + COARSE_WORDS;
-  localparam int TILED_RESULT = TILED_REGION + BEATS;
-  localparam logic [31:0] START_WITH_IRQ = 32'h3;  // CONTROL bits START and IRQ_ENABLE
-
-  localparam int BOARD_FIRST = TILED_RESULT + 1;
-  localparam int BOARD_WORDS = 16;         // slots, four origins, four nominals, six beats, spare
-  localparam int BOARDS = 3;
-
-  logic [63:0] tiled_words [BOARD_FIRST + BOARDS * BOARD_WORDS];
-
-  initial $readmemh("tests/mutants/tiled.hex", tiled_words);
-
-  function automatic logic [65:0] tiled_beat(int beat, bit mark);
-    return {beat == 0, (beat == 0 && mark) || beat == BEATS - 1, tiled_words[TILED_REGION + beat]};
-  endfunction
-
   // PIXEL SOURCE
-  // Whole regions back to back, with no gaps. The tiled region of tests/mutants/ stands in the
-  // queue as segment TILED with the board mark, and TILED_NEXT without it.
-  localparam int TILED = MAX_SEGMENTS;
-  localparam int TILED_NEXT = MAX_SEGMENTS + 1;
+  // Whole regions back to back, with no gaps.
   int queued_regions[$];                   // segment numbers
   int segment = -1;
   int beat_number = 0;
@@ -141,8 +118,7 @@ module fre_score_tb;
       end
       pix_valid <= segment >= 0;
       if (segment >= 0)
-        {pix_first, pix_last, pix_data} <= segment >= TILED ? tiled_beat(beat_number, segment == TILED)
-                                                            : region_beat(segment, beat_number);
+        {pix_first, pix_last, pix_data} <= region_beat(segment, beat_number);
     end
   end
 
@@ -483,131 +459,6 @@ module fre_score_tb;
     run_job(PASS_THEN_FAIL, "job after the sweep");
   endtask
 
-  // TEMPLATES OF THE TILED CASE
-  task automatic load_tiled_templates();
-    for (int word = 0; word < FINE_WORDS; word++)
-      write_register(ADDR_FINE + 14'(4 * word), tiled_words[word][31:0]);
-    for (int index = 0; index < COARSE_WORDS; index++)
-      write_register(ADDR_COARSE + 14'(4 * index), tiled_words[FINE_WORDS + index][31:0]);
-    loaded_codes[0] = -1;
-  endtask
-
-  // TIED COARSE PEAKS
-  // The tiled region repeats its disc every 32 pixels, so coarse scores tie every 8 positions
-  // and the first in raster order must win. One slot, so both transform beats fail.
-  task automatic run_tiled_job();
-    bit failed = tiled_words[TILED_RESULT] == 0;
-    load_tiled_templates();
-    write_register(ADDR_JOB, 32'h0);
-    write_register(ADDR_EDGE_MIN, 32'h0200);
-    write_register(ADDR_SCORE_MIN, SCORE_MIN_RESET);
-    queued_regions.push_back(TILED);
-    expected_beats.push_back('{data: tiled_words[TILED_RESULT], error: failed, first: 1'b1, last: 1'b0, fiducial: 1'b1});
-    expected_beats.push_back('{data: 64'h0, error: 1'b1, first: 1'b0, last: 1'b0, fiducial: 1'b0});
-    expected_beats.push_back('{data: 64'h0, error: 1'b1, first: 1'b0, last: 1'b1, fiducial: 1'b0});
-    write_register(ADDR_CONTROL, START_WITH_IRQ);
-    wait_results("tiled job");
-    expect_register(ADDR_STATUS, DONE | FAILED, "STATUS after the tiled job");
-  endtask
-
-  task automatic test_tiled();
-    run_tiled_job();
-    $display("tiled region: fiducial beat %h", tiled_words[TILED_RESULT]);
-  endtask
-
-  // BOARD TRANSFORMS OF TILED REGIONS
-  // Every slot takes the tiled region. ORIGIN and NOMINAL place it so that a divide of the
-  // transform carries the low bits of its numerator into a coefficient, or so that the second
-  // moments are small enough to need no operand shift.
-  task automatic test_boards();
-    load_tiled_templates();
-    write_register(ADDR_EDGE_MIN, 32'h0200);
-    write_register(ADDR_SCORE_MIN, SCORE_MIN_RESET);
-    for (int number = 0; number < BOARDS; number++) begin
-      int base = BOARD_FIRST + number * BOARD_WORDS;
-      int slots = int'(tiled_words[base]);
-      string what = $sformatf("board %0d of tiled regions", number);
-      write_register(ADDR_JOB, 32'(slots - 1));
-      for (int slot = 0; slot < 4; slot++) begin
-        logic [13:0] address = ADDR_ORIGIN + 14'(16 * slot);
-        logic [63:0] nominal = tiled_words[base + 5 + slot];
-        write_register(address, tiled_words[base + 1 + slot][31:0]);
-        write_register(address + 14'h4, 32'(nominal[19:0]));
-        write_register(address + 14'h8, 32'(nominal[51:32]));
-      end
-      for (int beat = 0; beat < slots + 2; beat++) begin
-        if (beat < slots)
-          queued_regions.push_back(beat == 0 ? TILED : TILED_NEXT);
-        expected_beats.push_back('{data: tiled_words[base + 9 + beat], error: 1'b0, first: beat == 0,
-                                   last: beat == slots + 1, fiducial: beat < slots});
-      end
-      write_register(ADDR_CONTROL, 32'h1);
-      wait_results(what);
-      expect_register(ADDR_STATUS, DONE, {"STATUS after ", what});
-      write_register(ADDR_STATUS, DONE);
-      $display("%s: %0d result beats checked", what, slots + 2);
-    end
-  endtask
-
-  // APB RESET RELEASE
-  // apb_irq holds DONE and IRQ_ENABLE through a presetn pulse that ends 5 ns after a pclk edge.
-  // The APB side leaves reset on the second pclk edge after that and synchronises apb_irq from
-  // there, so apb_irq must still be low after the third.
-  localparam int RELEASE_EDGES = 2;
-  localparam int IRQ_LIMIT_EDGES = 8;
-
-  task automatic test_apb_release();
-    int edges = 0;
-    run_tiled_job();
-    repeat (4) @(posedge pclk);
-    check(apb_irq === 1'b1, "apb_irq low after a job with IRQ_ENABLE");
-    @(posedge pclk);
-    #5.0;
-    pulse_apb_reset();
-    check(apb_irq === 1'b0, "apb_irq high at the end of a presetn pulse");
-    while (edges < IRQ_LIMIT_EDGES) begin
-      @(posedge pclk);
-      edges++;
-      @(negedge pclk);
-      if (apb_irq === 1'b1)
-        break;
-    end
-    check(edges > RELEASE_EDGES + 1,
-          $sformatf("apb_irq rose on pclk edge %0d after presetn, before the APB side left reset and synchronised it", edges));
-    check(apb_irq === 1'b1, $sformatf("apb_irq still low %0d pclk edges after presetn", IRQ_LIMIT_EDGES));
-    $display("apb_irq rose on pclk edge %0d after presetn", edges);
-    write_register(ADDR_STATUS, DONE | FAILED);
-    expect_register(ADDR_STATUS, 32'h0, "STATUS after its write");
-  endtask
-
-  // ACCESSES IN A CORE RESET
-  // rst_n is held low far longer than an access takes. Each access must end with PSLVERR while
-  // the core is still in reset, and the write must leave EDGE_MIN at its reset value.
-  localparam real HELD_RESET_NS = 3000.0;
-  localparam logic [31:0] EDGE_MIN_RESET = 32'h0000_0200;
-
-  task automatic test_reset_access();
-    logic [31:0] rdata;
-    bit error;
-    bit done;
-    write_register(ADDR_EDGE_MIN, 32'h0000_0340);
-    @(posedge pclk);
-    #5.0;
-    rst_n = 1'b0;
-    fork
-      #(HELD_RESET_NS) rst_n = 1'b1;
-      begin
-        repeat (6) @(posedge pclk);
-        apb_transfer(1'b0, ADDR_ID, '0, rdata, error, done);
-        check(done && error && !rst_n, $sformatf("read of ID in a core reset: done %b, pslverr %b, rst_n %b at its end", done, error, rst_n));
-        check_value(64'(rdata), 64'h0, "read data of ID in a core reset");
-        apb_transfer(1'b1, ADDR_EDGE_MIN, 32'h0000_0480, rdata, error, done);
-        check(done && error && !rst_n, $sformatf("write of EDGE_MIN in a core reset: done %b, pslverr %b, rst_n %b at its end", done, error, rst_n));
-      end
-    join
-    expect_first_answer(ADDR_EDGE_MIN, EDGE_MIN_RESET, "EDGE_MIN after a write in a core reset");
-  endtask
-
   // WATCHDOG
   longint progress_cycle = 0;
   longint progress_count = 0;
@@ -647,10 +498,6 @@ module fre_score_tb;
       "idle_units": test_idle_units();
       "presetn_job": test_presetn_job();
       "cut_write": test_cut_write();
-      "tiled": test_tiled();
-      "boards": test_boards();
-      "apb_release": test_apb_release();
-      "reset_access": test_reset_access();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -185,6 +185,20 @@ module fre_tb;
   int score_min_words [MAX_JOBS];          // one threshold a job, in job order
   int score_failed_words [MAX_JOBS];       // slots that fail on their score, a mask a job
 
+  // TILED CASE
+  // Templates, region, fiducial beat and boards of tests/mutants/gen_draws.py. The region stands
+  // in the pixel queue as segment TILED with the board mark, and as TILED_NEXT without it.
+  localparam string TILED_CASE = "tests/mutants/tiled.hex";
+  localparam int TILED_REGION = TEMPLATE_WORDS;
+  localparam int TILED_RESULT = TILED_REGION + BEATS;
+  localparam int TILED_BOARDS = TILED_RESULT + 1;
+  localparam int BOARD_WORDS = 16;         // slots, four origins, four nominals, six beats, spare
+  localparam int BOARDS = 3;
+  localparam int TILED = MAX_SEGMENTS;
+  localparam int TILED_NEXT = MAX_SEGMENTS + 1;
+
+  logic [63:0] tiled_words [TILED_BOARDS + BOARDS * BOARD_WORDS];
+
   initial begin
     foreach (segment_words[index]) segment_words[index] = '0;
     foreach (job_words[index]) job_words[index] = '0;
@@ -196,6 +210,7 @@ module fre_tb;
     $readmemh({CASES, "jobs.hex"}, job_words);
     $readmemh({CASES, "score_min.hex"}, score_min_words);
     $readmemh({CASES, "score_failed.hex"}, score_failed_words);
+    $readmemh(TILED_CASE, tiled_words);
   end
 
   function automatic logic [63:0] job_word(int job, int index);
@@ -262,12 +277,14 @@ module fre_tb;
   int current_beat = 0;
   int gap_percent = 0;
   longint beats_taken = 0;
-  longint region_start_cycle [MAX_SEGMENTS];
+  longint region_start_cycle [MAX_SEGMENTS + 2];
   longint region_begun = 0;
   bit region_slowed = 1'b1;                // a source gap or a held result since beat 0
   bit last_beat_held = 1'b0;               // the last beat of a region waits for its release
 
   function automatic int segment_beats(int segment);
+    if (segment >= MAX_SEGMENTS)
+      return BEATS;
     return int'(segment_words[segment][27:16]);
   endfunction
 
@@ -276,7 +293,11 @@ module fre_tb;
     logic [63:0] data;
     logic first;
     logic last;
-    if (word[7:0] == 8'd1) begin
+    if (segment >= MAX_SEGMENTS) begin
+      data = tiled_words[TILED_REGION + beat];
+      first = beat == 0;
+      last = (beat == 0 && segment == TILED) || beat == BEATS - 1;
+    end else if (word[7:0] == 8'd1) begin
       data = {$urandom, $urandom};
       case (word[15:8])
         8'd0: begin first = 1'b0; last = 1'($urandom); end
@@ -292,7 +313,7 @@ module fre_tb;
   endfunction
 
   function automatic bit is_region(int segment);
-    return segment_words[segment][7:0] == 8'd0;
+    return segment >= MAX_SEGMENTS || segment_words[segment][7:0] == 8'd0;
   endfunction
 
   function automatic bit beat_held(int segment, int beat);
@@ -698,9 +719,13 @@ module fre_tb;
   endtask
 
   task automatic wait_results(int job, string what, bit stalled = 1'b0);
-    longint limit = cycle + 60000 * job_slots(job) + 40000;
+    wait_beats(job_slots(job), what, stalled);
+  endtask
+
+  task automatic wait_beats(int slots, string what, bit stalled = 1'b0);
+    longint limit = cycle + 60000 * slots + 40000;
     if (stalled)
-      limit += 120000 * job_slots(job);
+      limit += 120000 * slots;
     while (expected_beats.size() > 0) begin
       @(posedge clk);
       if (cycle > limit) begin
@@ -972,20 +997,23 @@ module fre_tb;
   localparam int RELEASE_OFFSETS = 12;
   localparam int RELEASE_LEAD = 4;         // offsets ahead of the first clk edge after that pclk edge
 
+  task automatic release_one_beat();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    res_ready = 1'b1;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    res_ready = 1'b0;
+  endtask
+
   task automatic take_beats_but_last(string what);
     longint limit = cycle + 40000;
     forever begin
       @(negedge clk);
       if (res_valid && res_last)
         break;
-      if (res_valid) begin
-        @(posedge clk);
-        #(DRIVE_DELAY);
-        res_ready = 1'b1;
-        @(posedge clk);
-        #(DRIVE_DELAY);
-        res_ready = 1'b0;
-      end
+      if (res_valid)
+        release_one_beat();
       if (cycle > limit) begin
         fail($sformatf("%s: last result beat never offered", what));
         break;
@@ -1021,12 +1049,7 @@ module fre_tb;
         begin
           @(posedge pclk);
           #((2.0 * PCLK_PERIOD) + (offset - RELEASE_LEAD) * clk_period);
-          @(posedge clk);
-          #(DRIVE_DELAY);
-          res_ready = 1'b1;
-          @(posedge clk);
-          #(DRIVE_DELAY);
-          res_ready = 1'b0;
+          release_one_beat();
         end
       join
       check(done && !error, $sformatf("%s: done %b, pslverr %b", what, done, error));
@@ -1265,12 +1288,7 @@ module fre_tb;
       while (!res_valid && cycle < limit)
         @(posedge clk);
       check(res_valid, "result of the job cut in its results");
-      @(posedge clk);
-      #(DRIVE_DELAY);
-      res_ready = 1'b1;
-      @(posedge clk);
-      #(DRIVE_DELAY);
-      res_ready = 1'b0;
+      release_one_beat();
       repeat (20) @(posedge clk);
       check(res_valid, "second result beat offered");
       #3.3;
@@ -1311,6 +1329,172 @@ module fre_tb;
     sweep_reset(1'b0, 1'b0);
     sweep_reset(1'b1, 1'b1);
     sweep_reset(1'b1, 1'b0);
+  endtask
+
+  // TILED REGIONS
+  task automatic load_tiled_templates();
+    for (int word = 0; word < 256; word++)
+      write_register(fine_address(word), tiled_words[word][31:0]);
+    for (int index = 0; index < 64; index++)
+      write_register(coarse_address(index), tiled_words[256 + index][31:0]);
+    loaded_fine[0] = -1;
+    loaded_coarse[0] = -1;
+  endtask
+
+  task automatic run_tiled(int slots, logic [31:0] control, string what);
+    job_active = 1'b1;
+    write_register(ADDR_CONTROL, control);
+    wait_beats(slots, what);
+    job_active = 1'b0;
+  endtask
+
+  // TIED COARSE PEAKS
+  // The tiled region repeats its disc every 32 pixels, so coarse scores tie every 8 positions
+  // and the first in raster order must win. The slot registers hold their reset values. One
+  // slot, so both transform beats fail.
+  task automatic test_tiled();
+    bit failed = tiled_words[TILED_RESULT] == 0;
+    load_tiled_templates();
+    write_register(ADDR_JOB, 32'h0);
+    write_register(ADDR_EDGE_MIN, EDGE_MIN_RESET);
+    write_register(ADDR_SCORE_MIN, SCORE_MIN_RESET);
+    for (int slot = 0; slot < 4; slot++) begin
+      write_register(slot_address(ADDR_ORIGIN, slot), 32'h0);
+      write_register(slot_address(ADDR_NOMINAL_X, slot), 32'h0);
+      write_register(slot_address(ADDR_NOMINAL_Y, slot), 32'h0);
+    end
+    pending_segments.push_back(TILED);
+    expected_beats.push_back('{data: tiled_words[TILED_RESULT], error: failed, first: 1'b1, last: 1'b0, fiducial: 1'b1});
+    expected_beats.push_back('{data: 64'h0, error: 1'b1, first: 1'b0, last: 1'b0, fiducial: 1'b0});
+    expected_beats.push_back('{data: 64'h0, error: 1'b1, first: 1'b0, last: 1'b1, fiducial: 1'b0});
+    run_tiled(1, START | IRQ_ENABLE, "tiled job");
+    expect_register(ADDR_STATUS, DONE | FAILED, "STATUS after the tiled job");
+    $display("tiled region: fiducial beat %h", tiled_words[TILED_RESULT]);
+  endtask
+
+  // RESULTS HELD IN A BOARD
+  // res_ready stays low until the last fiducial beat of the board is due, so that it finds the
+  // result register and its spare full. One beat is then taken, and the transform's first beat
+  // meets the same two, and one more, and its second beat meets them too.
+  localparam int TRANSFORM_CYCLES = 6000;  // from the last fiducial beat to the first transform beat, with margin
+
+  task automatic run_tiled_held(int slots, string what);
+    longint first = beats_taken;
+    longint limit = cycle + 60000 * slots + 40000;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    ready_hold = 1'b1;
+    res_ready = 1'b0;
+    job_active = 1'b1;
+    write_register(ADDR_CONTROL, START);
+    while (beats_taken < first + slots * BEATS && cycle < limit)
+      @(posedge clk);
+    repeat (REGION_BUDGET) @(posedge clk);
+    check(res_valid && expected_beats.size() == slots + 2, $sformatf("%s: results held, res_valid %b, %0d beats still due",
+                                                                    what, res_valid, expected_beats.size()));
+    release_one_beat();
+    repeat (TRANSFORM_CYCLES) @(posedge clk);
+    release_one_beat();
+    repeat (20) @(posedge clk);
+    ready_hold = 1'b0;
+    wait_beats(slots, what);
+    job_active = 1'b0;
+  endtask
+
+  // BOARD TRANSFORMS OF TILED REGIONS
+  // Every slot takes the tiled region. ORIGIN and NOMINAL place it so that a divide of the
+  // transform carries the low bits of its numerator into a coefficient, or so that the second
+  // moments are small enough to need no operand shift. The last board is run with its results
+  // held.
+  task automatic test_tiled_boards();
+    load_tiled_templates();
+    write_register(ADDR_EDGE_MIN, EDGE_MIN_RESET);
+    write_register(ADDR_SCORE_MIN, SCORE_MIN_RESET);
+    for (int number = 0; number < BOARDS; number++) begin
+      int base = TILED_BOARDS + number * BOARD_WORDS;
+      int slots = int'(tiled_words[base]);
+      string what = $sformatf("board %0d of tiled regions", number);
+      write_register(ADDR_JOB, 32'(slots - 1));
+      for (int slot = 0; slot < 4; slot++) begin
+        logic [63:0] nominal = tiled_words[base + 5 + slot];
+        write_register(slot_address(ADDR_ORIGIN, slot), tiled_words[base + 1 + slot][31:0]);
+        write_register(slot_address(ADDR_NOMINAL_X, slot), 32'(nominal[19:0]));
+        write_register(slot_address(ADDR_NOMINAL_Y, slot), 32'(nominal[51:32]));
+      end
+      for (int beat = 0; beat < slots + 2; beat++) begin
+        if (beat < slots)
+          pending_segments.push_back(beat == 0 ? TILED : TILED_NEXT);
+        expected_beats.push_back('{data: tiled_words[base + 9 + beat], error: 1'b0, first: beat == 0,
+                                   last: beat == slots + 1, fiducial: beat < slots});
+      end
+      if (number == BOARDS - 1)
+        run_tiled_held(slots, what);
+      else
+        run_tiled(slots, START, what);
+      expect_register(ADDR_STATUS, DONE, {"STATUS after ", what});
+      write_register(ADDR_STATUS, DONE);
+      $display("%s: %0d result beats checked", what, slots + 2);
+    end
+  endtask
+
+  // APB RESET RELEASE
+  // apb_irq holds the DONE and IRQ_ENABLE that the tiled job leaves through a presetn pulse that
+  // ends 5 ns after a pclk edge. The APB side leaves reset on the second pclk edge after that
+  // and synchronises apb_irq from there, so apb_irq must still be low after the third.
+  localparam int RELEASE_EDGES = 2;
+  localparam int IRQ_LIMIT_EDGES = 8;
+
+  task automatic test_apb_release();
+    int edges = 0;
+    repeat (4) @(posedge pclk);
+    check(apb_irq === 1'b1, "apb_irq low after a job with IRQ_ENABLE, ahead of the presetn pulse");
+    @(posedge pclk);
+    #5.0;
+    pulse_apb_reset();
+    check(apb_irq === 1'b0, "apb_irq high at the end of a presetn pulse");
+    while (edges < IRQ_LIMIT_EDGES) begin
+      @(posedge pclk);
+      edges++;
+      @(negedge pclk);
+      if (apb_irq === 1'b1)
+        break;
+    end
+    check(edges > RELEASE_EDGES + 1,
+          $sformatf("apb_irq rose on pclk edge %0d after presetn, before the APB side left reset and synchronised it", edges));
+    check(apb_irq === 1'b1, $sformatf("apb_irq still low %0d pclk edges after presetn", IRQ_LIMIT_EDGES));
+    $display("apb_irq rose on pclk edge %0d after presetn", edges);
+    write_register(ADDR_STATUS, DONE | FAILED);
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after the job before the presetn pulse was cleared");
+    write_register(ADDR_CONTROL, 32'h0);
+  endtask
+
+  // ACCESSES IN A CORE RESET
+  // rst_n is held low far longer than an access takes. Each access must end with PSLVERR while
+  // the core is still in reset, and the write must leave EDGE_MIN at its reset value.
+  localparam real HELD_RESET_NS = 3000.0;
+
+  task automatic test_reset_access();
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    write_register(ADDR_EDGE_MIN, 32'h0000_0340);
+    @(posedge pclk);
+    #5.0;
+    rst_n = 1'b0;
+    job_active = 1'b0;
+    expected_beats.delete();
+    fork
+      #(HELD_RESET_NS) rst_n = 1'b1;
+      begin
+        repeat (6) @(posedge pclk);
+        apb_transfer(1'b0, ADDR_ID, '0, rdata, error, done);
+        check(done && error && !rst_n, $sformatf("read of ID in a core reset: done %b, pslverr %b, rst_n %b at its end", done, error, rst_n));
+        check_value(64'(rdata), 64'h0, "read data of ID in a core reset");
+        apb_transfer(1'b1, ADDR_EDGE_MIN, 32'h0000_0480, rdata, error, done);
+        check(done && error && !rst_n, $sformatf("write of EDGE_MIN in a core reset: done %b, pslverr %b, rst_n %b at its end", done, error, rst_n));
+      end
+    join
+    expect_first_answer(ADDR_EDGE_MIN, EDGE_MIN_RESET, "EDGE_MIN", "a write in a core reset");
   endtask
 
   // SCORE_MIN
@@ -2137,6 +2321,10 @@ module fre_tb;
         "scan": test_scan();
         "score_min": test_score_min();
         "score_failed": test_score_failed();
+        "tiled": test_tiled();
+        "tiled_boards": test_tiled_boards();
+        "apb_release": test_apb_release();
+        "reset_access": test_reset_access();
         default: fail($sformatf("unknown test '%s'", tests[index]));
       endcase
 

@@ -3,10 +3,11 @@ import re
 import sys
 
 # Usage: bench_runs.py DESIGN_JSON names | plusargs NAME | top | files
-# A run's name is its plusargs without "+test=", with every other character than a letter or a
-# digit made an underscore: "+test=stalls +seed=1" is stalls_seed_1.
+# A run is named after its first test and its other plusargs, with every character other than a
+# letter or a digit made an underscore: "+test=stalls +seed=1" is stalls_seed_1, and
+# "+test=resets,reset_access" is resets.
 bench = json.load(open(sys.argv[1]))["bench"]
-runs = {re.sub(r"[^A-Za-z0-9]+", "_", plusargs.replace("+test=", "")).strip("_"): plusargs
+runs = {re.sub(r"[^A-Za-z0-9]+", "_", re.sub(r"\+test=([^ ,]*)[^ ]*", r"\1", plusargs)).strip("_"): plusargs
         for plusargs in bench["plusargs"]}
 if len(runs) != len(bench["plusargs"]):
     sys.exit("two runs of the bench share a name")

@@ -3,7 +3,7 @@
 # probes of tb/fre_score_probes.sv are bound into the RTL by module name, so the bench runs on
 # the RTL alone.
 SCORE_DIR ?= build/score
-SCORE_TESTS := idle_units presetn_job cut_write $(DRAWS_TESTS)
+SCORE_TESTS := idle_units presetn_job cut_write
 SCORE_BENCH := tb/fre_cases_pkg.sv tb/fre_score_tb.sv tb/fre_score_probes.sv
 SCORE_KIT := tests/xcheck/kit.f
 VERILATOR_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
@@ -15,7 +15,7 @@ VERILATOR_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j
 bench_passed = grep -q "^BENCH PASS" $(1) && ! grep -q "^BENCH FAIL" $(1) \
     || { tail -20 $(1); echo "no BENCH PASS in $(1)"; exit 1; }
 
-score_bench: $(RTL_FILES) $(SCORE_BENCH) $(SCORE_KIT) $(wildcard tests/cases/*.hex) tests/mutants/tiled.hex
+score_bench: $(RTL_FILES) $(SCORE_BENCH) $(SCORE_KIT) $(wildcard tests/cases/*.hex)
 	@mkdir -p $(SCORE_DIR)/verilator $(SCORE_DIR)/sim
 	$(VERILATOR_BUILD) --top fre_score_tb --Mdir $(SCORE_DIR)/verilator $(RTL_FILES) $(SCORE_BENCH) \
 	    > $(SCORE_DIR)/verilator/build.log 2>&1 || { tail -20 $(SCORE_DIR)/verilator/build.log; exit 1; }
@@ -32,8 +32,7 @@ score_bench: $(RTL_FILES) $(SCORE_BENCH) $(SCORE_KIT) $(wildcard tests/cases/*.h
 
 # SELF-TEST
 # Each test runs on a copy of the RTL with one change, and must fail with the error given. A
-# self-test named other than its test gives the test in SCORE_TEST_name, and a change of two
-# lines gives the second pair in SCORE_MORE_name.
+# change of two lines gives the second pair in SCORE_MORE_name.
 SCORE_FILE_idle_units := rtl/fre_ctrl.sv
 SCORE_LINE_idle_units := assign edge_start     = circle_start;
 SCORE_CHANGE_idle_units := assign edge_start     = circle_start || (search_done && score_low);
@@ -49,22 +48,28 @@ SCORE_LINE_cut_write := score_min       <= 16'h8000;
 SCORE_CHANGE_cut_write := score_min       <= score_min;
 SCORE_ERROR_cut_write := ns into a SCORE_MIN write: first read of 0014 that the core answered
 
-SCORE_SELFTESTS := $(addprefix score_selftest_,idle_units presetn_job cut_write $(DRAWS_MUTANTS))
+SCORE_SELFTESTS := $(addprefix score_selftest_,$(SCORE_TESTS))
 
 .PHONY: $(SCORE_SELFTESTS)
 
 score_bench_selftest: $(SCORE_SELFTESTS)
 
+# $(1) folder, $(2) prefix of the change's variables, $(3) name, $(4) top, $(5) bench files,
+# $(6) plusargs
+define changed_rtl_run
+	rm -rf $(1)/$(3)
+	mkdir -p $(1)/$(3)
+	cp -r rtl $(1)/$(3)/rtl
+	python3 tests/score/mutate.py $(1)/$(3)/$($(2)_FILE_$(3)) "$($(2)_LINE_$(3))" "$($(2)_CHANGE_$(3))" $($(2)_MORE_$(3))
+	-$(call simulate_rtl,$(4),$(1)/$(3)/rtl/*.sv $(5),$(6),$(1)/$(3)/run.log)
+	@grep -q "^BENCH FAIL" $(1)/$(3)/run.log || { tail -20 $(1)/$(3)/run.log; echo "no BENCH FAIL on the changed RTL"; exit 1; }
+	@grep -m 1 "^ERROR" $(1)/$(3)/run.log
+	@grep -m 1 -E "^ERROR.*$($(2)_ERROR_$(3))" $(1)/$(3)/run.log \
+	    || { echo "no error '$($(2)_ERROR_$(3))'"; exit 1; }
+endef
+
 $(SCORE_SELFTESTS): score_selftest_%: $(SCORE_BENCH) tests/score/mutate.py
-	rm -rf $(SCORE_DIR)/$*
-	mkdir -p $(SCORE_DIR)/$*
-	cp -r rtl $(SCORE_DIR)/$*/rtl
-	python3 tests/score/mutate.py $(SCORE_DIR)/$*/$(SCORE_FILE_$*) "$(SCORE_LINE_$*)" "$(SCORE_CHANGE_$*)" $(SCORE_MORE_$*)
-	-$(call simulate_rtl,fre_score_tb,$(SCORE_DIR)/$*/rtl/*.sv $(SCORE_BENCH),+test=$(or $(SCORE_TEST_$*),$*),$(SCORE_DIR)/$*/run.log)
-	@grep -q "^BENCH FAIL" $(SCORE_DIR)/$*/run.log || { tail -20 $(SCORE_DIR)/$*/run.log; echo "no BENCH FAIL on the changed RTL"; exit 1; }
-	@grep -m 1 "^ERROR" $(SCORE_DIR)/$*/run.log
-	@grep -m 1 -E "^ERROR.*$(SCORE_ERROR_$*)" $(SCORE_DIR)/$*/run.log \
-	    || { echo "no error '$(SCORE_ERROR_$*)'"; exit 1; }
+	$(call changed_rtl_run,$(SCORE_DIR),SCORE,$*,fre_score_tb,$(SCORE_BENCH),+test=$*)
 
 # FOUR-STATE RESET CHECK IN VERILATOR
 # Two states leave nothing unknown to find, so this run shows only that the check's whole jobs
