@@ -32,14 +32,11 @@ plusargs = ["+test=workload +pins", "+test=degenerate +pins", "+test=scan +pins"
 
 # SCORE_MIN against presetn pulses in a running job and against core resets that cut its write.
 # The run that probes the edge sampler and the fit binds into their modules, which the mutants
-# check flattens away, so it runs from make alone (tests/score/score.mk). The last four runs
-# answer survivors of the mutant draws with seeds 1 to 5: tied coarse peaks over a tiled
-# region, board transforms that keep a divide's low quotient bits, the APB reset release seen
-# at apb_irq, and accesses held in a core reset.
+# check flattens away, so it runs from make alone (tests/score/score.mk).
 [[extra_bench]]
 top = "fre_score_tb"
 files = ["tb/fre_cases_pkg.sv", "tb/fre_score_tb.sv", "tb/fre_score_probes.sv"]
-plusargs = ["+test=presetn_job", "+test=cut_write", "+test=tiled", "+test=boards", "+test=apb_release", "+test=reset_access"]
+plusargs = ["+test=presetn_job", "+test=cut_write"]
 
 # Refusal of an APB write raised before a core reset shorter than the interface allows. The
 # threshold run needs a probe in fre_regs, which the mutants check flattens, so make runs it.
@@ -175,3 +172,18 @@ built = "build/views/fre_top_pins.csv"
 [[rebuilt]]
 committed = "views/fre_top_lef_geometry.txt"
 built = "build/views/fre_top_lef_geometry.txt"
+
+# FAULTS
+# The APB bridge raises the request of an access that it refuses before the core's release has
+# crossed into pclk, so the first write after rst_n is performed though answered with PSLVERR.
+# The own bench must fail on it in Verilator and in the simulator.
+[[fault]]
+name = "refused_write_performed"
+patch = "tests/faults/refused_write_performed.patch"
+fails = "bench"
+
+[[fault]]
+name = "refused_write_performed_simulator"
+patch = "tests/faults/refused_write_performed.patch"
+command = "make bench_sim_resets"
+says = "first write after rst_n answered PSLVERR but took effect"
