@@ -1438,9 +1438,9 @@ module fre_tb;
   endtask
 
   // APB RESET RELEASE
-  // apb_irq holds the DONE and IRQ_ENABLE that the tiled job leaves through a presetn pulse that
-  // ends 5 ns after a pclk edge. The APB side leaves reset on the second pclk edge after that
-  // and synchronises apb_irq from there, so apb_irq must still be low after the third.
+  // The tiled job leaves DONE and IRQ_ENABLE set, and a presetn pulse ends 5 ns after a pclk
+  // edge. The APB side leaves reset on the second pclk edge after that and synchronises apb_irq
+  // from there, so apb_irq must still be low after the third.
   localparam int RELEASE_EDGES = 2;
   localparam int IRQ_LIMIT_EDGES = 8;
 
