@@ -1373,9 +1373,9 @@ module fre_tb;
   endtask
 
   // RESULTS HELD IN A BOARD
-  // res_ready stays low until the last fiducial beat of the board is due, so that it finds the
-  // result register and its spare full. One beat is then taken, and the transform's first beat
-  // meets the same two, and one more, and its second beat meets them too.
+  // res_ready stays low until the board's last fiducial beat is due, so that this beat waits
+  // behind a full result register and spare. One beat is then taken, so that the first transform
+  // beat waits behind the next two, and after one more the second transform beat waits too.
   localparam int TRANSFORM_CYCLES = 6000;  // from the last fiducial beat to the first transform beat, with margin
 
   task automatic run_tiled_held(int slots, string what);
