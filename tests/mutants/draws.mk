@@ -6,7 +6,9 @@
 # one on pclk. The held divide shifts its numerator in the normalising step and holds it while
 # dividing, as the survivor's state decode does. The bit length survivor sets bit 4 of the
 # length taken below some bit of the operand, and the change keeps the part of it that every
-# such place shares, a length of 16 for an operand of 0.
+# such place shares, a length of 16 for an operand of 0. changed_rtl_run comes from
+# tests/score/score.mk, and the bench's top, files and runs from tests/bench/bench.mk, which is
+# included first.
 DRAWS_DIR := build/draws
 DRAWS_RUN_tiled := apb
 DRAWS_FILE_tiled := rtl/fre_corr.sv
