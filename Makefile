@@ -48,8 +48,9 @@ ci-function:
 ci-layout: place_check floorplan_check_selftest macro_port_check macro_port_check_selftest place_check_tool place_check_tool_selftest \
     spare_check spare_check_selftest fingerprint_selftest fingerprint_metal_selftest spare_used_placed_selftest
 	$(MAKE) equiv scan_sim scan_sim_selftest xcheck xcheck_selftest search_lanes search_lanes_selftest \
-	    score_bench score_bench_selftest guard_bench guard_bench_selftest draws_selftest \
-	    xcheck_verilator gate_bench gate_bench_selftest workload_trace_selftest
+	    score_bench score_bench_selftest guard_bench guard_bench_selftest draws_selftest bench_sim \
+	    xcheck_verilator gate_bench gate_bench_selftest gate_enable_changes_selftest model_rules_selftest \
+	    workload_trace_selftest
 	$(MAKE) -j 2 CHECK_THREADS=2 tap_proof_placed tap_proof_placed_selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_spares_reach.def --out build/signoff/ci-early
 
@@ -79,7 +80,15 @@ route_check_selftest: $(FLOW_DIR)/route/final.def
 # layout reports of the run records must each fail on a broken input.
 signoff_checks: place_check route_check route_check_selftest macro_port_check_routed spare_check_routed equiv_routed scan_sim \
     xcheck score_bench tap_proof_routed tap_proof_routed_selftest spare_used_routed_selftest gate_bench gate_bench_selftest \
-    clock_report_selftest overflow_report_selftest hold_report_selftest workload_trace_selftest
+    clock_report_selftest overflow_report_selftest hold_report_selftest workload_trace_selftest bench_testing
+
+# The own bench in the simulator, the SRAM models against the kit's over every run, each gate's
+# enable change, and the turned board's and the moved runs' self-tests. The model compare, the
+# enable changes and the turned board take about 20 minutes together, so they run here and not
+# in CI.
+.PHONY: bench_testing
+bench_testing: bench_sim draws_selftest model_rules_selftest model_compare model_compare_selftest \
+    gate_enable_changes gate_enable_changes_selftest turned_selftest
 
 # LAYOUT REPORTS
 # The figures of the run records: hold cells by path, global-route overflow, the clk network and
