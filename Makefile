@@ -43,13 +43,15 @@ ci-function:
 
 # LAYOUT THROUGH PLACEMENT
 # Each own check runs with its self-test, which must see it fail on a broken input. The
-# equivalence self-test takes a minute more and runs outside CI. The ECO tools' tests follow on
-# the placed layout, the tap proof's two runs side by side on two threads each.
+# equivalence self-test takes a minute more and runs outside CI. The bench checks run two at a
+# time, and the gate rules run on the workload alone here and over all twelve runs before
+# sign-off, to keep CI near 20 minutes. The ECO tools' tests follow on the placed layout, the
+# tap proof's two runs side by side on two threads each.
 ci-layout: place_check floorplan_check_selftest macro_port_check macro_port_check_selftest place_check_tool place_check_tool_selftest \
     spare_check spare_check_selftest fingerprint_selftest fingerprint_metal_selftest spare_used_placed_selftest
-	$(MAKE) equiv scan_sim scan_sim_selftest xcheck xcheck_selftest search_lanes search_lanes_selftest \
+	$(MAKE) -j 2 equiv scan_sim scan_sim_selftest xcheck xcheck_selftest search_lanes search_lanes_selftest \
 	    score_bench score_bench_selftest guard_bench guard_bench_selftest draws_selftest bench_sim \
-	    xcheck_verilator gate_bench gate_bench_selftest gate_enable_changes_selftest model_rules_selftest \
+	    xcheck_verilator gate_workload gate_bench_selftest gate_enable_changes_selftest model_rules_selftest \
 	    workload_trace_selftest
 	$(MAKE) -j 2 CHECK_THREADS=2 tap_proof_placed tap_proof_placed_selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_spares_reach.def --out build/signoff/ci-early
