@@ -413,3 +413,68 @@ The change of release 1.7 (global-route overflow, hold cells, clock latency and 
      - minor
      - The class table tracks all six classes at placement, after the tree and after routing.
      - ``make timing_classes`` in the release record
+
+Release 1.8
+-----------
+
+The change of release 1.8 (the testbench's own release: the benches close the holes that the locked testbench left, and the RTL, constraints and layout stay release 1.7's, see "Release 1.8" in ``plan.rst``) was reviewed once before any change, against the requirements, the plan, the built design's benches, records and sign-off configuration, and the sign-off command's rules for benches, mutants and faults. Its ids are the review's own. The covering runs are the baseline of release 1.7's benches (``runs/2026-12-26-bench-baseline-1.8.rst``), the stimulus record (``runs/2026-12-26-mutant-stimulus.rst``) and the release 1.8 sign-off run (``runs/2026-12-26-release-1.8.rst``).
+
+.. list-table:: Review of the release 1.8 change
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The own bench may not reach inside the design, and the mutant and gate-level runs read the RTL flattened and without assertions, so an A_BIST_EN or idle check bound into a unit runs only in a bench that the release leaves out.
+     - serious
+     - The A_BIST_EN rule lives in the project's own SRAM models, which the sign-off takes in place of the kit's in every simulation, and a side bench compares each model with the kit's cycle by cycle. The idle checks stay in the gate bench, which make runs over all twelve runs.
+     - the ``early_bist_en`` fault of the sign-off; ``make model_compare model_compare_selftest model_rules_selftest``; ``make gate_bench`` with its per-run table
+   * - T2
+     - ``+test=mbist`` cuts a memory test with rst_n, and scan entry drops A_BIST_EN through the wrapper, both away from a clk edge, so a rule judged at every instant fails on the unchanged RTL.
+     - serious
+     - The interface states what a reset or scan entry does to A_BIST_EN and the memory enables. The models judge the rule at clk edges and take a fall away from an edge as a cut, after which A_MEN must stay low to the next edge.
+     - ``+test=mbist`` and ``+test=scan`` passing with the models in every sign-off simulation; the ``early_bist_en`` fault failing
+   * - T3
+     - Twelve runs are in use and the extra benches' catches that the pins can show take seed 1 only to 25, so seeds 1 and 5 had no route to 26 of 30 without new stimulus.
+     - serious
+     - Before any bench change each seed's survivors got a planned catch and run, and seeds 1 and 5 name new legal stimulus: the tiled boards with res_ready held, and a turned board started after a core reset that cuts the fit's divide.
+     - the survivor table of the baseline record; the draws with seeds 1 to 5 by the own bench in the release record
+   * - T4
+     - A unit-wide idle rule never judges a gate of one register group, such as g_pair[12] opened in row phase 3 while a region loads; for a register-file entry the specified rule equals the enable.
+     - serious
+     - Gates of one register or group take their rules from that register's schedule, and the register-file entries from the fit program's table of writes, generated from the model's microprogram.
+     - ``make gate_bench`` per gate; the ``pair12_phase3`` fault
+   * - T5
+     - A fault for each of 120 rules would cost hours of sign-off, and a forced enable pin also fails a rule that restates the enable.
+     - serious
+     - Each rule is seen failing on a one-term widening of its own gate's enable, generated into one test copy of the RTL behind a run-time select and run from make. The sign-off plants faults for the A_BIST_EN rule, the refused write and mutant 96.
+     - ``make gate_enable_changes`` with each gate's verdict
+   * - T6
+     - A bench fault for the refused write runs in Verilator, where the old check read 0, so it shows nothing of the four-state failure.
+     - minor
+     - The refused data differs from the word written before in every bit, and the fault also runs as a command fault in the four-state simulator.
+     - the ``refused_write_performed`` and ``refused_write_performed_simulator`` faults; ``make bench_sim``
+   * - T7
+     - An RTL fix found by a new test would break the targets that keep the GDS, power and workload of release 1.7.
+     - minor
+     - Such a fix goes through the whole flow to a new base, and the record names the test and the fault. No new test failed on the RTL, which stays byte-equal to release 1.7's.
+     - the release record's GDS and fingerprint compare
+   * - T8
+     - The coverage target was met while the uncovered items stayed as they were.
+     - minor
+     - Each line and branch left uncovered by release 1.7's own bench gets a run that reaches it or its reason.
+     - the coverage table of the release record
+   * - T9
+     - The bench may not write files, so the workload's pin trace cannot come from the own bench.
+     - minor
+     - The trace comes from the simulator's dump in a build of its own.
+     - ``make workload_trace workload_trace_selftest``
+   * - T10
+     - A run kept in both an extra bench and the own bench runs twice in the mutant check.
+     - minor
+     - A run that moves into the own bench leaves its extra bench.
+     - the extra benches of ``signoff/fre.toml``; CI time in the release record

@@ -329,7 +329,7 @@ Each gate has an idle rule: the clk edges at which its unit is idle, stated in t
      - a read on the port in use, registered
      - every edge except the one after an edge at which the macro sampled a read or write-through on the port that A_BIST_EN selects (A_MEN and A_REN, or A_BIST_MEN and A_BIST_REN)
 
-The register counts are flop bits of the elaborated RTL. The register file's read path (the operand registers, the bypass and the sequencer's read addresses) is left on clk, because a gate or a hold multiplexer there costs the one-cycle read its margin. Status and handshake registers that APB or the pins read (STATUS, busy, done, valid and ready), the crossing synchronisers and the reset synchronisers are never gated. ``make gate_bench`` checks each rule on the locked workload in Verilator and in the simulator (``tests/gates``).
+The register counts are flop bits of the elaborated RTL. The register file's read path (the operand registers, the bypass and the sequencer's read addresses) is left on clk, because a gate or a hold multiplexer there costs the one-cycle read its margin. Status and handshake registers that APB or the pins read (STATUS, busy, done, valid and ready), the crossing synchronisers and the reset synchronisers are never gated. ``make gate_bench`` checks every rule over the twelve runs of the bench in Verilator and the workload in the simulator, and ``make gate_enable_changes`` sees each rule fail on a one-term change of its own gate's enable (``tests/gates``, from release 1.8).
 
 Scan enable tree
 ~~~~~~~~~~~~~~~~
@@ -673,3 +673,17 @@ Fixes
 - A group keeps its flops only where a register of their clock domain needs them (section "Spare cells", review item H1).
 
 Each change was judged over the layout and three one-site moves, ``SITE_MOVE`` in ``flow/flow.mk`` moving one register by whole sites before the placement repairs, against the same four runs of release 1.6 (review item H2), and kept only when its range cleared release 1.6's (``runs/2026-12-25-layout-trials-1.7.rst``). A fence for the whole court and one for the memory test engine made the overflow worse and were dropped. The target of 90 edges was not reached: the kept layout and its moves give 127 to 393 edges, all with free tracks, and the release routes with them (review item H4). The power target is release 1.6's 29.52 mW less the spare rows' saving, so the block outside the spare rows must stay at or below release 1.6's 26.63 mW (review item H3).
+
+Release 1.8
+-----------
+
+Release 1.8 is the testbench's own release. The RTL, constraints, flow and layout stay release 1.7's, so the block that integration takes is the same, and what changes is how much of it the benches test. The testbench left the lock for this release. Where each check lives follows from the sign-off's rules: the own bench has twelve runs and reads only the pins, the mutant and gate-level runs read the RTL flattened and without assertions, and a macro's simulation model is the one place inside the design that every run passes through.
+
+- The A_BIST_EN rule of the memory test is checked in the project's own SRAM models at all seven macros (section "Verification"), and ``make model_compare`` shows that the models behave as the kit's over every run.
+- ``+test=resets`` writes the word that its refused write targets before the reset, with data that differs in every bit, so it passes in both simulators and fails in both when the write takes effect. ``make bench_sim`` runs every run of the bench in the simulator.
+- The tiled cases, the board run with held result beats, the APB-side release and the access in a held core reset move from the SCORE_MIN bench into the own bench, chained onto existing runs, and leave that bench. A new run starts a turned board 2,007 cycles after a core reset that cuts the fit's radius divide (``runs/2026-12-26-mutant-stimulus.rst``).
+- Every one of the 120 clock gates has an idle rule from its register's schedule. The quarter accumulator pairs follow the region's beat count, the lanes the pass's lane count, and the register-file entries the fit program's table of writes, which ``tests/gates/gen_fit_writes.py`` generates from the microprogram and checks against the model's interpreter. ``make gate_bench`` runs the rules over all twelve runs and gives each gate's idle and busy edges per run, and ``make gate_enable_changes`` widens each gate's enable by one term in a test copy of the RTL and requires that gate's rule to fail.
+- ``make workload_trace`` dumps the workload's input pins in the simulator and requires them equal to release 1.7's at every change, so the power workload and its figures stay release 1.7's.
+- The sign-off plants four faults: A_BIST_EN dropped a cycle early, a refused write that takes effect (in the sign-off's bench and in the simulator) and seed 1's mutant 96, u_ingest's pair 12 clocked in row phase 3, which the gate bench must fail.
+
+The mutant draws with seeds 1 to 5 must each reach 26 of 30 and 14 of 20 by the own bench alone, and seeds 6 to 8 run once after the last bench change. Each line and branch that release 1.7's own bench left uncovered gets a run or its reason. The own bench stays within twelve runs and 40 seconds, and CI within 20 minutes. A bench change that found a fault in the RTL would take the RTL through the whole flow to a new base; none did.
