@@ -118,7 +118,9 @@ No check of the sign-off fails, so `tb/pending` is empty and there is no `signof
 The project needs the installed tools listed in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 and the sign-off command `signoff`, which is the project's sign-off. The IHP SG13G2 PDK is read from `$PDK_ROOT`.
 
 - `make ci` is the test command. It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) at `fre` beside the flow through placement, which is held to the floorplan and scan targets and the area budget, fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro, an open supply pin or a macro or capture register on a port path, and is followed by the spare check, the equivalence check of the placed netlist against the RTL, the scan shift simulation, the four-state reset check, the SCORE_MIN bench with the runs that answer the seed 1 to 5 mutant draws, the request-guard bench, the clock-gate idle bench, the search unit bench at 7 to 12 lanes, the ECO tools' tap proof and used-spares check on the placed layout, and the early sign-off of the placed DEF. Each own check also runs on a broken input, where it must fail, and so do the GDS fingerprint's compare and mask list. It took 18.3 minutes alone in a clean clone with an empty HOME at f3c808a (release 1.7's code), and 23.7 minutes at 412932e beside the release run and other checks on the same machine.
-- `make bench` runs the testbench alone.
+- `make bench` runs the testbench alone, in Verilator as the sign-off runs it, and `make bench_sim` runs each of its twelve runs in the four-state simulator.
+- `make model_compare` runs every run of the testbench with the kit's SRAM models and the project's own models (`tb/models`) side by side and requires equal read data at every clk cycle, in Verilator and in the simulator. `make model_compare_selftest` sees it fail on one changed read bit, and `make model_rules_selftest` sees each break of the A_BIST_EN rule fail in a model.
+- `make workload_trace` dumps the input pins of `+test=workload` in the simulator and requires them equal, at every change, to those of release 1.7's bench (67525dc), and `make workload_trace_selftest` sees the compare fail on one changed value.
 - `make place` runs synthesis to detailed placement, the spare cells' stage included. Each stage saves a database under `build/flow/` and is redone only when the content of its inputs changes.
 - `make signoff` rebuilds the layout to GDS and the views, writes the GDS fingerprint, runs the project's own checks (floorplan and scan targets, routed area budget, register-file distance, macro port paths, the spare check on the routed layout, the equivalence proof of the routed netlist, scan shift simulation, four-state reset check, SCORE_MIN bench, clock-gate idle bench, and the ECO tools' tap proof and used-spares check on the routed layout) and then the whole sign-off command at `fre`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it took 113 minutes at 67525dc, most of it the sign-off's DRC, beside other runs on the same machine.
 - `make timing_classes` sorts every endpoint within 1.5 ns of failing at placement, after the clock tree and after routing by class, and `make unit_area` gives the routed cells and area by unit. `build/flow/macro_clocks.rpt` gives each macro's early clock.
@@ -130,8 +132,8 @@ The project needs the installed tools listed in `tools/README.rst`, OpenROAD, KL
 - `make pace_selftest` runs the pin-level workload on a copy of the RTL whose score unit falls behind the correlator, and passes only when the bench fails on the spacing of the coarse passes. It runs outside CI.
 - `make search_lanes` runs the search cluster's unit bench at every lane count from 7 to 12, where every score must match the model with no coarse-pass stall, and `make search_lanes_selftest` sees it fail on a slowed score unit.
 - `make fetch_selftest` runs the pin-level workload on a copy of the RTL whose fine passes read the region banks at every fetch step, and passes only when the bench fails on a fine-pass bank read. It runs outside CI.
-- `make turned_selftest` runs the testbench's turned-board run (`+test=resets,turned`) through the sign-off's bench check on two copies of the RTL, one whose fit divider restarts after a core reset cut its radius divide and one whose fit register entry 28 takes the MAC's port while it is idle, and passes only when each fails with its expected first error. It runs outside CI (`runs/2026-12-26-mutant-stimulus.rst`).
-- `make gate_bench` runs the locked workload with an idle check bound to every clock gate added since release 1.5, and `make gate_bench_selftest` forces each gate's enable high in the same build (`+gate_force=NAME`) and sees its check fail.
+- `make turned_selftest` runs the testbench's turned-board run (`+test=resets,reset_access,turned`) through the sign-off's bench check on two copies of the RTL, one whose fit divider restarts after a core reset cut its radius divide and one whose fit register entry 28 takes the MAC's port while it is idle, and passes only when each fails with its expected first error. It runs before sign-off, not in CI (`runs/2026-12-26-mutant-stimulus.rst`).
+- `make gate_bench` runs all twelve runs of the testbench with an idle rule bound to each of the 120 clock gates and writes each gate's idle and busy edges per run, and `make gate_bench_selftest` forces each gate's enable high in the same build (`+gate_force=NAME`) and sees its rule fail. `make gate_enable_changes` widens each gate's enable by one term in a test copy of the RTL, selected at run time, and requires that gate's rule to fail (`tests/gates/README.rst`). `make bench_testing` runs the simulator's bench runs, the model compare, the enable changes and the self-tests of the moved and new runs, before sign-off.
 - `make duty` measures each unit's work and each clock gate's enable over the workload's job window, `make power_breakdown` splits a sign-off run's power by group and unit, and `make clock_report` and `make power_estimate` give the clk tree's cells, latency and power and an estimate of the block's power at the clock-tree stage with the measured duties. They run outside CI.
 - `make layout_reports` gives the figures of the run records: `make hold_report` traces every hold cell to the path that it pads and groups them by units, endpoint, mode, corner and clock arrivals, `make overflow_report` gives the global-route edges over the adjusted capacity by layer, area and tile with the nets on the worst of them and a map, and `make clock_report` and `make timing_classes` as above. Each report has a self-test that runs before sign-off. `SITE_MOVE="INSTANCE SITES"` moves one cell by whole sites before placement repair, for measuring the flow's spread.
 - `make pictures` renews the pictures under `runs/`.
