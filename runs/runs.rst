@@ -556,3 +556,23 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      -
      -
      - ``2026-12-26-mutant-stimulus.rst``
+   * - release 1.8 benches before any change, at release 1.7's commit
+     - 67525dc
+     - sign-off lock, design and bench checks, the own bench in the four-state simulator, the gate bench and the workload trace
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-26-bench-baseline-1.8.rst``
+   * - release 1.8, from-empty release run
+     - 805b282
+     - from empty: whole sign-off, SIGNOFF PASS, the GDS equal to release 1.7's
+     - +0.332
+     - 0.00
+     - +0.103
+     - not measured again; the GDS is release 1.7's (127 edges)
+     - 0
+     - not measured again (release 1.7: 1,901,128)
+     - ``2026-12-26-release-1.8.rst``
