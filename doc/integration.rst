@@ -112,6 +112,14 @@ Release 1.7 traces four figures of release 1.6's layout to their causes (``plan.
 
 Ports, outline, pin file, supply pins, macro places and the abstract's geometry are unchanged, and the sign-off's rebuilt check holds the pin file and the LEF geometry equal to the committed copies. The channels between the macro columns now hold no cells. In the release 1.7 run the view timing check read a worst difference of 4.3 ps (res_data[55], output delay) at the slow corner and 0.5 ps (scan_out[6], output delay) at the fast corner. Release 1.6 stays buildable from its commit, f16a5bb.
 
+Release 1.8
+~~~~~~~~~~~
+
+Release 1.8 changes the testbenches alone (``plan.rst``, "Release 1.8"). Its RTL is release 1.7's byte for byte, and its constraints, flow and layout are release 1.7's, so its GDS and views are release 1.7's. For the chip, release 1.8 changes:
+
+- the SRAM simulation models. The project's own models in ``tb/models`` stand in for the kit's in every simulation, behave as the kit's at every pin, and raise an error where A_BIST_EN changes without both memory enables low at the clk edges on either side of it. A chip-level simulation may use them in place of the kit's models to carry that check. They need a 1 ps time precision and a zero-delay netlist, because they tell a reset or scan cut from a clocked change by whether it comes in the time step of an A_CLK edge.
+- ``interface.rst`` ("Memory test") now states what a core reset or scan entry does to A_BIST_EN and the memory enables.
+
 Timing of the views
 ~~~~~~~~~~~~~~~~~~~
 
@@ -530,22 +538,22 @@ The figures are those of the runs named, and a final run will renew them.
      - release 1.4 run
      - The router rerouted the touched nets on every signal layer. Holding some layers would need the touched nets routed within the others.
    * - mutant draws with other seeds
-     - seeds 1 to 5 reach both bars (26 to 29 of 30, 16 to 19 of 20), at release 1.6 and again at release 1.7; with the design's own bench alone only seed 4 reaches 26 of 30
-     - ``runs/2026-12-25-mutant-draws-1.6.rst``, ``runs/2026-12-25-release-1.7.rst``
-     - Surviving gate enables stuck at 1 are caught by the clock-gate idle bench on a mutated copy. Seed 2's mutant 16 drops A_BIST_EN a cycle before A_BIST_MEN, which the MBIST run would show at the macro pins, and no bench checks that rule yet. The signed-off figure is the default draw's.
+     - by the own bench alone seeds 1 to 6 and 8 reach 26 to 29 of 30 and 16 to 19 of 20 at release 1.8; seed 7 reaches 18 of 30 and 15 of 20 (21 and 17 with every bench)
+     - ``runs/2026-12-26-release-1.8.rst``
+     - Seed 7 ran once after the last bench change of release 1.8 and its survivors were not analysed. The signed-off figure is the default draw's, 30 of 30 and 20 of 20 (27 and 19 by the own bench).
    * - clock-gate idle checks
-     - 48 gates checked on the workload; 7 rules restate their gate's enable
-     - ``make gate_bench``
-     - The workload aborts no search, raises no framing or mark error, never stalls res_ready and runs no memory test, so those gates' busy cycles are not seen by the bench. Release 1.5's 72 gates have no idle check.
+     - all 120 gates over the twelve bench runs, each busy in some run and each seen failing on a one-term widening of its enable
+     - ``make gate_bench gate_enable_changes``
+     - The memory read-data gates take the read from the macro's pins, the fit rules follow the sequencer's issue stream and the lane rule takes pass boundaries from the template requests, so an error made the same way in both is seen only by the results. A gate that fails to open is shown by the results, the pins and equivalence.
    * - global route overflow
      - 127 gcell edges over the adjusted capacity, all with free tracks, against the target of 90 (release 1.6: 834, release 1.5: 90)
      - release 1.7 run and trials
      - The cause in release 1.6 was the edge sampler's wires across the channel between the macro columns of rows M and T, which is now blocked to cells and relieved by the sampler's fence. What remains lies in the fit cluster's register-file slices and in the channel at its capacity. Three more changes were tried and did not clear the target (``runs/2026-12-25-layout-trials-1.7.rst``). Detailed routing ends without violation and DRC passes.
-   * - four-state run of the locked bench's resets test
-     - fails in the project's simulator, passes in Verilator
-     - release 1.5 run
-     - The test reads two template words that it never wrote, which the SRAM model returns as X in four states. A fault of the locked testbench, not of the RTL.
+   * - SRAM models of the benches
+     - the project's own models in every simulation, equal to the kit's at every cycle of every run
+     - ``make model_compare``
+     - They judge the A_BIST_EN rule in a zero-delay simulation with a 1 ps precision, from the first edge that finds A_BIST_EN and both enables low.
    * - mutants caught by the pin-level bench
      - 3 of 30, and 1 of 20 in control
-     - release 1.6 run
-     - These are caught only by the extra benches (the pin-level bench and the SCORE_MIN and guard benches), which the sign-off counts but leaves out under ``--release``. The design's own bench catches 27 of 30 and 19 of 20, above the bars of 26 and 14.
+     - release 1.8 run
+     - These are caught only by the pin-level extra bench, which the sign-off counts but leaves out under ``--release``. The design's own bench catches 27 of 30 and 19 of 20, above the bars of 26 and 14.
