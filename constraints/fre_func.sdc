@@ -47,8 +47,8 @@ set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 3.3 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
 
-# rst_n asserts asynchronously and releases through a two-flop synchronizer on clk, so one clk
-# period bounds the pin.
+# rst_n enters a two-flop synchronizer on clk that asserts asynchronously. Three more clk stages
+# behind it assert the core's reset at clk edges. One clk period bounds the pin.
 set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
 # The synchronizer, not the pin, meets removal.
 set_false_path -hold -from [get_ports rst_n]

@@ -334,10 +334,8 @@ module fre_corr #(
             quarter_addr     <= '0;
             coarse_tmpl_men  <= 1'b0;
             coarse_tmpl_ren  <= 1'b0;
-            coarse_tmpl_addr <= '0;
             fine_tmpl_men    <= 1'b0;
             fine_tmpl_ren    <= 1'b0;
-            fine_tmpl_addr   <= '0;
             bank_men         <= '0;
             bank_ren         <= 1'b0;
             bank_addr        <= '0;
@@ -347,14 +345,20 @@ module fre_corr #(
             quarter_addr     <= quarter_address;
             coarse_tmpl_men  <= coarse_read;
             coarse_tmpl_ren  <= coarse_read;
-            coarse_tmpl_addr <= coarse_address;
             fine_tmpl_men    <= fine_read;
             fine_tmpl_ren    <= fine_read;
-            fine_tmpl_addr   <= fine_address;
             bank_men         <= bank_read ? (4'b0001 << issue.bank) : 4'b0000;
             bank_ren         <= bank_read;
             bank_addr        <= bank_address;
         end
+    end
+
+    // The template addresses have no reset: a core reset clears the template enables at once,
+    // and the addresses, which are zero in the idle phase, at the next clk edge, which the reset
+    // term of the search clock's enable provides.
+    always_ff @(posedge search_clk) begin
+        coarse_tmpl_addr <= coarse_address;
+        fine_tmpl_addr   <= fine_address;
     end
 
     // TOKEN PIPELINE
@@ -422,7 +426,7 @@ module fre_corr #(
     // Runs from the start pulse until the lane count has cleared. The count clears only once the
     // last pass has left the pipeline, so it also covers the drain. The holding count stays on
     // the free clock, as the score unit's handshake.
-    assign search_clock_en = start || (phase != IDLE) || (active_lanes != 4'd0);
+    assign search_clock_en = start || (phase != IDLE) || (active_lanes != 4'd0) || !rst_sync_n;
 
     fre_clock_gate u_search_gate (
         .clk         (clk),

@@ -1,7 +1,8 @@
 // Pixel stream ingest into the region banks and the quarter-scale image.
 module fre_ingest (
     input  logic        clk,
-    input  logic        rst_sync_n,
+    input  logic        port_clear_n,   // synchronous clear of pix_ready, one clk edge before clear_n
+    input  logic        clear_n,        // synchronous clear of the rest of the unit
     input  logic        scan_en,
 
     // CONTROL
@@ -43,13 +44,15 @@ module fre_ingest (
     } state_t;
 
     // UNIT CLOCK
-    // Runs from the start pulse until the last bank and quarter writes have cleared. pix_ready
-    // and the done and error pulses to the controller stay on clk.
+    // Runs from the start pulse until the last bank and quarter writes have cleared, and while the
+    // unit is cleared. pix_ready and the done and error pulses to the controller stay on clk.
+    // Every register of the unit is cleared at a clk edge, so the pixel port and the memory pins
+    // change only at clk edges.
     state_t      state;
     logic        unit_clock_en;
     logic        unit_clk;
 
-    assign unit_clock_en = (state != IDLE) || start || bank_wen || quarter_men;
+    assign unit_clock_en = (state != IDLE) || start || bank_wen || quarter_men || !clear_n;
 
     fre_clock_gate u_unit_gate (
         .clk         (clk),
@@ -166,8 +169,39 @@ module fre_ingest (
     assign region_taken = {1'b0, beat_index_next} + {10'd0, buffer_count_next};
     assign region_full  = (state_next == REGION) && (region_taken >= 12'(LAST_BEAT + 1));
 
-    always_ff @(posedge unit_clk or negedge rst_sync_n) begin
-        if (!rst_sync_n) begin
+    // NEXT HEAD
+    // The beat at the head in the next cycle is the beat taken now or one already kept. When it
+    // ends the ingest there, pix_ready is low in the next cycle, so no beat after it is taken.
+    logic       next_slot;
+    logic       next_valid;
+    logic       next_first;
+    logic       next_last;
+    logic       next_board_slot;
+    logic       next_index_last;
+    logic       next_ends;
+
+    assign next_slot  = read_slot ^ consume;
+    assign next_valid = (buffer_count_next != 2'd0);
+    assign {next_first, next_last} = (accept && write_slot == next_slot)
+                                   ? {pix_first, pix_last}
+                                   : buffer_entry[next_slot][65:64];
+
+    assign next_board_slot = (state == IDLE && start) ? hunt_board : board_slot;
+    assign next_index_last = (beat_index_next == 11'(LAST_BEAT));
+
+    always_comb begin
+        next_ends = 1'b0;
+        if (next_valid) begin
+            case (state_next)
+                HUNT:    next_ends = ~next_board_slot & next_first & next_last;
+                REGION:  next_ends = next_first | (next_last != next_index_last) | next_index_last;
+                default: next_ends = 1'b0;
+            endcase
+        end
+    end
+
+    always_ff @(posedge unit_clk) begin
+        if (!clear_n) begin
             state        <= IDLE;
             board_slot   <= 1'b0;
             beat_index   <= '0;
@@ -192,13 +226,20 @@ module fre_ingest (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
-        if (!rst_sync_n) begin
-            pix_ready     <= 1'b0;
+    always_ff @(posedge clk) begin
+        if (!port_clear_n) begin
+            pix_ready <= 1'b0;
+        end else begin
+            pix_ready <= (state_next != IDLE) & ~mbist_busy & (buffer_count_next != 2'd2) & ~region_full
+                       & ~next_ends;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!clear_n) begin
             framing_error <= 1'b0;
             mark_error    <= 1'b0;
         end else begin
-            pix_ready     <= (state_next != IDLE) & ~mbist_busy & (buffer_count_next != 2'd2) & ~region_full;
             framing_error <= (state == REGION) & head_valid & region_break;
             mark_error    <= (state == HUNT) & head_valid & hunt_stray;
         end
@@ -210,8 +251,8 @@ module fre_ingest (
 
     assign bank_ren = 1'b0;
 
-    always_ff @(posedge unit_clk or negedge rst_sync_n) begin
-        if (!rst_sync_n) begin
+    always_ff @(posedge unit_clk) begin
+        if (!clear_n) begin
             bank_men        <= '0;
             bank_wen        <= 1'b0;
             bank_addr       <= '0;
@@ -292,8 +333,8 @@ module fre_ingest (
         end
     end
 
-    always_ff @(posedge unit_clk or negedge rst_sync_n) begin
-        if (!rst_sync_n) begin
+    always_ff @(posedge unit_clk) begin
+        if (!clear_n) begin
             quarter_men  <= 1'b0;
             quarter_wen  <= 1'b0;
             quarter_addr <= '0;
@@ -306,8 +347,8 @@ module fre_ingest (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
-        if (!rst_sync_n) begin
+    always_ff @(posedge clk) begin
+        if (!clear_n) begin
             region_done <= 1'b0;
         end else begin
             region_done <= write_last;

@@ -389,13 +389,15 @@ module fre_regs (
 
     // TEMPLATE MEMORY REQUESTS
     // The ports hold zeros outside an access, because fre_top ORs them with the search requests.
-    // They are clocked at a request and in the cycle after it, which clears them.
+    // They are clocked at a request and in the cycle after it, which clears them. A core reset
+    // clears the enables at once, and the address, data and mask only at the next clk edge, so a
+    // write cut by the reset is performed whole at its own address or not at all.
     logic memory_take;
     logic memory_clock_en;
     logic memory_clk;
 
     assign memory_take     = take && is_memory && !engine_busy;
-    assign memory_clock_en = memory_take || fine_men || coarse_men;
+    assign memory_clock_en = memory_take || fine_men || coarse_men || !rst_sync_n;
 
     fre_clock_gate u_memory_gate (
         .clk         (clk),
@@ -406,23 +408,36 @@ module fre_regs (
 
     always_ff @(posedge memory_clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
-            fine_men    <= 1'b0;
-            fine_wen    <= 1'b0;
-            fine_ren    <= 1'b0;
-            fine_addr   <= '0;
-            fine_data   <= '0;
-            fine_high   <= 1'b0;
-            fine_low    <= 1'b0;
-            coarse_men  <= 1'b0;
-            coarse_wen  <= 1'b0;
-            coarse_ren  <= 1'b0;
-            coarse_addr <= '0;
-            coarse_din  <= '0;
+            fine_men   <= 1'b0;
+            fine_wen   <= 1'b0;
+            fine_ren   <= 1'b0;
+            coarse_men <= 1'b0;
+            coarse_wen <= 1'b0;
+            coarse_ren <= 1'b0;
         end else if (memory_take) begin
             if (in_fine) begin
-                fine_men  <= 1'b1;
-                fine_wen  <= req_write;
-                fine_ren  <= !req_write;
+                fine_men <= 1'b1;
+                fine_wen <= req_write;
+                fine_ren <= !req_write;
+            end else begin
+                coarse_men <= 1'b1;
+                coarse_wen <= req_write;
+                coarse_ren <= !req_write;
+            end
+        end else begin
+            fine_men   <= 1'b0;
+            fine_wen   <= 1'b0;
+            fine_ren   <= 1'b0;
+            coarse_men <= 1'b0;
+            coarse_wen <= 1'b0;
+            coarse_ren <= 1'b0;
+        end
+    end
+
+    // No reset: memory_take is low in reset, so the clock that the reset enables clears them.
+    always_ff @(posedge memory_clk) begin
+        if (memory_take) begin
+            if (in_fine) begin
                 fine_addr <= req_addr[11:3];
                 if (req_write) begin
                     fine_data <= req_wdata;
@@ -430,25 +445,16 @@ module fre_regs (
                     fine_low  <= !req_addr[2];
                 end
             end else begin
-                coarse_men  <= 1'b1;
-                coarse_wen  <= req_write;
-                coarse_ren  <= !req_write;
                 coarse_addr <= req_addr[9:2];
                 if (req_write) begin
                     coarse_din <= req_wdata[15:0];
                 end
             end
         end else begin
-            fine_men    <= 1'b0;
-            fine_wen    <= 1'b0;
-            fine_ren    <= 1'b0;
             fine_addr   <= '0;
             fine_data   <= '0;
             fine_high   <= 1'b0;
             fine_low    <= 1'b0;
-            coarse_men  <= 1'b0;
-            coarse_wen  <= 1'b0;
-            coarse_ren  <= 1'b0;
             coarse_addr <= '0;
             coarse_din  <= '0;
         end

@@ -1,7 +1,7 @@
 // Output register slice for the result stream.
 module fre_results (
     input  logic        clk,
-    input  logic        rst_sync_n,
+    input  logic        clear_n,
     input  logic        scan_en,
 
     // RESULT BEATS
@@ -31,8 +31,9 @@ module fre_results (
     assign output_free = ~res_valid | res_ready;
 
     // HANDSHAKE
-    always_ff @(posedge clk or negedge rst_sync_n) begin
-        if (!rst_sync_n) begin
+    // Every register clears at a clk edge, so an offered beat is either taken whole or withdrawn.
+    always_ff @(posedge clk) begin
+        if (!clear_n) begin
             res_valid   <= 1'b0;
             spare_valid <= 1'b0;
         end else if (output_free) begin
@@ -44,11 +45,11 @@ module fre_results (
     end
 
     // OUTPUT BEAT
-    // Loads from the spare when it holds a beat, otherwise from the input.
+    // Loads from the spare when it holds a beat, otherwise from the input, and clears with the unit.
     logic output_clock_en;
     logic output_clk;
 
-    assign output_clock_en = output_free & (spare_valid | beat_valid);
+    assign output_clock_en = (output_free & (spare_valid | beat_valid)) | ~clear_n;
 
     fre_clock_gate u_output_gate (
         .clk         (clk),
@@ -57,8 +58,8 @@ module fre_results (
         .gated_clk   (output_clk)
     );
 
-    always_ff @(posedge output_clk or negedge rst_sync_n) begin
-        if (!rst_sync_n) begin
+    always_ff @(posedge output_clk) begin
+        if (!clear_n) begin
             {res_error, res_first, res_last, res_data} <= '0;
         end else if (spare_valid) begin
             {res_error, res_first, res_last, res_data} <= spare;
@@ -72,7 +73,7 @@ module fre_results (
     logic spare_clock_en;
     logic spare_clk;
 
-    assign spare_clock_en = ~output_free & take;
+    assign spare_clock_en = (~output_free & take) | ~clear_n;
 
     fre_clock_gate u_spare_gate (
         .clk         (clk),
@@ -81,8 +82,8 @@ module fre_results (
         .gated_clk   (spare_clk)
     );
 
-    always_ff @(posedge spare_clk or negedge rst_sync_n) begin
-        if (!rst_sync_n) begin
+    always_ff @(posedge spare_clk) begin
+        if (!clear_n) begin
             spare <= '0;
         end else begin
             spare <= {beat_error, beat_first, beat_last, beat_data};

@@ -52,14 +52,22 @@ module fre_top #(
     assign scan_out = '0;
 
     // RESETS
+    // The memory test resets asynchronously; the rest of the core enters reset at clk edges, the
+    // north-edge ports one edge before the registers behind them.
+    logic mbist_rst_n;
+    logic port_clear_n;
     logic rst_sync_n;
+    logic clear_n;
     logic apb_rst_n;
 
-    fre_reset_sync u_core_reset (
-        .clk       (clk),
-        .rst_n_in  (rst_n),
-        .scan_mode (scan_mode),
-        .rst_n_out (rst_sync_n)
+    fre_core_reset u_core_reset (
+        .clk          (clk),
+        .rst_n_in     (rst_n),
+        .scan_mode    (scan_mode),
+        .mbist_rst_n  (mbist_rst_n),
+        .port_clear_n (port_clear_n),
+        .rst_n_out    (rst_sync_n),
+        .clear_n      (clear_n)
     );
 
     fre_reset_sync u_apb_reset (
@@ -274,7 +282,8 @@ module fre_top #(
     /* verilator lint_off PINCONNECTEMPTY */
     fre_ingest u_ingest (
         .clk           (clk),
-        .rst_sync_n    (rst_sync_n),
+        .port_clear_n  (port_clear_n),
+        .clear_n       (clear_n),
         .scan_en       (scan_en),
         .start         (ingest_start),
         .hunt_board    (hunt_board),
@@ -467,7 +476,7 @@ module fre_top #(
     // RESULTS
     fre_results u_results (
         .clk        (clk),
-        .rst_sync_n (rst_sync_n),
+        .clear_n    (port_clear_n),
         .scan_en    (scan_en),
         .beat_valid (beat_valid),
         .beat_ready (beat_ready),
@@ -498,7 +507,7 @@ module fre_top #(
 
     fre_mbist u_mbist (
         .clk          (clk),
-        .rst_sync_n   (rst_sync_n),
+        .rst_sync_n   (mbist_rst_n),
         .scan_en      (scan_en),
         .mbist_start  (mbist_start),
         .engine_idle  (!job_busy && regs_idle),
