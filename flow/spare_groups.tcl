@@ -38,7 +38,7 @@ proc reset_parity {net synchronizer} {
         } elseif {[regexp {^sg13g2_mux2} $master]} {
             foreach pin {A0 A1} {
                 set input [[$inst findITerm $pin] getNet]
-                if {$input ne "NULL" && [$input getName] eq "$synchronizer.released"} { return $parity }
+                if {$input ne "NULL" && [$input getName] eq $synchronizer} { return $parity }
             }
             return -1
         } else {
@@ -51,8 +51,9 @@ proc reset_parity {net synchronizer} {
 # DOMAIN NETS
 # A spare flop takes the reset net that most flops of its clock use among those that come from
 # the domain's synchronizer with the reset's own polarity. Flops without a reset have RESET_B
-# tied high, and that net is the largest.
-set synchronizers {clk u_core_reset pclk u_apb_reset}
+# tied high, and that net is the largest. Each clock names the synchronizer stage behind its
+# reset's scan-bypass multiplexer.
+set synchronizers {clk u_core_reset.core_stage pclk u_apb_reset.released}
 
 # Timing-driven global placement splits that net into small buffered nets, so groups added after
 # it take the net behind the buffers that feeds the grid's flops of their clock.

@@ -17,7 +17,7 @@ SCAN_FLOP = check_floorplan.SCAN_FLOP
 MUX = re.compile(r"sg13g2_mux2_\d+$")
 SPARE = re.compile(r"spare_(g\d{3})_([a-z0-9]+)_(\d+)$")
 TIE_NET = re.compile(r"spare_g\d{3}_tie\d+$")
-RELEASED = {"clk": "u_core_reset.released", "pclk": "u_apb_reset.released"}
+RELEASED = {"clk": "u_core_reset.core_stage", "pclk": "u_apb_reset.released"}
 RECORD_HEADER = ["name", "master", "x", "y", "orient", "group", "domain"]
 SHOWN = 3
 
