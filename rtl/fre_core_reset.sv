@@ -31,11 +31,21 @@ module fre_core_reset (
     logic assert_meta;
     logic port_stage;
     logic core_stage;
+    logic stage_clear_n;
 
-    always_ff @(posedge clk) begin
-        assert_meta <= released;
-        port_stage  <= assert_meta;
-        core_stage  <= port_stage;
+    // Cleared only in scan mode, because they hold shifted data when scan mode ends
+    assign stage_clear_n = ~scan_mode | rst_n_in;
+
+    always_ff @(posedge clk or negedge stage_clear_n) begin
+        if (!stage_clear_n) begin
+            assert_meta <= 1'b0;
+            port_stage  <= 1'b0;
+            core_stage  <= 1'b0;
+        end else begin
+            assert_meta <= released;
+            port_stage  <= assert_meta;
+            core_stage  <= port_stage;
+        end
     end
 
     assign mbist_rst_n  = scan_mode ? rst_n_in : released;
