@@ -1,8 +1,8 @@
 # EARLY MACRO CLOCKS
 # A 512x64 macro's clock-to-output at the slow corner takes nearly the whole 7.142 ns cycle, so
 # each macro takes its clock from an earlier point of the tree than its capture registers. A new
-# buffer beside the macro's A_CLK hangs on the ancestor net of its old leaf whose arrival comes
-# closest to the lead that the read path needs for macro_clock_margin of read slack. The input
+# buffer beside the macro's A_CLK hangs on the latest ancestor net of its old leaf that gives the
+# lead that the read path needs for macro_clock_margin of read slack. The input
 # paths lose that lead, and the timing repair that follows mends them. Sourced by flow/cts.tcl
 # with the tree built and the clocks propagated.
 
@@ -79,11 +79,14 @@ foreach macro [lsort [lmap cell [get_cells -hierarchical *u_macro] {get_full_nam
     set leaf_buffer [[driver $leaf] getInst]
     set leaf_input [input_iterm $leaf_buffer]
     set leaf_delay [expr {$macro_arrival - [pin_arrival [$leaf_buffer getName]/[[$leaf_input getMTerm] getName]]}]
+    # The tap is the latest ancestor that reaches the target, or the earliest if none does. A tap
+    # that falls short leaves a read path that no later repair can mend, while the input paths
+    # that an early tap costs are repaired.
     set chosen ""
     foreach ancestor [tree_ancestors $leaf] {
-        lassign $ancestor net arrival
-        if {$chosen eq "" || abs($arrival + $leaf_delay - $target) < abs([lindex $chosen 1] + $leaf_delay - $target)} {
-            set chosen $ancestor
+        set chosen $ancestor
+        if {[lindex $ancestor 1] + $leaf_delay <= $target} {
+            break
         }
     }
     if {$chosen eq ""} {
