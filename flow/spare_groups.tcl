@@ -22,12 +22,14 @@ proc clock_port {inst} {
 }
 
 # Follows a reset net back through buffers and inverters to the synchronizer's scan-bypass
-# multiplexer, and returns the number of inversions, or -1 if it gets there by another way.
-proc reset_parity {net synchronizer} {
+# multiplexer, and from its data inputs on to the synchronizer's net, and returns the number of
+# inversions, or -1 if it gets there by another way. Synthesis may put inverter pairs on
+# either side of the multiplexer.
+proc through_buffers {net} {
     set parity 0
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set from [driver $net]
-        if {$from eq "NULL" || [$from getTypeName] eq "dbBTerm"} { return -1 }
+        if {$from eq "NULL" || [$from getTypeName] eq "dbBTerm"} { break }
         set inst [$from getInst]
         set master [[$inst getMaster] getName]
         if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
@@ -35,14 +37,24 @@ proc reset_parity {net synchronizer} {
         } elseif {[regexp {^sg13g2_inv} $master]} {
             set net [[$inst findITerm A] getNet]
             set parity [expr {1 - $parity}]
-        } elseif {[regexp {^sg13g2_mux2} $master]} {
-            foreach pin {A0 A1} {
-                set input [[$inst findITerm $pin] getNet]
-                if {$input ne "NULL" && [$input getName] eq $synchronizer} { return $parity }
-            }
-            return -1
         } else {
-            return -1
+            break
+        }
+    }
+    list $net $parity
+}
+
+proc reset_parity {net synchronizer} {
+    lassign [through_buffers $net] net parity
+    if {$net eq "NULL"} { return -1 }
+    set from [driver $net]
+    if {$from eq "NULL" || [$from getTypeName] eq "dbBTerm"} { return -1 }
+    set inst [$from getInst]
+    if {![regexp {^sg13g2_mux2} [[$inst getMaster] getName]]} { return -1 }
+    foreach pin {A0 A1} {
+        lassign [through_buffers [[$inst findITerm $pin] getNet]] input inverted
+        if {$input ne "NULL" && [$input getName] eq $synchronizer} {
+            return [expr {$parity ^ $inverted}]
         }
     }
     return -1
