@@ -45,7 +45,8 @@ def indexed(pattern, count):
 
 
 WORKLOAD = "the workload exercises the term outside the rule's busy edges"
-STALLS = "only the stall runs hold res_ready low while a beat waits, which the term needs"
+HELD = ("the held results of the tiled runs stall the output with the next beat offered, which the term needs; "
+        "the stall runs' random res_ready offers no beat to a stalled output")
 MBIST = "only the memory test run starts the engine and raises mbist_done"
 
 CHANGES = [
@@ -139,7 +140,7 @@ CHANGES = [
 
     # RESULTS
     Change("fre_results.sv", "assign", "output_clock_en", "output_free", "", "u_output_gate",
-           ["u_results.u_output_gate"], "stalls_seed1", STALLS),
+           ["u_results.u_output_gate"], "apb,tiled,apb_release", HELD),
     Change("fre_results.sv", "assign", "spare_clock_en", "~output_free", "", "u_spare_gate",
            ["u_results.u_spare_gate"], "workload", WORKLOAD),
 

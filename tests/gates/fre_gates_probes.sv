@@ -918,78 +918,80 @@ bind fre_regs fre_gate_check #(.INSTANCE("u_memory_gate"), .DRAIN(1)) u_memory_g
 // INGEST
 // A region runs from start to region_done, framing_error or mark_error, and the unit is also
 // busy while a bank or quarter write is out. Each quarter accumulator pair follows the
-// region's beats.
+// region's beats. The unit clears at clk edges while clear_n is low, with its clock enabled for
+// that, so those edges are skipped as reset edges.
 bind fre_ingest fre_gate_check #(.INSTANCE("u_unit_gate")) u_unit_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(start), .done(region_done || framing_error || mark_error),
+  .clk(clk), .rst_n(clear_n), .start(start), .done(region_done || framing_error || mark_error),
   .busy(bank_wen || quarter_men),
   .enable(u_unit_gate.enable), .gated_clk(u_unit_gate.gated_clk));
 
 bind fre_ingest fre_gate_pairs u_gate_pairs (
-  .clk(clk), .rst_n(rst_sync_n), .start(start), .bank_write(bank_wen), .busy());
+  .clk(clk), .rst_n(clear_n), .start(start), .bank_write(bank_wen), .busy());
 
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[0].u_gate")) u_pair0_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[0]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[0]),
   .enable(g_pair[0].u_gate.enable), .gated_clk(g_pair[0].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[1].u_gate")) u_pair1_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[1]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[1]),
   .enable(g_pair[1].u_gate.enable), .gated_clk(g_pair[1].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[2].u_gate")) u_pair2_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[2]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[2]),
   .enable(g_pair[2].u_gate.enable), .gated_clk(g_pair[2].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[3].u_gate")) u_pair3_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[3]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[3]),
   .enable(g_pair[3].u_gate.enable), .gated_clk(g_pair[3].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[4].u_gate")) u_pair4_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[4]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[4]),
   .enable(g_pair[4].u_gate.enable), .gated_clk(g_pair[4].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[5].u_gate")) u_pair5_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[5]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[5]),
   .enable(g_pair[5].u_gate.enable), .gated_clk(g_pair[5].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[6].u_gate")) u_pair6_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[6]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[6]),
   .enable(g_pair[6].u_gate.enable), .gated_clk(g_pair[6].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[7].u_gate")) u_pair7_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[7]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[7]),
   .enable(g_pair[7].u_gate.enable), .gated_clk(g_pair[7].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[8].u_gate")) u_pair8_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[8]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[8]),
   .enable(g_pair[8].u_gate.enable), .gated_clk(g_pair[8].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[9].u_gate")) u_pair9_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[9]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[9]),
   .enable(g_pair[9].u_gate.enable), .gated_clk(g_pair[9].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[10].u_gate")) u_pair10_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[10]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[10]),
   .enable(g_pair[10].u_gate.enable), .gated_clk(g_pair[10].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[11].u_gate")) u_pair11_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[11]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[11]),
   .enable(g_pair[11].u_gate.enable), .gated_clk(g_pair[11].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[12].u_gate")) u_pair12_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[12]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[12]),
   .enable(g_pair[12].u_gate.enable), .gated_clk(g_pair[12].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[13].u_gate")) u_pair13_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[13]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[13]),
   .enable(g_pair[13].u_gate.enable), .gated_clk(g_pair[13].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[14].u_gate")) u_pair14_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[14]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[14]),
   .enable(g_pair[14].u_gate.enable), .gated_clk(g_pair[14].u_gate.gated_clk));
 bind fre_ingest fre_gate_check #(.INSTANCE("g_pair[15].u_gate")) u_pair15_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[15]),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_gate_pairs.busy[15]),
   .enable(g_pair[15].u_gate.enable), .gated_clk(g_pair[15].u_gate.gated_clk));
 
 // RESULTS
 // The output beat loads at every edge after which a new beat stands at res_*, which is one with
 // res_valid high where the edge found the output free. The spare loads at every edge that
-// accepts an input beat and leaves beat_ready low after it.
+// accepts an input beat and leaves beat_ready low after it. The unit's clear_n is the top's
+// port_clear_n, one clk edge ahead of the core reset, and its edges are the reset edges skipped.
 bind fre_results fre_gate_sampled u_output_free (.clk(clk), .condition(!res_valid || res_ready), .sampled());
 
 bind fre_results fre_gate_sampled u_beat_taken (.clk(clk), .condition(beat_valid && beat_ready), .sampled());
 
 bind fre_results fre_gate_check #(.INSTANCE("u_output_gate"), .LATE(1'b1)) u_output_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_output_free.sampled && res_valid),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_output_free.sampled && res_valid),
   .enable(u_output_gate.enable), .gated_clk(u_output_gate.gated_clk));
 
 bind fre_results fre_gate_check #(.INSTANCE("u_spare_gate"), .LATE(1'b1)) u_spare_gate_check (
-  .clk(clk), .rst_n(rst_sync_n), .start(1'b0), .done(1'b0), .busy(u_beat_taken.sampled && !beat_ready),
+  .clk(clk), .rst_n(clear_n), .start(1'b0), .done(1'b0), .busy(u_beat_taken.sampled && !beat_ready),
   .enable(u_spare_gate.enable), .gated_clk(u_spare_gate.gated_clk));
 
 // MEMORY TEST

@@ -17,8 +17,12 @@ GATE_FORCE_JOBS := 4
 # The build is not optimised. The bench's main process becomes one function that gcc takes
 # twelve minutes over at -O1 and about three at -O0, and the workload then runs in 10 to 14 s
 # instead of 2 s.
-GATE_VERILATOR_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+GATE_VERILATOR_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wwarn-IMPLICIT -j 4 \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -f $(SCORE_KIT)
+
+# A bind that names a signal its unit lacks gets an undriven net, and the check then reads 0 in
+# its place. Such a build is refused. $(1) build log
+gate_build_refused = grep "^%Warning-IMPLICIT" $(1) && { rm -f $@; echo "a probe names a signal that its unit does not have"; exit 1; } || true
 
 .PHONY: gate_bench gate_bench_selftest gate_workload
 
@@ -26,6 +30,7 @@ $(GATE_BINARY): $(RTL_FILES) $(GATE_BENCH) $(SCORE_KIT)
 	@mkdir -p $(GATES_DIR)/verilator
 	$(GATE_VERILATOR_BUILD) --top fre_tb --Mdir $(GATES_DIR)/verilator $(RTL_FILES) $(GATE_BENCH) \
 	    > $(GATES_DIR)/verilator/build.log 2>&1 || { tail -20 $(GATES_DIR)/verilator/build.log; exit 1; }
+	@$(call gate_build_refused,$(GATES_DIR)/verilator/build.log)
 
 # Every listed gate is checked in an idle cycle, and every gate without a check is one of
 # release 1.5's. The first errors are printed to name the failing gate. $(1) log of a normal run
@@ -129,6 +134,7 @@ $(GATE_CHANGE_BINARY): $(RTL_FILES) $(GATE_BENCH) $(SCORE_KIT) $(GATE_CHANGE_TOO
 	$(GATE_VERILATOR_BUILD) --top fre_tb --Mdir $(GATE_CHANGE_DIR)/verilator $(GATE_CHANGE_RTL)/fre_enable_change_pkg.sv \
 	    $(addprefix $(GATE_CHANGE_RTL)/,$(notdir $(RTL_FILES))) $(GATE_BENCH) \
 	    > $(GATE_CHANGE_DIR)/verilator/build.log 2>&1 || { tail -20 $(GATE_CHANGE_DIR)/verilator/build.log; exit 1; }
+	@$(call gate_build_refused,$(GATE_CHANGE_DIR)/verilator/build.log)
 
 # Each run stops at its first error, which decides its verdict, because the errors of most
 # changes start well before the end of their run. The output is line-buffered for this, and

@@ -76,10 +76,11 @@ module fre_guard_tb;
 
   // GUARD PROBE
   // fre_guard_probe, bound into fre_regs, reports each clk edge at which the core is out of reset
-  // with the request up and not armed. The mutants check flattens fre_regs away, so the refusal
-  // test also runs without it.
+  // with the request up and not armed, and whether the core then refused it. The mutants check
+  // flattens fre_regs away, so the refusal test also runs without it.
   int probes = 0;
   bit point_reached = 0;
+  string point = "";
 
   function automatic void register_probe();
     probes++;
@@ -87,6 +88,10 @@ module fre_guard_tb;
 
   function automatic void guard_reached();
     point_reached = 1;
+  endfunction
+
+  function automatic void guard_answered(bit refused);
+    check(refused, {point, ": the core did not refuse the request that it found unarmed"});
   endfunction
 
   // APB MASTER
@@ -158,6 +163,7 @@ module fre_guard_tb;
     while ((pclk_cycle + 1) % PHASES != phase)
       @(posedge pclk);
     point_reached = 0;
+    point = what;
     fork
       apb_access(1'b1, ADDR_SCORE_MIN, CUT_VALUE, answer);
       begin
@@ -183,17 +189,20 @@ module fre_guard_tb;
   endfunction
 
   // REFUSAL
-  // rst_n falls after the bridge has raised the request and before the core can take it, and is
-  // short enough that the request is still up when the core leaves reset at every delay and
-  // phase, as the threshold test measures. This test reads the ports alone.
-  // The five phases of a point run back to back, because clk drifts against pclk by 4 ps every
-  // 100 ns. One of them then ends a 0.5 ns pulse early enough that the core is running again
-  // before pclk samples its state, and only the core's refusal answers that write.
+  // rst_n falls after the bridge has raised the request, and is short enough that the request is
+  // still up when the core leaves reset at every delay and phase, as the threshold test measures.
+  // The ports must show the write refused and not performed, and the guard probe, where it is
+  // bound, that the core refused it. The five phases of a point run back to back, because clk
+  // drifts against pclk by 4 ps every 100 ns.
   localparam real REFUSE_DELAY_FIRST = 0.25;
   localparam real REFUSE_DELAY_LAST = 15.25;
   localparam real REFUSE_DELAY_STEP = 1.0;
+  // The core's reset asserts three clk edges after rst_n falls, and the core can take the request
+  // at those edges. A 17 ns pulse missed the guard at one delay and phase of this sweep, although
+  // the threshold test finds every pulse up to 19 ns reaching it, because clk meets pclk at other
+  // phases in the two sweeps. The longest pulse here stays 3 ns below that miss.
   localparam real REFUSE_PULSE_FIRST = 0.5;
-  localparam real REFUSE_PULSE_LONGEST = 36.5;
+  localparam real REFUSE_PULSE_LONGEST = 14.0;
   localparam real REFUSE_PULSE_STEP = 1.5;
 
   task automatic test_refuse();
@@ -342,19 +351,30 @@ endmodule
 
 // GUARD PROBE
 // Bound by module name into the RTL. At a clk edge the values before the edge are those that
-// fre_regs acts on.
+// fre_regs acts on. The core refuses an unarmed request at the edge that finds it, so ack and
+// ack_error stand high at the next edge. The ports cannot show a missing refusal: core_running
+// is low for at least three clk cycles in every core reset, pclk sees that, and the bridge then
+// withdraws the request on its own.
 module fre_guard_probe (
   input wire clk,
   input wire rst_sync_n,
   input wire req,
-  input wire armed
+  input wire armed,
+  input wire ack,
+  input wire ack_error
 );
+
+  bit refusal_due = 1'b0;
 
   initial fre_guard_tb.register_probe();
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    if (refusal_due && rst_sync_n)
+      fre_guard_tb.guard_answered(ack && ack_error);
+    refusal_due = rst_sync_n && req && !armed && !ack;
     if (rst_sync_n && req && !armed)
       fre_guard_tb.guard_reached();
+  end
 
 endmodule
 
@@ -362,5 +382,7 @@ bind fre_regs fre_guard_probe u_guard_probe (
   .clk        (clk),
   .rst_sync_n (rst_sync_n),
   .req        (req),
-  .armed      (armed)
+  .armed      (armed),
+  .ack        (ack),
+  .ack_error  (ack_error)
 );

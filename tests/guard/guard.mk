@@ -29,7 +29,9 @@ guard_bench: $(RTL_FILES) $(GUARD_BENCH) $(SCORE_KIT)
 # Each change removes the guard from a copy of the RTL, and the refusal test must fail on it
 # with the error given. The first two, a reset value inverted and a lost reset, are forms of the
 # mutants check and leave armed high. The third keeps armed but never answers an unarmed
-# request, which only the pulses that end before pclk sees the reset can show.
+# request. The bridge's core_running flop stays low for at least three clk cycles (21.4 ns) in
+# every core reset, longer than a pclk cycle, so the bridge withdraws such a request by itself
+# and only the guard probe sees the missing refusal.
 GUARD_MUTANTS := armed_set lost_reset no_refusal
 
 GUARD_LINE_armed_set := armed      <= 1'b0;
@@ -42,7 +44,7 @@ GUARD_ERROR_lost_reset := the request was up when the core left reset, and the w
 
 GUARD_LINE_no_refusal := if (req && !armed) begin
 GUARD_CHANGE_no_refusal := if (1'b0) begin
-GUARD_ERROR_no_refusal := APB access to 0014 timed out
+GUARD_ERROR_no_refusal := the core did not refuse the request that it found unarmed
 
 GUARD_SELFTESTS := $(addprefix guard_selftest_,$(GUARD_MUTANTS))
 

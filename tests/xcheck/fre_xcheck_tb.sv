@@ -120,9 +120,26 @@ module fre_xcheck_tb;
     if (checking && $isunknown(controls))
       report($sformatf("unknown after the reset:%s", names(controls)));
 
+  // The ports clear at the third rising clk edge after rst_n falls. A fourth edge needs a
+  // metastable first stage, which zero-delay simulation never has. An edge in the time step of
+  // the fall comes before it, so edges are counted by time.
+  localparam int PORT_CLEAR_EDGES = 3;
+  realtime rst_n_fell = 0.0;
+  int edges_in_reset = 0;
+
+  always @(negedge rst_n) begin
+    rst_n_fell = $realtime;
+    edges_in_reset = 0;
+  end
+
+  always @(posedge clk)
+    if (!rst_n && $realtime > rst_n_fell)
+      edges_in_reset++;
+
   always @(negedge clk) begin
-    if (!rst_n && (pix_ready !== 1'b0 || res_valid !== 1'b0))
-      report($sformatf("pix_ready %b and res_valid %b while rst_n is low", pix_ready, res_valid));
+    if (!rst_n && edges_in_reset >= PORT_CLEAR_EDGES && (pix_ready !== 1'b0 || res_valid !== 1'b0))
+      report($sformatf("pix_ready %b and res_valid %b at clk edge %0d of a core reset", pix_ready, res_valid,
+                       edges_in_reset));
     if (!presetn && apb_irq !== 1'b0)
       report($sformatf("apb_irq %b while presetn is low", apb_irq));
   end

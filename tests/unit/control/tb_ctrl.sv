@@ -5,6 +5,7 @@ module tb_ctrl;
     logic clk = 1'b0;
     logic rst_n = 1'b1;
     logic rst_sync_n;
+    logic port_clear_n;
 
     real clk_period = 7.142;  // ns; +period_ns overrides it
     initial begin
@@ -12,11 +13,14 @@ module tb_ctrl;
         forever #(clk_period / 2.0) clk = ~clk;
     end
 
-    fre_reset_sync u_core_reset (
-        .clk       (clk),
-        .rst_n_in  (rst_n),
-        .scan_mode (1'b0),
-        .rst_n_out (rst_sync_n)
+    fre_core_reset u_core_reset (
+        .clk          (clk),
+        .rst_n_in     (rst_n),
+        .scan_mode    (1'b0),
+        .mbist_rst_n  (),
+        .port_clear_n (port_clear_n),
+        .rst_n_out    (rst_sync_n),
+        .clear_n      ()
     );
 
     // DESIGN UNDER TEST
@@ -113,7 +117,7 @@ module tb_ctrl;
 
     fre_results u_results (
         .clk        (clk),
-        .rst_sync_n (rst_sync_n),
+        .clear_n    (port_clear_n),
         .scan_en    (1'b0),
         .beat_valid (beat_valid),
         .beat_ready (beat_ready),
@@ -395,8 +399,9 @@ module tb_ctrl;
         end
         #2;
         rst_n = 1'b0;
+        repeat (3) @(posedge clk);
         #1;
-        check(!res_valid && !busy && !beat_valid, "result withdrawn and job abandoned at reset");
+        check(!res_valid && !busy && !beat_valid, "result withdrawn and job abandoned at the third clk edge of the reset");
         #80;
         rst_n = 1'b1;
         ready_percent = 100;

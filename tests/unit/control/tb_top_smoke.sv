@@ -208,8 +208,9 @@ module tb_top_smoke;
         // Core reset abandons the job and drops the pending test request
         rst_n       = 1'b0;
         mbist_start = 1'b0;
+        repeat (3) @(posedge clk);
         #1;
-        check(!pix_ready, "pix_ready high in core reset");
+        check(!pix_ready, "pix_ready high at the third clk edge of a core reset");
         read_check(14'h000, 32'h0, 1'b1);
         #100;
         rst_n = 1'b1;
