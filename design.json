@@ -20,8 +20,8 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=apb,tiled,apb_release",
-      "+test=resets,reset_access,turned",
-      "+test=framing",
+      "+test=resets,reset_access,turned,reset_ports,template_cut",
+      "+test=framing,ends",
       "+test=degenerate",
       "+test=limits",
       "+test=mbist",

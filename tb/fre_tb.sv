@@ -14,6 +14,7 @@ module fre_tb;
   localparam int RUN_LIMITS = 9;
   localparam int RUN_SCORE_MIN = 10;
   localparam int RUN_SCORE_FAILED = 11;
+  localparam int RUN_ENDS = 12;            // model/gen_ends.py, in tests/cases/ends.hex
 
   localparam int BEATS = 2048;
   localparam int JOB_WORDS = 12;
@@ -199,18 +200,62 @@ module fre_tb;
 
   logic [63:0] tiled_words [TILED_BOARDS + BOARDS * BOARD_WORDS];
 
+  // INGEST END CASES
+  // ends.hex holds a header with the first job and segment and their counts, then for each job
+  // its twelve words and a word of SCORE_MIN, SCORE_FAILED and its closing beat, then the
+  // segments. They go behind the cases of gen_cases.py, into places that must be free.
+  localparam int ENDS_JOBS = 8;
+  localparam int ENDS_SEGMENTS = 32;
+
+  logic [63:0] ends_words [1 + ENDS_JOBS * (JOB_WORDS + 1) + ENDS_SEGMENTS];
+  int closing_segments [MAX_JOBS];
+  int closing_beats [MAX_JOBS];
+
+  function automatic void place_ends_case();
+    logic [63:0] header = ends_words[0];
+    int first_job = int'(header[63:48]);
+    int jobs = int'(header[47:32]);
+    int first_segment = int'(header[31:16]);
+    int segments = int'(header[15:0]);
+    int at = 1;
+    if (jobs == 0 || jobs > ENDS_JOBS || segments > ENDS_SEGMENTS
+        || first_job + jobs > MAX_JOBS || first_segment + segments > MAX_SEGMENTS) begin
+      fail($sformatf("%sends.hex not read, or its header %h does not fit", CASES, header));
+      return;
+    end
+    for (int job = first_job; job < first_job + jobs; job++) begin
+      if (job_words[job * JOB_WORDS] != 0)
+        fail($sformatf("job %0d of %sends.hex is taken in jobs.hex", job, CASES));
+      for (int index = 0; index < JOB_WORDS; index++)
+        job_words[job * JOB_WORDS + index] = ends_words[at++];
+      score_min_words[job] = int'(ends_words[at][15:0]);
+      score_failed_words[job] = int'(ends_words[at][19:16]);
+      closing_segments[job] = int'(ends_words[at][47:32]);
+      closing_beats[job] = int'(ends_words[at][59:48]);
+      at++;
+    end
+    for (int segment = first_segment; segment < first_segment + segments; segment++) begin
+      if (segment_words[segment] != 0)
+        fail($sformatf("segment %0d of %sends.hex is taken in segments.hex", segment, CASES));
+      segment_words[segment] = ends_words[at++];
+    end
+  endfunction
+
   initial begin
     foreach (segment_words[index]) segment_words[index] = '0;
     foreach (job_words[index]) job_words[index] = '0;
     foreach (score_min_words[index]) score_min_words[index] = -1;
     foreach (score_failed_words[index]) score_failed_words[index] = -1;
+    foreach (ends_words[index]) ends_words[index] = '0;
     $readmemh({CASES, "regions.hex"}, region_words);
     $readmemh({CASES, "templates.hex"}, template_words);
     $readmemh({CASES, "segments.hex"}, segment_words);
     $readmemh({CASES, "jobs.hex"}, job_words);
     $readmemh({CASES, "score_min.hex"}, score_min_words);
     $readmemh({CASES, "score_failed.hex"}, score_failed_words);
+    $readmemh({CASES, "ends.hex"}, ends_words);
     $readmemh(TILED_CASE, tiled_words);
+    place_ends_case();
   end
 
   function automatic logic [63:0] job_word(int job, int index);
@@ -320,14 +365,36 @@ module fre_tb;
     return last_beat_held && is_region(segment) && beat == segment_beats(segment) - 1;
   endfunction
 
+  // INGEST CLOSED
+  // After the beat that ends an ingest is taken, pix_ready stays low and no beat is taken until
+  // START of the next job is written. A test names that beat, or closes the ingest itself.
+  int closing_segment = -1;
+  int closing_beat = 0;
+  bit ingest_closed = 1'b0;
+  longint closed_cycle = 0;
+
   always @(posedge clk) begin
     logic [65:0] beat;
+    if (judging && ingest_closed) begin
+      check(!pix_ready, $sformatf("pix_ready high %0d cycles after the ingest ended", cycle - closed_cycle));
+      if (pix_valid && pix_ready)
+        fail($sformatf("beat %0d of segment %0d taken %0d cycles after the ingest ended", current_beat, current_segment,
+                       cycle - closed_cycle));
+    end
     if (pix_valid && pix_ready) begin
       beats_taken++;
       if (current_beat == 0 && is_region(current_segment)) begin
         region_start_cycle[current_segment] = cycle;
         region_begun = cycle;
         region_slowed = 1'b0;
+      end
+      // a region whose beat 0 ends an ingest waits in the input buffer for the next job
+      if (current_segment == closing_segment && current_beat == closing_beat) begin
+        closing_segment = -1;
+        ingest_closed = 1'b1;
+        closed_cycle = cycle;
+        if (current_beat == 0)
+          region_slowed = 1'b1;
       end
       current_beat++;
       if (current_beat == segment_beats(current_segment))
@@ -383,17 +450,40 @@ module fre_tb;
   bit result_stalled = 1'b0;
   bit result_valid_before = 1'b0;
   result_beat_t stalled_beat;
-  int core_resets = 0;
-  int stalled_resets = 0;
   longint slowest_region = 0;
 
-  always @(negedge rst_n) core_resets++;
+  // CORE RESET EDGES
+  // The core reset reaches the north-edge ports at clk edges, so pix_ready and the result port
+  // clear on the third rising clk edge after rst_n falls and keep to their own rules until then.
+  // An edge in the time step of the fall counts as the first, and the first stage may then take
+  // the fall one edge late, so the ports may clear on the fourth. Beats still expected are
+  // dropped once the port has cleared, and a beat taken before that is checked as any other.
+  localparam int PORT_CLEAR_EDGE = 3;
+
+  int core_resets = 0;
+  int reset_edges = 0;                     // rising clk edges since rst_n fell, as the checker counts them
+  bit reset_on_edge = 1'b0;
+  bit port_cleared = 1'b1;
+  realtime reset_fell_at = -1.0;
+  realtime checked_edge_at = -1.0;
+
+  always @(negedge rst_n) begin
+    core_resets++;
+    reset_fell_at = $realtime;
+    reset_on_edge = $realtime == checked_edge_at;
+    reset_edges = int'(reset_on_edge);
+    port_cleared = 1'b0;
+  end
 
   always @(posedge clk) begin
     result_beat_t seen;
     result_beat_t expected;
     longint span;
+    bit clear_seen;
+    bit clearing;
     seen = '{data: res_data, error: res_error, first: res_first, last: res_last, fiducial: 1'b0};
+    if ($realtime == reset_fell_at && reset_edges == 0)
+      reset_on_edge = 1'b1;
     if (res_valid && !res_ready)
       region_slowed = 1'b1;
 
@@ -420,30 +510,65 @@ module fre_tb;
       end
     end
 
+    // the edge at which the core reset clears the ports; seen here are the values that it left
+    clear_seen = !res_valid && !pix_ready && seen == '0;
+    clearing = !port_cleared && reset_edges >= PORT_CLEAR_EDGE
+               && (clear_seen || reset_edges == PORT_CLEAR_EDGE + int'(reset_on_edge));
+    if (clearing) begin
+      if (judging) begin
+        check(!pix_ready, $sformatf("pix_ready high after clk edge %0d of the core reset", reset_edges));
+        check(!res_valid, $sformatf("res_valid high after clk edge %0d of the core reset", reset_edges));
+        check(seen == '0, $sformatf("result port %h after clk edge %0d of the core reset, expected 0", seen, reset_edges));
+      end
+      port_cleared = 1'b1;
+      expected_beats.delete();
+    end
+
     // a stalled beat holds until taken
-    if (judging && result_stalled && stalled_resets == core_resets) begin
+    if (judging && result_stalled && !clearing) begin
       check(res_valid, "res_valid withdrawn before res_ready");
       check(seen == stalled_beat, $sformatf("result beat changed while stalled: %h, was %h", seen, stalled_beat));
     end
     // an idle result port holds its last beat, so it does not toggle the wide north-edge bus
-    if (judging && !res_valid && !result_valid_before && stalled_resets == core_resets)
+    if (judging && !res_valid && !result_valid_before && !clearing)
       check(seen == stalled_beat, $sformatf("result port changed while idle: %h, was %h", seen, stalled_beat));
     result_stalled = res_valid && !res_ready;
     result_valid_before = res_valid;
     stalled_beat = seen;
-    stalled_resets = core_resets;
 
     // reset and idle ports
-    if (judging && !rst_n) begin
+    if (judging && port_cleared && !rst_n) begin
       check(!res_valid, "res_valid high in core reset");
       check(!pix_ready, "pix_ready high in core reset");
-    end else if (judging && !job_active) begin
+    end else if (judging && port_cleared && !job_active) begin
       check(!pix_ready, "pix_ready high with no job started");
     end
+    if (reset_edges <= PORT_CLEAR_EDGE + 1)
+      reset_edges++;
+    checked_edge_at = $realtime;
 
     if (!ready_hold)
       res_ready <= int'($urandom_range(99, 0)) < ready_percent;
   end
+
+  // NORTH-EDGE OUTPUTS
+  // Each changes only in the time step of a rising clk edge, a reset included. The settling at
+  // time 0 comes before the first edge and is not judged.
+  realtime clk_edge_at = -1.0;
+
+  always @(posedge clk) clk_edge_at = $realtime;
+
+  function automatic void north_edge_moved(string name);
+    if (clk_edge_at >= 0.0 && $realtime != clk_edge_at)
+      fail($sformatf("%s changed at %0.3f ns, away from a rising clk edge (last at %0.3f ns)", name, $realtime, clk_edge_at));
+  endfunction
+
+  always @(pix_ready) north_edge_moved("pix_ready");
+  always @(res_valid) north_edge_moved("res_valid");
+  always @(res_data) north_edge_moved("res_data");
+  always @(res_first) north_edge_moved("res_first");
+  always @(res_last) north_edge_moved("res_last");
+  always @(res_error) north_edge_moved("res_error");
 
   // APB MASTER
   // Bench processes drive 1 ns after a clock edge and sample at the falling edge, so that
@@ -615,7 +740,6 @@ module fre_tb;
   task automatic pulse_core_reset();
     rst_n = 1'b0;
     job_active = 1'b0;
-    expected_beats.delete();
     #(RST_N_MIN_NS);
     rst_n = 1'b1;
   endtask
@@ -630,7 +754,6 @@ module fre_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     job_active = 1'b0;
-    expected_beats.delete();
     #(RST_N_MIN_NS);
     rst_n = 1'b1;
     #(PRESETN_MIN_NS - RST_N_MIN_NS);
@@ -715,6 +838,7 @@ module fre_tb;
     expect_results(job);
     result_cycles.delete();
     job_active = 1'b1;
+    ingest_closed = 1'b0;
     write_register(ADDR_CONTROL, control);
   endtask
 
@@ -1208,7 +1332,6 @@ module fre_tb;
     #1.9;
     rst_n = 1'b0;
     job_active = 1'b0;
-    expected_beats.delete();
     fork
       #(RST_N_MIN_NS);
       begin
@@ -1482,7 +1605,6 @@ module fre_tb;
     #5.0;
     rst_n = 1'b0;
     job_active = 1'b0;
-    expected_beats.delete();
     fork
       #(HELD_RESET_NS) rst_n = 1'b1;
       begin
@@ -2357,6 +2479,201 @@ module fre_tb;
     finish_job(job, "turned board after rst_n");
   endtask
 
+  // INGEST ENDS
+  // The jobs of run ENDS share one stream at full rate with res_ready high. Their ingests end on
+  // a board mark in slot 1's hunt, on the next board's mark inside the last region, on an early
+  // pix_last in the last region, on a board's last beat, and on the next board's mark at beat 1
+  // of slot 0, which slot 1 then begins with. The job after each measures what follows the
+  // end, so a beat kept from it must reach that job whole.
+  task automatic test_ends();
+    int count = jobs_in_run(RUN_ENDS);
+    check(count > 0, $sformatf("run %0d has no jobs in %sends.hex", RUN_ENDS, CASES));
+    gap_percent = 0;
+    ready_percent = 100;
+    for (int position = 0; position < count; position++)
+      queue_segments(find_job(RUN_ENDS, position));
+    for (int position = 0; position < count; position++) begin
+      int job = find_job(RUN_ENDS, position);
+      string what = $sformatf("ends job %0d", position);
+      closing_segment = closing_segments[job];
+      closing_beat = closing_beats[job];
+      run_job(job, what);
+      check(closing_segment < 0, $sformatf("%s: beat %0d of segment %0d, which ends its ingest, was not taken", what,
+                                           closing_beats[job], closing_segments[job]));
+    end
+    closing_segment = -1;
+    ingest_closed = 1'b0;
+  endtask
+
+  // CORE RESET AT A CLK PHASE
+  // rst_n falls at a fraction of the clk period after a rising edge, away from both edges.
+  localparam real CUT_PHASES[2] = '{0.3, 0.7};
+
+  task automatic cut_at(realtime edge_time, real phase);
+    realtime fall_at = edge_time + phase * clk_period;
+    check(fall_at > $realtime, $sformatf("rst_n due at %0.3f ns, already past", fall_at));
+    #(fall_at - $realtime);
+    pulse_core_reset();
+  endtask
+
+  // TEMPLATE WRITE CUT BY rst_n
+  // rst_n falls at each phase of each clk cycle, from the one in which PSEL of a template write
+  // rises to the cycle after the core writes the macro, and is held for its minimum length. The
+  // write must leave its word whole, old or new, and must reach no word at an address with some
+  // of its bits cleared: those of the entries that differ from the written one in one address
+  // bit, and of entry 0. They are seeded once, with values that no write of the sweep carries.
+  // The core's reset follows rst_n by three clk edges, so the first cut that leaves the new
+  // value falls three cycles before the macro write, and the sweep ends WRITE_MARGIN cycles
+  // after that cut.
+  localparam int WRITE_MARGIN = 5;
+
+  function automatic logic [31:0] template_read(bit coarse, logic [31:0] value);
+    return coarse ? {{16{value[15]}}, value[15:0]} : value;
+  endfunction
+
+  task automatic cut_template_write(bit coarse);
+    string what = coarse ? "COARSE write cut by rst_n" : "FINE write cut by rst_n";
+    int entry = coarse ? 255 : 511;
+    int address_bits = coarse ? 8 : 9;
+    logic [13:0] target = coarse ? coarse_address(entry) : fine_address(2 * entry + 1);
+    logic [13:0] others[$];
+    logic [31:0] seeds[$];
+    int length;
+    int okay = 0;
+    int refused = 0;
+    int first_new = -1;
+
+    for (int bit_index = 0; bit_index <= address_bits; bit_index++) begin
+      int other = bit_index < address_bits ? entry ^ (1 << bit_index) : 0;
+      others.push_back(coarse ? coarse_address(other) : fine_address(2 * other + 1));
+      seeds.push_back(coarse ? 32'h0000_3C00 | 32'(bit_index) : 32'h3C5A_0000 | 32'(bit_index));
+      write_register(others[bit_index], seeds[bit_index]);
+    end
+    measure_access(target, length);
+
+    for (int offset = 0; offset <= length + 1 && (first_new < 0 || offset <= first_new + WRITE_MARGIN); offset++)
+      foreach (CUT_PHASES[phase]) begin
+        string where = $sformatf("%s in cycle %0d at %0.1f of the period", what, offset, CUT_PHASES[phase]);
+        logic [31:0] old_value = (coarse ? 32'h0000_0F00 : 32'h0F1E_0000) | 32'(2 * offset + phase);
+        logic [31:0] new_value = (coarse ? 32'h0000_7000 : 32'hA05B_0000) | 32'(2 * offset + phase);
+        logic [31:0] rdata;
+        logic [31:0] after;
+        bit error;
+        bit done;
+        write_register(target, old_value);
+        @(posedge pclk);
+        fork
+          apb_transfer(1'b1, target, new_value, rdata, error, done);
+          begin
+            // PSEL rises on the next pclk edge; the sweep counts clk cycles from the one it rises in
+            realtime psel_at = $realtime + PCLK_PERIOD + DRIVE_DELAY;
+            realtime cycle_start = clk_edge_at + $floor((psel_at - clk_edge_at) / clk_period) * clk_period;
+            cut_at(cycle_start + offset * clk_period, CUT_PHASES[phase]);
+          end
+        join
+        check(done, {where, ": access not completed"});
+        wait_core_ready(where);
+        read_register(target, after);
+        if (after == template_read(coarse, new_value)) begin
+          if (first_new < 0)
+            first_new = offset;
+        end else begin
+          check_value(64'(after), 64'(template_read(coarse, old_value)),
+                      $sformatf("%s: word neither old %h nor new %h", where, old_value, new_value));
+        end
+        if (!error) begin
+          okay++;
+          check_value(64'(after), 64'(template_read(coarse, new_value)), {where, ": OKAY without effect"});
+        end else begin
+          refused++;
+        end
+        foreach (others[index])
+          expect_register(others[index], template_read(coarse, seeds[index]), {where, ": word at a cleared address"});
+      end
+    forget_templates();
+    check(first_new >= 0, {what, ": no cut left the new value"});
+    $display("%s: %0d cuts in a %0d-cycle access, %0d OKAY, %0d PSLVERR, new value from cycle %0d", what,
+             okay + refused, length, okay, refused, first_new);
+  endtask
+
+  task automatic test_template_cut();
+    cut_template_write(1'b0);
+    cut_template_write(1'b1);
+  endtask
+
+  // CORE RESET AT THE PORTS
+  // rst_n falls while a result beat waits with res_ready low, while one is offered with
+  // res_ready high, and while pixels stream at full rate. The result checker holds the ports to
+  // the clear edge. The stream must keep going up to that edge, and once it is closed no beat
+  // may be taken until the next START. A job runs to its end after each reset. The jobs fail
+  // at once on a flat coarse template, which gives their result beats soon after the region.
+  localparam int HELD_CYCLES = 6;          // cycles a result beat waits before the reset
+  localparam int STREAM_BEATS = 600;       // region beats taken before the reset
+
+  task automatic wait_offered_beat(string what);
+    longint limit = cycle + 40000;
+    do begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+    end while (!res_valid && cycle < limit);
+    check(res_valid, {what, ": no result beat offered"});
+  endtask
+
+  task automatic test_reset_ports();
+    int cut = find_job(RUN_RESETS, 2);
+    int after = find_job(RUN_RESETS, 3);
+    longint taken;
+    gap_percent = 0;
+    ready_percent = 100;
+    prepare_templates(cut);
+    configure_job(cut);
+
+    // result beat held with res_ready low
+    queue_segments(cut);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    ready_hold = 1'b1;
+    res_ready = 1'b0;
+    start_job(cut);
+    wait_offered_beat("held result beat");
+    repeat (HELD_CYCLES) @(posedge clk);
+    #(DRIVE_DELAY);
+    cut_at(clk_edge_at, CUT_PHASES[1]);
+    ready_hold = 1'b0;
+    wait_core_ready("rst_n on a held result beat");
+    queue_segments(after);
+    run_job(after, "job after rst_n on a held result beat");
+
+    // result beat offered with res_ready high
+    configure_job(cut);
+    queue_segments(cut);
+    start_job(cut);
+    wait_offered_beat("offered result beat");
+    cut_at(clk_edge_at, CUT_PHASES[0]);
+    wait_core_ready("rst_n on an offered result beat");
+    queue_segments(after);
+    run_job(after, "job after rst_n on an offered result beat");
+
+    // pixels at full rate
+    configure_job(cut);
+    queue_segments(cut);
+    start_job(cut);
+    taken = beats_taken;
+    while (beats_taken < taken + STREAM_BEATS)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    taken = beats_taken;
+    cut_at(clk_edge_at, CUT_PHASES[0]);
+    check(beats_taken - taken == PORT_CLEAR_EDGE,
+          $sformatf("%0d beats taken from the fall of rst_n, expected one at each edge up to clk edge %0d", beats_taken - taken,
+                    PORT_CLEAR_EDGE));
+    ingest_closed = 1'b1;
+    closed_cycle = cycle;
+    wait_core_ready("rst_n in a full-rate region");
+    queue_segments(after);
+    run_job(after, "job after rst_n in a full-rate region");
+  endtask
+
   // WATCHDOG
   longint progress_cycle = 0;
   longint progress_count = 0;
@@ -2424,6 +2741,9 @@ module fre_tb;
         "tiled_boards": test_tiled_boards();
         "apb_release": test_apb_release();
         "reset_access": test_reset_access();
+        "ends": test_ends();
+        "template_cut": test_template_cut();
+        "reset_ports": test_reset_ports();
         default: fail($sformatf("unknown test '%s'", tests[index]));
       endcase
 

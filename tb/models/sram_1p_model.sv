@@ -84,8 +84,47 @@ module sram_1p_model #(
     if (moved_at >= 0.0 && $realtime != moved_at && men_moved_at < 0.0)
       men_moved_at = $realtime;
 
+  // ACCESS PINS
+  // Once armed, A_ADDR, A_DIN and A_BM may change only in the time step of an A_CLK edge while
+  // an access can be sampled, that is while A_MEN was high at the last edge or has been high
+  // since. The first change away from an edge is judged at the next edge, so that a change of
+  // A_MEN in the same time step counts in whichever order the two arrive. The wrapper holds
+  // A_MEN low in scan mode.
+  realtime pin_moved_at = -1.0;
+  realtime men_high_at = -1.0;             // A_MEN first seen high after the last edge
+  string moved_pin;
+  logic men_at_move;
+
+  function automatic void access_pin_moved(string pin);
+    if (armed && $realtime != edge_at && pin_moved_at < 0.0) begin
+      pin_moved_at = $realtime;
+      moved_pin = pin;
+      men_at_move = A_MEN;
+    end
+  endfunction
+
+  always @(A_ADDR) access_pin_moved("A_ADDR");
+  always @(A_DIN) access_pin_moved("A_DIN");
+  always @(A_BM) access_pin_moved("A_BM");
+
+  always @(A_MEN)
+    if (A_MEN !== 1'b0 && men_high_at < 0.0)
+      men_high_at = $realtime;
+
   always @(posedge A_CLK) begin
-    // a change in this time step came with this edge
+    // access pins, on the cycle that this edge ends
+    if (pin_moved_at >= 0.0 && pin_moved_at != $realtime) begin
+      if (men_before !== 1'b0)
+        $error("%m: %s changed at %.3f ns, away from an A_CLK edge, with A_MEN %b at the edge at %.3f ns and %b after the change",
+               moved_pin, pin_moved_at, men_before, edge_at, men_at_move);
+      else if (men_high_at >= 0.0 && men_high_at <= pin_moved_at)
+        $error("%m: %s changed at %.3f ns, away from an A_CLK edge, with A_MEN high from %.3f ns and %b after the change",
+               moved_pin, pin_moved_at, men_high_at, men_at_move);
+    end
+    pin_moved_at = -1.0;
+    men_high_at = -1.0;
+
+    // a change of A_BIST_EN in this time step came with this edge
     if (moved_at == $realtime)
       moved_at = -1.0;
 

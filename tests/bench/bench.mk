@@ -1,7 +1,8 @@
 # OWN BENCH IN THE SIMULATOR
 # Every run of the bench in design.json, with its plusargs, in the four-state simulator. A run
-# passes when its log ends in BENCH PASS and holds no BENCH FAIL. Four runs go side by side on
-# one thread each.
+# passes when its log ends in BENCH PASS and holds no BENCH FAIL and no error line. The
+# simulator runs on after an SRAM model's $error, so such a run can still end in BENCH PASS.
+# Four runs go side by side on one thread each.
 BENCH_SIM_DIR := build/bench_sim
 BENCH_RUNS = python3 tests/bench/bench_runs.py $(DESIGN_JSON)
 BENCH_SIM_NAMES := $(shell $(BENCH_RUNS) names)
@@ -20,10 +21,13 @@ $(BENCH_SIM_TARGETS): bench_sim_%: $(RTL_FILES) $(BENCH_SIM_FILES) $(DESIGN_JSON
 	@begun=$$(date +%s.%N); \
 	$(call simulate_rtl,$(BENCH_SIM_TOP),$(RTL_FILES) $(BENCH_SIM_FILES),$(shell $(BENCH_RUNS) plusargs $*),$(BENCH_SIM_DIR)/$*.log); \
 	seconds=$$(echo "$$(date +%s.%N) - $$begun" | bc); \
-	if [ "$$(tail -n 1 $(BENCH_SIM_DIR)/$*.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_SIM_DIR)/$*.log; then \
+	if [ "$$(tail -n 1 $(BENCH_SIM_DIR)/$*.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_SIM_DIR)/$*.log \
+	    && ! grep -q -E "^(ERROR|FATAL)" $(BENCH_SIM_DIR)/$*.log; then \
 	    verdict="BENCH PASS"; \
 	elif grep -q "^BENCH FAIL" $(BENCH_SIM_DIR)/$*.log; then \
 	    verdict="$$(grep -m 1 "^BENCH FAIL" $(BENCH_SIM_DIR)/$*.log), first $$(grep -m 1 "^ERROR" $(BENCH_SIM_DIR)/$*.log)"; \
+	elif grep -q -E "^(ERROR|FATAL)" $(BENCH_SIM_DIR)/$*.log; then \
+	    verdict="error line: $$(grep -m 1 -E "^(ERROR|FATAL)" $(BENCH_SIM_DIR)/$*.log)"; \
 	else \
 	    verdict="no verdict: $$(grep -m 1 -i "error" $(BENCH_SIM_DIR)/$*.log || tail -n 1 $(BENCH_SIM_DIR)/$*.log)"; \
 	fi; \

@@ -60,12 +60,13 @@ model_compare_selftest: $(COMPARE_DIR)/selftest/Vfre_tb $(COMPARE_DIR)/selftest/
 	        || { tail -5 $(COMPARE_DIR)/selftest/$$log.table; echo "no difference found in $$log"; exit 1; }; \
 	done
 
-# A_BIST_EN RULE
-# Each break of the rule in tests/models/fre_model_rules_tb.sv must stop the model with its own
-# message, and the legal sequence must raise none.
+# MODEL RULES
+# Each break of the A_BIST_EN rule and of the access pin rule in tests/models/fre_model_rules_tb.sv
+# must stop the model with its own message, and the legal sequence must raise none.
 RULES_DIR := $(COMPARE_DIR)/rules
 RULES_CASES := enable_with_men:between.the.A_CLK.edges men_after_cut:A_MEN.is.1 men_pulse_after_cut:A_MEN.changed.at \
-    rise_off_edge:rose.at
+    rise_off_edge:rose.at address_in_access:A_ADDR.changed.at data_after_access:A_DIN.changed.at \
+    mask_with_enable:A_BM.changed.at
 RULES_SIM = $(SIMULATION_COMMAND) -f tests/xcheck/kit.f tests/models/fre_model_rules_tb.sv --top fre_model_rules_tb --seed 1
 
 .PHONY: model_rules_selftest

@@ -139,14 +139,46 @@ def build(rng, random_jobs):
     return stream
 
 
+def ending_beats(stream):
+    """Index of the beat after which each slot's ingest is over, by the rules of the pixel stream."""
+    beats = stream.beats
+    at = 0
+    ends = []
+    for hunt_board, outcome, _ in stream.slots:
+        while True:
+            first, last, _ = beats[at]
+            if first and (last or not hunt_board):
+                break
+            at += 1
+        if first and last and not hunt_board:
+            seen, end = MARK, at                 # kept for the next slot
+        else:
+            for index in range(1, BEATS):
+                at += 1
+                first, last, _ = beats[at]
+                if first:
+                    seen, end = FRAMING, at      # kept as beat 0 of the next slot
+                    break
+                if last != (index == BEATS - 1):
+                    seen, end = FRAMING, at
+                    at += 1
+                    break
+                if index == BEATS - 1:
+                    seen, end = DONE, at
+                    at += 1
+        assert seen == outcome, (len(ends), seen, outcome)
+        ends.append(end)
+    return ends
+
+
 def write(stream, folder):
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "beats.hex", "w") as out:
         for first, last, data in stream.beats:
             out.write(f"{first * 2 + last:01x}{data:016x}\n")
     with open(folder / "slots.hex", "w") as out:
-        for hunt_board, outcome, number in stream.slots:
-            out.write(f"{hunt_board:01x}{outcome:01x}{number:02x}\n")
+        for (hunt_board, outcome, number), ending in zip(stream.slots, ending_beats(stream)):
+            out.write(f"{ending:05x}{hunt_board:01x}{outcome:01x}{number:02x}\n")
     with open(folder / "banks.hex", "w") as out, open(folder / "quarter.hex", "w") as quarter_out:
         for image in stream.images:
             for bank in bank_words(image):

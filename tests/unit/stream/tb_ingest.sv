@@ -8,6 +8,7 @@ module tb_ingest;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
+    logic clear_n = 1'b0;                  // the unit's own clear follows that of pix_ready by an edge
 
     real clk_period = 7.142;  // ns; +period_ns overrides it
     initial begin
@@ -38,9 +39,12 @@ module tb_ingest;
     logic [7:0]  quarter_addr;
     logic [31:0] quarter_din;
 
+    always @(posedge clk) clear_n <= rst_n;
+
     fre_ingest dut (
         .clk           (clk),
-        .rst_sync_n    (rst_n),
+        .port_clear_n  (rst_n),
+        .clear_n       (clear_n),
         .scan_en       (1'b0),
         .start         (start),
         .hunt_board    (hunt_board),
@@ -67,7 +71,7 @@ module tb_ingest;
 
     // VECTORS
     logic [67:0] beats [MAX_BEATS];
-    logic [15:0] slots [MAX_SLOTS];
+    logic [35:0] slots [MAX_SLOTS];       // ending beat, hunt_board, outcome, region number
     logic [63:0] expected_banks [MAX_REGIONS * 2048];
     logic [31:0] expected_quarter [MAX_REGIONS * 256];
     logic [31:0] sizes [3];
@@ -152,7 +156,11 @@ module tb_ingest;
     end
 
     // SOURCE
+    // Once the beat that ends a slot's ingest is taken, pix_ready stays low until the next start.
+    // That beat may have been taken before the start, when it was kept from the slot before.
     int offered;
+    int ending_beat = -1;
+    bit ended = 1'b0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -162,7 +170,16 @@ module tb_ingest;
             pix_last  <= 1'b0;
             offered   = 0;
         end else begin
+            if (start) begin
+                ended = ending_beat < offered;
+            end else if (ended && pix_ready) begin
+                $error("pix_ready high after beat %0d, which ended the slot", ending_beat);
+                errors++;
+            end
             if (pix_valid && pix_ready) begin
+                if (offered == ending_beat) begin
+                    ended = 1'b1;
+                end
                 offered = offered + 1;
             end
             if (!pix_valid || pix_ready) begin
@@ -267,8 +284,9 @@ module tb_ingest;
             outcome = int'(slots[slot][11:8]);
             number  = int'(slots[slot][7:0]);
             repeat (next_random() % 12) @(negedge clk);
-            start      = 1'b1;
-            hunt_board = slots[slot][12];
+            start       = 1'b1;
+            hunt_board  = slots[slot][12];
+            ending_beat = int'(slots[slot][35:16]);
             @(negedge clk);
             start      = 1'b0;
             hunt_board = 1'b0;

@@ -28,7 +28,7 @@ module tb_results;
 
     fre_results dut (
         .clk        (clk),
-        .rst_sync_n (rst_n),
+        .clear_n    (rst_n),
         .scan_en    (1'b0),
         .beat_valid (beat_valid),
         .beat_ready (beat_ready),
@@ -95,16 +95,19 @@ module tb_results;
     end
 
     // SINK
+    // The clear acts at clk edges, so the outputs are judged from the first edge of a clear on.
     int received = 0;
     int cycle = 0;
     int busy_cycles = 0;
+    int clear_edges = 0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
+        clear_edges = rst_n ? 0 : clear_edges + 1;
         if (!rst_n) begin
             res_ready <= 1'b0;
-            if (res_valid) begin
-                $error("res_valid high in reset");
+            if (clear_edges > 1 && res_valid !== 1'b0) begin
+                $error("res_valid %b in reset", res_valid);
                 errors++;
             end
         end else begin
@@ -129,13 +132,21 @@ module tb_results;
         rst_n <= 1'b1;
         wait (received == BEATS);
 
-        // Reset with the extra beat held in the slice
+        // Clear with the extra beat held in the slice: the beat stays until the next clk edge and
+        // is then withdrawn whole
         wait (res_valid === 1'b1);
         @(posedge clk);
         #1 rst_n = 1'b0;
         #1;
-        if (res_valid !== 1'b0) begin
-            $error("res_valid not low right after reset assertion");
+        if (res_valid !== 1'b1) begin
+            $error("res_valid fell before the clk edge of the clear");
+            errors++;
+        end
+        @(posedge clk);
+        #1;
+        if ({res_valid, res_error, res_first, res_last, res_data} !== '0) begin
+            $error("result port %b %h after the clk edge of the clear, expected 0", res_valid,
+                   {res_error, res_first, res_last, res_data});
             errors++;
         end
         repeat (3) @(posedge clk);
