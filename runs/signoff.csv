@@ -2,20 +2,20 @@ name,figure,value
 fre,bench_job_end_ns,623879
 fre,bench_job_start_ns,131554
 fre,bench_region_cycles,17142
-fre,cell_area_um2,1.073e+06
+fre,cell_area_um2,1.06538e+06
 fre,core_area_um2,3.41239e+06
 fre,die_area_um2,3.49536e+06
 fre,die_aspect,1.60013
-fre,excepted_endpoints,20154
+fre,excepted_endpoints,19428
 fre,exceptions,23
-fre,hold_slack_ns,0.103098
+fre,hold_slack_ns,0.106859
 fre,max_delays_ns,67.142
 fre,period_ns,7.142
-fre,power_mw,27.4222
-fre,setup_slack_ns,0.331617
-fre,synth_cells,56373
-fre,timed_endpoints,42553
-fre,wire_length_um,5.09359e+06
+fre,power_mw,27.0743
+fre,setup_slack_ns,0.257432
+fre,synth_cells,56308
+fre,timed_endpoints,41823
+fre,wire_length_um,5.09876e+06
 fre_eco1,bench_job_end_ns,705227
 fre_eco1,bench_job_start_ns,130694
 fre_eco1,bench_region_cycles,17142
