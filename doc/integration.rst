@@ -130,7 +130,7 @@ On the layout signed off at d910a93, the slow Liberty view read +0.02 ns of wors
 
 With both changed, the session that wrote the views of that layout read +0.275 ns of setup and +0.348 ns of hold at the slow corner, and +0.117 ns of hold at the fast corner, as the sign-off did. In the release 1.1 run it reads +0.454 ns of setup at the slow corner and +0.110 ns of hold at the fast corner, against +0.453 ns and +0.110 ns at sign-off. The derates, clock propagation and corner were already the sign-off's.
 
-The bounds on rst_n, mbist_start and presetn ignore clock latency (``set_max_delay -ignore_clock_latency``). A Liberty setup arc always contains the clock latency to its register, so the model would give these pins the block's insertion delay as extra slack. At the top, bound these three pins to their sign-off value less the model's min_clock_tree_path of clk or pclk (1.07 ns and 0.40 ns at the slow corner in release 1.6, 0.78 ns and 0.25 ns in release 1.5, where the clock gates and the early macro taps sit nearest the root; 1.50 ns and 0.25 ns in release 1.1, 1.42 ns and 0.41 ns in release 1.0).
+The bounds on rst_n, mbist_start and presetn ignore clock latency (``set_max_delay -ignore_clock_latency``). A Liberty setup arc always contains the clock latency to its register, so the model would give these pins the block's insertion delay as extra slack. At the top, bound these three pins to their sign-off value less the model's min_clock_tree_path of clk or pclk. In release 1.9's slow view these are 0.73 ns and 0.41 ns at the smallest input slew, where u_bank3's early macro tap sits nearest the root.
 
 Checks
 ~~~~~~
@@ -324,7 +324,7 @@ Port delays are external delays, counted from the mean arrival of the port's clo
 
 rst_n, presetn and mbist_start have no port budget. Each enters a two-flop synchroniser, and its pin-to-flop delay is bounded by one period of its clock with no hold or removal check.
 
-The budgets rest on the block's clock insertion delay and on how close its port registers sit to the mean arrival:
+The budgets rest on the block's clock insertion delay and on how close its port registers sit to the mean arrival. The figures are those of release 1.9's layout, the one handed off:
 
 .. list-table::
    :header-rows: 1
@@ -332,29 +332,34 @@ The budgets rest on the block's clock insertion delay and on how close its port 
    * - figure
      - value
      - run
-   * - clk tree latency, as built
-     - 1.56 to 1.72 ns (1.59 to 1.72 ns in release 1.0)
-     - clock-tree stage of the release run
-   * - pclk tree latency, as built
-     - 0.37 ns (0.52 to 0.53 ns in release 1.0)
-     - clock-tree stage of the release run
+   * - clk tree latency to the registers, slow corner
+     - 2.05 to 2.30 ns after the tree, 2.07 to 2.41 ns routed (release 1.8: 2.01 to 2.21 ns and 1.91 to 2.18 ns)
+     - ``make clock_report``, release 1.9 run
+   * - mean clk arrival at the port registers, slow corner
+     - 2.114 ns
+     - sign-off, release 1.9 run
+   * - mean pclk arrival at the port registers, slow corner
+     - 0.487 ns
+     - sign-off, release 1.9 run
    * - port register skew from the mean arrival, clk
-     - 87 ps (at most 500)
-     - release run (``runs/2026-12-24-release-1.1.rst``)
+     - 65 ps (at most 500)
+     - sign-off, release 1.9 run
    * - port register skew from the mean arrival, pclk
-     - 3 ps (at most 600)
-     - release run
+     - 4 ps (at most 600)
+     - sign-off, release 1.9 run
    * - worst setup slack, func, slow corner
-     - +0.453 ns
-     - release run
+     - +0.257 ns
+     - sign-off, release 1.9 run
    * - worst hold slack, all modes and corners
-     - +0.110 ns
-     - release run
+     - +0.107 ns (func, fast corner)
+     - sign-off, release 1.9 run
+
+The release 1.9 run is ``runs/2026-12-26-release-1.9.rst``.
 
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a two-flop synchroniser on its own clock (``fre_reset_sync``, instances u_core_reset on clk and u_apb_reset on pclk). A reset must stay low for at least the time in the table, given with its cycles at the functional periods (``doc/interface.rst``).
+presetn asserts asynchronously and is released through a two-flop synchroniser on pclk (``fre_reset_sync``, instance u_apb_reset). rst_n enters a two-flop synchroniser on clk that asserts asynchronously and resets only the memory test, and three clk stages behind it put the rest of the core into reset at clk edges (``fre_core_reset``, instance u_core_reset). pix_ready and the result port clear at the third rising clk edge after rst_n falls, or the fourth when the first stage resolves late, the rest of the core just after it and the ingest one edge later. So the north-edge outputs change only at clk edges, and a template write cut by rst_n is performed whole at its own address or not at all. A reset must stay low for at least the time in the table, given with its cycles at the functional periods (``doc/interface.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +369,7 @@ Each reset asserts asynchronously and is released through a two-flop synchronise
      - alone
    * - rst_n
      - 80 ns (4 pclk cycles, 11.2 clk cycles)
-     - The core returns to idle. A job is abandoned, pix_ready and res_valid go low and an offered result beat is withdrawn. The configuration registers return to their reset values, STATUS, mbist_done and mbist_fail return to 0, and a running memory test stops. Memory contents are kept, except during a memory test. APB accesses end with PSLVERR until the core has left reset and its state has reached pclk.
+     - The core returns to idle. A job is abandoned, pix_ready and res_valid go low, res_data, res_first, res_last and res_error go to 0, an offered result beat is withdrawn and a pixel beat kept for the next job is dropped. The configuration registers return to their reset values, STATUS, mbist_done and mbist_fail return to 0, and a running memory test stops. The template memories keep their contents, except during a memory test. APB accesses end with PSLVERR until the core has left reset and its state has reached pclk.
    * - presetn
      - 100 ns (14 clk and 5 pclk cycles)
      - The APB side of the bridge returns to idle and apb_irq goes low. The core keeps running. An access cut by the reset takes effect once or not at all.
@@ -373,8 +378,9 @@ The presetn length covers the longest core-side access (8 clk cycles) plus three
 
 - Both clocks must run while either reset is low. The request, acknowledge and core-state synchronisers of ``fre_apb_bridge`` have no reset and clear only by clocking.
 - At power-up both resets are asserted together. They may be released in either order, each after its own length. While rst_n is still low, APB accesses end with PSLVERR (``fre_apb_bridge``).
-- After rst_n rises, APB accesses end with PSLVERR for up to 3 clk and 3 pclk cycles: two clk cycles in u_core_reset, one for the bridge's core-state flop and up to three pclk edges through its synchroniser (``fre_reset_sync``, ``fre_apb_bridge``).
-- mbist_start must be low when rst_n is released. The reset clears the start synchroniser of ``fre_mbist``, so a pin already high is taken as a rising edge and starts a memory test.
+- clk must run while rst_n is low, because the core enters reset only at clk edges.
+- After rst_n rises, APB accesses end with PSLVERR for up to 7 clk and 3 pclk cycles: five or six clk edges in u_core_reset, one for the bridge's core-state flop and up to three pclk edges through its synchroniser (``fre_core_reset``, ``fre_apb_bridge``).
+- mbist_start must be low when rst_n is released, and may rise no earlier than three clk cycles after rst_n rises. The reset clears the start synchroniser of ``fre_mbist`` until two clk edges after rst_n rises, so a pin already high is taken as a rising edge and starts a memory test, and a two-cycle request that rises just after the release is lost.
 - scan_mode must be low in functional use. While it is high each synchroniser passes its pin straight to the flops.
 
 Software
@@ -403,20 +409,20 @@ Every flop is a scan flop (sg13g2_sdfrbpq_1). The chains are stitched by locatio
    * - 0 to 6
      - scan_in[0] to scan_in[6], scan_out[0] to scan_out[6]
      - clk
-     - 1,098 to 1,100 (chains 0 and 2 take 1,098, chain 4 1,100)
+     - 1,069 to 1,070 (chain 0 takes 1,069)
    * - 7
      - scan_in[7], scan_out[7]
      - pclk
-     - 92
+     - 94
 
-The lengths are those of release 1.6's layout, checked by the routed floorplan check and shifted through in the scan shift simulation of the release run, 7,784 flops in all with the 310 spare flops (7,559 with 94 in release 1.3, 7,465 in release 1.2 and 7,449 in release 1.1). A metal-only fix that takes a spare flop keeps the chains as they are.
+The lengths are those of release 1.9's layout, checked by the routed floorplan check and shifted through in the scan shift simulation of the release run, 7,583 flops in all with the 106 spare flops. A metal-only fix that takes a spare flop keeps the chains as they are.
 
 A scan test runs as follows:
 
 1. Hold rst_n and presetn high and mbist_start low, and raise scan_mode for the whole test. In scan mode each reset synchroniser passes its pin straight to the flops, and the shift SDC checks no removal from the reset pins, so they must not change while the clocks run. Every macro's A_MEN and A_BIST_EN are held low, so scan neither tests nor writes the SRAMs.
 2. Run clk and pclk at 40 ns. Raise scan_en to shift, drive scan_in and strobe scan_out within the shift budgets of the port table.
 3. Lower scan_en for capture and raise it for the next shift. scan_en is timed as a tester input, with the scan data's budget against each clock. Capture one clock at a time, or mask the flops that take data from the other clock, because the paths between clk and pclk have no hold check in shift either.
-4. To leave scan mode, lower scan_en, pull both rst_n and presetn low while scan_mode is still high, then lower scan_mode and release each reset after its minimum length. Until then every flop, the two reset synchronisers included, holds scan data. With both resets low before scan_mode falls, no unit can run from that data. Chains 0 to 6 need rst_n and chain 7 needs presetn.
+4. To leave scan mode, lower scan_en, pull both rst_n and presetn low while scan_mode is still high, then lower scan_mode and release each reset after its minimum length. Until then every flop, the two reset synchronisers included, holds scan data, and rst_n clears the three clk stages of u_core_reset only while scan_mode is high. With both resets low before scan_mode falls, no unit can run from that data. Chains 0 to 6 need rst_n and chain 7 needs presetn.
 
 No check covers the memory contents across a scan test, so software loads the templates again afterwards.
 
@@ -437,13 +443,13 @@ Memory test
    * - mbist_done
      - out
      - clk
-     - Falls within 4 clk cycles of a rising edge that requests a test, rises at the end of the test and stays high until the next request or rst_n.
+     - Is low from the fourth rising clk edge after the rising edge of mbist_start that requests a test, rises at the end of the test and stays high until the next request or rst_n.
    * - mbist_fail[6:0]
      - out
      - clk
      - One sticky bit per macro, valid while mbist_done is high and cleared by the next request or rst_n. Bits 0 to 3 are u_bank0 to u_bank3, bit 4 u_quarter, bit 5 u_fine_tmpl and bit 6 u_coarse_tmpl.
 
-The test waits until no job, ingest or APB access is in progress, and then runs March C- on all seven macros at once through their BIST ports. It takes about 5,130 clk cycles (37 us at 7.142 ns), 5,120 of them for the March elements over 512 words. While it runs, STATUS.MBIST_BUSY is high, pix_ready stays low, and template accesses and configuration writes end with PSLVERR. rst_n stops a test. The memory contents are undefined after a test, whole or cut, so software must reload the templates.
+The test waits until no job, ingest or APB access is in progress, and then runs March C- on all seven macros at once through their BIST ports. It takes about 5,130 clk cycles (37 us at 7.142 ns), 5,120 of them for the March elements over 512 words. While it runs, STATUS.MBIST_BUSY is high and pix_ready stays low. START, template reads and writes, and writes to JOB, EDGE_MIN, SCORE_MIN, ORIGIN, NOMINAL_X and NOMINAL_Y end with PSLVERR, while a CONTROL write without START is served and writes IRQ_ENABLE. A pixel beat kept for the next job stays kept. rst_n stops a test. The memory contents are undefined after a test, whole or cut, so software must reload the templates.
 
 Fill, DRC and LVS
 -----------------
@@ -478,8 +484,8 @@ The figures are those of the runs named, and a final run will renew them.
      - release run, own equivalence checks
      - Scan is covered by the scan shift simulation through all eight chains, on the placed netlist without delays.
    * - scan_en buffer tree
-     - 1,104 buffers in 5 to 6 levels, 2.74 to 6.49 ns insertion delay at the slow corner, shift setup slack +22.05 ns at slow and hold slack +0.93 ns at fast
-     - release 1.5 run, ``make scan_enable_report``
+     - 1,108 buffers in 5 to 6 levels, 2.86 to 6.53 ns insertion delay at the slow corner, shift setup slack +21.93 ns at slow and hold slack +0.97 ns at fast
+     - release 1.9 run, ``make scan_enable_report``
      - The flow builds the tree by location and keeps it out of repair (``runs/2026-12-24-scan-enable-tree.rst``). Its leaves take eight sinks, the Liberty's fanout limit, so it has five levels rather than the three first planned. It is timed in shift mode as a tester input, and the shift period must stay at 40 ns.
    * - reset crossings in shift mode
      - rst_n and presetn reach every flop directly

@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      - async
-     - core reset, active low
+     - core reset, active low, taken in on clk (see Resets)
    * - pix_data
      - in
      - 64
@@ -127,18 +127,18 @@ A region is 128 x 128 pixels sent as 2,048 beats in raster order, 16 beats a row
 
 The engine takes regions for the job that software started, one per slot in slot order:
 
-- While no job receives a region, pix_ready is low.
+- While no job receives a region, pix_ready is low. From the cycle after the engine takes a beat that ends the job's last region or hunt, pix_ready is low until the next job's ingest starts.
 - For slot 0 the engine takes and discards beats until a board mark, which is beat 0 of slot 0.
 - For slot s > 0 it takes and discards beats without pix_first. A beat with pix_first high and pix_last low is beat 0 of slot s.
 - A board mark where slot s > 0 should begin is a framing error. Slots s to the last of the job fail. The engine keeps that beat, which begins the hunt of the next job.
-- Within a region, beat i > 0 must have pix_first low and pix_last high exactly when i = 2,047. A beat with pix_first high fails the slot, and the engine keeps it as beat 0 of the next slot. A pix_last before beat 2,047 or a missing pix_last on beat 2,047 fails the slot, and the rest of the region is discarded by the next slot's hunt.
+- Within a region, beat i > 0 must have pix_first low and pix_last high exactly when i = 2,047. A beat with pix_first high fails the slot, and the engine keeps it as beat 0 of the next slot, or, in the job's last slot, for the next job's hunt. A pix_last before beat 2,047 or a missing pix_last on beat 2,047 fails the slot, and the rest of the region is discarded by the next slot's hunt.
 
-Because the board mark is required, a job restarted after a core reset never takes a region of a board in the wrong slot.
+A beat kept for the next job stays kept through a memory test, and rst_n drops it. Because the board mark is required, a job restarted after a core reset never takes a region of a board in the wrong slot.
 
 Result stream
 -------------
 
-A job produces one beat per slot, in slot order, and then two transform beats. res_first is high on the first beat of the job and res_last on the last. A beat with res_error high carries data 0. While res_valid is low, res_data, res_first, res_last and res_error keep the values of the last beat.
+A job produces one beat per slot, in slot order, and then two transform beats. res_first is high on the first beat of the job and res_last on the last. A beat with res_error high carries data 0. While res_valid is low, res_data, res_first, res_last and res_error keep the values of the last beat, and they are 0 after power-up and after rst_n, from the clk edge at which rst_n takes res_valid low (see Resets).
 
 .. list-table:: Fiducial beat
    :header-rows: 1
@@ -181,10 +181,15 @@ A fiducial fails, and its beat carries res_error, for a framing error, a flat co
 
 The score test takes the fine peak score saturated to 16 bits exactly as a passing beat carries it, so +1.0 (32,768) is compared as 0x7FFF. It is taken before a failure sets the beat's data to 0. Both the score and SCORE_MIN are read as signed 16-bit values, and the fiducial fails when the score is below SCORE_MIN, so an equal score passes and a perfect match passes at SCORE_MIN = 0x7FFF. For example, a peak of -0.625 (0xB000) fails at SCORE_MIN = -0.5 (0xC000). The edge sampler and the circle fit do not run for a fiducial that fails on its score, its beat carries res_error and data 0, and both transform beats of the job carry res_error, as for any failed slot.
 
+Speed
+-----
+
+A region's fiducial beat is offered within 20,000 clk cycles of the cycle that takes its beat 0, with the pixel source at full rate and res_ready high.
+
 Registers
 ---------
 
-The APB space is word addressed by apb_paddr[13:2]. Accesses cross into clk (see Clock crossing). An access that the core answers takes 8 to 10 pclk cycles, or 9 to 11 for a template word that it reads or writes, counted from the cycle in which PSEL rises to the cycle with PREADY.
+The APB space is word addressed by apb_paddr[13:2]. Accesses cross into clk (see Clock crossing). An access that the core answers takes 8 to 10 pclk cycles, or 9 to 11 for a template word that it reads or writes, counted from the cycle in which PSEL rises to the cycle with PREADY, both included, so an access without wait states would count 2. An access whose PSEL is sampled before the APB side has left presetn, on the second pclk edge after presetn rises, takes up to two cycles more.
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +257,8 @@ The APB space is word addressed by apb_paddr[13:2]. Accesses cross into clk (see
 
 Like EDGE_MIN it is a core-side register: rst_n sets it to 0x8000, and presetn alone leaves it as it was. Its reset value is the lowest score, so after a reset no fiducial fails on its score.
 
+A write to ID or to a read-only field is answered OKAY and has no effect. Bits that no field names read 0 and ignore writes. STATUS.MBIST_BUSY is high from the start of a memory test to its end, and a request that waits for the engine does not set it.
+
 A fine template entry t·128 + y·4 + x div 8 holds pixels x to x+7 of row y of template t. DONE is set when the last beat of a job is accepted by the sink, and FAILED is set with it if any beat of the job had res_error. apb_irq is IRQ_ENABLE and DONE, synchronised into pclk.
 
 SCORE_FAILED was added by release 1.4's metal-only ECO and is part of the RTL from release 1.5. Release 1.3 has no such bit and reads bit 4 of STATUS as 0. The bit is set in the cycle that a fiducial's search ends without a search failure and with a score below SCORE_MIN, once for each such fiducial. A flat coarse or fine template fails the search itself with a peak of 0, so it does not set SCORE_FAILED even when SCORE_MIN is positive. No other failure sets it.
@@ -268,6 +275,8 @@ Where requests meet
      - outcome
    * - START while a job or MBIST runs
      - PSLVERR, no effect
+   * - write to CONTROL without START while a job or MBIST runs
+     - OKAY, IRQ_ENABLE written
    * - write to JOB, EDGE_MIN, SCORE_MIN, ORIGIN, NOMINAL, COARSE or FINE while a job or MBIST runs
      - PSLVERR, no effect
    * - write to SCORE_MIN in the cycle that a job starts
@@ -325,7 +334,7 @@ Circle fit
   The fit cluster runs a fixed microprogram (``model/fit_program.py``) on the points: sums of u, v, u², v², uv, w = (u² + v²) >> 7, uw and vw, the centred normal equations of the algebraic (Kåsa) circle fit, operands shifted to 24 bits before products, a 32-bit determinant, and the centre offset in Q8.9. The centre is (2C + offset) rounded to Q8.8. The radius is the truncated square root of the mean squared distance in Q8.9 units, rounded to Q8.8.
 
 Board transform
-  Positions are taken about their centroids and scaled by the number of slots n. Two slots give the scaled rigid transform a = d = Σ(q·p)/Σ\|p\|² and c = -b = Σ(q × p)/Σ\|p\|². Three or four give the least-squares affine transform through the 2 x 2 normal matrix. Second moments are shifted to 24 bits before products, the linear terms come out in Q2.21 and the translations as (ΣM - A·ΣN)/n in Q12.9, and each is rounded to its field.
+  Positions are taken about their centroids and scaled by the number of slots n. Two slots give the scaled rigid transform a = d = Σ(q·p)/Σ\|p\|² and c = -b = Σ(p × q)/Σ\|p\|², with p × q = p_x·q_y - p_y·q_x. Three or four give the least-squares affine transform through the 2 x 2 normal matrix. Second moments are shifted to 24 bits before products, the linear terms come out in Q2.21 and the translations as (ΣM - A·ΣN)/n in Q12.9, and each is rounded to its field.
 
 Machine operations
   The fit cluster's operations are defined by the interpreter in ``model/fit_program.py``. MAC operands are the low 24 bits of a register, sign-extended, and the accumulator has 64 bits. A read of the accumulator shifts right arithmetically and saturates to 32 bits. A divide computes trunc(ACC·2^s / divisor) for s from -64 to 63, saturates to 32 bits, and returns 0 for a zero divisor. A square root of a negative value is 0.
@@ -333,7 +342,11 @@ Machine operations
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a two-flop synchroniser on its own clock.
+presetn asserts asynchronously and is released through a two-flop synchroniser on pclk. rst_n enters a two-flop synchroniser on clk that asserts asynchronously and stops a memory test at once. The rest of the core enters reset at clk edges, behind three more clk stages, so clk must run while rst_n is low:
+
+- pix_ready and res_valid are low, and res_data, res_first, res_last and res_error are 0, from the third rising clk edge after rst_n falls, or from the fourth when the synchroniser's first stage resolves late. Up to that edge the ports work as before. A pixel beat taken there is dropped with the job, and a result beat offered there is taken whole or withdrawn.
+- Every other core register is reset just after that edge, and the ingest's registers at the next one.
+- The core leaves reset at the fifth or sixth rising clk edge after rst_n rises, and the memory test three edges earlier.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +356,7 @@ Each reset asserts asynchronously and is released through a two-flop synchronise
      - effect
    * - rst_n alone
      - 80 ns (4 pclk cycles, 11.2 clk cycles)
-     - The core returns to idle: a job is abandoned, pix_ready and res_valid go low, an offered result beat is withdrawn, configuration registers (EDGE_MIN and SCORE_MIN among them) return to their reset values and MBIST stops. Memory contents are kept, except during MBIST. APB accesses complete with PSLVERR until the core has left reset and that state has reached pclk.
+     - The core returns to idle: a job is abandoned, pix_ready and res_valid go low, an offered result beat is withdrawn, a pixel beat kept for the next job is dropped, configuration registers (EDGE_MIN and SCORE_MIN among them) return to their reset values and MBIST stops. The template memories keep their contents, except during MBIST, and a template write cut by rst_n is performed whole at its own address or not at all. The region banks and the quarter-scale image hold only the abandoned job's data. APB accesses complete with PSLVERR until the core has left reset and that state has reached pclk.
    * - presetn alone
      - 100 ns (14 clk and 5 pclk cycles)
      - The APB side of the bridge returns to idle and apb_irq is low. The core keeps running, and its registers keep their values. An access cut by the reset either takes effect once, or not at all.
@@ -356,7 +369,7 @@ The length of presetn covers the longest core-side access (8 clk cycles) plus th
 Clock crossing
 --------------
 
-An APB access raises a request level in pclk. The request and its acknowledge each cross through a two-flop synchroniser in a four-phase handshake. The address, write data and direction are held in pclk registers while the request is up. The read data and error are held in clk registers from the acknowledge until the core takes the next request, and the bridge samples them once the acknowledge has fallen. apb_pready rises only after that fall, so every access finds the handshake idle and raises its request on the first pclk edge that samples PSEL. The request is therefore raised a fixed number of pclk edges after the access starts, and only the clk phase decides its order against mbist_start. These payload registers have no reset, so a reset on one side never changes a value that the other side is about to sample. A request that has reached the core-side synchroniser is performed there once. An access cut by either reset either takes effect once and returns OKAY with correct data, or returns PSLVERR.
+An APB access raises a request level in pclk. The request and its acknowledge each cross through a two-flop synchroniser in a four-phase handshake. The address, write data and direction are held in pclk registers while the request is up. The read data and error are held in clk registers from the acknowledge until the core takes the next request, and the bridge samples them once the acknowledge has fallen. apb_pready rises only after that fall, so every access finds the handshake idle and raises its request on the first pclk edge that samples PSEL after the APB side has left reset. The request is therefore raised a fixed number of pclk edges after the access starts, and only the clk phase decides its order against mbist_start. The address, write data and direction have no reset, so presetn never changes a value that the core is about to sample. The read data and error have no reset either, but while a request is still up a core reset reloads them with data 0 and the error set, so that access returns PSLVERR. A request that has reached the core-side synchroniser is performed there once. An access cut by either reset either takes effect once and returns OKAY with correct data, or returns PSLVERR. A write that rst_n cuts may have taken effect although it returns PSLVERR, so software repeats it.
 
 Memory test
 -----------

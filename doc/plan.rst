@@ -55,8 +55,8 @@ Units
      - fre_mbist
      - March C- on the seven macros
    * - wrappers
-     - fre_sram_512x64, fre_sram_256x32, fre_sram_256x16, fre_clock_gate, fre_sync, fre_reset_sync
-     - kit macros and cells behind project interfaces
+     - fre_sram_512x64, fre_sram_256x32, fre_sram_256x16, fre_clock_gate, fre_sync, fre_reset_sync, fre_core_reset
+     - kit macros and cells behind project interfaces, synchronisers
 
 Cycle budget
 ------------
@@ -223,7 +223,12 @@ Clocks and resets
      - 40 ns
      - APB side of fre_apb_bridge, APB reset synchroniser
 
-Each reset asserts asynchronously and deasserts through a two-flop synchroniser on its own clock. While scan_mode is high each synchroniser passes its reset pin through. Crossings are the four-phase request and acknowledge of the bridge, the interrupt level and the core's reset state into pclk, and mbist_start into clk. Each goes through a two-flop synchroniser.
+presetn asserts asynchronously and deasserts through a two-flop synchroniser on pclk. rst_n enters a two-flop synchroniser on clk that asserts asynchronously and resets the memory test engine, so that a reset stops a test at once. Behind it three clk stages without reset (``fre_core_reset``) put the rest of the core into reset at clk edges, in this order:
+
+- The second stage clears pix_ready and every register of the result slice at the next clk edge, as a synchronous clear.
+- The third stage, one edge later, is the asynchronous reset of the other core registers and the synchronous clear of the ingest's.
+
+The frame-buffer block samples the north-edge outputs at clk, so they must change only at clk edges: a result beat is then taken whole or withdrawn, and pix_ready is low before the ingest is in reset. The result slice and pix_ready clear before the registers that feed them, so nothing that they sample changes between clk edges before they are cleared. The registers behind the template memories' address, data and byte-mask pins have no reset and clear at the clk edge after the core's reset, while the enables clear with it, so a template write cut by rst_n is performed whole at its own address or not at all. The stages are cleared by rst_n only while scan_mode is high, so that the core is held in reset when scan mode ends. While scan_mode is high each synchroniser passes its reset pin through. Crossings are the four-phase request and acknowledge of the bridge, the interrupt level and the core's reset state into pclk, and mbist_start into clk. Each goes through a two-flop synchroniser.
 
 Test
 ----
@@ -377,7 +382,7 @@ The outline is a rectangle 1.6 times as wide as it is tall. Its core holds the s
 
 The outline was sized at release 1.0 from its synthesised area. With 950,067 um² of cells (scan flops counted) and 828,128 um² of macros at 52%, the core is 2,344.8 x 1,455.3 um and the die 2,364.96 x 1,477.98 um. Row S starts at the core's south edge, and the banks in rows S and M stand 100 um apart, because a 60 um gap left the route estimate short of tracks at its mouths (``runs/2026-12-23-placement.rst``). The court between rows S and M is 525.42 um tall, sized for the correlator, score and edge units at 60% density.
 
-The frame-buffer block abuts the whole north edge and was built against release 1.0's pin file, and the chip floorplan holds release 1.0's abstract. The outline, the court, the macro places, the pin file (``views/fre_top_pins.csv``) and the TopMetal1 supply pins therefore stay fixed, and ``flow/settings.tcl`` gives the die and the court directly. ``flow/floorplan.py`` reports the utilisation that a netlist reaches in that outline, and ``scripts/check_floorplan.py`` requires the die to be exactly release 1.0's and that utilisation to stay at or below the 0.5211 that fixed it. Area that a later netlist frees lowers the placed density. It goes first to the court, where the score unit sits, and the fit cluster's region is judged at global route for a lower density, which is kept only where it lowers the overflow.
+The frame-buffer block abuts the whole north edge and was built against release 1.0's pin file, and the chip floorplan holds release 1.0's abstract. The outline, the court, the macro places, the pin file (``views/fre_top_pins.csv``) and the TopMetal1 supply pins therefore stay fixed, and ``flow/settings.tcl`` gives the die and the court directly. ``flow/floorplan.py`` reports the utilisation that a netlist reaches in that outline, and ``scripts/check_floorplan.py`` requires the die to be exactly release 1.0's and that utilisation, with the spares and the macros, to stay at or below ``synth_budget`` (0.56, see Release 1.5). The 0.5211 that fixed the outline is kept as its record (``freeze_utilization``). Area that a later netlist frees lowers the placed density. It goes first to the court, where the score unit sits, and the fit cluster's region is judged at global route for a lower density, which is kept only where it lowers the overflow.
 
 Spare cells
 -----------

@@ -174,7 +174,7 @@ reason = "held in pclk while the request is up; the core samples them only after
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_error"]
-reason = "held in clk while the acknowledge is up; the bridge samples them only after the synchronised acknowledge rises"
+reason = "held in clk from the acknowledge until the core takes the next request; the bridge samples them after the synchronised acknowledge has fallen. A core reset clears the acknowledge and reloads them at the next clk edge, before the bridge can sample them"
 
 # COMMITTED VIEWS
 [[rebuilt]]
