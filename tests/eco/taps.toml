@@ -11,14 +11,15 @@ instance = "u_regs"
 rtl = "req_write"
 query = { kind = "net", at = "u_apb_bridge.req_write$*:Q" }
 
-# An inverse tap needs a data bit whose flop drives an inverter in the release's netlist. Since
-# release 1.6 bit 4 reaches its loads through a buffer, and bit 5 drives an inverter.
+# An inverse tap needs a data bit whose flop drives an inverter in the release's netlist. In
+# release 1.9's placed and routed netlists bits 9, 11 and 15 do, and bits 4 and 5 reach their
+# loads through buffers.
 [[tap]]
-name = "wdata5_n"
+name = "wdata9_n"
 module = "fre_regs"
 instance = "u_regs"
-rtl = "!req_wdata[5]"
-query = { kind = "inverse", at = "u_apb_bridge.req_wdata[5]$*:Q" }
+rtl = "!req_wdata[9]"
+query = { kind = "inverse", at = "u_apb_bridge.req_wdata[9]$*:Q" }
 
 [[tap]]
 name = "start"
