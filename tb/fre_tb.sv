@@ -487,8 +487,8 @@ module fre_tb;
     if (res_valid && !res_ready)
       region_slowed = 1'b1;
 
-    // transfers
-    if (res_valid && res_ready) begin
+    // transfers, except those of the start state before the power-on reset has cleared the port
+    if (res_valid && res_ready && (judging || port_cleared)) begin
       results_taken++;
       result_cycles.push_back(cycle);
       if (expected_beats.size() == 0) begin
