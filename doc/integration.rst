@@ -120,6 +120,19 @@ Release 1.8 changes the testbenches alone (``plan.rst``, "Release 1.8"). Its RTL
 - the SRAM simulation models. The project's own models in ``tb/models`` stand in for the kit's in every simulation, behave as the kit's at every pin, and raise an error where A_BIST_EN changes without both memory enables low at the clk edges on either side of it. A chip-level simulation may use them in place of the kit's models to carry that check. They need a 1 ps time precision and a zero-delay netlist, because they tell a reset or scan cut from a clocked change by whether it comes in the time step of an A_CLK edge.
 - ``interface.rst`` ("Memory test") now states what a core reset or scan entry does to A_BIST_EN and the memory enables.
 
+Release 1.9
+~~~~~~~~~~~
+
+Release 1.9 mends three faults of release 1.8's RTL and places and routes the block again (``runs/2026-12-26-release-1.9.rst``). Its register map, formats and cycle counts at the pins are release 1.8's, and ``make views`` builds its views into build/views/. For the chip, release 1.9 changes:
+
+- pix_ready, which is low from the cycle after the engine takes a beat that ends the job's ingest, where release 1.8 took one more beat (``interface.rst``, "Pixel stream").
+- the core reset (see Resets). pix_ready and the result port clear at the third rising clk edge after rst_n falls, or the fourth, and change only at clk edges. The core leaves reset at the fifth or sixth rising clk edge after rst_n rises, three edges later than before, and clk must run while rst_n is low. After power-up the ports are unknown until the third clk edge with rst_n low.
+- template writes cut by rst_n, which are performed whole at their own address or not at all.
+- the SRAM simulation models, which also raise an error where A_ADDR, A_DIN or A_BM changes during an access away from an A_CLK edge.
+- the timing views, the netlists, the parasitics and every mask. At sign-off the worst setup slack is 0.257 ns and the worst hold slack 0.107 ns. A metal-only ECO on release 1.9 keeps its base-layer fingerprint, 61974197… The spare cells are 172 groups (2,514 cells), 53 of them with flops (102 on clk, 4 on pclk), and the scan chains take 1,069 to 1,070 flops on clk and 94 on pclk.
+
+Ports, outline, pin file, supply pins, macro places and the abstract's geometry are unchanged, and the sign-off's rebuilt check holds the pin file and the LEF geometry equal to the committed copies. In the release 1.9 run the view timing check read a worst difference of 4.4 ps (res_first, output delay) at the slow corner and 1.7 ps (mbist_fail[5], output delay) at the fast corner. Release 1.8 stays buildable from its commit, 805b282.
+
 Timing of the views
 ~~~~~~~~~~~~~~~~~~~
 
@@ -207,13 +220,13 @@ Of the 3% static drop allowed per rail, the block uses the share below. It was c
      - run
    * - static drop, VDD
      - 0.06% of the 3%
-     - release 1.7 run (``runs/2026-12-25-release-1.7.rst``)
+     - release 1.9 run (``runs/2026-12-26-release-1.9.rst``)
    * - static drop, VSS
      - 0.04% of the 3%
-     - release 1.7 run
+     - release 1.9 run
    * - power, workload window, typical corner
-     - 27.42 mW (estimate)
-     - release 1.7 run
+     - 27.07 mW (estimate)
+     - release 1.9 run
 
 Clocks and timing
 -----------------
@@ -461,7 +474,7 @@ DRC ran the kit's main and extra rules on the merged GDS. In DRC and LVS the thr
 Limits and open items
 ---------------------
 
-The figures are those of the runs named, and a final run will renew them.
+The figures are those of the runs named. The release 1.9 run is ``runs/2026-12-26-release-1.9.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -473,12 +486,12 @@ The figures are those of the runs named, and a final run will renew them.
      - reason
    * - static drop
      - VDD 0.06%, VSS 0.04% of the 3%, at 140 MHz
-     - release 1.7 run
+     - release 1.9 run
      - Every TopMetal1 pin shape is taken as an ideal source. The chip's bump plan and TopMetal2 grid are not modelled.
    * - RTL to netlist, sign-off command
-     - 864 of 24,174 compare points (lane accumulator bits, u_lane.acc_ii) rest on 20,000 random cycles, with no difference (900 of 24,159 in release 1.0).
-     - release 1.5 run
-     - The sign-off's checker does not prove the accumulator bits. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full (``make equiv``, ``make equiv_routed``), and the sign-off proves the routed netlist equal to the synthesised one for all 7,449 registers.
+     - 861 of 24,207 compare points (lane accumulator bits, u_lane.acc_ii) rest on 20,000 random cycles in 64 runs, with no difference. 6,616 of the 7,477 registers' next states are proved.
+     - release 1.9 run
+     - The sign-off's checker does not prove the accumulator bits. The project's own equivalence check proves the placed and the routed netlists equal to the RTL in full (``make equiv``, ``make equiv_routed``), and the sign-off proves the routed netlist equal to the synthesised one for all 7,477 registers.
    * - equivalence in functional mode only
      - scan_mode = scan_en = 0, scan_out not compared
      - release run, own equivalence checks
@@ -491,6 +504,18 @@ The figures are those of the runs named, and a final run will renew them.
      - rst_n and presetn reach every flop directly
      - release run
      - Scan mode bypasses the reset synchronisers. The sign-off's crossings check takes the tester's steady resets on their written reason and does not verify them.
+   * - assertion of the core reset
+     - recovery +1.80 ns and removal +0.80 ns at the slow corner; the assertion through the registers' clear arcs is not timed
+     - release 1.9 run
+     - The core's asynchronous reset is asserted by a clk-edge stage of u_core_reset. pix_ready, the result port and the template memories' address, data and mask take their clears as synchronous, timed paths. The other registers and the memory enables rest on the clear arcs settling within the cycle, which the recovery slack argues but no check proves.
+   * - order of the resets
+     - north-edge ports one clk edge before the registers behind them, the memory test at once
+     - ``doc/plan.rst``, "Clocks and resets"
+     - The order is argued from the RTL, and no reset-domain crossing check was run. The own bench checks it at the pins in a zero-delay simulation, where the synchroniser's first stage never resolves late, so the fourth-edge case is not exercised.
+   * - power-up
+     - core registers unknown until the third clk edge with rst_n low
+     - ``fre_core_reset``
+     - The core enters reset only at clk edges, so clk must run while rst_n is low.
    * - score unit
      - 7,900 cells, one position every 10 cycles at seven lanes (9,891 in release 1.0)
      - ``runs/2026-12-24-score-unit.rst``
@@ -508,8 +533,8 @@ The figures are those of the runs named, and a final run will renew them.
      - ``flow/finish.tcl``
      - Fill is plain filler cells, because the kit's decap cells break rule M1.b.
    * - power
-     - 27.42 mW at 140 MHz, workload window, typical corner (29.52 mW in release 1.6, 46.71 mW in release 1.5, 40.26 mW at 120 MHz in release 1.4)
-     - release 1.7 run
+     - 27.07 mW at 140 MHz, workload window, typical corner (27.42 mW in releases 1.7 and 1.8, 29.52 mW in release 1.6, 46.71 mW in release 1.5, 40.26 mW at 120 MHz in release 1.4)
+     - release 1.9 run
      - Activity comes from a simulation without cell delays, so glitch power is left out.
    * - parasitic views
      - one extraction with the kit's rules, capacitance times 1.12 (slow) and 0.88 (fast), resistance nominal
@@ -520,25 +545,25 @@ The figures are those of the runs named, and a final run will renew them.
      -
      - Neither was produced for the block. Both are left to the chip's ATPG on the netlist view.
    * - spare flops on the ungated tree
-     - 110 flops (104 clk, 6 pclk), 0.64 mW, and 0.53 mW in the clk leaves that drive them
-     - release 1.7 run, power table
-     - A spare flop behind a clock gate with a tied-low enable is an unclocked endpoint for the timing and the sign-off's constraint check (141 unconstrained endpoints in both modes in release 1.6's trial), so the flops stay on the ungated tree. The groups meet their reach bounds (185.8 um and 101.5 um against 200 um and 120 um), and the flops theirs per clock domain (178.4 um and 178.5 um against 200 um).
+     - 106 flops (102 clk, 4 pclk), 0.62 mW, and 0.43 mW in the clk leaves that drive them
+     - release 1.9 run, ``make power_breakdown``
+     - A spare flop behind a clock gate with a tied-low enable is an unclocked endpoint for the timing and the sign-off's constraint check (141 unconstrained endpoints in both modes in release 1.6's trial), so the flops stay on the ungated tree. The groups meet their reach bounds (180.4 um and 102.2 um against 200 um and 120 um), and the flops theirs per clock domain (178.0 um and 155.8 um against 200 um).
    * - spare cells for a fix
-     - 169 groups of 2 nand2_1, 2 nor2_1, 2 inv_1, mux2_1, xor2_1, a21oi_1, o21ai_1 and buf_4, 55 of them with 2 sdfrbpq_1
-     - spare check
+     - 172 groups of 2 nand2_1, 2 nor2_1, 2 inv_1, mux2_1, xor2_1, a21oi_1, o21ai_1 and buf_4, 53 of them with 2 sdfrbpq_1
+     - spare check, release 1.9 run
      - A metal-only fix can use these masters alone, so a patched netlist must be mapped onto them. The ECO tooling maps cells onto the nearest free spare of the same master and stops when a master is short.
    * - setup slack at 140 MHz
-     - +0.332 ns at 7.142 ns (release 1.6: +0.287 ns; release 1.5: +0.162 ns; release 1.4: +0.362 ns at 8.333 ns)
-     - release 1.7 run
-     - The worst path is a macro read of u_coarse_tmpl, whose clock is taken early from the tree. The score unit, the sequencer, the register-file read and the edge sampler keep +0.28 to +0.38 ns in the flow's timing at the sign-off's slow corner (``runs/2026-12-25-release-1.7.rst``).
+     - +0.257 ns at 7.142 ns (releases 1.7 and 1.8: +0.332 ns; release 1.6: +0.287 ns; release 1.5: +0.162 ns; release 1.4: +0.362 ns at 8.333 ns)
+     - release 1.9 run
+     - The worst path is a macro read of u_fine_tmpl, whose clock is taken early from the tree. Each macro's early clock is tapped at the latest tree net that gives its read the margin.
    * - probes of the edge sampler and the fit after a score failure
      - run by ``make score_bench`` and before sign-off, not by the sign-off command
      - release 1.3 run
      - The run binds probes into fre_edge and fre_fit, which the sign-off's mutant runs flatten away. Its presetn and cut-write runs are an extra bench of the sign-off.
    * - request guard of fre_regs
-     - reached only by rst_n pulses below the interface's 80 ns minimum: up to 59.5 ns, and at every phase up to 38.5 ns
-     - ``make guard_bench``
-     - The guard refuses an APB request raised before a core reset. At the shortest legal rst_n the bridge has always withdrawn the request before the core leaves reset, so only a reset shorter than the interface allows reaches it. The guard bench drives such pulses, labelled as outside the interface, and fails on three removals of the guard (``make guard_bench_selftest``). The sign-off's mutant draw holds no mutant of the guard. In 1,175 of its points, all with pulses up to 18.0 ns, a write is answered with PSLVERR and still performed; that is outside the interface and is counted, not failed.
+     - reached only by rst_n pulses below the interface's 80 ns minimum: up to 55.5 ns, and at every phase up to 19.0 ns
+     - ``make guard_bench``, release 1.9
+     - The guard refuses an APB request raised before a core reset. At the shortest legal rst_n the bridge has always withdrawn the request before the core leaves reset, so only a reset shorter than the interface allows reaches it. The guard bench drives such pulses, labelled as outside the interface, and fails on three removals of the guard (``make guard_bench_selftest``). The sign-off's mutant draw holds no mutant of the guard. A write answered with PSLVERR and still performed is not limited to such pulses: a write that the core has performed, cut by rst_n of any length before the bridge has sampled its response, returns PSLVERR, and software repeats it (``interface.rst``, "Clock crossing").
    * - masks of a metal-only fix
      - release 1.4 remade all of Metal1 to Metal5 and Via1 to Via4
      - release 1.4 run
@@ -546,20 +571,20 @@ The figures are those of the runs named, and a final run will renew them.
    * - mutant draws with other seeds
      - by the own bench alone seeds 1 to 6 and 8 reach 26 to 29 of 30 and 16 to 19 of 20 at release 1.8; seed 7 reaches 18 of 30 and 15 of 20 (21 and 17 with every bench)
      - ``runs/2026-12-26-release-1.8.rst``
-     - Seed 7 ran once after the last bench change of release 1.8 and its survivors were not analysed. The signed-off figure is the default draw's, 30 of 30 and 20 of 20 (27 and 19 by the own bench).
+     - Seed 7 ran once after the last bench change of release 1.8 and its survivors were not analysed. No seed but the default was drawn at release 1.9, whose signed-off figure is 29 of 30 and 20 of 20 (27 and 20 by the own bench). Its survivor 18 removes the scan-mode clear of u_core_reset's first clk stage, which is argued to change no pin under legal stimulus, with no test added.
    * - clock-gate idle checks
      - all 120 gates over the twelve bench runs, each busy in some run and each seen failing on a one-term widening of its enable
      - ``make gate_bench gate_enable_changes``
      - The memory read-data gates take the read from the macro's pins, the fit rules follow the sequencer's issue stream and the lane rule takes pass boundaries from the template requests, so an error made the same way in both is seen only by the results. A gate that fails to open is shown by the results, the pins and equivalence.
    * - global route overflow
-     - 127 gcell edges over the adjusted capacity, all with free tracks, against the target of 90 (release 1.6: 834, release 1.5: 90)
-     - release 1.7 run and trials
-     - The cause in release 1.6 was the edge sampler's wires across the channel between the macro columns of rows M and T, which is now blocked to cells and relieved by the sampler's fence. What remains lies in the fit cluster's register-file slices and in the channel at its capacity. Three more changes were tried and did not clear the target (``runs/2026-12-25-layout-trials-1.7.rst``). Detailed routing ends without violation and DRC passes.
+     - 363 gcell edges over the adjusted capacity, all with free tracks, against the target of 90 (releases 1.7 and 1.8: 127, release 1.6: 834, release 1.5: 90)
+     - release 1.9 run, ``make overflow_report``
+     - 206 of the edges lie in the channel between the macro columns, one Metal2 track over each, a channel at its capacity that release 1.7's trials saw tip from 38 to 204 edges with a one-site move. The rest lie in the macro halos and the fit cluster (``runs/2026-12-25-layout-trials-1.7.rst``). Detailed routing ends without violation and DRC passes.
    * - SRAM models of the benches
      - the project's own models in every simulation, equal to the kit's at every cycle of every run
      - ``make model_compare``
-     - They judge the A_BIST_EN rule in a zero-delay simulation with a 1 ps precision, from the first edge that finds A_BIST_EN and both enables low.
+     - They judge the A_BIST_EN rule, and that A_ADDR, A_DIN and A_BM change during an access only at an A_CLK edge, in a zero-delay simulation with a 1 ps precision, from the first edge that finds A_BIST_EN and both enables low.
    * - mutants caught by the pin-level bench
-     - 3 of 30, and 1 of 20 in control
-     - release 1.8 run
-     - These are caught only by the pin-level extra bench, which the sign-off counts but leaves out under ``--release``. The design's own bench catches 27 of 30 and 19 of 20, above the bars of 26 and 14.
+     - 2 of 30, and none of 20 in control
+     - release 1.9 run
+     - These are caught only by the pin-level extra bench, which the sign-off counts but leaves out under ``--release``. The design's own bench catches 27 of 30 and 20 of 20, above the bars of 26 and 14.

@@ -347,6 +347,7 @@ presetn asserts asynchronously and is released through a two-flop synchroniser o
 - pix_ready and res_valid are low, and res_data, res_first, res_last and res_error are 0, from the third rising clk edge after rst_n falls, or from the fourth when the synchroniser's first stage resolves late. Up to that edge the ports work as before. A pixel beat taken there is dropped with the job, and a result beat offered there is taken whole or withdrawn.
 - Every other core register is reset just after that edge, and the ingest's registers at the next one.
 - The core leaves reset at the fifth or sixth rising clk edge after rst_n rises, and the memory test three edges earlier.
+- At power-up the ports and the core's registers are unknown until that third edge with rst_n low, so the frame-buffer block takes no transfer before it.
 
 .. list-table::
    :header-rows: 1

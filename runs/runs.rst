@@ -576,3 +576,23 @@ One row per run that reached a stage. Setup slack is at the slow corner with 5% 
      - 0
      - not measured again (release 1.7: 1,901,128)
      - ``2026-12-26-release-1.8.rst``
+   * - release 1.9, first layout of the clk-edge core reset
+     - 27545fd with b0c006b's spare trace
+     - route, and the sign-off's checks but bench, coverage, mutants, gatesim, DRC, LVS and faults on it
+     - -0.008
+     - -0.09
+     - +0.106
+     - not measured
+     - not run
+     -
+     - ``2026-12-26-release-1.9.rst``
+   * - release 1.9, release run
+     - db75149
+     - layout from empty at 1960f86, whole sign-off with --record and under --release, SIGNOFF PASS
+     - +0.257
+     - 0.00
+     - +0.107
+     - 363 edges
+     - 0
+     - 1,893,511
+     - ``2026-12-26-release-1.9.rst``
