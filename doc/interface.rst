@@ -133,7 +133,7 @@ The engine takes regions for the job that software started, one per slot in slot
 - A board mark where slot s > 0 should begin is a framing error. Slots s to the last of the job fail. The engine keeps that beat, which begins the hunt of the next job.
 - Within a region, beat i > 0 must have pix_first low and pix_last high exactly when i = 2,047. A beat with pix_first high fails the slot, and the engine keeps it as beat 0 of the next slot, or, in the job's last slot, for the next job's hunt. A pix_last before beat 2,047 or a missing pix_last on beat 2,047 fails the slot, and the rest of the region is discarded by the next slot's hunt.
 
-A beat kept for the next job stays kept through a memory test, and rst_n drops it. Because the board mark is required, a job restarted after a core reset never takes a region of a board in the wrong slot.
+Because the board mark is required, a job restarted after a core reset never takes a region of a board in the wrong slot.
 
 Result stream
 -------------
@@ -375,7 +375,7 @@ An APB access raises a request level in pclk. The request and its acknowledge ea
 Memory test
 -----------
 
-A rising edge on mbist_start requests a March C- test of all seven macros through their test ports. The test starts when no job, ingest or APB access is in progress, and pix_ready stays low while it runs. A_BIST_EN changes only at a rising clk edge, with both memory enables (A_MEN and A_BIST_MEN) low in the cycle before and the cycle after. mbist_done rises at the end and stays high until the next request. mbist_fail bit order is u_bank0 to u_bank3, u_quarter, u_fine_tmpl and u_coarse_tmpl. A read that returns any bit other than the value last written to that word sets the macro's own bit, so a data output bit stuck at 0 or 1 on one macro sets exactly that bit of mbist_fail. Memory contents are undefined afterwards, so software reloads the templates.
+A rising edge on mbist_start requests a March C- test of all seven macros through their test ports. The test starts when no job, ingest or APB access is in progress, and pix_ready stays low while it runs. A_BIST_EN changes only at a rising clk edge, with both memory enables (A_MEN and A_BIST_MEN) low in the cycle before and the cycle after. mbist_done rises at the end and stays high until the next request. mbist_fail bit order is u_bank0 to u_bank3, u_quarter, u_fine_tmpl and u_coarse_tmpl. A read that returns any bit other than the value last written to that word sets the macro's own bit, so a data output bit stuck at 0 or 1 on one macro sets exactly that bit of mbist_fail. Memory contents are undefined afterwards, so software reloads the templates. A pixel beat kept for the next job's hunt stays kept through a test.
 
 A core reset or scan entry ends a memory test at once, away from the clk edges. rst_n clears A_BIST_EN, A_MEN and A_BIST_MEN together, asynchronously. scan_mode clears A_BIST_EN and A_MEN, while A_BIST_MEN may keep toggling, which the macro ignores with A_BIST_EN low. In both cases A_MEN is low from the fall of A_BIST_EN through the next rising clk edge, and the rule above does not apply to that fall. A_BIST_EN never rises away from a clk edge.
 
